@@ -59,10 +59,11 @@ class check, pending-entry match), ``slc_plru``, ``slc_pending``, ``slc_data_arr
 ``slc_ecc_enc`` and ``slc_ecc_dec`` (Hsiao (72,64)), ``slc_walker``, ``slc_evict`` and
 ``slc_slice_out``.
 
-SRAMs, clock gates, clock muxes, synchronizers and lockup latches are reached only through
-the wrappers ``slc_sram_256x128``, ``slc_sram_256x64``, ``slc_sram_64x256``,
-``slc_regfile_128x64``, ``slc_clock_gate``, ``slc_clock_mux``, ``slc_reset_sync``,
-``slc_sync`` and ``slc_lockup_latch``.
+SRAMs, clock gates, clock muxes and synchronizers are reached only through the wrappers
+``slc_sram_256x128``, ``slc_sram_256x64``, ``slc_sram_64x256``, ``slc_regfile_128x64``,
+``slc_clock_gate``, ``slc_clock_mux``, ``slc_reset_sync`` and ``slc_sync``. The scan lockup
+latches are DLLx1 cells that the scan stitch places in the channels, since they exist only
+in the scan netlist.
 
 The shared constants are in ``slc_pkg``. The one that moves the size most is
 ``PENDING_ENTRIES``. It is planned at 8, and any value from 4 to 12 is accepted. The first
