@@ -1,0 +1,351 @@
+======================================
+Olivenite-SLC slice microarchitecture
+======================================
+
+``slc_slice`` is one 32 KB slice of the array: 64 sets of 8 ways, with the tag, data and
+check macros, eight pending entries, the pseudo-LRU state and the migration walker. It takes
+one request or one maintenance operation per cycle and answers every request exactly
+``SLICE_LATENCY`` (6) edges after it was sampled, whatever the outcome. This note describes
+the slice as built, for the testbench and the interface documents. The port list is the
+slice port table of the interface specification, and sizes and encodings come from
+``slc_pkg``.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``slc_slice_in``
+     - input register, operation decode, choice of old or new set, maintenance-slot
+       arbitration and ``maint_req``
+   * - ``slc_tag_array``
+     - the two ``slc_sram_64x256``, tag port schedule, tag sweep and ``init_done``
+   * - ``slc_lookup``
+     - stage 1 (tag compare, class check, victim choice, row forwarding) and stage 2
+       (commit of every operation, status, scrub state, tag injection)
+   * - ``slc_plru``
+     - tree pseudo-LRU state of 64 sets, victim pick and update
+   * - ``slc_broken``
+     - broken-way marks of 64 sets
+   * - ``slc_pending``
+     - the ``PENDING_ENTRIES`` entries, their matches and the readout schedule
+   * - ``slc_data_array``
+     - the eight ``slc_sram_256x128`` and two ``slc_sram_256x64``, data and check port
+       schedule, forwarding, check-row write buffer, stage 3 syndrome
+   * - ``slc_slice_out``
+     - stage 4 correction, store merge and check-bit update, response register, data
+       injection
+   * - ``slc_evict``
+     - buffer credits and the ``swb`` register
+   * - ``slc_walker``
+     - migration walker
+
+Pipeline
+========
+
+Edges are numbered as in the specification, so the slice input register is edge 3. A
+request sampled at edge e is answered at e + 6, and an ``swb`` beat read in a maintenance
+slot sampled at edge e is sampled by the top at e + ``SWB_LATENCY``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Stage
+     - Work
+   * - 3
+     - input
+     - request or maintenance operation registered
+   * - 4
+     - 0
+     - set chosen (old or new), tag macros capture the set or one of them is written,
+       pending-entry line match, PLRU and broken marks read, FILL check bits and the new
+       tag entry encoded
+   * - 5
+     - 1
+     - tag rows assembled from the macros and the two slots ahead, line and class compare,
+       tag syndrome test, victim pick, new tag row built, pending-entry state taken
+   * - 6
+     - 2
+     - commit: final status, pending-entry, PLRU, broken-mark and walker updates, tag row
+       written, data and check macros capture the row to read
+   * - 7
+     - 3
+     - way select, forwarding of the write two slots ahead, check-row buffer read,
+       syndrome of the beat's two words registered
+   * - 8
+     - 4
+     - correction from the syndrome, store merge and new check bits, data and check rows
+       written, response and ``swb`` registers loaded
+
+``SWB_LATENCY`` is 6, one more than first planned, because a writeback beat leaves
+corrected like a READ beat (see Errors).
+
+Operations
+==========
+
+- READ hit: OK with the corrected beat. READ or WRITE miss: MISS, with a reservation when a
+  victim and an entry are free. WRITE hit: OK, bytes merged, line marked dirty.
+- FILL: a beat that matches a reservation is written into the reserved way. The fourth
+  beat writes the check row from the bits kept in the entry and the tag (valid, clean, the
+  request's class). A beat that matches nothing, or repeats a beat already taken, is
+  answered OK and dropped.
+- INSTALL: see Walker.
+- Operations 3 to 7 from a port, or anything but INSTALL from the buffer: ERROR, no effect.
+- A request sampled while ``init_done`` is low is answered RETRY with no effect. A
+  ``maint_slot`` that comes with ``sreq_valid`` high is not used.
+
+The status of a READ or WRITE is decided in this order: RETRY for any cause below, OK on a
+hit, ERROR when the set has a broken way and no good way matches, MISS otherwise.
+
+RETRY causes
+------------
+
+- the request's old set is the one the walker is on (migrating class only),
+- its line has a reservation or is out of the slice in a pending entry,
+- a miss finds no free pending entry (see Pending entries),
+- a tag error in the set (any non-broken way),
+- a port conflict on a tag, data or check macro (see Ports and forwarding),
+- a FILL to a reservation whose dirty victim is not read out yet,
+- the slot one ahead did not commit and this slot used its tag row or entry state.
+
+Ports and forwarding
+====================
+
+Every macro is single ported. In a given cycle a write owns its macro, and a read of the
+same row is served from that write. A read of another row of the same macro is refused
+and its request answered RETRY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Macro
+     - Read
+     - Write
+     - Forwarding
+   * - tag
+     - every lookup, edge 4
+     - stage 2 of the slot two ahead, edge 6
+     - rows of the slots one and two ahead of a lookup of the same set
+   * - data
+     - READ hit, partial WRITE, readout, edge 6
+     - WRITE, FILL, INSTALL, edge 8
+     - the write two slots ahead at edge 6
+   * - check
+     - READ, WRITE, readout, edge 6
+     - eviction from the check-row buffer, FILL and INSTALL completion, edge 8
+     - the check-row buffer, the macro write two slots ahead, and the row written one slot
+       ahead (in stage 4)
+
+- A lookup reads both tag macros. When the slot two ahead writes one of them, a lookup of
+  the same set takes the written row and one of another set gets RETRY.
+- A tag write is claimed in stage 1 by a WRITE hit on a clean line, a miss with a free way
+  and a free entry, the fourth FILL or INSTALL beat, a walker take and a scrub write. A
+  claimed row is written back as read when the slot finds nothing to change. READ hits
+  never claim the tag port, so streaming hits see no tag conflicts.
+- A READ or partial WRITE whose data row is written by the slot one ahead gets RETRY,
+  because that data arrives after its syndrome is formed. The check row of the slot one
+  ahead is forwarded, since it changes another beat's check bits only.
+- FILL and INSTALL beats only write the data macros, so they are never refused for a data
+  or check port. The store or READ that meets them is.
+
+Check-row write buffer
+----------------------
+
+Each check macro has one buffer entry holding the newest value of one check row. A store
+leaves its new row in the entry. A store to another row moves the old row to the macro in
+the write slot the store owns anyway. A FILL or INSTALL completion writes into the entry
+when it holds that row, and to the macro otherwise. A read takes the row from the entry
+when the entry will hold it at its read edge. The four stores of a line therefore read the
+check macro once and write it once.
+
+Dependence between slots
+------------------------
+
+A slot uses the tag row and the entry state of the slot one ahead before that slot
+commits. If the slot ahead is retried, this one is retried too. A slot ahead that is already
+bound to be retried is not used as a source, so a retry never runs down a chain of slots of
+one set.
+
+Pending entries
+===============
+
+An entry holds a reservation, a line out of the slice, or both (a miss with a dirty
+victim). It is free when none of its three flags is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Meaning
+   * - ``res``
+     - reservation waiting for FILL beats; matched by FILLs and by lookups of ``line``
+   * - ``hold``
+     - ``set`` and ``way`` are kept from victims and installs
+   * - ``out``
+     - ``out_line`` is in flight; matched by lookups until ``swbc_done``
+   * - ``readout``
+     - ``out_line`` still to be read from ``set``, ``way``; next beat in ``next_beat``
+   * - ``migrate``, ``refused``
+     - entry taken by the walker; its install was answered MISS
+   * - ``line``, ``class``, ``src``, ``id``
+     - the missing request
+   * - ``out_line``, ``kind``
+     - victim or migrating line and its ``swb_kind``
+   * - ``set``, ``way``
+     - reserved way, readout source, or install way
+   * - ``mask``, ``check``
+     - FILL or INSTALL beats received and their 64 check bits
+
+- A miss allocates the lowest free entry. With a dirty victim it sets ``res``, ``hold``,
+  ``out`` and ``readout``; with a clean one only ``res`` and ``hold``.
+- A miss needs one free entry left after the allocation of the slot ahead, and two while
+  the walker is busy, so the walker always finds one.
+- The fourth FILL beat clears ``res`` and ``hold``. An entry whose victim is still in the
+  buffer stays until ``swbc_done`` and holds only the victim line, so a lookup of the
+  filled line hits at once.
+- The last readout beat clears ``readout`` and keeps ``hold`` only while ``res`` is set.
+- ``swbc_done`` clears ``out`` (and ``migrate``, ``refused``).
+- A lookup that saw a reservation completed by one of the two slots ahead is not retried
+  for it. Other matches reflect the entries as they were two edges earlier, so a lookup can
+  still be retried in the two cycles after ``swbc_done``.
+
+FILL beats match on line, class, source and id (and the slice's set, which for a matching
+reservation is always its own set).
+
+Victim choice
+=============
+
+The victim is picked by tree pseudo-LRU among the ways that are invalid or hold the
+request's class, are not held by an entry and are not broken. No preference is given to
+invalid ways. Node 0 picks the half, nodes 1 and 2 the pair, nodes 3 to 6 the way. A node at
+0 points to its lower side, and the pick takes the other side only when the pointed side has
+no eligible way. A hit, a reservation and an install way allocation mark their way used,
+pointing every node on its path away from it. The sweep clears every set's nodes. The order
+is exact for sequences without RETRY; a slot that is retried may still have moved the
+nodes.
+
+Maintenance slots
+=================
+
+``maint_req`` is a register. It is high during the sweep and whenever a scrub, a readout
+beat or a walker take is ready. In a slot the slice does one of these, in this order of
+priority. Only one maintenance operation is in flight, from its slot until it commits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Operation
+     - Work
+   * - scrub read
+     - reads the tag row, decodes the failing way and keeps it
+   * - scrub write
+     - writes the way back corrected, or empty and marked broken
+   * - readout
+     - reads one beat and the check row of an entry's line and sends it on ``swb``; a
+       line already started goes first, and beat 0 takes a buffer credit
+   * - walker take
+     - reads the walked set's tag row, takes the lowest way to move, empties its tag,
+       allocates an entry, takes a credit and sends beat 0
+ 
+A readout or take that meets a port conflict sends nothing and is repeated in a later slot.
+
+Walker
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - State
+     - Work
+   * - idle
+     - waits for ``cfg_mig_start``, then takes the first old set (``cfg_old_base`` / 4)
+   * - drain
+     - the set is marked; four cycles let requests that saw it unmarked commit; at the
+       end the class's reservations in the set are cancelled
+   * - scan
+     - walker takes, one per slot, until none is left
+   * - release
+     - waits until every entry taken from the set is done (``swbc_done``), then moves to
+       the next set or ends
+ 
+- Old sets are walked in increasing order. A request of the migrating class uses its old
+  set above the walker's set, gets RETRY on the walker's set, and uses its new set below it.
+  ``walk_busy`` is high from the cycle after ``cfg_mig_start`` until the last set is
+  released.
+- ``cfg_mig_start`` must be sampled no later than the first request that carries the new
+  entry's set. The new entry (base and mask) is latched at the start.
+- A way is taken when it holds a valid line of the class whose set under the new entry
+  differs from the walked set. Such lines leave as ``swb`` kind 1 (clean) or 2 (dirty).
+  Lines that keep their set stay, and so do reservations whose line keeps its set. A
+  cancelled reservation keeps its way until its victim readout, if any, is done.
+- A broken way is never taken, and ``err_walk_skip`` pulses once for each broken way of a
+  walked set.
+- INSTALL beats (source 4) name their entry in ``id[3:0]`` and must carry its line. The
+  first beat taken allocates an invalid, unheld, non-broken way of ``sreq_set`` by
+  pseudo-LRU; with none the beat is answered MISS, and so is every later beat of that
+  entry. The fourth beat writes the check row and the tag (dirty from ``id[4]``). Installs
+  are never refused for the walk. A beat for an entry that is not migrating, or a repeated
+  beat, is answered OK and dropped.
+
+Errors
+======
+
+- Tag entries are tested in stage 1 for a nonzero syndrome only. Any error in a non-broken
+  way retries the request and starts a scrub of that set and way unless one is waiting.
+  The scrub reads the entry again in one slot and writes it in the next, corrected
+  (``err_tag_corrected``) or empty with the way marked broken (``err_tag_broken``). Each
+  pulse counts one way. The request that found a double-bit error gets RETRY; once the mark
+  is set, a READ or WRITE of the set that matches no good way gets ERROR
+  (``err_broken_request``). ``cfg_clear_broken`` clears every mark, and the emptied way is
+  then an invalid way.
+- Data words are corrected in stage 4. A READ with a single-bit error in either word is
+  corrected and ``err_data_corrected`` pulses; with a double-bit error the status is ERROR
+  and ``err_data_uncorrected`` pulses. The data of an ERROR response is the word as read.
+- A partial store corrects a single-bit error in the bytes it keeps and pulses
+  ``err_data_corrected``. Over a double-bit error it is answered ERROR and counted, its
+  bytes are merged, and the old syndrome is kept in the check bits, so the word reads as
+  uncorrectable until it is fully rewritten.
+- Readout beats leave on ``swb`` corrected, with the check bits as stored, which still
+  match the corrected data. A word with a double-bit error leaves as read. Errors on
+  readout beats pulse the same two events.
+- ``cfg_inject_valid`` arms one error. A tag injection flips line bit 0 (and bit 1 for a
+  double) of the next tag entry written for a request: a dirty-bit update, a reservation's
+  empty victim entry, or a FILL or INSTALL completion. A data injection flips bit 0 (and
+  bit 1) of word 0 of the next beat written by a WRITE, FILL or INSTALL.
+
+Reset
+=====
+
+``rst_n`` is retimed once in the slice, except in ``test_mode``. Control state has a
+synchronous reset. The sweep then writes empty entries into both tag macros, one set a
+cycle, and clears the PLRU nodes and broken marks of that set. ``init_done`` rises after
+set 63, 64 cycles after the reset ends, and the slice starts with 8 buffer credits. Data
+and check macros are not cleared, since no line is valid.
+
+Status
+======
+
+- ``verilator --lint-only -Wall`` is clean. The one waiver is ``UNUSEDPARAM`` on
+  ``slc_pkg``, whose constants serve every level.
+- Yosys with ``read_slang`` synthesizes the slice to about 25,000 generic cells.
+- A directed testbench of the slice alone (kept outside the repository) passes. It covers
+  hits, misses and fills, full and partial stores, the forwarding cases of the design
+  review, dirty evictions checked against the latest written data, random traffic over
+  three sets, a migration under traffic with installs refused and accepted, and error
+  injection into data and tags. Seven single-fault copies of the RTL each fail it.
+- Streaming READ hits reach 992 beats per 1,000 cycles in that testbench, and so do
+  full-strobe WRITE hits when a line's beats arrive back to back.
+- Timing has only been estimated, on an unplaced ASAP7 RVT netlist at SS with the
+  typical-only SRAM Liberty. These figures are estimates and are not a sign-off result.
+- Not run: gate-level simulation, formal checks, the project's testbench, and placed
+  timing.
