@@ -1,0 +1,248 @@
+============
+Verification
+============
+
+The top-level testbench ``slc_tb`` drives ``slc_top`` from its pins only. We wrote it from
+the requirements, the architecture, the design review and the interface specification, not
+from the RTL. Four requester drivers, an AXI4 write subordinate with its memory image and an
+AHB-Lite manager surround the design, and a reference model judges every response. Verilator
+builds it with ``--binary --timing``, and it runs once for each plusargs entry, from the
+project's root, with ``+period_ns`` added last for ``clk_cache``.
+
+Bench
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``model/slc_model.sv``
+     - Package ``slc_model`` with the latest value of every beat, the memory image, the
+       class table and the remap functions.
+   * - ``tb/slc_tb_pkg.sv``
+     - Package ``slc_tb_pkg`` with the transactions, port queues, knobs, statistics, the
+       random generator and the AHB command queue.
+   * - ``tb/slc_tb_requester.sv``
+     - One requester port. It offers requests, resends on RETRY, fills after a MISS and
+       checks every response.
+   * - ``tb/slc_tb_axi.sv``
+     - AXI4 write subordinate with back-pressure, B responses out of order and the memory
+       image.
+   * - ``tb/slc_tb_ahb.sv``
+     - AHB-Lite manager with pipelined transfers.
+   * - ``tb/slc_tb_watchdog.sv``
+     - Cycle, progress and error limits.
+   * - ``tb/slc_tb.sv``, ``tb/slc_tb_tasks.svh``, ``tb/slc_tb_tests.svh``
+     - Clocks, resets, the design instance ``dut``, the shared tasks and the runs.
+
+The bench does not reach inside ``dut``, uses no DPI, writes no file and overrides no
+parameter. Its random numbers come from its own generator, seeded by ``+seed``, so a run
+depends only on its plusargs and on the design. A run stops after 10 failures, and
+``+error_limit=N`` raises the limit when a run is debugged.
+
+Every run starts with both resets asserted from time zero and released after their minimum
+lengths of 32 ``clk_cache`` and 8 ``clk_fabric`` cycles. No output is judged before a reset
+has acted, so gate-level runs may start from a random state. ``clk_fabric`` runs at 2.5 ns
+in every run, and ``clk_test`` at 2.0 ns in the scan run.
+
+How responses are judged
+========================
+
+The model keeps, for every beat that the bench has touched, the value left by every WRITE
+answered OK, the bytes of writes not yet answered, and the last 16 writes. Memory that was
+never written holds a hash of its address.
+
+- A READ answered OK must return the beat as it was before or after the one write that met
+  it. When more writes met it, every byte must hold a value that some serial order allows.
+- A MISS is legal only when the memory image holds the latest value of the whole line, so a
+  dirty line that is cached or in flight can never be answered MISS. After a MISS the driver
+  fills the line from the memory image with the missed request's id, in a random beat order
+  where the run asks for one.
+- Every AXI burst must carry the latest value of its line. Two bursts of one line may not be
+  outstanding at once, and outstanding bursts must have distinct ids. The burst fields,
+  strobes, WLAST and the stability of valid and payload are checked on every beat.
+- RETRY is resent, up to 4,000 times for one request. Runs that check that a case ends
+  lower the bound to 50 or 300. ERROR is legal only for reserved operations and where a run
+  has injected an error.
+- Every response must carry the id of the oldest outstanding request of its port, and a port
+  may never hold more than 13 outstanding requests.
+- The bench never offers a second request to a beat that is still outstanding on the same
+  port, nor a WRITE to a byte that another port is still writing. The one exception is the
+  one-port pair in ``write_then_read``.
+- At the end of every run the seven error counters are read over AHB and must lie in the
+  ranges that the run has set, which are zero unless errors were injected. Every CLASS and
+  ACTIVE entry must match the bench's copy of the table.
+
+A cache reset is judged the same way wherever it occurs. From the third clock edge of the
+reset no port may take a request or give a response, and the AXI valids must be low. The
+driver of every port offers a READ throughout the reset, so the READ is taken in the first
+cycle that ready is high again. Ready may not rise within 64 cycles of the release, because
+the tag sweep takes one set a cycle. After the reset the model's latest values fall back to
+the memory image.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 53 14 16
+
+   * - Plusargs
+     - Cases
+     - Covers
+     - Figures
+   * - ``+test=workload``
+     - Port p warms a page of 64 lines of class p. One isolated hit on each port gives the
+       latency. Aligned read streams are measured over 4,096 cycles after 300 cycles of
+       settling. Random beats of the pages and full-strobe write streams follow, each
+       measured over 2,048 cycles. Then the read streams run while class 0 migrates to base
+       128, and the power window runs from the commit to the end of the walk. Every read of
+       a page must hit, apart from class 0's during the walk.
+     - DR-2, DR-3, SR-5
+     - ``hit_latency_cycles``, ``lines_per_kcycle``, ``random_lines_per_kcycle``,
+       ``write_lines_per_kcycle``, ``power_window_start_ns``, ``power_window_end_ns``
+   * - ``+test=axi +seed=1``
+     - Every port reads and writes, in full and in part, 12 lines in each of two sets a
+       slice of its own class. AWREADY is high 40% of cycles, WREADY 50%, B responses wait
+       up to 40 cycles, and the memory port stalls for 250 of every 1,150 cycles. Every line
+       is read back at the end, and at least 100 writebacks are required.
+     - memory port, MISS rule
+     -
+   * - ``+test=forward``
+     - ``line_write_read`` writes the four beats of a line back to back, in full and in
+       part, and reads them. ``write_then_read`` pairs a WRITE and a READ of one beat in
+       adjacent cycles, on one port and on two. ``two_port_byte_write`` has two ports write
+       different bytes of one word zero to two cycles apart. ``two_way_dirty_evict`` has two
+       ports dirty two ways of one set, then misses to that set until both lines reach
+       memory. ``store_beside_read`` and ``model_overwrite`` follow.
+     - DR-1, DR-14
+     -
+   * - ``+test=latency``
+     - ``hit_latency`` allows 13 cycles at most. In ``one_port_rate`` one port alone must
+       reach 0.99 beats a cycle. In ``rsp_stall_one_port`` port 0 holds ``rsp_ready`` low,
+       must hold exactly 13 requests, and the other ports must keep 0.95 beats a cycle.
+       ``rsp_random_stall`` raises ``rsp_ready`` in 35% to 95% of cycles.
+     - DR-3
+     -
+   * - ``+test=remap +seed=2``
+     - In ``remap_live_traffic`` class 1 moves while every class reads and writes, and
+       every access must hit. ``commit_during_migration`` requires ERROR for a COMMIT of
+       class 5 and of class 1 during that walk, and ``commit_invalid_entry`` for three
+       invalid entries. ``remap_grow`` and ``remap_shrink`` move class 3. Lines that keep
+       their set must hit, and lines that find no room are written back. In
+       ``fill_after_walk`` a miss is followed by a walk and its FILL is dropped, then eight
+       misses in one slice must all get MISS and hit after their FILLs. ``two_class_line``
+       shows that a line under two classes keeps two copies.
+     - DR-4, DR-6, DR-13, SR-3
+     -
+   * - ``+test=fill``
+     - ``fill_any_order`` sends three beats, a READ that must get RETRY, then the last
+       beat. ``fill_store_conflict`` sends FILL beats in the same cycles as partial stores to
+       the set. ``victim_access`` reads and writes every line of a full set between a MISS
+       and its last FILL beats, with clean and with dirty lines. ``fill_before_readout``
+       evicts twelve dirty lines with the memory port stalled, and at least one FILL beat
+       must get RETRY. ``late_fill_new_reservation`` sends a FILL with inverted data for a
+       cancelled miss, once from another port and once from the same port with a new id.
+     - DR-5, DR-12, SR-1, SR-4
+     -
+   * - ``+test=ecc``
+     - ``data_error_single``, ``data_error_double`` and ``tag_error_single`` inject through
+       INJECT and read the counters. In ``tag_error_double`` the line must get ERROR within
+       50 retries, a good way of the set must still hit and a miss in the set must get
+       ERROR. ``walk_broken_way`` walks that set, ``clear_broken`` requires misses in it to
+       be served again, and ``axi_error_response`` answers one writeback SLVERR.
+     - DR-9
+     -
+   * - ``+test=reset +seed=3``
+     - ``reset_cache_alone`` runs twice in mid-traffic. STATUS and COMMIT must get ERROR
+       during it, CLASS_0 must read, and every pool line must miss after it.
+       ``reset_fabric_alone`` runs in mid-traffic with a read and then a write in the first
+       cycle after the release, while the ports keep working. ``reset_both_minimum`` applies
+       both resets four times, in either order. In ``reset_copy_waits`` a cache reset falls
+       inside a long fabric reset, and no port may open before the fabric reset ends.
+       ``reset_commit_parity`` applies each reset alone after one and after two commits and
+       requires that no migration starts. ``reset_handshake_cycles`` applies each reset alone
+       at every ``clk_cache`` offset across a COMMIT. After a cache reset ACTIVE_7 must equal
+       the shadow, and after a fabric reset it must be the old or the new entry.
+     - DR-7, SR-2
+     -
+   * - ``+test=scan``
+     - Lines are dirtied, then both resets are asserted and ``test_mode`` rises. 200
+       ``clk_test`` cycles of shift with random ``scan_in`` and random requests follow, then
+       one capture cycle and 100 more of shift. The bench leaves test mode through both
+       resets. Every earlier line must miss, and random traffic and a full read-back must
+       pass.
+     - test mode
+     -
+   * - ``+test=random +seed=4``, ``+test=random +seed=5``
+     - Every port sends 1,400 requests to 120 lines of each of classes 0 to 3, with 2%
+       reserved operations, 40% writes (40% of them partial), random ``rsp_ready``, AXI
+       back-pressure and two remaps during the traffic. Every line is read back at the end.
+     - all rules together
+     -
+
+Every run also prints ``FIGURE cycles``, one NOTE line for each case as it starts, and a
+count of requests and statuses for each port.
+
+Limits
+======
+
+- The SRAM write gating in shift is not visible at the pins. Test mode may only be entered
+  and left with both resets asserted, and the cache reset sweeps every tag, so the scan run
+  checks only that the ports recover. The gating is left to the wrappers' own tests.
+- The one-port pair in ``write_then_read`` sends a READ before its WRITE has a response,
+  which the interface specification (Requester obligations) does not allow. We judge it by
+  the port's own order, so a WRITE answered OK must be seen by the READ behind it.
+- For an AHB transfer in the first cycle after ``rst_fabric_n`` rises, the bench accepts
+  OKAY with the transfer's effect or ERROR with none. A lost write, or a read answered OKAY
+  with wrong data, fails.
+- After CLEAR_BROKEN the bench expects a miss in the repaired set to be served rather than
+  answered ERROR.
+- ``two_way_dirty_evict`` relies on the pseudo-LRU choosing both dirty ways within 30
+  misses to their set.
+- With 8 pending entries and 8 buffer credits a slice runs out of entries before credits,
+  because every line in the buffer holds its entry until the B response. We therefore check
+  the FILL RETRY of ``fill_before_readout`` against the readout itself, with the memory port
+  stalled, and no run holds a readout on a missing credit.
+- Counters are checked against ranges, because a repeated lookup may count an error again.
+
+Status
+======
+
+Every run passes against a behavioural model of ``slc_top`` that we keep outside the
+repository, and 25 faults planted one at a time in that model were each caught by at least
+one run. We have also run the bench on the RTL as it stood when this note was written, with behavioural
+models of the five kit cells that the wrappers use. That snapshot gave the figures below and
+passed the workload, forward, latency, remap, ecc and scan runs, in about 20 s for all
+eleven runs. It failed the rest:
+
+- axi, fill and both random runs get ERROR and wrong data on reads with no error injected
+  (DATA_UNCORRECTED counts them), starting with reads of a victim between its MISS and its
+  last FILL beat (DR-12).
+- In fill, a FILL beat of a line is answered RETRY for ever while a WRITE to the same line is
+  resent every 13 cycles.
+- In reset, an AHB read in the first cycle after ``rst_fabric_n`` rises is answered OKAY
+  with zero data, and a write there is answered OKAY and lost.
+
+No netlist has been simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL snapshot
+     - Goal
+   * - ``hit_latency_cycles``
+     - 12
+     - 13 at most
+   * - ``lines_per_kcycle``
+     - 1000
+     - 1000 at least
+   * - ``random_lines_per_kcycle``
+     - 659
+     - none
+   * - ``write_lines_per_kcycle``
+     - 1000
+     - none yet

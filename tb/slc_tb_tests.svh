@@ -1,0 +1,1407 @@
+  // WORKLOAD
+  // Page of port p: 64 lines of class p, starting on a 4 KB boundary.
+  function automatic line_address_t page_line(int port, int k);
+    return class_line(port, 0, 0) + line_address_t'(k);
+  endfunction
+
+  function automatic int stream_read(int port, int position, bit must_hit);
+    int index;
+    index = read_line_beat(port, page_line(port, (position / 4) % 64), position % 4, port);
+    txn[index].must_hit = must_hit;
+    return index;
+  endfunction
+
+  // Beats answered OK on every port over a window, as lines per 1,000 cycles.
+  task automatic measure_rate(int settle, int window, output int per_kcycle);
+    longint start_ok;
+    longint beats;
+    // Sampled on falling edges, so that no driver updates its count in the same time step.
+    tick(settle);
+    @(negedge clk_cache);
+    start_ok = total_ok();
+    repeat (window) @(negedge clk_cache);
+    beats = total_ok() - start_ok;
+    per_kcycle = int'((real'(beats) / 4.0) * 1000.0 / real'(window));
+  endtask
+
+  task automatic test_workload();
+    int     latency;
+    int     latency_max;
+    int     rate;
+    int     index;
+    bit     walking;
+    bit     taken;
+    real    window_start;
+    real    window_end;
+    longint retries_before;
+
+    // Warm every page
+    bench::note("case workload_warm");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      warm_lines(p, p, page_line(p, 0), 64);
+    end
+    wait_idle(8000);
+
+    // Hit latency, one request at a time
+    bench::note("case workload_latency");
+    latency_max = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      index = read_line_beat(p, page_line(p, 5 + p), 1, p);
+      txn[index].must_hit = 1'b1;
+      wait_txn(index, 500);
+      latency = int'(txn[index].response_cycle - txn[index].accept_cycle);
+      $display("NOTE hit latency on port %0d: %0d cycles", p, latency);
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", latency_max);
+
+    // Aligned read streams
+    bench::note("case workload_read_streams");
+    retries_before = retries_seen[0] + retries_seen[1] + retries_seen[2] + retries_seen[3];
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 4700; n++) begin
+        void'(stream_read(p, n, 1'b1));
+      end
+    end
+    measure_rate(300, 4096, rate);
+    $display("FIGURE lines_per_kcycle %0d", rate);
+    wait_idle(8000);
+    $display("NOTE retries during the read streams: %0d",
+             retries_seen[0] + retries_seen[1] + retries_seen[2] + retries_seen[3] - retries_before);
+
+    // Random lines of each page
+    bench::note("case workload_random_lines");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int recent [$];
+      for (int n = 0; n < 2500; n++) begin
+        int position;
+        // A beat still outstanding on its port would stall the port, so none of the last 16 is drawn again.
+        do begin
+          position = bench::random_below(256);
+        end while (position inside {recent});
+        recent.push_back(position);
+        if (recent.size() > 16) begin
+          void'(recent.pop_front());
+        end
+        index = read_line_beat(p, page_line(p, position / 4), position % 4, p);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    measure_rate(300, 2048, rate);
+    $display("FIGURE random_lines_per_kcycle %0d", rate);
+    wait_idle(8000);
+
+    // Full-strobe write streams
+    bench::note("case workload_write_streams");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 2500; n++) begin
+        index = write_line_beat(p, page_line(p, (n / 4) % 64), n % 4, p, bench::random_beat(), 16'hffff);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    measure_rate(300, 2048, rate);
+    $display("FIGURE write_lines_per_kcycle %0d", rate);
+    wait_idle(8000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 256; n++) begin
+        void'(stream_read(p, n, 1'b1));
+      end
+    end
+    wait_idle(8000);
+
+    // Read streams while class 0 migrates: the power window
+    bench::note("case workload_power_window");
+    walking = 1'b1;
+    window_start = 0.0;
+    window_end = 0.0;
+    fork
+      begin
+        tick(300);
+        set_shadow(0, 8'd128, 4'd5);
+        window_start = $realtime;
+        commit(0, 0, taken);
+        wait_walk(40000);
+        window_end = $realtime;
+        tick(100);
+        walking = 1'b0;
+      end
+      begin
+        int position [NUM_PORTS];
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          position[p] = 0;
+        end
+        while (walking) begin
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            while (port_queue[p].size() < 32) begin
+              void'(stream_read(p, position[p], p != 0));
+              position[p] = position[p] + 1;
+            end
+          end
+          @(posedge clk_cache);
+        end
+      end
+    join
+    wait_idle(8000);
+    $display("FIGURE power_window_start_ns %0d", int'(window_start));
+    $display("FIGURE power_window_end_ns %0d", int'(window_end));
+
+    // Every page line is still cached after the move
+    bench::note("case workload_after_move");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 256; n++) begin
+        void'(stream_read(p, n, 1'b1));
+      end
+    end
+  endtask
+
+  // MISSES, FILLS AND WRITEBACKS
+  task automatic test_axi();
+    bit traffic_done;
+    awready_percent = 40;
+    wready_percent  = 50;
+    bdelay_max      = 40;
+    traffic_done    = 1'b0;
+    fork
+      begin
+        while (!traffic_done) begin
+          tick(900);
+          axi_stall = 1'b1;
+          tick(250);
+          axi_stall = 1'b0;
+        end
+      end
+      begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          random_traffic(p, p, 1200, 0, 8, 12, 45, 30);
+        end
+        wait_idle(60000);
+        traffic_done = 1'b1;
+      end
+    join
+    awready_percent = 100;
+    wready_percent  = 100;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sweep_lines(p, p, 0, 8, 12);
+    end
+    wait_idle(20000);
+    if (axi_bursts < 100) begin
+      bench::fail($sformatf("only %0d writebacks, too few to judge the memory port", axi_bursts));
+    end
+  endtask
+
+  // ROW FORWARDING
+  task automatic test_forward();
+    line_address_t x;
+    line_address_t a;
+    line_address_t b;
+    logic [127:0]  old_data;
+    logic [127:0]  new_data;
+    logic [127:0]  expected;
+    int            w;
+    int            r;
+    int            index;
+    longint        start;
+
+    // Four-beat line write, then read
+    bench::note("case line_write_read");
+    for (int s = 0; s < 4; s++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        x = class_line(1, variant, s);
+        warm_lines(0, 1, x, 1);
+        wait_idle(2000);
+        for (int k = 0; k < 4; k++) begin
+          index = write_line_beat(0, x, k, 1, bench::random_beat(), variant == 0 ? 16'hffff : 16'h0ff0);
+          txn[index].must_hit = 1'b1;
+        end
+        for (int k = 0; k < 4; k++) begin
+          index = read_line_beat(0, x, k, 1);
+          txn[index].must_hit = 1'b1;
+        end
+        wait_idle(2000);
+      end
+    end
+
+    // WRITE then READ of one beat, in adjacent cycles on one port and on two ports
+    bench::note("case write_then_read");
+    for (int s = 0; s < 4; s++) begin
+      x = class_line(1, 2, s);
+      warm_lines(0, 1, x, 1);
+      wait_idle(2000);
+      old_data = model::latest_beat(model::beat_of(beat_address(x, 2)));
+      new_data = bench::random_beat();
+      w = raw_txn(0, OP_WRITE, x, 2, 1, new_data, 16'hffff);
+      r = raw_txn(0, OP_READ, x, 2, 1, '0, '0);
+      txn[r].free_beat = 1'b1;
+      wait_idle(2000);
+      expected = (txn[w].status == ST_OK) ? new_data : old_data;
+      if (txn[r].status == ST_OK && txn[r].rdata != expected) begin
+        bench::fail($sformatf("READ after WRITE on one port returned %h, expected %h", txn[r].rdata, expected));
+      end
+      if (txn[w].status != ST_OK || txn[r].status != ST_OK) begin
+        bench::note($sformatf("WRITE then READ on one port answered %0d and %0d", txn[w].status, txn[r].status));
+      end
+      start = cycle + 4;
+      w = write_line_beat(0, x, 3, 1, bench::random_beat(), 16'hffff);
+      txn[w].not_before = start;
+      r = read_line_beat(1, x, 3, 1);
+      txn[r].not_before = start + 1;
+      wait_idle(2000);
+      index = read_line_beat(2, x, 3, 1);
+      txn[index].must_hit = 1'b1;
+      wait_idle(2000);
+    end
+
+    // Byte writes from two ports to one word, zero to two cycles apart
+    bench::note("case two_port_byte_write");
+    for (int gap = 0; gap < 3; gap++) begin
+      for (int s = 0; s < 4; s++) begin
+        x = class_line(1, 3 + gap, s);
+        warm_lines(2, 1, x, 1);
+        wait_idle(2000);
+        start = cycle + 4;
+        w = write_line_beat(0, x, 0, 1, bench::random_beat(), 16'h0001);
+        txn[w].not_before = start;
+        w = write_line_beat(1, x, 0, 1, bench::random_beat(), 16'h0002);
+        txn[w].not_before = start + gap;
+        w = write_line_beat(2, x, 1, 1, bench::random_beat(), 16'h0300);
+        txn[w].not_before = start;
+        w = write_line_beat(3, x, 1, 1, bench::random_beat(), 16'h0c00);
+        txn[w].not_before = start + gap;
+        wait_idle(2000);
+        for (int k = 0; k < 2; k++) begin
+          index = read_line_beat(k, x, k, 1);
+          txn[index].must_hit = 1'b1;
+        end
+        wait_idle(2000);
+      end
+    end
+
+    // Two ports dirty two ways of one set, then every way of the set is taken
+    bench::note("case two_way_dirty_evict");
+    for (int s = 0; s < 4; s++) begin
+      a = class_line(1, 8, 16 + s);
+      b = class_line(1, 9, 16 + s);
+      warm_lines(2, 1, a, 1);
+      warm_lines(3, 1, b, 1);
+      wait_idle(2000);
+      start = cycle + 4;
+      w = write_line_beat(0, a, 0, 1, bench::random_beat(), 16'hffff);
+      txn[w].not_before = start;
+      txn[w].must_hit = 1'b1;
+      w = write_line_beat(1, b, 0, 1, bench::random_beat(), 16'hffff);
+      txn[w].not_before = start + (s % 3);
+      txn[w].must_hit = 1'b1;
+      wait_idle(2000);
+      for (int k = 10; k < 40; k++) begin
+        if (model::memory_beat(model::beat_of(beat_address(a, 0))) == model::latest_beat(model::beat_of(beat_address(a, 0))) &&
+            model::memory_beat(model::beat_of(beat_address(b, 0))) == model::latest_beat(model::beat_of(beat_address(b, 0)))) begin
+          break;
+        end
+        index = read_line_beat(2, class_line(1, k, 16 + s), 0, 1);
+        wait_idle(3000);
+        tick(60);
+      end
+      if (model::memory_beat(model::beat_of(beat_address(a, 0))) != model::latest_beat(model::beat_of(beat_address(a, 0))) ||
+          model::memory_beat(model::beat_of(beat_address(b, 0))) != model::latest_beat(model::beat_of(beat_address(b, 0)))) begin
+        bench::fail($sformatf("dirty lines %h and %h of one set never reached memory", a, b));
+      end
+    end
+
+    // A store next to reads of the same line
+    bench::note("case store_beside_read");
+    for (int s = 0; s < 4; s++) begin
+      x = class_line(1, 44, s);
+      warm_lines(3, 1, x, 1);
+      wait_idle(2000);
+      start = cycle + 4;
+      w = write_line_beat(0, x, 0, 1, bench::random_beat(), 16'hffff);
+      txn[w].not_before = start;
+      r = read_line_beat(1, x, 1, 1);
+      txn[r].not_before = start + 1;
+      r = read_line_beat(2, x, 0, 1);
+      txn[r].not_before = start + 1;
+      r = read_line_beat(3, x, 0, 1);
+      txn[r].not_before = start + 2;
+      wait_idle(2000);
+      start = cycle + 4;
+      r = read_line_beat(1, x, 2, 1);
+      txn[r].not_before = start;
+      w = write_line_beat(0, x, 2, 1, bench::random_beat(), 16'h00ff);
+      txn[w].not_before = start + 1;
+      r = read_line_beat(2, x, 2, 1);
+      txn[r].not_before = start + 2;
+      wait_idle(2000);
+    end
+
+    // An overwrite with fewer ones reads back exactly
+    bench::note("case model_overwrite");
+    x = class_line(1, 50, 0);
+    warm_lines(0, 1, x, 1);
+    wait_idle(2000);
+    w = write_line_beat(0, x, 0, 1, '1, 16'hffff);
+    wait_idle(2000);
+    w = write_line_beat(0, x, 0, 1, 128'h0102_0408_1020_4080_0000_0000_0000_0001, 16'hffff);
+    wait_idle(2000);
+    r = read_line_beat(1, x, 0, 1);
+    txn[r].must_hit = 1'b1;
+  endtask
+
+  // LATENCY AND RESPONSE QUEUE
+  task automatic test_latency();
+    int     index;
+    int     latency;
+    int     first;
+    longint start;
+    longint first_accept;
+    longint accepted_before [NUM_PORTS];
+    real    rate;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      warm_lines(p, p, page_line(p, 0), 64);
+    end
+    wait_idle(8000);
+
+    // One request at a time
+    bench::note("case hit_latency");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 3; n++) begin
+        index = stream_read(p, 4 * n + p, 1'b1);
+        wait_txn(index, 500);
+        latency = int'(txn[index].response_cycle - txn[index].accept_cycle);
+        $display("NOTE hit latency on port %0d: %0d cycles", p, latency);
+        if (latency > 13) begin
+          bench::fail($sformatf("hit latency %0d cycles on port %0d, above 13", latency, p));
+        end
+      end
+    end
+
+    // One port alone at one beat a cycle
+    bench::note("case one_port_rate");
+    first = -1;
+    for (int n = 0; n < 1000; n++) begin
+      index = stream_read(0, n, 1'b1);
+      if (n == 0) begin
+        first = index;
+      end
+    end
+    wait_idle(4000);
+    first_accept = txn[first].accept_cycle;
+    rate = 999.0 / real'(txn[index].accept_cycle - first_accept);
+    $display("NOTE one port alone: %0.3f beats a cycle", rate);
+    if (rate < 0.99) begin
+      bench::fail($sformatf("one port alone reached %0.3f beats a cycle, not one", rate));
+    end
+
+    // Port 0 stalled: it holds exactly 13, the others keep their rate
+    bench::note("case rsp_stall_one_port");
+    rsp_hold[0] = 1'b1;
+    for (int n = 0; n < 60; n++) begin
+      void'(stream_read(0, n, 1'b1));
+    end
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 1200; n++) begin
+        void'(stream_read(p, n, 1'b1));
+      end
+    end
+    tick(100);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      accepted_before[p] = accepted[p];
+    end
+    start = cycle;
+    tick(800);
+    if (g_port[0].u_requester.in_flight != RSP_QUEUE_DEPTH) begin
+      bench::fail($sformatf("stalled port holds %0d requests, not %0d", g_port[0].u_requester.in_flight,
+                     RSP_QUEUE_DEPTH));
+    end
+    if (accepted[0] != accepted_before[0]) begin
+      bench::fail("stalled port kept taking requests");
+    end
+    for (int p = 1; p < NUM_PORTS; p++) begin
+      rate = real'(accepted[p] - accepted_before[p]) / real'(cycle - start);
+      $display("NOTE port %0d beside a stalled port: %0.3f beats a cycle", p, rate);
+      if (rate < 0.95) begin
+        bench::fail($sformatf("port %0d slowed to %0.3f beats a cycle beside a stalled port", p, rate));
+      end
+    end
+    rsp_hold[0] = 1'b0;
+    wait_idle(8000);
+
+    // Random response back-pressure on every port
+    bench::note("case rsp_random_stall");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rsp_ready_percent[p] = 35 + 20 * p;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int n = 0; n < 800; n++) begin
+        if (bench::random_percent(30)) begin
+          index = write_line_beat(p, page_line(p, bench::random_below(64)), bench::random_below(4), p, bench::random_beat(),
+                                  16'(bench::random_next()));
+        end else begin
+          index = read_line_beat(p, page_line(p, bench::random_below(64)), bench::random_below(4), p);
+        end
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    wait_idle(20000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rsp_ready_percent[p] = 100;
+    end
+  endtask
+
+  // REMAP AND MIGRATION
+  task automatic test_remap();
+    bit            walking;
+    bit            taken;
+    logic [31:0]   status;
+    line_address_t x;
+    line_address_t y;
+    int            miss;
+    int            index;
+    int            misses [8];
+    logic [127:0]  old_data;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      warm_lines(p, p, class_line(p, 0, 0), 32);
+    end
+    wait_idle(8000);
+
+    // Class 1 moves under traffic of every class
+    bench::note("case remap_live_traffic and commit_during_migration");
+    walking = 1'b1;
+    fork
+      begin
+        tick(200);
+        remap(1, 8'd128, 4'd5);
+        commit(5, 1, taken);
+        commit(1, 1, taken);
+        reg_read(REG_STATUS, 0, status);
+        if (status[0] && status[3:1] != 3'd1) begin
+          bench::fail($sformatf("STATUS %h names class %0d as migrating, not 1", status, status[3:1]));
+        end
+        wait_walk(40000);
+        walking = 1'b0;
+      end
+      begin
+        while (walking) begin
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            while (port_queue[p].size() < 16) begin
+              if (bench::random_percent(30)) begin
+                index = write_line_beat(p, class_line(p, 0, bench::random_below(32)), bench::random_below(4), p,
+                                        bench::random_beat(), 16'(bench::random_next()));
+              end else begin
+                index = read_line_beat(p, class_line(p, 0, bench::random_below(32)), bench::random_below(4), p);
+              end
+              txn[index].must_hit = 1'b1;
+            end
+          end
+          @(posedge clk_cache);
+        end
+      end
+    join
+    wait_idle(8000);
+    commit(1, 0, taken);
+    wait_walk(20000);
+    check_class(1);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 32; k++) begin
+        index = read_line_beat(p, class_line(p, 0, k), k % 4, p);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    wait_idle(8000);
+
+    // Entries that must be refused
+    bench::note("case commit_invalid_entry");
+    set_shadow(6, 8'd200, 4'd5);
+    commit(6, 1, taken);
+    set_shadow(6, 8'd192, 4'd1);
+    commit(6, 1, taken);
+    set_shadow(6, 8'd0, 4'd9);
+    commit(6, 1, taken);
+    set_shadow(6, 8'd192, 4'd5);
+
+    // Grow class 3 into the sets that class 2 leaves, then shrink it back
+    bench::note("case remap_grow");
+    remap(2, 8'd160, 4'd5);
+    wait_walk(40000);
+    warm_lines(3, 3, class_line(3, 0, 32), 32);
+    wait_idle(8000);
+    walking = 1'b1;
+    fork
+      begin
+        tick(100);
+        remap(3, 8'd64, 4'd6);
+        wait_walk(40000);
+        walking = 1'b0;
+      end
+      begin
+        while (walking) begin
+          while (port_queue[3].size() < 16) begin
+            index = read_line_beat(3, class_line(3, 0, 32 + bench::random_below(32)), bench::random_below(4), 3);
+            txn[index].must_hit = 1'b1;
+          end
+          while (port_queue[0].size() < 16) begin
+            index = read_line_beat(0, class_line(3, 0, bench::random_below(32)), bench::random_below(4), 3);
+            txn[index].must_hit = 1'b1;
+          end
+          @(posedge clk_cache);
+        end
+      end
+    join
+    wait_idle(8000);
+
+    // Fill four sets to their eight ways, so that the shrink finds no room for the lines that move
+    bench::note("case remap_shrink");
+    for (int k = 1; k < 8; k++) begin
+      warm_lines(1, 3, class_line(3, k, 32), 4);
+    end
+    for (int j = 0; j < 4; j++) begin
+      index = write_line_beat(2, class_line(3, 0, j), 0, 3, bench::random_beat(), 16'hffff);
+    end
+    wait_idle(8000);
+    walking = 1'b1;
+    fork
+      begin
+        tick(100);
+        remap(3, 8'd96, 4'd5);
+        wait_walk(40000);
+        walking = 1'b0;
+      end
+      begin
+        while (walking) begin
+          while (port_queue[3].size() < 16) begin
+            index = read_line_beat(3, class_line(3, 0, 32 + bench::random_below(32)), bench::random_below(4), 3);
+            txn[index].must_hit = 1'b1;
+          end
+          @(posedge clk_cache);
+        end
+      end
+    join
+    wait_idle(8000);
+    sweep_lines(0, 3, 0, 64, 1);
+    sweep_lines(1, 3, 32, 4, 8);
+    wait_idle(8000);
+
+    // A miss whose FILL comes after the walker has passed its set
+    bench::note("case fill_after_walk");
+    retry_limit = 300;
+    x = class_line(0, 5, 1);
+    miss = read_line_beat(0, x, 0, 0);
+    txn[miss].defer_fill = 1'b1;
+    txn[miss].must_miss = 1'b1;
+    wait_idle(2000);
+    remap(0, 8'd192, 4'd5);
+    wait_walk(40000);
+    // The late FILL carries inverted data, so a reservation that the walk failed to cancel
+    // shows as a wrong line once class 0 is moved back onto those sets.
+    index = send_fill_beats(miss, 0, 1, 2, 3, ~model::memory_line(x));
+    wait_idle(2000);
+    for (int j = 0; j < 8; j++) begin
+      misses[j] = read_line_beat(0, class_line(0, 6, 1 + 4 * j), 0, 0);
+      txn[misses[j]].defer_fill = 1'b1;
+      txn[misses[j]].must_miss = 1'b1;
+    end
+    wait_idle(8000);
+    for (int j = 0; j < 8; j++) begin
+      if (txn[misses[j]].status != ST_MISS) begin
+        bench::fail($sformatf("miss %0d of eight after the walk ended with status %0d", j, txn[misses[j]].status));
+      end
+    end
+    for (int j = 0; j < 8; j++) begin
+      index = send_fill_beats(misses[j], 3, 2, 1, 0, model::memory_line(class_line(0, 6, 1 + 4 * j)));
+    end
+    wait_idle(4000);
+    for (int j = 0; j < 8; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        index = read_line_beat(1, class_line(0, 6, 1 + 4 * j), k, 0);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    remap(0, 8'd0, 4'd5);
+    wait_walk(40000);
+    for (int k = 0; k < 4; k++) begin
+      index = read_line_beat(2, x, k, 0);
+    end
+    wait_idle(4000);
+    retry_limit = 4000;
+
+    // One line under two classes: each class keeps its own copy
+    bench::note("case two_class_line");
+    y = class_line(2, 30, 5);
+    warm_lines(2, 2, y, 1);
+    wait_idle(2000);
+    index = read_line_beat(3, y, 0, 7);
+    txn[index].unchecked = 1'b1;
+    wait_idle(2000);
+    old_data = model::latest_beat(model::beat_of(beat_address(y, 0)));
+    index = write_line_beat(2, y, 0, 2, bench::random_beat(), 16'hffff);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+    index = read_line_beat(3, y, 0, 7);
+    txn[index].unchecked = 1'b1;
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+    if (txn[index].rdata != old_data) begin
+      bench::fail($sformatf("class 7 copy of a class 2 line reads %h, its own copy holds %h", txn[index].rdata, old_data));
+    end
+    index = read_line_beat(2, y, 0, 2);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+  endtask
+
+  // FILLS
+  task automatic test_fill();
+    line_address_t x;
+    line_address_t z;
+    int            miss;
+    int            second;
+    int            index;
+    int            fill;
+    int            orders [3][4];
+    longint        start;
+    longint        fill_retries_before;
+    longint        total_fill_retries;
+
+    // Beats of a line arrive in any order, and the line is complete only with all four
+    bench::note("case fill_any_order");
+    orders = '{'{1, 2, 3, 0}, '{3, 1, 0, 2}, '{2, 3, 1, 0}};
+    for (int s = 0; s < 4; s++) begin
+      for (int v = 0; v < 3; v++) begin
+        logic [511:0] data;
+        x = class_line(1, v, s);
+        miss = read_line_beat(0, x, 0, 1);
+        txn[miss].defer_fill = 1'b1;
+        txn[miss].must_miss = 1'b1;
+        wait_idle(2000);
+        data = model::memory_line(x);
+        for (int k = 0; k < 3; k++) begin
+          fill = bench::fill_beat(0, beat_address(x, orders[v][k]), 3'd1, txn[miss].id, data[128*orders[v][k] +: 128]);
+          txn[fill].parent = miss;
+          bench::submit(fill);
+        end
+        wait_idle(2000);
+        index = raw_txn(1, OP_READ, x, orders[v][0], 1, '0, '0);
+        wait_idle(2000);
+        if (txn[index].status != ST_RETRY) begin
+          bench::fail($sformatf("read of a line with three of four FILL beats answered %0d, not RETRY", txn[index].status));
+        end
+        fill = bench::fill_beat(0, beat_address(x, orders[v][3]), 3'd1, txn[miss].id, data[128*orders[v][3] +: 128]);
+        txn[fill].parent = miss;
+        bench::submit(fill);
+        wait_idle(2000);
+        for (int k = 0; k < 4; k++) begin
+          index = read_line_beat(1, x, k, 1);
+          txn[index].must_hit = 1'b1;
+        end
+        wait_idle(2000);
+      end
+    end
+
+    // FILL beats among partial stores to the same set
+    bench::note("case fill_store_conflict");
+    fill_retries_before = fill_retries[0];
+    for (int s = 0; s < 4; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        warm_lines(1, 1, class_line(1, 20 + j, 8 + s), 1);
+      end
+      wait_idle(2000);
+      for (int trial = 0; trial < 4; trial++) begin
+        x = class_line(1, 10 + trial, 8 + s);
+        miss = read_line_beat(0, x, 0, 1);
+        txn[miss].defer_fill = 1'b1;
+        wait_idle(2000);
+        start = cycle + 4;
+        for (int k = 0; k < 4; k++) begin
+          fill = bench::fill_beat(0, beat_address(x, k), 3'd1, txn[miss].id, model::memory_beat(model::beat_of(beat_address(x, k))));
+          txn[fill].parent = miss;
+          txn[fill].not_before = start;
+          bench::submit(fill);
+        end
+        for (int j = 0; j < 4; j++) begin
+          index = write_line_beat(1 + (j % 3), class_line(1, 20 + j, 8 + s), (j + trial) % 4, 1, bench::random_beat(),
+                                  16'h00f0);
+          txn[index].not_before = start + (trial % 3) + j / 3;
+        end
+        wait_idle(3000);
+        for (int k = 0; k < 4; k++) begin
+          index = read_line_beat(2, x, k, 1);
+          txn[index].must_hit = 1'b1;
+        end
+        wait_idle(2000);
+      end
+    end
+    bench::note($sformatf("FILL beats refused beside partial stores: %0d", fill_retries[0] - fill_retries_before));
+
+    // Victim read and written between MISS and FILL, clean and dirty
+    bench::note("case victim_access");
+    for (int dirty = 0; dirty < 2; dirty++) begin
+      for (int s = 0; s < 4; s++) begin
+        logic [511:0] data;
+        for (int j = 0; j < 8; j++) begin
+          warm_lines(1, 2, class_line(2, j + 10 * dirty, 8 + s), 1);
+        end
+        wait_idle(4000);
+        if (dirty == 1) begin
+          for (int j = 0; j < 8; j++) begin
+            index = write_line_beat(2, class_line(2, j + 10 * dirty, 8 + s), 1, 2, bench::random_beat(), 16'hffff);
+          end
+          wait_idle(2000);
+        end
+        x = class_line(2, 9 + 10 * dirty, 8 + s);
+        miss = read_line_beat(0, x, 0, 2);
+        txn[miss].defer_fill = 1'b1;
+        txn[miss].must_miss = 1'b1;
+        wait_idle(2000);
+        data = model::memory_line(x);
+        for (int k = 0; k < 2; k++) begin
+          fill = bench::fill_beat(0, beat_address(x, k), 3'd2, txn[miss].id, data[128*k +: 128]);
+          txn[fill].parent = miss;
+          bench::submit(fill);
+        end
+        for (int j = 0; j < 8; j++) begin
+          void'(read_line_beat(1, class_line(2, j + 10 * dirty, 8 + s), 0, 2));
+          void'(read_line_beat(2, class_line(2, j + 10 * dirty, 8 + s), 2, 2));
+          void'(write_line_beat(3, class_line(2, j + 10 * dirty, 8 + s), 3, 2, bench::random_beat(), 16'hffff));
+        end
+        for (int k = 2; k < 4; k++) begin
+          fill = bench::fill_beat(0, beat_address(x, k), 3'd2, txn[miss].id, data[128*k +: 128]);
+          txn[fill].parent = miss;
+          bench::submit(fill);
+        end
+        wait_idle(8000);
+        for (int k = 0; k < 4; k++) begin
+          void'(read_line_beat(1, x, k, 2));
+        end
+        sweep_lines(2, 2, 8 + s, 1, 8 + 10 * dirty);
+        wait_idle(8000);
+      end
+    end
+
+    // FILL beats refused while the dirty victim waits, memory port stalled
+    bench::note("case fill_before_readout");
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 8; j++) begin
+        warm_lines(1, 3, class_line(3, j, 2 + 4 * q), 1);
+      end
+    end
+    wait_idle(8000);
+    for (int q = 0; q < 4; q++) begin
+      for (int j = 0; j < 8; j++) begin
+        void'(write_line_beat(2, class_line(3, j, 2 + 4 * q), j % 4, 3, bench::random_beat(), 16'hffff));
+      end
+    end
+    wait_idle(8000);
+    axi_stall = 1'b1;
+    fill_retries_before = fill_retries[0];
+    for (int n = 0; n < 12; n++) begin
+      void'(read_line_beat(0, class_line(3, 8 + n / 4, 2 + 4 * (n % 4)), 0, 3));
+    end
+    tick(700);
+    total_fill_retries = fill_retries[0] - fill_retries_before;
+    bench::note($sformatf("FILL beats refused with the memory port stalled: %0d", total_fill_retries));
+    if (total_fill_retries == 0) begin
+      bench::fail("no FILL beat was refused while dirty victims waited for readout");
+    end
+    axi_stall = 1'b0;
+    wait_idle(20000);
+    sweep_lines(1, 3, 2, 13, 10);
+    wait_idle(20000);
+
+    // A late FILL of a cancelled miss against a newer reservation of the same line
+    bench::note("case late_fill_new_reservation");
+    retry_limit = 300;
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [511:0] garbage;
+      z = class_line(0, 3 + variant, 2 + variant);
+      miss = read_line_beat(0, z, 0, 0);
+      txn[miss].defer_fill = 1'b1;
+      txn[miss].must_miss = 1'b1;
+      wait_idle(2000);
+      remap(0, variant == 0 ? 8'd128 : 8'd0, 4'd5);
+      wait_walk(40000);
+      second = read_line_beat(variant == 0 ? 1 : 0, z, 1, 0);
+      txn[second].defer_fill = 1'b1;
+      txn[second].must_miss = 1'b1;
+      wait_idle(2000);
+      if (txn[second].status != ST_MISS) begin
+        bench::fail($sformatf("second miss on line %h ended with status %0d", z, txn[second].status));
+      end
+      garbage = ~model::memory_line(z);
+      index = send_fill_beats(miss, 0, 1, 2, 3, garbage);
+      wait_idle(2000);
+      index = send_fill_beats(second, 2, 0, 3, 1, model::memory_line(z));
+      wait_idle(2000);
+      for (int k = 0; k < 4; k++) begin
+        index = read_line_beat(2, z, k, 0);
+        txn[index].must_hit = 1'b1;
+      end
+      wait_idle(2000);
+    end
+    retry_limit = 4000;
+  endtask
+
+  // ECC
+  function automatic logic [31:0] inject_word(int slice, bit tag, bit double);
+    return {28'h0, double, tag, 2'(slice)};
+  endfunction
+
+  task automatic test_ecc();
+    line_address_t x;
+    line_address_t neighbour;
+    int            index;
+    bit            error;
+    int            value;
+    logic [127:0]  data;
+
+    check_counters();
+
+    // Single data error: corrected and counted
+    bench::note("case data_error_single");
+    x = class_line(1, 0, 0);
+    warm_lines(0, 1, x, 1);
+    wait_idle(2000);
+    reg_write(REG_INJECT, inject_word(0, 1'b0, 1'b0), 0, error);
+    index = write_line_beat(0, x, 1, 1, bench::random_beat(), 16'hffff);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+    index = read_line_beat(0, x, 1, 1);
+    txn[index].must_hit = 1'b1;
+    txn[index].no_retry = 1'b1;
+    wait_idle(2000);
+    counter_low[0] = 1;
+    counter_high[0] = 1;
+    check_counters();
+    index = write_line_beat(0, x, 1, 1, bench::random_beat(), 16'hffff);
+    wait_idle(2000);
+
+    // Double data error: ERROR, counted, then overwritten
+    bench::note("case data_error_double");
+    x = class_line(1, 0, 1);
+    warm_lines(0, 1, x, 1);
+    wait_idle(2000);
+    reg_write(REG_INJECT, inject_word(1, 1'b0, 1'b1), 0, error);
+    index = write_line_beat(0, x, 2, 1, bench::random_beat(), 16'hffff);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+    index = raw_txn(0, OP_READ, x, 2, 1, '0, '0);
+    txn[index].error_ok = 1'b1;
+    wait_idle(2000);
+    if (txn[index].status != ST_ERROR) begin
+      bench::fail($sformatf("read of a beat with two flipped bits answered %0d, not ERROR", txn[index].status));
+    end
+    counter_low[1] = 1;
+    counter_high[1] = 1;
+    check_counters();
+    index = write_line_beat(0, x, 2, 1, bench::random_beat(), 16'hffff);
+    wait_idle(2000);
+    index = read_line_beat(0, x, 2, 1);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+
+    // Single tag error: RETRY, rewritten, counted
+    bench::note("case tag_error_single");
+    x = class_line(1, 0, 2);
+    warm_lines(0, 1, x, 1);
+    wait_idle(2000);
+    reg_write(REG_INJECT, inject_word(2, 1'b1, 1'b0), 0, error);
+    index = write_line_beat(0, x, 0, 1, bench::random_beat(), 16'hffff);
+    wait_idle(2000);
+    for (int k = 0; k < 4; k++) begin
+      index = read_line_beat(0, x, k, 1);
+      txn[index].must_hit = 1'b1;
+    end
+    wait_idle(2000);
+    counter_low[2] = 1;
+    counter_high[2] = 4;
+    check_counters();
+
+    // Double tag error: the way is broken, ERROR within a bounded number of retries
+    bench::note("case tag_error_double");
+    retry_limit = 50;
+    x = class_line(1, 0, 3);
+    neighbour = class_line(1, 1, 3);
+    warm_lines(0, 1, x, 1);
+    warm_lines(0, 1, neighbour, 1);
+    wait_idle(2000);
+    reg_write(REG_INJECT, inject_word(3, 1'b1, 1'b1), 0, error);
+    data = model::latest_beat(model::beat_of(beat_address(x, 0)));
+    index = write_line_beat(0, x, 0, 1, data, 16'hffff);
+    wait_idle(2000);
+    index = read_line_beat(0, x, 0, 1);
+    txn[index].error_ok = 1'b1;
+    wait_idle(4000);
+    if (txn[index].status != ST_ERROR) begin
+      bench::fail($sformatf("read of a line in a broken way answered %0d, not ERROR", txn[index].status));
+    end
+    index = read_line_beat(1, neighbour, 1, 1);
+    txn[index].must_hit = 1'b1;
+    wait_idle(2000);
+    index = read_line_beat(1, class_line(1, 2, 3), 0, 1);
+    txn[index].error_ok = 1'b1;
+    wait_idle(4000);
+    if (txn[index].status != ST_ERROR) begin
+      bench::fail($sformatf("miss in a set with a broken way answered %0d, not ERROR", txn[index].status));
+    end
+    counter_low[3] = 1;
+    counter_high[3] = 2;
+    counter_low[4] = 2;
+    counter_high[4] = 120;
+    check_counters();
+    retry_limit = 4000;
+
+    // A walk across the set with the broken way completes and counts the skip
+    bench::note("case walk_broken_way and clear_broken");
+    remap(1, 8'd160, 4'd5);
+    wait_walk(40000);
+    counter_low[5] = 1;
+    counter_high[5] = 2;
+    check_counters();
+    reg_write(REG_CLEAR_BROKEN, 32'h1, 0, error);
+    remap(1, 8'd32, 4'd5);
+    wait_walk(40000);
+    for (int k = 0; k < 4; k++) begin
+      index = read_line_beat(2, class_line(1, 2 + k, 3), k, 1);
+    end
+    index = read_line_beat(2, neighbour, 0, 1);
+    wait_idle(4000);
+
+    // Error response on a writeback: counted, and the line's data is lost
+    bench::note("case axi_error_response");
+    x = class_line(2, 0, 5);
+    warm_lines(0, 2, x, 1);
+    wait_idle(2000);
+    index = write_line_beat(0, x, 0, 2, bench::random_beat(), 16'hffff);
+    wait_idle(2000);
+    slverr_next = 1;
+    for (int k = 1; k < 30 && axi_slverr == 0; k++) begin
+      index = read_line_beat(0, class_line(2, k, 5), 0, 2);
+      wait_idle(2000);
+      tick(40);
+    end
+    if (axi_slverr == 0) begin
+      bench::fail("no writeback reached the memory port to carry an error response");
+    end
+    slverr_next = 0;
+    counter_low[6] = 1;
+    counter_high[6] = 1;
+    index = read_line_beat(1, x, 0, 2);
+    wait_idle(2000);
+  endtask
+
+  // RESETS
+  localparam logic [7:0] ENTRY_A_BASE = 8'd224;
+  localparam logic [3:0] ENTRY_A_LOG2 = 4'd5;
+  localparam logic [7:0] ENTRY_B_BASE = 8'd240;
+  localparam logic [3:0] ENTRY_B_LOG2 = 4'd4;
+
+  task automatic pool_traffic(int count);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      random_traffic(p, p, count, 0, 16, 3, 40, 30);
+    end
+  endtask
+
+  // Every line of the pool must miss once after a cache reset.
+  task automatic pool_must_miss();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 16; s++) begin
+          int index;
+          index = read_line_beat(p, class_line(p, k, s), 0, p);
+          txn[index].must_miss = 1'b1;
+        end
+      end
+    end
+    wait_idle(8000);
+  endtask
+
+  task automatic expect_idle_table();
+    logic [31:0] status;
+    reg_read(REG_STATUS, 0, status);
+    if (status[0]) begin
+      bench::fail($sformatf("STATUS %h shows a migration that no commit started", status));
+    end
+    if (!status[4]) begin
+      bench::fail($sformatf("STATUS %h shows the ports closed", status));
+    end
+  endtask
+
+  task automatic test_reset();
+    int          index;
+    bit          error;
+    bit          abandoned;
+    bit          taken;
+    logic [31:0] data;
+    longint      accepted_before [NUM_PORTS];
+    int          span;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic [31:0] active_word;
+
+    awready_percent = 60;
+    wready_percent  = 70;
+    bdelay_max      = 20;
+    pool_traffic(300);
+    wait_idle(8000);
+
+    // Cache reset alone in mid-traffic, with the register bus used during it
+    bench::note("case reset_cache_alone and access_after_cache_reset");
+    for (int trial = 0; trial < 2; trial++) begin
+      pool_traffic(500);
+      fork
+        begin
+          tick(200 + bench::random_below(300));
+          pulse_cache_reset(CACHE_RESET_CYCLES);
+        end
+        begin
+          // The fabric side sees the cache reset through a synchronizer, so the first access waits
+          // four fabric cycles.
+          wait (rst_cache_n == 1'b0);
+          repeat (4) @(posedge clk_fabric);
+          reg_read(REG_STATUS, 1, data);
+          reg_read(REG_CLASS, 0, data);
+          if (data[11:0] != model::entry_word(shadow_base[0], shadow_log2[0])) begin
+            bench::fail($sformatf("CLASS_0 reads %h during cache reset", data));
+          end
+          reg_write(REG_COMMIT, 32'h0, 1, error);
+        end
+      join
+      wait_open(4000);
+      pool_must_miss();
+      expect_idle_table();
+      check_table();
+    end
+
+    // Fabric reset alone in mid-traffic, with a transfer abandoned and one in the first cycle after
+    bench::note("case reset_fabric_alone");
+    pool_traffic(400);
+    tick(100);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      accepted_before[p] = accepted[p];
+    end
+    // A transfer queued during the reset goes out in the first cycle after rst_fabric_n rises. It
+    // must either take effect with OKAY or be refused with ERROR, never be lost silently.
+    for (int round = 0; round < 2; round++) begin
+      logic [31:0] written;
+      written = model::entry_word(8'd96, 4'd4);
+      index = bench::ahb_submit(1'b0, REG_STATUS, '0);
+      fork
+        pulse_fabric_reset(FABRIC_RESET_CYCLES);
+        begin
+          #(fabric_period * 2.0);
+          index = bench::ahb_submit(round == 1, REG_CLASS + 12'(4 * (round + 1)), written);
+        end
+      join
+      while (!ahb_cmd[index].done) begin
+        @(posedge clk_fabric);
+      end
+      if (ahb_cmd[index].abandoned) begin
+        bench::fail("access in the first cycle after a fabric reset was abandoned");
+      end else if (round == 0 && !ahb_cmd[index].error &&
+                   ahb_cmd[index].rdata[11:0] != model::entry_word(RESET_BASE_STEP, RESET_LOG2)) begin
+        bench::fail($sformatf("read in the first cycle after a fabric reset returned %h with OKAY",
+                              ahb_cmd[index].rdata));
+      end else if (round == 1) begin
+        reg_read(REG_CLASS + 12'h8, 0, data);
+        if (!ahb_cmd[index].error && data[11:0] != written[11:0]) begin
+          bench::fail($sformatf("write in the first cycle after a fabric reset answered OKAY but CLASS_2 reads %h",
+                                data));
+        end else if (ahb_cmd[index].error && data[11:0] != model::entry_word(shadow_base[2], shadow_log2[2])) begin
+          bench::fail($sformatf("write in the first cycle after a fabric reset answered ERROR but CLASS_2 reads %h",
+                                data));
+        end
+        shadow_base[2] = data[7:0];
+        shadow_log2[2] = data[11:8];
+      end
+      if (ahb_cmd[index].error) begin
+        bench::note("access in the first cycle after the fabric reset was refused with ERROR");
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (accepted[p] == accepted_before[p]) begin
+        bench::fail($sformatf("port %0d stopped during a fabric reset alone", p));
+      end
+    end
+    wait_idle(8000);
+    check_table();
+    set_shadow(2, RESET_BASE_STEP * 8'd2, RESET_LOG2);
+    check_class(2);
+
+    // Both resets at their minimum length, in either order and overlapping
+    bench::note("case reset_both_minimum");
+    for (int trial = 0; trial < 4; trial++) begin
+      pool_traffic(100);
+      tick(bench::random_below(200));
+      fork
+        begin
+          tick(trial < 2 ? 0 : bench::random_below(40));
+          pulse_cache_reset(CACHE_RESET_CYCLES);
+        end
+        begin
+          tick(trial < 2 ? bench::random_below(40) : 0);
+          pulse_fabric_reset(FABRIC_RESET_CYCLES);
+        end
+      join
+      wait_open(4000);
+      expect_idle_table();
+      check_table();
+    end
+
+    // A cache reset inside a long fabric reset: the ports wait for the table copy
+    bench::note("case reset_copy_waits");
+    pool_traffic(100);
+    tick(50);
+    rst_fabric_n = 1'b0;
+    model::table_reset_shadow();
+    tick(10);
+    pulse_cache_reset(CACHE_RESET_CYCLES);
+    ports_must_stay_closed = 1'b1;
+    tick(150);
+    ports_must_stay_closed = 1'b0;
+    rst_fabric_n = 1'b1;
+    settle_fabric();
+    wait_open(4000);
+    expect_idle_table();
+    check_table();
+    pool_must_miss();
+
+    // Odd and even commit counts, then each reset alone with no commit in flight
+    bench::note("case reset_commit_parity");
+    for (int commits = 1; commits <= 2; commits++) begin
+      for (int n = 0; n < commits; n++) begin
+        if (active_base[7] == ENTRY_A_BASE) begin
+          remap(7, ENTRY_B_BASE, ENTRY_B_LOG2);
+        end else begin
+          remap(7, ENTRY_A_BASE, ENTRY_A_LOG2);
+        end
+        wait_walk(20000);
+      end
+      pulse_fabric_reset(FABRIC_RESET_CYCLES);
+      tick(100);
+      expect_idle_table();
+      check_class(7);
+      set_shadow(7, active_base[7], active_log2[7]);
+      pulse_cache_reset(CACHE_RESET_CYCLES);
+      wait_open(4000);
+      expect_idle_table();
+      check_table();
+    end
+
+    // A reset in each cycle of a commit handshake
+    bench::note("case reset_handshake_cycles");
+    set_shadow(7, ENTRY_B_BASE, ENTRY_B_LOG2);
+    index = bench::ahb_submit(1'b1, REG_COMMIT, 32'h7);
+    while (!ahb_cmd[index].done) begin
+      @(posedge clk_fabric);
+    end
+    if (ahb_cmd[index].error) begin
+      bench::fail("commit of class 7 refused");
+    end else begin
+      active_base[7] = ENTRY_B_BASE;
+      active_log2[7] = ENTRY_B_LOG2;
+    end
+    wait_walk(20000);
+    span = int'(real'(ahb_cmd[index].wait_states + 4) * fabric_period / cache_period) + 1;
+    if (span > 40) begin
+      span = 40;
+    end
+    bench::note($sformatf("commit took %0d wait states, reset swept over %0d cache cycles", ahb_cmd[index].wait_states,
+                   span));
+    for (int offset = 0; offset < span; offset++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        old_word = model::entry_word(active_base[7], active_log2[7]);
+        if (active_base[7] == ENTRY_A_BASE) begin
+          set_shadow(7, ENTRY_B_BASE, ENTRY_B_LOG2);
+        end else begin
+          set_shadow(7, ENTRY_A_BASE, ENTRY_A_LOG2);
+        end
+        new_word = model::entry_word(shadow_base[7], shadow_log2[7]);
+        index = bench::ahb_submit(1'b1, REG_COMMIT, 32'h7);
+        while (!(ahb_htrans == 2'b10 && ahb_haddr == REG_COMMIT)) begin
+          @(posedge clk_fabric);
+        end
+        @(posedge clk_fabric);
+        #(cache_period * real'(offset) + 0.05);
+        if (kind == 0) begin
+          rst_cache_n = 1'b0;
+          #(cache_period * real'(CACHE_RESET_CYCLES));
+          rst_cache_n = 1'b1;
+          model::cache_reset();
+          counters_cleared();
+        end else begin
+          rst_fabric_n = 1'b0;
+          model::table_reset_shadow();
+          #(fabric_period * real'(FABRIC_RESET_CYCLES));
+          rst_fabric_n = 1'b1;
+          settle_fabric();
+        end
+        while (!ahb_cmd[index].done) begin
+          @(posedge clk_fabric);
+        end
+        wait_open(4000);
+        reg_read(REG_ACTIVE + 12'h1c, 0, active_word);
+        if (kind == 0) begin
+          if (active_word[11:0] != new_word[11:0]) begin
+            bench::fail($sformatf("cache reset at offset %0d: ACTIVE_7 %h, the shadow holds %h", offset, active_word,
+                           new_word));
+          end
+        end else if (active_word[11:0] != old_word[11:0] && active_word[11:0] != new_word[11:0]) begin
+          bench::fail($sformatf("fabric reset at offset %0d: ACTIVE_7 %h is neither %h nor %h", offset, active_word,
+                         old_word, new_word));
+        end
+        active_base[7] = active_word[7:0];
+        active_log2[7] = active_word[11:8];
+        wait_walk(20000);
+        if (kind == 1) begin
+          reg_expect(REG_CLASS + 12'h1c, model::entry_word(shadow_base[7], shadow_log2[7]), 32'h0fff);
+          set_shadow(7, active_base[7], active_log2[7]);
+        end
+      end
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      set_shadow(c, active_base[c], active_log2[c]);
+    end
+    check_table();
+    awready_percent = 100;
+    wready_percent  = 100;
+  endtask
+
+  // TEST MODE
+  task automatic test_scan();
+    line_address_t lines [8];
+    int            index;
+
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = class_line(k % 4, k, 3 * k);
+      warm_lines(k % 4, k % 4, lines[k], 1);
+    end
+    wait_idle(4000);
+    for (int k = 0; k < 8; k++) begin
+      index = write_line_beat(k % 4, lines[k], k % 4, k % 4, bench::random_beat(), 16'hffff);
+    end
+    wait_idle(4000);
+
+    // Shift, one capture, shift
+    // test_mode changes only with both resets asserted, because the clock muxes behind it are not
+    // glitch-free.
+    bench::note("case scan_shift_capture");
+    rst_cache_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    model::table_reset_shadow();
+    #(cache_period * 4.0);
+    test_clock_on = 1'b1;
+    test_mode = 1'b1;
+    #(test_period * 10.0);
+    rst_cache_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    scan_en = 1'b1;
+    #(test_period * 200.0);
+    scan_en = 1'b0;
+    #(test_period * 5.0);
+    scan_en = 1'b1;
+    #(test_period * 100.0);
+    scan_en = 1'b0;
+
+    // Back to functional operation through both resets
+    // The resets are asserted while test_mode is still high, so that no flop leaves test mode with
+    // shifted contents and is judged before a reset has acted on it.
+    bench::note("case scan_exit");
+    rst_cache_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    model::table_reset_shadow();
+    #(test_period * 10.0);
+    test_mode = 1'b0;
+    test_clock_on = 1'b0;
+    fork
+      begin
+        #(cache_period * (real'(CACHE_RESET_CYCLES) + 0.3));
+        rst_cache_n = 1'b1;
+      end
+      begin
+        #(fabric_period * (real'(FABRIC_RESET_CYCLES) + 0.3));
+        rst_fabric_n = 1'b1;
+      end
+    join
+    model::cache_reset();
+    counters_cleared();
+    wait_open(4000);
+    expect_idle_table();
+    check_table();
+    // A RETRY lets a later beat overtake, so the first access of each line is made alone.
+    for (int k = 0; k < 8; k++) begin
+      index = read_line_beat(k % 4, lines[k], 0, k % 4);
+      txn[index].must_miss = 1'b1;
+    end
+    wait_idle(4000);
+    for (int k = 0; k < 8; k++) begin
+      for (int b = 1; b < 4; b++) begin
+        index = read_line_beat(k % 4, lines[k], b, k % 4);
+      end
+    end
+    wait_idle(4000);
+    pool_traffic(400);
+    wait_idle(20000);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sweep_lines(p, p, 0, 16, 3);
+    end
+  endtask
+
+  // RANDOM TRAFFIC
+  task automatic test_random();
+    bit traffic_done;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rsp_ready_percent[p] = 60 + bench::random_below(41);
+    end
+    awready_percent = 50;
+    wready_percent  = 70;
+    bdelay_max      = 20;
+    traffic_done    = 1'b0;
+    fork
+      begin
+        for (int n = 0; n < 1400; n++) begin
+          for (int p = 0; p < NUM_PORTS; p++) begin
+            int            c;
+            int            index;
+            line_address_t line;
+            c = bench::random_below(4);
+            line = class_line(c, bench::random_below(10), bench::random_below(12));
+            if (bench::random_percent(2)) begin
+              index = bench::new_txn(p, 3'(3 + bench::random_below(5)), beat_address(line, bench::random_below(4)), 3'(c));
+              bench::submit(index);
+            end else if (bench::random_percent(40)) begin
+              index = write_line_beat(p, line, bench::random_below(4), c, bench::random_beat(),
+                                      bench::random_percent(40) ? 16'(bench::random_next()) : 16'hffff);
+            end else begin
+              index = read_line_beat(p, line, bench::random_below(4), c);
+            end
+            txn[index].random_fill = 1'b1;
+          end
+          if (n % 64 == 63) begin
+            tick(40);
+          end
+        end
+        wait_idle(60000);
+        traffic_done = 1'b1;
+      end
+      begin
+        for (int m = 0; m < 2; m++) begin
+          int c;
+          tick(1500);
+          c = bench::random_below(4);
+          if (active_base[c] == RESET_BASE_STEP * 8'(c)) begin
+            remap(c, 8'd128 + RESET_BASE_STEP * 8'(c), 4'd5);
+          end else begin
+            remap(c, RESET_BASE_STEP * 8'(c), 4'd5);
+          end
+          wait_walk(40000);
+        end
+      end
+    join
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rsp_ready_percent[p] = 100;
+    end
+    for (int c = 0; c < 4; c++) begin
+      sweep_lines(c, c, 0, 12, 10);
+    end
+  endtask
