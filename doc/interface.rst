@@ -608,6 +608,12 @@ reset.
      - cache registers answer ERROR. Fabric registers work.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, transfers ignored
 
+After ``rst_fabric_n`` rises, the AHB-Lite port stays in reset for two ``clk_fabric`` rising
+edges and holds ``ahb_hreadyout`` low between the first and the second, so a transfer that the
+manager starts in the first cycle after the release waits one cycle and is then carried out.
+This assumes that the manager is reset by ``rst_fabric_n`` as well and that the release meets
+the recovery time at ``clk_fabric``, so that the manager and the port see it at the same edge.
+
 Cache reset alone
 -----------------
 

@@ -377,6 +377,13 @@ synchronous reset on control state only. Each slice's ``rst_n`` comes through tw
 registers in ``slc_reset_pipe``, equal for the four slices, so the slices leave reset two
 cycles after the hub. In test mode the pins drive the resets directly.
 
+``slc_reset_sync`` also gives ``releasing``, high from the edge at which its first stage sees
+the pin high until the synchronized reset ends, and ``slc_ahb_regs`` holds ``hreadyout`` low
+while it is high, so the first transfer after a fabric reset is taken one edge later by logic
+that is out of reset. We chose this over an ERROR response or a second flop on the pin because
+it keeps the transfer, adds one gate after a flop, and cannot disagree with the synchronized
+reset, since both come from the same first stage.
+
 Clocks and test
 ===============
 

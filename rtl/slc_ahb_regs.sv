@@ -5,6 +5,7 @@ module slc_ahb_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        releasing,     // rst_n about to end, from the synchronizer's first stage
 
   // AHB-LITE
   input  logic        hsel,
@@ -42,6 +43,7 @@ module slc_ahb_regs
   } phase_t;
 
   phase_t                      phase;
+  logic                        data_phase_ready;
   logic [NUM_CLASSES-1:0][7:0] shadow_base;
   logic [NUM_CLASSES-1:0][3:0] shadow_log2;
   logic                        write_pending;
@@ -51,6 +53,12 @@ module slc_ahb_regs
   logic                        access_class;
   logic                        copy_busy;
   logic                        copy_start;
+
+  // READY
+  // Held low from the first edge after the pin rises until rst_n ends. A transfer put on the bus
+  // in that cycle is then taken one edge later, when the logic is out of reset, instead of being
+  // answered OKAY by logic that is still in reset.
+  assign hreadyout = data_phase_ready && !releasing;
 
   // ADDRESS DECODE
   logic       address_phase;
@@ -127,7 +135,7 @@ module slc_ahb_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PHASE_NONE;
-      hreadyout <= 1'b1;
+      data_phase_ready <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       write_pending <= 1'b0;
@@ -143,13 +151,13 @@ module slc_ahb_regs
 
       case (phase)
         PHASE_ERROR_FIRST: begin
-          hreadyout <= 1'b1;
+          data_phase_ready <= 1'b1;
           phase <= PHASE_ERROR_SECOND;
         end
         PHASE_HOLD: begin
           if (!copy_busy && !copy_start) begin
             if (access_class) begin
-              hreadyout <= 1'b1;
+              data_phase_ready <= 1'b1;
               write_pending <= 1'b1;
               phase <= PHASE_NONE;
             end else if (cache_in_reset) begin
@@ -176,7 +184,7 @@ module slc_ahb_regs
               hresp <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else begin
-              hreadyout <= 1'b1;
+              data_phase_ready <= 1'b1;
               hrdata <= xfer_rdata;
               phase <= PHASE_NONE;
             end
@@ -188,7 +196,7 @@ module slc_ahb_regs
           if (address_phase) begin
             hrdata <= '0;
             if (!legal) begin
-              hreadyout <= 1'b0;
+              data_phase_ready <= 1'b0;
               hresp <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else if (class_register && !hwrite) begin
@@ -197,16 +205,16 @@ module slc_ahb_regs
                 hrdata <= {20'd0, hwdata[11:0]};
               end
             end else if (copy_busy || copy_start) begin
-              hreadyout <= 1'b0;
+              data_phase_ready <= 1'b0;
               phase <= PHASE_HOLD;
             end else if (class_register) begin
               write_pending <= 1'b1;
             end else if (cache_in_reset) begin
-              hreadyout <= 1'b0;
+              data_phase_ready <= 1'b0;
               hresp <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else begin
-              hreadyout <= 1'b0;
+              data_phase_ready <= 1'b0;
               phase <= PHASE_CACHE_START;
             end
           end
