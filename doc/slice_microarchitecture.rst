@@ -186,15 +186,15 @@ victim). It is free when none of its three flags is set.
    * - Field
      - Meaning
    * - ``res``
-     - reservation waiting for FILL beats; matched by FILLs and by lookups of ``line``
+     - reservation waiting for FILL beats, matched by FILLs and by lookups of ``line``
    * - ``hold``
      - ``set`` and ``way`` are kept from victims and installs
    * - ``out``
-     - ``out_line`` is in flight; matched by lookups until ``swbc_done``
+     - ``out_line`` is in flight and matched by lookups until ``swbc_done``
    * - ``readout``
-     - ``out_line`` still to be read from ``set``, ``way``; next beat in ``next_beat``
+     - ``out_line`` still to be read from ``set`` and ``way``, from beat ``next_beat``
    * - ``migrate``, ``refused``
-     - entry taken by the walker; its install was answered MISS
+     - entry taken by the walker, and its install answered MISS
    * - ``line``, ``class``, ``src``, ``id``
      - the missing request
    * - ``out_line``, ``kind``
@@ -205,7 +205,7 @@ victim). It is free when none of its three flags is set.
      - FILL or INSTALL beats received and their 64 check bits
 
 - A miss allocates the lowest free entry. With a dirty victim it sets ``res``, ``hold``,
-  ``out`` and ``readout``; with a clean one only ``res`` and ``hold``.
+  ``out`` and ``readout``, with a clean one only ``res`` and ``hold``.
 - A miss needs one free entry left after the allocation of the slot ahead, and two while
   the walker is busy, so the walker always finds one.
 - The fourth FILL beat clears ``res`` and ``hold``. An entry whose victim is still in the
@@ -229,7 +229,7 @@ invalid ways. Node 0 picks the half, nodes 1 and 2 the pair, nodes 3 to 6 the wa
 0 points to its lower side, and the pick takes the other side only when the pointed side has
 no eligible way. A hit, a reservation and an install way allocation mark their way used,
 pointing every node on its path away from it. The sweep clears every set's nodes. The order
-is exact for sequences without RETRY; a slot that is retried may still have moved the
+is exact for sequences without RETRY. A slot that is retried may still have moved the
 nodes.
 
 Maintenance slots
@@ -250,12 +250,12 @@ priority. Only one maintenance operation is in flight, from its slot until it co
    * - scrub write
      - writes the way back corrected, or empty and marked broken
    * - readout
-     - reads one beat and the check row of an entry's line and sends it on ``swb``; a
-       line already started goes first, and beat 0 takes a buffer credit
+     - reads one beat and the check row of an entry's line and sends it on ``swb``. A
+       line already started goes first, and beat 0 takes a buffer credit.
    * - walker take
      - reads the walked set's tag row, takes the lowest way to move, empties its tag,
        allocates an entry, takes a credit and sends beat 0
- 
+
 A readout or take that meets a port conflict sends nothing and is repeated in a later slot.
 
 Walker
@@ -270,14 +270,14 @@ Walker
    * - idle
      - waits for ``cfg_mig_start``, then takes the first old set (``cfg_old_base`` / 4)
    * - drain
-     - the set is marked; four cycles let requests that saw it unmarked commit; at the
-       end the class's reservations in the set are cancelled
+     - the set is marked, and four cycles let requests that saw it unmarked commit. At
+       the end the class's reservations in the set are cancelled.
    * - scan
      - walker takes, one per slot, until none is left
    * - release
      - waits until every entry taken from the set is done (``swbc_done``), then moves to
        the next set or ends
- 
+
 - Old sets are walked in increasing order. A request of the migrating class uses its old
   set above the walker's set, gets RETRY on the walker's set, and uses its new set below it.
   ``walk_busy`` is high from the cycle after ``cfg_mig_start`` until the last set is
@@ -292,7 +292,7 @@ Walker
   walked set.
 - INSTALL beats (source 4) name their entry in ``id[3:0]`` and must carry its line. The
   first beat taken allocates an invalid, unheld, non-broken way of ``sreq_set`` by
-  pseudo-LRU; with none the beat is answered MISS, and so is every later beat of that
+  pseudo-LRU. With none, the beat is answered MISS, and so is every later beat of that
   entry. The fourth beat writes the check row and the tag (dirty from ``id[4]``). Installs
   are never refused for the walk. A beat for an entry that is not migrating, or a repeated
   beat, is answered OK and dropped.
@@ -304,12 +304,12 @@ Errors
   way retries the request and starts a scrub of that set and way unless one is waiting.
   The scrub reads the entry again in one slot and writes it in the next, corrected
   (``err_tag_corrected``) or empty with the way marked broken (``err_tag_broken``). Each
-  pulse counts one way. The request that found a double-bit error gets RETRY; once the mark
-  is set, a READ or WRITE of the set that matches no good way gets ERROR
+  pulse counts one way. The request that found a double-bit error gets RETRY. Once the
+  mark is set, a READ or WRITE of the set that matches no good way gets ERROR
   (``err_broken_request``). ``cfg_clear_broken`` clears every mark, and the emptied way is
   then an invalid way.
 - Data words are corrected in stage 4. A READ with a single-bit error in either word is
-  corrected and ``err_data_corrected`` pulses; with a double-bit error the status is ERROR
+  corrected and ``err_data_corrected`` pulses. With a double-bit error the status is ERROR
   and ``err_data_uncorrected`` pulses. The data of an ERROR response is the word as read.
 - A partial store corrects a single-bit error in the bytes it keeps and pulses
   ``err_data_corrected``. Over a double-bit error it is answered ERROR and counted, its
@@ -329,7 +329,7 @@ Reset
 ``rst_n`` is retimed once in the slice, except in ``test_mode``. Control state has a
 synchronous reset. The sweep then writes empty entries into both tag macros, one set a
 cycle, and clears the PLRU nodes and broken marks of that set. ``init_done`` rises after
-set 63, 64 cycles after the reset ends, and the slice starts with 8 buffer credits. Data
+set 63, 64 cycles after the slice leaves reset, and the slice starts with 8 buffer credits. Data
 and check macros are not cleared, since no line is valid.
 
 Status
@@ -337,15 +337,19 @@ Status
 
 - ``verilator --lint-only -Wall`` is clean. The one waiver is ``UNUSEDPARAM`` on
   ``slc_pkg``, whose constants serve every level.
-- Yosys with ``read_slang`` synthesizes the slice to about 25,000 generic cells.
+- Yosys with ``read_slang`` synthesizes the slice to 28,735 generic cells, of which 5,934
+  are flops and 163 clock gates. Mapped to ASAP7 RVT it is 26,058 cells.
 - A directed testbench of the slice alone (kept outside the repository) passes. It covers
   hits, misses and fills, full and partial stores, the forwarding cases of the design
   review, dirty evictions checked against the latest written data, random traffic over
   three sets, a migration under traffic with installs refused and accepted, and error
-  injection into data and tags. Seven single-fault copies of the RTL each fail it.
+  injection into data and tags. Each of eight copies of the RTL with one fault fails it.
 - Streaming READ hits reach 992 beats per 1,000 cycles in that testbench, and so do
-  full-strobe WRITE hits when a line's beats arrive back to back.
-- Timing has only been estimated, on an unplaced ASAP7 RVT netlist at SS with the
-  typical-only SRAM Liberty. These figures are estimates and are not a sign-off result.
+  full-strobe WRITE hits when a line's beats arrive back to back. Stores whose lines are
+  interleaved beat by beat reach 656.
+- Timing has only been estimated, on an unplaced ASAP7 RVT netlist at SS after buffering
+  and sizing, with the typical-only SRAM Liberty and no derate. The worst setup slack is
+  -63 ps (total -13 ns), in the compare stage into the new tag row and in the commit into
+  the pending entries. This is an estimate, not a sign-off result.
 - Not run: gate-level simulation, formal checks, the project's testbench, and placed
   timing.

@@ -36,7 +36,7 @@ module slc_lookup
   output logic                         tag_write_intent,
   output logic                         tag_write_macro,
   output logic [SET_BITS-1:0]          tag_write_set,
-  output logic [255:0]                 tag_write_row,
+  output logic [511:0]                 tag_write_rows,
   output logic                         tag_write_enable,
 
   // PENDING ENTRIES
@@ -310,7 +310,7 @@ module slc_lookup
   logic                       s2_mark_intent;
 
   // Stage 3 and 4 registers used as forwarding sources
-  logic [255:0]               s3_tag_row;
+  logic [255:0]               s3_tag_row [2];
   logic                       s3_alloc;
   logic [LINE_BITS-1:0]       s3_alloc_line;
   logic                       s3_alloc_out;
@@ -524,7 +524,7 @@ module slc_lookup
       if (from_w1[m]) begin
         row[m] = s2_tag_row[m];
       end else if (from_w2[m]) begin
-        row[m] = s3_tag_row;
+        row[m] = s3_tag_row[m];
       end else begin
         row[m] = tag_rows[256 * m +: 256];
       end
@@ -568,8 +568,8 @@ module slc_lookup
   end
 
   assign rw         = s1_read | s1_write;
-  // A healthy set holds a line in one way only, so the hit vector is one-hot;
-  // an entry corrupted into a second match shows a syndrome and is retried.
+  // A healthy set holds a line in one way only, so the hit vector is one-hot.
+  // An entry corrupted into a second match shows a syndrome and is retried.
   assign hit        = |way_hit;
   assign set_broken = |broken;
 
@@ -636,7 +636,7 @@ module slc_lookup
   assign install_need     = install_alloc | install_complete;
 
   // TAG NEED AND EARLY FAILURES
-  // Failures known here keep a slot from claiming the tag macro; the others
+  // Failures known here keep a slot from claiming the tag macro. The others
   // are found at the commit.
   assign need_tag   = rw | fill_complete | install_need | s1_take | s1_scrub;
   assign tag_fail   = need_tag & tag_conflict;
@@ -646,7 +646,8 @@ module slc_lookup
   // The way of the operation is kept in three forms (hit, victim and a way
   // known before the tag read) and chosen at the commit.
   // A miss claims the row only when an entry is free after the allocation of
-  // the slot ahead; the commit then refuses it too, so claim and commit agree.
+  // the slot ahead. The commit refuses it in the same case, so claim and commit
+  // always agree.
   assign entry_short = walk_active ? (s2_alloc_intent ? ~free_three : ~free_two)
                                    : (s2_alloc_intent ? ~free_two : ~free_any);
   assign miss_alloc  = rw & ~hit & ~set_broken & plru_victim_found & ~entry_short;
@@ -665,7 +666,7 @@ module slc_lookup
   // The new entry goes into the target way of its macro row. Rows are built
   // for both macros, and the commit writes the target's. A miss with a free
   // way and every walker take claim the row whatever they find, so the claim
-  // does not wait for the victim pick; with nothing to change the row is
+  // does not wait for the victim pick. With nothing to change, the row is
   // written back as read.
   assign store_target = {WAYS{s1_write & ~early_fail}} & way_hit & ~way_dirty;
   assign miss_target  = {WAYS{rw & ~set_broken & ~early_fail & ~hit & ~entry_short}} & plru_victim & way_valid;
@@ -943,7 +944,7 @@ module slc_lookup
   assign tag_write_intent = s2_tag_intent;
   assign tag_write_macro  = s2_tag_macro;
   assign tag_write_set    = s2_set;
-  assign tag_write_row    = s2_tag_row[s2_tag_macro];
+  assign tag_write_rows   = {s2_tag_row[1], s2_tag_row[0]};
   assign tag_write_enable = s2_tag_intent & op_commit;
 
   // PENDING ENTRY COMMANDS
@@ -982,8 +983,8 @@ module slc_lookup
   assign mark_way   = s2_way;
 
   // DATA ARRAY READ
-  // Reads are issued before the commit is known; a refused slot just ignores
-  // what comes back.
+  // Reads are issued before the commit is known. A refused slot ignores what
+  // comes back.
   assign data_read        = ((s2_read | s2_write) & s2_hit & (s2_read | s2_partial)) | (s2_take & s2_take_found) | s2_readout;
   assign data_read_way    = s2_way;
   assign data_read_row    = {s2_set, s2_beat};
@@ -1144,7 +1145,8 @@ module slc_lookup
   );
 
   always_ff @(posedge stage3_row_clk) begin
-    s3_tag_row <= s2_tag_row[s2_tag_macro];
+    s3_tag_row[0] <= s2_tag_row[0];
+    s3_tag_row[1] <= s2_tag_row[1];
   end
 
 endmodule

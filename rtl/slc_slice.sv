@@ -6,7 +6,7 @@ module slc_slice
   input  logic         rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  // Scan insertion connects the chains after synthesis; the RTL leaves them open.
+  // Scan insertion connects the chains after synthesis. The RTL leaves them open.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -125,7 +125,7 @@ module slc_slice
   logic                   tag_write_intent;
   logic                   tag_write_macro;
   logic [SET_BITS-1:0]    tag_write_set;
-  logic [255:0]           tag_write_row;
+  logic [511:0]           tag_write_rows;
   logic                   tag_write_enable;
 
   // Pending entries
@@ -317,7 +317,7 @@ module slc_slice
     .write_intent  (tag_write_intent),
     .write_macro   (tag_write_macro),
     .write_set     (tag_write_set),
-    .write_row     (tag_write_row),
+    .write_rows    (tag_write_rows),
     .write_enable  (tag_write_enable),
     .read_rows     (tag_rows),
     .read_conflict (tag_conflict),
@@ -470,7 +470,7 @@ module slc_slice
     .tag_write_intent   (tag_write_intent),
     .tag_write_macro    (tag_write_macro),
     .tag_write_set      (tag_write_set),
-    .tag_write_row      (tag_write_row),
+    .tag_write_rows     (tag_write_rows),
     .tag_write_enable   (tag_write_enable),
     .pend_res_busy      (pend_res_busy),
     .pend_out_busy      (pend_out_busy),

@@ -14,7 +14,7 @@ module slc_tag_array
   input  logic                  write_intent,
   input  logic                  write_macro,
   input  logic [SET_BITS-1:0]   write_set,
-  input  logic [255:0]          write_row,
+  input  logic [511:0]          write_rows,
   input  logic                  write_enable,
 
   // STAGE 1
@@ -69,12 +69,12 @@ module slc_tag_array
         macro_ce[m]    = 1'b1;
         macro_we[m]    = write_enable;
         macro_addr[m]  = write_set;
-        macro_wdata[m] = write_row;
+        macro_wdata[m] = write_rows[256 * m +: 256];
       end else begin
         macro_ce[m]    = read_request;
         macro_we[m]    = 1'b0;
         macro_addr[m]  = read_set;
-        macro_wdata[m] = write_row;
+        macro_wdata[m] = write_rows[256 * m +: 256];
       end
     end
 
