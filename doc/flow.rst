@@ -1,0 +1,183 @@
+Implementation flow
+===================
+
+Each level is synthesized by OpenROAD-flow-scripts and then built by our own
+OpenROAD stages. Every stage is one ``openroad`` session that reads the
+previous stage's database, adds one step and writes its own database under
+``build/<level>/``. The stages run at the slow corner (SS, 0.63 V, 100 C)
+with the constraints' 5% derates, and use six threads so that runs repeat
+exactly. The targets are in ``mk/flow.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+     - Time on six threads (slice)
+   * - ``synth-slice``
+     - ``build/slc_slice/1_synth.v``
+     - 3 min
+   * - ``gpl-slice``
+     - the slice through global placement, then the placement checks in every mode
+     - 19 min from RTL, 11 of them in global placement
+   * - ``place-slice``
+     - the slice through detailed placement and setup repair, with the timing report
+     - 14 min after ``gpl-slice``, 11 of them in setup repair
+   * - ``views-slice``
+     - the slice's abstract and its slow, typical and fast timing views
+     - 1.5 min
+   * - ``synth-top``
+     - ``build/slc_top/1_synth.v``, with the slice as a hardened block
+     - 4 min
+   * - ``place-top``
+     - the top through detailed placement, with the timing report
+     -
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - synthesis
+     - ``flow/<level>/config.mk`` through ORFS
+     - ``1_synth.v``, ``synth_stat.txt``
+   * - floorplan
+     - ``flow/<level>/floorplan.tcl``
+     - ``2_floorplan.odb``: die, rows, tracks, macros, pins
+   * - power grid
+     - ``flow/<level>/pdn.tcl``
+     - ``3_pdn.odb``
+   * - taps
+     - ``flow/scripts/taps.tcl``
+     - ``4_taps.odb``, after checking that every macro and tap reaches the grid
+   * - scan swap
+     - ``flow/scripts/scan_step.tcl`` with ``scan_swap.tcl``
+     - ``5_scan_swap.odb``
+   * - global placement
+     - ``flow/scripts/global_place.tcl``
+     - ``6_global_place.odb``: port buffers, pins again, timing-driven placement, electrical repair
+   * - placement checks
+     - ``flow/scripts/check_placed.tcl``
+     - ``6_checks.pass`` and ``reports/checks_<mode>.txt``
+   * - scan stitch
+     - ``flow/scripts/scan_step.tcl`` with ``scan_stitch.tcl``
+     - ``7_scan_stitch.odb``
+   * - detailed placement
+     - ``flow/scripts/detail_place.tcl``
+     - ``8_detail_place.odb``: legal cells, setup repair with ideal clocks
+   * - timing report
+     - ``flow/scripts/report_timing.tcl``
+     - ``reports/timing_func.txt``
+   * - views
+     - ``flow/scripts/write_views.tcl``
+     - ``views/slc_slice.lef`` and ``views/slc_slice_<corner>.lib``
+
+The placement checks stop ``gpl-slice`` on any STA warning while the
+constraints are read (a name or pattern that matches nothing), on any
+``check_setup`` finding (an unconstrained endpoint, an unclocked register, an
+input without a delay), on a macro that is not fixed, lies outside the core
+or overlaps another, and on any supply pin that ``global_connect`` left off
+a supply net of its own kind. They read each of the three modes in turn.
+Each of the four conditions was seen to stop the check on a broken copy of a
+placed slice: a false path to a port that does not exist, the output delays
+removed, one macro moved onto another, and a tap's VDD disconnected with the
+connection rules deleted. The clean database passed.
+
+Rerunning a stage
+-----------------
+
+Each stage has a stamp, ``build/<level>/<stage>.stamp``, which holds the hash
+of the stage's inputs: its script, ``flow/scripts/common.tcl``, the level's
+pin rules, the previous stage's output and the settings that reach it. Make
+checks every stamp on every run, and a stamp is rewritten only when that hash
+changes. A stage therefore reruns when the content of an input changes, and
+never because of a newer date alone. An unchanged database from a rerun
+stage leaves every later stage alone.
+
+- To rerun one stage after editing its script, run the target again, for
+  example ``make place-slice``.
+- To force a stage, delete its database, for example
+  ``rm build/slc_slice/6_global_place.odb``.
+- To run a stage by hand, give the same variables that ``mk/flow.mk``
+  prints, for example::
+
+    LEVEL=slc_slice INPUT=build/slc_slice/5_scan_swap.odb \
+    OUTPUT=build/slc_slice/6_global_place.odb \
+    SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func \
+    FLOW_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*" \
+    openroad -no_init -threads 6 -exit flow/scripts/global_place.tcl
+
+Synthesis settings
+------------------
+
+Both levels synthesize at the slow corner (``CORNER = WC``) with
+``SYNTH_HIERARCHICAL = 1``, an empty ``ADDER_MAP_FILE`` and ``SYNTH_ARGS =
+-noabc``, which maps the arithmetic for delay. ``ASAP7_USE_VT`` is ``LVT RVT
+SLVT``. LVT comes first, so flops and clock buffers are LVT, RVT is needed for
+the cells that the wrappers instantiate, and SLVT is offered for the worst
+paths. The first synthesis of the slice gave 31.6% SLVT cells, under the
+specification's 35%. ``mk/flow.mk`` passes ``DONT_USE_CELLS`` on make's
+command line with ``DFFHQx4`` added, because Yosys would map every flop to
+DFFHQx4, which has no scan twin, and the platform overwrites the variable.
+The same list reaches every OpenROAD stage as ``FLOW_DONT_USE``, so that
+port buffering and repair keep to the cells that synthesis may use. Without
+it, ``buffer_ports`` took ``HB3xp67`` for every port.
+
+Slice floorplan
+---------------
+
+The core is sized from the synthesized netlist. The cell area is raised by a
+quarter for scan flops, port buffers, the clock tree and repair, and the core
+holds the macros and those cells at 54%, in a 3:1 shape that is never lower
+than the data macros plus a 20 um strip. The first synthesis gave a core of
+341 x 114 um.
+
+- Every macro stands on the south edge in six mirrored pairs, west to east:
+  the tags, the check bits, then the data ways in order. Each pair is MY then
+  R0, so both pin edges face the channel between them, and the pin-free edges
+  of neighbouring pairs abut. The channels get whole sites, 14.6 um each.
+- The tags and check bits are only 46.8 and 42 um tall, which leaves a region
+  about 67 um tall above them at the west end for the control logic (lookup,
+  pending entries, pseudo-LRU, output stage) and for the traffic between the
+  pins and the row. A 20 um column stays free along the west edge for the
+  port logic.
+- A strip about 29 um tall runs along the north edge over the data ways, for
+  the east-west buses of the read chain and the write data.
+- Every pin is on the west edge on M4, the request inputs in the south part
+  and the rest in the north part, in proportion to their counts.
+- Rows stop 2 um from every macro.
+
+The grid has M1 and M2 rails, M5 stripes every 5.4 um and M6 straps in pairs
+every 10.8 um, which leaves about 1,600 of the 1,780 M6 tracks over the slice
+to the top's crossing buses. Each SRAM gets its own M5 stripes, placed from
+its own edge, so that no via lands on the end of its M4 supply bars. The
+slice's supply pins are the M6 straps. Signals route on M2 to M5, the clock
+on M4 and M5.
+
+Top floorplan
+-------------
+
+The hub sits at the west end and holds all of the top's own cells at 54%,
+with the same growth allowance, and is never narrower than 160 um. The four
+slices follow in R0, so that every copy has its pins facing west, with
+10 um channels between them and 8.1 um bands along the north and south
+edges. The register files stand in a column at the east end of the hub with
+their pins facing west. The requester pins are on the north edge over the
+hub, the memory port on the south edge over the hub, and AHB-Lite, test,
+clocks and resets on the west edge. The 1,344 requester pins need M7 beside
+M5 on the 160 um of north edge. Signals route on M2 to M7. The first
+synthesis gave a die of 1,577 x 135 um.
+
+The top's grid has M1 and M2 rails and M5 stripes in the hub, channels and
+bands, M6 straps on the slices' own strap tracks, M7 straps every 10.8 um
+that cross the slices' M6 straps, and M8 and M9 pairs centred on the bump
+rows and columns of the 50 um grid. VSS lies 1.2 um west (or south) of a bump
+centre and VDD 1.2 um east (or north), so each bump lands on the strap of its
+own net, and ``signoff/slc_top.toml`` feeds the grid at exactly those points.
+The M9 straps are the top's supply pins. The vias from M6 to M7 use a cut
+pitch of 0.34 by 0.08 um and those from M8 to M9 0.114 um, since the default
+arrays break the deck.

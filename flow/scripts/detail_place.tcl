@@ -1,0 +1,22 @@
+source flow/scripts/common.tcl
+
+open_stage
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+
+# SETUP REPAIR
+# Clocks are still ideal here, so only setup is repaired. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+write_stage

@@ -1,0 +1,113 @@
+source flow/scripts/common.tcl
+
+# NETLIST
+read_kit_lefs
+read_libraries
+read_verilog $::env(INPUT)
+link_design slc_slice
+read_constraints
+
+# AREAS
+set block [ord::get_db_block]
+set macro_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Scan flops, port buffers, the clock tree and repair add about a quarter to
+# the synthesized cell area, and the 54% target counts the final cells.
+set cell_growth 1.25
+set utilization 0.54
+set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
+
+# CORE AND DIE
+# The core is 3:1, but never lower than the data macros plus a 20 um strip.
+set row_height 0.270
+set site_width 0.054
+set data_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
+set core_height [expr {max(sqrt($core_area / 3.0), $data_height + 20.0)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $macro_area $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# Every macro stands on the south edge in mirrored pairs, west to east: the
+# tags, the check bits, then the data ways in order. A pair is MY then R0, so
+# both pin edges face the channel between them, and the pin-free edges of
+# neighbouring pairs abut. The tags are only 46.8 um tall, which leaves the
+# west end open above them for the control logic and for the traffic between
+# the pins and the row.
+proc macros_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc master_width {master} {
+  return [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
+}
+
+set pairs [list [macros_of fakeram7_64x256] [macros_of fakeram_256x64]]
+foreach {first second} [macros_of fakeram_256x128] {
+  lappend pairs [list $first $second]
+}
+
+# The channels get whole sites. A 20 um column stays free along the west
+# edge for the port logic, and takes the rounding remainder.
+set west_column 20.0
+set macro_width 0.0
+foreach pair $pairs {
+  foreach macro $pair {
+    set macro_width [expr {$macro_width + [master_width [[[$block findInst $macro] getMaster] getName]]}]
+  }
+}
+set free [expr {$core_width - $west_column - $macro_width}]
+set channel [expr {floor($free / [llength $pairs] / $site_width) * $site_width}]
+puts [format "floorplan: %d pairs with %.2f um channels" [llength $pairs] $channel]
+
+set x [expr {$margin + $core_width - $macro_width - [llength $pairs] * $channel}]
+foreach pair $pairs {
+  lassign $pair west east
+  place_macro -macro_name $west -location [list $x $margin] -orientation MY
+  set x [expr {$x + [master_width [[[$block findInst $west] getMaster] getName]] + $channel}]
+  place_macro -macro_name $east -location [list $x $margin] -orientation R0
+  set x [expr {$x + [master_width [[[$block findInst $east] getMaster] getName]]}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ROWS
+# Rows stop 2 um from every macro, which leaves room for its supply vias and
+# the cells that buffer its pins.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 2.0
+
+# PINS
+source flow/slc_slice/pins.tcl
+place_pins -hor_layers $pin_layers_hor($level) -ver_layers $pin_layers_ver($level) -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+write_stage

@@ -1,0 +1,102 @@
+source flow/scripts/common.tcl
+
+# NETLIST
+read_kit_lefs
+read_libraries
+read_verilog $::env(INPUT)
+link_design slc_top
+read_constraints
+
+# AREAS
+set block [ord::get_db_block]
+set cell_area 0.0
+set regfile_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master getName] eq "fakeregfile_128x64"} {
+    set regfile_area [expr {$regfile_area + $area}]
+  } elseif {![$master isBlock]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  return [list [ord::dbu_to_microns [$cell getWidth]] [ord::dbu_to_microns [$cell getHeight]]]
+}
+lassign [master_size slc_slice] slice_width slice_height
+lassign [master_size fakeregfile_128x64] regfile_width regfile_height
+
+# STRIP
+# Four slices in a row east of the hub, 10 um channels between them, and
+# bands along the north and south edges for the crossing buses. The hub
+# holds all of the top's own cells at the slices' 54% with the same growth
+# allowance, and is never narrower than 160 um.
+set row_height 0.270
+set site_width 0.054
+set band 8.1
+set channel 10.044
+set cell_growth 1.25
+set utilization 0.54
+set core_height [expr {$slice_height + 2 * $band}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set hub_width [expr {($cell_growth * $cell_area + $regfile_area) / $utilization / $core_height}]
+set hub_width [expr {ceil(max($hub_width, 160.0) / $site_width) * $site_width}]
+set core_width [expr {$hub_width + 4 * ($channel + $slice_width)}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+puts [format "floorplan: cells %.0f um2, hub %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $hub_width $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICES
+# West to east in instance order, all in R0 so that every copy has its pins
+# on its west edge, facing the hub.
+proc macros_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+set x [expr {$margin + $hub_width + $channel}]
+set y [expr {$margin + $band}]
+foreach slice [macros_of slc_slice] {
+  place_macro -macro_name $slice -location [list $x $y] -orientation R0
+  set x [expr {$x + $slice_width + $channel}]
+}
+
+# REGISTER FILES
+# A column at the east end of the hub, next to the writeback chain's entry
+# from slice 0, with the pins facing west into the hub.
+set x [expr {$margin + $hub_width - $regfile_width - 4.0}]
+set y [expr {$margin + $band}]
+foreach regfile [macros_of fakeregfile_128x64] {
+  place_macro -macro_name $regfile -location [list $x $y] -orientation R0
+  set y [expr {$y + $regfile_height + 2.0}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# ROWS
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 2.0
+
+# PINS
+source flow/slc_top/pins.tcl
+place_pins -hor_layers $pin_layers_hor($level) -ver_layers $pin_layers_ver($level) -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+write_stage

@@ -1,0 +1,170 @@
+# SETTINGS
+FLOW_THREADS ?= 6
+FLOW_BUILD   := build
+ORFS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# Yosys maps flops to DFFHQx4, which has no scan twin, and the platform's
+# config.mk overwrites DONT_USE_CELLS, so the full list is given here.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+RTL_FILES     := rtl/slc_pkg.sv $(sort $(filter-out rtl/slc_pkg.sv,$(wildcard rtl/*.sv)))
+SLICE_VERILOG ?= $(abspath $(RTL_FILES))
+
+# The top's synthesis knows the slice by its timing view alone. With the
+# slice's RTL present, the front end gives each instance the slice's
+# parameters, which the view does not have.
+TOP_VERILOG   ?= $(abspath $(filter-out rtl/slc_slice.sv,$(RTL_FILES)))
+
+OPENROAD_RUN = FLOW_DONT_USE="$(FLOW_DONT_USE)" openroad -no_init -threads $(FLOW_THREADS) -exit
+ORFS_MAKE    = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(FLOW_THREADS) \
+               DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+FLOW_SCRIPTS := flow/scripts/common.tcl
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stamp holds the hash of a stage's inputs and settings, and is rewritten
+# only when that hash changes, so a stage reruns on new content and never on
+# a newer date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# One stage: the stamp of its inputs, then one openroad session that reads
+# the previous database and writes its own.
+# $(1) level, $(2) stage, $(3) previous output, $(4) script, $(5) other
+# inputs, $(6) settings of this stage alone
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).stamp: $(3) $(4) $(5) $(FLOW_SCRIPTS) flow/$(1)/pins.tcl FORCE
+	$$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $$($(1)_ENV) $(6))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).stamp
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	LEVEL=$(1) INPUT=$(3) OUTPUT=$$@ $$($(1)_ENV) $(6) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/$(1)/logs/$(2).log $(4)
+endef
+
+FORCE:
+
+# SLICE SYNTHESIS
+slc_slice_CONFIG   := $(abspath flow/slc_slice/config.mk)
+slc_slice_ENV      := SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func
+slc_slice_ORFS     := $(abspath $(FLOW_BUILD)/slc_slice/orfs)
+
+$(FLOW_BUILD)/slc_slice/synth.stamp: $(SLICE_VERILOG) flow/slc_slice/config.mk constraints/slc_slice.sdc FORCE
+	$(call content_stamp,$(FLOW_DONT_USE) $(SLICE_VERILOG))
+
+$(FLOW_BUILD)/slc_slice/1_synth.v: $(FLOW_BUILD)/slc_slice/synth.stamp
+	rm -rf $(slc_slice_ORFS)
+	$(ORFS_MAKE) DESIGN_CONFIG=$(slc_slice_CONFIG) WORK_HOME=$(slc_slice_ORFS) \
+	  SLICE_VERILOG="$(SLICE_VERILOG)" \
+	  $(slc_slice_ORFS)/results/asap7/slc_slice/base/1_2_yosys.v
+	cp $(slc_slice_ORFS)/results/asap7/slc_slice/base/1_2_yosys.v $@
+	cp $(slc_slice_ORFS)/reports/asap7/slc_slice/base/synth_stat.txt $(FLOW_BUILD)/slc_slice/synth_stat.txt
+
+# SLICE STAGES
+$(eval $(call flow_stage,slc_slice,2_floorplan,$(FLOW_BUILD)/slc_slice/1_synth.v,flow/slc_slice/floorplan.tcl,constraints/slc_slice.sdc))
+$(eval $(call flow_stage,slc_slice,3_pdn,$(FLOW_BUILD)/slc_slice/2_floorplan.odb,flow/slc_slice/pdn.tcl,))
+$(eval $(call flow_stage,slc_slice,4_taps,$(FLOW_BUILD)/slc_slice/3_pdn.odb,flow/scripts/taps.tcl,))
+$(eval $(call flow_stage,slc_slice,5_scan_swap,$(FLOW_BUILD)/slc_slice/4_taps.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt),SCAN_STEP=swap))
+$(eval $(call flow_stage,slc_slice,6_global_place,$(FLOW_BUILD)/slc_slice/5_scan_swap.odb,flow/scripts/global_place.tcl,constraints/slc_slice.sdc))
+$(eval $(call flow_stage,slc_slice,7_scan_stitch,$(FLOW_BUILD)/slc_slice/6_global_place.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_stitch.tcl),SCAN_STEP=stitch))
+$(eval $(call flow_stage,slc_slice,8_detail_place,$(FLOW_BUILD)/slc_slice/7_scan_stitch.odb,flow/scripts/detail_place.tcl,constraints/slc_slice.sdc))
+
+# SLICE CHECKS
+# The CI target stops on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply pin, in every mode.
+$(FLOW_BUILD)/slc_slice/6_checks.stamp: $(FLOW_BUILD)/slc_slice/6_global_place.odb flow/scripts/check_placed.tcl constraints/slc_slice.sdc FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/slc_slice/6_checks.pass: $(FLOW_BUILD)/slc_slice/6_checks.stamp
+	@rm -f $@
+	for mode in func shift capture; do \
+	  LEVEL=slc_slice INPUT=$(FLOW_BUILD)/slc_slice/6_global_place.odb SDC_FILE=constraints/slc_slice.sdc \
+	  SIGNOFF_MODE=$$mode REPORT=$(FLOW_BUILD)/slc_slice/reports/checks_$$mode.txt \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/checks_$$mode.log flow/scripts/check_placed.tcl || exit 1; \
+	done
+	touch $@
+
+# SLICE TIMING
+$(FLOW_BUILD)/slc_slice/timing.stamp: $(FLOW_BUILD)/slc_slice/8_detail_place.odb flow/scripts/report_timing.tcl constraints/slc_slice.sdc FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/slc_slice/reports/timing_func.txt: $(FLOW_BUILD)/slc_slice/timing.stamp
+	LEVEL=slc_slice INPUT=$(FLOW_BUILD)/slc_slice/8_detail_place.odb SDC_FILE=constraints/slc_slice.sdc \
+	  SIGNOFF_MODE=func REPORT=$@ \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/timing_func.log flow/scripts/report_timing.tcl
+
+# SLICE VIEWS
+# The abstract and one timing view a corner, each in its own session, from
+# constraints without driving cells.
+define slice_view
+$(FLOW_BUILD)/slc_slice/views/$(1).stamp: $(FLOW_BUILD)/slc_slice/8_detail_place.odb flow/scripts/write_views.tcl $(FLOW_SCRIPTS) constraints/slc_slice.sdc FORCE
+	$$(call content_stamp,$(FLOW_THREADS) $(1))
+
+$(FLOW_BUILD)/slc_slice/views/$(1).done: $(FLOW_BUILD)/slc_slice/views/$(1).stamp
+	LEVEL=slc_slice INPUT=$(FLOW_BUILD)/slc_slice/8_detail_place.odb OUTPUT=$$@ \
+	  $(slc_slice_ENV) SDC_NO_DRIVER=1 TIMING_CORNER=$(1) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/views_$(1).log flow/scripts/write_views.tcl
+endef
+
+SLICE_CORNERS := slow typical fast
+$(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_view,$(corner))))
+SLICE_VIEWS := $(foreach corner,$(SLICE_CORNERS),$(FLOW_BUILD)/slc_slice/views/$(corner).done)
+
+# The files themselves, so that the top's stamps hash their content.
+SLICE_VIEW_FILES := $(FLOW_BUILD)/slc_slice/views/slc_slice.lef \
+                    $(foreach corner,$(SLICE_CORNERS),$(FLOW_BUILD)/slc_slice/views/slc_slice_$(corner).lib)
+$(FLOW_BUILD)/slc_slice/views/slc_slice.lef: $(FLOW_BUILD)/slc_slice/views/slow.done ;
+$(foreach corner,$(SLICE_CORNERS),$(eval $(FLOW_BUILD)/slc_slice/views/slc_slice_$(corner).lib: $(FLOW_BUILD)/slc_slice/views/$(corner).done ;))
+
+# SLICE TARGETS
+.PHONY: synth-slice gpl-slice place-slice views-slice
+synth-slice: $(FLOW_BUILD)/slc_slice/1_synth.v
+gpl-slice: $(FLOW_BUILD)/slc_slice/6_checks.pass
+place-slice: $(FLOW_BUILD)/slc_slice/6_checks.pass $(FLOW_BUILD)/slc_slice/reports/timing_func.txt
+views-slice: $(SLICE_VIEWS)
+
+# TOP SYNTHESIS
+slc_top_CONFIG   := $(abspath flow/slc_top/config.mk)
+slc_top_ENV      := SDC_FILE=constraints/slc_top.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func
+slc_top_ORFS     := $(abspath $(FLOW_BUILD)/slc_top/orfs)
+
+$(FLOW_BUILD)/slc_top/synth.stamp: $(TOP_VERILOG) flow/slc_top/config.mk constraints/slc_top.sdc $(SLICE_VIEW_FILES) FORCE
+	$(call content_stamp,$(FLOW_DONT_USE) $(TOP_VERILOG))
+
+$(FLOW_BUILD)/slc_top/1_synth.v: $(FLOW_BUILD)/slc_top/synth.stamp
+	rm -rf $(slc_top_ORFS)
+	$(ORFS_MAKE) DESIGN_CONFIG=$(slc_top_CONFIG) WORK_HOME=$(slc_top_ORFS) \
+	  TOP_VERILOG="$(TOP_VERILOG)" \
+	  $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v
+	cp $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v $@
+	cp $(slc_top_ORFS)/reports/asap7/slc_top/base/synth_stat.txt $(FLOW_BUILD)/slc_top/synth_stat.txt
+
+# TOP STAGES
+# Every top stage reads the slice's views, and the stitch follows the
+# slice's own chains.
+TOP_SLICE_INPUTS := $(SLICE_VIEW_FILES)
+$(eval $(call flow_stage,slc_top,2_floorplan,$(FLOW_BUILD)/slc_top/1_synth.v,flow/slc_top/floorplan.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,3_pdn,$(FLOW_BUILD)/slc_top/2_floorplan.odb,flow/slc_top/pdn.tcl,$(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,4_taps,$(FLOW_BUILD)/slc_top/3_pdn.odb,flow/scripts/taps.tcl,$(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,5_scan_swap,$(FLOW_BUILD)/slc_top/4_taps.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt) $(TOP_SLICE_INPUTS),SCAN_STEP=swap))
+$(eval $(call flow_stage,slc_top,6_global_place,$(FLOW_BUILD)/slc_top/5_scan_swap.odb,flow/scripts/global_place.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,7_scan_stitch,$(FLOW_BUILD)/slc_top/6_global_place.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_stitch.tcl) $(FLOW_BUILD)/slc_slice/7_scan_stitch.odb $(TOP_SLICE_INPUTS),SCAN_STEP=stitch))
+$(eval $(call flow_stage,slc_top,8_detail_place,$(FLOW_BUILD)/slc_top/7_scan_stitch.odb,flow/scripts/detail_place.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
+
+# TOP TIMING
+$(FLOW_BUILD)/slc_top/timing.stamp: $(FLOW_BUILD)/slc_top/8_detail_place.odb flow/scripts/report_timing.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/slc_top/reports/timing_func.txt: $(FLOW_BUILD)/slc_top/timing.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/8_detail_place.odb SDC_FILE=constraints/slc_top.sdc \
+	  SIGNOFF_MODE=func REPORT=$@ \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/timing_func.log flow/scripts/report_timing.tcl
+
+# TOP TARGETS
+.PHONY: synth-top place-top
+synth-top: $(FLOW_BUILD)/slc_top/1_synth.v
+place-top: $(FLOW_BUILD)/slc_top/reports/timing_func.txt

@@ -1,0 +1,5 @@
+run,level,stage,cells,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+slice_synth_1,slc_slice,synthesis,31156,,,,,,4239
+top_synth_1,slc_top,synthesis,48284,,,,,,7693
+slice_place_1,slc_slice,detailed placement,35332,-259.3,-402386,-0.9,128284,,5253
+slice_place_2,slc_slice,detailed placement,34707,-260.8,-508208,1.4,82660,,5202

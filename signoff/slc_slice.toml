@@ -1,0 +1,55 @@
+include = "signoff/slc_slice.limits.toml"
+design = "designs/slc_slice.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/slc_slice.sdc"]
+
+[files]
+synth = "build/slc_slice/1_synth.v"
+odb = "build/slc_slice/final.odb"
+gds = "build/slc_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.v"]
+
+# The slice's own port budgets, derived from the top's floorplan in the
+# constraints document.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into eight chains on the placed database, after synthesis"

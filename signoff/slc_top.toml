@@ -1,0 +1,137 @@
+include = "signoff/slc_top.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/slc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/slc_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/slc_top.sdc"]
+
+[files]
+synth = "build/slc_top/1_synth.v"
+odb = "build/slc_top/final.odb"
+gds = "build/slc_top/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "slc_slice"
+lef = "build/slc_slice/views/slc_slice.lef"
+gds = "build/slc_slice/final.gds"
+lib = { slow = "build/slc_slice/views/slc_slice_slow.lib", typical = "build/slc_slice/views/slc_slice_typical.lib", fast = "build/slc_slice/views/slc_slice_fast.lib" }
+
+# TEST CLOCKS IN FUNC
+# The test clock and its slots are defined in every mode, so that the slot
+# ring and the scan enable capture flop are clocked in func too.
+[[timing.clock]]
+name = "clk_test"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk_slot*"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORTS
+# The specification's budgets cover the functional ports in func and the
+# scan ports in the test modes. In the test modes the tester drives every
+# other pin to the scan budget, and the clock, reset and mode pins have the
+# specification's driver and load.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added on the placed database, after synthesis"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_cache_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each asserted at once and released through a two-flop synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_cache_n", "rst_fabric_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers and takes both resets from the pins, which the tester holds through each pattern"
+
+# TABLE HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_sync*request$*", "u_table_sync*acknowledge$*", "u_cache_reset_sync*stage2$*", "u_fabric_reset_sync*stage2$*", "u_class_table*table_loaded$*"]
+reason = "four-phase request and acknowledge of the table handshake, and each domain's view of the other's reset and of the loaded table, through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_sync*staging_*", "u_table_sync*response_*"]
+reason = "the staged entry and the response are held stable from launch until the far side captures them through a clock gate enabled from its synchronized request or acknowledge"
+
+# SUPPLY
+# One source a bump, on the M9 strap of its own net under the bump: a 50 um
+# grid from (25, 25) um with VDD and VSS alternating.
+[power]
+sources.VDD = [
+  ["M9", 26.2, 25.0], ["M9", 26.2, 125.0], ["M9", 76.2, 75.0], ["M9", 126.2, 25.0], ["M9", 126.2, 125.0], ["M9", 176.2, 75.0],
+  ["M9", 226.2, 25.0], ["M9", 226.2, 125.0], ["M9", 276.2, 75.0], ["M9", 326.2, 25.0], ["M9", 326.2, 125.0], ["M9", 376.2, 75.0],
+  ["M9", 426.2, 25.0], ["M9", 426.2, 125.0], ["M9", 476.2, 75.0], ["M9", 526.2, 25.0], ["M9", 526.2, 125.0], ["M9", 576.2, 75.0],
+  ["M9", 626.2, 25.0], ["M9", 626.2, 125.0], ["M9", 676.2, 75.0], ["M9", 726.2, 25.0], ["M9", 726.2, 125.0], ["M9", 776.2, 75.0],
+  ["M9", 826.2, 25.0], ["M9", 826.2, 125.0], ["M9", 876.2, 75.0], ["M9", 926.2, 25.0], ["M9", 926.2, 125.0], ["M9", 976.2, 75.0],
+  ["M9", 1026.2, 25.0], ["M9", 1026.2, 125.0], ["M9", 1076.2, 75.0], ["M9", 1126.2, 25.0], ["M9", 1126.2, 125.0], ["M9", 1176.2, 75.0],
+  ["M9", 1226.2, 25.0], ["M9", 1226.2, 125.0], ["M9", 1276.2, 75.0], ["M9", 1326.2, 25.0], ["M9", 1326.2, 125.0], ["M9", 1376.2, 75.0],
+  ["M9", 1426.2, 25.0], ["M9", 1426.2, 125.0], ["M9", 1476.2, 75.0], ["M9", 1526.2, 25.0], ["M9", 1526.2, 125.0],
+]
+sources.VSS = [
+  ["M9", 23.8, 75.0], ["M9", 73.8, 25.0], ["M9", 73.8, 125.0], ["M9", 123.8, 75.0], ["M9", 173.8, 25.0], ["M9", 173.8, 125.0],
+  ["M9", 223.8, 75.0], ["M9", 273.8, 25.0], ["M9", 273.8, 125.0], ["M9", 323.8, 75.0], ["M9", 373.8, 25.0], ["M9", 373.8, 125.0],
+  ["M9", 423.8, 75.0], ["M9", 473.8, 25.0], ["M9", 473.8, 125.0], ["M9", 523.8, 75.0], ["M9", 573.8, 25.0], ["M9", 573.8, 125.0],
+  ["M9", 623.8, 75.0], ["M9", 673.8, 25.0], ["M9", 673.8, 125.0], ["M9", 723.8, 75.0], ["M9", 773.8, 25.0], ["M9", 773.8, 125.0],
+  ["M9", 823.8, 75.0], ["M9", 873.8, 25.0], ["M9", 873.8, 125.0], ["M9", 923.8, 75.0], ["M9", 973.8, 25.0], ["M9", 973.8, 125.0],
+  ["M9", 1023.8, 75.0], ["M9", 1073.8, 25.0], ["M9", 1073.8, 125.0], ["M9", 1123.8, 75.0], ["M9", 1173.8, 25.0], ["M9", 1173.8, 125.0],
+  ["M9", 1223.8, 75.0], ["M9", 1273.8, 25.0], ["M9", 1273.8, 125.0], ["M9", 1323.8, 75.0], ["M9", 1373.8, 25.0], ["M9", 1373.8, 125.0],
+  ["M9", 1423.8, 75.0], ["M9", 1473.8, 25.0], ["M9", 1473.8, 125.0], ["M9", 1523.8, 75.0],
+]
