@@ -1,10 +1,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
-THREADS ?= 4
+THREADS ?= 6
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench early signoff model unit clean
+.PHONY: all ci bench early floorplan-check formal clean
 
 all: ci
 
@@ -13,15 +13,22 @@ include mk/flow.mk
 include mk/model.mk
 
 # CI
-ci: bench unit gpl-slice early floorplan-check
+ci: bench unit floorplan-check early
 
 bench:
 	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_slc_slice
 	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_slc_top
 
-early: gpl-slice synth-top
-	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/3_3_place_gp.odb --out build/signoff/early_slc_slice
+floorplan-check: gpl-slice build/slc_slice/7_scan_stitch.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py build/slc_slice/7_scan_stitch.odb slc_slice
+
+early: floorplan-check synth-top
+	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/7_scan_stitch.odb --out build/signoff/early_slc_slice
 	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --early build/slc_top/1_synth.v --out build/signoff/early_slc_top
+
+# PROOF
+formal:
+	cd formal && sby -f -d ../build/formal/table_sync slc_table_sync.sby prove
 
 clean:
 	rm -rf build/*

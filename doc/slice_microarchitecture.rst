@@ -64,20 +64,23 @@ slot sampled at edge e is sampled by the top at e + ``SWB_LATENCY``.
    * - 4
      - 0
      - set chosen (old or new), tag macros capture the set or one of them is written,
-       pending-entry line match, PLRU and broken marks read, FILL check bits and the new
-       tag entry encoded
+       pending-entry line and set match, PLRU and broken marks read, FILL check bits and
+       the new tag entry encoded
    * - 5
      - 1
      - tag rows assembled from the macros and the two slots ahead, line and class compare,
-       tag syndrome test, victim pick, new tag row built, pending-entry state taken
+       tag syndrome test, victim pick, target way and new entry chosen, pending-entry state
+       taken
    * - 6
      - 2
-     - commit: final status, pending-entry, PLRU, broken-mark and walker updates, tag row
-       written, data and check macros capture the row to read
+     - commit: final status, pending-entry, PLRU, broken-mark and walker updates, new tag
+       row joined from the row as read and the target's new entry and written, data and
+       check macros capture the row to read
    * - 7
      - 3
-     - way select, forwarding of the write two slots ahead, check-row buffer read,
-       syndrome of the beat's two words registered
+     - way select (collected pair by pair along the macro row), forwarding of the writes
+       one and two slots ahead, check-row buffer read, syndrome of the beat's two words
+       registered
    * - 8
      - 4
      - correction from the syndrome, store merge and new check bits, data and check rows
@@ -141,7 +144,7 @@ and its request answered RETRY.
      - READ, WRITE, readout, edge 6
      - eviction from the check-row buffer, FILL and INSTALL completion, edge 8
      - the check-row buffer, the macro write two slots ahead, and the row written one slot
-       ahead (in stage 4)
+       ahead (a fill or install completion in stage 3, any write in stage 4)
 
 - A lookup reads both tag macros. When the slot two ahead writes one of them, a lookup of
   the same set takes the written row and one of another set gets RETRY.
@@ -150,8 +153,15 @@ and its request answered RETRY.
   claimed row is written back as read when the slot finds nothing to change. READ hits
   never claim the tag port, so streaming hits see no tag conflicts.
 - A READ or partial WRITE whose data row is written by the slot one ahead gets RETRY,
-  because that data arrives after its syndrome is formed. The check row of the slot one
-  ahead is forwarded, since it changes another beat's check bits only.
+  because that data arrives after its syndrome is formed. A store one ahead changes only
+  its own beat's check bits, so its row is forwarded in stage 4. A fill or install
+  completion one ahead rewrites every beat of the row, so its row (a register in stage 4)
+  is forwarded in stage 3, ahead of the syndrome. Without this, a READ that hits the line
+  in the slot after its fourth FILL beat checks the new data against the old check bits
+  and is answered ERROR.
+- The check macro is written only with a fill row or with the row that a store moves out
+  of the check-row buffer. A store's own row goes into the buffer, so the store merge and
+  re-encode end at a register and not at the macro.
 - FILL and INSTALL beats only write the data macros, so they are never refused for a data
   or check port. The store or READ that meets them is.
 
@@ -172,6 +182,13 @@ A slot uses the tag row and the entry state of the slot one ahead before that sl
 commits. If the slot ahead is retried, this one is retried too. A slot ahead that is already
 bound to be retried is not used as a source, so a retry never runs down a chain of slots of
 one set.
+
+A READ or WRITE whose line matches a reservation or a line out of the slice is retried,
+and this is decided in stage 1 from the registered matches, so the slot claims no tag
+row. A reservation that the slot one ahead completes is not counted, since that slot is
+then a source of this one. Otherwise a retried READ or WRITE ahead of a FILL beat of the
+same set would make the FILL depend on it, and a requester that resends both in step (a
+READ of the line it is filling, then the missing beat) would never finish the line.
 
 Pending entries
 ===============
@@ -224,7 +241,9 @@ Victim choice
 =============
 
 The victim is picked by tree pseudo-LRU among the ways that are invalid or hold the
-request's class, are not held by an entry and are not broken. No preference is given to
+request's class, are not held by an entry and are not broken. The entries' sets are
+compared with the lookup's set in stage 0, and stage 1 adds the ways placed by the two
+slots ahead, so the held ways come from registers. No preference is given to
 invalid ways. Node 0 picks the half, nodes 1 and 2 the pair, nodes 3 to 6 the way. A node at
 0 points to its lower side, and the pick takes the other side only when the pointed side has
 no eligible way. A hit, a reservation and an install way allocation mark their way used,

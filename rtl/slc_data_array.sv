@@ -25,6 +25,7 @@ module slc_data_array
   input  logic                      write_macro,
   input  logic [7:0]                write_check_addr,
   input  logic [4*CHECK_BITS-1:0]   write_check,
+  input  logic [4*CHECK_BITS-1:0]   write_fill_check,
 
   // STAGE 4 ROWS
   output logic [DATA_BITS-1:0]      current_data,
@@ -64,6 +65,7 @@ module slc_data_array
   logic [CHECK_ROW_BITS-1:0]  stage3_check_row;
   logic [CHECK_BITS-1:0]      stage3_check;
   logic [CHECK_BITS-1:0]      stage3_expected;
+  logic                       stage3_fill_forward;
 
   // Stage 4
   logic                       stage4_check_forward;
@@ -98,7 +100,7 @@ module slc_data_array
       check_sram_data = buffer_row[write_macro];
     end else begin
       check_sram_addr = write_check_addr;
-      check_sram_data = write_check;
+      check_sram_data = write_fill_check;
     end
   end
 
@@ -133,6 +135,9 @@ module slc_data_array
     assign buffer_addr[m] = addr_q;
     assign buffer_row[m]  = row_q;
   end
+
+  // The macro never takes a store's own row, only the fill row or the row that
+  // a store moves out of the entry, so the store merge ends at the entry.
 
   // A stage 2 read looks at the entry as the stage 4 update leaves it.
   always_comb begin
@@ -220,18 +225,42 @@ module slc_data_array
     stage3_check_addr <= read_check_addr;
   end
 
-  always_comb begin
-    stage3_data = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      stage3_data = stage3_data | (data_rdata[w] & {DATA_BITS{stage3_select[w]}});
+  // READ DATA COLLECTION
+  // The ways are placed in mirrored pairs (0 and 1 at the west end, 6 and 7
+  // at the east end). The read data is collected pair by pair from the east,
+  // one OR stage in each pair's channel, so that one 128-bit bus runs west
+  // along the row instead of a tree that joins ways of distant pairs.
+  logic [DATA_BITS-1:0] pair_data [WAYS/2];
+
+  for (genvar p = WAYS / 2 - 1; p >= 0; p--) begin : g_pair
+    logic [DATA_BITS-1:0] from_east;
+    logic [DATA_BITS-1:0] west_way;
+    logic [DATA_BITS-1:0] east_way;
+
+    if (p == WAYS / 2 - 1) begin : g_end
+      assign from_east = '0;
+    end else begin : g_chain
+      assign from_east = pair_data[p + 1];
     end
-    if (stage3_data_forward) begin
-      stage3_data = last_data;
-    end
+
+    assign west_way    = data_rdata[2 * p] & {DATA_BITS{stage3_select[2 * p]}};
+    assign east_way    = data_rdata[2 * p + 1] & {DATA_BITS{stage3_select[2 * p + 1]}};
+    assign pair_data[p] = from_east | west_way | east_way;
   end
 
+  assign stage3_data = stage3_data_forward ? last_data : pair_data[0];
+
+  // A fill or install completion one slot ahead rewrites every beat of the
+  // row, this beat included, so its row is taken before the syndrome. Only
+  // the registered fill row is forwarded here, to keep the store merge out of
+  // this path.
+  assign stage3_fill_forward = stage3_check_read & write_check_en & ~write_check_store
+                             & (write_macro == stage3_macro) & (write_check_addr == stage3_check_addr);
+
   always_comb begin
-    if (stage3_check_buffer) begin
+    if (stage3_fill_forward) begin
+      stage3_check_row = write_fill_check;
+    end else if (stage3_check_buffer) begin
       stage3_check_row = buffer_row[stage3_macro];
     end else if (stage3_check_forward) begin
       stage3_check_row = last_check_sram;
@@ -243,9 +272,9 @@ module slc_data_array
   end
 
   // SYNDROME
-  // The beat's own check bits are never changed by the write one slot ahead
-  // (a slot that reads a data row being written that way is refused), so the
-  // syndrome is final here.
+  // A store one slot ahead never changes this beat's check bits, since a slot
+  // that reads a data row being stored is refused, so the syndrome is final
+  // here.
   assign stage3_check = stage3_check_row[stage3_beat * CHECK_BITS +: CHECK_BITS];
 
   for (genvar k = 0; k < 2; k++) begin : g_syndrome

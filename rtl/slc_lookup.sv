@@ -51,7 +51,6 @@ module slc_lookup
   input  logic [BEATS-1:0]             pend_mask,
   input  logic [WAY_BITS-1:0]          pend_way,
   input  logic [LINE_BITS-1:0]         pend_line,
-  output logic [SET_BITS-1:0]          held_set,
   input  logic [WAYS-1:0]              held_ways,
   input  logic                         free_any,
   input  logic                         free_two,
@@ -290,9 +289,13 @@ module slc_lookup
   logic                       s2_match_w1_out;
   logic                       s2_match_w2;
   logic                       s2_depends;
+  logic                       s2_line_busy;
   logic                       s2_tag_intent;
   logic                       s2_tag_macro;
   logic [255:0]               s2_tag_row [2];
+  logic [255:0]               s2_read_row [2];
+  logic [WAYS-1:0]            s2_target;
+  logic [ENTRY_WIDTH-1:0]     s2_written_entry;
   logic                       s2_tag_inject;
   logic                       s2_hold_new;
   logic [WAYS-1:0]            s2_hold_ways;
@@ -318,6 +321,8 @@ module slc_lookup
   logic                       s3_commit;
   logic                       s3_mark;
   logic [WAY_BITS-1:0]        s3_mark_way;
+  logic                       s3_hold_new;      // way placed by the slot two ahead
+  logic [WAYS-1:0]            s3_hold_ways;
   logic [N-1:0]               s3_completed;     // reservation completed by the slot one ahead
   logic [N-1:0]               s4_completed;     // and by the slot two ahead
 
@@ -471,6 +476,11 @@ module slc_lookup
   logic                       need_tag;
   logic                       tag_fail;
   logic                       early_fail;
+  logic [N-1:0]               completing_w1;
+  logic                       match_w1_line;
+  logic                       match_w1_out;
+  logic                       match_w2;
+  logic                       line_busy;
 
   logic                       entry_any;
   logic [ENTRY_BITS-1:0]      entry_index;
@@ -502,7 +512,6 @@ module slc_lookup
   logic [ENTRY_WIDTH-1:0]     intent_entry;
   logic [ENTRY_WIDTH-1:0]     written_entry;
   logic                       inject_here;
-  logic [255:0]               new_row [2];
 
   logic [PAYLOAD_BITS+TAG_CHECK-1:0] scrub_entry;
   logic [PAYLOAD_BITS-1:0]    scrub_corrected;
@@ -536,8 +545,9 @@ module slc_lookup
                 | ((s2_mark_intent & s1_same_w1) ? s2_mark_ways : '0)
                 | ((s3_mark & s1_same_w2) ? (WAYS'(1) << s3_mark_way) : '0);
 
-  assign held_set = s1_set;
-  assign held     = held_ways | ((s2_hold_new & s1_same_w1) ? s2_hold_ways : '0);
+  assign held = held_ways
+              | ((s2_hold_new & s1_same_w1) ? s2_hold_ways : '0)
+              | ((s3_hold_new & s1_same_w2) ? s3_hold_ways : '0);
 
   // WAY COMPARE
   // Only a nonzero syndrome is looked for here. Which bit is wrong is found by
@@ -635,12 +645,26 @@ module slc_lookup
   assign install_complete = install_valid & ~refused_now & hold_now & ((mask_now | beat_bit) == '1);
   assign install_need     = install_alloc | install_complete;
 
+  // LINE BUSY
+  // A READ or WRITE whose line is reserved or out of the slice is known to be
+  // retried here, so it claims no tag row. Otherwise a FILL beat behind it
+  // would depend on its row and be retried with it, and a requester that
+  // resends both in step would never finish the line. A reservation that the
+  // slot one ahead completes is not counted, since that slot is then a source
+  // of this one and a failure there retries this slot anyway.
+  assign completing_w1 = (s2_fill & s2_entry_update & s2_complete & ~s1_w1_doomed) ? entry_bit(s2_entry) : '0;
+  assign match_w1_line = s2_alloc_intent & (s2_alloc_line == s1_line);
+  assign match_w1_out  = s2_alloc_out & (s2_alloc_out_line == s1_line);
+  assign match_w2      = (s3_alloc & (s3_alloc_line == s1_line)) | (s3_alloc_out & (s3_alloc_out_line == s1_line));
+  assign line_busy     = rw & ((|(pend_res_busy & ~s3_completed & ~completing_w1)) | pend_out_busy
+                              | match_w1_line | match_w1_out | match_w2);
+
   // TAG NEED AND EARLY FAILURES
   // Failures known here keep a slot from claiming the tag macro. The others
   // are found at the commit.
   assign need_tag   = rw | fill_complete | install_need | s1_take | s1_scrub;
   assign tag_fail   = need_tag & tag_conflict;
-  assign early_fail = s1_init_retry | s1_walk_retry | tag_fail | fill_blocked;
+  assign early_fail = s1_init_retry | s1_walk_retry | tag_fail | fill_blocked | line_busy;
 
   // OUTCOME
   // The way of the operation is kept in three forms (hit, victim and a way
@@ -687,13 +711,6 @@ module slc_lookup
   // next entry written for a request.
   assign inject_here   = tag_armed & s1_request & ~(s2_tag_intent & s2_tag_inject);
   assign written_entry = intent_entry ^ (inject_here ? ENTRY_WIDTH'({tag_armed_double, 1'b1, 5'b0}) : '0);
-
-  for (genvar m = 0; m < 2; m++) begin : g_new_row
-    for (genvar j = 0; j < 4; j++) begin : g_slot
-      assign new_row[m][ENTRY_WIDTH * j +: ENTRY_WIDTH] = target[4 * m + j] ? written_entry
-                                                                            : row[m][ENTRY_WIDTH * j +: ENTRY_WIDTH];
-    end
-  end
 
   // PSEUDO-LRU UPDATE
   assign plru_touch       = ~early_fail & ((rw & hit) | miss_alloc | (install_alloc & plru_victim_found));
@@ -798,9 +815,10 @@ module slc_lookup
     s2_scrub_entry     <= scrub_entry;
     s2_res_busy        <= pend_res_busy;
     s2_out_busy        <= pend_out_busy;
-    s2_match_w1_line   <= s2_alloc_intent & (s2_alloc_line == s1_line);
-    s2_match_w1_out    <= s2_alloc_out & (s2_alloc_out_line == s1_line);
-    s2_match_w2        <= (s3_alloc & (s3_alloc_line == s1_line)) | (s3_alloc_out & (s3_alloc_out_line == s1_line));
+    s2_match_w1_line   <= match_w1_line;
+    s2_match_w1_out    <= match_w1_out;
+    s2_match_w2        <= match_w2;
+    s2_line_busy       <= line_busy;
     s2_depends         <= depends;
     s2_tag_macro       <= |target[7:4];
     s2_tag_inject      <= inject_here & tag_intent;
@@ -832,9 +850,21 @@ module slc_lookup
     .gated_clk (stage2_row_clk)
   );
 
+  // The row as read, the target way and the new entry are registered apart
+  // and joined after the register. The target is known late in stage 1 and
+  // selects 512 bits, so the wide mux is kept out of the compare path.
   always_ff @(posedge stage2_row_clk) begin
-    s2_tag_row[0] <= new_row[0];
-    s2_tag_row[1] <= new_row[1];
+    s2_read_row[0]   <= row[0];
+    s2_read_row[1]   <= row[1];
+    s2_target        <= target;
+    s2_written_entry <= written_entry;
+  end
+
+  for (genvar m = 0; m < 2; m++) begin : g_new_row
+    for (genvar j = 0; j < 4; j++) begin : g_slot
+      assign s2_tag_row[m][ENTRY_WIDTH * j +: ENTRY_WIDTH] = s2_target[4 * m + j] ? s2_written_entry
+                                                                                  : s2_read_row[m][ENTRY_WIDTH * j +: ENTRY_WIDTH];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -881,7 +911,7 @@ module slc_lookup
   assign read_refused = data_conflict | (data_read & row_ahead);
 
   // READ AND WRITE
-  assign rw_retry = early_retry | s2_tag_fail | s2_err_fail | line_taken | cascade
+  assign rw_retry = early_retry | s2_tag_fail | s2_err_fail | s2_line_busy | line_taken | cascade
                   | (s2_hit & read_refused)
                   | (~s2_hit & ~s2_set_broken & s2_victim_found & (~entry_ok | s2_entry_short));
   assign rw_commit      = (s2_read | s2_write) & ~rw_retry;
@@ -1081,6 +1111,7 @@ module slc_lookup
       s3_alloc_out       <= 1'b0;
       s3_commit          <= 1'b0;
       s3_mark            <= 1'b0;
+      s3_hold_new        <= 1'b0;
       s3_completed       <= '0;
       s4_completed       <= '0;
       err_tag_corrected  <= 1'b0;
@@ -1097,6 +1128,7 @@ module slc_lookup
       s3_alloc_out       <= alloc_valid & s2_alloc_out;
       s3_commit          <= op_commit;
       s3_mark            <= mark_valid;
+      s3_hold_new        <= s2_hold_new & op_commit;
       s3_completed       <= (fill_commit & s2_complete) ? entry_bit(s2_entry) : '0;
       s4_completed       <= s3_completed;
       err_tag_corrected  <= scrub_commit & s2_scrub_write & ~s2_scrub_double;
@@ -1123,6 +1155,7 @@ module slc_lookup
     s3_alloc_line     <= s2_alloc_line;
     s3_alloc_out_line <= s2_alloc_out_line;
     s3_mark_way       <= s2_way;
+    s3_hold_ways      <= s2_hold_ways;
   end
 
   slc_clock_gate u_stage3_data_gate (

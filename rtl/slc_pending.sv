@@ -28,7 +28,6 @@ module slc_pending
   output logic [BEATS-1:0]             entry_mask,
   output logic [WAY_BITS-1:0]          entry_way,
   output logic [LINE_BITS-1:0]         entry_line,
-  input  logic [SET_BITS-1:0]          held_set,
   output logic [WAYS-1:0]              held_ways,
 
   // STAGE 2 COMMIT
@@ -120,6 +119,8 @@ module slc_pending
   logic [N-1:0]          selected;
   logic [N-1:0]          started;
   logic [N-1:0]          fresh;
+  logic [N-1:0]          place_write;  // set and way rewritten at this edge
+  logic [N-1:0]          same_set;     // entry's set matched the lookup at stage 0
 
   // ENTRIES
   for (genvar e = 0; e < N; e++) begin : g_entry
@@ -210,9 +211,11 @@ module slc_pending
       end
     end
 
+    assign place_write[e] = alloc_here | (beat_here & beat_alloc & ~beat_refuse);
+
     slc_clock_gate u_payload_gate (
       .clk       (clk),
-      .enable    (alloc_here | (beat_here & beat_alloc & ~beat_refuse)),
+      .enable    (place_write[e]),
       .scan_en   (scan_en),
       .gated_clk (payload_clk)
     );
@@ -272,17 +275,24 @@ module slc_pending
   end
 
   // STAGE 0 MATCH REGISTER
+  // The set compare for the held ways is made here too, so that stage 1 only
+  // combines it with the live hold bits. An entry placed at this edge matches
+  // nothing, and the lookup adds the way itself.
   always_ff @(posedge clk) begin
     if (reset) begin
       res_busy      <= '0;
       out_busy      <= 1'b0;
       fill_match    <= '0;
       install_match <= '0;
+      same_set      <= '0;
     end else if (match_enable) begin
       res_busy      <= busy_res;
       out_busy      <= |busy_out;
       fill_match    <= fill_hit;
       install_match <= install_hit;
+      for (int e = 0; e < N; e++) begin
+        same_set[e] <= (set[e] == match_set) & ~place_write[e];
+      end
     end
   end
 
@@ -313,7 +323,7 @@ module slc_pending
   always_comb begin
     held_ways = '0;
     for (int e = 0; e < N; e++) begin
-      if (hold[e] & (set[e] == held_set)) begin
+      if (hold[e] & same_set[e]) begin
         held_ways = held_ways | (WAYS'(1) << way[e]);
       end
     end

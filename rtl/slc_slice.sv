@@ -140,7 +140,6 @@ module slc_slice
   logic [BEATS-1:0]       pend_mask;
   logic [WAY_BITS-1:0]    pend_way;
   logic [LINE_BITS-1:0]   pend_line;
-  logic [SET_BITS-1:0]    held_set;
   logic [WAYS-1:0]        held_ways;
   logic                   free_any;
   logic                   free_two;
@@ -225,6 +224,7 @@ module slc_slice
   logic                   check_write_macro;
   logic [7:0]             check_write_addr;
   logic [4*CHECK_BITS-1:0] check_write_row;
+  logic [4*CHECK_BITS-1:0] check_write_fill_row;
   logic [DATA_BITS-1:0]   current_data;
   logic [CHECK_BITS-1:0]  current_syndrome;
   logic [4*CHECK_BITS-1:0] current_check_row;
@@ -386,7 +386,6 @@ module slc_slice
     .entry_mask         (pend_mask),
     .entry_way          (pend_way),
     .entry_line         (pend_line),
-    .held_set           (held_set),
     .held_ways          (held_ways),
     .free_any           (free_any),
     .free_two           (free_two),
@@ -483,7 +482,6 @@ module slc_slice
     .pend_mask          (pend_mask),
     .pend_way           (pend_way),
     .pend_line          (pend_line),
-    .held_set           (held_set),
     .held_ways          (held_ways),
     .free_any           (free_any),
     .free_two           (free_two),
@@ -613,6 +611,7 @@ module slc_slice
     .write_macro       (check_write_macro),
     .write_check_addr  (check_write_addr),
     .write_check       (check_write_row),
+    .write_fill_check  (check_write_fill_row),
     .current_data      (current_data),
     .current_syndrome  (current_syndrome),
     .current_check_row (current_check_row)
@@ -683,6 +682,7 @@ module slc_slice
     .write_macro          (check_write_macro),
     .write_check_addr     (check_write_addr),
     .write_check          (check_write_row),
+    .write_fill_check     (check_write_fill_row),
     .swb_corrected        (swb_corrected),
     .swb_old_check        (swb_old_check),
     .srsp_valid           (srsp_valid),

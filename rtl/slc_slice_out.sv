@@ -41,6 +41,7 @@ module slc_slice_out
   output logic                      write_macro,
   output logic [7:0]                write_check_addr,
   output logic [4*CHECK_BITS-1:0]   write_check,
+  output logic [4*CHECK_BITS-1:0]   write_fill_check,
 
   // WRITEBACK BEAT (stage 4)
   output logic [DATA_BITS-1:0]      swb_corrected,
@@ -222,6 +223,7 @@ module slc_slice_out
   assign write_macro      = s4_way[2];
   assign write_check_addr = {s4_set, s4_way[1:0]};
   assign write_check      = s4_store ? store_check_row : s4_fill_check_row;
+  assign write_fill_check = s4_fill_check_row;
 
   // A line leaving the slice carries corrected data with its stored check
   // bits, which still match it. A word with a double-bit error leaves as read.

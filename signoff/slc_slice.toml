@@ -30,6 +30,12 @@ model = ["tests/models/fakeram_256x64.v"]
 name = "fakeram7_64x256"
 model = ["tests/models/fakeram7_64x256.v"]
 
+# The bench tests the slice where it stands, inside the top, so the top's
+# buffer register files need their model here too.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tests/models/fakeregfile_128x64.v"]
+
 # The slice's own port budgets, derived from the top's floorplan in the
 # constraints document.
 [[timing.port]]
