@@ -356,19 +356,25 @@ Status
 
 - ``verilator --lint-only -Wall`` is clean. The one waiver is ``UNUSEDPARAM`` on
   ``slc_pkg``, whose constants serve every level.
-- Yosys with ``read_slang`` synthesizes the slice to 28,735 generic cells, of which 5,934
-  are flops and 163 clock gates. Mapped to ASAP7 RVT it is 26,058 cells.
-- A directed testbench of the slice alone (kept outside the repository) passes. It covers
-  hits, misses and fills, full and partial stores, the forwarding cases of the design
-  review, dirty evictions checked against the latest written data, random traffic over
-  three sets, a migration under traffic with installs refused and accepted, and error
-  injection into data and tags. Each of eight copies of the RTL with one fault fails it.
-- Streaming READ hits reach 992 beats per 1,000 cycles in that testbench, and so do
-  full-strobe WRITE hits when a line's beats arrive back to back. Stores whose lines are
-  interleaved beat by beat reach 656.
-- Timing has only been estimated, on an unplaced ASAP7 RVT netlist at SS after buffering
-  and sizing, with the typical-only SRAM Liberty and no derate. The worst setup slack is
-  -63 ps (total -13 ns), in the compare stage into the new tag row and in the commit into
-  the pending entries. This is an estimate, not a sign-off result.
-- Not run: gate-level simulation, formal checks, the project's testbench, and placed
-  timing.
+- The project's testbench passes all eleven runs on the RTL (``signoff run
+  signoff/slc_top.toml --only design,bench``, 16 of 16 items). The faults that it found
+  and their fixes are in the notes above: the check row of a fill completion one slot
+  ahead now reaches the syndrome, and a READ or WRITE of a busy line no longer claims the
+  tag row (it livelocked a FILL beat behind it).
+- With ``PENDING_ENTRIES`` at 4 every run passes except ``remap``, whose
+  ``fill_after_walk`` case holds eight misses of one slice without their FILLs. Four of
+  them get reservations and the other four are answered RETRY (every entry in use), so
+  the case cannot end. The value stays at 8.
+- Synthesis through the flow (``SYNTH_HIERARCHICAL``, slang front end) gives 32,030
+  cells.
+- Timing has only been estimated. After global placement with the flow's floorplan, with
+  placement parasitics, ideal clocks, the SS Liberty and no derate, the worst setup slack
+  is -53 ps (total -3.2 ns, 304 endpoints) before ``repair_timing`` and +1.7 ps after it,
+  with 32,608 cells besides taps and end caps. The same run with the two bench fixes but
+  before the timing changes (check macro write data, held ways from registers, tag row
+  joined after the register, read data collected by pairs) gave -68 ps (total -9.7 ns,
+  447 endpoints) and +0.2 ps. The worst
+  paths left are the victim line into ``alloc_out_line`` and the commit into the pending
+  entries. This is an estimate, not a sign-off result.
+- Not run: gate-level simulation, formal checks, detailed placement, clock tree, routing
+  and the fast corner.
