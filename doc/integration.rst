@@ -51,6 +51,9 @@ the block. They may be asserted at any time.
 - Software must not expect any line to survive a cache reset, since dirty lines are lost.
 - A fabric reset alone returns the shadow table to its reset values and leaves the cache
   running. Software rewrites the shadow before its next commit.
+- The AHB-Lite manager must be reset by ``rst_fabric_n`` too. The block holds
+  ``ahb_hreadyout`` low for the one cycle in which the fabric reset is released, so a
+  transfer started in that cycle waits one cycle and is then carried out.
 - In test mode both resets come straight from the pins.
 
 Test

@@ -267,8 +267,13 @@ Operations and status
      - ERROR
      - reserved op, uncorrectable data, or a set with a broken way and no good match
 
-``rsp{p}_data`` carries the beat for a READ answered OK. For every other response it is not
-defined and must be ignored. ``rsp{p}_id`` always equals the request's id.
+``rsp{p}_data`` carries the corrected beat for a READ answered OK. A READ answered ERROR for
+an uncorrectable word carries the beat as read. Every other response carries zero.
+``rsp{p}_id`` always equals the request's id.
+
+The status of a READ or WRITE is decided in this order: RETRY for any of the causes below,
+OK on a hit, ERROR when the set has a broken way and no good way matches, and MISS
+otherwise.
 
 READ
 ----
@@ -283,43 +288,65 @@ WRITE
 
 - Hit: the strobed bytes are written and the line is marked dirty. OK. A WRITE with no
   strobe set is answered like any other and marks the line dirty.
-- A partly strobed 64-bit word is read, corrected and merged. If it holds a double-bit error
-  the response is ERROR, the error is counted and the beat is not written.
+- A partly strobed 64-bit word is read, corrected and merged, and a single-bit error in it
+  is counted in DATA_CORRECTED. If the word holds a double-bit error the response is ERROR
+  and the error is counted. The strobed bytes are still merged, but the check bits keep the
+  old syndrome, so the word goes on reading as uncorrectable until a WRITE rewrites all of
+  its bytes.
 - Miss: MISS and a reservation as for a READ. The write is not performed. The requester
-  fills the line and sends the WRITE again.
+  fills the line and sends the WRITE again once its FILL beats are answered.
 
 FILL
 ----
 
 A FILL beat carries the line address, class and id of the request that missed, on the port
-that missed. It matches a reservation only on line, class, port and id.
+that missed. It is compared with every pending entry of the slice and matches a reservation
+only on line, class, port and id. A matching beat is written into the reservation's own set
+and way, whichever set its own lookup uses.
 
 - The four beats may arrive in any order. Each beat taken is answered OK. A beat answered
-  RETRY must be sent again. The line becomes valid and clean, in the missed request's class,
-  when all four beats are in.
+  RETRY must be sent again with the same data. The line becomes valid and clean, in the
+  missed request's class, when all four beats are in.
+- A FILL beat is never refused for a data or check macro port. The READ or WRITE that meets
+  it on that port is answered RETRY instead.
 - A FILL that matches no reservation is answered OK and dropped. A beat that was already
   taken for its reservation is also answered OK and dropped.
 
 Misses
 ------
 
-On a miss the victim is chosen by pseudo-LRU among the ways of the set that are invalid or
-hold the request's own class, and that are not reserved, not broken and not waiting for a
-readout. With no such way the response is MISS with no reservation, and the FILL beats that
-follow are dropped. The victim's tag is invalidated when the way is reserved. A dirty victim
-is read out and written to memory.
+On a miss the victim is chosen by tree pseudo-LRU among the ways of the set that are invalid
+or hold the request's own class, and that are not reserved, not broken and not waiting for a
+readout. Invalid ways are not preferred, and any eligible way may be the victim. With no such
+way the response is MISS with no reservation, and the FILL beats that follow are dropped. The
+victim's tag is invalidated when the way is reserved. A dirty victim is read out and written
+to memory.
+
+A miss takes one pending entry, which holds both the reservation and a dirty victim on its
+way out. It is given a reservation only when at least one entry is still free after the
+allocation of the slot ahead of it, and at least two while the slice's walker is busy, so
+that the walker always finds an entry. Otherwise the miss is answered RETRY.
 
 RETRY
 -----
 
 A request answered RETRY had no effect and may be sent again. The causes are:
 
-- a miss while every pending entry of the slice is in use,
-- a line with a reservation or in flight (being read out, in the buffer or being installed),
-- a request of the migrating class whose old set is being walked,
-- a port conflict on a single-port SRAM in that slot,
-- a single-bit tag error in the set, which is repaired in the next maintenance slot,
-- a FILL beat to a way whose dirty victim has not been read out completely.
+- a miss that finds too few free pending entries (see Misses),
+- a line with a reservation or in flight (being read out, in the buffer or being installed).
+  A line stays in flight until the buffer reports it done, and a lookup can still be
+  answered RETRY for up to two cycles after that,
+- a request of the migrating class, FILL beats included, whose old set is being walked,
+- a READ or WRITE that meets a port conflict on a single-port SRAM in its slot, including a
+  READ or partly strobed WRITE of a data row that the slot one ahead of it writes,
+- a tag error in any way of the set that is not broken. A single-bit error is repaired and a
+  double-bit error marks the way broken in the slice's maintenance slots (see Errors and
+  counters),
+- a FILL beat to a way whose dirty victim has not been read out completely,
+- a request to the same set as the request in the slot ahead of it in that slice, when
+  that request is answered RETRY.
+
+FILL and INSTALL beats are never answered RETRY for a port conflict.
 
 Address map and set remap
 =========================
@@ -366,8 +393,8 @@ Ordering
 - A RETRY lets a later request overtake an earlier one. A requester must therefore not send
   a second request to the same beat before the first has its response.
 - A line that is dirty in the cache or in flight is never answered MISS. A request for it is
-  answered RETRY until its write to memory has its B response, so a requester that reads
-  memory after a MISS always sees the latest data.
+  answered RETRY until its write to memory has its B response and the buffer has released
+  it, so a requester that reads memory after a MISS always sees the latest data.
 - Writes to memory leave in a free order. Each line's beats leave in order 0 to 3.
 
 Requests meeting on one address or resource
@@ -387,10 +414,12 @@ Requests meeting on one address or resource
      - both OK. The bytes written by only one survive. Where strobes overlap, the later in
        the slice's order wins, and the order is free.
    * - two ports write different bytes of one word in adjacent cycles
-     - both sets of bytes are kept and the check bits match the merged word
+     - the later one is answered RETRY when the earlier one writes its data row in the slot
+       ahead. Once both are answered OK, both sets of bytes are kept and the check bits match
+       the merged word.
    * - READ from one port and WRITE to the same beat from another
      - the READ returns the whole beat before or after the WRITE, never a mix. The order is
-       free.
+       free. A READ in the slot right after the WRITE is answered RETRY.
    * - WRITE then READ of one beat from one port
      - not allowed before the WRITE's response. After it, the READ returns the written data.
    * - back-to-back WRITEs to the four beats of a line, then READs
@@ -400,8 +429,8 @@ Requests meeting on one address or resource
        the fourth FILL beat is in, then hits. Which port is first is free.
    * - a READ or WRITE to a line with a reservation
      - RETRY if it reaches the slice before the slot of the fourth FILL beat, a hit after it
-   * - a FILL beat meets a store to the same SRAM in its slot
-     - the FILL beat gets RETRY. Beats already taken are kept.
+   * - a FILL or INSTALL beat meets a READ or store on the same SRAM in one slot
+     - the FILL or INSTALL beat is taken. The READ or store gets RETRY.
    * - a FILL to a way whose dirty victim is still being read out
      - RETRY until the victim's four beats and check row are read
    * - a late FILL of a cancelled reservation meets a newer reservation of the same line
@@ -410,17 +439,20 @@ Requests meeting on one address or resource
    * - a READ or WRITE to a clean victim between its MISS and the last FILL beat
      - the victim is invalid, so MISS (with a new reservation when a way is free)
    * - a READ or WRITE to a dirty victim or a line being written back
-     - RETRY until the line's B response, then MISS
+     - RETRY until the buffer reports the line done after its B response (up to two cycles
+       more), then MISS
    * - two misses in one set with no way free
      - MISS with no reservation. Its FILL beats are dropped.
    * - a request of the migrating class whose old set is not yet walked
-     - served from the old set
+     - served from the old set. Requests accepted before the COMMIT carry only the old set
+       and reach the slice ahead of the walker, so they are always served there.
    * - a request of the migrating class whose old set is being walked
      - RETRY
    * - a request of the migrating class whose old set is released
      - served from the new set
    * - a request for a line in flight between its old and new set
-     - RETRY until the line is installed, or written and dropped
+     - RETRY until the buffer reports the line installed, or written or dropped (up to two
+       cycles more)
    * - a line whose set does not change under the remap
      - served as usual, RETRY only while its set is being walked
    * - a reservation of the migrating class when the walker reaches its set
@@ -438,6 +470,9 @@ Requests meeting on one address or resource
        INJECT are answered ERROR until then.
    * - a request to a set with a broken way
      - served as usual when it hits a good way, ERROR otherwise
+   * - a request to a set just after a double-bit tag error
+     - RETRY until the scrub has marked the way broken (two maintenance slots), then as
+       above
    * - two slices write back in the same period
      - order on AXI free
 
@@ -445,9 +480,11 @@ Requester obligations
 =====================
 
 - Never send a second request to a beat before the first has its response.
-- After a MISS, fetch the line from memory and send all four FILL beats, each with the
-  missed request's address, class and id, on the same port. Send again every beat answered
-  RETRY. A reservation is freed only by its four FILL beats or by the walker.
+- After every MISS, fetch the line from memory and send all four FILL beats, each with the
+  missed request's address, class and id, on the same port, whether or not a reservation
+  was made, since the port cannot tell. Send again every beat answered RETRY, with the data
+  first read. A reservation is freed only by its four FILL beats or by the walker.
+- Send a WRITE that was answered MISS again after its FILL beats are answered.
 - Do not reuse an id on a port until the four FILL beats of every MISS under that id are
   answered.
 - Keep ``req{p}_op`` within 0 to 2.
@@ -498,17 +535,17 @@ Fields not listed read as zero and are ignored on write.
      - DATA_CORRECTED
      - R
      - cache
-     - count of data beats read that needed a correction
+     - count of words corrected on a READ, a partly strobed WRITE or a readout
    * - 0x044
      - DATA_UNCORRECTED
      - R
      - cache
-     - count of data beats read with an uncorrectable word
+     - count of uncorrectable words met on a READ, a partly strobed WRITE or a readout
    * - 0x048
      - TAG_CORRECTED
      - R
      - cache
-     - count of single-bit tag errors found
+     - count of tag entries rewritten corrected
    * - 0x04C
      - TAG_BROKEN
      - R
@@ -538,13 +575,17 @@ Fields not listed read as zero and are ignored on write.
 Access rules
 ------------
 
-- A fabric register is answered with no wait state.
+- A fabric register is answered with no wait state, except a CLASS_c write while the copy
+  after a cache reset is in flight, which waits until the copy is done. A CLASS_c read in
+  the data phase of a write to the same entry returns the new value. CLASS_c stores the
+  value written, valid or not.
 - A cache register is reached through the table handshake, and the port inserts wait states
   (``ahb_hreadyout`` low) until it completes. The count is not fixed, and a testbench must
   not depend on it.
 - ERROR is the two-cycle AHB-Lite error response. It is given for a transfer with
   ``ahb_hsize`` other than word, an unmapped address, a write to a read-only register, and a
   cache register while the cache domain is in reset (given at once, with no wait state).
+  A misaligned address is an unmapped one.
 - A read of a write-only register returns zero with OKAY.
 - IDLE and BUSY transfers are answered OKAY with no effect. ``ahb_hburst`` and
   ``ahb_hprot`` are ignored, and every beat of a burst is handled as a single transfer.
@@ -559,26 +600,32 @@ A COMMIT is answered ERROR, with no effect, when any of these holds:
 - a commit or a migration is in progress, of any class,
 - the shadow entry is invalid (log2 outside 2 to 8, or base not a multiple of 2^log2).
 
-Otherwise it is answered OKAY once the cache side has captured the entry. From then,
-ACTIVE_c reads the new entry and STATUS[0] stays high until all four slices have walked and
-released every old set. A COMMIT whose entry equals the active one still runs a migration,
+An invalid entry is answered ERROR after one wait state. Otherwise the COMMIT is answered
+OKAY once the cache side has captured the entry. From then, ACTIVE_c reads the new entry and
+STATUS[0] stays high until all four slices have walked and released every old set. A COMMIT whose entry equals the active one still runs a migration,
 which keeps every line in place.
 
 Errors and counters
 -------------------
 
 - The seven counters are 32 bits, wrap, and are cleared only by the cache reset. They sum
-  the events of all four slices, so a counter can step by up to four in a cycle.
+  the events of all four slices, so a counter can step by up to four in a cycle. A request
+  that is answered RETRY and sent again can count the same error again.
 - INJECT arms one error in the named slice and replaces one already armed there. A data
-  injection flips one or two stored bits of one 64-bit word of the next beat written by a
-  WRITE, FILL or INSTALL in that slice. A tag injection flips one or two stored bits of the
-  next tag entry written for a request in that slice.
-- A single-bit tag error answers RETRY and is counted. The row is rewritten corrected in the
-  slice's next maintenance slot.
-- A double-bit tag error marks its way broken and is counted. The way then holds no line, is
-  never chosen as a victim and is skipped by the walker, until CLEAR_BROKEN.
-- A line written back with an uncorrectable word is written as read, and the word is counted
-  in DATA_UNCORRECTED.
+  injection flips bit 0 (and bit 1 for two bits) of word 0 of the next beat written by a
+  WRITE, FILL or INSTALL in that slice. A tag injection flips line bit 0 (and bit 1) of the
+  next tag entry written for a request in that slice: a dirty-bit update, the emptied
+  victim entry of a reservation, or a FILL or INSTALL completion.
+- Any tag error in a way that is not broken answers the request RETRY and starts a scrub of
+  that way. The scrub reads the entry in one maintenance slot and writes it in the next.
+- A single-bit tag error is rewritten corrected and counted in TAG_CORRECTED.
+- A double-bit tag error empties the entry, marks its way broken and is counted in
+  TAG_BROKEN. The request that found it is answered RETRY, and ERROR once the mark is set.
+  The way then holds no line, is never chosen as a victim and is skipped by the walker
+  (counted in WALK_SKIPS for each walked set), until CLEAR_BROKEN makes it an invalid way.
+- Lines leave the slice for the buffer corrected, with the check bits as stored. A line
+  written back with an uncorrectable word is written as read, and the word is counted in
+  DATA_UNCORRECTED.
 
 Resets
 ======
@@ -620,7 +667,8 @@ Cache reset alone
 Every request in flight and every cached line is lost, with no writeback. The counters,
 broken-way marks and armed injections are cleared. After release the active table is copied
 from the shadow, and the copy waits until the fabric domain is out of reset. The active table
-then equals the shadow. A commit in progress is ended and takes effect through the copy.
+then equals the shadow, except that an entry that COMMIT would refuse is replaced by the
+class's reset value. A commit in progress is ended and takes effect through the copy.
 Each slice then sweeps its 64 sets, one a cycle, and the ports open when all four are done.
 
 Fabric reset alone
@@ -746,7 +794,8 @@ bench. Every pin is on ``clk`` and every output comes from a register.
    * - ``swb_line``, ``swb_class``, ``swb_beat``, ``swb_data``, ``swb_check``
      - 34, 3, 2, 128, 16
      - out
-     - line, class, beat, data and check bits, ``SWB_LATENCY`` (5) cycles after the slot
+     - line, class, beat, corrected data and the check bits as stored, ``SWB_LATENCY`` (6)
+       cycles after the slot
    * - ``swbc_credit``, ``swbc_done_valid``, ``swbc_done_entry``
      - 1, 1, 4
      - in
@@ -787,6 +836,12 @@ bench. Every pin is on ``clk`` and every output comes from a register.
   holds one.
 - The slice answers each INSTALL beat on ``srsp`` with ``srsp_dst`` = 4 and the beat's id.
   OK means the beat is taken, RETRY that it must be sent again, and MISS that the new set has
-  no invalid, unreserved way.
+  no invalid, unreserved way. Once one beat of an entry is answered MISS, every later beat
+  of it is too. A beat for an entry that is not migrating, or a repeated beat, is answered OK
+  and dropped.
+- Operations 3 to 7 from a port, and anything but INSTALL from the buffer, are answered
+  ERROR with no effect. A request sampled while ``init_done`` is low is answered RETRY.
+- ``cfg_mig_start`` must reach the slice no later than the first request that carries the
+  new entry's set in ``sreq_set``.
 - ``sreq_valid`` is never high in a cycle where ``maint_slot`` is high, nor while
   ``init_done`` is low.

@@ -66,8 +66,18 @@ latches are DLLx1 cells that the scan stitch places in the channels, since they 
 in the scan netlist.
 
 The shared constants are in ``slc_pkg``. The one that moves the size most is
-``PENDING_ENTRIES``. It is planned at 8, and any value from 4 to 12 is accepted. The first
-synthesis count of the slice decides the final value, and this document keeps 8 until then.
+``PENDING_ENTRIES``, and any value from 4 to 12 is accepted. The rule was to take the value
+that comes nearest 24,000 placed cells. With 8 entries the slice synthesizes to about 32,000
+cells (32,030) and places at about 32,600 (32,608), so the slice is over its planned size at
+any allowed value, and 4 would be the nearest. We keep 8 because the testbench case for
+design review finding DR-4 (``fill_after_walk``) needs eight reservations in one slice. A
+miss whose FILL arrives after the walker has passed its set is followed by eight new misses
+in that slice, which must all get reservations. With 4 entries only four of them can, the
+other four are answered RETRY for as long as the case holds their FILLs, and the ``remap``
+run fails.
+
+The first synthesis of the top gave 48,284 cells against the 22,000 planned, mostly the
+15,347 flops of the response queues and the port, crossing and writeback chain registers.
 
 Pipeline and latency
 ====================
@@ -161,17 +171,18 @@ Switch and slots
 - While slice k asserts ``maint_req``, the switch leaves its slot empty and pulses
   ``maint_slot`` in cycles where the cycle count modulo 8 equals 2k. Victim readout, the
   walker, tag repair and scrub use these slots. Pure hit traffic asks for none.
-- The slice emits writeback beats exactly ``SWB_LATENCY`` (5) cycles after the slot that
-  read them. Because slot cycles differ between slices, beats of two slices never meet on the
+- The slice emits writeback beats exactly ``SWB_LATENCY`` (6) cycles after the slot that
+  read them. This is one cycle more than first planned, because a writeback beat leaves
+  corrected, like a READ beat, with the check bits as stored. Because slot cycles differ between slices, beats of two slices never meet on the
   shared writeback chain.
 
 Pending entries
 ---------------
 
-A pending entry holds either a miss reservation (line, class, victim way, the missing
-request's port and id, and a four-bit mask of FILL beats received) until all four FILL beats
-are in, or a line that has left the slice until the buffer reports it written to memory or
-installed again. A lookup that matches an entry is answered RETRY, never from the array. A
+A pending entry holds a miss reservation (line, class, victim way, the missing request's
+port and id, and a four-bit mask of FILL beats received) until all four FILL beats are in, a
+line that has left the slice until the buffer reports it written to memory or installed
+again, or both at once for a miss with a dirty victim. A lookup that matches an entry is answered RETRY, never from the array. A
 migrating line is installed under its own pending entry, so the walker never needs a second
 one.
 
@@ -180,14 +191,23 @@ the victim can no longer hit. A dirty victim is read out in maintenance slots un
 pending entry, and its way takes no FILL data until its four data beats and its check row
 have been read.
 
+- A miss is given an entry only when one is still free after the allocation of the slot
+  ahead of it, and two while the walker is busy, so the walker always finds one. Otherwise
+  it is answered RETRY.
+- The lowest free entry is allocated.
+- Matches reflect the entries as they were two edges earlier, except for a reservation
+  completed by one of the two slots ahead. A lookup can therefore still be answered RETRY
+  in the two cycles after the buffer's completion of its line.
+
 Store throughput
 ----------------
 
-A store reads the check row at edge 6 and writes it back at edge 8, which costs the check
-macro two cycles a beat. A check-row write buffer (one entry per check macro) merges
-consecutive stores to one line, so a line of full-strobe stores costs one check-row read and
-one check-row write. Streaming full-strobe write hits then also reach one line a cycle. This
-feature is built last, after the basic pipeline.
+A store reads the check row at edge 6 and writes it back at edge 8, which would cost the
+check macro two cycles a beat. A check-row write buffer (one entry per check macro) holds the
+newest value of one check row and merges consecutive stores to one line, so a line of
+full-strobe stores costs one check-row read and one check-row write. A store to another row
+moves the old row to the macro in the write slot that the store owns anyway. Streaming
+full-strobe write hits then also reach one line a cycle.
 
 Memories
 ========
@@ -227,12 +247,31 @@ compares its macro and row with the writes still in flight from the two slots ah
 takes their merged value. Without this forwarding, back-to-back beats of one line lose check
 bits and two stores in one set lose a dirty bit.
 
+- A READ or partly strobed WRITE whose data row is written by the slot one ahead is answered
+  RETRY, because that data arrives after its syndrome is formed. The check row of a fill or
+  install completion one slot ahead is forwarded ahead of the syndrome, so a READ in the
+  slot after the fourth FILL beat hits.
+- FILL and INSTALL beats write only the data macros until the fourth beat, so they are never
+  refused for a data or check port. The READ or store that meets them is answered RETRY.
+- A lookup reads both tag macros. When the slot two ahead writes one of them, a lookup of
+  the same set takes the written row and a lookup of another set is answered RETRY. READ
+  hits never write the tag row, so streaming hits see no tag conflict.
+- A slot that uses the tag row or entry state of the slot one ahead is answered RETRY when
+  that slot is. A slot already bound to be retried is not used as a source, so a retry
+  never runs down a chain of slots of one set.
+
 - A fill and a migration install write a line's check row once, when the fourth beat is in.
 - A single-bit data error is corrected in flight and counted. A double-bit error returns
-  ERROR and is counted.
-- Tag entries are checked in the cycle after the compare. A single-bit tag error turns the
-  response into RETRY and the row is rewritten corrected in the next maintenance slot. A
-  double-bit tag error marks the way broken.
+  ERROR and is counted. A partly strobed store over a double-bit error is answered ERROR and
+  counted, its bytes are merged, and the old syndrome is kept in the check bits, so the word
+  reads as uncorrectable until it is fully rewritten.
+- Readout beats leave corrected, with the check bits as stored, which still match.
+- Tag entries are tested in the cycle after the compare. Any tag error in a way that is not
+  broken turns the response into RETRY and starts a scrub, which reads the entry in one
+  maintenance slot and writes it in the next. A single-bit error is rewritten corrected. A
+  double-bit error empties the entry and marks the way broken, so requests of the set that
+  match no good way get ERROR from then on, two maintenance slots after the error was
+  found.
 - The wrappers gate ``ce_in`` and ``we_in`` with the scan enable, so no SRAM is written in
   shift.
 
@@ -269,6 +308,49 @@ another set of the same slice.
 - A further commit is refused from the moment one is accepted until all four slices have
   finished that migration, whichever class it names.
 
+The walker visits old sets in increasing order. A request of the migrating class uses its
+old set above the walker's set, is answered RETRY on the walker's set, and uses its new set
+below it. On reaching a set the walker marks it and waits four cycles, so that requests that
+saw it unmarked commit. It then cancels the class's reservations in the set and takes the
+lines that move, one per maintenance slot. A cancelled reservation keeps its way until its
+victim readout, if any, is done, and a broken way is never taken.
+
+Protocol rules
+--------------
+
+The protocol models had to fix these rules, and the RTL follows them:
+
+- After every MISS the requester reads the line from memory and sends its four FILL beats,
+  whether or not a reservation was made, since it cannot tell. A WRITE that missed is sent
+  again after its FILL beats are answered, and a FILL beat answered RETRY is sent again with
+  the data first read.
+- A FILL beat is matched against every pending entry of the slice on line, class, port and
+  id, and is written into the entry's own set and way. A FILL beat whose old set is being
+  walked is answered RETRY like any request.
+- Requests that reach a set before the walker's mark are served as before the walk, and a
+  request that sees the set in two walk states is answered RETRY (the RTL uses the
+  four-cycle drain above).
+- A way is a victim or an install target only while no dirty line is waiting to be read out
+  of it. This also covers a way whose reservation was cancelled.
+- The walker never skips a line. Misses leave it a free pending entry, and a take that meets
+  a port conflict is repeated in a later slot.
+- The release of an old set waits for every line that the walker took from it. A victim
+  writeback started before the walk does not hold the release, because lookups of that line
+  are answered RETRY through its pending entry until the buffer's completion.
+- Requests dispatched before the commit carry only the old set. They reach the slice ahead
+  of the walker's first step, so they are served before any set is released.
+- An install takes an invalid way of the new set that is neither reserved nor waiting for a
+  readout, and never evicts. Its pending entry is freed at the buffer's completion, so
+  lookups of the line are answered RETRY between the install and the completion.
+- A store always reads the check row. It writes the tag row only when it sets the dirty bit.
+- The last FILL beat writes the tag row at edge 6 and the whole check row, from the check
+  bits kept in the pending entry, at edge 8.
+- The victim may be any eligible way, which covers every pseudo-LRU state.
+
+The protocol models themselves use one entry for the reservation and one for a dirty
+victim's readout. The RTL keeps both in one entry, so a miss with a dirty victim needs one
+entry, not two.
+
 Protocol properties
 -------------------
 
@@ -282,7 +364,9 @@ is written, at the smallest size at which requests collide. The models must show
 - no request is lost, livelocked or deadlocked.
 
 The pipeline model holds the tag, check and data rows as read-modify-write state with the
-forwarding above and no other bypass.
+forwarding from the two slots ahead and no other bypass. It does not model the RETRY of a
+data row written one slot ahead, nor the check-row write buffer, so both rest on the
+testbench alone. The runs, their sizes and what they leave out are given in Protocol models.
 
 Clocks, resets and test
 =======================
