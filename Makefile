@@ -16,14 +16,15 @@ include mk/model.mk
 ci: bench unit floorplan-check early
 
 bench:
-	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_slc_slice
-	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_slc_top
+	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slc_slice
+	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slc_top
 
-floorplan-check: gpl-slice build/slc_slice/7_scan_stitch.odb
-	openroad -no_init -exit -python scripts/check_floorplan.py build/slc_slice/7_scan_stitch.odb slc_slice
+# Halos and utilization are judged on the legalized database.
+floorplan-check: place-slice
+	openroad -no_init -exit -python scripts/check_floorplan.py build/slc_slice/8_detail_place.odb slc_slice
 
 early: floorplan-check synth-top
-	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/7_scan_stitch.odb --out build/signoff/early_slc_slice
+	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/8_detail_place.odb --out build/signoff/early_slc_slice
 	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --early build/slc_top/1_synth.v --out build/signoff/early_slc_top
 
 # PROOF

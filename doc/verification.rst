@@ -213,26 +213,26 @@ Status
 
 Every run passes against a behavioural model of ``slc_top`` that we keep outside the
 repository, and 25 faults planted one at a time in that model were each caught by at least
-one run. We have also run the bench on the RTL as it stood when this note was written, with behavioural
-models of the five kit cells that the wrappers use. That snapshot gave the figures below and
-passed the workload, forward, latency, remap, ecc and scan runs, in about 20 s for all
-eleven runs. It failed the rest:
+one run.
 
-- axi, fill and both random runs get ERROR and wrong data on reads with no error injected
-  (DATA_UNCORRECTED counts them), starting with reads of a victim between its MISS and its
-  last FILL beat (DR-12).
-- In fill, a FILL beat of a line is answered RETRY for ever while a WRITE to the same line is
-  resent every 13 cycles.
-- In reset, an AHB read in the first cycle after ``rst_fabric_n`` rises is answered OKAY
-  with zero data, and a write there is answered OKAY and lost.
+On the RTL, all eleven runs pass under ``signoff run signoff/slc_top.toml --only
+design,bench`` and the same through ``signoff/slc_slice.toml``, where the bench tests the
+four slices where they stand (16 of 16 items, about 90 s). An earlier snapshot of the RTL
+failed the axi, fill, random and reset runs. They found a stale check row read one slot
+behind a line's fourth FILL beat, a FILL beat retried for ever beside a resent WRITE, and an
+AHB transfer taken while the fabric reset was being released, all since fixed. The figures
+below come from the passing run on commit 13a3d59.
 
-No netlist has been simulated.
+The mutants check could not yet start. With no mutant on, the workload run fails on the RTL
+as Yosys reads it (an ERROR and single-bit data differences during the streaming writes),
+while it passes on the RTL as Verilator reads it. Until the cause is found this stays open,
+and gate-level simulation is expected to show the same. No netlist has been simulated.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - RTL snapshot
+     - RTL, commit 13a3d59
      - Goal
    * - ``hit_latency_cycles``
      - 12
@@ -245,4 +245,4 @@ No netlist has been simulated.
      - none
    * - ``write_lines_per_kcycle``
      - 1000
-     - none yet
+     - 1000 at least (specification)
