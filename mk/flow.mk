@@ -168,3 +168,10 @@ $(FLOW_BUILD)/slc_top/reports/timing_func.txt: $(FLOW_BUILD)/slc_top/timing.stam
 .PHONY: synth-top place-top
 synth-top: $(FLOW_BUILD)/slc_top/1_synth.v
 place-top: $(FLOW_BUILD)/slc_top/reports/timing_func.txt
+
+# LAYOUT PICTURE
+# runs/slice_place.png is written by this target from the legalized slice.
+.PHONY: picture-slice
+picture-slice: $(FLOW_BUILD)/slc_slice/8_detail_place.odb
+	echo 'read_db $<; write_def $(FLOW_BUILD)/slc_slice/8_detail_place.def' | openroad -no_init -exit
+	ASPECT=0.34 $(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/slc_slice/8_detail_place.def runs/slice_place.png

@@ -3,3 +3,5 @@ slice_synth_1,slc_slice,synthesis,31156,,,,,,4239
 top_synth_1,slc_top,synthesis,48284,,,,,,7693
 slice_place_1,slc_slice,detailed placement,35332,-259.3,-402386,-0.9,128284,,5253
 slice_place_2,slc_slice,detailed placement,34707,-260.8,-508208,1.4,82660,,5202
+slice_place_3,slc_slice,detailed placement,35072,-261.4,-466924,0.6,,,5218
+slice_place_4,slc_slice,detailed placement,32603,-2.3,-22.6,2.9,,,5109
