@@ -307,8 +307,11 @@ holds in the runs above.
   the walker's first step for that set passes the compare stage. Requests ahead of that
   step are served as before the walk. A request whose tag read and compare see the set
   in different walk states is answered RETRY.
-- A miss whose victim is dirty needs two free pending entries (the reservation and the
-  readout), and one with a clean or invalid victim. Otherwise it is answered RETRY.
+- In the models, a miss whose victim is dirty needs two free pending entries (the
+  reservation and the readout), and one with a clean or invalid victim. Otherwise it is
+  answered RETRY. The RTL keeps the reservation and the readout in one entry, so there a
+  dirty victim needs one entry (Olivenite-SLC specification, section Protocol rules). The
+  models were not rerun with the one-entry rule.
 - A way is a victim or an install target only while no dirty line is waiting to be
   read out of it. This also covers a way whose reservation was cancelled.
 - When the walker finds no free pending entry for a line that moves, it stays on that
