@@ -653,13 +653,14 @@ reset.
      - no effect
    * - AHB-Lite
      - cache registers answer ERROR. Fabric registers work.
-     - ``ahb_hreadyout`` high, ``ahb_hresp`` OKAY, transfers ignored
+     - ``ahb_hreadyout`` low, ``ahb_hresp`` OKAY. A transfer waits.
 
-After ``rst_fabric_n`` rises, the AHB-Lite port stays in reset for two ``clk_fabric`` rising
-edges and holds ``ahb_hreadyout`` low between the first and the second, so a transfer that the
-manager starts in the first cycle after the release waits one cycle and is then carried out.
-This assumes that the manager is reset by ``rst_fabric_n`` as well and that the release meets
-the recovery time at ``clk_fabric``, so that the manager and the port see it at the same edge.
+The AHB-Lite port holds ``ahb_hreadyout`` low for as long as it is in reset, which lasts two
+``clk_fabric`` rising edges after ``rst_fabric_n`` rises. A transfer that the manager starts
+meanwhile waits and is carried out once the port is out of reset, whenever the manager itself
+leaves reset. This departs from the AHB-Lite habit of a high ``HREADYOUT`` during reset,
+because a transfer must never be taken by logic that is still in reset. A manager that is in
+reset drives IDLE, so it only sees wait states on an idle bus.
 
 Cache reset alone
 -----------------

@@ -366,7 +366,7 @@ Resets
      - no effect
    * - AHB-Lite
      - cache registers ERROR, CLASS_c works
-     - ``hreadyout`` high, OKAY, transfer in progress abandoned, shadow to reset values
+     - ``hreadyout`` low, a waiting transfer held, one in progress abandoned, shadow to reset values
    * - table
      - active table to reset values, migration ended, then the copy of the shadow
      - active table unchanged, a captured commit completes, one not captured is lost
@@ -377,12 +377,10 @@ synchronous reset on control state only. Each slice's ``rst_n`` comes through tw
 registers in ``slc_reset_pipe``, equal for the four slices, so the slices leave reset two
 cycles after the hub. In test mode the pins drive the resets directly.
 
-``slc_reset_sync`` also gives ``releasing``, high from the edge at which its first stage sees
-the pin high until the synchronized reset ends, and ``slc_ahb_regs`` holds ``hreadyout`` low
-while it is high, so the first transfer after a fabric reset is taken one edge later by logic
-that is out of reset. We chose this over an ERROR response or a second flop on the pin because
-it keeps the transfer, adds one gate after a flop, and cannot disagree with the synchronized
-reset, since both come from the same first stage.
+``slc_ahb_regs`` holds ``hreadyout`` low while the synchronized fabric reset is asserted, so a
+transfer started during reset or in its last cycles waits for logic that is out of reset. The
+reset chain's output is the only signal of the chain used outside it, so both stages of the
+synchronizer feed nothing but the next flop.
 
 Clocks and test
 ===============

@@ -5,7 +5,6 @@ module slc_ahb_regs
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        releasing,     // rst_n about to end, from the synchronizer's first stage
 
   // AHB-LITE
   input  logic        hsel,
@@ -55,10 +54,10 @@ module slc_ahb_regs
   logic                        copy_start;
 
   // READY
-  // Held low from the first edge after the pin rises until rst_n ends. A transfer put on the bus
-  // in that cycle is then taken one edge later, when the logic is out of reset, instead of being
-  // answered OKAY by logic that is still in reset.
-  assign hreadyout = data_phase_ready && !releasing;
+  // Held low for as long as the port is in reset, so that a transfer put on the bus then waits
+  // for logic that is out of reset instead of being answered OKAY and lost. This departs from the
+  // AHB-Lite habit of a high HREADYOUT during reset.
+  assign hreadyout = data_phase_ready && rst_n;
 
   // ADDRESS DECODE
   logic       address_phase;

@@ -3,8 +3,7 @@ module slc_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n,
-  output logic releasing        // rst_in_n seen high, rst_out_n still low
+  output logic rst_out_n
 );
 
   logic stage1;
@@ -35,10 +34,5 @@ module slc_reset_sync (
     .B2 (test_mode_n),
     .Y  (rst_out_n)
   );
-
-  // RELEASE IN PROGRESS
-  // Taken from the first stage on purpose, so that a port can refuse a transfer from the edge
-  // that first sees rst_in_n high. It is low in test mode, where rst_out_n follows the pin.
-  assign releasing = stage1 && !rst_out_n;
 
 endmodule

@@ -191,26 +191,20 @@ module slc_top
   // RESETS
   logic                  cache_rst_n;
   logic                  fabric_rst_n;
-  logic                  fabric_releasing;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                  cache_releasing;      // the requester ports stay closed until the table copy
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [NUM_SLICES-1:0] slice_rst_n;
 
   slc_reset_sync u_cache_reset_sync (
     .clk       (hub_clk),
     .rst_in_n  (rst_cache_n),
     .test_mode (test_mode),
-    .rst_out_n (cache_rst_n),
-    .releasing (cache_releasing)
+    .rst_out_n (cache_rst_n)
   );
 
   slc_reset_sync u_fabric_reset_sync (
     .clk       (fabric_clk),
     .rst_in_n  (rst_fabric_n),
     .test_mode (test_mode),
-    .rst_out_n (fabric_rst_n),
-    .releasing (fabric_releasing)
+    .rst_out_n (fabric_rst_n)
   );
 
   slc_reset_pipe u_reset_pipe (
@@ -323,7 +317,6 @@ module slc_top
   slc_ahb_regs u_ahb_regs (
     .clk            (fabric_clk),
     .rst_n          (fabric_rst_n),
-    .releasing      (fabric_releasing),
     .hsel           (ahb_hsel),
     .haddr          (ahb_haddr),
     .htrans         (ahb_htrans),
