@@ -4,13 +4,14 @@ SHELL := /bin/bash
 THREADS ?= 6
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench early floorplan-check formal clean
+.PHONY: all ci bench early floorplan-check formal metrics-slice metrics-selftest clean
 
 all: ci
 
 include mk/unit.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/own.mk
 
 # CI
 ci: bench unit floorplan-check early
@@ -26,6 +27,25 @@ floorplan-check: place-slice
 early: floorplan-check synth-top
 	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/8_detail_place.odb --out build/signoff/early_slc_slice
 	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --early build/slc_top/1_synth.v --out build/signoff/early_slc_top
+
+# OWN LAYOUT METRICS
+# SLVT share, hold buffers, utilization and clock skew, which sign-off does not
+# measure. The self-test runs on the placed slice, whose ideal clocks must fail.
+METRICS = FLOW_DONT_USE="$(FLOW_DONT_USE)" SIGNOFF_MODE=func openroad -no_init -threads 1 -exit scripts/layout_metrics.tcl
+
+metrics-slice:
+	@mkdir -p build/metrics
+	LEVEL=slc_slice INPUT=build/slc_slice/final.odb SDC_FILE=constraints/slc_slice.sdc \
+	  REPORT=build/metrics/slc_slice.txt $(METRICS) > build/metrics/slc_slice.log 2>&1
+	cat build/metrics/slc_slice.txt
+
+metrics-selftest: place-slice
+	@mkdir -p build/metrics
+	if LEVEL=slc_slice INPUT=build/slc_slice/8_detail_place.odb SDC_FILE=constraints/slc_slice.sdc \
+	  REPORT=build/metrics/selftest.txt $(METRICS) > build/metrics/selftest.log 2>&1; then \
+	  echo "metrics self-test: the check passed a database without a clock tree"; exit 1; fi
+	grep -q "is ideal" build/metrics/selftest.txt
+	echo "metrics self-test: failed on ideal clocks as it must"
 
 # PROOF
 formal:

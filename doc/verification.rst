@@ -246,3 +246,110 @@ and gate-level simulation is expected to show the same. No netlist has been simu
    * - ``write_lines_per_kcycle``
      - 1000
      - 1000 at least (specification)
+
+Four-state check after reset
+============================
+
+Registers without a reset start at X in Icarus, so a four-state simulation shows whether
+every reset reaches the logic behind the control outputs. ``make signoff-own`` runs
+``tests/xprop/run_xprop.py``, which compiles ``tests/xprop/slc_xprop_tb.sv`` with the RTL
+files of ``design.json``, the macro models in ``tests/models/`` and the ASAP7 platform's
+Verilog models of the cells that the wrappers instantiate (``ICGx1``, ``AO22x1``, ``AO22x2``
+and ``INVx1``, zero delay). Icarus runs it with ``-g2012 -gsupported-assertions`` on one
+thread in about 20 s.
+
+The bench drives ``slc_top`` from its pins in functional mode. ``clk_cache`` and
+``clk_fabric`` run at 0.938 ns and 2.5 ns, and ``clk_test`` is held low, so the slot ring
+keeps its unknown start state. Every reset is asserted at a falling edge, held for exactly
+its minimum length from the interface specification (32 ``clk_cache`` or 8 ``clk_fabric``
+rising edges) and released at a falling edge. The run goes through these phases:
+
+- both resets from power-up, each released at its own minimum length,
+- STATUS[4] polled over AHB-Lite until the ports open,
+- traffic on port 0 with AHB-Lite reads of STATUS, DATA_CORRECTED, ACTIVE_0 and CLASS_0 in
+  the background: WRITE, READ and FILL beats to ten dirty lines of one set of slice 0, which
+  forces dirty victims out on the memory port,
+- the cache reset alone under a stream of READs, with a READ offered from the first cycle
+  after the release,
+- the fabric reset alone under port traffic, with the AHB-Lite manager reset with it and a
+  STATUS read started in the first cycle after the release,
+- both resets together under traffic, then the traffic phase again.
+
+Ports 1 to 3 stay idle with ``rsp{p}_ready`` high. The AXI4 subordinate keeps AWREADY and
+WREADY high and answers each burst with OKAY.
+
+Checks
+------
+
+Outputs are sampled at every falling edge of their own clock. The cache domain is checked
+from the first release of ``rst_cache_n`` and the fabric domain from the first release of
+``rst_fabric_n`` to the end of the run, through all later resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+   * - ``req{p}_ready``, ``rsp{p}_valid`` (p = 0 to 3)
+     - every ``clk_cache`` sample
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_wlast``, ``m_axi_bready``, ``scan_out``
+     - every ``clk_cache`` sample
+   * - ``rsp{p}_status``, ``rsp{p}_id``
+     - while ``rsp{p}_valid`` is high
+   * - ``m_axi_awid``, ``m_axi_awaddr``
+     - while ``m_axi_awvalid`` is high
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - every ``clk_fabric`` sample
+   * - ``ahb_hrdata``
+     - at the end of every read answered OKAY
+
+A sample with any X or Z bit fails the run. So does a handshake or response that does not
+arrive within 2,000 cycles, a traffic phase that ends without a burst on the memory port, or
+a simulation past 60 us. The runner prints ``XPROP CHECK PASS`` or ``XPROP CHECK FAIL`` and exits 0 when
+the bench passes, 1 when the bench fails and 2 when the check cannot run (a missing file or
+cell model, a compile error, a crash or more than 100 s for the compile or the run).
+
+``make signoff-own-selftest`` shows that the check catches a missing reset. It copies
+``rtl/slc_port.sv`` to ``build/own/selftest/`` without the reset of ``req_ready``, runs the
+check on that copy in place of the original and passes only when the run exits 1 and
+reports ``req0_ready`` unknown, and when the same run on the repository RTL does not.
+
+Result
+------
+
+The first run, on the RTL of commit 71a69d4, failed on one output. ``m_axi_wlast`` was
+unknown in 1,016 of 2,864 ``clk_cache`` samples, from the release of the cache reset until the
+first W beat was written::
+
+   XPROP: m_axi_wlast unknown (0000000000000000000000000000000X) at 30.016 ns during power-up reset
+   XPROP UNKNOWN: m_axi_wlast in 1016 samples
+
+It is bit 128 of the head entry of ``u_axi_wr.u_w_queue``, an ``slc_fifo`` whose data entries
+have no reset and whose head is selected by the read pointer whether the queue holds a beat
+or not. ``m_axi_wlast`` is now driven low while ``m_axi_wvalid`` is low. On that RTL the check
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Unknown output
+     - Verdict
+   * - repository RTL with ``m_axi_wlast`` gated
+     - none (2,864 cache and 1,079 fabric samples, 4 bursts, 77 AHB reads)
+     - PASS
+   * - ``slc_port`` without the ``req_ready`` reset (self test)
+     - ``req0_ready`` to ``req3_ready``
+     - FAIL, as required
+
+Not covered
+-----------
+
+- RTL simulation is X-optimistic, because an ``if`` or ``case`` on an unknown select takes
+  one branch. A pass here does not show that the netlist is free of X after reset.
+- The concurrent assertions in the RTL are not evaluated, since Icarus does not support them.
+- Test mode, shift and capture are not run, since the functional outputs are not defined
+  there.
+- Only port 0 carries traffic, with class 0 at its reset entry. No commit, migration,
+  error injection, AXI back-pressure or error response is exercised.
+- Each reset is applied once alone and twice with the other, at fixed points of the traffic.

@@ -8,7 +8,11 @@ ORFS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 RTL_FILES     := rtl/slc_pkg.sv $(sort $(filter-out rtl/slc_pkg.sv,$(wildcard rtl/*.sv)))
-SLICE_VERILOG ?= $(abspath $(RTL_FILES))
+
+# The slice's own files, as designs/slc_slice.json lists them, so that a change
+# in the hub alone leaves the slice's stages as they are.
+SLICE_RTL     := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/slc_slice.json'))['files']))")
+SLICE_VERILOG ?= $(abspath $(SLICE_RTL))
 
 # The top's synthesis knows the slice by its timing view alone. With the
 # slice's RTL present, the front end gives each instance the slice's
@@ -49,6 +53,8 @@ endef
 FORCE:
 
 # SLICE SYNTHESIS
+# Source attributes carry the checkout's path, so they are dropped to keep the
+# netlist, and every stamp after it, the same in any clone.
 slc_slice_CONFIG   := $(abspath flow/slc_slice/config.mk)
 slc_slice_ENV      := SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func
 slc_slice_ORFS     := $(abspath $(FLOW_BUILD)/slc_slice/orfs)
@@ -61,7 +67,7 @@ $(FLOW_BUILD)/slc_slice/1_synth.v: $(FLOW_BUILD)/slc_slice/synth.stamp
 	$(ORFS_MAKE) DESIGN_CONFIG=$(slc_slice_CONFIG) WORK_HOME=$(slc_slice_ORFS) \
 	  SLICE_VERILOG="$(SLICE_VERILOG)" \
 	  $(slc_slice_ORFS)/results/asap7/slc_slice/base/1_2_yosys.v
-	cp $(slc_slice_ORFS)/results/asap7/slc_slice/base/1_2_yosys.v $@
+	sed -e '/^ *(\* src = .* \*)$$/d' $(slc_slice_ORFS)/results/asap7/slc_slice/base/1_2_yosys.v > $@
 	cp $(slc_slice_ORFS)/reports/asap7/slc_slice/base/synth_stat.txt $(FLOW_BUILD)/slc_slice/synth_stat.txt
 
 # SLICE STAGES
@@ -140,7 +146,7 @@ $(FLOW_BUILD)/slc_top/1_synth.v: $(FLOW_BUILD)/slc_top/synth.stamp
 	$(ORFS_MAKE) DESIGN_CONFIG=$(slc_top_CONFIG) WORK_HOME=$(slc_top_ORFS) \
 	  TOP_VERILOG="$(TOP_VERILOG)" \
 	  $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v
-	cp $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v $@
+	sed -e '/^ *(\* src = .* \*)$$/d' $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v > $@
 	cp $(slc_top_ORFS)/reports/asap7/slc_top/base/synth_stat.txt $(FLOW_BUILD)/slc_top/synth_stat.txt
 
 # TOP STAGES
@@ -164,10 +170,24 @@ $(FLOW_BUILD)/slc_top/reports/timing_func.txt: $(FLOW_BUILD)/slc_top/timing.stam
 	  SIGNOFF_MODE=func REPORT=$@ \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/timing_func.log flow/scripts/report_timing.tcl
 
+# TOP GLOBAL ROUTE
+# The first route of the placed top, with the overflow of each layer by area
+# of the strip.
+$(eval $(call flow_stage,slc_top,9_global_route,$(FLOW_BUILD)/slc_top/8_detail_place.odb,flow/slc_top/global_route.tcl,flow/slc_top/overflow_map.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
+
 # TOP TARGETS
-.PHONY: synth-top place-top
+.PHONY: synth-top place-top grt-top
 synth-top: $(FLOW_BUILD)/slc_top/1_synth.v
 place-top: $(FLOW_BUILD)/slc_top/reports/timing_func.txt
+grt-top: $(FLOW_BUILD)/slc_top/9_global_route.odb
+
+# TOP PICTURE
+# runs/top_place.png, from the legalized top with the slices as abstracts.
+.PHONY: picture-top
+picture-top: $(FLOW_BUILD)/slc_top/8_detail_place.odb
+	echo 'read_db $<; write_def $(FLOW_BUILD)/slc_top/8_detail_place.def' | openroad -no_init -exit
+	ASPECT=0.1 EXTRA_LEFS=$(abspath $(FLOW_BUILD)/slc_slice/views/slc_slice.lef) \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/slc_top/8_detail_place.def runs/top_place.png
 
 # LAYOUT PICTURE
 # runs/slice_place.png is written by this target from the legalized slice.

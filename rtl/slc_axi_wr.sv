@@ -89,7 +89,9 @@ module slc_axi_wr
     .count      (w_count)
   );
 
-  assign m_axi_wlast = w_head[W_BITS-1];
+  // The queue's words have no reset, so WLAST is forced low with WVALID to keep
+  // the control output known from reset on.
+  assign m_axi_wlast = m_axi_wvalid && w_head[W_BITS-1];
   assign m_axi_wdata = w_head[DATA_BITS-1:0];
   assign m_axi_wstrb = '1;
 
