@@ -14,7 +14,9 @@ include mk/model.mk
 include mk/own.mk
 
 # CI
-ci: bench unit floorplan-check early
+# The own checks' self-tests run here too, so that a check that stops failing
+# on its bad input is seen.
+ci: bench unit floorplan-check early signoff-own signoff-own-selftest metrics-selftest
 
 bench:
 	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slc_slice
