@@ -192,10 +192,19 @@ module slc_slice_out
   assign store_single = |(single_error & ~word_full);
   assign store_double = |(double_error & ~word_full);
 
+  // STORE MERGE
+  // The new check bits go into their beat's lane through one constant select
+  // per beat. Yosys reads a write through a variable part-select as a select
+  // at a negative offset, which Verilator evaluates wrongly in the emitted
+  // Verilog, so the mutant bench lost the check bits of beats 1 to 3.
   always_comb begin
     store_data      = merged;
     store_check_row = current_check_row;
-    store_check_row[s4_beat * CHECK_BITS +: CHECK_BITS] = new_check;
+    for (int b = 0; b < BEATS; b++) begin
+      if (s4_beat == 2'(b)) begin
+        store_check_row[b * CHECK_BITS +: CHECK_BITS] = new_check;
+      end
+    end
   end
 
   // ERROR INJECTION
