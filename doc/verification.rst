@@ -223,10 +223,51 @@ behind a line's fourth FILL beat, a FILL beat retried for ever beside a resent W
 AHB transfer taken while the fabric reset was being released, all since fixed. The figures
 below come from the passing run on commit 13a3d59.
 
-The mutants check could not yet start. With no mutant on, the workload run fails on the RTL
-as Yosys reads it (an ERROR and single-bit data differences during the streaming writes),
-while it passes on the RTL as Verilator reads it. Until the cause is found this stays open,
-and gate-level simulation is expected to show the same. No netlist has been simulated.
+Mutants
+-------
+
+The mutants check first failed before any mutant was judged. With no mutant on, the
+workload run failed on the RTL as Yosys reads it, because Yosys emits the variable
+part-select write of the store merge in ``slc_slice_out`` as a select at a negative offset,
+which Verilator reads as offset zero. Beats 1 to 3 of every merged check row were lost. The
+merge now writes each lane through a constant select, and every run passes unmutated on both
+levels. We ran ``signoff run --only lock,design,bench,mutants`` on commit 0670df5's RTL
+(the comment of that fix aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (26 of 30 needed)
+     - Control logic (14 of 20 needed)
+   * - ``slc_top``
+     - 21 of 30, miss
+     - 17 of 20
+   * - ``slc_slice``
+     - 22 of 30, miss
+     - 16 of 20
+
+The survivors wait for better tests:
+
+- top: ``s2_mark_ways`` inverted (``slc_lookup``), a pseudo-LRU node bit stuck at 0
+  (``slc_plru``), one bit of the table handshake's cache data stuck at 0
+  (``slc_table_sync``), the scrub decoder's ``syndrome_nonzero`` stuck at 0
+  (``slc_tag_ecc_dec``), ``single_error`` stuck at 0 in the double-error term
+  (``slc_ecc_dec``), ``m_axi_wvalid`` stuck at 1 in the WLAST gate (``slc_axi_wr``), a
+  ``migrating_class`` bit stuck at 1 (``slc_class_table``), a lane's writeback credit stuck
+  at 1 (``slc_channel``), the test-mode reset select of the data array stuck
+  (``slc_slice``), ``s3_alloc_out`` stuck at 1 (``slc_lookup``), a buffer slot's
+  ``staged`` condition stuck at 1 (``slc_wbuf``) and a set compare of the pseudo-LRU write
+  stuck at 1 (``slc_plru``),
+- slice: ``refused_now | install_none`` stuck at 0 (``slc_lookup``), a reservation merge
+  stuck at 0 and a hold merge stuck at 1 (``slc_pending``), two broken-way set compares
+  stuck at 0 (``slc_broken``), a corrected bit of the scrub decoder stuck at 0
+  (``slc_tag_ecc_dec``), a syndrome constant bit inverted (``slc_ecc_dec``),
+  ``s2_fill & s2_entry_update`` stuck at 1 (``slc_lookup``), the class term of a pending
+  entry's cancel inverted (``slc_pending``), ``init_done`` stuck at 1 in two terms of
+  ``slc_slice_in`` and the reset value of ``buffer_valid`` inverted (``slc_data_array``).
+
+No netlist has been simulated yet (gatesim).
 
 .. list-table::
    :header-rows: 1
