@@ -11,8 +11,9 @@ if {$mode ni {func shift capture}} {
   error "slc_top.sdc: unknown mode $mode"
 }
 
-# The implementation flow reads the functional constraints with the test pins
-# free, so that hold repair also sees the scan paths.
+# The implementation flow reads the functional constraints with the scan
+# enable free. test_mode stays held, since with it free every register would
+# see both clk_cache and its slot clock through the muxes.
 set test_pins_free [expr {[info exists ::env(FLOW_TEST_PINS_FREE)] && $::env(FLOW_TEST_PINS_FREE)}]
 
 # CLOCKS
@@ -53,23 +54,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 set slices [get_cells -quiet -hierarchical -filter "ref_name == slc_slice"]
 
-if {!$test_pins_free} {
-  if {$mode eq "func"} {
-    # Functional mode: the clock muxes pass clk_cache and clk_fabric, the
-    # reset synchronizers are in use and the internal scan enable is low.
-    set_case_analysis 0 [get_ports test_mode]
-  } else {
-    # Test modes: the muxes pass the slot clocks and the resets come from the pins.
-    set_case_analysis 1 [get_ports test_mode]
-  }
+if {$mode eq "func"} {
+  # Functional mode: the clock muxes pass clk_cache and clk_fabric, the
+  # reset synchronizers are in use and the internal scan enable is low.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Test modes: the muxes pass the slot clocks and the resets come from the pins.
+  set_case_analysis 1 [get_ports test_mode]
+}
 
-  # The shift enable is held at the scan flops and at the slices' scan_en
-  # pins, and not at the capture flop, because an ICG whose SE is held at 1
-  # passes no clock edge in OpenSTA and would leave its registers untimed.
-  if {$mode eq "shift" && [llength $scan_flops]} {
-    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-    set_case_analysis 1 [get_pins -of_objects $slices -filter "lib_pin_name == scan_en"]
-  }
+# The shift enable is held at the scan flops and at the slices' scan_en
+# pins, and not at the capture flop, because an ICG whose SE is held at 1
+# passes no clock edge in OpenSTA and would leave its registers untimed.
+if {!$test_pins_free && $mode eq "shift" && [llength $scan_flops]} {
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set_case_analysis 1 [get_pins -of_objects $slices -filter "lib_pin_name == scan_en"]
 }
 
 # DRIVERS AND LOADS

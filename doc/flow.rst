@@ -31,7 +31,16 @@ exactly. The targets are in ``mk/flow.mk``.
      - 4 min
    * - ``place-top``
      - the top through detailed placement, with the timing report
-     -
+     - 28 min on five threads from the floorplan through the scan stitch, 8 of
+       them in global placement; legalization with the lane regions had not
+       ended after 41 min and was stopped
+   * - ``grt-top``
+     - the first global route of the placed top, with the overflow of each
+       layer by area of the strip (``reports/overflow_top.txt``)
+     - about 20 min on four threads, most of it in five extra rounds
+   * - ``picture-top``
+     - ``runs/top_place.png`` from the legalized top
+     - 1 min
 
 Stages
 ------
@@ -75,6 +84,9 @@ Stages
    * - views
      - ``flow/scripts/write_views.tcl``
      - ``views/slc_slice.lef`` and ``views/slc_slice_<corner>.lib``
+   * - top global route
+     - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``
+     - ``9_global_route.odb``, ``reports/congestion_top.rpt`` and ``reports/overflow_top.txt``
 
 The placement checks stop ``gpl-slice`` on any STA warning while the
 constraints are read (a name or pattern that matches nothing), on any
@@ -171,6 +183,54 @@ hub, the memory port on the south edge over the hub, and AHB-Lite, test,
 clocks and resets on the west edge. The 1,344 requester pins need M7 beside
 M5 on the 160 um of north edge. Signals route on M2 to M7. The first
 synthesis gave a die of 1,577 x 135 um.
+
+Lane regions
+~~~~~~~~~~~~
+
+Global placement at the top runs for wire length and congestion only, and
+the pins stay where the floorplan put them. A crossing register has its whole
+fan-in in the hub and one slice pin as its load, so wire length alone pulls
+it west and leaves a millimetre of wire between the register and the pin of
+slice 3. ``flow/slc_top/regions.tcl`` therefore gives each lane an inclusive
+region, made before global placement because the scan swap replaces the
+flops:
+
+- Lane k holds the forward crossing registers of ``g_lane[k].u_channel``
+  (request, configuration, credit and completion) with their clock gates,
+  and stage k of the writeback chain, found from the slice pins that feed it.
+  Its region is the channel west of ``u_slice<k>`` over the full core height,
+  and the first 30 um of the north and south bands beside the slice.
+- The return registers of every lane (response, maintenance request, walker
+  and sweep status, error pulses) join lane 0, in the channel between the hub
+  and ``u_slice0``. The response routing, the buffer's slot state and the
+  switch behind them take most of a cycle in the hub, so the long hop is
+  the one from the slice's output register to this channel.
+
+The long hops are then the hub-to-channel path of the request (edges 1 to 2)
+and the slice-to-hub path of the response (edges 8 to 9), each with a whole
+cycle. Global placement keeps every other cell out of the regions, and the
+regions take about 7,300 um2, so the rest of the cells are spread over the
+hub and the bands.
+
+Timing-driven global placement aborts at the top in OpenSTA's required-time
+search while it rebuffers (``rsz::Rebuffer::fullyRebuffer``, signal 6). With
+``-keep_resize_below_overflow 0`` and the lane regions, its first timing pass
+(the virtual repair and rebuffering of about 47,000 pins) completed in
+10 minutes on two threads without the abort. That run was stopped there for
+time, so whether the mode holds to the end is not known.
+
+First global route
+~~~~~~~~~~~~~~~~~~
+
+``flow/slc_top/global_route.tcl`` routes M2 to M7 with adjustments of 0.5 on
+M2 to M5 and 0.15 on M6 and M7, and ``overflow_map.tcl`` sorts the router's
+congested gcells by area of the strip (hub, channel, band, over a slice) and
+counts the signals that cross the centre of ``u_slice0``. Over a slice only
+M6 and M7 are free, and M6 is the only horizontal one, so the east-west
+crossings compete for about 1,450 M6 tracks. The first route, on the global
+placement, found 1,789 crossing signals and its overflow over ``u_slice0``
+(``runs/top_grt_1.rst``), so the bands must grow and the crossing count must
+come down before the top can route.
 
 The top's grid has M1 and M2 rails and M5 stripes in the hub, channels and
 bands, M6 straps on the slices' own strap tracks, M7 straps every 10.8 um

@@ -5,3 +5,6 @@ slice_place_1,slc_slice,detailed placement,35332,-259.3,-402386,-0.9,128284,,525
 slice_place_2,slc_slice,detailed placement,34707,-260.8,-508208,1.4,82660,,5202
 slice_place_3,slc_slice,detailed placement,35072,-261.4,-466924,0.6,,,5218
 slice_place_4,slc_slice,detailed placement,32603,-2.3,-22.6,2.9,,,5109
+top_place_1,slc_top,detailed placement,57980,-1928.3,-453200,-25.7,,,11280
+top_place_2,slc_top,global placement,,-1393.6,,,,,12217
+top_grt_1,slc_top,global route,,-5445.7,-608816,-24.2,601179,,

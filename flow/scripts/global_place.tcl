@@ -17,7 +17,19 @@ if {$level eq "slc_slice"} {
   place_pins -hor_layers $pin_layers_hor($level) -ver_layers $pin_layers_ver($level) -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 }
 
-global_placement -timing_driven -routability_driven -density $density
+# LANE REGIONS
+if {$level eq "slc_top"} {
+  source flow/slc_top/regions.tcl
+}
+
+# At the top, timing-driven placement aborts inside OpenSTA's required-time
+# search during rebuffering (Signal 6 in RequiredCmp::requiredsSave), so the
+# top is placed for wire length and congestion and repaired afterwards.
+if {$level eq "slc_slice"} {
+  global_placement -timing_driven -routability_driven -density $density
+} else {
+  global_placement -routability_driven -density $density
+}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
