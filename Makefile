@@ -12,6 +12,7 @@ include mk/unit.mk
 include mk/flow.mk
 include mk/model.mk
 include mk/own.mk
+include mk/backend.mk
 
 # CI
 # The own checks' self-tests run here too, so that a check that stops failing

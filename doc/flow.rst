@@ -241,3 +241,84 @@ own net, and ``signoff/slc_top.toml`` feeds the grid at exactly those points.
 The M9 straps are the top's supply pins. The vias from M6 to M7 use a cut
 pitch of 0.34 by 0.08 um and those from M8 to M9 0.114 um, since the default
 arrays break the deck.
+
+Slice clock tree and routing
+----------------------------
+
+The slice's backend stages are in ``mk/backend.mk`` and use the same stamps.
+From the clock tree on, every stage loads the slow and the fast corner
+together (``flow/slc_slice/backend.tcl``), so that setup is repaired at SS and
+hold at FF in one session. Each stage sets ``::clock_tree_built`` before it
+reads ``constraints/slc_slice.sdc``, which then propagates the clock and
+refers the port budgets to the mean register clock arrival. The stages before
+the tree never set it, so their constraints are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - clock tree
+     - ``flow/scripts/cts.tcl``
+     - ``9_cts.odb``: tree, setup repair at SS, hold repair at SS and FF
+   * - global route
+     - ``flow/scripts/global_route.tcl``
+     - ``10_global_route.odb`` and its guides, after repair on global-route parasitics
+   * - detailed route
+     - ``flow/scripts/detail_route.tcl``
+     - ``11_detail_route.odb`` and its extracted SPEF
+   * - ECO
+     - ``flow/scripts/eco.tcl``
+     - ``11_1_eco.odb``: one incremental repair and route round on extracted parasitics
+   * - final
+     - ``flow/scripts/final.tcl``
+     - ``12_final.odb`` and ``12_final.def`` with decap and fill, then ``final.odb`` and ``final.gds``
+   * - routed views
+     - ``flow/scripts/write_routed_views.tcl``
+     - ``routed_views/``: abstract, netlist, SPEF and one timing view a corner
+
+The targets are ``route-slice`` (through detailed route), ``final-slice``
+(database and GDS) and ``routed-views-slice``. ``SLICE_PLACED`` names the
+legalized database that the tree starts from, by default
+``build/slc_slice/8_detail_place.odb``.
+
+- The tree is built from BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx12 at
+  the root, on M4 and M5. The SRAM clock pins stay on the clock net and the
+  builder balances them on its macro tree. Hanging them on the free part of
+  the register tree 50 ps early, as planned, left five data SRAMs on one far
+  leaf net at up to 546 ps (``runs/slice_route_1.rst``), because the east end
+  of the slice has almost no free registers. The clock wire estimate follows M5. The tree has no
+  non-default rule, since repair after the tree stops with ODB-0445 on nets
+  that carry one, and no dummy loads, since the builder picks an RVT inverter
+  for them that it cannot find (CTS-0118).
+- Hold is repaired with a 15 ps margin, because flat timing of the array reads
+  hold inside a block 4 to 6 ps worse than the block alone. Hold buffers are
+  capped at 10% of the cells, and a repair that reaches the cap is reported
+  rather than stopping the stage.
+- Global routing keeps 45% of M2, 35% of M3 and 20% of M4 and M5 free. An
+  overflowing route stops the stage and keeps its database beside it. The
+  kit has no antenna rules, so ``check_antennas`` only records that nothing is
+  found.
+- Detailed routing uses M2 to M5, so M6 holds only the straps. A marker left
+  by the router stops the stage.
+- The ECO stage runs one round (repair, incremental placement with the other
+  cells locked, the wires of every touched net destroyed, incremental global
+  and detailed route) when the routed slice misses setup or hold at no more
+  than 200 endpoints. More misses than that are sent back to the tree.
+- Every gap in the rows gets decap, widest first, then filler. The GDS is
+  streamed by KLayout from the final DEF, with a copy of the platform's
+  technology file under ``build/slc_slice/klayout/`` whose LEF list is
+  relative to the DEF's folder. The SRAMs have no layout in the kit and stay
+  empty cells.
+- The routed abstract blocks M1 to M5 and their vias over the whole die and
+  shows M6 only at the straps, so the top can route over the slice on M6 and
+  M7. The placed views in ``views/`` are left as they are.
+
+So far only the clock tree stage has completed. Its registers arrive 206 to
+571 ps after the clock pin, because the large clock gates get three or four
+buffer levels below them, and global routing does not converge on the
+placed slice, because the macro row has no horizontal capacity and the
+buses along it need more than the channels and the north strip give
+(``runs/slice_route_2.rst``). The ECO, final, GDS and routed-view stages have
+not been run.

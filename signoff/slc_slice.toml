@@ -13,8 +13,14 @@ sdc = ["constraints/slc_slice.sdc"]
 name = "capture"
 sdc = ["constraints/slc_slice.sdc"]
 
+# The synthesized netlist that the final database was built from. A backend
+# run that starts from a copy of the placed slice names that copy's netlist
+# with -D slice_synth=PATH.
+[vars]
+slice_synth = "build/slc_slice/1_synth.v"
+
 [files]
-synth = "build/slc_slice/1_synth.v"
+synth = "$slice_synth"
 odb = "build/slc_slice/final.odb"
 gds = "build/slc_slice/final.gds"
 
@@ -59,3 +65,4 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains on the placed database, after synthesis"
+

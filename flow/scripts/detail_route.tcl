@@ -1,0 +1,26 @@
+source flow/scripts/common.tcl
+source flow/$level/backend.tcl
+
+open_backend_stage 1
+set stage [file rootname $::env(OUTPUT)]
+read_guides [file rootname $::env(INPUT)].guide
+
+# ROUTE
+# M1 belongs to the cells and M6 to the straps, so signals stay on M2 to M5.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
+set markers [drt::detailed_route_num_drvs]
+puts "detail_route: $markers markers"
+
+# A marker left by the router fails the stage, after the database is kept
+# beside it for inspection.
+if {$markers > 0} {
+  write_db $stage.markers.odb
+  error "detail_route: $markers markers remain, see $stage.drc.rpt"
+}
+
+set spef $stage.spef
+extract_routed_parasitics $spef
+report_backend_summary detail_route
+
+write_stage

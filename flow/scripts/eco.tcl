@@ -1,0 +1,109 @@
+source flow/scripts/common.tcl
+source flow/$level/backend.tcl
+
+open_backend_stage 1
+set stage [file rootname $::env(OUTPUT)]
+set block [ord::get_db_block]
+
+# PARASITICS
+extract_routed_parasitics $stage.before.spef
+report_backend_summary eco_before
+
+# An ECO round runs only where the routed database misses setup at SS or
+# hold at either corner, and only for a few endpoints. Hundreds of misses go
+# back to the tree or placement, since one incremental round cannot mend them.
+set needed 0
+foreach corner $backend_corners {
+  set scene [sta::find_scene $corner]
+  if {[sta::worst_slack_scene $scene min] < 0 || ($corner eq "slow" && [sta::worst_slack_scene $scene max] < 0)} {
+    set needed 1
+  }
+}
+set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
+set eco_limit 200
+puts "eco: $failing failing endpoints"
+if {!$needed || $failing > $eco_limit} {
+  puts "eco: no round run"
+  write_stage
+  return
+}
+
+# Every cell as it stands, to find what the repair touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set connections [$net getName] [lsort $pins]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+  puts "eco: hold repair stopped: $message"
+}
+
+# Only new and resized cells move. The rest are locked while they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Wires of every net whose pins changed or moved are destroyed, so that the
+# router takes them again.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lappend pins $name/[[$iterm getMTerm] getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $connections $name] || [dict get $connections $name] ne [lsort $pins]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+set markers [drt::detailed_route_num_drvs]
+puts "eco: $markers markers"
+if {$markers > 0} {
+  write_db $stage.markers.odb
+  error "eco: $markers markers remain, see $stage.drc.rpt"
+}
+
+extract_routed_parasitics $stage.spef
+report_backend_summary eco_after
+
+write_stage

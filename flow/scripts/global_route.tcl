@@ -1,0 +1,46 @@
+source flow/scripts/common.tcl
+source flow/$level/backend.tcl
+
+open_backend_stage 1
+set stage [file rootname $::env(OUTPUT)]
+
+# CAPACITY
+# M2 and M3 carry the cells' pin access, so the router keeps more of them
+# free than of M4 and M5, where the long buses run.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M5 0.20
+
+# ROUTE
+# A route that overflows stops the stage. Its database is kept beside the
+# stage, with the congestion report, for inspection.
+if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $stage.congestion.rpt} message]} {
+  write_db $stage.congested.odb
+  error "global_route: $message"
+}
+
+estimate_parasitics -global_routing
+report_backend_summary global_route
+
+# REPAIR
+# Nets touched by repair are routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+  puts "global_route: hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage.congestion_incremental.rpt
+global_connect
+
+# ANTENNAS
+# The kit's technology file has no antenna rules, so this only records that
+# nothing is found.
+check_antennas
+
+estimate_parasitics -global_routing
+report_backend_summary global_route_repaired
+
+write_guides $stage.guide
+write_stage

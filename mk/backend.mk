@@ -1,0 +1,64 @@
+# SLICE BACKEND
+# Clock tree, routing, ECO and final database, with the same content stamps
+# as the stages before. SLICE_PLACED names the legalized database that the
+# tree starts from, so that a backend run can start from a copy of it.
+SLICE_PLACED  ?= $(FLOW_BUILD)/slc_slice/8_detail_place.odb
+SLICE_BACKEND := flow/slc_slice/backend.tcl constraints/slc_slice.sdc
+
+$(eval $(call flow_stage,slc_slice,9_cts,$(SLICE_PLACED),flow/scripts/cts.tcl,$(SLICE_BACKEND)))
+$(eval $(call flow_stage,slc_slice,10_global_route,$(FLOW_BUILD)/slc_slice/9_cts.odb,flow/scripts/global_route.tcl,$(SLICE_BACKEND)))
+$(eval $(call flow_stage,slc_slice,11_detail_route,$(FLOW_BUILD)/slc_slice/10_global_route.odb,flow/scripts/detail_route.tcl,$(SLICE_BACKEND)))
+$(eval $(call flow_stage,slc_slice,11_1_eco,$(FLOW_BUILD)/slc_slice/11_detail_route.odb,flow/scripts/eco.tcl,$(SLICE_BACKEND)))
+$(eval $(call flow_stage,slc_slice,12_final,$(FLOW_BUILD)/slc_slice/11_1_eco.odb,flow/scripts/final.tcl,$(SLICE_BACKEND)))
+
+# FINAL DATABASE AND GDS
+# final.tcl writes the DEF beside its database. KLayout reads the DEF with a
+# run-time copy of the platform's technology file whose LEF list is rewritten
+# relative to the DEF's folder, since KLayout resolves it from there.
+SLICE_LEFS := $(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+              $(foreach tag,L R SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(ORFS_PLATFORM)/lef/$(macro).lef)
+SLICE_GDS  := $(foreach tag,L R SL,$(ORFS_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_BUILD)/slc_slice/final.odb: $(FLOW_BUILD)/slc_slice/12_final.odb
+	cp $< $@
+
+$(FLOW_BUILD)/slc_slice/klayout/slc_slice.lyt: $(ORFS_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed 's,<lef-files>.*</lef-files>,$(foreach file,$(SLICE_LEFS),<lef-files>$(shell realpath --relative-to=$(FLOW_BUILD)/slc_slice $(file))</lef-files>),' $< > $@
+
+# The SRAMs have no layout in the kit, so their cells stay empty and are
+# black boxes to the decks.
+$(FLOW_BUILD)/slc_slice/final.gds: $(FLOW_BUILD)/slc_slice/12_final.odb $(FLOW_BUILD)/slc_slice/klayout/slc_slice.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=slc_slice -rd in_def=$(FLOW_BUILD)/slc_slice/12_final.def \
+	  -rd in_files="$(SLICE_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/slc_slice/klayout/slc_slice.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/slc_slice/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/slc_slice/logs/final_gds.log; exit 1; }
+
+# ROUTED VIEWS
+# One session a corner, from the final database with extracted parasitics
+# and constraints without driving cells. They go to routed_views/ and leave
+# the placed views that the top reads now untouched.
+define slice_routed_view
+$(FLOW_BUILD)/slc_slice/routed_views/$(1).stamp: $(FLOW_BUILD)/slc_slice/final.odb flow/scripts/write_routed_views.tcl $(FLOW_SCRIPTS) $(SLICE_BACKEND) FORCE
+	$$(call content_stamp,$(FLOW_THREADS) $(1))
+
+$(FLOW_BUILD)/slc_slice/routed_views/$(1).done: $(FLOW_BUILD)/slc_slice/routed_views/$(1).stamp
+	LEVEL=slc_slice INPUT=$(FLOW_BUILD)/slc_slice/final.odb OUTPUT=$$@ \
+	  $(slc_slice_ENV) SDC_NO_DRIVER=1 TIMING_CORNER=$(1) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/routed_views_$(1).log flow/scripts/write_routed_views.tcl
+endef
+
+$(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_routed_view,$(corner))))
+SLICE_ROUTED_VIEWS := $(foreach corner,$(SLICE_CORNERS),$(FLOW_BUILD)/slc_slice/routed_views/$(corner).done)
+
+# BACKEND TARGETS
+.PHONY: route-slice final-slice routed-views-slice picture-route-slice
+route-slice: $(FLOW_BUILD)/slc_slice/11_detail_route.odb
+final-slice: $(FLOW_BUILD)/slc_slice/final.odb $(FLOW_BUILD)/slc_slice/final.gds
+routed-views-slice: $(SLICE_ROUTED_VIEWS)
+
+# runs/slice_route.png, from the final DEF.
+picture-route-slice: $(FLOW_BUILD)/slc_slice/12_final.odb
+	ASPECT=0.34 $(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/slc_slice/12_final.def runs/slice_route.png M2 M3 M4 M5 M6
