@@ -20,8 +20,8 @@ include mk/backend.mk
 ci: bench unit floorplan-check early signoff-own signoff-own-selftest metrics-selftest
 
 bench:
-	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slc_slice
-	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_slc_top
+	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slc_slice
+	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slc_top
 
 # Halos and utilization are judged on the legalized database.
 floorplan-check: place-slice

@@ -728,7 +728,9 @@ Test mode
 =========
 
 ``test_mode`` is a static pin. It may change only while every clock is stopped or both
-resets are asserted, because the clock muxes behind it are not glitch-free.
+resets are asserted, because the clock muxes behind it are not glitch-free. ``clk_test``
+must have at least one rising edge while ``test_mode`` is low before test mode is entered,
+because the slot clock ring has no reset and is loaded by that edge.
 
 - With ``test_mode`` high every partition is clocked by its slot clock, derived from
   ``clk_test``. ``clk_cache`` and ``clk_fabric`` are not used.

@@ -288,6 +288,86 @@ No netlist has been simulated yet (gatesim).
      - 1000
      - 1000 at least (specification)
 
+Coverage
+========
+
+We measure line and branch coverage of all runs together with
+
+.. code-block:: sh
+
+   signoff run signoff/slc_top.toml -j 2 --only lock,design,bench,coverage --out build/cov/top
+   signoff run signoff/slc_slice.toml -j 2 --only lock,design,bench,coverage --out build/cov/slice
+
+The slice is measured inside the top's bench, where its four instances count as one. Both
+levels must reach 90% of lines and of branches. ``coverage/uncovered.txt`` in each output
+lists what no run reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench and RTL
+     - Lines
+     - Branches
+   * - ``slc_top``
+     - 11 runs as committed, RTL of 97db918
+     - 1,503 of 1,541 (97.5%)
+     - 484 of 503 (96.2%)
+   * - ``slc_top``
+     - with the cases below, RTL of 0670df5
+     - 1,539 of 1,539 (100%)
+     - 503 of 503 (100%)
+   * - ``slc_slice``
+     - 11 runs as committed, RTL of 97db918
+     - 819 of 823 (99.5%)
+     - 259 of 261 (99.2%)
+   * - ``slc_slice``
+     - with the cases below, RTL of 0670df5
+     - 823 of 823 (100%)
+     - 262 of 262 (100%)
+
+The RTL simulation time of all runs rose from 23.0 s to 26.6 s, against 40 s.
+
+Before, the code left over was in the register access rules, the copy after a cache reset,
+the table handshake under a cache reset, the test clock ring and two rare timings. The cases
+below were added for it. Those of the register bus, the copy and the two timings are in
+``tb/slc_tb_register_tests.svh``, and each is called at the end of an existing run, so the
+run count stays at 11.
+
+- ``register_illegal_access``, ``register_write_only_read``, ``register_idle_transfer`` and
+  ``register_read_in_write_data_phase`` (remap run) check ERROR for sub-word, unmapped,
+  misaligned and read-only writes with no effect, zero from write-only registers, IDLE
+  transfers with ``ahb_hsel`` high, and a CLASS read in the data phase of its own write.
+  The AHB-Lite manager now takes ``ahb_hsize`` and an IDLE flag from each command.
+- ``copy_invalid_entry``, ``copy_access_cycles`` and ``copy_reset_cycles`` (reset run) copy
+  an invalid shadow entry, which must become the reset value, send a CLASS write and a
+  STATUS read at every fabric cycle from the release of a cache reset, and assert a new
+  cache reset at every cache cycle of the copy with STATUS reads queued. A CLASS write that
+  waited must leave the copy with the old entry.
+- ``reset_handshake_cycles`` now starts its sweep in the COMMIT's address phase, two fabric
+  cycles earlier than before, so a cache reset also lands while the handshake is idle or
+  launching.
+- The scan run starts ``clk_test`` four cycles before ``test_mode`` rises, so the slot ring
+  loads its pattern. Before, no slot clock ran in that run.
+- ``migration_writebacks`` (axi run) moves 128 dirty lines of class 5 while ports 0 and 1
+  evict dirty lines and the memory port stalls. A buffer line then finishes its install in
+  the cycle in which another line of the slice gets its B response, which happens twice in
+  that run, so a change of timing can lose it.
+- ``tag_injection_refused`` (ecc run) puts the injected dirty-bit update on a store that is
+  refused for a check-row port conflict after the store behind it has read the entry. The
+  scrub then reads a clean row and goes back to idle, and every line must read back.
+
+Each of these checks was seen to fail once on a changed copy of the RTL under
+``build/cov/``: with ``ahb_hsize`` ignored the register case reported every sub-word
+access answered OKAY, with invalid entries copied ACTIVE_6 read back wrong, and with the
+buffer's release pick ignored the migration never ended.
+
+Two default arms are excluded in the coverage sections of the sign-off files, each with its
+reason: the scrub state of ``slc_lookup`` and the slot state of ``slc_wbuf`` have no input
+that leads to their unused codes. Nothing else stays uncovered. Coverage counts lines and
+branches only. Toggles, conditions within an expression and state transitions are not
+measured, and no netlist has been measured.
+
 Four-state check after reset
 ============================
 

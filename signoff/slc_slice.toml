@@ -66,3 +66,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains on the placed database, after synthesis"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "slc_lookup"
+text = ["default: begin"]
+reason = "scrub_state holds three named codes in two bits, and no input leads to the fourth, so its default arm cannot be reached"

@@ -135,3 +135,14 @@ sources.VSS = [
   ["M9", 1223.8, 75.0], ["M9", 1273.8, 25.0], ["M9", 1273.8, 125.0], ["M9", 1323.8, 75.0], ["M9", 1373.8, 25.0], ["M9", 1373.8, 125.0],
   ["M9", 1423.8, 75.0], ["M9", 1473.8, 25.0], ["M9", 1473.8, 125.0], ["M9", 1523.8, 75.0],
 ]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "slc_lookup"
+text = ["default: begin"]
+reason = "scrub_state holds three named codes in two bits, and no input leads to the fourth, so its default arm cannot be reached"
+
+[[coverage.exclude]]
+module = "slc_wbuf"
+text = ["default: begin"]
+reason = "a buffer slot's state holds six named codes in three bits, and no input leads to the other two, so its default arm cannot be reached"

@@ -222,6 +222,7 @@ module slc_tb;
 
   `include "slc_tb_tasks.svh"
   `include "slc_tb_tests.svh"
+  `include "slc_tb_register_tests.svh"
 
   // RUN
   string test_name;

@@ -101,9 +101,10 @@ module slc_tb_ahb (
       end
       if (address_cmd >= 0) begin
         hsel   <= 1'b1;
-        htrans <= HTRANS_NONSEQ;
+        htrans <= ahb_cmd[address_cmd].idle ? HTRANS_IDLE : HTRANS_NONSEQ;
         haddr  <= ahb_cmd[address_cmd].address;
         hwrite <= ahb_cmd[address_cmd].write;
+        hsize  <= ahb_cmd[address_cmd].size;
       end else begin
         hsel   <= 1'b0;
         htrans <= HTRANS_IDLE;

@@ -80,6 +80,8 @@ package slc_tb_pkg;
     bit          write;
     logic [11:0] address;
     logic [31:0] wdata;
+    logic [2:0]  size;
+    bit          idle;           // driven as an IDLE transfer with hsel high
     bit          done;
     bit          abandoned;
     bit          error;
@@ -197,6 +199,7 @@ package slc_tb_pkg;
       c.write   = write;
       c.address = address;
       c.wdata   = wdata;
+      c.size    = 3'd2;
       ahb_cmd.push_back(c);
       ahb_queue.push_back(ahb_cmd.size() - 1);
       return ahb_cmd.size() - 1;

@@ -189,6 +189,7 @@
     if (axi_bursts < 100) begin
       bench::fail($sformatf("only %0d writebacks, too few to judge the memory port", axi_bursts));
     end
+    case_migration_writebacks();
   endtask
 
   // ROW FORWARDING
@@ -649,6 +650,7 @@
     index = read_line_beat(2, y, 0, 2);
     txn[index].must_hit = 1'b1;
     wait_idle(2000);
+    case_register_access();
   endtask
 
   // FILLS
@@ -988,6 +990,7 @@
     counter_high[6] = 1;
     index = read_line_beat(1, x, 0, 2);
     wait_idle(2000);
+    case_tag_injection_refused();
   endtask
 
   // RESETS
@@ -1202,7 +1205,7 @@
       active_log2[7] = ENTRY_B_LOG2;
     end
     wait_walk(20000);
-    span = int'(real'(ahb_cmd[index].wait_states + 4) * fabric_period / cache_period) + 1;
+    span = int'(real'(ahb_cmd[index].wait_states + 6) * fabric_period / cache_period) + 1;
     if (span > 40) begin
       span = 40;
     end
@@ -1218,10 +1221,8 @@
         end
         new_word = model::entry_word(shadow_base[7], shadow_log2[7]);
         index = bench::ahb_submit(1'b1, REG_COMMIT, 32'h7);
-        while (!(ahb_htrans == 2'b10 && ahb_haddr == REG_COMMIT)) begin
-          @(posedge clk_fabric);
-        end
-        @(posedge clk_fabric);
+        // Offset 0 is the start of the address phase, before the port samples the commit.
+        wait (ahb_htrans == 2'b10 && ahb_haddr == REG_COMMIT);
         #(cache_period * real'(offset) + 0.05);
         if (kind == 0) begin
           rst_cache_n = 1'b0;
@@ -1263,6 +1264,7 @@
       set_shadow(c, active_base[c], active_log2[c]);
     end
     check_table();
+    case_copy_cycles();
     awready_percent = 100;
     wready_percent  = 100;
   endtask
@@ -1290,7 +1292,9 @@
     rst_fabric_n = 1'b0;
     model::table_reset_shadow();
     #(cache_period * 4.0);
+    // The slot ring loads its pattern at clk_test edges while test_mode is still low.
     test_clock_on = 1'b1;
+    #(test_period * 4.0);
     test_mode = 1'b1;
     #(test_period * 10.0);
     rst_cache_n = 1'b1;
