@@ -10,3 +10,4 @@ top_place_2,slc_top,global placement,,-1393.6,,,,,12217
 top_grt_1,slc_top,global route,,-5445.7,-608816,-24.2,601179,,
 slice_route_1,slc_slice,clock tree (stopped in hold repair),,-298.5,,-271.9,,,
 slice_route_2,slc_slice,global route (stopped),37795,-62.0,-810.8,-80.8,28874,,5520
+slice_place_5,slc_slice,detailed placement,32774,-1.6,-10.2,2.8,,,5134
