@@ -99,6 +99,12 @@ module slc_tb_axi (
     end else begin
       reset_edges = 0;
 
+      // WLAST WITHOUT A BEAT
+      // The interface specification keeps m_axi_wlast low while m_axi_wvalid is low.
+      if (!wvalid && wlast !== 1'b0) begin
+        bench::fail("WLAST not low while WVALID is low");
+      end
+
       // HANDSHAKE STABILITY
       if (aw_waiting && (!awvalid || aw_held != {awid, awaddr, awlen, awsize, awburst, awcache, awprot})) begin
         bench::fail("AW valid or payload changed before its handshake");
