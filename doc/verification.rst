@@ -108,6 +108,9 @@ Runs
        slice of its own class. AWREADY is high 40% of cycles, WREADY 50%, B responses wait
        up to 40 cycles, and the memory port stalls for 250 of every 1,150 cycles. Every line
        is read back at the end, and at least 100 writebacks are required.
+       ``migration_writebacks`` moves class 5 while other lines are written back and the
+       memory port stalls, so that two buffer lines of one slice finish in one cycle.
+       WLAST must be low whenever WVALID is.
      - memory port, MISS rule
      -
    * - ``+test=forward``
@@ -134,7 +137,10 @@ Runs
        their set must hit, and lines that find no room are written back. In
        ``fill_after_walk`` a miss is followed by a walk and its FILL is dropped, then eight
        misses in one slice must all get MISS and hit after their FILLs. ``two_class_line``
-       shows that a line under two classes keeps two copies.
+       shows that a line under two classes keeps two copies. ``register_access`` requires
+       ERROR with no effect for sub-word, unmapped and misaligned transfers and writes to
+       read-only registers, zero from write-only registers, no effect from IDLE transfers,
+       and the new value from a CLASS read in the data phase of its own write.
      - DR-4, DR-6, DR-13, SR-3
      -
    * - ``+test=fill``
@@ -153,6 +159,7 @@ Runs
        50 retries, a good way of the set must still hit and a miss in the set must get
        ERROR. ``walk_broken_way`` walks that set, ``clear_broken`` requires misses in it to
        be served again, and ``axi_error_response`` answers one writeback SLVERR.
+       ``tag_injection_refused`` times a scrub read onto a clean row.
      - DR-9
      -
    * - ``+test=reset +seed=3``
@@ -166,10 +173,14 @@ Runs
        requires that no migration starts. ``reset_handshake_cycles`` applies each reset alone
        at every ``clk_cache`` offset across a COMMIT. After a cache reset ACTIVE_7 must equal
        the shadow, and after a fabric reset it must be the old or the new entry.
+       ``copy_cycles`` replaces an invalid shadow entry by the class's reset value, sends a
+       CLASS write and a STATUS read in every fabric cycle after a cache reset, and asserts
+       a cache reset in every cache cycle of the table copy.
      - DR-7, SR-2
      -
    * - ``+test=scan``
-     - Lines are dirtied, then both resets are asserted and ``test_mode`` rises. 200
+     - Lines are dirtied, then both resets are asserted, ``clk_test`` starts, and
+       ``test_mode`` rises four test cycles later, so the slot ring is loaded. 200
        ``clk_test`` cycles of shift with random ``scan_in`` and random requests follow, then
        one capture cycle and 100 more of shift. The bench leaves test mode through both
        resets. Every earlier line must miss, and random traffic and a full read-back must
