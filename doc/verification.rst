@@ -242,8 +242,7 @@ workload run failed on the RTL as Yosys reads it, because Yosys emits the variab
 part-select write of the store merge in ``slc_slice_out`` as a select at a negative offset,
 which Verilator reads as offset zero. Beats 1 to 3 of every merged check row were lost. The
 merge now writes each lane through a constant select, and every run passes unmutated on both
-levels. We ran ``signoff run --only lock,design,bench,mutants`` on commit 0670df5's RTL
-(the comment of that fix aside):
+levels. The figures below come from ``make bench`` on a clean clone of commit dee58e0:
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +251,8 @@ levels. We ran ``signoff run --only lock,design,bench,mutants`` on commit 0670df
      - All modules (26 of 30 needed)
      - Control logic (14 of 20 needed)
    * - ``slc_top``
-     - 21 of 30, miss
-     - 17 of 20
+     - 22 of 30, miss
+     - 16 of 20
    * - ``slc_slice``
      - 22 of 30, miss
      - 16 of 20
@@ -264,12 +263,11 @@ The survivors wait for better tests:
   (``slc_plru``), one bit of the table handshake's cache data stuck at 0
   (``slc_table_sync``), the scrub decoder's ``syndrome_nonzero`` stuck at 0
   (``slc_tag_ecc_dec``), ``single_error`` stuck at 0 in the double-error term
-  (``slc_ecc_dec``), ``m_axi_wvalid`` stuck at 1 in the WLAST gate (``slc_axi_wr``), a
-  ``migrating_class`` bit stuck at 1 (``slc_class_table``), a lane's writeback credit stuck
-  at 1 (``slc_channel``), the test-mode reset select of the data array stuck
-  (``slc_slice``), ``s3_alloc_out`` stuck at 1 (``slc_lookup``), a buffer slot's
-  ``staged`` condition stuck at 1 (``slc_wbuf``) and a set compare of the pseudo-LRU write
-  stuck at 1 (``slc_plru``),
+  (``slc_ecc_dec``), a ``migrating_class`` bit stuck at 1 (``slc_class_table``), a lane's
+  writeback credit stuck at 1 (``slc_channel``), the test-mode reset select of the data
+  array stuck (``slc_slice``), ``s3_alloc_out`` stuck at 1 (``slc_lookup``),
+  ``~alloc_take`` stuck at 1 (``slc_pending``), a buffer slot's ``staged`` condition stuck
+  at 1 (``slc_wbuf``) and a set compare of the pseudo-LRU write stuck at 1 (``slc_plru``),
 - slice: ``refused_now | install_none`` stuck at 0 (``slc_lookup``), a reservation merge
   stuck at 0 and a hold merge stuck at 1 (``slc_pending``), two broken-way set compares
   stuck at 0 (``slc_broken``), a corrected bit of the scrub decoder stuck at 0

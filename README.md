@@ -30,8 +30,8 @@ logic differs only in the store merge of the slice and the AHB reset hold of the
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
 | bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, commit `0670df5` RTL |
-| mutants caught, all modules | 26 of 30 | 21 (top), 22 (slice) | `signoff run --only mutants` |
-| mutants caught, control logic | 14 of 20 | 17 (top), 16 (slice) | `signoff run --only mutants` |
+| mutants caught, all modules | 26 of 30 | 22 (top), 22 (slice) | `signoff run --only mutants` |
+| mutants caught, control logic | 14 of 20 | 16 (top), 16 (slice) | `signoff run --only mutants` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.6 ps (ideal clocks) | `slice_place_5` |
 | slice setup and hold after the clock tree | 0 | -62.0 ps setup, -80.8 ps hold | `slice_route_2` |
@@ -68,7 +68,7 @@ Closed:
   fail on a bad input.
 
 Open (also in `signoff/pending`):
-- Mutants: 21 and 22 of 30 caught against 26. The survivors are listed in
+- Mutants: 22 of 30 caught on each level against 26. The survivors are listed in
   doc/verification.rst.
 - The top does not meet -47 ps. With lane regions its worst paths need RTL changes: a reset
   stage in each channel, one register copy per lane where synthesis merged them, and a
