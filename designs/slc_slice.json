@@ -13,6 +13,7 @@
   "rtl/slc_plru.sv",
   "rtl/slc_broken.sv",
   "rtl/slc_tag_array.sv",
+  "rtl/slc_read_merge.sv",
   "rtl/slc_data_array.sv",
   "rtl/slc_pending.sv",
   "rtl/slc_lookup.sv",

@@ -228,14 +228,13 @@ module slc_data_array
   // READ DATA COLLECTION
   // The ways are placed in mirrored pairs (0 and 1 at the west end, 6 and 7
   // at the east end). The read data is collected pair by pair from the east,
-  // one OR stage in each pair's channel, so that one 128-bit bus runs west
-  // along the row instead of a tree that joins ways of distant pairs.
+  // one merge in each pair's channel, so that one 128-bit bus runs west along
+  // the row. A flat netlist joins ways of distant pairs in one gate, which
+  // pulls their read data across the macros, so the merge module is kept.
   logic [DATA_BITS-1:0] pair_data [WAYS/2];
 
   for (genvar p = WAYS / 2 - 1; p >= 0; p--) begin : g_pair
     logic [DATA_BITS-1:0] from_east;
-    logic [DATA_BITS-1:0] west_way;
-    logic [DATA_BITS-1:0] east_way;
 
     if (p == WAYS / 2 - 1) begin : g_end
       assign from_east = '0;
@@ -243,9 +242,14 @@ module slc_data_array
       assign from_east = pair_data[p + 1];
     end
 
-    assign west_way    = data_rdata[2 * p] & {DATA_BITS{stage3_select[2 * p]}};
-    assign east_way    = data_rdata[2 * p + 1] & {DATA_BITS{stage3_select[2 * p + 1]}};
-    assign pair_data[p] = from_east | west_way | east_way;
+    slc_read_merge u_merge (
+      .from_east   (from_east),
+      .west_data   (data_rdata[2 * p]),
+      .west_select (stage3_select[2 * p]),
+      .east_data   (data_rdata[2 * p + 1]),
+      .east_select (stage3_select[2 * p + 1]),
+      .merged      (pair_data[p])
+    );
   end
 
   assign stage3_data = stage3_data_forward ? last_data : pair_data[0];

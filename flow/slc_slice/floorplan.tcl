@@ -28,24 +28,14 @@ set utilization 0.54
 set core_area [expr {($macro_area + $cell_growth * $cell_area) / $utilization}]
 
 # CORE AND DIE
-# The core is 3:1, but never lower than the data macros plus a 20 um strip.
+# The core is 3:1, but never lower than the data macros plus a 20 um strip,
+# and never narrower than the macro row with its channels (below).
 set row_height 0.270
 set site_width 0.054
 set data_height [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
 set core_height [expr {max(sqrt($core_area / 3.0), $data_height + 20.0)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-
-puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $macro_area $cell_area $core_width $core_height $die_width $die_height]
-
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
 # Every macro stands on the south edge in mirrored pairs, west to east: the
@@ -73,24 +63,47 @@ foreach {first second} [macros_of fakeram_256x128] {
   lappend pairs [list $first $second]
 }
 
-# The channels get whole sites. A 20 um column stays free along the west
-# edge for the port logic, and takes the rounding remainder.
-set west_column 20.0
+# The tag pair puts about 1,040 pins into its channel and a data pair about
+# 540, and each pin's wire leaves the channel upward on M3 or M5, since the
+# macros block M1 to M4. The tag channel is therefore 36 um and the others at
+# least 14 um, which widens the core beyond the 3:1 area where needed. A 12 um
+# column stays free along the west edge for the port logic, and the other
+# channels share what is left, in whole sites.
+set west_column 12.0
+set tag_channel 36.0
+set min_channel 14.0
 set macro_width 0.0
 foreach pair $pairs {
   foreach macro $pair {
     set macro_width [expr {$macro_width + [master_width [[[$block findInst $macro] getMaster] getName]]}]
   }
 }
-set free [expr {$core_width - $west_column - $macro_width}]
-set channel [expr {floor($free / [llength $pairs] / $site_width) * $site_width}]
-puts [format "floorplan: %d pairs with %.2f um channels" [llength $pairs] $channel]
+set other_pairs [expr {[llength $pairs] - 1}]
+set needed [expr {$west_column + $macro_width + $tag_channel + $other_pairs * $min_channel}]
+if {$core_width < $needed} {
+  set core_width [expr {ceil($needed / $site_width) * $site_width}]
+}
+set free [expr {$core_width - $west_column - $macro_width - $tag_channel}]
+set channel [expr {floor($free / $other_pairs / $site_width) * $site_width}]
+set margin [expr {4 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
 
-set x [expr {$margin + $core_width - $macro_width - [llength $pairs] * $channel}]
+puts [format "floorplan: macros %.0f um2, cells %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $macro_area $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: tag channel %.2f um, %d pairs with %.2f um channels" $tag_channel $other_pairs $channel]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set x [expr {$margin + $core_width - $macro_width - $tag_channel - $other_pairs * $channel}]
 foreach pair $pairs {
   lassign $pair west east
+  set gap [expr {$pair eq [lindex $pairs 0] ? $tag_channel : $channel}]
   place_macro -macro_name $west -location [list $x $margin] -orientation MY
-  set x [expr {$x + [master_width [[[$block findInst $west] getMaster] getName]] + $channel}]
+  set x [expr {$x + [master_width [[[$block findInst $west] getMaster] getName]] + $gap}]
   place_macro -macro_name $east -location [list $x $margin] -orientation R0
   set x [expr {$x + [master_width [[[$block findInst $east] getMaster] getName]]}]
 }
