@@ -227,32 +227,31 @@ module slc_data_array
 
   // READ DATA COLLECTION
   // The ways are placed in mirrored pairs (0 and 1 at the west end, 6 and 7
-  // at the east end). The read data is collected pair by pair from the east,
-  // one merge in each pair's channel, so that one 128-bit bus runs west along
-  // the row. A flat netlist joins ways of distant pairs in one gate, which
-  // pulls their read data across the macros, so the merge module is kept.
+  // at the east end). Each pair's select is a kept module, so that it stays
+  // in its pair's channel and one 128-bit bus climbs each channel. A flat
+  // netlist joined ways of distant pairs in one gate, which pulled their read
+  // data across the macros. The pair results are joined from the east along
+  // the strip north of the row.
   logic [DATA_BITS-1:0] pair_data [WAYS/2];
+  logic [DATA_BITS-1:0] pair_chain [WAYS/2];
 
-  for (genvar p = WAYS / 2 - 1; p >= 0; p--) begin : g_pair
-    logic [DATA_BITS-1:0] from_east;
-
-    if (p == WAYS / 2 - 1) begin : g_end
-      assign from_east = '0;
-    end else begin : g_chain
-      assign from_east = pair_data[p + 1];
-    end
-
+  for (genvar p = 0; p < WAYS / 2; p++) begin : g_pair
     slc_read_merge u_merge (
-      .from_east   (from_east),
       .west_data   (data_rdata[2 * p]),
       .west_select (stage3_select[2 * p]),
       .east_data   (data_rdata[2 * p + 1]),
       .east_select (stage3_select[2 * p + 1]),
       .merged      (pair_data[p])
     );
+
+    if (p == WAYS / 2 - 1) begin : g_end
+      assign pair_chain[p] = pair_data[p];
+    end else begin : g_chain
+      assign pair_chain[p] = pair_data[p] | pair_chain[p + 1];
+    end
   end
 
-  assign stage3_data = stage3_data_forward ? last_data : pair_data[0];
+  assign stage3_data = stage3_data_forward ? last_data : pair_chain[0];
 
   // A fill or install completion one slot ahead rewrites every beat of the
   // row, this beat included, so its row is taken before the syndrome. Only

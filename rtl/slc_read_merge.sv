@@ -1,9 +1,8 @@
-// Read data merge of one mirrored pair of data ways into the chain from the east.
-(* keep_hierarchy *)  // one merge in each pair's channel
+// Read data select of one mirrored pair of data ways.
+(* keep_hierarchy *)  // one select in each pair's channel
 module slc_read_merge
   import slc_pkg::*;
 (
-  input  logic [DATA_BITS-1:0] from_east,
   input  logic [DATA_BITS-1:0] west_data,
   input  logic                 west_select,
   input  logic [DATA_BITS-1:0] east_data,
@@ -16,6 +15,6 @@ module slc_read_merge
 
   assign west_way = west_data & {DATA_BITS{west_select}};
   assign east_way = east_data & {DATA_BITS{east_select}};
-  assign merged   = from_east | west_way | east_way;
+  assign merged   = west_way | east_way;
 
 endmodule

@@ -39,4 +39,28 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# MARGIN UNDER THE ROW
+# The 1 um strip between the macros and the die edge is the only straight
+# horizontal path along the row, and the global router ran the read merge
+# chain through it and overflowed there. It is blocked on every signal
+# layer, so the chain climbs its channels to the north strip as planned.
+# The blockage comes after the grid, whose rail vias it would otherwise stop.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set row_west [ord::dbu_to_microns [$die xMax]]
+set row_east 0.0
+set row_bottom [ord::dbu_to_microns [$die yMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set row_west [expr {min($row_west, [ord::dbu_to_microns [$box xMin]])}]
+    set row_east [expr {max($row_east, [ord::dbu_to_microns [$box xMax]])}]
+    set row_bottom [expr {min($row_bottom, [ord::dbu_to_microns [$box yMin]])}]
+  }
+}
+foreach layer {M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $row_west] 0 [ord::microns_to_dbu $row_east] [ord::microns_to_dbu [expr {$row_bottom - 0.1}]]
+}
+
 write_stage
