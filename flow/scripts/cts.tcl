@@ -4,21 +4,38 @@ source flow/$level/backend.tcl
 open_backend_stage 0
 set block [ord::get_db_block]
 
+# CLOCK GATES
+# Gates are split into clones of at most 16 registers, each an ICGx3 that
+# drives its group without a tree of its own (below).
+source flow/scripts/clock_gates.tcl
+split_clock_gates 16 ICGx3_ASAP7_75t_L
+detailed_placement
+
 # TREE
-# BUFx12 at the root and in the trunk, on M4 and M5. The SRAM clock pins
-# stay on the clock net, so the builder puts them on a macro tree balanced
-# to the registers' insertion delay. The tree gets no
+# BUFx12 at the root and in the trunk, on M4 and M5. Only the free clock net
+# gets a tree, so each gate is a sink of it and drives its registers
+# directly. A tree below a gate made the builder hang the gate about 200 ps
+# ahead of its registers, which the enable path then lost. The tree gets no
 # non-default rule, because repair after the tree stops with ODB-0445 on
 # nets that carry one. Dummy loads are left out, because the builder picks an
 # RVT inverter for them that it then cannot find in the database (CTS-0118).
+set clock_net [[[$block findBTerm clk] getNet] getName]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets $clock_net \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 detailed_placement
 write_db [file rootname $::env(OUTPUT)].tree.odb
 
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM's clock pin moves to the register tree 50 ps ahead of the
+# registers, which covers its 50 ps input hold without buffers.
+source flow/scripts/sram_clocks.tcl
+hang_sram_clocks 50 BUFx8_ASAP7_75t_L
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 
@@ -29,10 +46,12 @@ report_clock_latency -clock clk_cache
 # Setup first at SS, then hold at both corners with a 15 ps margin, of which
 # sign-off in the flat top takes 4 to 6 ps.
 repair_timing -setup -repair_tns 100
-# Hold buffers are capped at 10% of the cells. A repair that reaches the cap
-# stops with RSZ-0060, and what is left is reported rather than ending the
-# stage.
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+# The repair's cap counts buffers against all instances, the 10% limit
+# counts hold-buffer area against cell area (scripts/layout_metrics.tcl), and
+# the small hold buffers make the count the tighter one, so the cap is 15%. A
+# repair that reaches it stops with RSZ-0060, and what is left is reported
+# rather than ending the stage.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "cts: hold repair stopped: $message"
 }
 detailed_placement

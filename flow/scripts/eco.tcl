@@ -45,7 +45,7 @@ foreach net [$block getNets] {
 # REPAIR
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
   puts "eco: hold repair stopped: $message"
 }
 

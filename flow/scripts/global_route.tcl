@@ -27,7 +27,7 @@ report_backend_summary global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "global_route: hold repair stopped: $message"
 }
 detailed_placement
