@@ -13,6 +13,7 @@ include mk/flow.mk
 include mk/model.mk
 include mk/own.mk
 include mk/backend.mk
+include mk/own_layout.mk
 
 # CI
 # The own checks' self-tests run here too, so that a check that stops failing
