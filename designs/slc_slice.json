@@ -14,6 +14,7 @@
   "rtl/slc_broken.sv",
   "rtl/slc_tag_array.sv",
   "rtl/slc_read_merge.sv",
+  "rtl/slc_read_join.sv",
   "rtl/slc_data_array.sv",
   "rtl/slc_pending.sv",
   "rtl/slc_lookup.sv",
@@ -86,7 +87,8 @@
    "+test=reset +seed=3",
    "+test=random +seed=4",
    "+test=random +seed=5",
-   "+test=scan"
+   "+test=scan",
+   "+test=every_set"
   ],
   "timescale": "1ns/1ps"
  },

@@ -30,10 +30,12 @@ exactly. The targets are in ``mk/flow.mk``.
      - ``build/slc_top/1_synth.v``, with the slice as a hardened block
      - 4 min
    * - ``place-top``
-     - the top through detailed placement, with the timing report
-     - 28 min on five threads from the floorplan through the scan stitch, 8 of
-       them in global placement; legalization with the lane regions had not
-       ended after 41 min and was stopped
+     - the top through detailed placement, with the timing report, by the
+       top's own stages in ``flow/slc_top/`` (global placement with the hub and
+       lane regions, scan, legalization under a 15 minute limit, detailed
+       placement and timing)
+     - global placement and repair reach -376.3 ps (run top_place_5);
+       legalization with the regions has not finished within its limit
    * - ``grt-top``
      - the first global route of the placed top, with the overflow of each
        layer by area of the strip (``reports/overflow_top.txt``)

@@ -705,8 +705,8 @@ reset is held.
    * - total
      - 12.8 ns = 14 cache cycles
 
-The reset pipeline to the slices runs in parallel and needs only its depth plus one edge
-under reset, a few cycles. The figure of 32 cycles (30 ns) leaves more than twice the need.
+The reset chain to the channels and slices runs in parallel and needs only its depth (4
+cycles) plus one edge under reset. The figure of 32 cycles (30 ns) leaves more than twice the need.
 
 .. list-table::
    :header-rows: 1

@@ -60,8 +60,8 @@ Units
      - 1
      - slot clock ring on ``clk_test``, scan enable capture flop
    * - ``slc_reset_pipe``
-     - 1
-     - cache reset to each slice through two registers
+     - 4
+     - one stage of the cache reset chain in each channel
 
 ``slc_fifo`` (one-hot pointers, one clock gate per entry) and ``slc_remap`` (the set
 computation) are used by several units. ``slc_hub_pkg`` holds the bundles passed between
@@ -373,9 +373,14 @@ Resets
 
 Both resets pass ``slc_reset_sync`` (asynchronous assertion, release after two edges) in
 their own domain. The hub's cache-domain flops use the synchronized cache reset as a
-synchronous reset on control state only. Each slice's ``rst_n`` comes through two further
-registers in ``slc_reset_pipe``, equal for the four slices, so the slices leave reset two
-cycles after the hub. In test mode the pins drive the resets directly.
+synchronous reset on control state only. The cache reset then runs east through a chain of
+``slc_reset_pipe`` stages, one in each channel, so that no hop is longer than one slice and
+its channel. Lane k adds 4 - k stages of its own, so every channel and slice leaves reset
+4 cycles after the hub, in the same cycle, and enters it 4 cycles after the hub. The return
+registers of the channels have no reset, because they only copy slice outputs that the
+slice's own reset clears. The install responses to the buffer are registered in
+``slc_rsp_return``, so the buffer's return delay line has ``SLICE_LATENCY`` + 4 stages. In
+test mode the pins drive the resets directly.
 
 ``slc_ahb_regs`` holds ``hreadyout`` low while the synchronized fabric reset is asserted, so a
 transfer started during reset or in its last cycles waits for logic that is out of reset. The

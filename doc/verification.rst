@@ -175,7 +175,9 @@ Runs
        the shadow, and after a fabric reset it must be the old or the new entry.
        ``copy_cycles`` replaces an invalid shadow entry by the class's reset value, sends a
        CLASS write and a STATUS read in every fabric cycle after a cache reset, and asserts
-       a cache reset in every cache cycle of the table copy.
+       a cache reset in every cache cycle of the table copy. ``copy_every_bit`` copies five
+       tables after a cache reset, which set every bit of every entry once, two of them in
+       entries that the copy must refuse.
      - DR-7, SR-2
      -
    * - ``+test=scan``
@@ -192,6 +194,23 @@ Runs
        reserved operations, 40% writes (40% of them partial), random ``rsp_ready``, AXI
        back-pressure and two remaps during the traffic. Every line is read back at the end.
      - all rules together
+     -
+   * - ``+test=every_set``
+     - ``plru_order`` reads a pool of nine lines in each of the 256 sets, one read at a time
+       per set, and every read must hit or miss as tree pseudo-LRU from the swept state
+       predicts. The first 16 reads of each set follow a fixed order in which any node held
+       at 0 or 1 turns a hit into a miss or back. ``quiet_hits`` has port 0 alone read a
+       full set of each slice in eviction order, and no read may get RETRY.
+       ``broken_neighbours`` marks way 0 of that set broken while the other ports read one
+       other way, once for each way, and way 1 while they read way 0. Every read must hit
+       and the injected line must end with ERROR. ``tag_repair_patterns`` repairs a single
+       tag error on a dirty line with every address and class bit set and on one with them
+       clear, in each slice, then evicts it, so memory must hold its data.
+       ``broken_every_set`` breaks one way in each of the 256 sets, and each read must end
+       with ERROR. ``overlap_after_walk`` widens class 7 over class 6's sets and moves class
+       6 away, then fills entries 0 to 7 of each slice so that entry 7 holds a class 7
+       reservation in the set where the walk ended, and its line must hit after its FILL.
+     - DR-9, victim choice, every set
      -
 
 Every run also prints ``FIGURE cycles``, one NOTE line for each case as it starts, and a
@@ -226,7 +245,7 @@ Every run passes against a behavioural model of ``slc_top`` that we keep outside
 repository, and 25 faults planted one at a time in that model were each caught by at least
 one run.
 
-On the RTL, all eleven runs pass under ``signoff run signoff/slc_top.toml --only
+On the RTL, all twelve runs pass under ``signoff run signoff/slc_top.toml --only
 design,bench`` and the same through ``signoff/slc_slice.toml``, where the bench tests the
 four slices where they stand (16 of 16 items, about 90 s). An earlier snapshot of the RTL
 failed the axi, fill, random and reset runs. They found a stale check row read one slot
@@ -242,7 +261,28 @@ workload run failed on the RTL as Yosys reads it, because Yosys emits the variab
 part-select write of the store merge in ``slc_slice_out`` as a select at a negative offset,
 which Verilator reads as offset zero. Beats 1 to 3 of every merged check row were lost. The
 merge now writes each lane through a constant select, and every run passes unmutated on both
-levels. The figures below come from ``make bench`` on a clean clone of commit dee58e0:
+levels.
+
+On commit dee58e0 the bench caught 22 of 30 mutants on each level. We then worked out, for
+each survivor, what it changes at the pins, and added the cases below. Each was seen to fail
+on its mutant in a bench built from the mutated netlist of the check.
+
+- STATUS must read exactly 0x10 once the ports open after a reset, and after every migration
+  its class field must name the class that moved (``migrating_class`` bit stuck at 1).
+- ``copy_every_bit`` (reset run) sets every bit of every entry once before a copy (a bit of
+  the handshake's cache data stuck at 0).
+- The ``every_set`` run, the twelfth, holds the victim choice to tree pseudo-LRU in all 256
+  sets (a node bit stuck at 0, a set compare of the node write stuck at 1), reads a full set
+  in eviction order with no RETRY allowed (``s3_alloc_out`` stuck at 1), reads each other
+  way in the slot behind a scrub that marks a way broken (``s2_mark_ways`` bit 7 inverted),
+  injects double tag errors in every slice and in every set (``syndrome_nonzero`` of the
+  scrub decoder stuck at 0, two broken-mark set compares stuck at 0), repairs single tag
+  errors on entries with every bit at 1 and at 0 (a corrected bit stuck at 0), and keeps a
+  reservation in entry 7 in the set where a walk ended (the class term of a cancel
+  inverted).
+
+The figures come from ``signoff run CONFIG -j 2 --only lock,design,bench,mutants`` on the
+working tree on top of commit 7cdf3b9, with the twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -250,31 +290,69 @@ levels. The figures below come from ``make bench`` on a clean clone of commit de
    * - Level
      - All modules (26 of 30 needed)
      - Control logic (14 of 20 needed)
-   * - ``slc_top``
+   * - ``slc_top``, commit dee58e0
      - 22 of 30, miss
      - 16 of 20
-   * - ``slc_slice``
+   * - ``slc_top``, working tree on top of 7cdf3b9
+     - 27 of 30
+     - 18 of 20 (one proved equivalent and replaced)
+   * - ``slc_slice``, commit dee58e0
      - 22 of 30, miss
      - 16 of 20
+   * - ``slc_slice``, working tree on top of 7cdf3b9
+     - 25 of 30, miss (one proved equivalent and replaced)
+     - 17 of 20 (one set aside and redrawn)
 
-The survivors wait for better tests:
+The RTL simulation time of the twelve runs is about 29 s against 40 s, of which the
+``every_set`` run takes 6.7 s (36,468 cycles).
 
-- top: ``s2_mark_ways`` inverted (``slc_lookup``), a pseudo-LRU node bit stuck at 0
-  (``slc_plru``), one bit of the table handshake's cache data stuck at 0
-  (``slc_table_sync``), the scrub decoder's ``syndrome_nonzero`` stuck at 0
-  (``slc_tag_ecc_dec``), ``single_error`` stuck at 0 in the double-error term
-  (``slc_ecc_dec``), a ``migrating_class`` bit stuck at 1 (``slc_class_table``), a lane's
-  writeback credit stuck at 1 (``slc_channel``), the test-mode reset select of the data
-  array stuck (``slc_slice``), ``s3_alloc_out`` stuck at 1 (``slc_lookup``),
-  ``~alloc_take`` stuck at 1 (``slc_pending``), a buffer slot's ``staged`` condition stuck
-  at 1 (``slc_wbuf``) and a set compare of the pseudo-LRU write stuck at 1 (``slc_plru``),
-- slice: ``refused_now | install_none`` stuck at 0 (``slc_lookup``), a reservation merge
-  stuck at 0 and a hold merge stuck at 1 (``slc_pending``), two broken-way set compares
-  stuck at 0 (``slc_broken``), a corrected bit of the scrub decoder stuck at 0
-  (``slc_tag_ecc_dec``), a syndrome constant bit inverted (``slc_ecc_dec``),
-  ``s2_fill & s2_entry_update`` stuck at 1 (``slc_lookup``), the class term of a pending
-  entry's cancel inverted (``slc_pending``), ``init_done`` stuck at 1 in two terms of
-  ``slc_slice_in`` and the reset value of ``buffer_valid`` inverted (``slc_data_array``).
+The victim order that ``plru_order`` requires is stricter than the interface specification,
+where any eligible way may be the victim. It follows the tree of the slice
+microarchitecture, and a change to another legal victim rule must change this case too.
+
+Survivors at the top:
+
+- ``single_error`` stuck at 0 in the double-error term of word 1's decoder (``slc_ecc_dec``).
+  INJECT flips bits of word 0 only, and nothing else at the pins puts an error into a
+  stored word, so word 1's syndrome is always zero and the term cannot change an output.
+- A lane's writeback credit stuck at 1 (``slc_channel``). A slice never has more lines in the
+  buffer than its eight pending entries, so its credit count never stops a readout. Under
+  the mutant the count wraps through zero once every 16 cycles and delays a readout by one
+  maintenance slot, which only moves timing that the specification leaves free.
+- The test-mode reset select of the data array (``slc_slice``). It acts only in test mode,
+  where the functional outputs are not defined, and test mode is left only through a cache
+  reset, which resets the array through the retimed path.
+- Control: a buffer slot's ``staged`` condition stuck at 1 for its ``dirty`` flag
+  (``slc_wbuf``). A free slot then copies the kind of every staged beat, but its own first
+  beat sets the flag again before it is read, so no output changes. The proof did not end
+  in its time.
+- Control: ``~alloc_take`` stuck at 1 for ``res`` (``slc_pending``), caught by the axi run on
+  dee58e0 and not now. It was not analysed further, since the control bar passes.
+
+Survivors at the slice, which leave it one short of the bar:
+
+- ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL beat
+  only when the beat right behind a refused beat of the same line finds a way that was not
+  free one cycle before. No case arranges that race, and we found no way to time it from
+  the pins.
+- A reservation merge stuck at 0 (``slc_pending``). In the mutated netlist it cuts the chain
+  after entry 3 only where entry 4 is selected too, that is when one FILL matches two
+  entries. The id rule of the requester makes every match unique, so no legal input
+  reaches it.
+- A constant bit of word 1's check-bit compare inverted (``slc_ecc_dec``). The compare now
+  looks for a nonzero syndrome that word 1 never shows, for the reason given for the top.
+- ``s2_fill & s2_entry_update`` stuck at 1 (``slc_lookup``). A READ or WRITE behind a FILL
+  beat that failed early is then not retried at once, but the commit checks the
+  reservation again and answers RETRY, so at most an extra RETRY of another slot follows.
+- ``in_valid & init_done`` stuck at 1 in the reserved-operation decode (``slc_slice_in``),
+  and, in the control draw, ``init_done`` stuck at 1 in the WRITE decode. The top sends a
+  slice nothing until every slice has finished its sweep, so ``init_done`` is always high
+  with a request.
+- Control: a hold merge stuck at 1 (``slc_pending``), not analysed further.
+- Control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). It writes an
+  old check row into the macro at the first store after a cache reset. A case that stores
+  before a cache reset and then refills that row before the first store would show it, and
+  has not been written.
 
 No netlist has been simulated yet (gatesim).
 

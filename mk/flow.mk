@@ -144,31 +144,54 @@ $(FLOW_BUILD)/slc_top/synth.stamp: $(TOP_VERILOG) flow/slc_top/config.mk constra
 $(FLOW_BUILD)/slc_top/1_synth.v: $(FLOW_BUILD)/slc_top/synth.stamp
 	rm -rf $(slc_top_ORFS)
 	$(ORFS_MAKE) DESIGN_CONFIG=$(slc_top_CONFIG) WORK_HOME=$(slc_top_ORFS) \
-	  TOP_VERILOG="$(TOP_VERILOG)" \
+	  TOP_VERILOG="$(TOP_VERILOG)" FLOW_BUILD_DIR=$(abspath $(FLOW_BUILD)) \
 	  $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v
 	sed -e '/^ *(\* src = .* \*)$$/d' $(slc_top_ORFS)/results/asap7/slc_top/base/1_2_yosys.v > $@
 	cp $(slc_top_ORFS)/reports/asap7/slc_top/base/synth_stat.txt $(FLOW_BUILD)/slc_top/synth_stat.txt
 
 # TOP STAGES
 # Every top stage reads the slice's views, and the stitch follows the
-# slice's own chains.
+# slice's own chains. Both come from the build folder, so that a run in
+# another folder uses the views copied there.
+slc_top_ENV += SLICE_VIEW_DIR=$(FLOW_BUILD)/slc_slice/views \
+               SCAN_REPORT_DIR=$(FLOW_BUILD)/slc_top SCAN_SLICE_CHAINS=$(FLOW_BUILD)/slc_slice/scan_chains.txt
 TOP_SLICE_INPUTS := $(SLICE_VIEW_FILES)
+TOP_GPL_TIMING   ?= 0
+
 $(eval $(call flow_stage,slc_top,2_floorplan,$(FLOW_BUILD)/slc_top/1_synth.v,flow/slc_top/floorplan.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
 $(eval $(call flow_stage,slc_top,3_pdn,$(FLOW_BUILD)/slc_top/2_floorplan.odb,flow/slc_top/pdn.tcl,$(TOP_SLICE_INPUTS)))
 $(eval $(call flow_stage,slc_top,4_taps,$(FLOW_BUILD)/slc_top/3_pdn.odb,flow/scripts/taps.tcl,$(TOP_SLICE_INPUTS)))
-$(eval $(call flow_stage,slc_top,5_scan_swap,$(FLOW_BUILD)/slc_top/4_taps.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt) $(TOP_SLICE_INPUTS),SCAN_STEP=swap))
-$(eval $(call flow_stage,slc_top,6_global_place,$(FLOW_BUILD)/slc_top/5_scan_swap.odb,flow/scripts/global_place.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
-$(eval $(call flow_stage,slc_top,7_scan_stitch,$(FLOW_BUILD)/slc_top/6_global_place.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_stitch.tcl) $(FLOW_BUILD)/slc_slice/7_scan_stitch.odb $(TOP_SLICE_INPUTS),SCAN_STEP=stitch))
-$(eval $(call flow_stage,slc_top,8_detail_place,$(FLOW_BUILD)/slc_top/7_scan_stitch.odb,flow/scripts/detail_place.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,5_scan_swap,$(FLOW_BUILD)/slc_top/4_taps.odb,flow/slc_top/scan_step.tcl,flow/scripts/scan_step.tcl $(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt) $(TOP_SLICE_INPUTS),SCAN_STEP=swap))
+$(eval $(call flow_stage,slc_top,6_global_place,$(FLOW_BUILD)/slc_top/5_scan_swap.odb,flow/slc_top/global_place.tcl,flow/slc_top/regions.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS),TOP_GPL_TIMING=$(TOP_GPL_TIMING)))
+$(eval $(call flow_stage,slc_top,7_scan_stitch,$(FLOW_BUILD)/slc_top/6_global_place.odb,flow/slc_top/scan_step.tcl,flow/scripts/scan_step.tcl $(wildcard flow/scripts/scan_stitch.tcl) $(FLOW_BUILD)/slc_slice/scan_chains.txt $(TOP_SLICE_INPUTS),SCAN_STEP=stitch))
+
+# LEGALIZATION AND SETUP REPAIR
+# Legalization with the lane regions once ran for 41 minutes without a line
+# of output, so it has a stage of its own that is stopped after 15 minutes.
+# Setup repair and its own legalization get an hour.
+$(FLOW_BUILD)/slc_top/8_1_legalize.stamp: $(FLOW_BUILD)/slc_top/7_scan_stitch.odb flow/slc_top/legalize.tcl $(FLOW_SCRIPTS) $(TOP_SLICE_INPUTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/8_1_legalize.odb: $(FLOW_BUILD)/slc_top/8_1_legalize.stamp
+	@mkdir -p $(FLOW_BUILD)/slc_top/logs $(FLOW_BUILD)/slc_top/reports
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/7_scan_stitch.odb OUTPUT=$@ $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 15m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/8_1_legalize.log flow/slc_top/legalize.tcl
+
+$(FLOW_BUILD)/slc_top/8_detail_place.stamp: $(FLOW_BUILD)/slc_top/8_1_legalize.odb flow/slc_top/detail_place.tcl $(FLOW_SCRIPTS) constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/8_detail_place.odb: $(FLOW_BUILD)/slc_top/8_detail_place.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/8_1_legalize.odb OUTPUT=$@ $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/8_detail_place.log flow/slc_top/detail_place.tcl
 
 # TOP TIMING
-$(FLOW_BUILD)/slc_top/timing.stamp: $(FLOW_BUILD)/slc_top/8_detail_place.odb flow/scripts/report_timing.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
+# Worst paths by clock, failing endpoints and the worst path of each lane.
+$(FLOW_BUILD)/slc_top/timing.stamp: $(FLOW_BUILD)/slc_top/8_detail_place.odb flow/slc_top/report_timing.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(FLOW_BUILD)/slc_top/reports/timing_func.txt: $(FLOW_BUILD)/slc_top/timing.stamp
-	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/8_detail_place.odb SDC_FILE=constraints/slc_top.sdc \
-	  SIGNOFF_MODE=func REPORT=$@ \
-	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/timing_func.log flow/scripts/report_timing.tcl
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/8_detail_place.odb $(slc_top_ENV) REPORT=$@ \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/timing_func.log flow/slc_top/report_timing.tcl
 
 # TOP GLOBAL ROUTE
 # The first route of the placed top, with the overflow of each layer by area

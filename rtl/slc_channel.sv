@@ -2,10 +2,17 @@
 module slc_channel
   import slc_pkg::*;
   import slc_hub_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  test_mode,
+
+  // RESET CHAIN
+  input  logic                  rst_in_n,      // from the hub or from the lane to the west
+  output logic                  rst_next_n,    // to the lane to the east
+  output logic                  lane_rst_n,    // this lane's channel registers and slice
 
   // FROM THE HUB
   input  logic                  request_valid,
@@ -75,9 +82,23 @@ module slc_channel
   slice_request_t  request_q;
   slice_response_t response_q;
 
+  // LANE RESET
+  // Lane k has NUM_SLICES - k stages after the chain reaches it, so every lane
+  // and slice leaves reset NUM_SLICES cycles after the hub. No hop of the chain
+  // is longer than one slice and its channel.
+  slc_reset_pipe #(
+    .DEPTH (NUM_SLICES - LANE)
+  ) u_reset_pipe (
+    .clk        (clk),
+    .rst_in_n   (rst_in_n),
+    .test_mode  (test_mode),
+    .rst_next_n (rst_next_n),
+    .lane_rst_n (lane_rst_n)
+  );
+
   // FORWARD CONTROL
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lane_rst_n) begin
       sreq_valid <= 1'b0;
       maint_slot <= 1'b0;
       swbc_credit <= 1'b0;
@@ -146,25 +167,20 @@ module slc_channel
   end
 
   // RETURN CONTROL
+  // These registers have no reset, because they may sit far from this lane's
+  // reset stages. They copy slice outputs that the slice's own reset clears
+  // seven cycles after the hub's reset asserts, long before the hub leaves it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-      maint_req <= 1'b0;
-      walk_busy <= 1'b0;
-      init_done <= 1'b0;
-      errors <= '0;
-    end else begin
-      response_valid <= srsp_valid;
-      maint_req <= slice_maint_req;
-      walk_busy <= slice_walk_busy;
-      init_done <= slice_init_done;
-      errors.data_corrected <= err_data_corrected;
-      errors.data_uncorrected <= err_data_uncorrected;
-      errors.tag_corrected <= err_tag_corrected;
-      errors.tag_broken <= err_tag_broken;
-      errors.broken_request <= err_broken_request;
-      errors.walk_skip <= err_walk_skip;
-    end
+    response_valid <= srsp_valid;
+    maint_req <= slice_maint_req;
+    walk_busy <= slice_walk_busy;
+    init_done <= slice_init_done;
+    errors.data_corrected <= err_data_corrected;
+    errors.data_uncorrected <= err_data_uncorrected;
+    errors.tag_corrected <= err_tag_corrected;
+    errors.tag_broken <= err_tag_broken;
+    errors.broken_request <= err_broken_request;
+    errors.walk_skip <= err_walk_skip;
   end
 
   // RETURN RESPONSE

@@ -230,8 +230,9 @@ module slc_data_array
   // at the east end). Each pair's select is a kept module, so that it stays
   // in its pair's channel and one 128-bit bus climbs each channel. A flat
   // netlist joined ways of distant pairs in one gate, which pulled their read
-  // data across the macros. The pair results are joined from the east along
-  // the strip north of the row.
+  // data across the macros. The joins are kept modules too, and the
+  // floorplan places them in the strip north of their pairs, so that the
+  // chain runs along the strip and not across the macros.
   logic [DATA_BITS-1:0] pair_data [WAYS/2];
   logic [DATA_BITS-1:0] pair_chain [WAYS/2];
 
@@ -247,7 +248,11 @@ module slc_data_array
     if (p == WAYS / 2 - 1) begin : g_end
       assign pair_chain[p] = pair_data[p];
     end else begin : g_chain
-      assign pair_chain[p] = pair_data[p] | pair_chain[p + 1];
+      slc_read_join u_join (
+        .pair_data (pair_data[p]),
+        .from_east (pair_chain[p + 1]),
+        .joined    (pair_chain[p])
+      );
     end
   end
 

@@ -1,23 +1,27 @@
-// Cache reset to each slice through two pipeline registers, bypassed in test mode.
-module slc_reset_pipe
-  import slc_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  test_mode,
-  output logic [NUM_SLICES-1:0] slice_rst_n
+// Cache reset stages of one lane, in the channel beside its slice, bypassed in test mode.
+module slc_reset_pipe #(
+  parameter int DEPTH = 1
+) (
+  input  logic clk,
+  input  logic rst_in_n,            // from the hub or from the lane to the west
+  input  logic test_mode,
+  output logic rst_next_n,          // to the lane to the east
+  output logic lane_rst_n
 );
 
-  logic [NUM_SLICES-1:0] first_stage;
-  logic [NUM_SLICES-1:0] second_stage;
+  logic [DEPTH-1:0] stage;
 
-  // PIPELINE
-  // Every slice gets the same two stages, so all four leave reset in the same cycle.
+  // STAGES
+  // The first stage also feeds the next lane east. The lanes nearer the hub add
+  // stages of their own, so every lane leaves reset in the same cycle.
   always_ff @(posedge clk) begin
-    first_stage <= {NUM_SLICES{rst_n}};
-    second_stage <= first_stage;
+    stage[0] <= rst_in_n;
+    for (int i = 1; i < DEPTH; i++) begin
+      stage[i] <= stage[i-1];
+    end
   end
 
-  assign slice_rst_n = test_mode ? {NUM_SLICES{rst_n}} : second_stage;
+  assign rst_next_n = test_mode ? rst_in_n : stage[0];
+  assign lane_rst_n = test_mode ? rst_in_n : stage[DEPTH-1];
 
 endmodule

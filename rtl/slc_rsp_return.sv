@@ -63,14 +63,30 @@ module slc_rsp_return
 
   // BUFFER SELECT
   // The buffer matches its responses by their timing, so only the status is passed on.
+  // It is registered here, a cycle after the port responses, because the buffer's slot
+  // update behind it takes most of a cycle and the return registers may sit up to a
+  // channel away.
+  logic [1:0] selected_status;
+
   always_comb begin
-    buffer_valid = |buffer_select;
-    buffer_status = '0;
+    selected_status = '0;
     for (int s = 0; s < NUM_SLICES; s++) begin
       if (buffer_select[s]) begin
-        buffer_status = returned_status[s];
+        selected_status = returned_status[s];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+    end else begin
+      buffer_valid <= |buffer_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_status <= selected_status;
   end
 
   one_buffer_response : assert property (@(posedge clk) disable iff (!rst_n) (buffer_select & (buffer_select - 1'b1)) == '0);

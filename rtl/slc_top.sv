@@ -189,9 +189,11 @@ module slc_top
   );
 
   // RESETS
+  // The hub takes the synchronized cache reset. The channels and slices take it
+  // through the reset chain of the channels (see SWITCHES AND CHANNELS).
   logic                  cache_rst_n;
   logic                  fabric_rst_n;
-  logic [NUM_SLICES-1:0] slice_rst_n;
+  logic [NUM_SLICES-1:0] lane_rst_n;
 
   slc_reset_sync u_cache_reset_sync (
     .clk       (hub_clk),
@@ -205,13 +207,6 @@ module slc_top
     .rst_in_n  (rst_fabric_n),
     .test_mode (test_mode),
     .rst_out_n (fabric_rst_n)
-  );
-
-  slc_reset_pipe u_reset_pipe (
-    .clk         (hub_clk),
-    .rst_n       (cache_rst_n),
-    .test_mode   (test_mode),
-    .slice_rst_n (slice_rst_n)
   );
 
   // TEST
@@ -632,6 +627,12 @@ module slc_top
   logic [NUM_SLICES-1:0]                  return_maint_req;
   writeback_beat_t [NUM_SLICES-1:0]       swb_beat_bundle;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_SLICES:0]                    reset_chain;     // the last lane's output goes nowhere
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign reset_chain[0] = cache_rst_n;
+
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_lane
     logic           switch_out_valid;
     logic           switch_out_maint_slot;
@@ -653,10 +654,15 @@ module slc_top
       .out_request      (switch_out_request)
     );
 
-    slc_channel u_channel (
+    slc_channel #(
+      .LANE (k)
+    ) u_channel (
       .clk                  (hub_clk),
-      .rst_n                (cache_rst_n),
       .scan_en              (scan_enable),
+      .test_mode            (test_mode),
+      .rst_in_n             (reset_chain[k]),
+      .rst_next_n           (reset_chain[k+1]),
+      .lane_rst_n           (lane_rst_n[k]),
       .request_valid        (switch_out_valid),
       .request_maint_slot   (switch_out_maint_slot),
       .request              (switch_out_request),
@@ -742,7 +748,7 @@ module slc_top
   // WRITEBACK CHAIN
   slc_wb_chain u_wb_chain (
     .clk         (hub_clk),
-    .rst_n       (cache_rst_n),
+    .stage_rst_n (lane_rst_n),
     .scan_en     (scan_enable),
     .slice_valid (swb_valid),
     .slice_beat  (swb_beat_bundle),
@@ -754,7 +760,7 @@ module slc_top
 
   slc_slice u_slice0 (
     .clk                  (slice_clk[0]),
-    .rst_n                (slice_rst_n[0]),
+    .rst_n                (lane_rst_n[0]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -810,7 +816,7 @@ module slc_top
 
   slc_slice u_slice1 (
     .clk                  (slice_clk[1]),
-    .rst_n                (slice_rst_n[1]),
+    .rst_n                (lane_rst_n[1]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -866,7 +872,7 @@ module slc_top
 
   slc_slice u_slice2 (
     .clk                  (slice_clk[2]),
-    .rst_n                (slice_rst_n[2]),
+    .rst_n                (lane_rst_n[2]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -922,7 +928,7 @@ module slc_top
 
   slc_slice u_slice3 (
     .clk                  (slice_clk[3]),
-    .rst_n                (slice_rst_n[3]),
+    .rst_n                (lane_rst_n[3]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),

@@ -4,7 +4,7 @@ module slc_wb_chain
   import slc_hub_pkg::*;
 (
   input  logic                             clk,
-  input  logic                             rst_n,
+  input  logic [NUM_SLICES-1:0]            stage_rst_n,     // the reset of each stage's lane
   input  logic                             scan_en,
   input  logic [NUM_SLICES-1:0]            slice_valid,
   input  writeback_beat_t [NUM_SLICES-1:0] slice_beat,
@@ -29,7 +29,7 @@ module slc_wb_chain
     assign load = slice_valid[k] || upstream_valid[k+1];
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!stage_rst_n[k]) begin
         valid <= 1'b0;
       end else begin
         valid <= load;
@@ -50,7 +50,7 @@ module slc_wb_chain
     assign upstream_valid[k] = valid;
     assign upstream_beat[k] = beat;
 
-    no_collision : assert property (@(posedge clk) disable iff (!rst_n) !(slice_valid[k] && upstream_valid[k+1]));
+    no_collision : assert property (@(posedge clk) disable iff (!stage_rst_n[k]) !(slice_valid[k] && upstream_valid[k+1]));
   end
 
   assign hub_valid = upstream_valid[0];

@@ -45,7 +45,7 @@ module slc_wbuf
   localparam int AW_DEPTH      = 2;
   localparam int W_DEPTH       = 3;
   localparam int INSTALL_DEPTH = 2;
-  localparam int RETURN_STAGES = SLICE_LATENCY + 3;
+  localparam int RETURN_STAGES = SLICE_LATENCY + 4;
 
   typedef enum logic [2:0] {
     SLOT_FREE,
@@ -310,7 +310,10 @@ module slc_wbuf
                       && ((3'(install_count) + 3'(land_valid && !land_write)) <= 3'(INSTALL_DEPTH - 1));
 
   // The slot to install is chosen a cycle ahead, so that the read address comes from registers.
-  assign install_pick = pick_slot(install_ready & ~(BUF_LINES'(install_issue) << install_slot), install_slot);
+  // The pick always leaves out the current slot. It is taken only when that slot is not ready or
+  // has just issued its last beat, and either way the slot must not be picked again, so the pick
+  // does not wait for this cycle's read port decision.
+  assign install_pick = pick_slot(install_ready & ~(BUF_LINES'(1) << install_slot), install_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -432,6 +435,8 @@ module slc_wbuf
 
   // RETURN TAGS
   // Install responses carry no beat number, so each grant is delayed to meet its response.
+  // The stages are the switch, crossing and return registers, the slice and the response
+  // register in slc_rsp_return.
   logic                 return_valid [RETURN_STAGES];
   logic [SLOT_BITS-1:0] return_slot [RETURN_STAGES];
   logic [1:0]           return_beat [RETURN_STAGES];

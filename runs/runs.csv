@@ -11,3 +11,6 @@ top_grt_1,slc_top,global route,,-5445.7,-608816,-24.2,601179,,
 slice_route_1,slc_slice,clock tree (stopped in hold repair),,-298.5,,-271.9,,,
 slice_route_2,slc_slice,global route (stopped),37795,-62.0,-810.8,-80.8,28874,,5520
 slice_place_5,slc_slice,detailed placement,32774,-1.6,-10.2,2.8,,,5134
+top_place_3,slc_top,global placement (stopped in scan stitch),,-1249.8,-346414,,,,
+top_place_4,slc_top,global placement (stopped in scan stitch),,-838.7,-165615,,,,
+top_place_5,slc_top,global placement (legalization stopped at 15 min),,-376.3,-433631,,,,

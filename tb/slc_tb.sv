@@ -223,6 +223,7 @@ module slc_tb;
   `include "slc_tb_tasks.svh"
   `include "slc_tb_tests.svh"
   `include "slc_tb_register_tests.svh"
+  `include "slc_tb_set_tests.svh"
 
   // RUN
   string test_name;
@@ -268,6 +269,7 @@ module slc_tb;
       "reset":    test_reset();
       "scan":     test_scan();
       "random":   test_random();
+      "every_set": test_every_set();
       default:    bench::fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

@@ -121,6 +121,7 @@
       end
     end
     counters_cleared();
+    status_class = 0;
   endfunction
 
   // A cache reset of minimum length, asserted just after a rising edge of clk_fabric.
@@ -221,6 +222,31 @@
     cache_reset_at_fabric_edge();
     wait_open(4000);
     check_table();
+    case_copy_every_bit();
+  endtask
+
+  // Every bit of every entry crosses to the cache side at both values. Base bits 1 and 0 can only
+  // be set in an entry that the copy refuses, and a copy that lost one of them would take it.
+  task automatic case_copy_every_bit();
+    localparam int PATTERNS = 5;
+    logic [7:0] bases [PATTERNS] = '{8'hfc, 8'h80, 8'h00, 8'h01, 8'h02};
+    logic [3:0] sizes [PATTERNS] = '{4'd2, 4'd7, 4'd8, 4'd2, 4'd2};
+
+    bench::note("case copy_every_bit");
+    for (int k = 0; k <= PATTERNS; k++) begin
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        if (k < PATTERNS) begin
+          set_shadow(c, bases[k], sizes[k]);
+        end else begin
+          set_shadow(c, RESET_BASE_STEP * 8'(c), RESET_LOG2);
+        end
+        active_base[c] = shadow_base[c];
+        active_log2[c] = shadow_log2[c];
+      end
+      cache_reset_at_fabric_edge();
+      wait_open(4000);
+      check_table();
+    end
   endtask
 
   // WRITEBACKS DURING A MIGRATION

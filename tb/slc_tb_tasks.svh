@@ -6,6 +6,11 @@
   string counter_name [COUNTERS] = '{"DATA_CORRECTED", "DATA_UNCORRECTED", "TAG_CORRECTED", "TAG_BROKEN",
                                       "BROKEN_REQUESTS", "WALK_SKIPS", "AXI_ERRORS"};
 
+  // MIGRATION CLASS
+  // STATUS[3:1] names the class of the current or last migration and reads 0 after a cache reset.
+  // Negative where the bench cannot know it.
+  int status_class = 0;
+
   // TIME
   task automatic tick(int count);
     repeat (count) @(posedge clk_cache);
@@ -194,6 +199,7 @@
     reg_write(REG_COMMIT, 32'(class_id), expect_error, error);
     taken = !error;
     if (taken) begin
+      status_class = class_id;
       active_base[class_id] = shadow_base[class_id];
       active_log2[class_id] = shadow_log2[class_id];
     end
@@ -217,6 +223,9 @@
     forever begin
       reg_read(REG_STATUS, 0, status);
       if (!status[0]) begin
+        if (status_class >= 0 && status != {27'd0, 1'b1, 3'(status_class), 1'b0}) begin
+          bench::fail($sformatf("STATUS %h after a migration of class %0d", status, status_class));
+        end
         break;
       end
       if (cycle - start > limit) begin
@@ -274,6 +283,7 @@
     rst_cache_n = 1'b1;
     model::cache_reset();
     counters_cleared();
+    status_class = 0;
   endtask
 
   task automatic pulse_fabric_reset(int cycles);
@@ -314,7 +324,7 @@
     join
     model::cache_reset();
     wait_open(2000);
-    reg_expect(REG_STATUS, 32'h10, 32'h11);
+    reg_expect(REG_STATUS, 32'h10, 32'hffff_ffff);
   endtask
 
   task automatic end_run();

@@ -1193,6 +1193,7 @@
 
     // A reset in each cycle of a commit handshake
     bench::note("case reset_handshake_cycles");
+    status_class = -1;
     set_shadow(7, ENTRY_B_BASE, ENTRY_B_LOG2);
     index = bench::ahb_submit(1'b1, REG_COMMIT, 32'h7);
     while (!ahb_cmd[index].done) begin
@@ -1329,6 +1330,7 @@
     join
     model::cache_reset();
     counters_cleared();
+    status_class = 0;
     wait_open(4000);
     expect_idle_table();
     check_table();

@@ -114,6 +114,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# READ CHAIN JOINS
+# Each join of the read chain is fenced into the strip north of its pair's
+# channel, a little wider than the channel. Left free, the placer put them at
+# the foot of the channels beside the pair selects, and the chain then ran
+# straight across the macros, where no horizontal track is free.
+set strip_bottom [expr {$margin + $data_height + 2.0}]
+set strip_top [expr {$margin + $core_height}]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_data/g_pair\\?\[(\d+)\\?\]\.(?:g_chain\.)?u_join/} [$inst getName] -> pair]} {
+    lappend joins($pair) $inst
+  }
+}
+foreach pair [lsort -integer [array names joins]] {
+  set west [[$block findInst [lindex [macros_of fakeram_256x128] [expr {2 * $pair}]]] getBBox]
+  set east [[$block findInst [lindex [macros_of fakeram_256x128] [expr {2 * $pair + 1}]]] getBBox]
+  set region [odb::dbRegion_create $block "read_join$pair"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {[$west xMax] - [ord::microns_to_dbu 8.0]}] [ord::microns_to_dbu $strip_bottom] \
+    [expr {[$east xMin] + [ord::microns_to_dbu 8.0]}] [ord::microns_to_dbu $strip_top]
+  set group [odb::dbGroup_create $region "read_join$pair"]
+  foreach inst $joins($pair) {
+    $group addInst $inst
+  }
+  puts "floorplan: read join $pair, [llength $joins($pair)] cells north of its channel"
+}
+if {[array size joins] != 3} {
+  error "floorplan: read chain joins found for [array size joins] pairs, 3 expected"
+}
+
 # ROWS
 # Rows stop 2 um from every macro, which leaves room for its supply vias and
 # the cells that buffer its pins.

@@ -15,7 +15,10 @@ export SYNTH_HDL_FRONTEND = slang
 # abstract and its slow timing view, so synthesis keeps it whole. The front
 # end reads every RTL file, the slice's SRAM wrappers too, so the slice's
 # SRAM libraries are read as well, although no SRAM of the slice is mapped.
-SLICE_VIEWS = $(PROJECT_ROOT)/build/slc_slice/views
+# mk/flow.mk passes its build folder as an absolute path, so that a run in
+# another folder reads the slice views copied there.
+FLOW_BUILD_DIR ?= $(PROJECT_ROOT)/build
+SLICE_VIEWS     = $(FLOW_BUILD_DIR)/slc_slice/views
 TOP_MACROS  = fakeregfile_128x64
 SLICE_SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
 
@@ -34,3 +37,10 @@ export SYNTH_HIERARCHICAL     = 1
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
+
+# Each channel stays a module of its own. Flattened, synthesis merges the
+# registers that are equal in every lane (configuration, injection and reset
+# stages) into one flop that drives all four slices across the strip. The
+# front end names each instance's module after its path.
+CHANNELS                  = $(foreach lane,0 1 2 3,slc_channel$$slc_top.g_lane[$(lane)].u_channel)
+export SYNTH_KEEP_MODULES = $(CHANNELS)

@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+set block_dir $::env(SLICE_VIEW_DIR)
 
 # NETLIST
 read_kit_lefs
@@ -8,12 +9,19 @@ link_design slc_top
 read_constraints
 
 # AREAS
+# Every plain flop is counted at the size of the scan flop that replaces it
+# after the floorplan.
 set block [ord::get_db_block]
+set scan_flop [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_flop_area [expr {[ord::dbu_to_microns [$scan_flop getWidth]] * [ord::dbu_to_microns [$scan_flop getHeight]]}]
 set cell_area 0.0
 set regfile_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match DFFHQN* [$master getName]]} {
+    set area $scan_flop_area
+  }
   if {[$master getName] eq "fakeregfile_128x64"} {
     set regfile_area [expr {$regfile_area + $area}]
   } elseif {![$master isBlock]} {
@@ -31,14 +39,16 @@ lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 # STRIP
 # Four slices in a row east of the hub, 10 um channels between them, and
 # bands along the north and south edges for the crossing buses. The hub
-# holds all of the top's own cells at the slices' 54% with the same growth
-# allowance, and is never narrower than 160 um.
+# holds all of the top's own cells with the slices' growth allowance at 40%,
+# and is never narrower than 160 um. At the slices' 54% the routability
+# inflation of global placement (44%) and its density of 0.6 pushed half of
+# the writeback buffer out of the hub into the bands (top placement 3).
 set row_height 0.270
 set site_width 0.054
 set band 8.1
 set channel 10.044
 set cell_growth 1.25
-set utilization 0.54
+set utilization 0.40
 set core_height [expr {$slice_height + 2 * $band}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set hub_width [expr {($cell_growth * $cell_area + $regfile_area) / $utilization / $core_height}]

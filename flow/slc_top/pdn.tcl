@@ -1,4 +1,5 @@
 source flow/scripts/common.tcl
+set block_dir $::env(SLICE_VIEW_DIR)
 
 open_stage
 

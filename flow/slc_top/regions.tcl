@@ -1,17 +1,21 @@
 # LANE REGIONS
-# Each lane's forward crossing registers (request, configuration, credits
-# and completions) and its stage of the writeback chain are held in the
-# channel west of its slice and in the first stretch of the bands beside
-# that slice. Their fan-in is in the hub, so wire length alone would pull
-# them west and leave the whole hop between the register and its slice pin.
-# The regions move that hop to the hub-to-channel path, which has a cycle of
-# its own. The return registers of every lane are held beside the hub
-# instead, because the response routing and the buffer's slot state behind
-# them take most of a cycle there. The regions are inclusive, so repeaters and
-# lockup latches may share them, but global placement keeps other cells out.
+# The channel registers of each lane are held in placement regions, because
+# wire length alone pulls a register with all its fan-in in the hub into the
+# hub and leaves the whole hop to the slice in one cycle. A region is the
+# channel west of a slice and a stretch of the bands east of that channel.
+# It is made of the rows inside that area only, so that the legalizer never
+# has to look for a row that the slice halos removed.
+#
+# The hop from the hub to slice 3 is longer than a cycle of repeated wire, so
+# no register may sit at either end of it. Every register is put in the
+# channel nearest its slice (forward registers) or nearest the hub (return
+# registers) whose hop to the other end is at most max_hop. A repeated wire
+# at the slow corner takes about 0.85 ps/um in this kit (top placement 2), so
+# 800 um costs about 680 ps and leaves the rest of the 938 ps cycle for
+# clock-to-output, setup, uncertainty and the slice's own input paths.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set band_reach [ord::microns_to_dbu 30.0]
+set max_hop [ord::microns_to_dbu 800.0]
 
 set slices {}
 foreach inst [$block getInsts] {
@@ -20,25 +24,50 @@ foreach inst [$block getInsts] {
   }
 }
 set slices [lsort -integer -index 0 $slices]
+set lanes [llength $slices]
 set channel_width [expr {[lindex $slices 1 0] - [[[lindex $slices 0 1] getBBox] xMax]}]
+set hub_east [expr {[lindex $slices 0 0] - $channel_width}]
 
-# Lane k is the slice at position k from the west, which the floorplan
-# placed in instance order.
-set lane_boxes {}
-set previous_east ""
+# Lane k is the slice at position k from the west, which the floorplan placed
+# in instance order. Each lane's area starts at its channel.
+set lane_areas {}
 foreach entry $slices {
   set box [[lindex $entry 1] getBBox]
-  if {$previous_east eq ""} {
-    set channel [expr {[$box xMin] - $channel_width}]
-  } else {
-    set channel $previous_east
-  }
-  lappend lane_boxes [list $channel [$box xMin] [$box yMin] [$box yMax]]
-  set previous_east [$box xMax]
+  lappend lane_areas [list [expr {[$box xMin] - $channel_width}] [$box xMin] [$box yMin] [$box yMax]]
 }
 
-# A slice of lane k is named u_slice<k> in the RTL, and the writeback
-# chain's stage of lane k is found from the slice pins that feed it.
+# Forward registers of lane k go to the channel nearest slice k that the hub
+# reaches in one hop, return registers to the channel nearest the hub that
+# slice k reaches in one hop.
+set forward_lane {}
+set return_lane {}
+for {set k 0} {$k < $lanes} {incr k} {
+  set slice_west [lindex $lane_areas $k 1]
+  set forward 0
+  set return $k
+  for {set j 0} {$j <= $k} {incr j} {
+    set channel [lindex $lane_areas $j 0]
+    if {$channel - $hub_east <= $max_hop} {
+      set forward $j
+    }
+  }
+  for {set j $k} {$j >= 0} {incr j -1} {
+    set channel [lindex $lane_areas $j 0]
+    if {$slice_west - $channel <= $max_hop} {
+      set return $j
+    }
+  }
+  lappend forward_lane $forward
+  lappend return_lane $return
+}
+puts "regions: forward registers by lane in channels $forward_lane, return registers in channels $return_lane"
+
+# MEMBERS
+# Channel registers by the name of the module's register, the writeback chain
+# by its stage. The reset stages stay in their own lane's channel, because the
+# slice needs its rst_n 463 ps before the edge and the chain's hops are one
+# slice long anyway (top placement 5). A chain register that synthesis left without a stage name is
+# given the lane of the slice in its fan-in.
 proc lane_of_register {inst depth} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -68,59 +97,188 @@ proc lane_of_register {inst depth} {
   return ""
 }
 
-set groups {}
-set lane 0
-foreach lane_box $lane_boxes {
-  lassign $lane_box channel_west slice_west slice_south slice_north
-  set region [odb::dbRegion_create $block "lane$lane"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $channel_west [$core yMin] $slice_west [$core yMax]
-  odb::dbBox_create $region $slice_west [$core yMin] [expr {$slice_west + $band_reach}] $slice_south
-  odb::dbBox_create $region $slice_west $slice_north [expr {$slice_west + $band_reach}] [$core yMax]
-  lappend groups [odb::dbGroup_create $region "lane$lane"]
-  incr lane
-}
-
-# MEMBERS
-# The return registers of every lane join lane 0, in the channel between the
-# hub and u_slice0. Left free, a register with one slice pin on its input and
-# one hub net on its output lands anywhere along the strip (maint_req of lane
-# 3 went to its own channel, 1 mm from the switch that reads it).
-set members [lrepeat [llength $groups] 0]
-set returns 0
+set lane_members [lrepeat $lanes {}]
 set unplaced {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set lane ""
-  if {[regexp {^g_lane\\?\[[0-9]+\\?\]\.u_channel\.(response|maint_req|walk_busy|init_done|errors|u_response_gate)} $name]} {
-    [lindex $groups 0] addInst $inst
-    incr returns
-    continue
-  }
-  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_channel\.(sreq_|cfg_|swbc_|maint_slot|u_request_gate|u_config_gate)} $name -> lane]} {
-  } elseif {[regexp {^u_wb_chain/g_stage\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
+  set target ""
+  if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_channel[./](.*)$} $name -> lane local]} {
+    if {[regexp {^(response|maint_req|walk_busy|init_done|errors|u_response_gate)} $local]} {
+      set target [lindex $return_lane $lane]
+    } elseif {[regexp {^u_reset_pipe} $local]} {
+      set target $lane
+    } elseif {[regexp {^(sreq_|cfg_|swbc_|maint_slot|u_request_gate|u_config_gate)} $local]} {
+      set target [lindex $forward_lane $lane]
+    }
+  } elseif {[regexp {^u_wb_chain[./]g_stage\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
+    set target [lindex $forward_lane $lane]
   } elseif {[string match u_wb_chain/* $name] && [[$inst getMaster] isSequential]} {
     set lane [lane_of_register $inst 3]
     if {$lane eq ""} {
       lappend unplaced $name
+    } else {
+      set target [lindex $forward_lane $lane]
     }
   }
-  if {$lane eq ""} {
-    continue
+  if {$target ne ""} {
+    lset lane_members $target [concat [lindex $lane_members $target] [list $inst]]
   }
-  [lindex $groups $lane] addInst $inst
-  lset members $lane [expr {[lindex $members $lane] + 1}]
 }
 
-set lane 0
-foreach count $members lane_box $lane_boxes {
-  if {$count == 0} {
-    error "regions: lane $lane has no registers"
+# AREAS
+# The rows of the box, clipped to it and to whole sites, one box a row.
+proc row_boxes {x_low y_low x_high y_high} {
+  set boxes {}
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $y_low || [$row_box yMax] > $y_high} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [$row_box xMin]
+    set west [expr {max($x_low, $origin)}]
+    set east [expr {min($x_high, [$row_box xMax])}]
+    set west [expr {$origin + (($west - $origin + $site - 1) / $site) * $site}]
+    set east [expr {$origin + (($east - $origin) / $site) * $site}]
+    if {$east - $west >= 4 * $site} {
+      lappend boxes [list $west [$row_box yMin] $east [$row_box yMax]]
+    }
   }
-  puts [format "regions: lane %d, %d instances, channel from x = %.2f um" $lane $count [ord::dbu_to_microns [lindex $lane_box 0]]]
-  incr lane
+  return $boxes
 }
-puts "regions: $returns return registers in lane 0"
+
+proc boxes_area {boxes} {
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set area [expr {$area + double($x1 - $x0) * double($y1 - $y0)}]
+  }
+  return $area
+}
+
+# The bands are long and narrow, so a region reaches along them until its
+# members fill at most a third of its rows. The rest is left to the repair
+# buffers and to the repeaters of the buses that pass through.
+set fill_limit 0.33
+set reach_step [ord::microns_to_dbu 10.0]
+set groups {}
+set region_boxes {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set members [lindex $lane_members $lane]
+  if {[llength $members] == 0} {
+    lappend groups ""
+    lappend region_boxes {}
+    continue
+  }
+  set member_area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * double([$master getHeight])}]
+  }
+  lassign [lindex $lane_areas $lane] channel_west slice_west slice_south slice_north
+  set reach [ord::microns_to_dbu 30.0]
+  while {1} {
+    set boxes [row_boxes $channel_west [$core yMin] $slice_west [$core yMax]]
+    set boxes [concat $boxes [row_boxes $slice_west [$core yMin] [expr {$slice_west + $reach}] $slice_south]]
+    set boxes [concat $boxes [row_boxes $slice_west $slice_north [expr {$slice_west + $reach}] [$core yMax]]]
+    set fill [expr {$member_area / [boxes_area $boxes]}]
+    if {$fill <= $fill_limit || $slice_west + $reach >= [lindex $slices $lane 0] + $max_hop} {
+      break
+    }
+    incr reach $reach_step
+  }
+  set region [odb::dbRegion_create $block "lane$lane"]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  set group [odb::dbGroup_create $region "lane$lane"]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  lappend groups $group
+  lappend region_boxes $boxes
+  puts [format "regions: channel %d, %d registers, %.1f um2 of %.1f um2 rows (%.0f%%), bands %.0f um" \
+    $lane [llength $members] [expr {$member_area / 1e6}] [expr {[boxes_area $boxes] / 1e6}] \
+    [expr {100.0 * $fill}] [ord::dbu_to_microns $reach]]
+  if {$fill > $fill_limit} {
+    error "regions: channel $lane is too small for its registers"
+  }
+}
 if {[llength $unplaced]} {
   puts "regions: [llength $unplaced] writeback chain registers have no slice in their fan-in and stay free"
+}
+
+# HUB
+# The hub's own units are held west of the first channel. Left free, a hub
+# register whose output crosses the strip is pulled after its load, so the
+# switch register of lane 3 stood 650 um east of its arbiter and the logic
+# in front of it missed by 839 ps (top placement 4). The port buffers and the
+# glue between units stay free.
+set hub_pattern {^(u_port[0-9]|u_wbuf|u_rsp_return|u_class_table|u_error_counters|u_axi_wr|u_ahb_regs|u_table_sync|u_shift_clocks|u_[a-z]+_reset_sync|u_[a-z0-9]+_clock_mux)[./]|^g_lane\\?\[[0-9]+\\?\]\.u_switch[./]}
+set hub_members {}
+set hub_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || ![regexp $hub_pattern [$inst getName]]} {
+    continue
+  }
+  lappend hub_members $inst
+  set hub_area [expr {$hub_area + double([$master getWidth]) * double([$master getHeight])}]
+}
+set boxes [row_boxes [$core xMin] [$core yMin] $hub_east [$core yMax]]
+set fill [expr {$hub_area / [boxes_area $boxes]}]
+set region [odb::dbRegion_create $block hub]
+$region setRegionType INCLUSIVE
+foreach box $boxes {
+  odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region hub]
+foreach inst $hub_members {
+  $group addInst $inst
+}
+lappend groups $group
+lappend region_boxes $boxes
+puts [format "regions: hub, %d cells, %.1f um2 of %.1f um2 rows (%.0f%%)" \
+  [llength $hub_members] [expr {$hub_area / 1e6}] [expr {[boxes_area $boxes] / 1e6}] [expr {100.0 * $fill}]]
+if {$fill > 0.6} {
+  error "regions: the hub is too small for its cells"
+}
+
+# A member that global placement left outside its region is moved to the
+# nearest point of it, so that legalization only has to make short moves.
+proc pull_members_into_regions {} {
+  global groups region_boxes
+  set moved 0
+  foreach group $groups boxes $region_boxes {
+    if {$group eq ""} {
+      continue
+    }
+    foreach inst [$group getInsts] {
+      set bbox [$inst getBBox]
+      set width [expr {[$bbox xMax] - [$bbox xMin]}]
+      set height [expr {[$bbox yMax] - [$bbox yMin]}]
+      set x [$bbox xMin]
+      set y [$bbox yMin]
+      set best ""
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < $width} {
+          continue
+        }
+        set nx [expr {min(max($x, $x0), $x1 - $width)}]
+        set ny $y0
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $nx $ny]
+        }
+      }
+      if {$best ne "" && [lindex $best 0] > $height} {
+        $inst setLocation [lindex $best 1] [lindex $best 2]
+        $inst setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  puts "regions: $moved registers moved into their regions"
 }

@@ -1,0 +1,37 @@
+source flow/scripts/common.tcl
+set block_dir $::env(SLICE_VIEW_DIR)
+
+open_stage
+
+# PORT BUFFERS
+buffer_ports
+
+# LANE REGIONS
+source flow/slc_top/regions.tcl
+
+# GLOBAL PLACEMENT
+# The pins stay where the floorplan put them, because a first pass without
+# them diverged here (GPL-0999). Timing-driven placement aborted in its
+# rebuffering once (top placement 1), so it runs only with TOP_GPL_TIMING=1,
+# and then keeps none of its virtual resizing, which got it past its first
+# timing pass.
+set density $place_density($level)
+if {$::env(TOP_GPL_TIMING)} {
+  global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
+} else {
+  global_placement -routability_driven -density $density
+}
+
+pull_members_into_regions
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# New buffers join the supplies.
+global_connect
+
+report_design_area
+report_worst_slack -max
+
+write_stage
