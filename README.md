@@ -16,10 +16,10 @@ and the check and data macros in mirrored pairs along the south edge, control at
 end toward the pins. The top's global placement with its lane regions is in
 [runs/top_place.png](runs/top_place.png).
 
-**Not signed off.** Both levels are placed, neither is routed. The figures below come from
-the runs named in the table, on commit `b32006f` unless the run's record says otherwise
-(`top_place_2`, `top_grt_1` and `slice_route_2` ran on the netlists of `0eab980`, whose
-logic differs only in the store merge of the slice and the AHB reset hold of the top).
+**Not signed off.** Both levels are placed, neither is routed in detail. The figures below
+come from the runs named in the table; each run's record names its commit or working tree.
+The README was last brought up to date at commit `d2136bf` and the commit that carries
+this text.
 
 ## Targets
 
@@ -30,21 +30,21 @@ logic differs only in the store merge of the slice and the AHB reset hold of the
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
 | bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, commit `0670df5` RTL |
-| mutants caught, all modules | 26 of 30 | 22 (top), 22 (slice) | `signoff run --only mutants` |
-| mutants caught, control logic | 14 of 20 | 16 (top), 16 (slice) | `signoff run --only mutants` |
+| mutants caught, all modules | 26 of 30 | 27 (top), 25 (slice) | `signoff run --only mutants`, commit `d2136bf` |
+| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, commit `d2136bf` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
-| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.6 ps (ideal clocks) | `slice_place_5` |
-| slice setup and hold after the clock tree | 0 | -62.0 ps setup, -80.8 ps hold | `slice_route_2` |
-| slice global route overflow | 0 | 28,874 | `slice_route_2` |
-| top setup slack after placement | -47 ps, 0 at sign-off | -1,393.6 ps at global placement | `top_place_2` |
+| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -5.8 ps (ideal clocks) | `slice_route_3` (run 9) |
+| slice setup and hold after the clock tree | 0 | +0.1 ps setup, +31.8 ps (SS) and +14.5 ps (FF) hold, placement parasitics | `slice_route_3` (run 9) |
+| slice global route overflow | 0 | 7,747 (legalized slice, before the tree) | `slice_route_3` (run 9) |
+| top setup slack after placement | -47 ps, 0 at sign-off | -376.3 ps at global placement, not legalized | `top_place_5` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
-| slice cells | about 24,000 | 32,774 placed | `slice_place_5` |
+| slice cells | about 24,000 | 33,758 placed, 38,854 after the tree | `slice_route_3` (run 9) |
 | top cells | 14,000 required, 22,000 planned | 48,284 synthesized | `top_synth_1` |
-| slice utilization | 54% | 52.9% | `slice_place_5` |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | not measured | |
-| SLVT share | 35% at most | 22.1% (slice, placed), 19.4% (slice, tree) | `slice_place_5`, `slice_route_2` |
-| hold buffers | 10% slice, 8% top cell area | 3,909 in the slice when repair stopped at its cap, hold unmet | `slice_route_2` |
-| clock skew | 100 ps | 364 ps (slice registers) | `slice_route_2` |
+| slice utilization | 54% | 51.9% (353.9 x 117.2 um) | `slice_route_3` (run 9) |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 1.34% func and 0.91% shift at 1.25 times load on the placed slice (stated activity); the top not measured on a current database | `make ir-slots` on placed databases |
+| SLVT share | 35% at most | 22.7% (slice, placed), 20.3% (slice, tree) | `slice_route_3` (run 9) |
+| hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
+| clock skew | 100 ps | 88 ps register clock arrival spread in a trial tree of the slice (split gates, SS, placement parasitics); not measured across the hierarchy | `slice_route_3` |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -53,39 +53,45 @@ Closed:
 - Specification, interface, design review table and integration notes in `doc/`.
 - Murphi models of the message protocol and the slice pipeline (`make model`, outside CI).
 - Full RTL of both levels; own SRAM models; SEC-DED units with their own tests (`make unit`).
-- The self-checking top-level bench and its reference model, eleven runs, all passing on
-  both levels (`signoff run --only lock,design,bench`), with full line and branch coverage.
-- The mutants check runs in CI on both levels. It could not start before, because the
-  slice's store merge was read differently once Yosys had written it out.
+- The self-checking top-level bench and its reference model, twelve runs, all passing on
+  both levels (`signoff run --only lock,design,bench`), with full line and branch coverage
+  at commit `0670df5`.
+- Mutants at the top: 27 of 30 and 18 of 20 in control logic.
 - SBY proof of the table handshake (`formal/`).
 - Constraints by mode, the flow through detailed placement of the slice, scan swap and stitch
   into eight chains, the floorplan check, the scan shift simulation, and `signoff run
   --early` on both levels.
-- The AHB-Lite port holds `ahb_hreadyout` low through its synchronized reset, so it never
-  takes a transfer in reset and no reset synchronizer stage feeds logic.
-- Own checks: the four-state reset check in Icarus (`make signoff-own`) and the layout
-  metrics script (`scripts/layout_metrics.tcl`), each with a self-test in CI that sees it
-  fail on a bad input.
+- The slice's read chain, tag channel and clock tree (`slice_route_3`): the pair selects and
+  chain joins are kept modules, the joins sit north of the row, clock gates are split into
+  clones of 16 registers, and the tree stage meets setup and hold with placement parasitics.
+- The top's reset chain (one stage per channel), one register copy per lane and the
+  registered install responses (`top_place_3` to `top_place_5`).
+- Own checks, each with a self-test that sees it fail on a bad input: the four-state reset
+  check in Icarus (`make signoff-own`), the layout metrics script, the scan flush through
+  every chain of the array (`make scan-flush`, 8 of 8 on the placed databases) and the IR
+  drop per shift slot (`make ir-slots`).
 
 Open (also in `signoff/pending`):
-- Mutants: 22 of 30 caught on each level against 26. The survivors are listed in
-  doc/verification.rst.
-- The top does not meet -47 ps. With lane regions its worst paths need RTL changes: a reset
-  stage in each channel, one register copy per lane where synthesis merged them, and a
-  register between the response routing and the buffer's slot state. Its legalization with
-  the regions did not finish.
-- Routing: the slice's macro row leaves no horizontal tracks (28,874 overflow), and the top's
-  M6 over `u_slice0` overflows as the design review predicted. The slice's clock gates give
-  364 ps of skew, hold repair runs out of buffers, and the SRAM clock pins are not yet 50 ps
-  early. No level has a detailed route, GDS, views from a routed slice or a full sign-off run.
-- Both levels are over their planned size: the slice at 32,774 placed cells (8 pending
+- Mutants at the slice: 25 of 30 against 26. The survivors are listed in
+  doc/verification.rst with the reasoning on each.
+- The top does not meet -47 ps: -376.3 ps after repair at global placement, and its
+  legalization does not finish within its limit. The worst paths are the unregistered AXI
+  write address, the buffer's slot state from `m_axi_bid` and the ports' ready logic.
+- Routing: the slice's global route of its legalized placement overflows 7,747 at the first
+  data pair, where the data path's logic settles; fencing it north of the row is the next
+  run. The top's M6 over `u_slice0` overflows as the design review predicted (601,179 in
+  `top_grt_1`). No level has a detailed route, GDS, views from a routed slice or a full
+  sign-off run, so sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
+- The data SRAM clock pins arrive 13 to 77 ps after the registers' median, not 50 ps ahead.
+- IR drop on placed databases: the slice misses its func share (1.34% at 1.25 times load
+  against 1.0%); the top has no current database to measure.
+- Both levels are over their planned size: the slice at 33,758 placed cells (8 pending
   entries, which the finding-4 case needs) and the top at 48,284 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
 - The reference model copies an invalid shadow entry into the active table at a cache reset,
   where the interface specification gives the class's reset value. The reset run checks that
   case against its own copy of the table, not the model's.
-- Not yet built: flat timing of the array, the scan shift simulation of every chain of the
-  array, IR drop per slot, and gate-level simulation. The RTL is not frozen.
+- Not yet built: flat timing of the array and gate-level simulation. The RTL is not frozen.
 
 ## Building and testing
 
@@ -109,6 +115,8 @@ self-tests of the own checks.
 | `make route-slice`, `final-slice`, `routed-views-slice` | the slice's tree, routing, fill, GDS and routed views |
 | `make synth-top`, `place-top`, `grt-top` | the top flow and its first global route |
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
+| `make scan-flush`, `scan-flush-selftest` | the scan flush through every chain of the array (about 40 min in Icarus) and its self-test |
+| `make ir-slots`, `ir-slots-selftest` | static IR drop per rail for the func peak and each shift slot, and its self-test |
 | `make metrics-slice`, `metrics-selftest` | SLVT, hold buffers, utilization and skew of the final slice |
 | `make formal` | the table handshake proof |
 
