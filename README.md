@@ -11,10 +11,10 @@ behaviour at the pins in [doc/interface.rst](doc/interface.rst).
 
 ![slice after detailed placement](runs/slice_place.png)
 
-The slice after detailed placement (run `slice_place_4`, drawn by `make picture-slice`): tags
-and the check and data macros in mirrored pairs along the south edge, control at the west
-end toward the pins. The top's global placement with its lane regions is in
-[runs/top_place.png](runs/top_place.png).
+The slice after detailed placement (run 9 of `slice_route_3`, drawn by `make picture-slice`):
+the tags at the west end with their 36 um channel, then the check bits and the data ways in
+mirrored pairs along the south edge, control over the tags toward the pins. The top's global
+placement with its lane regions is in [runs/top_place.png](runs/top_place.png).
 
 **Not signed off.** Both levels are placed, neither is routed in detail. The figures below
 come from the runs named in the table; each run's record names its commit or working tree.
