@@ -53,7 +53,16 @@ Run 10 fences every cell of ``u_data`` apart from the pair selects into the
 strip north of the check and data macros (the joins inside it). A first try
 with the join fences and the data path fence overlapping stopped global
 placement with ``GPL-0307`` (divergence), so the joins are now members of the
-data path fence only.
+data path fence only. Placed at +3.1 ps with 33,359 cells, its global route
+overflows 2,226, of which 1,609 on M2, still at the first data pair's channel
+(x 160 to 200 um) and at the east end of the row, with ``u_data/pair_data``
+and ``data_write_data`` named most::
+
+  M2   482250   193557   40.14%   4 / 1 / 1609
+  M3   726036   291858   40.20%   1 / 6 / 339
+  M4   680986   223653   32.84%   4 / 1 / 147
+  M5   646374   147707   22.85%   0 / 6 / 131
+  Total 2535646 856775   33.79%   9 / 14 / 2226
 
 Clock tree
 ----------
@@ -107,27 +116,35 @@ The tree stage of run 9 ended with setup and hold met::
    * - Figure
      - Route 2 (slice_place_4)
      - Run 9
+     - Run 10
    * - Placed WNS, ideal clocks
      - -2.3 ps
      - -5.8 ps
+     - +3.1 ps
    * - Placed cells
      - 32,603
      - 33,758
+     - 33,359
    * - Global-route overflow, placed
      - 28,511
      - 7,747
+     - 2,226
    * - Setup after the tree, SS
      - -62.0 ps
      - +0.1 ps
+     - not yet run
    * - Hold after the tree, SS / FF
      - -80.8 / -67.0 ps
      - +31.8 / +14.5 ps
+     - not yet run
    * - Cells after the tree
      - 37,795
      - 38,854
+     - not yet run
    * - SLVT share
      - 19.4%
      - 20.3%
+     - 22.7% (placed)
 
 What failed or went unchecked: no run of this series was routed in detail,
 so no figure here is extracted. The hold-buffer share in the stage summary

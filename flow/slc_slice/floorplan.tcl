@@ -114,33 +114,36 @@ foreach inst [$block getInsts] {
   }
 }
 
-# READ CHAIN JOINS
-# Each join of the read chain is fenced into the strip north of its pair's
-# channel, a little wider than the channel. Left free, the placer put them at
-# the foot of the channels beside the pair selects, and the chain then ran
-# straight across the macros, where no horizontal track is free.
+# DATA PATH
+# The data array's logic apart from the pair selects (the read chain joins,
+# the stage 3 and 4 registers, the syndrome, the write data and the check-row
+# buffer) is fenced into the strip north of the check and data macros, since
+# its buses reach every pair. Left free, the joins settled at the foot of the
+# channels beside the pair selects, and the rest by the first data pair, and
+# their buses ran straight across the macros, where no horizontal track is
+# free. The pair selects stay free beside their pins.
 set strip_bottom [expr {$margin + $data_height + 2.0}]
 set strip_top [expr {$margin + $core_height}]
+set data_west [expr {min([[[$block findInst [lindex [macros_of fakeram_256x64] 0]] getBBox] xMin], \
+  [[[$block findInst [lindex [macros_of fakeram_256x64] 1]] getBBox] xMin])}]
+set data_members {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_data/g_pair\\?\[(\d+)\\?\]\.(?:g_chain\.)?u_join/} [$inst getName] -> pair]} {
-    lappend joins($pair) $inst
+  set name [$inst getName]
+  if {[string match u_data/* $name] && ![regexp {\.u_merge/} $name] && ![[$inst getMaster] isBlock]} {
+    lappend data_members $inst
   }
 }
-foreach pair [lsort -integer [array names joins]] {
-  set west [[$block findInst [lindex [macros_of fakeram_256x128] [expr {2 * $pair}]]] getBBox]
-  set east [[$block findInst [lindex [macros_of fakeram_256x128] [expr {2 * $pair + 1}]]] getBBox]
-  set region [odb::dbRegion_create $block "read_join$pair"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {[$west xMax] - [ord::microns_to_dbu 8.0]}] [ord::microns_to_dbu $strip_bottom] \
-    [expr {[$east xMin] + [ord::microns_to_dbu 8.0]}] [ord::microns_to_dbu $strip_top]
-  set group [odb::dbGroup_create $region "read_join$pair"]
-  foreach inst $joins($pair) {
-    $group addInst $inst
-  }
-  puts "floorplan: read join $pair, [llength $joins($pair)] cells north of its channel"
+set region [odb::dbRegion_create $block data_path]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $data_west [ord::microns_to_dbu $strip_bottom] \
+  [ord::microns_to_dbu [expr {$margin + $core_width}]] [ord::microns_to_dbu $strip_top]
+set group [odb::dbGroup_create $region data_path]
+foreach inst $data_members {
+  $group addInst $inst
 }
-if {[array size joins] != 3} {
-  error "floorplan: read chain joins found for [array size joins] pairs, 3 expected"
+puts "floorplan: data path, [llength $data_members] cells north of the row"
+if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.u_join/}]] != 3 * 128} {
+  error "floorplan: the data path group lacks read chain joins"
 }
 
 # ROWS
