@@ -15,4 +15,4 @@ top_place_3,slc_top,global placement (stopped in scan stitch),,-1249.8,-346414,,
 top_place_4,slc_top,global placement (stopped in scan stitch),,-838.7,-165615,,,,
 top_place_5,slc_top,global placement (legalization stopped at 15 min),,-376.3,-433631,,,,
 slice_route_3_run9,slc_slice,clock tree (global route trial before the tree),38854,0.1,0.0,14.5,7747,,5571
-slice_route_3_run10,slc_slice,detailed placement (global route trial),33359,3.1,0.0,,2226,,
+slice_route_3_run10,slc_slice,clock tree (global route trial before the tree),38919,-6.4,-86.4,9.9,2226,,5584

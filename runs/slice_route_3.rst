@@ -103,7 +103,9 @@ one is a long wire along the row. On run 9 the pins read 270 to 300 ps
 353 ps. A first version that moved the pins onto the nearest register-tree
 buffer gave data macros 100 to 250 um of unbuffered wire (up to 780 ps).
 
-The tree stage of run 9 ended with setup and hold met::
+The tree stage of run 9 ended with setup and hold met, and that of run 10
+6.4 ps short of setup with hold met. In run 10 the data macros' pins read 385
+to 439 ps against a register median of 365 ps. Run 9's lines::
 
   sram clocks: target 308.1 ps, 1 tree buffers removed
   cts slow: setup 0.1 ps, tns 0.0 ps, hold 31.8 ps
@@ -132,19 +134,19 @@ The tree stage of run 9 ended with setup and hold met::
    * - Setup after the tree, SS
      - -62.0 ps
      - +0.1 ps
-     - not yet run
+     - -6.4 ps (TNS -86.4 ps)
    * - Hold after the tree, SS / FF
      - -80.8 / -67.0 ps
      - +31.8 / +14.5 ps
-     - not yet run
+     - +25.6 / +9.9 ps
    * - Cells after the tree
      - 37,795
      - 38,854
-     - not yet run
+     - 38,919
    * - SLVT share
      - 19.4%
      - 20.3%
-     - 22.7% (placed)
+     - 19.8%
 
 What failed or went unchecked: no run of this series was routed in detail,
 so no figure here is extracted. The hold-buffer share in the stage summary

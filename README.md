@@ -33,16 +33,16 @@ this text.
 | mutants caught, all modules | 26 of 30 | 27 (top), 25 (slice) | `signoff run --only mutants`, commit `d2136bf` |
 | mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, commit `d2136bf` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
-| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -5.8 ps (ideal clocks) | `slice_route_3` (run 9) |
-| slice setup and hold after the clock tree | 0 | +0.1 ps setup, +31.8 ps (SS) and +14.5 ps (FF) hold, placement parasitics | `slice_route_3` (run 9) |
-| slice global route overflow | 0 | 7,747 (legalized slice, before the tree) | `slice_route_3` (run 9) |
+| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | +3.1 ps (ideal clocks) | `slice_route_3` (run 10) |
+| slice setup and hold after the clock tree | 0 | -6.4 ps setup, +25.6 ps (SS) and +9.9 ps (FF) hold, placement parasitics | `slice_route_3` (run 10) |
+| slice global route overflow | 0 | 2,226 (legalized slice, before the tree) | `slice_route_3` (run 10) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -376.3 ps at global placement, not legalized | `top_place_5` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
-| slice cells | about 24,000 | 33,758 placed, 38,854 after the tree | `slice_route_3` (run 9) |
+| slice cells | about 24,000 | 33,359 placed, 38,919 after the tree | `slice_route_3` (run 10) |
 | top cells | 14,000 required, 22,000 planned | 48,284 synthesized | `top_synth_1` |
-| slice utilization | 54% | 51.9% (353.9 x 117.2 um) | `slice_route_3` (run 9) |
+| slice utilization | 54% | 51.8% (353.9 x 117.2 um) | `slice_route_3` (run 10) |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 1.34% func and 0.91% shift at 1.25 times load on the placed slice (stated activity); the top not measured on a current database | `make ir-slots` on placed databases |
-| SLVT share | 35% at most | 22.7% (slice, placed), 20.3% (slice, tree) | `slice_route_3` (run 9) |
+| SLVT share | 35% at most | 22.7% (slice, placed), 19.8% (slice, tree) | `slice_route_3` (run 10) |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
 | clock skew | 100 ps | 88 ps register clock arrival spread in a trial tree of the slice (split gates, SS, placement parasitics); not measured across the hierarchy | `slice_route_3` |
 | hold in shift at each slot | met | not measured | |
@@ -63,7 +63,8 @@ Closed:
   --early` on both levels.
 - The slice's read chain, tag channel and clock tree (`slice_route_3`): the pair selects and
   chain joins are kept modules, the joins sit north of the row, clock gates are split into
-  clones of 16 registers, and the tree stage meets setup and hold with placement parasitics.
+  clones of 16 registers, and the tree stage meets hold and comes within 6.4 ps of setup
+  with placement parasitics.
 - The top's reset chain (one stage per channel), one register copy per lane and the
   registered install responses (`top_place_3` to `top_place_5`).
 - Own checks, each with a self-test that sees it fail on a bad input: the four-state reset
@@ -77,15 +78,15 @@ Open (also in `signoff/pending`):
 - The top does not meet -47 ps: -376.3 ps after repair at global placement, and its
   legalization does not finish within its limit. The worst paths are the unregistered AXI
   write address, the buffer's slot state from `m_axi_bid` and the ports' ready logic.
-- Routing: the slice's global route of its legalized placement overflows 7,747 at the first
-  data pair, where the data path's logic settles; fencing it north of the row is the next
-  run. The top's M6 over `u_slice0` overflows as the design review predicted (601,179 in
+- Routing: the slice's global route of its legalized placement still overflows 2,226 at the
+  first data pair's channel and the east end of the row (run 10 of `slice_route_3`). The top's M6 over `u_slice0` overflows as the design review predicted (601,179 in
   `top_grt_1`). No level has a detailed route, GDS, views from a routed slice or a full
   sign-off run, so sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
-- The data SRAM clock pins arrive 13 to 77 ps after the registers' median, not 50 ps ahead.
+- The data SRAM clock pins arrive 20 to 74 ps after the registers' median, not 50 ps ahead,
+  and the tree stage ends 6.4 ps short of setup (run 10).
 - IR drop on placed databases: the slice misses its func share (1.34% at 1.25 times load
   against 1.0%); the top has no current database to measure.
-- Both levels are over their planned size: the slice at 33,758 placed cells (8 pending
+- Both levels are over their planned size: the slice at 33,359 placed cells (8 pending
   entries, which the finding-4 case needs) and the top at 48,284 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
 - The reference model copies an invalid shadow entry into the active table at a cache reset,
