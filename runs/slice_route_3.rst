@@ -148,6 +148,12 @@ to 439 ps against a register median of 365 ps. Run 9's lines::
      - 20.3%
      - 19.8%
 
+The global route stage (``flow/scripts/global_route.tcl``, 50 congestion
+iterations) was started on run 10's tree database on six threads. After 33
+minutes it was in extra iteration 37 of 50 for overflow, at about a minute and a
+half an iteration, and was stopped, so the stage's own overflow and the
+repair after it are not known.
+
 What failed or went unchecked: no run of this series was routed in detail,
 so no figure here is extracted. The hold-buffer share in the stage summary
 counts cells named ``hold*`` only and is not the layout metric. The register
