@@ -4,6 +4,7 @@ source flow/$level/backend.tcl
 open_backend_stage 1
 set stage [file rootname $::env(OUTPUT)]
 read_guides [file rootname $::env(INPUT)].guide
+fill_rows
 
 # ROUTE
 # M1 belongs to the cells and M6 to the straps, so signals stay on M2 to M5.
@@ -19,8 +20,9 @@ if {$markers > 0} {
   error "detail_route: $markers markers remain, see $stage.drc.rpt"
 }
 
-set spef $stage.spef
-extract_routed_parasitics $spef
-report_backend_summary detail_route
-
+# The database is written before extraction, which drops the router's
+# patches.
 write_stage
+
+extract_routed_parasitics $stage.spef
+report_backend_summary detail_route

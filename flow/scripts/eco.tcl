@@ -43,6 +43,7 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
@@ -63,6 +64,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+fill_rows
 
 # Wires of every net whose pins changed or moved are destroyed, so that the
 # router takes them again.
@@ -103,7 +105,7 @@ if {$markers > 0} {
   error "eco: $markers markers remain, see $stage.drc.rpt"
 }
 
+write_stage
+
 extract_routed_parasitics $stage.spef
 report_backend_summary eco_after
-
-write_stage

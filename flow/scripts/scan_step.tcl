@@ -12,11 +12,10 @@ if {[info exists ::env(SCAN_EXCLUDE_FILE)]} {
 }
 
 set scan_script flow/scripts/scan_$::env(SCAN_STEP).tcl
-if {[file exists $scan_script]} {
-  source $scan_script
-} else {
-  puts "NOTE: $scan_script is not written yet, so the $::env(SCAN_STEP) step passes the database on unchanged."
+if {![file exists $scan_script]} {
+  error "scan_step: $scan_script does not exist"
 }
+source $scan_script
 
 global_connect
 

@@ -217,6 +217,7 @@ set swapped [dict create]
 set already_scan 0
 set left_alone 0
 set inverters 0
+set grouped 0
 foreach inst $sequential {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -261,6 +262,10 @@ foreach inst $sequential {
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
   set dont_touch [$inst isDoNotTouch]
+  # A flop in a placement group (a fence or region of the floorplan) keeps
+  # it: a new instance joins no group, and the placer would be free to move
+  # it, with its nets, out of the region.
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block $scan_master $name 0 $module]
@@ -274,6 +279,9 @@ foreach inst $sequential {
           set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavor] ${name}_scan_inv 0 $module]
           set inverted [odb::dbNet_create $block ${name}_scan_d]
           [$inverter findITerm A] connect $net
+          if {$group ne "NULL"} {
+            $group addInst $inverter
+          }
           [$inverter findITerm Y] connect $inverted
           set net $inverted
           incr inverters
@@ -292,6 +300,10 @@ foreach inst $sequential {
   if {$dont_touch} {
     $scan_inst setDoNotTouch 1
   }
+  if {$group ne "NULL"} {
+    $group addInst $scan_inst
+    incr grouped
+  }
   dict incr swapped $scan_name
 }
 
@@ -309,4 +321,4 @@ set capture_note ""
 if {$capture_flop ne ""} {
   set capture_note " from $capture_flop"
 }
-puts "scan_swap: $::scan_level swapped $total flops ([join $by_master {, }]), $inverters D inverters, excluded [dict size $excluded] by [llength $exclude_patterns] patterns, $already_scan already scan, $left_alone latches left, SE on [$enable_net getName]$capture_note, SI on scan_si_tie_lo"
+puts "scan_swap: $::scan_level swapped $total flops ([join $by_master {, }]), $inverters D inverters, $grouped kept in their placement groups, excluded [dict size $excluded] by [llength $exclude_patterns] patterns, $already_scan already scan, $left_alone latches left, SE on [$enable_net getName]$capture_note, SI on scan_si_tie_lo"

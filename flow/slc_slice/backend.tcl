@@ -83,3 +83,20 @@ proc report_backend_summary {tag} {
   puts [format "%s: cells %d, SLVT %.1f%%, cell area %.0f um2, hold buffers %.1f%% of it" $tag $cells \
     [expr {100.0 * $slvt / max($cells, 1)}] $cell_area [expr {100.0 * $hold_area / max($cell_area, 1.0)}]]
 }
+
+# FILL AND DECAP
+# Every gap in the rows is filled, decap first, widest first, before detailed
+# routing: the decap cells carry M1 shapes of their own, which the router must
+# see. The placer fills each gap with cells of its neighbours' threshold
+# implant, so every flavour gets its own set.
+proc fill_rows {} {
+  global vt_tags
+  set fill_masters {}
+  foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_masters ${cell}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fill_masters
+  global_connect
+}
