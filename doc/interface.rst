@@ -346,7 +346,9 @@ A request answered RETRY had no effect and may be sent again. The causes are:
 - a request to the same set as the request in the slot ahead of it in that slice, when
   that request is answered RETRY.
 
-FILL and INSTALL beats are never answered RETRY for a port conflict.
+FILL and INSTALL beats are never answered RETRY for a data or check macro port. The fourth
+beat of a line writes its tag row, so it is answered RETRY like a lookup when the slot two
+ahead of it writes a tag row of another set.
 
 Address map and set remap
 =========================

@@ -144,8 +144,10 @@ Runs
      - DR-4, DR-6, DR-13, SR-3
      -
    * - ``+test=fill``
-     - ``fill_any_order`` sends three beats, a READ that must get RETRY, then the last
-       beat. ``fill_store_conflict`` sends FILL beats in the same cycles as partial stores to
+     - ``refused_fourth_beat`` has a full-strobe WRITE's tag-row write refuse the fourth
+       FILL beat two slots behind it, and the READ behind that beat must not take a pending
+       entry, so that a following miss gets MISS. ``fill_any_order`` sends three beats, a
+       READ that must get RETRY, then the last beat. ``fill_store_conflict`` sends FILL beats in the same cycles as partial stores to
        the set. ``victim_access`` reads and writes every line of a full set between a MISS
        and its last FILL beats, with clean and with dirty lines. ``fill_before_readout``
        evicts twelve dirty lines with the memory port stalled, and at least one FILL beat
@@ -281,8 +283,32 @@ on its mutant in a bench built from the mutated netlist of the check.
   reservation in entry 7 in the set where a walk ended (the class term of a cancel
   inverted).
 
-The figures come from ``signoff run CONFIG -j 2 --only lock,design,bench,mutants`` on the
-working tree on top of commit 7cdf3b9, with the twelve runs:
+A second round answered ``s2_fill & s2_entry_update`` stuck at 1 (``slc_lookup``), the
+slice survivor that left it one short. The term keeps a READ or WRITE right behind a fourth
+FILL beat that failed early from taking that beat's reservation as completed. Under the
+mutant such a READ is not retried early. It picks a victim and counts as an allocation for
+the slot behind it, and is only refused at the commit. A miss in that slot then finds one
+pending entry too few and is answered RETRY, where the interface specification requires
+MISS, because the READ ahead of it is retried and reserves nothing.
+
+- ``refused_fourth_beat`` (fill run, first case) reserves seven of the eight pending entries
+  of one slice, one of them with three of its four FILL beats in. Port 0 then sends, in
+  consecutive cycles, a full-strobe WRITE to a clean line of the slice, nothing, the fourth
+  FILL beat, a READ of the same line and a READ that misses in a third set. The tag row
+  write of the WRITE two slots ahead refuses the fourth beat, the READ behind it is retried,
+  and the miss must be answered MISS at its first try. This is repeated in each slice. The
+  case also fails when the port does not take the requests in that slot pattern, or when
+  the fourth beat is not refused, because the race is then not reached. Both of those
+  checks were seen to fail with the fourth beat sent one cycle later, and the MISS check
+  failed on the mutant in a bench built from the mutated netlist of the check.
+
+The refusal of the fourth beat follows the Memories section of the Olivenite-SLC
+specification, where a lookup of another set two slots behind a tag row write is answered
+RETRY. The RETRY section of the interface specification said that FILL beats are never
+answered RETRY for a port conflict, and now excludes the fourth beat's tag row from that.
+
+The figures come from ``signoff run CONFIG -j 2 --only lock,design,bench,mutants`` with the
+twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -296,15 +322,23 @@ working tree on top of commit 7cdf3b9, with the twelve runs:
    * - ``slc_top``, working tree on top of 7cdf3b9
      - 27 of 30
      - 18 of 20 (one proved equivalent and replaced)
+   * - ``slc_top``, working tree on top of 5a779be
+     - 27 of 30
+     - 18 of 20 (one proved equivalent and replaced)
    * - ``slc_slice``, commit dee58e0
      - 22 of 30, miss
      - 16 of 20
    * - ``slc_slice``, working tree on top of 7cdf3b9
      - 25 of 30, miss (one proved equivalent and replaced)
      - 17 of 20 (one set aside and redrawn)
+   * - ``slc_slice``, working tree on top of 5a779be
+     - 26 of 30 (one proved equivalent and replaced)
+     - 17 of 20 (one set aside and redrawn)
 
-The RTL simulation time of the twelve runs is about 29 s against 40 s, of which the
-``every_set`` run takes 6.7 s (36,468 cycles).
+The twelve runs take 182,086 cycles, of which the reset run takes 37,984 and the fill run
+13,064. Their RTL simulation took 29 s in the slice's check and 41 s in the top's, which ran
+the same cycles while the machine carried other load. The top's check notes the 41 s as over
+the 40 s that keeps gatesim and mutants quick.
 
 The victim order that ``plru_order`` requires is stricter than the interface specification,
 where any eligible way may be the victim. It follows the tree of the slice
@@ -329,7 +363,7 @@ Survivors at the top:
 - Control: ``~alloc_take`` stuck at 1 for ``res`` (``slc_pending``), caught by the axi run on
   dee58e0 and not now. It was not analysed further, since the control bar passes.
 
-Survivors at the slice, which leave it one short of the bar:
+Survivors at the slice:
 
 - ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL beat
   only when the beat right behind a refused beat of the same line finds a way that was not
@@ -341,18 +375,27 @@ Survivors at the slice, which leave it one short of the bar:
   reaches it.
 - A constant bit of word 1's check-bit compare inverted (``slc_ecc_dec``). The compare now
   looks for a nonzero syndrome that word 1 never shows, for the reason given for the top.
-- ``s2_fill & s2_entry_update`` stuck at 1 (``slc_lookup``). A READ or WRITE behind a FILL
-  beat that failed early is then not retried at once, but the commit checks the
-  reservation again and answers RETRY, so at most an extra RETRY of another slot follows.
 - ``in_valid & init_done`` stuck at 1 in the reserved-operation decode (``slc_slice_in``),
   and, in the control draw, ``init_done`` stuck at 1 in the WRITE decode. The top sends a
   slice nothing until every slice has finished its sweep, so ``init_done`` is always high
   with a request.
-- Control: a hold merge stuck at 1 (``slc_pending``), not analysed further.
-- Control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). It writes an
-  old check row into the macro at the first store after a cache reset. A case that stores
-  before a cache reset and then refills that row before the first store would show it, and
-  has not been written.
+- Control: the hold merge of entry 6 stuck at 1 (``slc_pending``). Only an INSTALL beat reads
+  the merged hold bit, so the mutant acts when a walker take holds entry 6, which needs
+  entries 0 to 5 busy at the take. Its line is then installed in the way that it left,
+  in the new set, whatever that way holds there. This is reachable: six deferred misses in
+  one slice before a commit that shrinks a class whose new sets hold dirty lines of the
+  class should lose one of them. No case does this yet and it has not been simulated,
+  since the control bar passes.
+- Control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). After a cache
+  reset the check-row buffer then claims the row of the last store before the reset. A
+  fill of that row finds the entry and is written there, and reads of the row are served
+  from it, so the stale row is never read. The stale row reaches the macro only at the
+  first store to another row, and only while its own row has not been filled since, and
+  the fill of any line writes its whole row again before a read. What is left is one extra
+  check macro write at that store, which can refuse a READ of another row for a port
+  conflict, a RETRY that the specification allows. The case proposed earlier (a store
+  before a cache reset and a refill of its row before the first store) was tried in a
+  scratch copy of the bench and passed under the mutant, so it was not added.
 
 No netlist has been simulated yet (gatesim).
 

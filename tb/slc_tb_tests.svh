@@ -654,6 +654,96 @@
   endtask
 
   // FILLS
+  // The fourth FILL beat of a line is refused because the slot two ahead writes the tag row of
+  // another set. A READ of the line follows it and is retried for the reservation, so it reserves
+  // nothing, and a miss behind it in a third set must get the last free pending entry.
+  task automatic case_refused_fourth_beat();
+    line_address_t line;
+    line_address_t store_line;
+    line_address_t miss_line;
+    logic [511:0]  data;
+    int            deferred [6];
+    int            miss;
+    int            store;
+    int            fourth;
+    int            read;
+    int            behind;
+    longint        start;
+
+    bench::note("case refused_fourth_beat");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      line       = class_line(6, 0, 4 + slice);
+      store_line = class_line(6, 0, 8 + slice);
+      miss_line  = class_line(6, 0, 12 + slice);
+
+      // Setup: a clean line to store to, and seven of the eight entries reserved
+      warm_lines(0, 6, store_line, 1);
+      wait_idle(2000);
+      for (int j = 0; j < 6; j++) begin
+        deferred[j] = read_line_beat(0, class_line(6, 1 + j, 4 * (4 + j % 4) + slice), 0, 6);
+        txn[deferred[j]].defer_fill = 1'b1;
+        txn[deferred[j]].must_miss  = 1'b1;
+      end
+      miss = read_line_beat(0, line, 0, 6);
+      txn[miss].defer_fill = 1'b1;
+      txn[miss].must_miss  = 1'b1;
+      wait_idle(2000);
+      data = model::memory_line(line);
+      for (int k = 0; k < 3; k++) begin
+        int index;
+        index = bench::fill_beat(0, beat_address(line, k), 3'd6, txn[miss].id, data[128*k +: 128]);
+        txn[index].parent = miss;
+        bench::submit(index);
+      end
+      wait_idle(2000);
+
+      // Store, empty slot, fourth beat, READ of its line, miss
+      start = cycle + 8;
+      store = write_line_beat(0, store_line, 0, 6, bench::random_beat(), 16'hffff);
+      txn[store].not_before = start;
+      txn[store].must_hit   = 1'b1;
+      txn[store].no_retry   = 1'b1;
+      fourth = bench::fill_beat(0, beat_address(line, 3), 3'd6, txn[miss].id, data[384 +: 128]);
+      txn[fourth].parent     = miss;
+      txn[fourth].not_before = start + 2;
+      bench::submit(fourth);
+      read = read_line_beat(0, line, 0, 6);
+      txn[read].not_before = start + 3;
+      behind = read_line_beat(0, miss_line, 0, 6);
+      txn[behind].not_before = start + 4;
+      txn[behind].must_miss  = 1'b1;
+      txn[behind].no_retry   = 1'b1;
+
+      // The first acceptances must keep the slot pattern, since a resend comes much later.
+      while (txn[behind].accept_cycle == 0) begin
+        @(posedge clk_cache);
+        if (cycle - start > 200) begin
+          bench::fail("refused_fourth_beat: the miss behind was never accepted");
+          break;
+        end
+      end
+      if (txn[fourth].accept_cycle - txn[store].accept_cycle != 2 || txn[read].accept_cycle - txn[fourth].accept_cycle != 1
+          || txn[behind].accept_cycle - txn[read].accept_cycle != 1) begin
+        bench::fail($sformatf("refused_fourth_beat: accepted in cycles %0d, %0d, %0d, %0d, not in the slot pattern",
+                              txn[store].accept_cycle, txn[fourth].accept_cycle, txn[read].accept_cycle,
+                              txn[behind].accept_cycle));
+      end
+      wait_idle(2000);
+
+      // The refusal of the fourth beat is what puts the READ right behind a failed beat.
+      if (txn[fourth].retries == 0) begin
+        bench::fail($sformatf("refused_fourth_beat: the fourth beat in slice %0d was taken beside a tag write two slots ahead",
+                              slice));
+      end
+
+      // Cleanup
+      for (int j = 0; j < 6; j++) begin
+        void'(send_fill_beats(deferred[j], 0, 1, 2, 3, model::memory_line(model::line_of(txn[deferred[j]].address))));
+      end
+      wait_idle(2000);
+    end
+  endtask
+
   task automatic test_fill();
     line_address_t x;
     line_address_t z;
@@ -665,6 +755,8 @@
     longint        start;
     longint        fill_retries_before;
     longint        total_fill_retries;
+
+    case_refused_fourth_beat();
 
     // Beats of a line arrive in any order, and the line is complete only with all four
     bench::note("case fill_any_order");
