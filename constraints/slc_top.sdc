@@ -163,6 +163,23 @@ if {$mode eq "func"} {
     set_false_path -from [get_ports {scan_in[*]}]
     set_false_path -to [get_ports {scan_out[*]}]
   }
+
+  # With the scan enable free, the implementation flow times the shift paths
+  # at the cache period. The chains are stitched by location, and each one's
+  # hop from the east end of the top's own segment back to slice 0 is about
+  # 1.1 mm, which no repeated wire crosses in 938 ps. Shift runs at 100 MHz,
+  # so every path into a scan input or a lockup latch gets ten cache periods
+  # for setup (9.38 ns against the 10 ns slot period) and keeps its hold check
+  # at the launch edge. Sign-off holds the scan enable by case analysis and
+  # times these paths in shift mode.
+  set lockups [get_cells -quiet scan_lockup_*]
+  if {$test_pins_free && [llength $lockups]} {
+    set shift_inputs [concat \
+      [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] \
+      [get_pins -of_objects $lockups -filter "lib_pin_name == D"]]
+    set_multicycle_path -setup 10 -to $shift_inputs
+    set_multicycle_path -hold 9 -to $shift_inputs
+  }
 } else {
   # In the test modes the resets come straight from the pins and the tester
   # holds them through shift and capture, so they are bounded like scan data.

@@ -441,7 +441,7 @@ Requests meeting on one address or resource
    * - a READ or WRITE to a clean victim between its MISS and the last FILL beat
      - the victim is invalid, so MISS (with a new reservation when a way is free)
    * - a READ or WRITE to a dirty victim or a line being written back
-     - RETRY until the buffer reports the line done after its B response (up to two cycles
+     - RETRY until the buffer reports the line done after its B response (up to three cycles
        more), then MISS
    * - two misses in one set with no way free
      - MISS with no reservation. Its FILL beats are dropped.
@@ -454,7 +454,7 @@ Requests meeting on one address or resource
      - served from the new set
    * - a request for a line in flight between its old and new set
      - RETRY until the buffer reports the line installed, or written or dropped (up to two
-       cycles more)
+       cycles more, three after the B response of a written line)
    * - a line whose set does not change under the remap
      - served as usual, RETRY only while its set is being walked
    * - a reservation of the migrating class when the walker reaches its set

@@ -23,8 +23,8 @@ Units
      - Job
    * - ``slc_port``
      - 4
-     - input register and skid register, remap, credit count, 13-entry response queue,
-       output register
+     - 3-entry request queue, its own copy of the switches' arbitration, remap, credit
+       count, 13-entry response queue, output register
    * - ``slc_req_switch``
      - 4, one a slice
      - round-robin over ports 0 to 3 and the buffer, line continuation, maintenance slots,
@@ -61,7 +61,7 @@ Units
      - slot clock ring on ``clk_test``, scan enable capture flop
    * - ``slc_reset_pipe``
      - 4
-     - one stage of the cache reset chain in each channel
+     - one stage of the cache reset chain in each channel, and the stage of the slice's pin
 
 ``slc_fifo`` (one-hot pointers, one clock gate per entry) and ``slc_remap`` (the set
 computation) are used by several units. ``slc_hub_pkg`` holds the bundles passed between
@@ -82,11 +82,12 @@ request order and never collide. The edges count from the request handshake with
      - Register
      - Logic in the cycle before it
    * - 0
-     - port head register (``slc_port``)
-     - input pins only, with a 2:1 select between the pins and the skid register
+     - request queue entry (``slc_port``)
+     - input pins only
    * - 1
      - switch register (``slc_req_switch``)
-     - class select and set remap, request decode by slice, arbitration, 5:1 select
+     - 3:1 head select, class select and set remap, request decode by slice, arbitration,
+       5:1 select
    * - 2
      - crossing register (``slc_channel``)
      - none, so the hop to slice 3 has the whole cycle
@@ -113,14 +114,22 @@ so no wide register has a hold multiplexer in front of it.
 Ports and credits
 =================
 
-- ``req{p}_ready`` is a flop. It is high for the next cycle when the ports are open, the skid
-  register will be empty, and the count of outstanding requests after this cycle's accept
-  and response handshake is below 13.
+- An accepted request enters a 3-entry queue, and the queue's head is offered to the switch
+  of its slice. An uncontended request is offered in the cycle after its acceptance, as it
+  was from the head register before.
+- ``req{p}_ready`` is a flop. It is high for the next cycle when the ports are open, the
+  queue holds at most two requests after this cycle's accept counting no grant, and the
+  count of outstanding requests after this cycle's accept and response handshake is below
+  13. Ready never waits for the switch, so only the queue's read pointer, count and head
+  flag depend on the grant.
+- A streaming port keeps one request in the queue and is granted every cycle. A head that
+  loses the switch keeps its place and the queue grows to two. Ready, which counts no
+  grant, then falls for one cycle, and the queue returns to one request. With three queued
+  ready stays low until the cycle after a grant. The queue never overflows, because ready for a cycle
+  needs room for its accept even if no grant comes before it. No request is answered RETRY
+  by the hub.
 - A request is outstanding from its acceptance to its response handshake, so a credit is
   busy for 13 edges and 13 credits sustain one beat a cycle on every port.
-- A head that loses the switch keeps its request, and ready falls one cycle later. The one
-  request accepted in that cycle waits in the skid register. No request is answered RETRY
-  by the hub.
 - The queue has 13 entries and can never overflow, since every queued response holds a
   credit. A port whose ``rsp{p}_ready`` is low stops only itself after 13 accepts.
 
@@ -146,6 +155,14 @@ Each slice has its own switch, which sends it at most one request a cycle.
 - A slice's writeback beat enters the chain ``SWB_LATENCY`` cycles after its slot. Slice k's
   beat reaches stage j of the chain at phase 3k - j plus a constant, modulo 8, so two slices
   never load one stage in the same cycle. Each stage checks this with an assertion.
+- Every port repeats the arbitration of all four switches on the same inputs (the heads of
+  all sources, each switch's round-robin pointer and its maintenance slot) and pops its
+  queue on its own result. The switch's grant would otherwise cross the hub to the arbiter
+  and back in one cycle, which missed by 580 ps at global placement. An assertion in
+  ``slc_top`` checks that each port's grant equals the switches' grant in every cycle.
+- The buffer takes its grant from a register in ``slc_top``, a cycle after the switch gave
+  it, and is not offered to any switch in that cycle. It installs at most one beat every
+  two cycles in any case, since it shares its read port with the AXI stream.
 
 The measured rate with four ports streaming read hits through their own page-aligned
 buffers is 1000 lines per 1,000 cycles. Without the continuation rule it falls to 308, and
@@ -207,9 +224,9 @@ Notes on the buffer:
   bits on ``sreq_wstrb`` and the set under the active entry (the old set too while the class
   migrates). It sends at most one beat every two cycles, more than the half beat a cycle that
   four slices can deliver.
-- Install responses carry no beat number. A 9-stage delay line (``SLICE_LATENCY`` + 3)
-  carries the slot and beat of each granted install to the cycle of its response, and an
-  assertion checks that the two meet. RETRY resends the beat, OK marks it installed, and
+- Install responses carry no beat number. The registered grant and a 9-stage delay line
+  (``SLICE_LATENCY`` + 3) carry the slot and beat of each granted install to the cycle of its
+  response, and an assertion checks that the two meet. RETRY resends the beat, OK marks it installed, and
   MISS refuses the line.
 
 Memory port
@@ -219,10 +236,15 @@ Memory port
   ``awaddr`` {line, 6'b0}, ``awid`` the slot, ``wstrb`` all ones, beats 0 to 3 in order.
 - AW is queued (2 entries) when the line's first beat is read, so W leads AW or goes with it.
   AW and W are independent at the port.
+- Every AW and W output comes from a flop. Each queue has an output register behind it,
+  which loads the queue's head when it is empty or its handshake completes, so the queue's
+  read select and the wire to the south edge lie in different cycles. ``m_axi_wlast`` has
+  a reset and falls with ``m_axi_wvalid``.
 - At most 32 bursts are outstanding, one per slot.
 - ``m_axi_bready`` comes from a flop that is high whenever the cache domain is out of reset.
-  A B response frees the slot whatever its ``bresp``, and a ``bresp`` other than OKAY adds
-  one to AXI_ERRORS.
+  The B handshake is registered before it reaches the slot state, so the slot is freed a
+  cycle after it. A B response frees the slot whatever its ``bresp``, and a ``bresp`` other
+  than OKAY adds one to AXI_ERRORS.
 
 Register port
 =============
@@ -376,10 +398,13 @@ their own domain. The hub's cache-domain flops use the synchronized cache reset 
 synchronous reset on control state only. The cache reset then runs east through a chain of
 ``slc_reset_pipe`` stages, one in each channel, so that no hop is longer than one slice and
 its channel. Lane k adds 4 - k stages of its own, so every channel and slice leaves reset
-4 cycles after the hub, in the same cycle, and enters it 4 cycles after the hub. The return
-registers of the channels have no reset, because they only copy slice outputs that the
-slice's own reset clears. The install responses to the buffer are registered in
-``slc_rsp_return``, so the buffer's return delay line has ``SLICE_LATENCY`` + 4 stages. In
+4 cycles after the hub, in the same cycle, and enters it 4 cycles after the hub. Each pipe
+also has a copy of its last stage that drives the slice's ``rst_n`` pin alone, so that the
+flop and its test mode select stand beside the pin, since the slice asks for its reset
+about 500 ps before the edge. The return registers of the channels have no reset, because
+they only copy slice outputs that the slice's own reset clears. The install responses to
+the buffer are registered in ``slc_rsp_return``, so the buffer's return path has
+``SLICE_LATENCY`` + 4 stages, the grant register in ``slc_top`` among them. In
 test mode the pins drive the resets directly.
 
 ``slc_ahb_regs`` holds ``hreadyout`` low while the synchronized fabric reset is asserted, so a

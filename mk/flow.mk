@@ -160,16 +160,16 @@ TOP_GPL_TIMING   ?= 0
 
 $(eval $(call flow_stage,slc_top,2_floorplan,$(FLOW_BUILD)/slc_top/1_synth.v,flow/slc_top/floorplan.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
 $(eval $(call flow_stage,slc_top,3_pdn,$(FLOW_BUILD)/slc_top/2_floorplan.odb,flow/slc_top/pdn.tcl,$(TOP_SLICE_INPUTS)))
-$(eval $(call flow_stage,slc_top,4_taps,$(FLOW_BUILD)/slc_top/3_pdn.odb,flow/scripts/taps.tcl,$(TOP_SLICE_INPUTS)))
+$(eval $(call flow_stage,slc_top,4_taps,$(FLOW_BUILD)/slc_top/3_pdn.odb,flow/slc_top/taps.tcl,$(TOP_SLICE_INPUTS)))
 $(eval $(call flow_stage,slc_top,5_scan_swap,$(FLOW_BUILD)/slc_top/4_taps.odb,flow/slc_top/scan_step.tcl,flow/scripts/scan_step.tcl $(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt) $(TOP_SLICE_INPUTS),SCAN_STEP=swap))
-$(eval $(call flow_stage,slc_top,6_global_place,$(FLOW_BUILD)/slc_top/5_scan_swap.odb,flow/slc_top/global_place.tcl,flow/slc_top/regions.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS),TOP_GPL_TIMING=$(TOP_GPL_TIMING)))
+$(eval $(call flow_stage,slc_top,6_global_place,$(FLOW_BUILD)/slc_top/5_scan_swap.odb,flow/slc_top/global_place.tcl,flow/slc_top/regions.tcl flow/slc_top/region_fill.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS),TOP_GPL_TIMING=$(TOP_GPL_TIMING)))
 $(eval $(call flow_stage,slc_top,7_scan_stitch,$(FLOW_BUILD)/slc_top/6_global_place.odb,flow/slc_top/scan_step.tcl,flow/scripts/scan_step.tcl $(wildcard flow/scripts/scan_stitch.tcl) $(FLOW_BUILD)/slc_slice/scan_chains.txt $(TOP_SLICE_INPUTS),SCAN_STEP=stitch))
 
 # LEGALIZATION AND SETUP REPAIR
 # Legalization with the lane regions once ran for 41 minutes without a line
 # of output, so it has a stage of its own that is stopped after 15 minutes.
 # Setup repair and its own legalization get an hour.
-$(FLOW_BUILD)/slc_top/8_1_legalize.stamp: $(FLOW_BUILD)/slc_top/7_scan_stitch.odb flow/slc_top/legalize.tcl $(FLOW_SCRIPTS) $(TOP_SLICE_INPUTS) FORCE
+$(FLOW_BUILD)/slc_top/8_1_legalize.stamp: $(FLOW_BUILD)/slc_top/7_scan_stitch.odb flow/slc_top/legalize.tcl flow/slc_top/region_fill.tcl $(FLOW_SCRIPTS) $(TOP_SLICE_INPUTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/8_1_legalize.odb: $(FLOW_BUILD)/slc_top/8_1_legalize.stamp
@@ -177,7 +177,7 @@ $(FLOW_BUILD)/slc_top/8_1_legalize.odb: $(FLOW_BUILD)/slc_top/8_1_legalize.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/7_scan_stitch.odb OUTPUT=$@ $(slc_top_ENV) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 15m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/8_1_legalize.log flow/slc_top/legalize.tcl
 
-$(FLOW_BUILD)/slc_top/8_detail_place.stamp: $(FLOW_BUILD)/slc_top/8_1_legalize.odb flow/slc_top/detail_place.tcl $(FLOW_SCRIPTS) constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
+$(FLOW_BUILD)/slc_top/8_detail_place.stamp: $(FLOW_BUILD)/slc_top/8_1_legalize.odb flow/slc_top/detail_place.tcl flow/slc_top/region_fill.tcl $(FLOW_SCRIPTS) constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/8_detail_place.odb: $(FLOW_BUILD)/slc_top/8_detail_place.stamp

@@ -43,8 +43,10 @@ module slc_axi_wr
   localparam int AW_BITS = 5 + LINE_BITS;
   localparam int W_BITS  = DATA_BITS + 1;
 
-  // ADDRESS CHANNEL
-  logic [AW_BITS-1:0] aw_head;
+  // ADDRESS QUEUE
+  logic               aw_queue_valid;
+  logic [AW_BITS-1:0] aw_queue_head;
+  logic               aw_load;
 
   slc_fifo #(
     .WIDTH      (AW_BITS),
@@ -56,22 +58,51 @@ module slc_axi_wr
     .scan_en    (scan_en),
     .push       (aw_push),
     .push_data  ({aw_id, aw_line}),
-    .pop        (m_axi_awready),
-    .head_valid (m_axi_awvalid),
-    .head_data  (aw_head),
+    .pop        (aw_load),
+    .head_valid (aw_queue_valid),
+    .head_data  (aw_queue_head),
     .count      (aw_count)
   );
 
-  assign m_axi_awid = aw_head[AW_BITS-1:LINE_BITS];
-  assign m_axi_awaddr = {aw_head[LINE_BITS-1:0], 6'b000000};
+  // ADDRESS OUTPUT REGISTER
+  // Every AW output leaves a flop, because the queue's read select and the
+  // wire to the south edge do not fit the memory port's output budget.
+  assign aw_load = aw_queue_valid && (!m_axi_awvalid || m_axi_awready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_awvalid <= 1'b0;
+    end else begin
+      m_axi_awvalid <= aw_queue_valid || (m_axi_awvalid && !m_axi_awready);
+    end
+  end
+
+  logic                 aw_clk;
+  logic [LINE_BITS-1:0] aw_line_out;
+
+  slc_clock_gate u_aw_gate (
+    .clk       (clk),
+    .enable    (aw_load),
+    .scan_en   (scan_en),
+    .gated_clk (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    m_axi_awid <= aw_queue_head[AW_BITS-1:LINE_BITS];
+    aw_line_out <= aw_queue_head[LINE_BITS-1:0];
+  end
+
+  assign m_axi_awaddr = {aw_line_out, 6'b000000};
   assign m_axi_awlen = 8'd3;
   assign m_axi_awsize = 3'd4;
   assign m_axi_awburst = 2'b01;
   assign m_axi_awcache = 4'b0011;
   assign m_axi_awprot = 3'b000;
 
-  // DATA CHANNEL
-  logic [W_BITS-1:0] w_head;
+  // DATA QUEUE
+  logic              w_queue_valid;
+  logic [W_BITS-1:0] w_queue_head;
+  logic              w_load;
 
   slc_fifo #(
     .WIDTH      (W_BITS),
@@ -83,30 +114,64 @@ module slc_axi_wr
     .scan_en    (scan_en),
     .push       (w_push),
     .push_data  ({w_last, w_data}),
-    .pop        (m_axi_wready),
-    .head_valid (m_axi_wvalid),
-    .head_data  (w_head),
+    .pop        (w_load),
+    .head_valid (w_queue_valid),
+    .head_data  (w_queue_head),
     .count      (w_count)
   );
 
-  // The queue's words have no reset, so WLAST is forced low with WVALID to keep
-  // the control output known from reset on.
-  assign m_axi_wlast = m_axi_wvalid && w_head[W_BITS-1];
-  assign m_axi_wdata = w_head[DATA_BITS-1:0];
-  assign m_axi_wstrb = '1;
+  // DATA OUTPUT REGISTER
+  // WLAST has a reset and falls with WVALID, so the control output is known
+  // from reset on although the data words have no reset.
+  assign w_load = w_queue_valid && (!m_axi_wvalid || m_axi_wready);
 
-  // RESPONSE CHANNEL
-  // A response other than OKAY still frees the slot, so its line is lost and counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_bready <= 1'b0;
+      m_axi_wvalid <= 1'b0;
+      m_axi_wlast <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
+      m_axi_wvalid <= w_queue_valid || (m_axi_wvalid && !m_axi_wready);
+      if (w_load) begin
+        m_axi_wlast <= w_queue_head[W_BITS-1];
+      end else if (m_axi_wready) begin
+        m_axi_wlast <= 1'b0;
+      end
     end
   end
 
-  assign b_valid = m_axi_bvalid && m_axi_bready;
-  assign b_id = m_axi_bid;
-  assign b_error = b_valid && (m_axi_bresp != 2'b00);
+  logic w_clk;
+
+  slc_clock_gate u_w_gate (
+    .clk       (clk),
+    .enable    (w_load),
+    .scan_en   (scan_en),
+    .gated_clk (w_clk)
+  );
+
+  always_ff @(posedge w_clk) begin
+    m_axi_wdata <= w_queue_head[DATA_BITS-1:0];
+  end
+
+  assign m_axi_wstrb = '1;
+
+  // RESPONSE CHANNEL
+  // The response is registered before it reaches the buffer's slot state, so
+  // the slot is freed a cycle after the handshake. A response other than OKAY
+  // still frees the slot, so its line is lost and counted.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      b_valid <= 1'b0;
+      b_error <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_valid <= m_axi_bvalid && m_axi_bready;
+      b_error <= m_axi_bvalid && m_axi_bready && (m_axi_bresp != 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_id <= m_axi_bid;
+  end
 
 endmodule

@@ -12,7 +12,8 @@ module slc_channel
   // RESET CHAIN
   input  logic                  rst_in_n,      // from the hub or from the lane to the west
   output logic                  rst_next_n,    // to the lane to the east
-  output logic                  lane_rst_n,    // this lane's channel registers and slice
+  output logic                  lane_rst_n,    // this lane's channel registers
+  output logic                  slice_rst_n,   // this lane's slice
 
   // FROM THE HUB
   input  logic                  request_valid,
@@ -81,6 +82,7 @@ module slc_channel
 
   slice_request_t  request_q;
   slice_response_t response_q;
+  logic            credit_forward;
 
   // LANE RESET
   // Lane k has NUM_SLICES - k stages after the chain reaches it, so every lane
@@ -89,18 +91,23 @@ module slc_channel
   slc_reset_pipe #(
     .DEPTH (NUM_SLICES - LANE)
   ) u_reset_pipe (
-    .clk        (clk),
-    .rst_in_n   (rst_in_n),
-    .test_mode  (test_mode),
-    .rst_next_n (rst_next_n),
-    .lane_rst_n (lane_rst_n)
+    .clk         (clk),
+    .rst_in_n    (rst_in_n),
+    .test_mode   (test_mode),
+    .rst_next_n  (rst_next_n),
+    .lane_rst_n  (lane_rst_n),
+    .slice_rst_n (slice_rst_n)
   );
 
   // FORWARD CONTROL
+  // A returned credit takes a second register, which stands at the slice's
+  // pin. The forward registers of the last lane stand a slice away from it,
+  // and a credit that arrives a cycle later only delays the next readout.
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
       sreq_valid <= 1'b0;
       maint_slot <= 1'b0;
+      credit_forward <= 1'b0;
       swbc_credit <= 1'b0;
       swbc_done_valid <= 1'b0;
       cfg_mig_start <= 1'b0;
@@ -109,7 +116,8 @@ module slc_channel
     end else begin
       sreq_valid <= request_valid;
       maint_slot <= request_maint_slot;
-      swbc_credit <= credit;
+      credit_forward <= credit;
+      swbc_credit <= credit_forward;
       swbc_done_valid <= done_valid;
       cfg_mig_start <= config_in.mig_start;
       cfg_clear_broken <= clear_broken;

@@ -1,4 +1,4 @@
-// Requester port with its input registers, remap, credits and in-order response queue.
+// Requester port with its request queue, remap, credits and in-order response queue.
 module slc_port
   import slc_pkg::*;
   import slc_hub_pkg::*;
@@ -33,7 +33,13 @@ module slc_port
   output logic [NUM_SLICES-1:0] head_slice,
   output logic                 head_continues,
   output slice_request_t       head_request,
-  input  logic                 head_grant,
+  output logic                 head_grant,
+
+  // SWITCH STATE
+  input  logic [NUM_SLICES-1:0][NUM_SOURCES-1:0] lane_valid,
+  input  logic [NUM_SOURCES-1:0]                 lane_continues,
+  input  logic [NUM_SLICES-1:0][2:0]             lane_last,
+  input  logic [NUM_SLICES-1:0]                  lane_slot,
 
   // RETURN
   input  logic                 response_valid,
@@ -52,18 +58,15 @@ module slc_port
     logic [STRB_BITS-1:0]  wstrb;
   } port_entry_t;
 
-  localparam int CREDIT_BITS = 4;
+  localparam int CREDIT_BITS   = 4;
+  localparam int REQUEST_DEPTH = 3;
 
   port_entry_t incoming;
   port_entry_t head;
-  port_entry_t skid;
-  logic        skid_valid;
   logic        accept;
-  logic        head_load;
-  logic        skid_load;
-  logic        head_valid_next;
-  logic        skid_valid_next;
   logic        granted_last;
+  logic [1:0]  request_count;
+  logic        request_room;
 
   logic [LINE_BITS-1:0]   last_line;
   logic [1:0]             last_beat;
@@ -109,49 +112,78 @@ module slc_port
     end
   end
 
-  // HEAD AND SKID REGISTERS
-  // The skid register takes the one request that can arrive after the head loses the switch, since ready is a flop.
-  assign head_load = (!head_valid || head_grant) && (skid_valid || accept);
-  assign skid_load = head_valid && !head_grant && accept;
-  assign head_valid_next = (head_valid && !head_grant) || skid_valid || accept;
-  assign skid_valid_next = head_valid && !head_grant && (skid_valid || accept);
+  // REQUEST QUEUE
+  // Only the read pointer, the count and the head's valid flag wait for the
+  // switch's grant. Ready looks at the count alone and assumes no grant.
+  slc_fifo #(
+    .WIDTH      ($bits(port_entry_t)),
+    .DEPTH      (REQUEST_DEPTH),
+    .COUNT_BITS (2)
+  ) u_request_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (accept),
+    .push_data  (incoming),
+    .pop        (head_grant),
+    .head_valid (head_valid),
+    .head_data  (head),
+    .count      (request_count)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      skid_valid <= 1'b0;
       granted_last <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      skid_valid <= skid_valid_next;
       granted_last <= head_grant;
     end
   end
 
-  logic head_clk;
-  logic skid_clk;
+  // OWN GRANT
+  // The port repeats the arbitration of every switch on the same inputs, since
+  // the switch's grant would cross the hub twice in one cycle. The top checks
+  // that both always agree.
+  function automatic logic [NUM_SOURCES-1:0] pick(input logic [NUM_SOURCES-1:0] requests, input logic [2:0] after);
+    logic [NUM_SOURCES-1:0] chosen;
+    logic                   found;
+    logic [3:0]             index;
+    chosen = '0;
+    found = 1'b0;
+    for (int k = 1; k <= NUM_SOURCES; k++) begin
+      index = 4'(after) + 4'(k);
+      if (index >= 4'(NUM_SOURCES)) begin
+        index = index - 4'(NUM_SOURCES);
+      end
+      if (!found && requests[index[2:0]]) begin
+        chosen[index[2:0]] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return chosen;
+  endfunction
 
-  slc_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
+  logic [NUM_SLICES-1:0] lane_wins;
 
-  slc_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load),
-    .scan_en   (scan_en),
-    .gated_clk (skid_clk)
-  );
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_lane
+    logic [NUM_SOURCES-1:0] claims;
+    logic [NUM_SOURCES-1:0] grant;
 
-  always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : incoming;
+    assign claims = lane_valid[s] & lane_continues;
+
+    always_comb begin
+      if (lane_slot[s]) begin
+        grant = '0;
+      end else if (|claims) begin
+        grant = pick(claims, lane_last[s]);
+      end else begin
+        grant = pick(lane_valid[s], lane_last[s]);
+      end
+    end
+
+    assign lane_wins[s] = grant[PORT];
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid <= incoming;
-  end
+  assign head_grant = |lane_wins;
 
   // REMAP
   logic [SET_BITS-1:0] head_set;
@@ -195,13 +227,17 @@ module slc_port
     end
   end
 
+  // Without a grant in this cycle or the next, the queue must still have room
+  // for the request that the next cycle may accept.
+  assign request_room = (3'(request_count) + 3'(accept)) < 3'(REQUEST_DEPTH);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
       req_ready <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
-      req_ready <= ports_open && !skid_valid_next && (outstanding_next < CREDIT_BITS'(RSP_QUEUE_DEPTH));
+      req_ready <= ports_open && request_room && (outstanding_next < CREDIT_BITS'(RSP_QUEUE_DEPTH));
     end
   end
 

@@ -14,6 +14,8 @@ module slc_req_switch
   input  logic [NUM_SOURCES-1:0]           source_continues,
   input  slice_request_t [NUM_SOURCES-1:0] source_request,
   output logic [NUM_SOURCES-1:0]           source_grant,
+  output logic [2:0]                       last_source,     // round-robin state, for the ports' own grant
+  output logic                             slot_taken,      // this cycle is a maintenance slot
 
   // MAINTENANCE
   input  logic                             maint_req,
@@ -65,6 +67,7 @@ module slc_req_switch
   end
 
   assign slot_cycle = maint_req && (phase == 3'(2 * SLICE));
+  assign slot_taken = slot_cycle;
 
   // ARBITRATION
   // A beat that continues the line granted in the previous cycle keeps the slice.
@@ -98,6 +101,8 @@ module slc_req_switch
       last_grant <= grant_index;
     end
   end
+
+  assign last_source = last_grant;
 
   // REQUEST SELECT
   slice_request_t masked [NUM_SOURCES];

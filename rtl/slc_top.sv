@@ -194,6 +194,7 @@ module slc_top
   logic                  cache_rst_n;
   logic                  fabric_rst_n;
   logic [NUM_SLICES-1:0] lane_rst_n;
+  logic [NUM_SLICES-1:0] slice_rst_n;
 
   slc_reset_sync u_cache_reset_sync (
     .clk       (hub_clk),
@@ -334,13 +335,20 @@ module slc_top
   );
 
   // REQUESTER PORTS
-  logic [NUM_PORTS-1:0]                  port_head_valid;
-  logic [NUM_PORTS-1:0][NUM_SLICES-1:0]  port_head_slice;
-  logic [NUM_PORTS-1:0]                  port_head_continues;
-  slice_request_t [NUM_PORTS-1:0]        port_head_request;
-  logic [NUM_PORTS-1:0]                  port_grant;
-  logic [NUM_PORTS-1:0]                  port_response_valid;
-  port_response_t [NUM_PORTS-1:0]        port_response;
+  // Every port sees the inputs and state of all four switches.
+  logic [NUM_SLICES-1:0][NUM_SOURCES-1:0] switch_valid;
+  logic [NUM_SLICES-1:0][NUM_SOURCES-1:0] switch_grant;
+  logic [NUM_SLICES-1:0][2:0]             switch_last;
+  logic [NUM_SLICES-1:0]                  switch_slot;
+  logic [NUM_SOURCES-1:0]                 source_continues;
+  slice_request_t [NUM_SOURCES-1:0]       source_request;
+  logic [NUM_PORTS-1:0]                   port_head_valid;
+  logic [NUM_PORTS-1:0][NUM_SLICES-1:0]   port_head_slice;
+  logic [NUM_PORTS-1:0]                   port_head_continues;
+  slice_request_t [NUM_PORTS-1:0]         port_head_request;
+  logic [NUM_PORTS-1:0]                   port_grant;
+  logic [NUM_PORTS-1:0]                   port_response_valid;
+  port_response_t [NUM_PORTS-1:0]         port_response;
 
   slc_port #(
     .PORT (0)
@@ -368,6 +376,10 @@ module slc_top
     .head_continues (port_head_continues[0]),
     .head_request   (port_head_request[0]),
     .head_grant     (port_grant[0]),
+    .lane_valid     (switch_valid),
+    .lane_continues (source_continues),
+    .lane_last      (switch_last),
+    .lane_slot      (switch_slot),
     .response_valid (port_response_valid[0]),
     .response       (port_response[0])
   );
@@ -398,6 +410,10 @@ module slc_top
     .head_continues (port_head_continues[1]),
     .head_request   (port_head_request[1]),
     .head_grant     (port_grant[1]),
+    .lane_valid     (switch_valid),
+    .lane_continues (source_continues),
+    .lane_last      (switch_last),
+    .lane_slot      (switch_slot),
     .response_valid (port_response_valid[1]),
     .response       (port_response[1])
   );
@@ -428,6 +444,10 @@ module slc_top
     .head_continues (port_head_continues[2]),
     .head_request   (port_head_request[2]),
     .head_grant     (port_grant[2]),
+    .lane_valid     (switch_valid),
+    .lane_continues (source_continues),
+    .lane_last      (switch_last),
+    .lane_slot      (switch_slot),
     .response_valid (port_response_valid[2]),
     .response       (port_response[2])
   );
@@ -458,6 +478,10 @@ module slc_top
     .head_continues (port_head_continues[3]),
     .head_request   (port_head_request[3]),
     .head_grant     (port_grant[3]),
+    .lane_valid     (switch_valid),
+    .lane_continues (source_continues),
+    .lane_last      (switch_last),
+    .lane_slot      (switch_slot),
     .response_valid (port_response_valid[3]),
     .response       (port_response[3])
   );
@@ -599,27 +623,33 @@ module slc_top
 
   // SWITCH SOURCES
   // Source 4 is the buffer, whose installs never continue a line.
-  logic [NUM_SLICES-1:0][NUM_SOURCES-1:0] switch_valid;
-  logic [NUM_SLICES-1:0][NUM_SOURCES-1:0] switch_grant;
-  logic [NUM_SOURCES-1:0]                 source_continues;
-  slice_request_t [NUM_SOURCES-1:0]       source_request;
-
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_source
     for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
       assign switch_valid[s][p] = port_head_valid[p] && port_head_slice[p][s];
     end
 
-    assign switch_valid[s][NUM_PORTS] = install_valid && install_slice[s];
+    assign switch_valid[s][NUM_PORTS] = install_valid && !install_grant && install_slice[s];
   end
 
   assign source_continues = {1'b0, port_head_continues};
   assign source_request = {install_request, port_head_request};
 
+  // GRANTS
+  // Each port works out its own grant. The buffer takes its grant from a
+  // register a cycle later and is not offered in that cycle, which leaves it
+  // one beat every two cycles, as many as its read port gives.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_grant
-    assign port_grant[p] = switch_grant[0][p] | switch_grant[1][p] | switch_grant[2][p] | switch_grant[3][p];
+    port_grant_agrees : assert property (@(posedge hub_clk) disable iff (!cache_rst_n)
+      port_grant[p] == (switch_grant[0][p] | switch_grant[1][p] | switch_grant[2][p] | switch_grant[3][p]));
   end
 
-  assign install_grant = switch_grant[0][NUM_PORTS] | switch_grant[1][NUM_PORTS] | switch_grant[2][NUM_PORTS] | switch_grant[3][NUM_PORTS];
+  always_ff @(posedge hub_clk) begin
+    if (!cache_rst_n) begin
+      install_grant <= 1'b0;
+    end else begin
+      install_grant <= switch_grant[0][NUM_PORTS] | switch_grant[1][NUM_PORTS] | switch_grant[2][NUM_PORTS] | switch_grant[3][NUM_PORTS];
+    end
+  end
 
   // SWITCHES AND CHANNELS
   logic [NUM_SLICES-1:0]                  return_valid;
@@ -648,6 +678,8 @@ module slc_top
       .source_continues (source_continues),
       .source_request   (source_request),
       .source_grant     (switch_grant[k]),
+      .last_source      (switch_last[k]),
+      .slot_taken       (switch_slot[k]),
       .maint_req        (return_maint_req[k]),
       .out_valid        (switch_out_valid),
       .out_maint_slot   (switch_out_maint_slot),
@@ -663,6 +695,7 @@ module slc_top
       .rst_in_n             (reset_chain[k]),
       .rst_next_n           (reset_chain[k+1]),
       .lane_rst_n           (lane_rst_n[k]),
+      .slice_rst_n          (slice_rst_n[k]),
       .request_valid        (switch_out_valid),
       .request_maint_slot   (switch_out_maint_slot),
       .request              (switch_out_request),
@@ -760,7 +793,7 @@ module slc_top
 
   slc_slice u_slice0 (
     .clk                  (slice_clk[0]),
-    .rst_n                (lane_rst_n[0]),
+    .rst_n                (slice_rst_n[0]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -816,7 +849,7 @@ module slc_top
 
   slc_slice u_slice1 (
     .clk                  (slice_clk[1]),
-    .rst_n                (lane_rst_n[1]),
+    .rst_n                (slice_rst_n[1]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -872,7 +905,7 @@ module slc_top
 
   slc_slice u_slice2 (
     .clk                  (slice_clk[2]),
-    .rst_n                (lane_rst_n[2]),
+    .rst_n                (slice_rst_n[2]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),
@@ -928,7 +961,7 @@ module slc_top
 
   slc_slice u_slice3 (
     .clk                  (slice_clk[3]),
-    .rst_n                (lane_rst_n[3]),
+    .rst_n                (slice_rst_n[3]),
     .test_mode            (test_mode),
     .scan_en              (scan_enable),
     .scan_in              (8'd0),

@@ -16,7 +16,7 @@ module slc_wbuf
   output logic                                 install_valid,
   output logic [NUM_SLICES-1:0]                install_slice,
   output slice_request_t                       install_request,
-  input  logic                                 install_grant,
+  input  logic                                 install_grant,     // registered, for the head offered a cycle earlier
 
   // INSTALL RESPONSES
   input  logic                                 response_valid,
@@ -45,7 +45,7 @@ module slc_wbuf
   localparam int AW_DEPTH      = 2;
   localparam int W_DEPTH       = 3;
   localparam int INSTALL_DEPTH = 2;
-  localparam int RETURN_STAGES = SLICE_LATENCY + 4;
+  localparam int RETURN_STAGES = SLICE_LATENCY + 3;
 
   typedef enum logic [2:0] {
     SLOT_FREE,
@@ -435,8 +435,8 @@ module slc_wbuf
 
   // RETURN TAGS
   // Install responses carry no beat number, so each grant is delayed to meet its response.
-  // The stages are the switch, crossing and return registers, the slice and the response
-  // register in slc_rsp_return.
+  // The stages are the grant register in the top, the switch, crossing and return
+  // registers, the slice and the response register in slc_rsp_return.
   logic                 return_valid [RETURN_STAGES];
   logic [SLOT_BITS-1:0] return_slot [RETURN_STAGES];
   logic [1:0]           return_beat [RETURN_STAGES];

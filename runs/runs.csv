@@ -16,3 +16,6 @@ top_place_4,slc_top,global placement (stopped in scan stitch),,-838.7,-165615,,,
 top_place_5,slc_top,global placement (legalization stopped at 15 min),,-376.3,-433631,,,,
 slice_route_3_run9,slc_slice,clock tree (global route trial before the tree),38854,0.1,0.0,14.5,7747,,5571
 slice_route_3_run10,slc_slice,clock tree (global route trial before the tree),38919,-6.4,-86.4,9.9,2226,,5584
+top_place_6,slc_top,global placement (legalization stopped at 15 min),,-579.9,-330718,,,,179459
+top_place_7,slc_top,detailed placement (setup repair),65194,-154.4,-76622,-25.9,,,179674
+top_place_7_pass2,slc_top,detailed placement (second setup repair pass),65349,-140.5,-62524,-25.9,,,179711

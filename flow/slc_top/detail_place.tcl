@@ -3,10 +3,21 @@ set block_dir $::env(SLICE_VIEW_DIR)
 
 open_stage
 
+# ELECTRICAL REPAIR
+# Scan stitching wired the chains after the last electrical repair, and each
+# chain's hop back to slice 0 is about 1.1 mm long.
+estimate_parasitics -placement
+repair_design
+
 # SETUP REPAIR
 # Clocks are still ideal here, so only setup is repaired. Hold waits for the tree.
-estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+
+# New buffers over a slice move to the rows, and those in a region's rows
+# join the region, before they are legalized.
+source flow/slc_top/region_fill.tcl
+settle_cells 0.9 $hub_pattern
+adopt_cells_into_regions
 detailed_placement
 check_placement -verbose
 global_connect

@@ -7,6 +7,7 @@ open_stage
 buffer_ports
 
 # LANE REGIONS
+# Only the channel registers have regions. The hub's cells are free.
 source flow/slc_top/regions.tcl
 
 # GLOBAL PLACEMENT
@@ -22,14 +23,25 @@ if {$::env(TOP_GPL_TIMING)} {
   global_placement -routability_driven -density $density
 }
 
-pull_members_into_regions
+# CELLS ONTO ROWS
+source flow/slc_top/region_fill.tcl
+settle_cells 0.9 $hub_pattern
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
 
-# New buffers join the supplies.
+# New buffers join the supplies, and those that repair put over a slice move
+# to the bands.
 global_connect
+settle_cells 0.9 $hub_pattern
+
+# REGION FILL
+# Reported here, and enforced before legalization.
+adopt_cells_into_regions
+if {[catch {check_region_fill 0.70} message]} {
+  puts $message
+}
 
 report_design_area
 report_worst_slack -max

@@ -64,10 +64,14 @@ puts "regions: forward registers by lane in channels $forward_lane, return regis
 
 # MEMBERS
 # Channel registers by the name of the module's register, the writeback chain
-# by its stage. The reset stages stay in their own lane's channel, because the
-# slice needs its rst_n 463 ps before the edge and the chain's hops are one
-# slice long anyway (top placement 5). A chain register that synthesis left without a stage name is
-# given the lane of the slice in its fan-in.
+# by its stage. The reset stages, the credit stage at the slice pin and the
+# writeback chain stages stay in their own lane's channel, next to the slice
+# pins that they drive or sample, since every hop of both chains is one slice
+# long. The chain's 191-bit stages of
+# lanes 2 and 3 shared one channel with the forward registers of both lanes,
+# which legalization could not fit (top placement 5). A chain register that
+# synthesis left without a stage name is given the lane of the slice in its
+# fan-in.
 proc lane_of_register {inst depth} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -105,24 +109,60 @@ foreach inst [$block getInsts] {
   if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_channel[./](.*)$} $name -> lane local]} {
     if {[regexp {^(response|maint_req|walk_busy|init_done|errors|u_response_gate)} $local]} {
       set target [lindex $return_lane $lane]
-    } elseif {[regexp {^u_reset_pipe} $local]} {
+    } elseif {[regexp {^(u_reset_pipe|swbc_credit)} $local]} {
       set target $lane
-    } elseif {[regexp {^(sreq_|cfg_|swbc_|maint_slot|u_request_gate|u_config_gate)} $local]} {
+    } elseif {[regexp {^(sreq_|cfg_|swbc_|credit_forward|maint_slot|u_request_gate|u_config_gate)} $local]} {
       set target [lindex $forward_lane $lane]
     }
   } elseif {[regexp {^u_wb_chain[./]g_stage\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
-    set target [lindex $forward_lane $lane]
+    set target $lane
   } elseif {[string match u_wb_chain/* $name] && [[$inst getMaster] isSequential]} {
     set lane [lane_of_register $inst 3]
     if {$lane eq ""} {
       lappend unplaced $name
     } else {
-      set target [lindex $forward_lane $lane]
+      set target $lane
     }
   }
   if {$target ne ""} {
     lset lane_members $target [concat [lindex $lane_members $target] [list $inst]]
   }
+}
+
+# The test mode select in front of each slice's reset pin has no name of its
+# own, and left free it stood 200 um from its stage (top placement 6). The
+# cells between the pin and the first register join the pin's lane.
+proc reset_pin_cone {pin depth} {
+  set cells {}
+  set net [$pin getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return $cells
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    lappend cells $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set cells [concat $cells [reset_pin_cone $input [expr {$depth - 1}]]]
+      }
+    }
+  }
+  return $cells
+}
+
+foreach entry $slices {
+  set slice [lindex $entry 1]
+  regexp {^u_slice([0-9]+)$} [$slice getName] -> lane
+  set cone [reset_pin_cone [$slice findITerm rst_n] 3]
+  lset lane_members $lane [concat [lindex $lane_members $lane] $cone]
+  puts "regions: [llength $cone] cells in front of [$slice getName]/rst_n join lane $lane"
 }
 
 # AREAS
@@ -156,10 +196,14 @@ proc boxes_area {boxes} {
   return $area
 }
 
-# The bands are long and narrow, so a region reaches along them until its
-# members fill at most a third of its rows. The rest is left to the repair
-# buffers and to the repeaters of the buses that pass through.
-set fill_limit 0.33
+# A region holds its members and every cell that stands among them after
+# repair, since legalization lets no other cell into its rows. In top
+# placement 5 the repeaters and repair buffers added up to 30% to the member
+# area, and a channel alone is too far from the bands for the legalizer's
+# 27 um reach. The bands therefore reach at least 40 um, and further until
+# the members with half their area again fill at most 45% of the rows.
+set cell_growth 1.5
+set fill_limit 0.45
 set reach_step [ord::microns_to_dbu 10.0]
 set groups {}
 set region_boxes {}
@@ -176,12 +220,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set member_area [expr {$member_area + double([$master getWidth]) * double([$master getHeight])}]
   }
   lassign [lindex $lane_areas $lane] channel_west slice_west slice_south slice_north
-  set reach [ord::microns_to_dbu 30.0]
+  set reach [ord::microns_to_dbu 40.0]
   while {1} {
     set boxes [row_boxes $channel_west [$core yMin] $slice_west [$core yMax]]
     set boxes [concat $boxes [row_boxes $slice_west [$core yMin] [expr {$slice_west + $reach}] $slice_south]]
     set boxes [concat $boxes [row_boxes $slice_west $slice_north [expr {$slice_west + $reach}] [$core yMax]]]
-    set fill [expr {$member_area / [boxes_area $boxes]}]
+    set fill [expr {$cell_growth * $member_area / [boxes_area $boxes]}]
     if {$fill <= $fill_limit || $slice_west + $reach >= [lindex $slices $lane 0] + $max_hop} {
       break
     }
@@ -198,7 +242,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   lappend groups $group
   lappend region_boxes $boxes
-  puts [format "regions: channel %d, %d registers, %.1f um2 of %.1f um2 rows (%.0f%%), bands %.0f um" \
+  puts [format "regions: channel %d, %d registers, %.1f um2 of %.1f um2 rows (%.0f%% with repair allowance), bands %.0f um" \
     $lane [llength $members] [expr {$member_area / 1e6}] [expr {[boxes_area $boxes] / 1e6}] \
     [expr {100.0 * $fill}] [ord::dbu_to_microns $reach]]
   if {$fill > $fill_limit} {
@@ -207,78 +251,4 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 }
 if {[llength $unplaced]} {
   puts "regions: [llength $unplaced] writeback chain registers have no slice in their fan-in and stay free"
-}
-
-# HUB
-# The hub's own units are held west of the first channel. Left free, a hub
-# register whose output crosses the strip is pulled after its load, so the
-# switch register of lane 3 stood 650 um east of its arbiter and the logic
-# in front of it missed by 839 ps (top placement 4). The port buffers and the
-# glue between units stay free.
-set hub_pattern {^(u_port[0-9]|u_wbuf|u_rsp_return|u_class_table|u_error_counters|u_axi_wr|u_ahb_regs|u_table_sync|u_shift_clocks|u_[a-z]+_reset_sync|u_[a-z0-9]+_clock_mux)[./]|^g_lane\\?\[[0-9]+\\?\]\.u_switch[./]}
-set hub_members {}
-set hub_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE" || ![regexp $hub_pattern [$inst getName]]} {
-    continue
-  }
-  lappend hub_members $inst
-  set hub_area [expr {$hub_area + double([$master getWidth]) * double([$master getHeight])}]
-}
-set boxes [row_boxes [$core xMin] [$core yMin] $hub_east [$core yMax]]
-set fill [expr {$hub_area / [boxes_area $boxes]}]
-set region [odb::dbRegion_create $block hub]
-$region setRegionType INCLUSIVE
-foreach box $boxes {
-  odb::dbBox_create $region {*}$box
-}
-set group [odb::dbGroup_create $region hub]
-foreach inst $hub_members {
-  $group addInst $inst
-}
-lappend groups $group
-lappend region_boxes $boxes
-puts [format "regions: hub, %d cells, %.1f um2 of %.1f um2 rows (%.0f%%)" \
-  [llength $hub_members] [expr {$hub_area / 1e6}] [expr {[boxes_area $boxes] / 1e6}] [expr {100.0 * $fill}]]
-if {$fill > 0.6} {
-  error "regions: the hub is too small for its cells"
-}
-
-# A member that global placement left outside its region is moved to the
-# nearest point of it, so that legalization only has to make short moves.
-proc pull_members_into_regions {} {
-  global groups region_boxes
-  set moved 0
-  foreach group $groups boxes $region_boxes {
-    if {$group eq ""} {
-      continue
-    }
-    foreach inst [$group getInsts] {
-      set bbox [$inst getBBox]
-      set width [expr {[$bbox xMax] - [$bbox xMin]}]
-      set height [expr {[$bbox yMax] - [$bbox yMin]}]
-      set x [$bbox xMin]
-      set y [$bbox yMin]
-      set best ""
-      foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x1 - $x0 < $width} {
-          continue
-        }
-        set nx [expr {min(max($x, $x0), $x1 - $width)}]
-        set ny $y0
-        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $nx $ny]
-        }
-      }
-      if {$best ne "" && [lindex $best 0] > $height} {
-        $inst setLocation [lindex $best 1] [lindex $best 2]
-        $inst setPlacementStatus PLACED
-        incr moved
-      }
-    }
-  }
-  puts "regions: $moved registers moved into their regions"
 }

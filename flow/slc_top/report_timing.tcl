@@ -28,14 +28,16 @@ set block [ord::get_db_block]
 set lane_cells [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.u_channel} [$inst getName] -> lane] && [[$inst getMaster] isSequential]} {
-    dict lappend lane_cells $lane [$inst getName]
+    dict lappend lane_cells $lane [sta::find_instance [string map {\\ ""} [$inst getName]]]
   }
 }
 set file [open $report a]
 puts $file "\nWORST PATH OF EACH LANE"
 close $file
 foreach lane [lsort [dict keys $lane_cells]] {
-  set registers [get_cells [dict get $lane_cells $lane]]
+  # The database names carry escaped brackets, so the timer's instances are
+  # looked up by their plain names.
+  set registers [dict get $lane_cells $lane]
   set slice_pins [get_pins -of_objects [get_cells u_slice$lane] -filter "direction == input"]
   set file [open $report a]
   puts $file "\n=== lane $lane: into u_slice$lane"
