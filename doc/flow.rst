@@ -153,14 +153,20 @@ than the data macros plus a 20 um strip. The first synthesis gave a core of
 - Every macro stands on the south edge in six mirrored pairs, west to east:
   the tags, the check bits, then the data ways in order. Each pair is MY then
   R0, so both pin edges face the channel between them, and the pin-free edges
-  of neighbouring pairs abut. The channels get whole sites, 14.6 um each.
+  of neighbouring pairs abut. The tag channel is 36 um for its 1,040 pins,
+  and the other channels share what is left in whole sites (13.99 um).
 - The tags and check bits are only 46.8 and 42 um tall, which leaves a region
   about 67 um tall above them at the west end for the control logic (lookup,
   pending entries, pseudo-LRU, output stage) and for the traffic between the
-  pins and the row. A 20 um column stays free along the west edge for the
+  pins and the row. A 12 um column stays free along the west edge for the
   port logic.
 - A strip about 29 um tall runs along the north edge over the data ways, for
-  the east-west buses of the read chain and the write data.
+  the east-west buses of the read chain and the write data. Every cell of the
+  data array except the pair selects is fenced into it (an inclusive region),
+  because the macros leave no horizontal track below it. The scan swap keeps
+  each new scan flop in its predecessor's group, and before each
+  legalization a repair buffer whose loads all stand in one fence joins that
+  fence and is moved into it (``flow/scripts/fence_buffers.tcl``).
 - Every pin is on the west edge on M4, the request inputs in the south part
   and the rest in the north part, in proportion to their counts.
 - Rows stop 2 um from every macro.
@@ -269,13 +275,13 @@ the tree never set it, so their constraints are unchanged.
      - ``10_global_route.odb`` and its guides, after repair on global-route parasitics
    * - detailed route
      - ``flow/scripts/detail_route.tcl``
-     - ``11_detail_route.odb`` and its extracted SPEF
+     - ``11_detail_route.odb`` with decap and fill, and its extracted SPEF
    * - ECO
      - ``flow/scripts/eco.tcl``
      - ``11_1_eco.odb``: one incremental repair and route round on extracted parasitics
    * - final
      - ``flow/scripts/final.tcl``
-     - ``12_final.odb`` and ``12_final.def`` with decap and fill, then ``final.odb`` and ``final.gds``
+     - ``12_final.odb`` and ``12_final.def``, then ``final.odb`` and ``final.gds``
    * - routed views
      - ``flow/scripts/write_routed_views.tcl``
      - ``routed_views/``: abstract, netlist, SPEF and one timing view a corner
@@ -308,7 +314,11 @@ legalized database that the tree starts from, by default
   cells locked, the wires of every touched net destroyed, incremental global
   and detailed route) when the routed slice misses setup or hold at no more
   than 200 endpoints. More misses than that are sent back to the tree.
-- Every gap in the rows gets decap, widest first, then filler. The GDS is
+- Every gap in the rows gets decap, widest first, then filler, before
+  detailed routing, because the decap cells have M1 shapes that the router
+  must see. The ECO removes them for its placement and fills again. Each
+  routed stage writes its database before extraction, which drops the
+  router's patches. The GDS is
   streamed by KLayout from the final DEF, with a copy of the platform's
   technology file under ``build/slc_slice/klayout/`` whose LEF list is
   relative to the DEF's folder. The SRAMs have no layout in the kit and stay

@@ -36,6 +36,13 @@ estimate_parasitics -placement
 source flow/scripts/sram_clocks.tcl
 hang_sram_clocks 50 BUFx8_ASAP7_75t_L
 detailed_placement
+
+# INPUT REGISTER CLOCKS
+# The registers of the request inputs are clocked 20 ps before the mean
+# arrival, to which the port budgets refer, so that the inputs need few hold
+# buffers beside the pins.
+hang_gate_clocks u_in.u_input_gate.u_icg* 20 BUFx8_ASAP7_75t_L
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 

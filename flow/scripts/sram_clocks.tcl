@@ -50,6 +50,39 @@ proc tree_buffer_input {net} {
   return ""
 }
 
+# UNLOADED TREE BUFFERS
+# Removed after a climb, since a buffer left without a load still toggles.
+proc remove_unloaded_tree_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![is_tree_buffer $inst]} {
+        continue
+      }
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+          set loaded 1
+        }
+      }
+      if {!$loaded} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            odb::dbNet_destroy [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+
 proc hang_sram_clocks {early_ps buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -116,33 +149,95 @@ proc hang_sram_clocks {early_ps buffer_master} {
     puts [format "sram clocks: %s from %.1f to %.1f ps, %d levels up" [$inst getName] $start $arrival $steps]
   }
 
-  # REMOVE UNLOADED TREE BUFFERS
-  set removed 0
-  set changed 1
-  while {$changed} {
-    set changed 0
-    foreach inst [$block getInsts] {
-      if {![is_tree_buffer $inst]} {
-        continue
-      }
-      set loaded 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
-          set loaded 1
-        }
-      }
-      if {!$loaded} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            odb::dbNet_destroy [$iterm getNet]
-          }
-        }
-        odb::dbInst_destroy $inst
-        incr removed
-        set changed 1
+  set removed [remove_unloaded_tree_buffers]
+  puts [format "sram clocks: target %.1f ps, %d tree buffers removed" $target $removed]
+  estimate_parasitics -placement
+}
+
+# INPUT REGISTER CLOCKS
+# The port budgets count from the mean register clock arrival, with a
+# minimum input delay of zero. Registers behind a clock gate arrive after
+# that mean, so every input bit they capture needed a chain of hold buffers,
+# and those chains filled the column beside the pins. Each clone of the
+# gates named here gets a buffer of its own beside its clock pin, whose input
+# climbs the tree until the gate's latest register arrives early_ps before
+# the mean.
+proc latest_register_arrival {gate} {
+  set latest ""
+  set output [$gate findITerm GCLK]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set arrival [clock_pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+        set latest $arrival
       }
     }
   }
-  puts [format "sram clocks: target %.1f ps, %d tree buffers removed" $target $removed]
+  return $latest
+}
+
+proc hang_gate_clocks {gate_pattern early_ps buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set clocks [all_clocks]
+  if {[llength $clocks] != 1} {
+    error "gate clocks: expected one clock, found [llength $clocks]"
+  }
+  set target [expr {[mean_clock_arrival [get_full_name [lindex $clocks 0]] slow] - $early_ps}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $gate_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "gate clocks: no clock gate matches $gate_pattern"
+  }
+  foreach gate $gates {
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set name "gate_clock_[$gate getId]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $clock disconnect
+    $clock connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach gate $gates {
+    set input [[$block findInst "gate_clock_[$gate getId]"] findITerm A]
+    set arrival [latest_register_arrival $gate]
+    set start $arrival
+    set steps 0
+    while {$arrival > $target} {
+      set net [$input getNet]
+      set upper [tree_buffer_input $net]
+      if {$upper eq ""} {
+        break
+      }
+      $input disconnect
+      $input connect $upper
+      estimate_parasitics -placement
+      set moved [latest_register_arrival $gate]
+      if {$moved >= $arrival} {
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $moved
+      incr steps
+    }
+    puts [format "gate clocks: %s from %.1f to %.1f ps, %d levels up" [$gate getName] $start $arrival $steps]
+  }
+  set removed [remove_unloaded_tree_buffers]
+  puts [format "gate clocks: %d gates, target %.1f ps, %d tree buffers removed" [llength $gates] $target $removed]
   estimate_parasitics -placement
 }

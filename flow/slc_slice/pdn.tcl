@@ -25,6 +25,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM supply pins are M4 bars across the whole macro. Each macro gets its
 # own M5 stripes, placed from its own edge so that no via lands on the end of
 # a bar, and the core's M6 straps pass over it.
+# The halo on the north side is 1.5 um, less than the 2 um by which the rows
+# stop short of a macro, so that the rail of the first row above a macro gets
+# its stacks to the M5 straps. With 2 um the halo edge lay 0.05 um below that
+# rail over the tag pair, pdngen placed no stack on it, and the rail was fed
+# only from the straps beyond the macro ends, about 43 um apart.
 set sram_list {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -32,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend sram_list [$master getName]
   }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_list -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_list -halo {2.0 2.0 2.0 1.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

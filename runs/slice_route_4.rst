@@ -1,0 +1,131 @@
+Slice route 4: fences that hold, and the west column
+=====================================================
+
+Run 10 of route 3 left 2,226 overflow in the trial global route of the
+legalized slice, at the first data pair's channel and at the east end of the
+row. This series found two faults in the flow that let fenced logic out of
+its strip, and then a third congestion source that only the clock tree
+stage brings: the hold buffers of the request inputs. All runs used six
+threads for the flow stages. Trial routes are the global route of the
+legalized slice (stock adjustments of the global route stage, ten
+congestion iterations, ``-allow_congestion``), before any tree.
+
+Run 11: scan flops left their fence
+-----------------------------------
+
+The cells in each data channel were counted by module on run 10's
+placement. Channel 0 held 128 ``u_data/last_data`` and 20
+``u_data/current_data`` registers, which the floorplan had put in the data
+path group north of the row. ``scan_swap.tcl`` destroys each flop and makes
+its scan twin as a new instance, and a new instance joins no group, so every
+fenced register was free again from the scan swap on. The swap now adds the
+scan flop and its D inverter to the group of the flop it replaces::
+
+  scan_swap: slc_slice swapped 6017 flops (SDFHx1_ASAP7_75t_L 6017), 0 D inverters,
+    635 kept in their placement groups, ...
+
+Trial overflow fell to 945, now at the east end (x 280 to 320 um), on the
+read chain. The net from pair 3's select (at the foot of channel 3) to
+pair 2's join ran through a repair buffer that global placement had put at
+the foot of channel 2, so it crossed a data macro at y = 11 um::
+
+  u_data/g_pair[2].g_chain.u_join/place5635 BUFx6f_ASAP7_75t_L A 282.474 11.34  (no group)
+  u_data/g_pair[3].u_merge/_177_ AO22x1_ASAP7_75t_SL Y 324.594 2.7
+
+Run 12: repair buffers join their loads' fence
+----------------------------------------------
+
+Before each legalization, ``flow/scripts/fence_buffers.tcl`` gives a repair
+buffer or inverter whose loads all stand in one group to that group, and
+moves it onto the nearest point of the region::
+
+  fence_repair_buffers: 245 buffers joined the group of their loads
+
+Placed at -1.3 ps (TNS -3.6 ps), the trial route overflowed 268::
+
+  M2   482292   182362   37.81%   2 / 0 / 141
+  M3   726036   282814   38.95%   1 / 6 / 79
+  M4   680986   225103   33.06%   3 / 1 / 20
+  M5   646374   145918   22.57%   0 / 2 / 28
+  Total 2535688 836197   32.98%   6 / 9 / 268
+
+The tree stage then ended at -15.3 ps setup (TNS -362.8 ps) with hold met
+(+33.1 ps SS, +14.8 ps FF), 39,316 cells. The data SRAM clock pins now
+climbed three to five levels (from 413 to 504 ps down to 259 to 310 ps,
+against a target of 312.5 ps), so the SRAM clocks are where the plan puts
+them.
+
+The global route stage failed after its 50 congestion iterations (45
+minutes) with 5,492 overflow, all but some 240 of it at the west end::
+
+  M2   481870   204894   42.52%   7 / 1 / 2002
+  M3   726036   315755   43.49%   0 / 15 / 1607
+  M4   680986   244971   35.97%   18 / 1 / 1328
+  M5   646374   160615   24.85%   0 / 9 / 555
+  Total 2535266 926235   36.53%   25 / 26 / 5492
+
+By area, 2,236 of it was in the 12 um west column and 3,006 over the first
+tag macro, where no signal layer has capacity. The nets named most were
+chains of hold buffers between the input buffers and the input registers::
+
+  net10961: hold10961/Y @1.188,21.6 -> hold7047/A @8.046,38.07
+  net56:    input56/Y @1.998,21.33 -> hold10867/A @10.206,30.24
+
+Hold repair had put 1,643 of its buffers in the column. The input budgets
+count from the mean register clock arrival with a minimum delay of zero,
+and the input registers sit behind the clones of ``u_in.u_input_gate``,
+whose clock arrived about 67 ps after that mean (382.2 ps against 315.6 ps
+at SS on one path). Every input bit therefore needed a chain of three or
+four buffers beside the pins, and the request pins in the south part of the
+edge reach the logic over the tags only through the column. The trial
+routes before the tree could not show this, since they have no hold
+buffers.
+
+Run 13: a wider column, early input registers and the grid fix
+--------------------------------------------------------------
+
+- The west column is 24 um (was 12). The die grows from 353.9 to about
+  365.9 um.
+- ``hang_gate_clocks`` (``flow/scripts/sram_clocks.tcl``) gives each clone of
+  the input gate its own clock buffer, whose input climbs the tree until the
+  gate's latest register arrives 20 ps before the mean. On run 12's tree the
+  clones moved three levels up, from about 407 to 302 ps.
+- The SRAM power grid's halo is 1.5 um on the north side, so the first rail
+  above the tag pair gets its via stacks again. With the 2 um halo that rail
+  was fed only from straps 43 um apart, which made it the worst IR point of
+  the slice once the tree was built (6.82 mV at one times load, against
+  3.27 mV with the fix, on run 12's tree, stated activity).
+- The clock tree stage now lists ``clock_gates.tcl`` and ``sram_clocks.tcl``
+  among its inputs, so that a change in either reruns it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 11
+     - Run 12
+   * - Placed WNS, ideal clocks
+     - +3.1 ps
+     - -1.7 ps
+     - -1.3 ps
+   * - Placed cells
+     - 33,359
+     - 33,287
+     - 33,287
+   * - Trial global route overflow, placed
+     - 2,226
+     - 945
+     - 268
+   * - Setup after the tree, SS
+     - -6.4 ps
+     - not run
+     - -15.3 ps (TNS -362.8 ps)
+   * - Hold after the tree, SS / FF
+     - +25.6 / +9.9 ps
+     - not run
+     - +33.1 / +14.8 ps
+   * - Global route stage overflow, 50 iterations
+     - stopped at iteration 37
+     - not run
+     - 5,492
