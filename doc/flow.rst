@@ -153,12 +153,12 @@ than the data macros plus a 20 um strip. The first synthesis gave a core of
 - Every macro stands on the south edge in six mirrored pairs, west to east:
   the tags, the check bits, then the data ways in order. Each pair is MY then
   R0, so both pin edges face the channel between them, and the pin-free edges
-  of neighbouring pairs abut. The tag channel is 36 um for its 1,040 pins,
+  of neighbouring pairs abut. The tag channel is 33 um for its 1,040 pins,
   and the other channels share what is left in whole sites (13.99 um).
 - The tags and check bits are only 46.8 and 42 um tall, which leaves a region
   about 67 um tall above them at the west end for the control logic (lookup,
   pending entries, pseudo-LRU, output stage) and for the traffic between the
-  pins and the row. A 12 um column stays free along the west edge for the
+  pins and the row. An 18 um column stays free along the west edge for the
   port logic.
 - A strip about 29 um tall runs along the north edge over the data ways, for
   the east-west buses of the read chain and the write data. Every cell of the

@@ -19,3 +19,6 @@ slice_route_3_run10,slc_slice,clock tree (global route trial before the tree),38
 top_place_6,slc_top,global placement (legalization stopped at 15 min),,-579.9,-330718,,,,179459
 top_place_7,slc_top,detailed placement (setup repair),65194,-154.4,-76622,-25.9,,,179674
 top_place_7_pass2,slc_top,detailed placement (second setup repair pass),65349,-140.5,-62524,-25.9,,,179711
+slice_route_4_run11,slc_slice,detailed placement (global route trial),33287,-1.7,-14.8,,945,,
+slice_route_4_run12,slc_slice,global route (failed after 50 iterations),39316,-15.3,-362.8,14.8,5492,,5613
+slice_route_4_run13,slc_slice,global route (failed after 50 iterations),39705,-8.8,-55.2,14.6,142,,5649

@@ -98,6 +98,27 @@ Run 13: a wider column, early input registers and the grid fix
 - The clock tree stage now lists ``clock_gates.tcl`` and ``sram_clocks.tcl``
   among its inputs, so that a change in either reruns it.
 
+Run 13 placed at -1.1 ps (TNS -2.0 ps), 33,420 cells, 50% utilization.
+The input gate's sixteen clones climbed four levels, from 441 to 485 ps down
+to 290 to 317 ps against a target of 335.4 ps, and the tree stage ended at
+-8.8 ps setup (TNS -55.2 ps) with hold met (+22.2 ps SS, +14.6 ps FF),
+39,705 cells. Hold repair still put 1,089 buffers in the column, now twice
+as wide. The global route stage failed again after 50 iterations, but with
+142 overflow, none of it at the west end::
+
+  M2   509865   211933   41.57%   1 / 1 / 9
+  M3   767190   331127   43.16%   1 / 2 / 80
+  M4   718029   268559   37.40%   1 / 1 / 18
+  M5   683449   199328   29.17%   1 / 1 / 35
+  Total 2678533 1010947  37.74%   4 / 5 / 142
+
+It stands at the mouths of data channels 0 and 2 (x 180 to 220 and 280 to
+300 um, y 70 to 90 um), on vertical edges that still have capacity, with
+``u_data`` nets, ``pair_data`` and ``data_write_data`` named most. About 270
+signals a pair turn north there into the strip. M5 is 29% used, carries no
+pin access and has its straps as blockages of their own, so the global route
+stage now keeps 10% of M5 free instead of 20%.
+
 .. list-table::
    :header-rows: 1
 
@@ -105,27 +126,50 @@ Run 13: a wider column, early input registers and the grid fix
      - Run 10
      - Run 11
      - Run 12
+     - Run 13
    * - Placed WNS, ideal clocks
      - +3.1 ps
      - -1.7 ps
      - -1.3 ps
+     - -1.1 ps
    * - Placed cells
      - 33,359
      - 33,287
      - 33,287
+     - 33,420
    * - Trial global route overflow, placed
      - 2,226
      - 945
      - 268
+     - not run
    * - Setup after the tree, SS
      - -6.4 ps
      - not run
      - -15.3 ps (TNS -362.8 ps)
+     - -8.8 ps (TNS -55.2 ps)
    * - Hold after the tree, SS / FF
      - +25.6 / +9.9 ps
      - not run
      - +33.1 / +14.8 ps
+     - +22.2 / +14.6 ps
    * - Global route stage overflow, 50 iterations
      - stopped at iteration 37
      - not run
      - 5,492
+     - 142
+
+Runs 14 and 15: the utilization band
+------------------------------------
+
+Run 14 repeats run 13's global route stage with 10% of M5 held back. The
+clean-clone CI run on commit ``4c4cfc2`` then stopped in the floorplan check,
+because the wider column had taken the core below its utilization band::
+
+  check_floorplan: die aspect: 365.90 x 117.18 um, 3.12:1 (target 3:1 +- 0.15) ok
+  check_floorplan: utilization: 50.2% (target 54% +- 3) MISS
+
+The width is set by the macro row, its channels and the column, not by the
+cell area, so the 3:1 shape and the 54% cannot both be kept at that width.
+Run 15 therefore narrows the column to 18 um, 50% more than the 12 um that
+overflowed, and the tag channel from 36 to 33 um, which showed no overflow in
+runs 12 and 13. The core is 354.73 x 115.02 um (die 356.89 x 117.18 um).

@@ -6,10 +6,14 @@ set stage [file rootname $::env(OUTPUT)]
 
 # CAPACITY
 # M2 and M3 carry the cells' pin access, so the router keeps more of them
-# free than of M4 and M5, where the long buses run.
+# free than of M4 and M5, where the long buses run. M5 has no pin to reach
+# and its straps are blockages of their own, so it keeps only 10%. With 20%
+# the last overflow stood at the mouths of the data channels, where about 270
+# signals a pair turn north into the strip.
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-M5 0.20
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5 0.10
 
 # ROUTE
 # A route that overflows stops the stage. Its database is kept beside the

@@ -11,15 +11,17 @@ behaviour at the pins in [doc/interface.rst](doc/interface.rst).
 
 ![slice after detailed placement](runs/slice_place.png)
 
-The slice after detailed placement (run 9 of `slice_route_3`, drawn by `make picture-slice`):
-the tags at the west end with their 36 um channel, then the check bits and the data ways in
-mirrored pairs along the south edge, control over the tags toward the pins. The top's global
-placement with its lane regions is in [runs/top_place.png](runs/top_place.png).
+The slice after detailed placement (run 13 of `slice_route_4`, drawn by `make picture-slice`):
+the port logic in the west column (24 um in this run, 18 um in the flow now), the tags with
+their channel (36 um, now 33 um), then the check
+bits and the data ways in mirrored pairs along the south edge, control over the tags, and
+the data array's logic in the strip along the north edge. The legalized top with its lane
+regions is in [runs/top_place.png](runs/top_place.png) (`top_place_7`).
 
-**Not signed off.** Both levels are placed, neither is routed in detail. The figures below
-come from the runs named in the table; each run's record names its commit or working tree.
-The README was last brought up to date at commit `d2136bf` and the commit that carries
-this text.
+**Not signed off.** Both levels are placed and legalized, the slice has its clock tree,
+and neither level is routed in detail. The figures below come from the runs named in the
+table; each run's record names its commit or working tree. The README was last brought up
+to date at the commit that carries this text.
 
 ## Targets
 
@@ -30,19 +32,19 @@ this text.
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
 | bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, commit `0670df5` RTL |
-| mutants caught, all modules | 26 of 30 | 27 (top), 25 (slice) | `signoff run --only mutants`, commit `d2136bf` |
-| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, commit `d2136bf` |
+| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `4c4cfc2` |
+| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `4c4cfc2` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
-| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | +3.1 ps (ideal clocks) | `slice_route_3` (run 10) |
-| slice setup and hold after the clock tree | 0 | -6.4 ps setup, +25.6 ps (SS) and +9.9 ps (FF) hold, placement parasitics | `slice_route_3` (run 10) |
-| slice global route overflow | 0 | 2,226 (legalized slice, before the tree) | `slice_route_3` (run 10) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -376.3 ps at global placement, not legalized | `top_place_5` |
+| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.1 ps (ideal clocks) | `slice_route_4` (run 13) |
+| slice setup and hold after the clock tree | 0 | -8.8 ps setup, +22.2 ps (SS) and +14.6 ps (FF) hold, placement parasitics | `slice_route_4` (run 13) |
+| slice global route overflow | 0 | 142 after 50 iterations of the global route stage | `slice_route_4` (run 13) |
+| top setup slack after placement | -47 ps, 0 at sign-off | -140.5 ps, legalized, after two setup repair passes | `top_place_7` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
-| slice cells | about 24,000 | 33,359 placed, 38,919 after the tree | `slice_route_3` (run 10) |
-| top cells | 14,000 required, 22,000 planned | 48,284 synthesized | `top_synth_1` |
-| slice utilization | 54% | 51.8% (353.9 x 117.2 um) | `slice_route_3` (run 10) |
+| slice cells | about 24,000 | 33,420 placed, 39,705 after the tree | `slice_route_4` (run 13) |
+| top cells | 14,000 required, 22,000 planned | 49,903 synthesized, 65,349 after setup repair | `top_place_7` |
+| slice utilization | 54% | 50.2% (365.9 x 117.2 um), below the floorplan check's 51%; the flow now narrows the column and the tag channel (356.9 um die), not yet measured | `slice_route_4` (run 13) |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 1.34% func and 0.91% shift at 1.25 times load on the placed slice (stated activity); the top not measured on a current database | `make ir-slots` on placed databases |
-| SLVT share | 35% at most | 22.7% (slice, placed), 19.8% (slice, tree) | `slice_route_3` (run 10) |
+| SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 26.2% (top, placed) | `slice_route_4` (run 13), `top_place_7` |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
 | clock skew | 100 ps | 88 ps register clock arrival spread in a trial tree of the slice (split gates, SS, placement parasitics); not measured across the hierarchy | `slice_route_3` |
 | hold in shift at each slot | met | not measured | |
@@ -54,40 +56,41 @@ Closed:
 - Murphi models of the message protocol and the slice pipeline (`make model`, outside CI).
 - Full RTL of both levels; own SRAM models; SEC-DED units with their own tests (`make unit`).
 - The self-checking top-level bench and its reference model, twelve runs, all passing on
-  both levels (`signoff run --only lock,design,bench`), with full line and branch coverage
-  at commit `0670df5`.
-- Mutants at the top: 27 of 30 and 18 of 20 in control logic.
+  both levels (`signoff run --only lock,design,bench`), with full line and branch coverage.
+- Mutants: 27 of 30 at the top and 26 of 30 at the slice, 18 and 17 of 20 in control logic.
 - SBY proof of the table handshake (`formal/`).
-- Constraints by mode, the flow through detailed placement of the slice, scan swap and stitch
-  into eight chains, the floorplan check, the scan shift simulation, and `signoff run
+- Constraints by mode, the flow through detailed placement of both levels, scan swap and
+  stitch into eight chains, the floorplan check, the scan shift simulation, and `signoff run
   --early` on both levels.
-- The slice's read chain, tag channel and clock tree (`slice_route_3`): the pair selects and
-  chain joins are kept modules, the joins sit north of the row, clock gates are split into
-  clones of 16 registers, and the tree stage meets hold and comes within 6.4 ps of setup
-  with placement parasitics.
-- The top's reset chain (one stage per channel), one register copy per lane and the
-  registered install responses (`top_place_3` to `top_place_5`).
+- The slice's read chain, fences and west column (`slice_route_3`, `slice_route_4`): the
+  pair selects and chain joins are kept modules, the data array's logic and the repair
+  buffers of its nets stay in the strip north of the row, and the port logic has an 18 um
+  column. The clock gates are split into clones of 16 registers, the SRAM clocks and the
+  input registers' gates are hung early on the tree, and the tree stage meets hold and
+  comes within 8.8 ps of setup with placement parasitics.
+- The top's reset chain, one register copy per lane, port queues with their own copy of the
+  arbitration, a registered memory port, and a legalization that finishes in 4 minutes
+  (`top_place_3` to `top_place_7`).
 - Own checks, each with a self-test that sees it fail on a bad input: the four-state reset
   check in Icarus (`make signoff-own`), the layout metrics script, the scan flush through
   every chain of the array (`make scan-flush`, 8 of 8 on the placed databases) and the IR
   drop per shift slot (`make ir-slots`).
 
 Open (also in `signoff/pending`):
-- Mutants at the slice: 25 of 30 against 26. The survivors are listed in
-  doc/verification.rst with the reasoning on each.
-- The top does not meet -47 ps: -376.3 ps after repair at global placement, and its
-  legalization does not finish within its limit. The worst paths are the unregistered AXI
-  write address, the buffer's slot state from `m_axi_bid` and the ports' ready logic.
-- Routing: the slice's global route of its legalized placement still overflows 2,226 at the
-  first data pair's channel and the east end of the row (run 10 of `slice_route_3`). The top's M6 over `u_slice0` overflows as the design review predicted (601,179 in
-  `top_grt_1`). No level has a detailed route, GDS, views from a routed slice or a full
-  sign-off run, so sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
-- The data SRAM clock pins arrive 20 to 74 ps after the registers' median, not 50 ps ahead,
-  and the tree stage ends 6.4 ps short of setup (run 10).
-- IR drop on placed databases: the slice misses its func share (1.34% at 1.25 times load
-  against 1.0%); the top has no current database to measure.
-- Both levels are over their planned size: the slice at 33,359 placed cells (8 pending
-  entries, which the finding-4 case needs) and the top at 48,284 synthesized cells.
+- The top does not meet -47 ps: -140.5 ps after two setup repair passes on the legalized
+  top (`top_place_7`), at the switch registers, the forward crossing registers of lanes 2
+  and 3, the ports' read pointers and lane 3's error return.
+- Routing: the slice's global route stage ends with 142 overflow at the mouths of two data
+  channels (run 13 of `slice_route_4`); a run with less of M5 held back is in hand. The top
+  has no tree or route since `top_grt_1` (601,179 overflow, 396,052 on M6 over the slices).
+  No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
+  sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
+- IR drop on placed databases: the slice missed its func share (1.34% at 1.25 times load
+  against 1.0%) on the grid before `slice_route_4`; the grid fix halved the worst point on
+  a tree database, and the new grid has not been measured by `make ir-slots`. The top has no
+  current database to measure.
+- Both levels are over their planned size: the slice at 33,420 placed cells (8 pending
+  entries, which the finding-4 case needs) and the top at 49,903 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
 - The reference model copies an invalid shadow entry into the active table at a cache reset,
   where the interface specification gives the class's reset value. The reset run checks that
