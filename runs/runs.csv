@@ -22,3 +22,4 @@ top_place_7_pass2,slc_top,detailed placement (second setup repair pass),65349,-1
 slice_route_4_run11,slc_slice,detailed placement (global route trial),33287,-1.7,-14.8,,945,,
 slice_route_4_run12,slc_slice,global route (failed after 50 iterations),39316,-15.3,-362.8,14.8,5492,,5613
 slice_route_4_run13,slc_slice,global route (failed after 50 iterations),39705,-8.8,-55.2,14.6,142,,5649
+slice_route_4_run14,slc_slice,global route (repair stopped),39705,-834.3,-258141.9,-314.8,0,,

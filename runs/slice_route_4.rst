@@ -173,3 +173,34 @@ cell area, so the 3:1 shape and the 54% cannot both be kept at that width.
 Run 15 therefore narrows the column to 18 um, 50% more than the 12 um that
 overflowed, and the tag channel from 36 to 33 um, which showed no overflow in
 runs 12 and 13. The core is 354.73 x 115.02 um (die 356.89 x 117.18 um).
+
+Run 14's global route (24 um column, 10% of M5 held back) converged with no
+overflow::
+
+  M2   509865   197781   38.79%   0 / 0 / 0
+  M3   767190   299607   39.05%   0 / 0 / 0
+  M4   718029   271397   37.80%   0 / 0 / 0
+  M5   764125   214382   28.06%   0 / 0 / 0
+  Total 2759209 983167   35.63%   0 / 0 / 0
+
+Timing on its parasitics was far from the tree stage's, so the stage's repair
+was stopped at -593 ps after a few minutes, and no detailed route was run::
+
+  global_route slow: setup -834.3 ps, tns -258141.9 ps, hold -302.6 ps
+  global_route fast: setup -266.7 ps, tns -19837.6 ps, hold -314.8 ps
+
+A global route of the same tree with five congestion iterations showed the
+cause. The routed nets are two to four and a half times their half
+perimeter, clock nets included, and the branches behind the clock gates
+arrive up to 400 ps after the free registers (setup skew 406 ps)::
+
+  net                                  half perimeter   global route
+  u_lookup/_06044_                     77.3 um          351.7 um
+  clknet_leaf_6_clk                    54.9 um          176.1 um
+  clknet_1_0_1_clk                     119.2 um         270.8 um
+  u_lookup/net6265                     51.1 um          100.9 um
+
+The placement estimate, which the tree stage and every stage before it
+repair against, sees none of these detours. Why the router detours nets of
+the control logic over the tags is not yet known. That comes first in the
+next run, before run 15's tree and route are judged.

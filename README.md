@@ -37,7 +37,7 @@ to date at the commit that carries this text.
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.1 ps (ideal clocks) | `slice_route_4` (run 13) |
 | slice setup and hold after the clock tree | 0 | -8.8 ps setup, +22.2 ps (SS) and +14.6 ps (FF) hold, placement parasitics | `slice_route_4` (run 13) |
-| slice global route overflow | 0 | 142 after 50 iterations of the global route stage | `slice_route_4` (run 13) |
+| slice global route overflow | 0 | 0 (24 um column, 10% of M5 held back), with nets two to four and a half times their half perimeter and -834.3 ps setup on its parasitics | `slice_route_4` (run 14) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -140.5 ps, legalized, after two setup repair passes | `top_place_7` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
 | slice cells | about 24,000 | 33,420 placed, 39,705 after the tree | `slice_route_4` (run 13) |
@@ -80,8 +80,12 @@ Open (also in `signoff/pending`):
 - The top does not meet -47 ps: -140.5 ps after two setup repair passes on the legalized
   top (`top_place_7`), at the switch registers, the forward crossing registers of lanes 2
   and 3, the ports' read pointers and lane 3's error return.
-- Routing: the slice's global route stage ends with 142 overflow at the mouths of two data
-  channels (run 13 of `slice_route_4`); a run with less of M5 held back is in hand. The top
+- Routing: with 10% of M5 held back, the slice's global route converged with no overflow
+  (run 14 of `slice_route_4`, on the 24 um column that the utilization band no longer
+  allows), but its nets ran two to four and a half times their half perimeter, and timing on
+  its parasitics read -834.3 ps setup and -302.6 ps hold, so no detailed route was run. The
+  cause of the detours is not yet known. The slice with the 18 um column (run 15) is not yet
+  routed. The top
   has no tree or route since `top_grt_1` (601,179 overflow, 396,052 on M6 over the slices).
   No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
   sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
