@@ -200,6 +200,12 @@ arrive up to 400 ps after the free registers (setup skew 406 ps)::
   clknet_1_0_1_clk                     119.2 um         270.8 um
   u_lookup/net6265                     51.1 um          100.9 um
 
+``make ir-slots`` on run 13's tree database (new grid, stated activity of
+0.20 a cycle, placement) meets the slice's shares at 1.25 times load::
+
+  func         VDD        34.1      3.804          0.755          1.000 pass
+  shift        VDD        14.4      2.140          0.425          1.000 pass
+
 The placement estimate, which the tree stage and every stage before it
 repair against, sees none of these detours. Why the router detours nets of
 the control logic over the tags is not yet known. That comes first in the

@@ -43,7 +43,7 @@ to date at the commit that carries this text.
 | slice cells | about 24,000 | 33,420 placed, 39,705 after the tree | `slice_route_4` (run 13) |
 | top cells | 14,000 required, 22,000 planned | 49,903 synthesized, 65,349 after setup repair | `top_place_7` |
 | slice utilization | 54% | 50.2% (365.9 x 117.2 um), below the floorplan check's 51%; the flow now narrows the column and the tag channel (356.9 um die), not yet measured | `slice_route_4` (run 13) |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 1.34% func and 0.91% shift at 1.25 times load on the placed slice (stated activity); the top not measured on a current database | `make ir-slots` on placed databases |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% func and 0.43% shift at 1.25 times load, on the tree database of run 13 with the new grid (stated activity, placement); 1.34% func on the old grid, placed; the top not measured on a current database | `make ir-slots` on `slice_route_4` run 13 |
 | SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 26.2% (top, placed) | `slice_route_4` (run 13), `top_place_7` |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
 | clock skew | 100 ps | 88 ps register clock arrival spread in a trial tree of the slice (split gates, SS, placement parasitics); not measured across the hierarchy | `slice_route_3` |
@@ -89,10 +89,10 @@ Open (also in `signoff/pending`):
   has no tree or route since `top_grt_1` (601,179 overflow, 396,052 on M6 over the slices).
   No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
   sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
-- IR drop on placed databases: the slice missed its func share (1.34% at 1.25 times load
-  against 1.0%) on the grid before `slice_route_4`; the grid fix halved the worst point on
-  a tree database, and the new grid has not been measured by `make ir-slots`. The top has no
-  current database to measure.
+- IR drop: on the tree database of run 13, with the grid fix of `slice_route_4`, the slice
+  meets its shares (0.76% func and 0.43% shift at 1.25 times load against 1.0%, stated
+  activity, placement). No routed database has been measured, and the top has no current
+  database to measure.
 - Both levels are over their planned size: the slice at 33,420 placed cells (8 pending
   entries, which the finding-4 case needs) and the top at 49,903 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
