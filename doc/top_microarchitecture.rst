@@ -82,12 +82,11 @@ request order and never collide. The edges count from the request handshake with
      - Register
      - Logic in the cycle before it
    * - 0
-     - request queue entry (``slc_port``)
+     - request head register or queue entry (``slc_port``)
      - input pins only
    * - 1
      - switch register (``slc_req_switch``)
-     - 3:1 head select, class select and set remap, request decode by slice, arbitration,
-       5:1 select
+     - class select and set remap, request decode by slice, arbitration, 5:1 select
    * - 2
      - crossing register (``slc_channel``)
      - none, so the hop to slice 3 has the whole cycle
@@ -114,14 +113,17 @@ so no wide register has a hold multiplexer in front of it.
 Ports and credits
 =================
 
-- An accepted request enters a 3-entry queue, and the queue's head is offered to the switch
-  of its slice. An uncontended request is offered in the cycle after its acceptance, as it
-  was from the head register before.
+- An accepted request enters a 3-entry queue, made of a head register and a 2-entry tail,
+  and the head register is offered to the switch of its slice. An uncontended request goes
+  straight into the head register and is offered in the cycle after its acceptance.
+- The head register loads when it is empty or granted. It takes the tail's oldest entry
+  when the tail holds one, and the requester's beat otherwise, so the choice of its input
+  never waits for the grant. Only the head's clock enable and the tail's pointers do. An
+  assertion checks that the tail is never occupied behind an empty head.
 - ``req{p}_ready`` is a flop. It is high for the next cycle when the ports are open, the
   queue holds at most two requests after this cycle's accept counting no grant, and the
   count of outstanding requests after this cycle's accept and response handshake is below
-  13. Ready never waits for the switch, so only the queue's read pointer, count and head
-  flag depend on the grant.
+  13. Ready never waits for the switch.
 - A streaming port keeps one request in the queue and is granted every cycle. A head that
   loses the switch keeps its place and the queue grows to two. Ready, which counts no
   grant, then falls for one cycle, and the queue returns to one request. With three queued
@@ -145,13 +147,18 @@ Each slice has its own switch, which sends it at most one request a cycle.
   continuing beat is granted ahead of the round-robin order. At most four beats run this
   way, and the buffer never continues.
 - A free-running 3-bit phase counter, reset by the cache reset, gives slice k its slot when
-  the phase equals 2k. While the switch sees ``maint_req`` of slice k in that cycle, it
-  grants nothing to slice k and sends ``maint_slot`` in place of the request.
+  the phase equals 2k. The slot is decided one cycle ahead, from ``maint_req`` of slice k in
+  the cycle where the phase equals 2k - 1 (modulo 8), and held in a register. In the slot
+  cycle the switch grants nothing to slice k and sends ``maint_slot`` in place of the
+  request. The register keeps the return wire from the channel out of the ports' grant
+  logic.
 - ``maint_req`` reaches the switch through the return crossing register, and ``maint_slot``
-  reaches the slice through the switch and crossing registers. A slot can therefore reach the
-  slice as early as 4 cycles after ``maint_req`` rises and as late as 3 cycles after it
-  falls. One slot at most arrives after the fall, since the slots of one slice are 8 cycles
-  apart.
+  reaches the slice through the slot, switch and crossing registers. A slot can therefore
+  reach the slice as early as 5 cycles after ``maint_req`` rises and as late as 4 cycles
+  after it falls. One slot at most arrives after the fall, since the slots of one slice are 8
+  cycles apart. The slice uses a slot only while it has maintenance work, so a late slot
+  stays empty, and the slot register changes no behaviour that the interface states. Pure
+  hit traffic raises no ``maint_req``, so its rate is unchanged.
 - A slice's writeback beat enters the chain ``SWB_LATENCY`` cycles after its slot. Slice k's
   beat reaches stage j of the chain at phase 3k - j plus a constant, modulo 8, so two slices
   never load one stage in the same cycle. Each stage checks this with an assertion.
@@ -240,11 +247,20 @@ Memory port
   which loads the queue's head when it is empty or its handshake completes, so the queue's
   read select and the wire to the south edge lie in different cycles. ``m_axi_wlast`` has
   a reset and falls with ``m_axi_wvalid``.
+- The next burst is picked among the slots in WRITE a cycle ahead and held in a register,
+  so the 32-slot round-robin pick and the slot state update lie in different cycles. A
+  line that enters WRITE therefore starts its burst a cycle later. A picked slot stays in
+  WRITE until its burst starts, and no burst starts in the cycle after another, so the
+  pick is never stale. An assertion checks that every started slot is in WRITE.
 - At most 32 bursts are outstanding, one per slot.
 - ``m_axi_bready`` comes from a flop that is high whenever the cache domain is out of reset.
   The B handshake is registered before it reaches the slot state, so the slot is freed a
   cycle after it. A B response frees the slot whatever its ``bresp``, and a ``bresp`` other
   than OKAY adds one to AXI_ERRORS.
+- The error counters register every event pulse as it arrives from the return crossing
+  registers and again as the sum of one cycle's events, so a counter steps three cycles
+  after the event leaves the return crossing register. No register read is timed against the event, since each read
+  crosses to the cache domain through the table handshake.
 
 Register port
 =============
@@ -318,6 +334,9 @@ Class table actions:
 - COPY is taken only while the table is not loaded. Each valid shadow entry becomes active,
   and an entry that COMMIT would refuse is replaced by the class's reset value (base 32c,
   log2 5). The table is then loaded, and the ports open once all four ``init_done`` are high.
+  ``init_done`` passes one register in ``slc_top`` after the return crossing register,
+  because the wire from the far lanes takes most of a cycle, so the ports open a cycle
+  later than the flags rise.
 - CLEAR_BROKEN pulses ``cfg_clear_broken`` to every slice, and INJECT pulses
   ``cfg_inject_valid`` to the named slice with its tag and double flags.
 

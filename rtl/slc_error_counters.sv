@@ -25,17 +25,22 @@ module slc_error_counters
   assign events[6] = NUM_SLICES'(axi_error);
 
   // COUNTERS
-  // The sum of one cycle's events is registered before the add to keep the 32-bit carry in its own cycle.
+  // The events are registered as they arrive, since the wire from the far
+  // channels takes most of a cycle. The sum of one cycle's events is then
+  // registered before the add to keep the 32-bit carry in its own cycle.
   for (genvar c = 0; c < NUM_COUNTERS; c++) begin : g_counter
-    logic [2:0]  increment;
-    logic [31:0] count;
+    logic [NUM_SLICES-1:0] arrived;
+    logic [2:0]            increment;
+    logic [31:0]           count;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        arrived <= '0;
         increment <= '0;
         count <= '0;
       end else begin
-        increment <= 3'(events[c][0]) + 3'(events[c][1]) + 3'(events[c][2]) + 3'(events[c][3]);
+        arrived <= events[c];
+        increment <= 3'(arrived[0]) + 3'(arrived[1]) + 3'(arrived[2]) + 3'(arrived[3]);
         count <= count + 32'(increment);
       end
     end

@@ -63,10 +63,16 @@ module slc_port
 
   port_entry_t incoming;
   port_entry_t head;
+  port_entry_t tail_head;
   logic        accept;
   logic        granted_last;
   logic [1:0]  request_count;
   logic        request_room;
+  logic        head_load;
+  logic        tail_push;
+  logic        tail_pop;
+  logic        tail_valid;
+  logic [1:0]  tail_count;
 
   logic [LINE_BITS-1:0]   last_line;
   logic [1:0]             last_beat;
@@ -113,23 +119,57 @@ module slc_port
   end
 
   // REQUEST QUEUE
-  // Only the read pointer, the count and the head's valid flag wait for the
-  // switch's grant. Ready looks at the count alone and assumes no grant.
+  // The head is a register of its own, so the switch sees the oldest request
+  // straight from a flop. It loads from the tail, or from the requester when
+  // the tail is empty, and that choice never waits for the grant. Only the
+  // head's clock enable and the tail's pointers do. Ready looks at the count
+  // alone and assumes no grant.
+  assign head_load = !head_valid || head_grant;
+  assign tail_push = accept && (tail_valid || !head_load);
+  assign tail_pop = head_grant && tail_valid;
+
   slc_fifo #(
     .WIDTH      ($bits(port_entry_t)),
-    .DEPTH      (REQUEST_DEPTH),
+    .DEPTH      (REQUEST_DEPTH - 1),
     .COUNT_BITS (2)
   ) u_request_queue (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .push       (accept),
+    .push       (tail_push),
     .push_data  (incoming),
-    .pop        (head_grant),
-    .head_valid (head_valid),
-    .head_data  (head),
-    .count      (request_count)
+    .pop        (tail_pop),
+    .head_valid (tail_valid),
+    .head_data  (tail_head),
+    .count      (tail_count)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (head_valid && !head_grant) || tail_valid || accept;
+    end
+  end
+
+  logic head_clk;
+
+  slc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load && (tail_valid || accept)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (tail_valid) begin
+      head <= tail_head;
+    end else begin
+      head <= incoming;
+    end
+  end
+
+  assign request_count = 2'(head_valid) + tail_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,6 +324,7 @@ module slc_port
     rsp_data <= queue_head.data;
   end
 
+  tail_behind_head : assert property (@(posedge clk) disable iff (!rst_n) !(tail_valid && !head_valid));
   response_has_credit : assert property (@(posedge clk) disable iff (!rst_n) !(response_valid && outstanding == '0));
   queue_within_credits : assert property (@(posedge clk) disable iff (!rst_n) queue_count <= outstanding);
 

@@ -66,7 +66,17 @@ module slc_req_switch
     end
   end
 
-  assign slot_cycle = maint_req && (phase == 3'(2 * SLICE));
+  // The slot is decided a cycle ahead from the maint_req of that cycle, so the
+  // return wire from the channel ends at this register and not in the grants.
+  // A slot that the slice no longer wants is left unused by the slice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_cycle <= 1'b0;
+    end else begin
+      slot_cycle <= maint_req && (phase == 3'(2 * SLICE + MAINT_PERIOD - 1));
+    end
+  end
+
   assign slot_taken = slot_cycle;
 
   // ARBITRATION

@@ -229,6 +229,7 @@ module slc_top
   logic                                inject_double;
   logic [NUM_SLICES-1:0]               walk_busy;
   logic [NUM_SLICES-1:0]               init_done;
+  logic [NUM_SLICES-1:0]               init_done_hub;
   slice_errors_t [NUM_SLICES-1:0]      slice_errors;
   logic [NUM_COUNTERS-1:0][31:0]       counts;
   logic                                axi_error;
@@ -239,6 +240,17 @@ module slc_top
   logic [95:0] cache_xfer_data;
   logic        cache_xfer_error;
   logic [31:0] cache_xfer_rdata;
+
+  // The sweep flags of the far lanes are registered once more on their way
+  // into the class table, because the wire from channel 1 takes most of a
+  // cycle. The ports open a cycle later for it.
+  always_ff @(posedge hub_clk) begin
+    if (!cache_rst_n) begin
+      init_done_hub <= '0;
+    end else begin
+      init_done_hub <= init_done;
+    end
+  end
 
   slc_class_table u_class_table (
     .clk           (hub_clk),
@@ -251,7 +263,7 @@ module slc_top
     .xfer_rdata    (cache_xfer_rdata),
     .table_loaded  (table_loaded),
     .walk_busy     (walk_busy),
-    .init_done     (init_done),
+    .init_done     (init_done_hub),
     .counts        (counts),
     .table_view    (table_view),
     .slice_config  (slice_config),

@@ -256,7 +256,17 @@ module slc_wbuf
     end
   end
 
-  assign w_pick = pick_slot(write_ready, w_slot);
+  // The next burst is picked a cycle ahead, so that the 32-slot pick ends in
+  // a register. A picked slot stays in SLOT_WRITE until its burst starts, and
+  // no burst starts in the cycle after another, so the pick is never stale.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      w_pick <= '0;
+    end else begin
+      w_pick <= pick_slot(write_ready, w_slot);
+    end
+  end
+
   assign w_start = !w_active && w_pick[SLOT_BITS];
 
   // Reads land one cycle after the issue and push a queue one cycle later, so a read in flight counts as an entry.
@@ -618,5 +628,6 @@ module slc_wbuf
   // CHECKS
   no_lost_beat : assert property (@(posedge clk) disable iff (!rst_n) !(chain_valid && !slot_found));
   response_on_time : assert property (@(posedge clk) disable iff (!rst_n) response_valid == returned_valid);
+  write_pick_ready : assert property (@(posedge clk) disable iff (!rst_n) !w_start || write_ready[w_pick[SLOT_BITS-1:0]]);
 
 endmodule

@@ -23,3 +23,5 @@ slice_route_4_run11,slc_slice,detailed placement (global route trial),33287,-1.7
 slice_route_4_run12,slc_slice,global route (failed after 50 iterations),39316,-15.3,-362.8,14.8,5492,,5613
 slice_route_4_run13,slc_slice,global route (failed after 50 iterations),39705,-8.8,-55.2,14.6,142,,5649
 slice_route_4_run14,slc_slice,global route (repair stopped),39705,-834.3,-258141.9,-314.8,0,,
+top_place_8,slc_top,detailed placement (setup repair),67675,-157.0,-1752,-26.4,,,179802
+top_place_8_pass2,slc_top,detailed placement (second setup repair pass),67766,-137.3,-1532,-26.4,,,179827

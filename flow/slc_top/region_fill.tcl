@@ -90,6 +90,57 @@ proc bin_at {index kind y x} {
   return $bin
 }
 
+# The nearest bin with room for the cell in the caller's frame, on the given
+# side of the strip's middle (1 south, 0 north, empty for either).
+proc settle_search {side} {
+  upvar x x y y width width home home kind kind limit limit middle middle
+  upvar columns columns column column column_count column_count
+  upvar bin_x0 bin_x0 bin_x1 bin_x1 bin_room bin_room
+  set best ""
+  for {set offset 0} {$offset <= $column_count} {incr offset} {
+    if {$best ne "" && ($offset - 1) * $column >= [lindex $best 0]} {
+      break
+    }
+    set candidates [list [expr {$home - $offset}]]
+    if {$offset > 0} {
+      lappend candidates [expr {$home + $offset}]
+    }
+    foreach candidate $candidates {
+      if {![dict exists $columns [list $kind $candidate]]} {
+        continue
+      }
+      set gap [expr {max(0, $candidate * $column - $x, $x - ($candidate + 1) * $column)}]
+      lassign [dict get $columns [list $kind $candidate]] ys members
+      set position [lsearch -sorted -integer -bisect $ys $y]
+      foreach direction {-1 1} {
+        set i [expr {$direction < 0 ? $position : $position + 1}]
+        while {$i >= 0 && $i < [llength $members]} {
+          set row [lindex $ys $i]
+          set dy [expr {abs($row - $y)}]
+          if {$best ne "" && $dy + $gap >= [lindex $best 0]} {
+            break
+          }
+          if {$side ne "" && ($row < $middle) != $side} {
+            incr i $direction
+            continue
+          }
+          set bin [lindex $members $i]
+          set x0 [lindex $bin_x0 $bin]
+          set x1 [lindex $bin_x1 $bin]
+          set nx [expr {min(max($x, $x0), $x1 - $width)}]
+          set distance [expr {abs($nx - $x) + $dy}]
+          if {$nx >= $x0 && ($limit eq "" || $x1 <= $limit) && [lindex $bin_room $bin] >= $width
+              && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $nx $row $bin]
+          }
+          incr i $direction
+        }
+      }
+    }
+  }
+  return $best
+}
+
 proc settle_cells {row_fill hub_pattern} {
   set block [ord::get_db_block]
   set bin_width [ord::microns_to_dbu 5.0]
@@ -238,64 +289,110 @@ proc settle_cells {row_fill hub_pattern} {
       set limit $hub_east
     }
     if {$bin < 0} {
-      lappend moving [list $inst $kind $limit]
+      lappend moving [list $inst $kind $limit 1]
       dict incr reasons "off the rows"
     } elseif {$kind ne "" && [lindex $bin_kind $bin] ne $kind} {
-      lappend moving [list $inst $kind $limit]
+      lappend moving [list $inst $kind $limit 0]
       dict incr reasons "outside their region"
     } elseif {$limit ne "" && $x >= $limit} {
-      lappend moving [list $inst $kind $limit]
+      lappend moving [list $inst $kind $limit 0]
       dict incr reasons "east of the hub"
     }
   }
+
+  # CHAINS OVER THE SLICES
+  # A cell off the rows whose driver moves too is settled after its driver,
+  # in the band that its driver went to. Taking the nearest band for each
+  # repeater alone sent lane 2's forward bus across the strip three times
+  # between the bands, about 370 um of extra wire (top placement 7).
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set is_moving [dict create]
+  foreach entry $moving {
+    dict set is_moving [lindex $entry 0] 1
+  }
+  set queue {}
+  set followers [dict create]
+  foreach entry $moving {
+    lassign $entry inst kind limit off_rows
+    set driver ""
+    if {$off_rows} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal]} {
+            set driver [$source getInst]
+          }
+        }
+        break
+      }
+    }
+    if {$driver ne "" && $driver ne $inst && [dict exists $is_moving $driver]} {
+      dict lappend followers $driver $entry
+    } else {
+      lappend queue $entry
+    }
+  }
+  set settled_row [dict create]
+  set followed 0
 
   set moved 0
   set stranded 0
   set travel 0.0
   set farthest 0
-  foreach entry $moving {
-    lassign $entry inst kind limit
+  set done [dict create]
+  set next 0
+  while {1} {
+    if {$next >= [llength $queue]} {
+      # Followers of a loop of moving cells have no settled driver, so they
+      # are taken without a side.
+      set rest {}
+      dict for {driver entries} $followers {
+        foreach entry $entries {
+          if {![dict exists $done [lindex $entry 0]]} {
+            lappend rest $entry
+          }
+        }
+      }
+      set followers [dict create]
+      if {![llength $rest]} {
+        break
+      }
+      set queue [concat $queue $rest]
+      continue
+    }
+    set entry [lindex $queue $next]
+    incr next
+    lassign $entry inst kind limit off_rows
+    if {[dict exists $done $inst]} {
+      continue
+    }
+    dict set done $inst 1
+    set side ""
+    if {$off_rows} {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach source [[$iterm getNet] getITerms] {
+          if {[$source isOutputSignal] && [dict exists $settled_row [$source getInst]]} {
+            set side [expr {[dict get $settled_row [$source getInst]] < $middle}]
+          }
+        }
+        break
+      }
+    }
     set bbox [$inst getBBox]
     set x [$bbox xMin]
     set y [$bbox yMin]
     set width [expr {[$bbox xMax] - $x}]
     set home [expr {$x / $column}]
-    set best ""
-    for {set offset 0} {$offset <= $column_count} {incr offset} {
-      if {$best ne "" && ($offset - 1) * $column >= [lindex $best 0]} {
-        break
-      }
-      set candidates [list [expr {$home - $offset}]]
-      if {$offset > 0} {
-        lappend candidates [expr {$home + $offset}]
-      }
-      foreach candidate $candidates {
-        if {![dict exists $columns [list $kind $candidate]]} {
-          continue
-        }
-        set gap [expr {max(0, $candidate * $column - $x, $x - ($candidate + 1) * $column)}]
-        lassign [dict get $columns [list $kind $candidate]] ys members
-        set position [lsearch -sorted -integer -bisect $ys $y]
-        foreach direction {-1 1} {
-          set i [expr {$direction < 0 ? $position : $position + 1}]
-          while {$i >= 0 && $i < [llength $members]} {
-            set dy [expr {abs([lindex $ys $i] - $y)}]
-            if {$best ne "" && $dy + $gap >= [lindex $best 0]} {
-              break
-            }
-            set bin [lindex $members $i]
-            set x0 [lindex $bin_x0 $bin]
-            set x1 [lindex $bin_x1 $bin]
-            set nx [expr {min(max($x, $x0), $x1 - $width)}]
-            set distance [expr {abs($nx - $x) + $dy}]
-            if {$nx >= $x0 && ($limit eq "" || $x1 <= $limit) && [lindex $bin_room $bin] >= $width
-                && ($best eq "" || $distance < [lindex $best 0])} {
-              set best [list $distance $nx [lindex $ys $i] $bin]
-            }
-            incr i $direction
-          }
-        }
-      }
+    set best [settle_search $side]
+    if {$best eq "" && $side ne ""} {
+      set best [settle_search ""]
+    } elseif {$side ne ""} {
+      incr followed
     }
     if {$best eq ""} {
       incr stranded
@@ -305,13 +402,17 @@ proc settle_cells {row_fill hub_pattern} {
     lset bin_room $bin [expr {[lindex $bin_room $bin] - $width}]
     $inst setLocation $nx $row
     $inst setPlacementStatus PLACED
+    dict set settled_row $inst $row
+    if {[dict exists $followers $inst]} {
+      set queue [concat $queue [dict get $followers $inst]]
+    }
     set travel [expr {$travel + $distance}]
     set farthest [expr {max($farthest, $distance)}]
     incr moved
   }
   set counts [join [lmap {reason count} $reasons {format "%d %s" $count $reason}] ", "]
-  puts [format "settle: %d of %d cells moved onto rows (%s), %.1f um on average, %.1f um at most, %d without room" \
-    $moved [llength $moving] $counts [expr {$moved ? [ord::dbu_to_microns [expr {round($travel / $moved)}]] : 0.0}] \
+  puts [format "settle: %d of %d cells moved onto rows (%s), %d in their driver's band, %.1f um on average, %.1f um at most, %d without room" \
+    $moved [llength $moving] $counts $followed [expr {$moved ? [ord::dbu_to_microns [expr {round($travel / $moved)}]] : 0.0}] \
     [ord::dbu_to_microns $farthest] $stranded]
   if {$stranded} {
     error "settle: $stranded cells found no row with room"

@@ -16,7 +16,7 @@ the port logic in the west column (24 um in this run, 18 um in the flow now), th
 their channel (36 um, now 33 um), then the check
 bits and the data ways in mirrored pairs along the south edge, control over the tags, and
 the data array's logic in the strip along the north edge. The legalized top with its lane
-regions is in [runs/top_place.png](runs/top_place.png) (`top_place_7`).
+regions is in [runs/top_place.png](runs/top_place.png) (`top_place_8`).
 
 **Not signed off.** Both levels are placed and legalized, the slice has its clock tree,
 and neither level is routed in detail. The figures below come from the runs named in the
@@ -38,13 +38,13 @@ to date at the commit that carries this text.
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.1 ps (ideal clocks) | `slice_route_4` (run 13) |
 | slice setup and hold after the clock tree | 0 | -8.8 ps setup, +22.2 ps (SS) and +14.6 ps (FF) hold, placement parasitics | `slice_route_4` (run 13) |
 | slice global route overflow | 0 | 0 (24 um column, 10% of M5 held back), with nets two to four and a half times their half perimeter and -834.3 ps setup on its parasitics | `slice_route_4` (run 14) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -140.5 ps, legalized, after two setup repair passes | `top_place_7` |
+| top setup slack after placement | -47 ps, 0 at sign-off | -137.3 ps (TNS -1.5 ns, 66 endpoints), legalized, after two setup repair passes | `top_place_8` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
 | slice cells | about 24,000 | 33,420 placed, 39,705 after the tree | `slice_route_4` (run 13) |
-| top cells | 14,000 required, 22,000 planned | 49,903 synthesized, 65,349 after setup repair | `top_place_7` |
+| top cells | 14,000 required, 22,000 planned | 49,903 synthesized (`top_place_7`), 67,766 after setup repair | `top_place_8` |
 | slice utilization | 54% | 50.2% (365.9 x 117.2 um), below the floorplan check's 51%; the flow now narrows the column and the tag channel (356.9 um die), not yet measured | `slice_route_4` (run 13) |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% func and 0.43% shift at 1.25 times load, on the tree database of run 13 with the new grid (stated activity, placement); 1.34% func on the old grid, placed; the top not measured on a current database | `make ir-slots` on `slice_route_4` run 13 |
-| SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 26.2% (top, placed) | `slice_route_4` (run 13), `top_place_7` |
+| SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 23.0% (top, placed) | `slice_route_4` (run 13), `top_place_8` |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
 | clock skew | 100 ps | 88 ps register clock arrival spread in a trial tree of the slice (split gates, SS, placement parasitics); not measured across the hierarchy | `slice_route_3` |
 | hold in shift at each slot | met | not measured | |
@@ -70,16 +70,16 @@ Closed:
   comes within 8.8 ps of setup with placement parasitics.
 - The top's reset chain, one register copy per lane, port queues with their own copy of the
   arbitration, a registered memory port, and a legalization that finishes in 4 minutes
-  (`top_place_3` to `top_place_7`).
+  (`top_place_3` to `top_place_8`).
 - Own checks, each with a self-test that sees it fail on a bad input: the four-state reset
   check in Icarus (`make signoff-own`), the layout metrics script, the scan flush through
   every chain of the array (`make scan-flush`, 8 of 8 on the placed databases) and the IR
   drop per shift slot (`make ir-slots`).
 
 Open (also in `signoff/pending`):
-- The top does not meet -47 ps: -140.5 ps after two setup repair passes on the legalized
-  top (`top_place_7`), at the switch registers, the forward crossing registers of lanes 2
-  and 3, the ports' read pointers and lane 3's error return.
+- The top does not meet -47 ps: -137.3 ps after two setup repair passes on the legalized
+  top (`top_place_8`, 66 endpoints). All that fails beyond -47 ps is the configuration
+  bundle from the class table to lanes 2 and 3, about 730 um of wire in one cycle.
 - Routing: with 10% of M5 held back, the slice's global route converged with no overflow
   (run 14 of `slice_route_4`, on the 24 um column that the utilization band no longer
   allows), but its nets ran two to four and a half times their half perimeter, and timing on
