@@ -291,15 +291,22 @@ The targets are ``route-slice`` (through detailed route), ``final-slice``
 legalized database that the tree starts from, by default
 ``build/slc_slice/8_detail_place.odb``.
 
-- The tree is built from BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx12 at
-  the root, on M4 and M5. The SRAM clock pins stay on the clock net and the
-  builder balances them on its macro tree. Hanging them on the free part of
-  the register tree 50 ps early, as planned, left five data SRAMs on one far
-  leaf net at up to 546 ps (``runs/slice_route_1.rst``), because the east end
-  of the slice has almost no free registers. The clock wire estimate follows M5. The tree has no
-  non-default rule, since repair after the tree stops with ODB-0445 on nets
-  that carry one, and no dummy loads, since the builder picks an RVT inverter
-  for them that it cannot find (CTS-0118).
+- Every clock gate is first split into ICGx3 clones of at most 16 registers,
+  by bisection on location (``flow/scripts/clock_gates.tcl``). The tree is
+  built from BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx12 at the root, on
+  M4 and M5, for the free clock net only, so each clone is a sink of it and
+  drives its registers directly. A tree below each gate made the builder hang
+  the gate about 200 ps ahead of its registers, which the enable path lost.
+  The clock wire estimate follows M5. The tree has no non-default rule, since
+  repair after the tree stops with ODB-0445 on nets that carry one, and no
+  dummy loads, since the builder picks an RVT inverter for them that it
+  cannot find (CTS-0118).
+- After the tree, each SRAM gets a BUFx8 beside its clock pin, whose input
+  climbs the tree one level at a time until the pin arrives 50 ps before the
+  registers' median (``flow/scripts/sram_clocks.tcl``). Each clone of the
+  input registers' gate gets the same treatment until its latest register
+  arrives 20 ps before the mean arrival that the port budgets count from, so
+  that the request inputs need few hold buffers beside the pins.
 - Hold is repaired with a 15 ps margin, because flat timing of the array reads
   hold inside a block 4 to 6 ps worse than the block alone. Hold buffers are
   capped at 10% of the cells, and a repair that reaches the cap is reported
@@ -327,10 +334,8 @@ legalized database that the tree starts from, by default
   shows M6 only at the straps, so the top can route over the slice on M6 and
   M7. The placed views in ``views/`` are left as they are.
 
-So far only the clock tree stage has completed. Its registers arrive 206 to
-571 ps after the clock pin, because the large clock gates get three or four
-buffer levels below them, and global routing does not converge on the
-placed slice, because the macro row has no horizontal capacity and the
-buses along it need more than the channels and the north strip give
-(``runs/slice_route_2.rst``). The ECO, final, GDS and routed-view stages have
-not been run.
+The tree and global route stages have run (``runs/slice_route_4.rst``). The
+global route converges with no overflow, but its nets run two to four and a
+half times their half perimeter, so timing on its parasitics is far from the
+tree stage's, and no detailed route has been run. The detailed route, ECO,
+final, GDS and routed-view stages have not been run.
