@@ -207,6 +207,22 @@ arrive up to 400 ps after the free registers (setup skew 406 ps)::
   shift        VDD        14.4      2.140          0.425          1.000 pass
 
 The placement estimate, which the tree stage and every stage before it
-repair against, sees none of these detours. Why the router detours nets of
-the control logic over the tags is not yet known. That comes first in the
-next run, before run 15's tree and route are judged.
+repair against, sees none of these detours. The route guides of two of these
+nets show why. Both join cells in the west column with cells in the tag
+channel, on either side of the first tag macro::
+
+  u_lookup/_06044_     u_lookup/_09608_/Y at (22.8, 45.4), in the column
+                       u_lookup/_11748_/A1 at (63.1, 24.6), in the tag channel
+  clknet_leaf_6_clk    clock gate clones at (13.6, 29.2) and (22.0, 29.4), in the column,
+                       and at (61.9, 30.2) and (64.5, 33.2), in the tag channel
+
+The tag macros block M1 to M4, so no horizontal track crosses them, and
+every such net climbs over the macro's north edge at y = 48 um and comes
+back down on the other side (the first net's guides reach y = 109 um). The
+placer and the tree builder measure these nets straight across the macro.
+Already before the tree, the global route's wire length is well above the
+placed half perimeter (559,934 um against 347,064 um in run 12, 1.61 times). Widening
+the column only gave the placer more room to split the control logic across
+the macro. Run 15 keeps this floorplan and will show the same detours; the
+cure is a floorplan in which no logic stands west of the tags, with every
+pin on the west edge above them.

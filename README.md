@@ -84,8 +84,9 @@ Open (also in `signoff/pending`):
   (run 14 of `slice_route_4`, on the 24 um column that the utilization band no longer
   allows), but its nets ran two to four and a half times their half perimeter, and timing on
   its parasitics read -834.3 ps setup and -302.6 ps hold, so no detailed route was run. The
-  cause of the detours is not yet known. The slice with the 18 um column (run 15) is not yet
-  routed. The top
+  detoured nets, clock leaves among them, join logic in the west column with logic in the
+  tag channel, and no horizontal track crosses the tag macro between them. The slice with
+  the 18 um column (run 15) keeps that floorplan. The top
   has no tree or route since `top_grt_1` (601,179 overflow, 396,052 on M6 over the slices).
   No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
   sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
