@@ -25,3 +25,4 @@ slice_route_4_run13,slc_slice,global route (failed after 50 iterations),39705,-8
 slice_route_4_run14,slc_slice,global route (repair stopped),39705,-834.3,-258141.9,-314.8,0,,
 top_place_8,slc_top,detailed placement (setup repair),67675,-157.0,-1752,-26.4,,,179802
 top_place_8_pass2,slc_top,detailed placement (second setup repair pass),67766,-137.3,-1532,-26.4,,,179827
+slice_route_4_run15,slc_slice,global route (failed after 50 iterations),38913,-13.9,-135.2,14.8,102,,5583

@@ -226,3 +226,24 @@ the column only gave the placer more room to split the control logic across
 the macro. Run 15 keeps this floorplan and will show the same detours; the
 cure is a floorplan in which no logic stands west of the tags, with every
 pin on the west edge above them.
+
+Run 15 (18 um column, 33 um tag channel, the committed floorplan) placed at
+-0.8 ps (TNS -0.9 ps). Its tree stage ended at -13.9 ps setup (TNS
+-135.2 ps) with hold met (+22.9 ps SS, +14.8 ps FF), 38,913 cells, and hold
+repair needed 2,647 buffers (4,892 in run 13). Its global route stage
+failed after 50 iterations with 102 overflow, all of it at the mouth of the
+tag channel (x 50 to 90 um, y 40 to 50 um), on ``u_lookup`` nets, the tag
+write data and ``tag_rows``::
+
+  M2   489917   199461   40.71%   1 / 0 / 1
+  M3   736207   318261   43.23%   0 / 3 / 42
+  M4   691251   265661   38.43%   1 / 0 / 8
+  M5   732402   209117   28.55%   0 / 2 / 51
+  Total 2649777 992500   37.46%   2 / 5 / 102
+
+That is where the nets between the column and the tag channel turn over the
+first tag macro, so it bears out the diagnosis above.
+
+What was not run: a detailed route, ECO, GDS or routed views of any run in
+this series, and a sign-off run of the slice. The timing figures rest on
+placement parasitics except where global-route parasitics are named.

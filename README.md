@@ -86,7 +86,8 @@ Open (also in `signoff/pending`):
   its parasitics read -834.3 ps setup and -302.6 ps hold, so no detailed route was run. The
   detoured nets, clock leaves among them, join logic in the west column with logic in the
   tag channel, and no horizontal track crosses the tag macro between them. The slice with
-  the 18 um column (run 15) keeps that floorplan. The top
+  the committed 18 um column (run 15) ends its global route with 102 overflow at the mouth
+  of the tag channel, where those nets turn. The top
   has no tree or route since `top_grt_1` (601,179 overflow, 396,052 on M6 over the slices).
   No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
   sign-off slack, IR drop, DRC, LVS and shift hold per slot are open.
