@@ -230,7 +230,9 @@ pin on the west edge above them.
 Run 15 (18 um column, 33 um tag channel, the committed floorplan) placed at
 -0.8 ps (TNS -0.9 ps). Its tree stage ended at -13.9 ps setup (TNS
 -135.2 ps) with hold met (+22.9 ps SS, +14.8 ps FF), 38,913 cells, and hold
-repair needed 2,647 buffers (4,892 in run 13). Its global route stage
+repair needed 2,647 buffers (4,892 in run 13). The data SRAMs' clock
+buffers climbed one level only and ended at 361 to 422 ps against a target
+of 314 ps (tags and check bits 278 to 312 ps). Its global route stage
 failed after 50 iterations with 102 overflow, all of it at the mouth of the
 tag channel (x 50 to 90 um, y 40 to 50 um), on ``u_lookup`` nets, the tag
 write data and ``tag_rows``::

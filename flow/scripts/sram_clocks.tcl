@@ -50,6 +50,37 @@ proc tree_buffer_input {net} {
   return ""
 }
 
+# CLIMB THE TREE
+# A buffer's input moves up the tree one level at a time while the arrival
+# that measure returns is later than the target. It goes back down when the
+# longer wire makes that arrival later than before. Returns the arrivals
+# before and after and the levels climbed.
+proc climb_tree {input measure target} {
+  set arrival [{*}$measure]
+  set start $arrival
+  set steps 0
+  while {$arrival > $target} {
+    set net [$input getNet]
+    set upper [tree_buffer_input $net]
+    if {$upper eq ""} {
+      break
+    }
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set moved [{*}$measure]
+    if {$moved >= $arrival} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+    incr steps
+  }
+  return [list $start $arrival $steps]
+}
+
 # UNLOADED TREE BUFFERS
 # Removed after a climb, since a buffer left without a load still toggles.
 proc remove_unloaded_tree_buffers {} {
@@ -118,34 +149,11 @@ proc hang_sram_clocks {early_ps buffer_master} {
   estimate_parasitics -placement
 
   # CLIMB THE TREE
-  # A buffer's input goes back down when the longer wire makes its SRAM
-  # later than before.
   foreach item $buffers {
     lassign $item buffer inst
     set input [$buffer findITerm A]
     set pin_name "[$inst getName]/clk"
-    set arrival [clock_pin_arrival $pin_name]
-    set start $arrival
-    set steps 0
-    while {$arrival > $target} {
-      set net [$input getNet]
-      set upper [tree_buffer_input $net]
-      if {$upper eq ""} {
-        break
-      }
-      $input disconnect
-      $input connect $upper
-      estimate_parasitics -placement
-      set moved [clock_pin_arrival $pin_name]
-      if {$moved >= $arrival} {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        break
-      }
-      set arrival $moved
-      incr steps
-    }
+    lassign [climb_tree $input [list clock_pin_arrival $pin_name] $target] start arrival steps
     puts [format "sram clocks: %s from %.1f to %.1f ps, %d levels up" [$inst getName] $start $arrival $steps]
   }
 
@@ -213,28 +221,7 @@ proc hang_gate_clocks {gate_pattern early_ps buffer_master} {
 
   foreach gate $gates {
     set input [[$block findInst "gate_clock_[$gate getId]"] findITerm A]
-    set arrival [latest_register_arrival $gate]
-    set start $arrival
-    set steps 0
-    while {$arrival > $target} {
-      set net [$input getNet]
-      set upper [tree_buffer_input $net]
-      if {$upper eq ""} {
-        break
-      }
-      $input disconnect
-      $input connect $upper
-      estimate_parasitics -placement
-      set moved [latest_register_arrival $gate]
-      if {$moved >= $arrival} {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        break
-      }
-      set arrival $moved
-      incr steps
-    }
+    lassign [climb_tree $input [list latest_register_arrival $gate] $target] start arrival steps
     puts [format "gate clocks: %s from %.1f to %.1f ps, %d levels up" [$gate getName] $start $arrival $steps]
   }
   set removed [remove_unloaded_tree_buffers]
