@@ -32,17 +32,17 @@ to date at the commit that carries this text.
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
 | bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, commit `0670df5` RTL |
-| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `4c4cfc2` |
-| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `4c4cfc2` |
+| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI runs on commits `47ce378` and `1f6e946` |
+| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI runs on commits `47ce378` and `1f6e946` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
-| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -1.1 ps (ideal clocks) | `slice_route_4` (run 13) |
-| slice setup and hold after the clock tree | 0 | -8.8 ps setup, +22.2 ps (SS) and +14.6 ps (FF) hold, placement parasitics | `slice_route_4` (run 13) |
-| slice global route overflow | 0 | 0 (24 um column, 10% of M5 held back), with nets two to four and a half times their half perimeter and -834.3 ps setup on its parasitics | `slice_route_4` (run 14) |
+| slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -0.8 ps (ideal clocks) | `slice_route_4` (run 15) |
+| slice setup and hold after the clock tree | 0 | -13.9 ps setup, +22.9 ps (SS) and +14.8 ps (FF) hold, placement parasitics | `slice_route_4` (run 15) |
+| slice global route overflow | 0 | 102 after 50 iterations (run 15); 0 with the wider column of run 14, whose nets ran two to four and a half times their half perimeter (-834.3 ps setup on its parasitics) | `slice_route_4` (runs 14 and 15) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -137.3 ps (TNS -1.5 ns, 66 endpoints), legalized, after two setup repair passes | `top_place_8` |
 | top global route overflow | 0 | 601,179 (396,052 on M6) | `top_grt_1` |
-| slice cells | about 24,000 | 33,420 placed, 39,705 after the tree | `slice_route_4` (run 13) |
+| slice cells | about 24,000 | 33,420 placed and 39,705 after the tree (run 13), 38,913 after the tree (run 15) | `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 49,903 synthesized (`top_place_7`), 67,766 after setup repair | `top_place_8` |
-| slice utilization | 54% | 50.2% (365.9 x 117.2 um), below the floorplan check's 51%; the flow now narrows the column and the tag channel (356.9 um die), not yet measured | `slice_route_4` (run 13) |
+| slice utilization | 54% | 51.4% (356.9 x 117.2 um) | floorplan check, clean-clone CI run on `47ce378` |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% func and 0.43% shift at 1.25 times load, on the tree database of run 13 with the new grid (stated activity, placement); 1.34% func on the old grid, placed; the top not measured on a current database | `make ir-slots` on `slice_route_4` run 13 |
 | SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 23.0% (top, placed) | `slice_route_4` (run 13), `top_place_8` |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
