@@ -847,6 +847,6 @@ bench. Every pin is on ``clk`` and every output comes from a register.
 - Operations 3 to 7 from a port, and anything but INSTALL from the buffer, are answered
   ERROR with no effect. A request sampled while ``init_done`` is low is answered RETRY.
 - ``cfg_mig_start`` must reach the slice no later than the first request that carries the
-  new entry's set in ``sreq_set``.
+  new entry's set in ``sreq_set``. The top delivers it one cycle ahead of that request.
 - ``sreq_valid`` is never high in a cycle where ``maint_slot`` is high, nor while
   ``init_done`` is low.

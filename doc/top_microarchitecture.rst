@@ -31,7 +31,8 @@ Units
        switch register
    * - ``slc_channel``
      - 4, one a slice
-     - crossing register toward the slice, return crossing register back to the hub
+     - crossing register toward the slice, return crossing register back to the hub, two
+       stages for the class table's outputs
    * - ``slc_rsp_return``
      - 1
      - routes returned responses to the port queues and the buffer
@@ -327,7 +328,8 @@ Class table actions:
 - COMMIT is refused (ERROR, no effect) while the ports are closed (STATUS[4] low) or a
   migration of any class is running. Otherwise the entry becomes active, the previous entry
   is kept as the old entry, ``cfg_mig_start`` pulses for one cycle with both entries, and
-  STATUS[0] rises.
+  STATUS[0] rises. The remap view takes the entry a cycle after the active table (see
+  Migration start).
 - The migration ends when every slice's ``walk_busy`` (seen through the return crossing
   register) has risen and fallen again after the start. The old entry is then dropped, so
   ``sreq_old_set`` equals ``sreq_set`` again.
@@ -338,10 +340,66 @@ Class table actions:
   because the wire from the far lanes takes most of a cycle, so the ports open a cycle
   later than the flags rise.
 - CLEAR_BROKEN pulses ``cfg_clear_broken`` to every slice, and INJECT pulses
-  ``cfg_inject_valid`` to the named slice with its tag and double flags.
+  ``cfg_inject_valid`` to the named slice with its tag and double flags. Both pass the same
+  two channel stages as the migration bundle. No request is timed against them, because
+  each command reaches the cache domain through the table handshake.
 
 The copy is started by ``slc_ahb_regs`` when the synchronized table-loaded flag is low and
 the cache domain is seen out of reset. It waits while the fabric domain is in reset.
+
+Migration start
+---------------
+
+The start pulse and the two entries (the configuration bundle, ``slice_config``) leave the
+class table from a register loaded by the commit. Each channel carries them, and the
+CLEAR_BROKEN and INJECT commands, in two stages. The ``hub_`` registers are placed in
+channel 0 at the hub end, and the ``cfg_`` registers with the lane's other forward
+registers. The hop from the hub end to the channel of lanes 2 and 3 is then no longer than
+the switch register's, while the class table's own hop to it was about 900 um (top
+placement 8). The second stage has no reset and no clock gate, so only repeaters stand on
+it. Its pulses clear a cycle after the hub's reset asserts, and its entries copy a stage
+that changes only at a commit.
+
+The slice needs the pulse no later than the first request that carries the new set. A
+request sampled with the pulse is served correctly, because the walker is active from the
+cycle after that edge. We hold the remap view back by one cycle, so the view takes the
+commit from ``slice_config`` rather than from the transfer, and the pulse keeps the lead of
+one cycle that it had with a single channel stage. For a commit accepted in cycle n:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Start pulse and entries
+     - Remap view and requests
+   * - n+1
+     - ``slice_config`` in the class table
+     - active table, view unchanged
+   * - n+2
+     - ``hub_`` stage in channel 0
+     - view takes the new entry, and the port heads remap under it
+   * - n+3
+     - ``cfg_`` stage, at the slice pins
+     - switch register
+   * - n+4
+     - sampled by the slice, walker active
+     - crossing register
+   * - n+5
+     -
+     - first request with the new set sampled by the slice
+
+The migration's end is unchanged. The view drops the old entry when every slice's
+``walk_busy`` has risen and fallen again, and the slice serves the new set once its own walk
+is done, whatever ``sreq_old_set`` says. A request that the hub remaps in cycle n+1 carries
+the old entry in both sets, which is served correctly at any time.
+
+The assertion ``start_before_new_set`` in ``slc_top`` checks the order on every lane. From
+the cycle after a commit until the lane's ``cfg_mig_start``, no request of the committed
+class whose ``sreq_set`` differs from its ``sreq_old_set`` may be at the slice pins, except
+in the cycle of the pulse itself. In the remap and random tests it fires on a broken copy in
+which the view takes the commit at once and the pulse passes one more stage, and it stays
+silent with either change alone.
 
 Proof
 -----
@@ -421,7 +479,9 @@ its channel. Lane k adds 4 - k stages of its own, so every channel and slice lea
 also has a copy of its last stage that drives the slice's ``rst_n`` pin alone, so that the
 flop and its test mode select stand beside the pin, since the slice asks for its reset
 about 500 ps before the edge. The return registers of the channels have no reset, because
-they only copy slice outputs that the slice's own reset clears. The install responses to
+they only copy slice outputs that the slice's own reset clears. The second configuration
+stage has none either, since its pulses copy the ``hub_`` pulse registers, which take the
+hub's reset. The install responses to
 the buffer are registered in ``slc_rsp_return``, so the buffer's return path has
 ``SLICE_LATENCY`` + 4 stages, the grant register in ``slc_top`` among them. In
 test mode the pins drive the resets directly.

@@ -8,6 +8,7 @@ module slc_channel
   input  logic                  clk,
   input  logic                  scan_en,
   input  logic                  test_mode,
+  input  logic                  hub_rst_n,     // the hub's own reset, for the stage at the hub end
 
   // RESET CHAIN
   input  logic                  rst_in_n,      // from the hub or from the lane to the west
@@ -83,6 +84,16 @@ module slc_channel
   slice_request_t  request_q;
   slice_response_t response_q;
   logic            credit_forward;
+  logic            hub_mig_start;
+  logic [2:0]      hub_mig_class;
+  logic [7:0]      hub_old_base;
+  logic [3:0]      hub_old_log2;
+  logic [7:0]      hub_new_base;
+  logic [3:0]      hub_new_log2;
+  logic            hub_clear_broken;
+  logic            hub_inject_valid;
+  logic            hub_inject_tag;
+  logic            hub_inject_double;
 
   // LANE RESET
   // Lane k has NUM_SLICES - k stages after the chain reaches it, so every lane
@@ -110,25 +121,17 @@ module slc_channel
       credit_forward <= 1'b0;
       swbc_credit <= 1'b0;
       swbc_done_valid <= 1'b0;
-      cfg_mig_start <= 1'b0;
-      cfg_clear_broken <= 1'b0;
-      cfg_inject_valid <= 1'b0;
     end else begin
       sreq_valid <= request_valid;
       maint_slot <= request_maint_slot;
       credit_forward <= credit;
       swbc_credit <= credit_forward;
       swbc_done_valid <= done_valid;
-      cfg_mig_start <= config_in.mig_start;
-      cfg_clear_broken <= clear_broken;
-      cfg_inject_valid <= inject_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     swbc_done_entry <= done_entry;
-    cfg_inject_tag <= inject_tag;
-    cfg_inject_double <= inject_double;
   end
 
   // FORWARD REQUEST
@@ -156,10 +159,31 @@ module slc_channel
   assign sreq_wdata = request_q.wdata;
   assign sreq_wstrb = request_q.wstrb;
 
-  // FORWARD CONFIGURATION
+  // FORWARD CONFIGURATION AND COMMANDS
+  // The class table's outputs cross in two stages. The hub_ registers are
+  // placed at the hub end of the lanes, and the cfg_ registers with the
+  // lane's other forward registers. The class table holds the remap view
+  // back a cycle to match the extra stage.
+  always_ff @(posedge clk) begin
+    if (!hub_rst_n) begin
+      hub_mig_start <= 1'b0;
+      hub_clear_broken <= 1'b0;
+      hub_inject_valid <= 1'b0;
+    end else begin
+      hub_mig_start <= config_in.mig_start;
+      hub_clear_broken <= clear_broken;
+      hub_inject_valid <= inject_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hub_inject_tag <= inject_tag;
+    hub_inject_double <= inject_double;
+  end
+
   logic config_clk;
 
-  slc_clock_gate u_config_gate (
+  slc_clock_gate u_hub_config_gate (
     .clk       (clk),
     .enable    (config_in.mig_start),
     .scan_en   (scan_en),
@@ -167,11 +191,29 @@ module slc_channel
   );
 
   always_ff @(posedge config_clk) begin
-    cfg_mig_class <= config_in.mig_class;
-    cfg_old_base <= config_in.old_base;
-    cfg_old_log2 <= config_in.old_log2;
-    cfg_new_base <= config_in.new_base;
-    cfg_new_log2 <= config_in.new_log2;
+    hub_mig_class <= config_in.mig_class;
+    hub_old_base <= config_in.old_base;
+    hub_old_log2 <= config_in.old_log2;
+    hub_new_base <= config_in.new_base;
+    hub_new_log2 <= config_in.new_log2;
+  end
+
+  // The second stage has neither a reset nor a clock gate, so that only
+  // repeaters stand on the hop from the hub end. Its pulses clear a cycle
+  // after the hub's reset asserts, long before the slice leaves its own
+  // reset. The entries copy a stage that changes only at a commit, so they
+  // hold from the pulse to the end of the walk.
+  always_ff @(posedge clk) begin
+    cfg_mig_start <= hub_mig_start;
+    cfg_mig_class <= hub_mig_class;
+    cfg_old_base <= hub_old_base;
+    cfg_old_log2 <= hub_old_log2;
+    cfg_new_base <= hub_new_base;
+    cfg_new_log2 <= hub_new_log2;
+    cfg_clear_broken <= hub_clear_broken;
+    cfg_inject_valid <= hub_inject_valid;
+    cfg_inject_tag <= hub_inject_tag;
+    cfg_inject_double <= hub_inject_double;
   end
 
   // RETURN CONTROL

@@ -122,6 +122,9 @@ module slc_class_table
   end
 
   // REMAP VIEW
+  // The view takes a commit from slice_config, a cycle after the active
+  // table, because the start pulse crosses two channel stages and must still
+  // reach every slice a cycle ahead of the first request with the new set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -135,16 +138,16 @@ module slc_class_table
           view_set_mask[c] <= set_mask_of(xfer_data[12*c+8 +: 4]);
         end
       end
-    end else if (commit && !commit_refused) begin
-      view_set_base[commit_class] <= commit_base[7:2];
-      view_set_mask[commit_class] <= set_mask_of(commit_log2);
+    end else if (slice_config.mig_start) begin
+      view_set_base[slice_config.mig_class] <= slice_config.new_base[7:2];
+      view_set_mask[slice_config.mig_class] <= set_mask_of(slice_config.new_log2);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       view_migrating <= 1'b0;
-    end else if (commit && !commit_refused) begin
+    end else if (slice_config.mig_start) begin
       view_migrating <= 1'b1;
     end else if (migration_done) begin
       view_migrating <= 1'b0;
@@ -152,10 +155,10 @@ module slc_class_table
   end
 
   always_ff @(posedge clk) begin
-    if (commit && !commit_refused) begin
-      view_migrating_class <= commit_class;
-      view_old_set_base <= active_base[commit_class][7:2];
-      view_old_set_mask <= set_mask_of(active_log2[commit_class]);
+    if (slice_config.mig_start) begin
+      view_migrating_class <= slice_config.mig_class;
+      view_old_set_base <= slice_config.old_base[7:2];
+      view_old_set_mask <= set_mask_of(slice_config.old_log2);
     end
   end
 

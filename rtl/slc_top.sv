@@ -704,6 +704,7 @@ module slc_top
       .clk                  (hub_clk),
       .scan_en              (scan_enable),
       .test_mode            (test_mode),
+      .hub_rst_n            (cache_rst_n),
       .rst_in_n             (reset_chain[k]),
       .rst_next_n           (reset_chain[k+1]),
       .lane_rst_n           (lane_rst_n[k]),
@@ -765,6 +766,25 @@ module slc_top
       .err_broken_request   (err_broken_request[k]),
       .err_walk_skip        (err_walk_skip[k])
     );
+
+    // MIGRATION START ORDER
+    // A request whose set differs from its old set was remapped under the
+    // new entry, and it must not reach the slice before the start pulse.
+    // start_pending serves only the assertion, so synthesis removes it.
+    logic start_pending;
+
+    always_ff @(posedge hub_clk) begin
+      if (!cache_rst_n) begin
+        start_pending <= 1'b0;
+      end else if (slice_config.mig_start) begin
+        start_pending <= 1'b1;
+      end else if (cfg_mig_start[k]) begin
+        start_pending <= 1'b0;
+      end
+    end
+
+    start_before_new_set : assert property (@(posedge hub_clk) disable iff (!cache_rst_n)
+      !(sreq_valid[k] && start_pending && !cfg_mig_start[k] && (sreq_class[k] == slice_config.mig_class) && (sreq_set[k] != sreq_old_set[k])));
 
     always_comb begin
       swb_beat_bundle[k].slice = 2'(k);

@@ -26,3 +26,5 @@ slice_route_4_run14,slc_slice,global route (repair stopped),39705,-834.3,-258141
 top_place_8,slc_top,detailed placement (setup repair),67675,-157.0,-1752,-26.4,,,179802
 top_place_8_pass2,slc_top,detailed placement (second setup repair pass),67766,-137.3,-1532,-26.4,,,179827
 slice_route_4_run15,slc_slice,global route (failed after 50 iterations),38913,-13.9,-135.2,14.8,102,,5583
+top_place_9,slc_top,detailed placement (setup repair),69561,-51.3,-691,-26.3,,,180070
+top_place_9_pass2,slc_top,detailed placement (second setup repair pass),69604,-34.2,-393,-26.3,,,180082

@@ -67,11 +67,13 @@ puts "regions: forward registers by lane in channels $forward_lane, return regis
 # by its stage. The reset stages, the credit stage at the slice pin and the
 # writeback chain stages stay in their own lane's channel, next to the slice
 # pins that they drive or sample, since every hop of both chains is one slice
-# long. The chain's 191-bit stages of
-# lanes 2 and 3 shared one channel with the forward registers of both lanes,
-# which legalization could not fit (top placement 5). A chain register that
-# synthesis left without a stage name is given the lane of the slice in its
-# fan-in.
+# long. The chain's 191-bit stages of lanes 2 and 3 shared one channel with
+# the forward registers of both lanes, which legalization could not fit (top
+# placement 5). The first stage of the class table's outputs to every lane
+# (hub_) goes to channel 0 at the hub end, so that the class table's hop to it
+# is short and the hop from it to the far forward registers is no longer than
+# the switch's. A chain register that synthesis left without a stage name is
+# given the lane of the slice in its fan-in.
 proc lane_of_register {inst depth} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
@@ -111,7 +113,9 @@ foreach inst [$block getInsts] {
       set target [lindex $return_lane $lane]
     } elseif {[regexp {^(u_reset_pipe|swbc_credit)} $local]} {
       set target $lane
-    } elseif {[regexp {^(sreq_|cfg_|swbc_|credit_forward|maint_slot|u_request_gate|u_config_gate)} $local]} {
+    } elseif {[regexp {^(hub_|u_hub_config_gate)} $local]} {
+      set target 0
+    } elseif {[regexp {^(sreq_|cfg_|swbc_|credit_forward|maint_slot|u_request_gate)} $local]} {
       set target [lindex $forward_lane $lane]
     }
   } elseif {[regexp {^u_wb_chain[./]g_stage\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
