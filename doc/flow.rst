@@ -154,12 +154,18 @@ than the data macros plus a 20 um strip. The first synthesis gave a core of
   the tags, the check bits, then the data ways in order. Each pair is MY then
   R0, so both pin edges face the channel between them, and the pin-free edges
   of neighbouring pairs abut. The tag channel is 33 um for its 1,040 pins,
-  and the other channels share what is left in whole sites (13.99 um).
+  and the other channels share what is left in whole sites (15.55 um in
+  slice route 5).
 - The tags and check bits are only 46.8 and 42 um tall, which leaves a region
   about 67 um tall above them at the west end for the control logic (lookup,
   pending entries, pseudo-LRU, output stage) and for the traffic between the
-  pins and the row. An 18 um column stays free along the west edge for the
-  port logic.
+  pins and the row. The first tag macro stands at the west edge of the core,
+  so no logic lies west of the tags. An earlier floorplan kept an 18 um
+  column there for the port logic, and every net between that column and
+  the tag channel climbed over the tag macro's north edge, because the macro
+  blocks M1 to M4. Those nets ran at two to four and a half times their half
+  perimeter, clock leaves among them, and the global route overflowed at the
+  channel's mouth.
 - A strip about 29 um tall runs along the north edge over the data ways, for
   the east-west buses of the read chain and the write data. Every cell of the
   data array except the pair selects is fenced into it (an inclusive region),
@@ -167,8 +173,9 @@ than the data macros plus a 20 um strip. The first synthesis gave a core of
   each new scan flop in its predecessor's group, and before each
   legalization a repair buffer whose loads all stand in one fence joins that
   fence and is moved into it (``flow/scripts/fence_buffers.tcl``).
-- Every pin is on the west edge on M4, the request inputs in the south part
-  and the rest in the north part, in proportion to their counts.
+- Every pin is on the west edge on M4, from 2 um above the tag macros to the
+  north corner, the request inputs in the south part of that span and the
+  rest in the north part, in proportion to their counts.
 - Rows stop 2 um from every macro.
 
 The grid has M1 and M2 rails, M5 stripes every 5.4 um and M6 straps in pairs

@@ -519,13 +519,14 @@ As built, the slice departs from this plan (Implementation flow, section Slice f
 The two tag macros stand side by side with a 33 um channel for their 1,040 pins, and the
 check macros and each data pair are mirrored around channels of about 14 um, which share
 the width that the other regions leave. The data array's logic is
-fenced into a 29 um strip along the north edge, and the port logic has an 18 um column on
-the west edge, which the request pins and their hold buffers need. The die is 356.9 x
-117.2 um, which keeps the utilization within 3 points of 54% (slice route 4).
+fenced into a 29 um strip along the north edge. The first tag macro stands at the west edge
+of the core, and every pin sits on the west edge above the tag macros, so that no net has to
+run around a tag macro between the pins and the tag channel. The die is 346.7 x 117.2 um,
+at 52.9% utilization after legalization (slice route 5).
 
 Slice routing uses M2 to M5. M6 holds only power straps, and the abstract shows M6 only at
-the straps, so the top can route over the slice on M6 and M7. Every pin is on the west edge,
-on M4, and all four copies have the same pins.
+the straps, so the top can route over the slice on M6 and M7. Every pin is on the west edge
+above the tag macros, on M4, and all four copies have the same pins.
 
 Top
 ---

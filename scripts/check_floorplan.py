@@ -236,8 +236,10 @@ def trace_chain(block, index, slice_parities):
     return chain, "did not end"
 
 
-def default_report(level):
-    for folder in [os.path.join(ROOT, "build", level), os.path.join(ROOT, "build", level, "reports")]:
+def default_report(level, database=None):
+    folders = [os.path.dirname(os.path.abspath(database))] if database else []
+    folders += [os.path.join(ROOT, "build", level), os.path.join(ROOT, "build", level, "reports")]
+    for folder in folders:
         if os.path.exists(os.path.join(folder, "scan_chains.txt")):
             return os.path.join(folder, "scan_chains.txt")
     return os.path.join(ROOT, "build", level, "scan_chains.txt")
@@ -257,7 +259,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb")
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("--chains", help="scan chain report (default build/LEVEL/scan_chains.txt, or in reports/)")
+    parser.add_argument("--chains", help="scan chain report (default beside the database, then build/LEVEL/scan_chains.txt, or in reports/)")
     parser.add_argument("--slice-chains", help="slice chain report, for the top (found as for --chains)")
     parser.add_argument("--exclude", default=os.path.join(ROOT, "flow", "scan_exclude.txt"))
     parser.add_argument("--slice-master", default="slc_slice")
@@ -499,7 +501,7 @@ def main():
     report.judge("plain flops not excluded", not plain, f"{len(plain)}{' (' + ', '.join(plain[:3]) + ')' if plain else ''}", 0)
     report.judge("excluded flops made scan", not scanned_excluded, len(scanned_excluded), 0)
 
-    chain_path = args.chains or default_report(level)
+    chain_path = args.chains or default_report(level, args.odb)
     args.slice_chains = args.slice_chains or default_report("slc_slice")
     recorded = read_chain_report(chain_path) if os.path.exists(chain_path) else None
     report.judge("chain report", recorded is not None, chain_path, "present")

@@ -7,6 +7,11 @@ open_stage
 # (chains by location, after global placement). Each step's own script acts on
 # the open block.
 set ::scan_level $level
+# The chain reports go beside this stage's database, so that two build
+# folders never share them.
+if {![info exists ::scan_report_dir]} {
+  set ::scan_report_dir [file dirname $::env(OUTPUT)]
+}
 if {[info exists ::env(SCAN_EXCLUDE_FILE)]} {
   set ::scan_exclude_file $::env(SCAN_EXCLUDE_FILE)
 }

@@ -66,16 +66,14 @@ foreach {first second} [macros_of fakeram_256x128] {
 # The tag pair puts about 1,040 pins into its channel and a data pair about
 # 540, and each pin's wire leaves the channel upward on M3 or M5, since the
 # macros block M1 to M4. The tag channel is therefore 33 um and the others at
-# least 14 um, which widens the core beyond the 3:1 area where needed. An 18 um
-# column stays free along the west edge for the port logic, and the other
-# channels share what is left, in whole sites. The request pins in the south
-# part of the edge reach the logic over the tags only through this column,
-# since the tag macros block every signal layer. At 12 um its input
-# registers, their hold buffers and about 700 nets running north overflowed
-# the global route by some 5,000 and spilled over the first tag macro. With
-# a 24 um column and a 36 um tag channel the core fell to 50.2% utilization,
-# below the 51% that the floorplan check allows.
-set west_column 18.0
+# least 14 um, which widens the core beyond the 3:1 area where needed. The
+# first tag macro stands at the west edge of the core, and every pin sits on
+# that edge above it (pins.tcl), so that no logic lies west of the tags. With
+# an 18 um column beside the edge, nets between the column and the tag channel
+# found no horizontal track across the tag macro and climbed over its north
+# edge, at 2 to 4.5 times their half perimeter, clock nets among them, and the
+# global route overflowed at the channel's mouth.
+set west_column 0.0
 set tag_channel 33.0
 set min_channel 14.0
 set macro_width 0.0
