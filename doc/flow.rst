@@ -310,7 +310,11 @@ legalized database that the tree starts from, by default
   cannot find (CTS-0118).
 - After the tree, each SRAM gets a BUFx8 beside its clock pin, whose input
   climbs the tree one level at a time until the pin arrives 50 ps before the
-  registers' median (``flow/scripts/sram_clocks.tcl``). Each clone of the
+  registers' median (``flow/scripts/sram_clocks.tcl``). At each level the
+  buffer is tried at its pin and beside the tree buffer that fed it, and the
+  earlier arrival is kept. The wire buffers that the builder's net repair
+  puts on long tree nets count as tree levels, since the data SRAMs' climb
+  stopped at one before, one level up and 50 to 110 ps late. Each clone of the
   input registers' gate gets the same treatment until its latest register
   arrives 20 ps before the mean arrival that the port budgets count from, so
   that the request inputs need few hold buffers beside the pins.

@@ -29,8 +29,22 @@ proc median_register_arrival {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
+# The tree's own buffers, and the wire buffers that the tree's net repair
+# puts on its long nets. The climb stopped at those before, one level up.
 proc is_tree_buffer {inst} {
-  return [expr {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]}]
+  set name [$inst getName]
+  if {[string match clkbuf* $name] || [string match delaybuf* $name]} {
+    return 1
+  }
+  if {![string match wire* $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc tree_buffer_input {net} {
@@ -52,10 +66,23 @@ proc tree_buffer_input {net} {
 
 # CLIMB THE TREE
 # A buffer's input moves up the tree one level at a time while the arrival
-# that measure returns is later than the target. It goes back down when the
-# longer wire makes that arrival later than before. Returns the arrivals
-# before and after and the levels climbed.
+# that measure returns is later than the target. At each level the buffer is
+# tried where it stands and beside the tree buffer that drove it before, whose
+# input is on the new net. Standing at its pin, a buffer far from the tree
+# hangs a long wire on the upper net. It goes back down when neither place makes
+# the arrival earlier than before. Returns the arrivals before and after and
+# the levels climbed.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 proc climb_tree {input measure target} {
+  set buffer [$input getInst]
   set arrival [{*}$measure]
   set start $arrival
   set steps 0
@@ -65,16 +92,29 @@ proc climb_tree {input measure target} {
     if {$upper eq ""} {
       break
     }
+    set here [$buffer getLocation]
+    set places [list $here [[net_driver $net] getLocation]]
     $input disconnect
     $input connect $upper
-    estimate_parasitics -placement
-    set moved [{*}$measure]
+    set best ""
+    foreach place $places {
+      $buffer setLocation {*}$place
+      estimate_parasitics -placement
+      set moved [{*}$measure]
+      if {$best eq "" || $moved < [lindex $best 0]} {
+        set best [list $moved $place]
+      }
+    }
+    lassign $best moved place
     if {$moved >= $arrival} {
       $input disconnect
       $input connect $net
+      $buffer setLocation {*}$here
       estimate_parasitics -placement
       break
     }
+    $buffer setLocation {*}$place
+    estimate_parasitics -placement
     set arrival $moved
     incr steps
   }
