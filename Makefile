@@ -14,6 +14,7 @@ include mk/model.mk
 include mk/own.mk
 include mk/backend.mk
 include mk/own_layout.mk
+include mk/signoff.mk
 
 # CI
 # The own checks' self-tests run here too, so that a check that stops failing

@@ -13,16 +13,15 @@ sdc = ["constraints/slc_slice.sdc"]
 name = "capture"
 sdc = ["constraints/slc_slice.sdc"]
 
-# The synthesized netlist that the final database was built from. A backend
-# run that starts from a copy of the placed slice names that copy's netlist
-# with -D slice_synth=PATH.
+# The build folder of the slice's flow. A run in another folder (make
+# FLOW_BUILD=build/NAME) is signed off with -D slice_dir=build/NAME/slc_slice.
 [vars]
-slice_synth = "build/slc_slice/1_synth.v"
+slice_dir = "build/slc_slice"
 
 [files]
-synth = "$slice_synth"
-odb = "build/slc_slice/final.odb"
-gds = "build/slc_slice/final.gds"
+synth = "$slice_dir/1_synth.v"
+odb = "$slice_dir/final.odb"
+gds = "$slice_dir/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
