@@ -14,6 +14,7 @@ include mk/model.mk
 include mk/own.mk
 include mk/backend.mk
 include mk/own_layout.mk
+include mk/top_backend.mk
 include mk/signoff.mk
 
 # CI

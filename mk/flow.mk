@@ -193,16 +193,11 @@ $(FLOW_BUILD)/slc_top/reports/timing_func.txt: $(FLOW_BUILD)/slc_top/timing.stam
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/8_detail_place.odb $(slc_top_ENV) REPORT=$@ \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/timing_func.log flow/slc_top/report_timing.tcl
 
-# TOP GLOBAL ROUTE
-# The first route of the placed top, with the overflow of each layer by area
-# of the strip.
-$(eval $(call flow_stage,slc_top,9_global_route,$(FLOW_BUILD)/slc_top/8_detail_place.odb,flow/slc_top/global_route.tcl,flow/slc_top/overflow_map.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))
-
 # TOP TARGETS
-.PHONY: synth-top place-top grt-top
+# The tree and the global route of the top are in mk/top_backend.mk.
+.PHONY: synth-top place-top
 synth-top: $(FLOW_BUILD)/slc_top/1_synth.v
 place-top: $(FLOW_BUILD)/slc_top/reports/timing_func.txt
-grt-top: $(FLOW_BUILD)/slc_top/9_global_route.odb
 
 # TOP PICTURE
 # runs/top_place.png, from the legalized top with the slices as abstracts.

@@ -28,3 +28,6 @@ top_place_8_pass2,slc_top,detailed placement (second setup repair pass),67766,-1
 slice_route_4_run15,slc_slice,global route (failed after 50 iterations),38913,-13.9,-135.2,14.8,102,,5583
 top_place_9,slc_top,detailed placement (setup repair),69561,-51.3,-691,-26.3,,,180070
 top_place_9_pass2,slc_top,detailed placement (second setup repair pass),69604,-34.2,-393,-26.3,,,180082
+top_cts_1_run4,slc_top,clock tree (stopped before repair),70095,-812.9,-479033,-523.8,,,
+top_cts_1_run6,slc_top,clock tree (stopped in slice balancing),,,,,,,
+top_grt_2,slc_top,global route (tree before balancing and repair),70241,-1599.5,-3321660,-1742.1,501802,,

@@ -1,6 +1,18 @@
 source flow/scripts/common.tcl
+source flow/slc_slice/backend.tcl
+set block_dir $::env(SLICE_VIEW_DIR)
 
-open_stage
+# LIBRARIES
+# Both corners and propagated clocks, as in the tree stage.
+set ::clock_tree_built 1
+read_db $::env(INPUT)
+read_backend_libraries
+foreach corner $backend_corners {
+  read_liberty -corner $corner $block_dir/slc_slice_$corner.lib
+}
+read_constraints
+set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
+set block [ord::get_db_block]
 
 # LAYER ADJUSTMENT
 # The hub is dense, so the lower layers keep the usual half. M6 and M7 carry
@@ -8,22 +20,43 @@ open_stage
 set_global_routing_layer_adjustment M2-M5 0.5
 set_global_routing_layer_adjustment M6-M7 0.15
 
+# UNBUFFERED HIGH-FANOUT NETS
+# The scan enable reaches every scan flop of the top without a buffer,
+# because case analysis holds it in func and repair leaves it alone. The
+# router's edge counter overflowed on it (GRT-0228, usage 65535), so signal
+# nets of more than 1,000 pins are left out of this route and listed.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1000} {
+    puts "global_route: [$net getName] with [llength [$net getITerms]] pins is left out of the route"
+  }
+}
+
 # GLOBAL ROUTE
 # Overflow is allowed, and the router stops after five extra rounds, because
-# this first route is read for where the overflow lies. Each round took about
-# two minutes on this strip.
+# this route is read for where the overflow lies. Each round took about two
+# minutes on this strip.
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
-global_route -verbose -allow_congestion -congestion_iterations 5 \
+global_route -verbose -allow_congestion -congestion_iterations 5 -skip_large_fanout_nets 1000 \
   -congestion_report_file $report_dir/congestion_top.rpt
-
-# TIMING ON ROUTED LAYERS
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 
 source flow/slc_top/overflow_map.tcl
 
+# TIMING ON ROUTED LAYERS
+# Insertion delay and skew of every clock, and the worst setup and hold path
+# of each clock group, on the routes' parasitics at both corners.
+estimate_parasitics -global_routing
+set report $report_dir/global_route_timing.txt
+report_clock_latency > $report
+report_clock_skew -setup >> $report
+report_clock_skew -hold >> $report
+report_checks -path_delay max -group_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay min -group_path_count 1 -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format end -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_backend_summary global_route
+
+write_guides [file rootname $::env(OUTPUT)].guide
 write_stage

@@ -1,0 +1,31 @@
+# TOP BACKEND
+# Clock tree and global route of the top, with the same content stamps as
+# the stages before. TOP_PLACED names the legalized database that the tree
+# starts from, so that a backend run can start from a copy of it. Both stages
+# read the slice's views from SLICE_VIEW_DIR, as every top stage does.
+TOP_PLACED  ?= $(FLOW_BUILD)/slc_top/8_detail_place.odb
+TOP_BACKEND := flow/slc_slice/backend.tcl flow/slc_top/region_fill.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)
+
+# The tree stage splits the clock gates, builds the trees, balances the
+# register files and slices, and repairs setup and hold. It gets 90 minutes.
+$(FLOW_BUILD)/slc_top/9_cts.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
+	@mkdir -p $(FLOW_BUILD)/slc_top/logs $(FLOW_BUILD)/slc_top/reports
+	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts.tcl
+
+# The global route of the tree, with the overflow by area of the strip and
+# timing on its parasitics. It gets 60 minutes.
+$(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/10_global_route.odb: $(FLOW_BUILD)/slc_top/10_global_route.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
+
+# TOP BACKEND TARGETS
+.PHONY: cts-top global-route-top
+cts-top: $(FLOW_BUILD)/slc_top/9_cts.odb
+global-route-top: $(FLOW_BUILD)/slc_top/10_global_route.odb
