@@ -36,10 +36,10 @@ exactly. The targets are in ``mk/flow.mk``.
        placement and timing)
      - global placement and repair reach -376.3 ps (run top_place_5);
        legalization with the regions has not finished within its limit
-   * - ``grt-top``
-     - the first global route of the placed top, with the overflow of each
-       layer by area of the strip (``reports/overflow_top.txt``)
-     - about 20 min on four threads, most of it in five extra rounds
+   * - ``cts-top``, ``global-route-top``
+     - the top's clock tree and its global route, with the overflow of each
+       layer by area of the strip (section Top clock tree and routing)
+     - the tree stage has not finished (top cts 1)
    * - ``picture-top``
      - ``runs/top_place.png`` from the legalized top
      - 1 min
@@ -88,7 +88,7 @@ Stages
      - ``views/slc_slice.lef`` and ``views/slc_slice_<corner>.lib``
    * - top global route
      - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``
-     - ``9_global_route.odb``, ``reports/congestion_top.rpt`` and ``reports/overflow_top.txt``
+     - ``10_global_route.odb`` and the overflow by area of the strip
 
 The placement checks stop ``gpl-slice`` on any STA warning while the
 constraints are read (a name or pattern that matches nothing), on any
@@ -322,8 +322,11 @@ legalized database that the tree starts from, by default
   hold inside a block 4 to 6 ps worse than the block alone. Hold buffers are
   capped at 10% of the cells, and a repair that reaches the cap is reported
   rather than stopping the stage.
-- Global routing keeps 45% of M2, 35% of M3 and 20% of M4 and M5 free. An
-  overflowing route stops the stage and keeps its database beside it. The
+- Global routing keeps 45% of M2, 30% of M3, 20% of M4 and 5% of M5 free. An
+  overflowing route stops the stage and keeps its database beside it. Setup
+  and hold are repaired on global-route parasitics, each repair outside the
+  router's incremental mode and followed by a legalization inside it, since
+  setup repair inside one incremental session stopped with GRT-0228. The
   kit has no antenna rules, so ``check_antennas`` only records that nothing is
   found.
 - Detailed routing uses M2 to M5, so M6 holds only the straps. A marker left
@@ -350,3 +353,95 @@ global route converges with no overflow, but its nets run two to four and a
 half times their half perimeter, so timing on its parasitics is far from the
 tree stage's, and no detailed route has been run. The detailed route, ECO,
 final, GDS and routed-view stages have not been run.
+
+Top clock tree and routing
+--------------------------
+
+The top's tree and global route stages are in ``mk/top_backend.mk`` and use
+the same stamps as the stages before. ``TOP_PLACED`` names the legalized
+database that the tree starts from, by default
+``build/slc_top/8_detail_place.odb``, and both stages read the slice's views
+from ``SLICE_VIEW_DIR``. Like the slice's stages, they load the slow and the
+fast corner together (``read_backend_libraries`` from
+``flow/slc_slice/backend.tcl``), with the slice's view of each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``cts-top``
+     - ``flow/slc_top/cts.tcl``, at most 90 minutes
+     - ``9_cts.odb``, with ``9_cts.tree.odb`` after the builder and
+       ``9_cts.balanced.odb`` before repair, ``reports/cts_clocks.txt`` and
+       ``reports/cts_timing.txt``
+   * - ``global-route-top``
+     - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``, at most
+       60 minutes
+     - ``10_global_route.odb`` and its guides, ``reports/congestion_top.rpt``,
+       ``reports/overflow_top.txt`` and ``reports/global_route_timing.txt``
+
+Every clock of the top passes one of the six clock muxes in the hub, so the
+trees are built on the mux outputs and serve the functional clocks and the
+slot clocks alike:
+
+- ``u_hub_clock_mux`` drives the hub's registers, the lane registers in the
+  channels, the writeback chain and the register files (``clk_cache``, or
+  ``clk_slot0`` in test).
+- ``u_fabric_clock_mux`` drives the AHB side (``clk_fabric``, or
+  ``clk_slot0``).
+- ``u_slice<k>_clock_mux`` drives slice k's clock pin and the eight lockup
+  latches behind its chain (``clk_cache``, or ``clk_slot<k+1>``).
+
+The slot clocks are generated on the slot cells' outputs and never on the
+muxes, because two generated clocks on one pin stop the builder (CTS-0114).
+The ring, its slot cells and the muxes stand together at the west edge, so
+the test clock and the slot nets up to the muxes get no tree.
+
+- The clock gates are split into ICGx3 clones of at most 16 registers, as in
+  the slice (106 gates gave 1,365 clones), and only the six mux outputs get a
+  tree. The builder's own insertion delay is switched off.
+- The muxes and their select inverters are held in place and marked
+  untouchable before the tree. Left free, the builder's net repair cloned
+  them into the lanes and drove the clones through up to 1.3 mm of
+  repeaters, out of reach of any balancing at the mux.
+- Each register file clock pin gets a BUFx8 beside it, whose input climbs the
+  tree until the pin arrives 50 ps before the registers' median.
+- Each slice pin gets a BUFx24 beside it and is balanced so that it arrives
+  at the registers' median less the slice's insertion delay. The insertion
+  delay is read from the min and max clock tree path arcs on ``clk`` in the
+  view of each corner. A view whose min arc is zero has no tree, and its
+  setup, hold and clock-to-output arcs count from the pin, so its slice is
+  balanced as a register at its pin. Otherwise the mean of the max rise and
+  fall arcs is taken, as the builder would. The placed views give zero, with
+  a max arc of 1,681 ps and a pin of 828 fF, which is the slice's whole
+  unbuffered clock net.
+- The slices cannot arrive earlier than their repeated wire allows, so the
+  hub's tree is first delayed at its mux by BUFx12 stages until the latest
+  slice fits, and each earlier slice then gets stages at its own mux. The
+  stages take over every load of the mux, so the lockup latches follow
+  their slice. They are added in batches sized from the batch before.
+- The constraints are read again after balancing, so that the port budgets
+  count from the balanced tree. Setup is then repaired at SS and hold at both
+  corners with the slice's 15 ps margin, and the hold buffers are capped at
+  12% of the instances, the slice's 15% scaled by the top's 8% area limit
+  against the slice's 10%.
+
+The global route keeps half of M2 to M5 and 15% of M6 and M7, as design
+review finding DR-11 requires of M6, and stops after five extra rounds with
+the overflow left in place, since it is read for where the overflow lies.
+``overflow_map.tcl`` sorts the congested gcells by area of the strip. The
+router's report names no layer in this version, only the direction, and
+over a slice M6 is the only horizontal layer, so horizontal overflow over a
+slice is M6's. The map also counts the nets named in the horizontal gcells
+over each slice by kind, and the signals that cross the centre of each slice
+by the unit that drives them. Timing is then read on the route's
+parasitics at both corners.
+
+The tree stage has run six times on the legalized top of top placement 8
+and has not yet reached its end, so no repaired tree exists
+(``runs/top_cts_1.rst``). The global route has run on the tree before
+balancing and repair (``runs/top_grt_2.rst``). It overflows by 501,802,
+mostly on M6 over ``u_slice0`` and ``u_slice1`` and in the hub, and it leaves
+out the scan enable, which has 17,858 pins and no buffer.
