@@ -1,0 +1,129 @@
+Slice route 5: no logic west of the tags
+=========================================
+
+Run 15 of route 4 ended its global route with 102 overflow at the mouth of
+the tag channel, and run 14 before it, with a wider column, converged but
+ran its nets at two to four and a half times their half perimeter. Both
+came from logic in the column west of the first tag macro: the macro blocks
+M1 to M4, so every net between the column and the tag channel climbed over
+its north edge. Run 16 takes the column away. The first tag macro stands at
+the core's west edge, and every pin sits on the west edge from 2 um above
+the tag macros to the north corner (``flow/slc_slice/pins.tcl``). The flow
+ran in ``build/s16`` on six threads, from the synthesis of run 15 (same
+RTL and settings, so its stamp was unchanged).
+
+Placement
+---------
+
+::
+
+  floorplan: macros 15753 um2, cells 4518 um2, core 344.57 x 115.02 um, die 346.73 x 117.18 um
+  floorplan: tag channel 33.00 um, 5 pairs with 15.55 um channels
+  scan_stitch: slc_slice 8 chains of 752 to 753 own flops, 0 lockup latches, parities 10000000, 10768 um of chain wire
+  worst slack max -3.88
+  check_floorplan: die aspect: 346.73 x 117.18 um, 2.96:1 (target 3:1 +- 0.15) ok
+  check_floorplan: utilization: 52.9% (target 54% +- 3) ok
+
+The 18 um the column took went back to the five pair channels (15.55 um
+each, 13.99 before).
+
+Clock tree
+----------
+
+The data SRAMs' climb in run 15 stopped one level up, 361 to 422 ps
+against a 314 ps target. The walk up from each pin showed why: the next
+driver was ``wire6775``, a buffer that the tree builder's net repair had put
+on a long tree net, and the climb only knew the builder's ``clkbuf`` and
+``delaybuf`` names. The climb now takes any wire buffer on a clock net as a
+tree level, and at each level tries the new buffer both at its pin and
+beside the tree buffer that fed it. On run 15's tree in a test session the
+data SRAMs then climbed three to six levels, and in run 16::
+
+  sram clocks: u_data/g_data\[4\].u_data_sram/u_macro from 472.2 to 296.4 ps, 4 levels up
+  sram clocks: u_data/g_data\[7\].u_data_sram/u_macro from 498.9 to 278.5 ps, 5 levels up
+  sram clocks: target 318.9 ps, 1 tree buffers removed
+  gate clocks: 16 gates, target 363.2 ps, 2 tree buffers removed
+  cts slow: setup -37.6 ps, tns -1127.9 ps, hold 27.9 ps
+  cts fast: setup 267.9 ps, tns 0.0 ps, hold 14.9 ps
+
+The hold repair inserted 1,525 buffers (2,647 in run 15), and the stage
+ended with 38,537 cells (1.2% of the cell area in hold buffers). The worst setup paths end at the data SRAMs'
+write data inputs, since their clocks now arrive 50 to 100 ps before the
+registers that launch into them.
+
+The stamp of this stage was written when the stage started, and the climb
+script was edited once more (the wire buffers) in the minutes before the
+session read it. The stamp was written again after the stage from the
+script that ran, so that it names the inputs that made the database.
+
+Global route
+------------
+
+The first global route (stock settings of the stage) ended after 50
+iterations with 17 overflow, 3 gcells at the top of the first data channel
+(x 170 to 175 um, y 84.4 um), vertical, on nets of the pair's read chain
+and write data::
+
+  M3   704252   258826   36.75%   0 / 1 / 1
+  M4   663103   234544   35.37%   1 / 0 / 13
+  M5   701124   143204   20.42%   0 / 1 / 3
+  Total 2537585 805779   31.75%   1 / 2 / 17
+
+Its wire length was 542,291 um. A diagnostic route of the same database
+(5 iterations, congestion allowed) gave 449,024 um of guides on M2 to M5
+against 356,619 um of half perimeter, 1.26 times, against 1.61 in run 12.
+The longest nets beyond their half perimeter are now the write data buses
+of ``u_data``, which run along the strip and drop into four channels, so
+their length is their comb shape and not a detour.
+
+A second route kept less of M3 and M5 in the top 6 um of each data
+channel only (``set_global_routing_region_adjustment``). The router then
+reported 4.8 million M3 and 7.8 million M5 resources instead of 0.7
+million each, and ended with 1,956 overflow. That change was taken out.
+The third route keeps 30% of M3 and 5% of M5 free everywhere (35% and 10%
+before), since both vertical layers were far from full. It converged in 13
+iterations (3.5 minutes against 45) with no overflow and 524,664 um of
+wire::
+
+  M2   469106   163059   34.76%   0 / 0 / 0
+  M3   776620   250073   32.20%   0 / 0 / 0
+  M4   663103   235310   35.49%   0 / 0 / 0
+  M5   766084   131897   17.22%   0 / 0 / 0
+  global_route slow: setup -330.2 ps, tns -102662.3 ps, hold -43.2 ps
+  global_route fast: setup 23.3 ps, tns 0.0 ps, hold -85.1 ps
+
+The stage's repairs then failed twice. With all of them inside one
+incremental session of the router, setup repair stopped at once with
+``GRT-0228`` (an edge usage of 65535). With each repair outside the
+incremental mode and a legalization inside it, as the stock flow runs
+them, repair_design buffered 142 nets and setup repair took the worst slack
+from -330.2 to -235.3 ps (839 endpoints left, still at the data SRAMs'
+write data). Hold repair then faced 3,697 endpoints, filled the routing
+(``GRT-0232``), and the last incremental route ended with congestion, so
+the stage failed and run 16 goes no further.
+
+Timing on global-route parasitics
+---------------------------------
+
+The diagnostic route above was timed with ``estimate_parasitics
+-global_routing``::
+
+  grtdiag slow: setup -392.5 ps, tns -132198.5 ps, hold -98.2 ps
+  grtdiag fast: setup -34.1 ps, tns -97.6 ps, hold -133.6 ps
+
+Two causes stand out, and neither is a detour.
+
+- The builder makes two trees: one for the clock gates and SRAMs ("for
+  macros", 531 sinks) and one for the 414 ungated registers (``clk_regs``),
+  which it balances with three delay buffers. On placement parasitics their
+  medians agree (368.8 against 373.8 ps). On global-route parasitics the
+  first tree's long top nets slow down (``clkbuf_1_1_0_clk`` 150 ps) and the
+  second tree's short ones do not, so an ungated register launches 250 ps
+  before the gate that it feeds captures (-133.6 ps hold at FF, into
+  ``u_data/u_last_check_row_gate.u_icg_split1``).
+- A data SRAM hung near the root arrives at 351 ps, and the registers that
+  launch its write data at 580 ps, so its inputs lose 230 ps (-392.5 ps into
+  ``g_data[6]``).
+
+Both need the tree balanced on global-route parasitics rather than on
+placement ones, which the tree stage does not yet do.
