@@ -308,9 +308,16 @@ legalized database that the tree starts from, by default
   repair after the tree stops with ODB-0445 on nets that carry one, and no
   dummy loads, since the builder picks an RVT inverter for them that it
   cannot find (CTS-0118).
+- The builder puts the clock gates and SRAMs on one tree and the 414
+  ungated registers on a second one (``clk_regs``), balanced by three delay
+  buffers. Those drifted 250 ps from the first tree's long top nets on
+  global-route parasitics, so the delay buffers are removed and the second
+  tree's root buffer hangs on the first tree, at the level whose median
+  comes nearest the gated registers' median.
 - After the tree, each SRAM gets a BUFx8 beside its clock pin, whose input
   climbs the tree one level at a time until the pin arrives 50 ps before the
-  registers' median (``flow/scripts/sram_clocks.tcl``). At each level the
+  registers' median as it stands then (``flow/scripts/sram_clocks.tcl``),
+  taking only steps that bring it nearer that target. At each level the
   buffer is tried at its pin and beside the tree buffer that fed it, and the
   earlier arrival is kept. The wire buffers that the builder's net repair
   puts on long tree nets count as tree levels, since the data SRAMs' climb

@@ -127,3 +127,58 @@ Two causes stand out, and neither is a detour.
 
 Both need the tree balanced on global-route parasitics rather than on
 placement ones, which the tree stage does not yet do.
+
+Run 17: the second tree hung on the first
+-----------------------------------------
+
+Run 17 repeats run 16's tree stage on run 16's legalized database
+(``SLICE_PLACED``), with three changes to ``flow/scripts/sram_clocks.tcl``
+and ``flow/scripts/cts.tcl``:
+
+- The builder's three delay buffers ahead of ``clk_regs`` are removed, and
+  the second tree's root buffer hangs on the first tree, one level down
+  (the level whose median comes nearest the gated registers' median), so
+  that both trees share the first tree's long top nets.
+- Each SRAM's climb takes as its target the registers' median as it stands
+  then, less 50 ps, since every climb loads the upper tree.
+- A climb step is kept only when it brings the arrival nearer the target,
+  so a long step does not overshoot it (run 16 left ``g_data[6]`` 50 ps
+  below its target).
+
+::
+
+  register tree: clk_regs from 369.4 to 377.6 ps against 374.5 ps behind the gates, 1 levels down, 3 delay buffers removed
+  sram clocks: u_data/g_data\[7\].u_data_sram/u_macro from 508.7 to 349.4 ps, 4 levels up
+  sram clocks: last target 356.9 ps, 1 tree buffers removed
+  cts slow: setup -9.9 ps, tns -37.4 ps, hold -33.8 ps
+  cts fast: setup 267.0 ps, tns 0.0 ps, hold -45.0 ps
+
+On a test of the same tree, global-route parasitics gave medians of 462.9 ps
+for the gated registers and 494.7 ps for the ungated ones, where run 16's
+ungated registers arrived up to 250 ps early. The stage inserted 649 hold
+buffers (1,525 in run 16) and stopped with hold unmet at -45.0 ps, on the
+path from ``scan_in[1]`` to the first flop of its chain
+(``u_evict.swb_data[47]``), which it could not mend further.
+
+The global route again converged with no overflow. On its parasitics::
+
+  global_route slow: setup -305.9 ps, tns -97828.9 ps, hold -108.5 ps
+  global_route fast: setup 68.6 ps, tns 0.0 ps, hold -104.6 ps
+
+The two trees no longer drift apart, and the worst paths now have other
+causes:
+
+- Hold. Scan shift paths into flops behind a clock gate clone whose output
+  net is long (``u_out/u_stage_gate.u_icg`` reaches ``u_out/s4_wdata[6]``
+  64.2 ps after its GCLK pin at FF), and the scan inputs, whose budget
+  counts from a register at 310.7 ps while the first flop of a chain sits
+  at 407.9 ps.
+- Setup. The write data to the east data pairs: one branch of a repaired
+  ``data_write_data`` bit takes 299.4 ps in its BUFx6f and 104.7 ps of wire
+  to ``g_data[6]``'s ``wd_in[5]``, where the tree stage's setup repair had
+  ended at +0.2 ps on placement parasitics. The SRAM's clock arrives 91 ps
+  before the launching register.
+
+Those are the next fixes: a tree below any gate clone whose group spreads
+wider than a few rows, the scan input budgets, and the write data buffered
+on global-route parasitics (or as a tree of our own along the strip).

@@ -30,10 +30,18 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# UNGATED REGISTERS
+# The builder's second tree, for the registers without a clock gate, joins
+# the first tree lower down, so that those registers arrive with the gated
+# ones.
+source flow/scripts/sram_clocks.tcl
+balance_register_tree ${clock_net}_regs
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCKS
 # Each SRAM's clock pin moves to the register tree 50 ps ahead of the
 # registers, which covers its 50 ps input hold without buffers.
-source flow/scripts/sram_clocks.tcl
 hang_sram_clocks 50 BUFx8_ASAP7_75t_L
 detailed_placement
 

@@ -69,9 +69,10 @@ proc tree_buffer_input {net} {
 # that measure returns is later than the target. At each level the buffer is
 # tried where it stands and beside the tree buffer that drove it before, whose
 # input is on the new net. Standing at its pin, a buffer far from the tree
-# hangs a long wire on the upper net. It goes back down when neither place makes
-# the arrival earlier than before. Returns the arrivals before and after and
-# the levels climbed.
+# hangs a long wire on the upper net. It goes back down when neither place
+# brings the arrival nearer the target than before, so that a long step is
+# not taken past the target. Returns the arrivals before and after and the
+# levels climbed.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -106,7 +107,7 @@ proc climb_tree {input measure target} {
       }
     }
     lassign $best moved place
-    if {$moved >= $arrival} {
+    if {abs($moved - $target) >= abs($arrival - $target)} {
       $input disconnect
       $input connect $net
       $buffer setLocation {*}$here
@@ -154,10 +155,159 @@ proc remove_unloaded_tree_buffers {} {
   return $removed
 }
 
+# REGISTER TREE
+# The builder puts the clock gates, with the SRAMs, on one tree and the
+# ungated registers on a second tree (clk_regs), which it balances with delay
+# buffers on placement parasitics. On global-route parasitics the first
+# tree's long top nets slowed down and the delay buffers did not, so the
+# ungated registers arrived up to 250 ps before the gated ones. The second
+# tree's root buffer therefore hangs on the first tree and moves down it, one
+# level at a time and to the branch nearest it, until the median of its
+# registers is nearest the median of the gated registers.
+proc gated_registers {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        dict set names [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return $names
+}
+
+proc register_arrivals {gated names} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![string match *DFF* $cell] && ![string match SDF* $cell]} {
+      continue
+    }
+    if {[dict exists $names [get_full_name [$pin instance]]] == $gated} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "register tree: no register clock arrival, the clocks are not propagated"
+  }
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+proc tree_children {net skip} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && $inst ne $skip && [is_tree_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend children [list $inst [$output getNet]]
+        }
+      }
+    }
+  }
+  return $children
+}
+
+proc balance_register_tree {root_net_name} {
+  set block [ord::get_db_block]
+  set root [$block findNet $root_net_name]
+  if {$root eq "NULL"} {
+    error "register tree: no net $root_net_name"
+  }
+
+  # The chain from the main tree to the second tree's root buffer.
+  set net $root
+  set head ""
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_tree_buffer $driver]} {
+      break
+    }
+    set head $driver
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input $iterm
+        set net [$iterm getNet]
+      }
+    }
+    if {[llength [tree_children $net $head]] > 0} {
+      break
+    }
+  }
+  if {$head eq ""} {
+    error "register tree: $root_net_name has no tree buffer ahead of it"
+  }
+
+  # The builder's delay buffers go, and the second tree's root buffer hangs
+  # on the first tree instead, where it shares the first tree's long top
+  # nets. Delay buffers balanced on placement parasitics alone drifted 250 ps
+  # from those nets on global-route parasitics.
+  set root_buffer [net_driver $root]
+  set removed 0
+  if {$root_buffer ne $head} {
+    foreach iterm [$root_buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $net
+        set input $iterm
+      }
+    }
+    set head $root_buffer
+    set removed [remove_unloaded_tree_buffers]
+    estimate_parasitics -placement
+  }
+
+  set names [gated_registers]
+  set target [register_arrivals 1 $names]
+  set arrival [register_arrivals 0 $names]
+  set start $arrival
+  set steps 0
+  lassign [$head getLocation] head_x head_y
+  while {$arrival < $target} {
+    set here [$input getNet]
+    set nearest ""
+    foreach child [tree_children $here $head] {
+      lassign $child inst child_net
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $head_x) + abs($y - $head_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $child_net]
+      }
+    }
+    if {$nearest eq ""} {
+      break
+    }
+    $input disconnect
+    $input connect [lindex $nearest 1]
+    estimate_parasitics -placement
+    set moved [register_arrivals 0 $names]
+    if {abs($moved - $target) >= abs($arrival - $target)} {
+      $input disconnect
+      $input connect $here
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $moved
+    incr steps
+  }
+  puts [format "register tree: %s from %.1f to %.1f ps against %.1f ps behind the gates, %d levels down, %d delay buffers removed" \
+    $root_net_name $start $arrival $target $steps $removed]
+}
+
 proc hang_sram_clocks {early_ps buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
-  set target [expr {[median_register_arrival] - $early_ps}]
 
   # A BUFFER BESIDE EACH CLOCK PIN
   set buffers {}
@@ -189,16 +339,19 @@ proc hang_sram_clocks {early_ps buffer_master} {
   estimate_parasitics -placement
 
   # CLIMB THE TREE
+  # Each climb loads the upper tree and delays the registers, so the target
+  # follows their median from one SRAM to the next.
   foreach item $buffers {
     lassign $item buffer inst
     set input [$buffer findITerm A]
     set pin_name "[$inst getName]/clk"
+    set target [expr {[median_register_arrival] - $early_ps}]
     lassign [climb_tree $input [list clock_pin_arrival $pin_name] $target] start arrival steps
     puts [format "sram clocks: %s from %.1f to %.1f ps, %d levels up" [$inst getName] $start $arrival $steps]
   }
 
   set removed [remove_unloaded_tree_buffers]
-  puts [format "sram clocks: target %.1f ps, %d tree buffers removed" $target $removed]
+  puts [format "sram clocks: last target %.1f ps, %d tree buffers removed" $target $removed]
   estimate_parasitics -placement
 }
 
