@@ -33,3 +33,4 @@ top_cts_1_run6,slc_top,clock tree (stopped in slice balancing),,,,,,,
 top_grt_2,slc_top,global route (tree before balancing and repair),70241,-1599.5,-3321660,-1742.1,501802,,
 slice_route_5_run16,slc_slice,clock tree,38537,-37.6,-1127.9,14.9,,,5571
 slice_route_5_run16_grt,slc_slice,global route (failed in hold repair),38537,-330.2,-102662,-85.1,0,,
+slice_route_5_run17,slc_slice,clock tree,38644,-9.9,-37.4,-45.0,,,5565

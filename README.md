@@ -36,11 +36,11 @@ to date at the commit that carries this text.
 | mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `70066ad` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
-| slice setup and hold after the clock tree | 0 | -37.6 ps setup, +27.9 ps (SS) and +14.9 ps (FF) hold with 1,525 hold buffers, placement parasitics; -330.2 ps setup and -85.1 ps hold on global-route parasitics | `slice_route_5` (run 16) |
+| slice setup and hold after the clock tree | 0 | -9.9 ps setup, -33.8 ps (SS) and -45.0 ps (FF) hold with 649 hold buffers, placement parasitics; -305.9 ps setup and -108.5 ps hold on global-route parasitics before repair | `slice_route_5` (run 17) |
 | slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter; the stage then failed when hold repair of 3,697 endpoints filled the route | `slice_route_5` (run 16) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -34.2 ps (TNS -0.39 ns, 29 endpoints), legalized, after two setup repair passes, placed slice views | `top_place_9` |
 | top global route overflow | 0 | 501,802 (280,716 on M6), on a tree before balancing and repair | `top_grt_2` |
-| slice cells | about 24,000 | 38,537 after the tree (run 16), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
+| slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
 | slice utilization | 54% | 52.9% (346.7 x 117.2 um) | floorplan check, clean-clone CI run on `70066ad` |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% func and 0.43% shift at 1.25 times load, on the tree database of run 13 with the new grid (stated activity, placement); 1.34% func on the old grid, placed; the top not measured on a current database | `make ir-slots` on `slice_route_4` run 13 |
@@ -81,13 +81,14 @@ Closed:
   on both levels and then these checks; it has not run on final data.
 
 Open (also in `signoff/pending`):
-- The slice's tree is balanced on placement parasitics only. On global-route parasitics
-  (run 16 of `slice_route_5`) the builder's second tree, for the 414 ungated registers,
-  arrives up to 250 ps before the gated registers, and a data SRAM hung near the root
-  230 ps before the registers that launch into it: -330.2 ps setup and -85.1 ps hold
-  before repair. The global route converges with no overflow, but its hold repair (3,697
-  endpoints) overflowed the route, so no detailed route was run. A tree stage that hangs
-  the second tree on the first one, below its long top nets, is in trial.
+- The slice's timing on global-route parasitics. In run 16 of `slice_route_5` the
+  builder's second tree, for the 414 ungated registers, arrived up to 250 ps before the
+  gated registers (-330.2 ps setup, -85.1 ps hold before repair), and the global route
+  stage's hold repair of 3,697 endpoints overflowed the route. The tree stage now hangs
+  that tree on the first one (run 17: -9.9 ps setup after the tree, 649 hold buffers, hold
+  stopped at -45.0 ps on a scan input path), and on global-route parasitics run 17 reads
+  -305.9 ps setup and -108.5 ps hold, from long gate clone nets, scan input budgets and the
+  write data to the east data pairs. No detailed route has been run.
 - The top: the tree stage has not reached repair (`top_cts_1`). Driven from the west-edge
   mux, the hub's tree spreads 480 ps, so a trunk of our own is needed, and the placed slice
   views give no insertion delay. Its global route on that tree overflows 501,802, 280,716
@@ -99,7 +100,7 @@ Open (also in `signoff/pending`):
 - IR drop: on the tree database of run 13, with the grid fix of `slice_route_4`, the slice
   meets its shares (0.76% func and 0.43% shift at 1.25 times load against 1.0%, stated
   activity, placement). No routed database has been measured.
-- Both levels are over their planned size: the slice at 38,537 cells after the tree (8
+- Both levels are over their planned size: the slice at 38,644 cells after the tree (8
   pending entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
 - The reference model copies an invalid shadow entry into the active table at a cache reset,
