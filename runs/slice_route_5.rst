@@ -179,6 +179,22 @@ causes:
   ended at +0.2 ps on placement parasitics. The SRAM's clock arrives 91 ps
   before the launching register.
 
-Those are the next fixes: a tree below any gate clone whose group spreads
-wider than a few rows, the scan input budgets, and the write data buffered
-on global-route parasitics (or as a tree of our own along the strip).
+The stage's repairs on those parasitics then finished, where run 16's had
+overflowed the route. Setup repair inserted 862 buffers and took the worst
+slack from -305.9 to -76.8 ps (101 endpoints, still at ``g_data[6]``'s write
+data). Hold repair found 1,259 endpoints (3,697 in run 16) and mended them
+with 38 buffers. After the last incremental route::
+
+  global_route_repaired slow: setup -123.3 ps, tns -8725.0 ps, hold 35.3 ps
+  global_route_repaired fast: setup 194.9 ps, tns 0.0 ps, hold 4.5 ps
+  global_route_repaired: cells 40994, SLVT 21.8%, cell area 5821 um2, hold buffers 2.0% of it
+
+Hold is met at both corners, and setup misses by 123.3 ps, so the slice is
+far from timing closure on global-route parasitics. The next fixes are a
+tree below any gate clone whose group spreads wider than a few rows, the
+scan input budgets, and the write data buffered on global-route parasitics
+(or as a tree of our own along the strip).
+
+Run 17 ran in a separate worktree whose ``sram_clocks.tcl`` differs from
+the committed one in two comments only, so the committed flow gives the
+same databases with other stamps.

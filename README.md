@@ -37,7 +37,7 @@ to date at the commit that carries this text.
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold after the clock tree | 0 | -9.9 ps setup, -33.8 ps (SS) and -45.0 ps (FF) hold with 649 hold buffers, placement parasitics; -305.9 ps setup and -108.5 ps hold on global-route parasitics before repair | `slice_route_5` (run 17) |
-| slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter; the stage then failed when hold repair of 3,697 endpoints filled the route | `slice_route_5` (run 16) |
+| slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter, and 0 after the stage's repairs (-123.3 ps setup, +35.3 and +4.5 ps hold on its parasitics) | `slice_route_5` (run 17) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -34.2 ps (TNS -0.39 ns, 29 endpoints), legalized, after two setup repair passes, placed slice views | `top_place_9` |
 | top global route overflow | 0 | 501,802 (280,716 on M6), on a tree before balancing and repair | `top_grt_2` |
 | slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
@@ -86,9 +86,10 @@ Open (also in `signoff/pending`):
   gated registers (-330.2 ps setup, -85.1 ps hold before repair), and the global route
   stage's hold repair of 3,697 endpoints overflowed the route. The tree stage now hangs
   that tree on the first one (run 17: -9.9 ps setup after the tree, 649 hold buffers, hold
-  stopped at -45.0 ps on a scan input path), and on global-route parasitics run 17 reads
-  -305.9 ps setup and -108.5 ps hold, from long gate clone nets, scan input budgets and the
-  write data to the east data pairs. No detailed route has been run.
+  stopped at -45.0 ps on a scan input path). On global-route parasitics run 17 read -305.9
+  ps setup and -108.5 ps hold before repair, from long gate clone nets, scan input budgets
+  and the write data to the east data pairs, and the stage's repairs ended at -123.3 ps
+  setup with hold met and no overflow.
 - The top: the tree stage has not reached repair (`top_cts_1`). Driven from the west-edge
   mux, the hub's tree spreads 480 ps, so a trunk of our own is needed, and the placed slice
   views give no insertion delay. Its global route on that tree overflows 501,802, 280,716
