@@ -7,9 +7,9 @@ read_guides [file rootname $::env(INPUT)].guide
 fill_rows
 
 # ROUTE
-# M1 belongs to the cells and M6 to the straps, so signals stay on M2 to M5.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
-  -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
+# M1 belongs to the cells and M6 to the straps, so signals stay on M2 to M5,
+# as set_routing_layers gives them when the stage opens.
+detailed_route -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
 set markers [drt::detailed_route_num_drvs]
 puts "detail_route: $markers markers"
 

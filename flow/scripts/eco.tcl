@@ -95,8 +95,7 @@ foreach net [$block getNets] {
 puts "eco: [llength $touched] nets routed again"
 
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
-  -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $stage.drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 set markers [drt::detailed_route_num_drvs]
 puts "eco: $markers markers"
