@@ -25,7 +25,7 @@ puts "eco: $failing failing endpoints"
 if {!$needed || $failing > $eco_limit} {
   puts "eco: no round run"
   write_stage
-  return
+  exit
 }
 
 # Every cell as it stands, to find what the repair touched.
