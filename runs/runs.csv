@@ -35,3 +35,4 @@ slice_route_5_run16,slc_slice,clock tree,38537,-37.6,-1127.9,14.9,,,5571
 slice_route_5_run16_grt,slc_slice,global route (failed in hold repair),38537,-330.2,-102662,-85.1,0,,
 slice_route_5_run17,slc_slice,clock tree,38644,-9.9,-37.4,-45.0,,,5565
 slice_route_5_run17_grt,slc_slice,global route (repaired),40994,-123.3,-8725.0,4.5,0,,5821
+slice_route_5_run17_final,slc_slice,detailed route and sign-off run,40994,-81.5,-5757.5,1.0,0,24339,5821

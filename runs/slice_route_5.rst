@@ -198,3 +198,85 @@ scan input budgets, and the write data buffered on global-route parasitics
 Run 17 ran in a separate worktree whose ``sram_clocks.tcl`` differs from
 the committed one in two comments only, so the committed flow gives the
 same databases with other stamps.
+
+Run 17: detailed route, GDS and the first sign-off run
+------------------------------------------------------
+
+Detailed routing of run 17's repaired global route first stopped at once:
+this router rejects ``-bottom_routing_layer`` and ``-top_routing_layer``
+(``DRT-0509``), so the layer range now comes from ``set_routing_layers``
+alone. The ECO stage then stopped on a ``return`` outside a procedure when
+it had no round to run; it now ends with ``exit``. With both fixed, the
+route took 30 minutes on six threads (9.9 GB)::
+
+  [INFO DRT-0199]   Number of violations = 11935.   (then 2147, 1459, 116, 5, 3, 3, 0)
+  Total wire length = 461817 um.
+  Total number of vias = 449897.
+  detail_route: 0 markers
+  detail_route slow: setup -81.5 ps, tns -5757.5 ps, hold 31.4 ps
+  detail_route fast: setup 215.5 ps, tns 0.0 ps, hold 1.0 ps
+
+Setup is 41.8 ps better on extracted parasitics than on the global route's
+(-123.3 ps). With 326 failing endpoints the ECO stage, whose limit is 200,
+ran no round, so ``12_final`` equals the routed database with fill. The GDS
+and the routed views (one session a corner) were written from it.
+
+The slice's ``signoff run`` on these files (``-D slice_dir`` naming run
+17's folder, eight cores, 28 minutes) ended ``SIGNOFF FAIL`` with 18 checks
+passed. Its verdict lines and failures are kept in
+``runs/slice_signoff_1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - slack
+     - FAIL
+     - setup at SS -81.5 ps, 326 of 14,332 endpoints, TNS -5.757 ns; hold met
+       (+1.0 ps at FF); shift and capture met
+   * - electrical
+     - FAIL
+     - slew over 0.32 ns at 467 pins (SS), worst 1.088 ns into ``u_out/g_word[1].u_decode``
+   * - clocks
+     - FAIL
+     - port register skew 90.9 ps at SS against 46.9 ps (407 of 1,138 port
+       registers over), clock pin slew 154.7 ps at TT against 60 ps (20 pins)
+   * - routing, drc
+     - FAIL
+     - the deck's corner-to-corner spacing (M2.S.6 270, M3.S.6 1,883) and V1
+       enclosure by M2 (V1.M2.EN.2, 22,171) in the 84 windows it ran, and
+       3,008 M3 corner spacing findings in the router's own rules, none of
+       which the router reported
+   * - lvs
+     - FAIL
+     - 7 M2 wires or vias of the database missing from the GDS (the stream
+       joined short-edged path segments)
+   * - rtl
+     - FAIL
+     - 1,756 of 5,461 registers' next states, one output (``err_tag_broken``)
+       and 258 macro inputs differ from the RTL with scan_en at 0
+   * - gatesim
+     - FAIL
+     - every run of the synthesized netlist stops at time 0 on the port
+       assertion ``tail_behind_head`` in the top's RTL, under both random
+       and all-ones start states
+   * - structure
+     - FAIL
+     - two unread inputs, ``cfg_old_base[0]`` and ``cfg_old_base[1]``
+   * - record
+     - ERROR
+     - ``runs/signoff.csv`` has no row for the slice (a release run writes it)
+   * - ir, power
+     - PASS
+     - 0.76% static drop with ideal supplies at the M6 pins; 46.8 mW in the
+       bench's power window, 36.0 mW of it in the macros
+   * - placement, size, grid, design, equiv, crossings, parasitics, bench,
+       corners, exceptions, constrained, sdc, macros, coverage, mutants
+     - PASS
+     - 54.8% utilization by the command's own count
+
+None of the failures has been diagnosed yet. The rtl and gatesim failures
+are the first to read, since the bench and equiv pass on the same RTL and
+synthesized netlist.

@@ -18,8 +18,10 @@ west edge above the tags, and the data array's logic in the strip along the nort
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
 (`top_place_9`).
 
-**Not signed off.** Both levels are placed and legalized, the slice has its clock tree and
-a global route without overflow, and neither level is routed in detail. The figures below come from the runs named in the
+**Not signed off.** The slice is routed to GDS with no router markers, and its first whole
+`signoff run` ended `SIGNOFF FAIL` with 18 checks passed (`slice_route_5`, run 17,
+[runs/slice_signoff_1.txt](runs/slice_signoff_1.txt)). The top is placed and legalized,
+with no finished clock tree. The figures below come from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
 
@@ -36,6 +38,7 @@ to date at the commit that carries this text.
 | mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `70066ad` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
+| slice setup and hold, routed (sign-off, SS and FF) | 0 | -81.5 ps setup (326 endpoints, TNS -5.757 ns), +31.4 ps (SS) and +1.0 ps (FF) hold; shift and capture met | `signoff run` on `slice_route_5` run 17 |
 | slice setup and hold after the clock tree | 0 | -9.9 ps setup, -33.8 ps (SS) and -45.0 ps (FF) hold with 649 hold buffers, placement parasitics; -305.9 ps setup and -108.5 ps hold on global-route parasitics before repair | `slice_route_5` (run 17) |
 | slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter, and 0 after the stage's repairs (-123.3 ps setup, +35.3 and +4.5 ps hold on its parasitics) | `slice_route_5` (run 17) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -34.2 ps (TNS -0.39 ns, 29 endpoints), legalized, after two setup repair passes, placed slice views | `top_place_9` |
@@ -43,10 +46,10 @@ to date at the commit that carries this text.
 | slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
 | slice utilization | 54% | 52.9% (346.7 x 117.2 um) | floorplan check, clean-clone CI run on `70066ad` |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% func and 0.43% shift at 1.25 times load, on the tree database of run 13 with the new grid (stated activity, placement); 1.34% func on the old grid, placed; the top not measured on a current database | `make ir-slots` on `slice_route_4` run 13 |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% in the sign-off command's own check (static, ideal supplies at the M6 pins, routed, run 17); `make ir-slots` not yet run on the routed slice (0.76% func and 0.43% shift at 1.25 times load on run 13's tree database); the top not measured | `signoff run` on `slice_route_5` run 17, `slice_route_4` run 13 |
 | SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 23.0% (top, placed) | `slice_route_4` (run 13), `top_place_8` |
 | hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
-| clock skew | 100 ps | slice 311 ps on placement parasitics and 511 ps on global-route parasitics (SS, `report_clock_skew`, SRAM clock pins included); not measured across the hierarchy | `slice_route_5` (run 16) |
+| clock skew | 100 ps | slice 209.4 ps and port register skew 90.9 ps against 46.9 ps in the sign-off command (routed, SS, run 17); not measured across the hierarchy | `signoff run` on `slice_route_5` run 17 |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -95,9 +98,14 @@ Open (also in `signoff/pending`):
   views give no insertion delay. Its global route on that tree overflows 501,802, 280,716
   on M6, with 1,379 signals crossing `u_slice0` (`top_grt_2`). The bands are still 8.1 um;
   widening them to 11.88 um is worked out but not run.
-- No level has a detailed route, GDS, views from a routed slice or a full sign-off run, so
-  sign-off slack, IR drop, DRC, LVS, shift hold per slot and skew across the hierarchy are
-  open.
+- The slice's first whole sign-off run (run 17 of `slice_route_5`) fails slack (-81.5 ps
+  setup at SS), electrical (467 slew pins), clocks (port register skew, 20 clock pins'
+  slew), routing and drc (corner spacing and V1 enclosure findings that the router did not
+  report), lvs (7 M2 shapes lost in the stream), rtl (1,756 registers' next states differ
+  from the RTL with scan_en at 0), gatesim (every run stops at time 0 on the port assertion
+  `tail_behind_head`) and structure (two unread `cfg_old_base` bits). None of these is
+  diagnosed yet. The top has no detailed route, GDS or sign-off run, and the own checks of
+  `make signoff` have not run on final data.
 - IR drop: on the tree database of run 13, with the grid fix of `slice_route_4`, the slice
   meets its shares (0.76% func and 0.43% shift at 1.25 times load against 1.0%, stated
   activity, placement). No routed database has been measured.
