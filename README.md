@@ -47,8 +47,8 @@ to date at the commit that carries this text.
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
 | slice utilization | 54% | 52.9% (346.7 x 117.2 um) | floorplan check, clean-clone CI run on `70066ad` |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% in the sign-off command's own check (static, ideal supplies at the M6 pins, routed, run 17); `make ir-slots` not yet run on the routed slice (0.76% func and 0.43% shift at 1.25 times load on run 13's tree database); the top not measured | `signoff run` on `slice_route_5` run 17, `slice_route_4` run 13 |
-| SLVT share | 35% at most | 22.7% (slice, placed), 19.7% (slice, tree), 23.0% (top, placed) | `slice_route_4` (run 13), `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | not measured: the metrics script reads the final database, which no run has reached | |
+| SLVT share | 35% at most | 21.8% (slice, routed, run 17), 23.0% (top, placed) | flow summary of `slice_route_5` run 17, `top_place_8` |
+| hold buffers | 10% slice, 8% top cell area | slice 2.0% of cell area (routed, run 17, the flow's summary; `make metrics-slice` not yet run on it); the top has no tree | flow summary of `slice_route_5` run 17 |
 | clock skew | 100 ps | slice 209.4 ps and port register skew 90.9 ps against 46.9 ps in the sign-off command (routed, SS, run 17); not measured across the hierarchy | `signoff run` on `slice_route_5` run 17 |
 | hold in shift at each slot | met | not measured | |
 
