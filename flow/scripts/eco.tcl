@@ -6,7 +6,17 @@ set stage [file rootname $::env(OUTPUT)]
 set block [ord::get_db_block]
 
 # PARASITICS
-extract_routed_parasitics $stage.before.spef
+# The detailed route stage's own extraction is read, not redone: extraction
+# rewrites every wire and drops the router's patches (min-area and end-of-line
+# shapes), so a database that is written after it has lost them. Nothing in
+# this session extracts before the database is written.
+set routed_spef [file rootname $::env(INPUT)].spef
+if {![file exists $routed_spef]} {
+  error "eco: no parasitics beside the routed database ($routed_spef)"
+}
+foreach corner $backend_corners {
+  read_spef -corner $corner $routed_spef
+}
 report_backend_summary eco_before
 
 # An ECO round runs only where the routed database misses setup at SS or
