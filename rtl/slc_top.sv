@@ -814,6 +814,7 @@ module slc_top
   slc_wb_chain u_wb_chain (
     .clk         (hub_clk),
     .stage_rst_n (lane_rst_n),
+    .hub_rst_n   (cache_rst_n),
     .scan_en     (scan_enable),
     .slice_valid (swb_valid),
     .slice_beat  (swb_beat_bundle),

@@ -65,6 +65,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into eight chains on the placed database, after synthesis"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["cfg_old_base[0]", "cfg_old_base[1]"]
+reason = "a class's base is a multiple of its size, which is at least four sets, so the two low bits of the old base are always zero and the walker starts from base >> 2"
+
 # COVERAGE
 [[coverage.exclude]]
 module = "slc_lookup"

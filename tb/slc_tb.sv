@@ -42,8 +42,10 @@ module slc_tb;
   end
 
   // RESETS AND TEST
-  logic       rst_cache_n  = 1'b0;
-  logic       rst_fabric_n = 1'b0;
+  // Both resets start released and are asserted by the run's first step, so
+  // that the synchronizers see an edge from any start state.
+  logic       rst_cache_n  = 1'b1;
+  logic       rst_fabric_n = 1'b1;
   logic       test_mode    = 1'b0;
   logic       scan_en      = 1'b0;
   logic [7:0] scan_in      = '0;
