@@ -2,9 +2,13 @@
 # A gate that drives hundreds of registers across the block gets three or
 # four buffer levels below it, and its registers then arrive far later than
 # the free ones. Each gate is therefore cloned before the tree is built, one
-# clone for every group of at most max_sinks registers, grouped by location
-# through halving the longer side of their bounding box. Clones share the
-# gate's clock, enable and test-enable nets and stand at their group's centre.
+# clone for every group of at most max_sinks registers within max_span um
+# (half perimeter), grouped by location through halving the longer side of
+# their bounding box. Clones share the gate's clock, enable and test-enable
+# nets. Every gate and clone stands at its group's centre, because the router
+# takes these short nets on M2 and M3, at about twice the resistance that the
+# tree's estimate assumes, and a gate left where placement put it was up to
+# 66 ps from its registers on global-route parasitics (slice route 5, run 17).
 # Every gate takes gate_master, strong enough to drive its group directly.
 
 proc sink_location {iterm} {
@@ -17,10 +21,7 @@ proc sink_location {iterm} {
   return [list $x $y]
 }
 
-proc split_sink_group {sinks max_sinks} {
-  if {[llength $sinks] <= $max_sinks} {
-    return [list $sinks]
-  }
+proc split_sink_group {sinks max_sinks max_span} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -30,6 +31,10 @@ proc split_sink_group {sinks max_sinks} {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $max_sinks && $span <= $max_span)} {
+    return [list $sinks]
+  }
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -43,13 +48,14 @@ proc split_sink_group {sinks max_sinks} {
     foreach item $part {
       lappend members [lindex $item 1]
     }
-    lappend groups {*}[split_sink_group $members $max_sinks]
+    lappend groups {*}[split_sink_group $members $max_sinks $max_span]
   }
   return $groups
 }
 
-proc split_clock_gates {max_sinks gate_master} {
+proc split_clock_gates {max_sinks max_span_um gate_master} {
   set block [ord::get_db_block]
+  set max_span [ord::microns_to_dbu $max_span_um]
   set master [[ord::get_db] findMaster $gate_master]
   set gates {}
   foreach inst [$block getInsts] {
@@ -71,11 +77,11 @@ proc split_clock_gates {max_sinks gate_master} {
       }
     }
     $gate swapMaster $master
-    if {[llength $sinks] <= $max_sinks} {
+    if {[llength $sinks] == 0} {
       continue
     }
 
-    set groups [split_sink_group $sinks $max_sinks]
+    set groups [split_sink_group $sinks $max_sinks $max_span]
     set index 0
     foreach group $groups {
       if {$index == 0} {
@@ -107,5 +113,5 @@ proc split_clock_gates {max_sinks gate_master} {
       incr index
     }
   }
-  puts "clock gates: [llength $gates] gates, $clones clones for groups of at most $max_sinks registers"
+  puts "clock gates: [llength $gates] gates, $clones clones for groups of at most $max_sinks registers within $max_span_um um"
 }

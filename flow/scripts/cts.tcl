@@ -5,10 +5,10 @@ open_backend_stage 0
 set block [ord::get_db_block]
 
 # CLOCK GATES
-# Gates are split into clones of at most 16 registers, each an ICGx3 that
-# drives its group without a tree of its own (below).
+# Gates are split into clones of at most 16 registers within 30 um, each an
+# ICGx3 that drives its group without a tree of its own (below).
 source flow/scripts/clock_gates.tcl
-split_clock_gates 16 ICGx3_ASAP7_75t_L
+split_clock_gates 16 30 ICGx3_ASAP7_75t_L
 detailed_placement
 
 # TREE
@@ -58,6 +58,16 @@ report_clock_skew
 report_clock_latency -clock clk_cache
 
 # TIMING REPAIR
+# The repair runs on global-route parasitics. On placement parasitics the
+# clock arrivals of run 17 (slice route 5) were 100 to 180 ps earlier than
+# after global route, and unevenly so, which left 649 hold buffers where
+# hold did not fail and put up to nine of them into one setup path. The
+# route is redone from scratch in the global route stage.
+set_slice_route_capacity
+global_route -congestion_iterations 50 -resistance_aware
+estimate_parasitics -global_routing
+report_backend_summary cts_routed
+
 # Setup first at SS, then hold at both corners with a 15 ps margin, of which
 # sign-off in the flat top takes 4 to 6 ps.
 repair_timing -setup -repair_tns 100
@@ -69,11 +79,13 @@ repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "cts: hold repair stopped: $message"
 }
+global_route -start_incremental
 detailed_placement
+global_route -end_incremental
 check_placement -verbose
 global_connect
 
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_backend_summary cts
 
 write_stage

@@ -5,21 +5,15 @@ open_backend_stage 1
 set stage [file rootname $::env(OUTPUT)]
 
 # CAPACITY
-# M2 and M3 carry the cells' pin access, so the router keeps more of them
-# free than of M4 and M5, where the long buses run. M5 has no pin to reach
-# and its straps are blockages of their own, so it keeps only 5%. The
-# overflow left at the mouths of the data channels, where about 270 signals a
-# pair turn north into the strip, was vertical (M3 and M5) with 10% of M5
-# and 35% of M3 kept, at 37% and 20% overall use (slice route 5, run 16).
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5 0.05
+set_slice_route_capacity
 
 # ROUTE
 # A route that overflows stops the stage. Its database is kept beside the
-# stage, with the congestion report, for inspection.
-if {[catch {global_route -congestion_iterations 50 -verbose -congestion_report_file $stage.congestion.rpt} message]} {
+# stage, with the congestion report, for inspection. The resistance-aware
+# layer assignment moves long nets up to M4 and M5. On run 17's tree it took
+# the worst setup slack from -305.9 to -162.4 ps and hold from -108.5 to
+# -32.7 ps before repair, with no overflow, in 6 minutes instead of 3.5.
+if {[catch {global_route -congestion_iterations 50 -resistance_aware -verbose -congestion_report_file $stage.congestion.rpt} message]} {
   write_db $stage.congested.odb
   error "global_route: $message"
 }

@@ -49,6 +49,22 @@ proc extract_routed_parasitics {spef} {
   }
 }
 
+# ROUTING CAPACITY
+# The global route stage and the repair at the end of the tree stage route
+# with the same capacity.
+proc set_slice_route_capacity {} {
+  # M2 and M3 carry the cells' pin access, so the router keeps more of them
+  # free than of M4 and M5, where the long buses run. M5 has no pin to reach
+  # and its straps are blockages of their own, so it keeps only 5%. The
+  # overflow left at the mouths of the data channels, where about 270 signals a
+  # pair turn north into the strip, was vertical (M3 and M5) with 10% of M5
+  # and 35% of M3 kept, at 37% and 20% overall use (slice route 5, run 16).
+  set_global_routing_layer_adjustment M2 0.45
+  set_global_routing_layer_adjustment M3 0.30
+  set_global_routing_layer_adjustment M4 0.20
+  set_global_routing_layer_adjustment M5 0.05
+}
+
 # SUMMARY
 # One line a corner, with the hold buffers and the SLVT share, for runs/.
 proc report_backend_summary {tag} {
