@@ -1,0 +1,121 @@
+Slice route 6: the router's patches, start states and the tree on route parasitics
+=================================================================================
+
+The first whole sign-off run of the routed slice (run 17 of slice route 5,
+``runs/slice_signoff_1.txt``) failed nine checks. This record covers the
+diagnosis of the layout and simulation failures, the finishing stages of run
+17 done again, and run 18, which builds the tree against global-route
+parasitics.
+
+Lost patches
+------------
+
+The routing check found 16,087 M2 minimum-area findings in the router's own
+rules, and the deck found corner spacing and V1 enclosure by M2 (22,171 in
+its windows), none of which the router had reported. The router's patch
+shapes were counted in the databases of run 17 (``dbWireDecoder``, RECT
+entries)::
+
+  11_detail_route  RECTS 66077 SEGS 2632446
+  11_1_eco         RECTS 0 SEGS 1162928
+  12_final         RECTS 0 SEGS 1162928
+
+The ECO stage extracted parasitics before it decided that no round was
+needed, and then wrote its database. Extraction rewrites every wire and
+drops the patches, so every later stage lost them. The ECO stage now reads
+the detailed route's own SPEF and extracts nothing before it writes
+(``flow/scripts/eco.tcl``). The ECO, final and GDS stages and the routed
+views of run 17 were done again with that script, and the layout checks
+were run on the result (``signoff run --only routing,drc,lvs``, six cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 17 as first finished
+     - Run 17, ECO stage again
+   * - routing
+     - FAIL, corner spacing, minimum area and end-of-line findings on M2 to M4
+     - PASS, 6 of 6
+   * - drc
+     - FAIL, M2.S.6 270, M3.S.6 1,883, V1.M2.EN.2 22,171 and 15 more
+     - PASS, 3 of 3 (84 of 420 windows)
+   * - lvs
+     - FAIL, 7 M2 shapes of the database missing from the GDS
+     - PASS, 7 of 7
+
+The seven missing M2 shapes were patches too, so the stream was not at
+fault.
+
+Start states in gate simulation
+-------------------------------
+
+Every gatesim run stopped at the first clock edge (printed as time 0) on an
+assertion in the top's RTL, under random and all-ones start states alike.
+The bench built with the command's start-state options showed the same
+stop with the slice as RTL, so the slice netlist was not involved. The
+bench held both resets low from time zero, so the reset synchronizers never
+saw an edge, and their outputs kept a random value until the first clock
+edge. The assertions sampled that value at that edge. The lane reset stages,
+which have no reset of their own, kept a random value for a few cycles
+more.
+
+- The bench now starts with both resets released and asserts them at time
+  zero, so the synchronizers clear at once.
+- The writeback chain's collision check also waits for the hub's reset
+  (``hub_rst_n``, used by the check alone).
+
+With both changes, all 12 bench runs pass from three random start states and
+from all ones, 48 runs, on the RTL built with the command's start-state
+options. Gate simulation of a netlist has not been run again.
+
+Unread inputs
+-------------
+
+``cfg_old_base[1:0]`` are listed under ``[[allow]]`` in
+``signoff/slc_slice.toml``. A class's base is a multiple of its size, which
+is at least four sets, and a commit of an entry that breaks this is refused,
+so the two low bits are always zero and the walker starts from base >> 2.
+
+RTL comparison
+--------------
+
+The rtl check fails on run 17 with 567 RTL registers and 562 netlist
+registers left without a partner. They start at registers that synthesis
+took as memories (``u_pending.mask``, ``u_pending.next_beat``,
+``u_lookup.s2_read_row``, ``u_lookup.s3_tag_row``), whose netlist names do
+not follow the RTL's (``mask[0][0..15]`` and ``mask[1][0..15]`` for eight
+entries of four bits). The check was run on earlier databases of the same
+synthesis, each taken as the final one (``signoff run --only rtl``, an
+unplaced database written from the netlist where there was none):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - rtl
+   * - synthesized, unplaced
+     - PASS, 31 of 20,201 points on random cycles
+   * - synthesized, after the scan swap
+     - PASS, 31 points on random cycles
+   * - global placement of run 16
+     - FAIL, 1,755 of 5,471 registers
+   * - scan stitch of run 16
+     - FAIL, 1,755 registers
+   * - legalized placement of run 16
+     - FAIL, 1,755 registers
+   * - tree of run 17, before and after repair
+     - FAIL, 1,755 and 1,757 registers
+
+A trial with those four registers declared as packed vectors, synthesized
+and placed in a separate folder, gave names that match the RTL's, but its
+placed netlist still failed, with 2,028 registers that differ starting at
+``u_lookup.walk_new_fixed``. The trial was not kept, and the RTL is
+unchanged.
+
+equiv proves every register, output and macro input of run 17's final
+netlist equal to the synthesized netlist, and rtl passes the synthesized
+netlist, so the final netlist matches the RTL by those two runs together.
+The failure is taken as a fault of the rtl check on placed netlists and
+stands as a ``tool:`` row in ``signoff/pending``. It was not reported
+further, and nothing in the design or the flow was changed for it.

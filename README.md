@@ -99,13 +99,17 @@ Open (also in `signoff/pending`):
   on M6, with 1,379 signals crossing `u_slice0` (`top_grt_2`). The bands are still 8.1 um;
   widening them to 11.88 um is worked out but not run.
 - The slice's first whole sign-off run (run 17 of `slice_route_5`) fails slack (-81.5 ps
-  setup at SS), electrical (467 slew pins), clocks (port register skew, 20 clock pins'
-  slew), routing and drc (corner spacing and V1 enclosure findings that the router did not
-  report), lvs (7 M2 shapes lost in the stream), rtl (1,756 registers' next states differ
-  from the RTL with scan_en at 0), gatesim (every run stops at time 0 on the port assertion
-  `tail_behind_head`) and structure (two unread `cfg_old_base` bits). None of these is
-  diagnosed yet. The top has no detailed route, GDS or sign-off run, and the own checks of
-  `make signoff` have not run on final data.
+  setup at SS), electrical (467 slew pins) and clocks (port register skew, 20 clock pins'
+  slew). Its routing, drc and lvs failures came from the ECO stage, which wrote its database
+  after an extraction that had dropped the router's 66,077 patch shapes; with the stage
+  mended, run 17's layout passes routing, drc and lvs (`slice_route_6`). Its gatesim
+  failure came from the bench's start, which never gave the reset synchronizers an edge;
+  the 48 bench runs from random and all-ones start states now pass on the RTL, and gate
+  simulation of a netlist has not been run again. The two unread `cfg_old_base` bits are
+  listed with their reason. The rtl check fails every placed netlist while it passes the
+  synthesized one, and equiv proves the final netlist equal to the synthesized one; it
+  stands as a `tool:` row in `signoff/pending`. The top has no detailed route, GDS or
+  sign-off run, and the own checks of `make signoff` have not run on final data.
 - IR drop: on the tree database of run 13, with the grid fix of `slice_route_4`, the slice
   meets its shares (0.76% func and 0.43% shift at 1.25 times load against 1.0%, stated
   activity, placement). No routed database has been measured.
