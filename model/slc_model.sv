@@ -284,9 +284,15 @@ package slc_model;
         state.pending_count = 0;
         beats[beat] = state;
       end
+      // An entry that COMMIT would refuse is replaced by the class's reset value.
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        active_base[c] = shadow_base[c];
-        active_log2[c] = shadow_log2[c];
+        if (entry_valid(shadow_base[c], shadow_log2[c])) begin
+          active_base[c] = shadow_base[c];
+          active_log2[c] = shadow_log2[c];
+        end else begin
+          active_base[c] = RESET_BASE_STEP * c[7:0];
+          active_log2[c] = RESET_LOG2;
+        end
       end
     endfunction
 

@@ -111,15 +111,10 @@
   endtask
 
   // COPY AFTER A CACHE RESET
-  // The copy takes every shadow entry, and one that COMMIT would refuse becomes the reset value.
+  // The model's copy takes every shadow entry, and one that COMMIT would refuse becomes the
+  // reset value.
   function automatic void copy_table();
     model::cache_reset();
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (!model::entry_valid(shadow_base[c], shadow_log2[c])) begin
-        active_base[c] = RESET_BASE_STEP * 8'(c);
-        active_log2[c] = RESET_LOG2;
-      end
-    end
     counters_cleared();
     status_class = 0;
   endfunction
