@@ -119,3 +119,60 @@ netlist, so the final netlist matches the RTL by those two runs together.
 The failure is taken as a fault of the rtl check on placed netlists and
 stands as a ``tool:`` row in ``signoff/pending``. It was not reported
 further, and nothing in the design or the flow was changed for it.
+
+Clock arrivals on placement and global-route parasitics
+--------------------------------------------------------
+
+Run 17's tree stage ended at -9.9 ps on placement parasitics, and its global
+route read -305.9 ps setup and -108.5 ps hold before repair. Its tree
+database was routed again in a test session with the stage's settings and
+the register clock arrivals compared (slow corner):
+
+- every register arrives 100 to 180 ps later on global-route parasitics,
+  most of them 110 to 120 ps, and unevenly: 112 ps for the pseudo-LRU
+  registers, 137 ps for the data array and 147 ps behind the eviction bus
+  gates;
+- the outliers hang on clock gates that drive their registers without a
+  tree. The router takes those short nets on M2 and M3, at twice the
+  resistance of the M5 estimate. ``u_out/u_stage_gate``, a gate of 14
+  registers that was never split and so stayed where placement put it,
+  drove 35 fF with a slew of 159 ps and 66 ps of wire to its registers.
+
+The worst hold path before repair ran from a register on the ungated tree
+(379 ps) to one behind that gate (635 ps), -108.5 ps. The worst setup paths
+were the write data into the east data pairs::
+
+  u_data/current_syndrome[0]$_DFF_P_/QN -> u_data/g_data[6].u_data_sram/u_macro/wd_in[5]
+     3   40.8   57.6  299.4 1522.7 v u_data/place4209/Y (BUFx6f_ASAP7_75t_L)
+               241.1  104.7 1627.4 v u_data/g_data[6].u_data_sram/u_macro/wd_in[5] (fakeram_256x128)
+                            -305.9   slack (VIOLATED)
+
+The tree stage's hold repair had worked on the placement arrivals, and
+after detailed routing the worst setup path (-81.5 ps) carried nine of its
+hold buffers (``hold13706`` to ``hold13711``, ``hold8189``, ``hold7921``,
+``hold7922``), about 340 ps.
+
+The same database routed with ``global_route -resistance_aware``, which
+moves long nets to the lower-resistance layers, read -162.4 ps setup (TNS
+-48.7 ns against -97.8 ns) and -32.7 ps hold before repair, with no overflow,
+in 6 minutes 15 seconds against 3 minutes 30.
+
+Run 18
+------
+
+Run 18 starts from run 16's legalized database, as run 17 did, with three
+changes to the tree stage and one to the global route stage:
+
+- every clock gate and clone stands at its registers' centre, and a group
+  is split further while its registers span more than 30 um (half
+  perimeter);
+- after the tree and the SRAM and input register clocks, the database is
+  routed (resistance-aware, the global route stage's capacity), and setup
+  and hold are repaired on those parasitics;
+- the global route stage routes resistance-aware too.
+
+The ECO stage reads the detailed route's SPEF, as above.
+
+::
+
+  clock gates: 163 gates, 390 clones for groups of at most 16 registers within 30 um

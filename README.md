@@ -116,9 +116,6 @@ Open (also in `signoff/pending`):
 - Both levels are over their planned size: the slice at 38,644 cells after the tree (8
   pending entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run.
-- The reference model copies an invalid shadow entry into the active table at a cache reset,
-  where the interface specification gives the class's reset value. The reset run checks that
-  case against its own copy of the table, not the model's.
 - Not yet run: gate-level simulation of the final netlists. The RTL is not frozen.
 
 ## Building and testing
