@@ -176,3 +176,37 @@ The ECO stage reads the detailed route's SPEF, as above.
 ::
 
   clock gates: 163 gates, 390 clones for groups of at most 16 registers within 30 um
+  cts_routed slow: setup -272.7 ps, tns -143588.2 ps, hold -128.6 ps
+  cts_routed fast: setup 165.6 ps, tns 0.0 ps, hold -91.1 ps
+
+Run 17 had 356 clones. The worst setup endpoint before repair was now a
+clock gate's enable (``u_lookup/u_stage2_row_gate.u_icg_split29/ENA``),
+since a gate at its registers' centre stands further from its enable logic.
+The setup repair on these parasitics reached -80.6 ps (329 endpoints, TNS
+-6.96 ns), with 722 buffers inserted and 2,345 cells resized.
+
+The repairs were slow. On global-route parasitics every move routes its
+nets again (``GlobalRouter::updateDirtyRoutes`` under each repair step, seen
+in a stack sample), and the setup repair took about 50 minutes. The hold
+repair after it was still running 40 minutes later. The route's parasitics
+are now written once (``estimate_parasitics -global_routing -spef_file``)
+and read back, and the repairs estimate only the nets that they change,
+from placement. On run 17's tree database a hold repair of 135 endpoints
+took 27 s that way. The tree and global route stages both do this.
+
+Run 19 is run 18 with that change, started beside it in a separate folder
+from the same legalized database.
+
+Run 18's hold repair ended after 74 minutes with 740 hold buffers and some
+endpoints left within the margin (``RSZ-0064``). Its closing summary, on
+global-route parasitics after the incremental route::
+
+  cts slow: setup -86.0 ps, tns -8010.6 ps, hold -49.9 ps
+  cts fast: setup 233.5 ps, tns 0.0 ps, hold -56.3 ps
+  cts: cells 39140, SLVT 22.5%, cell area 5669 um2, hold buffers 1.7% of it
+
+The stage then stopped with ``invalid command name "ghter"`` at line 92 of
+``cts.tcl``, and no database was written. The script had been edited on
+disk (the repair change above) while the stage ran, and the word is a
+piece of the new text, so the session read part of the new file when it
+reached that line. A stage's script is not edited while the stage runs.
