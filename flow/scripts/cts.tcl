@@ -63,18 +63,10 @@ report_clock_latency -clock clk_cache
 # after global route, and unevenly so, which left 649 hold buffers where
 # hold did not fail and put up to nine of them into one setup path. The
 # route is redone from scratch in the global route stage.
-# The route's parasitics are written once and read back, and the repairs
-# estimate only the nets that they change, from placement, as in the global
-# route stage: on the route's own parasitics every repair move routed its
-# nets again, which took run 18 over an hour.
 set_slice_route_capacity
 global_route -congestion_iterations 50 -resistance_aware
-estimate_parasitics -global_routing -spef_file [file rootname $::env(OUTPUT)].route.spef
+estimate_parasitics -global_routing
 report_backend_summary cts_routed
-estimate_parasitics -placement
-foreach corner $backend_corners {
-  read_spef -corner $corner [file rootname $::env(OUTPUT)].route_$corner.spef
-}
 
 # Setup first at SS, then hold at both corners with a 15 ps margin, of which
 # sign-off in the flat top takes 4 to 6 ps.

@@ -18,23 +18,20 @@ if {[catch {global_route -congestion_iterations 50 -resistance_aware -verbose -c
   error "global_route: $message"
 }
 
-estimate_parasitics -global_routing -spef_file $stage.route.spef
+estimate_parasitics -global_routing
 report_backend_summary global_route
 
 # REPAIR
-# The route's parasitics are written once and read back, so that the repairs
-# estimate only the nets that they change, from placement. On the route's own
-# parasitics every repair move routed its nets again, and the tree stage's
-# repairs of slice route 6 (run 18) took over an hour that way. The repairs
-# run outside the router's incremental mode, and the legalization after them
-# inside it, which routes the nets that they touched. With the repairs
-# themselves inside one incremental session, setup repair stopped with
-# GRT-0228 (an edge usage of 65535) in slice route 5.
-estimate_parasitics -placement
-foreach corner $backend_corners {
-  read_spef -corner $corner $stage.route_$corner.spef
-}
+# The repairs run outside the router's incremental mode, and each is followed
+# by a legalization inside it, which routes the nets that it touched. With
+# the repairs themselves inside one incremental session, setup repair stopped
+# with GRT-0228 (an edge usage of 65535) in slice route 5.
 repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage.congestion_design.rpt
+
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "global_route: hold repair stopped: $message"
