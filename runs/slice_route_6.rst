@@ -210,3 +210,52 @@ The stage then stopped with ``invalid command name "ghter"`` at line 92 of
 disk (the repair change above) while the stage ran, and the word is a
 piece of the new text, so the session read part of the new file when it
 reached that line. A stage's script is not edited while the stage runs.
+
+Run 19 built the same tree (the same figures before repair, -272.7 ps setup
+and -128.6 ps hold on the route's parasitics). The tree took one minute, the
+register tree, SRAM and input register clocks 38 minutes and the route six.
+With the parasitics read back from SPEF, the setup repair was done within
+minutes::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -258.522 |   -47190.6 |  -125976.6 |   1413 | u_data/g_data\[6\].u_data_sram/u_macro/wd_in[3]
+    final |      94 |     769 |      154 |      4 |    65 |    +0.0% |    0.070 |    -1287.4 |        0.0 |      0 | u_lookup/u_stage2_row_gate.u_icg_split12/ENA
+
+The hold repair then found 3,519 endpoints with hold violations and the
+session ended in a segmentation fault, about seven minutes after the route,
+with no database written. The hold repair of 135 endpoints on run 17's tree
+had passed the same way. The cause was not looked into.
+
+The tree and global route stages are back to the repairs on the route's own
+parasitics, as run 18 ran them (``flow/scripts/cts.tcl`` and
+``flow/scripts/global_route.tcl`` as of run 18). The next run should take
+the setup repair from SPEF and the hold repair on the route's parasitics,
+and its hold repair is the slow step. Neither run reached the global route
+stage, so the slice's layout on record is still run 17's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless noted)
+     - Run 17
+     - Run 18
+     - Run 19
+   * - clock gate clones
+     - 356
+     - 390
+     - 390
+   * - before repair, global-route parasitics
+     - -305.9 ps setup, -108.5 ps hold (stage's route, not resistance-aware)
+     - -272.7 ps, -128.6 ps
+     - -272.7 ps, -128.6 ps
+   * - after the tree stage's repairs
+     - -9.9 ps setup, -45.0 ps hold (FF), 649 hold buffers, placement parasitics
+     - -86.0 ps setup, -56.3 ps hold (FF), 740 hold buffers, route parasitics
+     - setup +0.07 ps on SPEF parasitics, hold repair stopped
+   * - database
+     - written, routed to GDS
+     - not written (script edited during the stage)
+     - not written (segmentation fault)
+
+What went unchecked: gate simulation of a netlist since the bench start was
+mended; the whole sign-off run on run 17 finished again (only routing, drc
+and lvs were run); the cause of the segmentation fault.
