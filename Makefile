@@ -42,6 +42,7 @@ METRICS = FLOW_DONT_USE="$(FLOW_DONT_USE)" SIGNOFF_MODE=func openroad -no_init -
 metrics-slice:
 	@mkdir -p build/metrics
 	LEVEL=slc_slice INPUT=build/slc_slice/final.odb SDC_FILE=constraints/slc_slice.sdc \
+	  METRICS_SPEF=build/slc_slice/12_final.spef \
 	  REPORT=build/metrics/slc_slice.txt $(METRICS) > build/metrics/slc_slice.log 2>&1
 	cat build/metrics/slc_slice.txt
 

@@ -38,8 +38,20 @@ proc fail {text} {
   record "FAIL $text"
 }
 
-open_stage
+# A database with the tree builder's buffers has a built tree, and its
+# constraints are read with propagated clocks. Any other keeps ideal clocks,
+# which the skew check below fails.
+read_db $::env(INPUT)
 set block [ord::get_db_block]
+set ::clock_tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set ::clock_tree_built 1
+    break
+  }
+}
+read_libraries
+read_constraints
 set dbu [$block getDbUnitsPerMicron]
 
 # CELL MIX
@@ -118,7 +130,13 @@ if {[llength $clocks] == 0} {
 } elseif {![get_property $clocks is_propagated]} {
   fail "clock $clock_name is ideal, so the database has no built tree to measure"
 } else {
-  estimate_parasitics -placement
+  if {[info exists ::env(METRICS_SPEF)]} {
+    read_spef $::env(METRICS_SPEF)
+    record "parasitics from $::env(METRICS_SPEF)"
+  } else {
+    estimate_parasitics -placement
+    record "parasitics estimated from placement"
+  }
   set earliest 1e9
   set latest -1e9
   set sinks 0
