@@ -152,10 +152,19 @@ $(FLOW_BUILD)/slc_top/1_synth.v: $(FLOW_BUILD)/slc_top/synth.stamp
 # TOP STAGES
 # Every top stage reads the slice's views, and the stitch follows the
 # slice's own chains. Both come from the build folder, so that a run in
-# another folder uses the views copied there.
-slc_top_ENV += SLICE_VIEW_DIR=$(FLOW_BUILD)/slc_slice/views \
-               SCAN_REPORT_DIR=$(FLOW_BUILD)/slc_top SCAN_SLICE_CHAINS=$(FLOW_BUILD)/slc_slice/scan_chains.txt
+# another folder uses the views copied there. TOP_VIEW_DIR names the views
+# of the stages from the floorplan on, the placed views by default, which
+# this file writes. Any other folder, such as the routed views, is read as
+# it stands, so its abstract and its three timing views must exist.
+# Synthesis always reads the placed views.
+TOP_VIEW_DIR ?= $(FLOW_BUILD)/slc_slice/views
+ifeq ($(TOP_VIEW_DIR),$(FLOW_BUILD)/slc_slice/views)
 TOP_SLICE_INPUTS := $(SLICE_VIEW_FILES)
+else
+TOP_SLICE_INPUTS := $(TOP_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEW_DIR)/slc_slice_$(corner).lib)
+endif
+slc_top_ENV += SLICE_VIEW_DIR=$(TOP_VIEW_DIR) \
+               SCAN_REPORT_DIR=$(FLOW_BUILD)/slc_top SCAN_SLICE_CHAINS=$(FLOW_BUILD)/slc_slice/scan_chains.txt
 TOP_GPL_TIMING   ?= 0
 
 $(eval $(call flow_stage,slc_top,2_floorplan,$(FLOW_BUILD)/slc_top/1_synth.v,flow/slc_top/floorplan.tcl,constraints/slc_top.sdc $(TOP_SLICE_INPUTS)))

@@ -6,26 +6,47 @@
 TOP_PLACED  ?= $(FLOW_BUILD)/slc_top/8_detail_place.odb
 TOP_BACKEND := flow/slc_slice/backend.tcl flow/slc_top/region_fill.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)
 
-# The tree stage splits the clock gates, builds the trees, balances the
-# register files and slices, and repairs setup and hold. It gets 90 minutes.
-$(FLOW_BUILD)/slc_top/9_cts.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+# The tree stage splits the clock gates, builds the scan enable tree, the
+# hub trunk and the trees, balances the taps, register files and slices,
+# and repairs setup and hold. It gets 150 minutes, since it took 42 minutes
+# to reach repair in top clock tree 2.
+$(FLOW_BUILD)/slc_top/9_cts.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/slc_top/clock_trunk.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
 	@mkdir -p $(FLOW_BUILD)/slc_top/logs $(FLOW_BUILD)/slc_top/reports
 	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ $(slc_top_ENV) \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts.tcl
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 150m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts.tcl
 
 # The global route of the tree, with the overflow by area of the strip and
 # timing on its parasitics. It gets 60 minutes.
-$(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+$(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/10_global_route.odb: $(FLOW_BUILD)/slc_top/10_global_route.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
 
+# A global route of the legalized top before the tree, read for its
+# overflow by area, with ideal clocks. It writes to placed_route/, so that
+# its reports stand apart from those of the tree's route.
+$(FLOW_BUILD)/slc_top/placed_route/global_route.stamp: $(TOP_PLACED) flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/placed_route/global_route.odb: $(FLOW_BUILD)/slc_top/placed_route/global_route.stamp
+	@mkdir -p $(FLOW_BUILD)/slc_top/logs
+	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ CLOCK_TREE_BUILT=0 $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/placed_global_route.log flow/slc_top/global_route.tcl
+
+# Capture-mode timing of the scan enable tree on the tree database, from
+# the scan_en capture flop on clk_slot4 to every slot.
+$(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/scan_enable_timing.tcl $(TOP_BACKEND)
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb REPORT=$@ $(slc_top_ENV) SIGNOFF_MODE=capture \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/scan_enable_capture.log flow/slc_top/scan_enable_timing.tcl
+
 # TOP BACKEND TARGETS
-.PHONY: cts-top global-route-top
+.PHONY: cts-top global-route-top global-route-placed-top scan-enable-timing-top
 cts-top: $(FLOW_BUILD)/slc_top/9_cts.odb
 global-route-top: $(FLOW_BUILD)/slc_top/10_global_route.odb
+global-route-placed-top: $(FLOW_BUILD)/slc_top/placed_route/global_route.odb
+scan-enable-timing-top: $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt

@@ -36,3 +36,12 @@ slice_route_5_run16_grt,slc_slice,global route (failed in hold repair),38537,-33
 slice_route_5_run17,slc_slice,clock tree,38644,-9.9,-37.4,-45.0,,,5565
 slice_route_5_run17_grt,slc_slice,global route (repaired),40994,-123.3,-8725.0,4.5,0,,5821
 slice_route_5_run17_final,slc_slice,detailed route and sign-off run,40994,-81.5,-5757.5,1.0,0,24339,5821
+top_place_10_repair1,slc_top,detailed placement (setup repair; repair buffers pulled into the hub),68756,-348.3,-446710,-26.0,,,176678
+top_place_10,slc_top,detailed placement (setup repair),68756,-61.7,-2079,-26.0,,,176678
+top_place_10_grt,slc_top,global route of the placed top (ideal clocks),68756,-584.2,-130409,-51.5,526999,,
+top_cts_2_run1,slc_top,clock tree (stopped after balancing),,,,,,,
+top_cts_2_run2,slc_top,clock tree (balanced; repair stopped),72598,-318.3,-353276,-131.5,,,
+top_grt_3,slc_top,global route (balanced tree; no repair),72598,-612.3,-607438,-183.7,575877,,
+slice_route_6_run17_eco,slc_slice,ECO and final stages again with the router's patches kept,40994,-81.5,-5757.5,1.0,0,0,5821
+slice_route_6_run18,slc_slice,clock tree (repaired on global-route parasitics; database not written),39140,-86.0,-8010.6,-56.3,,,5669
+slice_route_6_run19,slc_slice,clock tree (setup repaired from SPEF; hold repair crashed),,,,,,,

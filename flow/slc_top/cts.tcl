@@ -3,6 +3,7 @@ source flow/slc_slice/backend.tcl
 source flow/slc_top/region_fill.tcl
 source flow/scripts/clock_gates.tcl
 source flow/scripts/sram_clocks.tcl
+source flow/slc_top/clock_trunk.tcl
 set block_dir $::env(SLICE_VIEW_DIR)
 
 # LIBRARIES
@@ -32,29 +33,6 @@ proc legalize_top {} {
 # is clocked at the pin itself (a min arc of zero) has no tree. Its setup,
 # hold and clock-to-output arcs then count from the pin, so the slice is
 # balanced as a register at its pin.
-proc view_clock_tree_path {file timing_type} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set start [string first {pin("clk")} $text]
-  if {$start < 0} {
-    error "cts: no clk pin in $file"
-  }
-  set end [string first {pin(} $text [expr {$start + 1}]]
-  set clock_pin [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-  set arc_start [string first "timing_type : $timing_type;" $clock_pin]
-  if {$arc_start < 0} {
-    error "cts: no $timing_type arc on the clk pin in $file"
-  }
-  set arc_end [string first "timing()" $clock_pin $arc_start]
-  set arc [string range $clock_pin $arc_start [expr {$arc_end < 0 ? "end" : $arc_end}]]
-  if {![regexp {cell_rise\(scalar\)[^v]*values\("([-0-9.eE]+)"\)} $arc -> rise] ||
-      ![regexp {cell_fall\(scalar\)[^v]*values\("([-0-9.eE]+)"\)} $arc -> fall]} {
-    error "cts: no scalar delay in the $timing_type arc of $file"
-  }
-  return [list $rise $fall]
-}
-
 foreach corner $backend_corners {
   lassign [view_clock_tree_path $block_dir/slc_slice_$corner.lib min_clock_tree_path] min_rise min_fall
   lassign [view_clock_tree_path $block_dir/slc_slice_$corner.lib max_clock_tree_path] max_rise max_fall
@@ -69,8 +47,10 @@ foreach corner $backend_corners {
 
 # CLOCK GATES
 # As in the slice, each gate is split into ICGx3 clones of at most 16
-# registers, which drive their groups without a tree of their own.
-split_clock_gates 16 ICGx3_ASAP7_75t_L
+# registers, which drive their groups without a tree of their own. The top's
+# groups are formed by count alone, as in its tree runs so far, so the span
+# allowed is larger than the strip.
+split_clock_gates 16 2000 ICGx3_ASAP7_75t_L
 legalize_top
 
 # New clock buffers, each beside its load, with a clock net of its own.
@@ -89,7 +69,42 @@ proc add_clock_buffer {iterm name master x y} {
   return $buffer
 }
 
-# TREE NETS
+# SCAN ENABLE TREE
+# The internal scan enable reaches every scan flop, clock gate and slice of
+# the top (about 17,900 pins). Case analysis holds it at 0 in func, so
+# repair never buffers it and the router's edge counter overflowed on it
+# (GRT-0228). It gets a tree of its own here: BUFx4 leaves for groups of at
+# most 24 pins and BUFx12 nodes for groups of at most 12 below them, by
+# bisection on location, with a BUFx16f root beside its driver. Repair then
+# runs with test_mode free, so that the tree's long upper wires are repaired
+# as the capture path from the scan_en flop on clk_slot4 needs, and the
+# functional constraints are read again.
+set scan_net [$block findNet scan_enable]
+if {$scan_net eq "NULL"} {
+  error "cts: no scan_enable net"
+}
+set scan_driver ""
+foreach iterm [$scan_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set scan_driver [$iterm getInst]
+  }
+}
+set scan_pins [llength [net_loads $scan_net]]
+lassign [fanout_tree $scan_net scan_enable_tree 24 BUFx4_ASAP7_75t_L 12 BUFx12_ASAP7_75t_L] levels count
+set scan_nodes [net_loads $scan_net]
+lassign [$scan_driver getLocation] x y
+set scan_root [place_buffer scan_enable_root BUFx16f_ASAP7_75t_L [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $scan_net SIGNAL]
+move_loads $scan_nodes [output_net $scan_root]
+puts "cts: scan_enable: $scan_pins pins, $count tree buffers on $levels levels and a root buffer"
+
+legalize_top
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+read_constraints
+legalize_top
+
+# CLOCK MUXES
 # Every clock reaches its registers through a clock mux in the hub: the hub's
 # own registers and the register files through u_hub_clock_mux, the AHB side
 # through u_fabric_clock_mux, and each slice's clock pin and the lockup latches
@@ -104,7 +119,6 @@ proc add_clock_buffer {iterm name master x y} {
 # clk_cache buffered out to the clones through up to 1.3 mm of repeaters
 # ahead of each tree. The muxes and their select inverters are therefore
 # held in place and left untouched.
-set tree_nets {}
 set muxes [dict create]
 foreach inst [$block getInsts] {
   if {[string match *_clock_mux.* [$inst getName]]} {
@@ -112,21 +126,183 @@ foreach inst [$block getInsts] {
     set_dont_touch [get_cells [string map {\\ ""} [$inst getName]]]
   }
   if {[string match *_clock_mux.u_mux [$inst getName]]} {
-    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
     dict set muxes [$inst getName] $inst
   }
 }
-if {[llength $tree_nets] != 6} {
-  error "cts: expected six clock muxes, found [llength $tree_nets]"
+if {[dict size $muxes] != 6} {
+  error "cts: expected six clock muxes, found [dict size $muxes]"
 }
-puts "cts: tree nets $tree_nets"
+
+# STRIP GEOMETRY
+# Channel k is west of u_slice<k>. The trunk runs in the south band and the
+# slice chains in the north band, each along the middle of its band.
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "slc_slice"} {
+    lappend slices [list [ord::dbu_to_microns [[$inst getBBox] xMin]] $inst]
+  }
+}
+set slices [lsort -real -index 0 $slices]
+set core [$block getCoreArea]
+set core_south [ord::dbu_to_microns [$core yMin]]
+set core_north [ord::dbu_to_microns [$core yMax]]
+set slice_box [[lindex $slices 0 1] getBBox]
+set slice_south [ord::dbu_to_microns [$slice_box yMin]]
+set slice_north [ord::dbu_to_microns [$slice_box yMax]]
+set channel_width [expr {[lindex $slices 1 0] - [ord::dbu_to_microns [[[lindex $slices 0 1] getBBox] xMax]]}]
+set south_lane [expr {($core_south + $slice_south) / 2.0}]
+set north_lane [expr {($slice_north + $core_north) / 2.0}]
+set channel_centres {}
+foreach entry $slices {
+  lappend channel_centres [expr {[lindex $entry 0] - $channel_width / 2.0}]
+}
+set trunk_step 150.0
+set trunk_master BUFx16f_ASAP7_75t_L
+
+proc nearest_channel {x} {
+  set best 0
+  for {set k 1} {$k < [llength $::channel_centres]} {incr k} {
+    if {abs($x - [lindex $::channel_centres $k]) < abs($x - [lindex $::channel_centres $best])} {
+      set best $k
+    }
+  }
+  return $best
+}
+
+# HUB TRUNK
+# Driven from the hub mux at the west edge, the builder's tree ran 17 to 18
+# buffers deep and its far registers arrived 480 ps after the median. The
+# hub clock therefore gets a trunk of its own: a root beside the mux, a
+# spine of BUFx16f every 150 um or less along the south band to channel 3,
+# a tap in each of channels 1 to 3 and one for the hub with channel 0. Every
+# sink moves to the tap of its area, the builder runs below the taps only,
+# and the taps are then delayed to equal arrival.
+#
+# The hub tap is fed back west from a spine buffer, so that it arrives near
+# channel 3's tap and shares part of the trunk with it. The builder's tree
+# below the hub tap (about 3,100 sinks, six to seven levels) is deeper than
+# those below the channel taps (two or three), so the fold stands west of
+# the middle between the hub tap and channel 3 by hub_tree_excess at the
+# spine's 0.48 ps/um at SS. With 250 ps the hub's registers came out 120 ps
+# before channel 3's (top clock tree 2), and the taps' delay stages made up
+# the difference.
+set hub_mux [dict get $muxes u_hub_clock_mux.u_mux]
+set hub_net [output_net $hub_mux]
+set hub_sinks [net_loads $hub_net]
+set tap_sinks [lrepeat [llength $slices] {}]
+foreach iterm $hub_sinks {
+  lassign [iterm_location $iterm] x y
+  set k [nearest_channel $x]
+  lset tap_sinks $k [concat [lindex $tap_sinks $k] [list $iterm]]
+}
+
+lassign [$hub_mux getLocation] x y
+set mux_x [ord::dbu_to_microns $x]
+set mux_y [ord::dbu_to_microns $y]
+set trunk_root [place_buffer clock_trunk_root $trunk_master $mux_x $mux_y $hub_net CLOCK]
+set spine_net [output_net $trunk_root]
+set spine {}
+set corners [list [list $mux_x $mux_y] [list $mux_x $south_lane]]
+set stations [dict create]
+for {set k 1} {$k < [llength $slices]} {incr k} {
+  lappend corners [list [lindex $channel_centres $k] $south_lane]
+  set chain [buffer_chain clock_trunk_[llength $spine] $trunk_master $spine_net $corners $trunk_step]
+  set spine [concat $spine $chain]
+  dict set stations $k [lindex $chain end]
+  set spine_net [output_net [lindex $chain end]]
+  set corners [list [list [lindex $channel_centres $k] $south_lane]]
+}
+
+lassign [centroid [lindex $tap_sinks 0]] hub_x hub_y
+set hub_tree_excess 250.0
+set trunk_delay 0.48
+set fold_x [expr {($hub_x + [lindex $channel_centres end]) / 2.0 - $hub_tree_excess / $trunk_delay / 2.0}]
+set fold ""
+foreach buffer $spine {
+  set x [ord::dbu_to_microns [lindex [$buffer getLocation] 0]]
+  if {$fold eq "" || abs($x - $fold_x) < abs([ord::dbu_to_microns [lindex [$fold getLocation] 0]] - $fold_x)} {
+    set fold $buffer
+  }
+}
+set fold_x [ord::dbu_to_microns [lindex [$fold getLocation] 0]]
+set fold_y [expr {$south_lane + 1.0}]
+set corners [list [list $fold_x $fold_y] [list $hub_x $fold_y] [list $hub_x $hub_y]]
+set return_chain [buffer_chain clock_trunk_return $trunk_master [output_net $fold] $corners $trunk_step]
+
+set taps {}
+set hub_tap [lindex $return_chain end]
+$hub_tap swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+lappend taps [list hub $hub_tap [lindex $tap_sinks 0]]
+for {set k 1} {$k < [llength $slices]} {incr k} {
+  set sinks [lindex $tap_sinks $k]
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  lassign [centroid $sinks] x y
+  set tap [place_buffer clock_tap_channel$k BUFx12_ASAP7_75t_L [lindex $channel_centres $k] $y \
+    [output_net [dict get $stations $k]] CLOCK]
+  lappend taps [list channel$k $tap $sinks]
+}
+set tree_nets {}
+foreach item $taps {
+  lassign $item area tap sinks
+  move_loads $sinks [output_net $tap]
+  lappend tree_nets [[output_net $tap] getName]
+  puts "cts: hub clock tap $area with [llength $sinks] sinks"
+}
+puts "cts: hub trunk of [llength $spine] spine buffers to channel 3, [llength $return_chain] back to the hub from x = [format %.1f $fold_x] um"
+
+# SLICE CHAINS
+# Each slice clock runs from its mux along the north band to its channel,
+# where one buffer drops to the slice's clock pin, and on to the next
+# channel for the lockup latches behind the slice's chain. The routed view's
+# pin is 2.3 fF, so no tree is needed below either end.
+set slice_buffers {}
+foreach entry $slices {
+  set slice [lindex $entry 1]
+  set name [$slice getName]
+  set mux [dict get $muxes ${name}_clock_mux.u_mux]
+  set mux_net [output_net $mux]
+  set latches {}
+  set clock_pin ""
+  foreach iterm [net_loads $mux_net] {
+    if {[$iterm getInst] eq $slice} {
+      set clock_pin $iterm
+    } else {
+      lappend latches $iterm
+    }
+  }
+  lassign [$mux getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set k [lsearch -exact -index 1 $slices $slice]
+  set channel_x [lindex $channel_centres $k]
+  set corners [list [list $x $y] [list $x $north_lane] [list $channel_x $north_lane]]
+  set chain [buffer_chain slice_clock_${name} $trunk_master $mux_net $corners $trunk_step]
+  lassign [iterm_location $clock_pin] pin_x pin_y
+  set drop [place_buffer slice_clock_${name}_pin BUFx12_ASAP7_75t_L [expr {$pin_x - 2.0}] $pin_y \
+    [output_net [lindex $chain end]] CLOCK]
+  move_loads [list $clock_pin] [output_net $drop]
+  lappend slice_buffers [list $drop "$name/clk"]
+  if {[llength $latches]} {
+    lassign [centroid $latches] latch_x latch_y
+    set corners [list [list $channel_x $north_lane] [list $latch_x $north_lane] [list $latch_x $latch_y]]
+    set latch_chain [buffer_chain slice_clock_${name}_latches $trunk_master [output_net [lindex $chain end]] $corners $trunk_step]
+    move_loads $latches [output_net [lindex $latch_chain end]]
+  }
+  puts "cts: $name clock chain of [llength $chain] buffers, [llength $latches] lockup latches"
+}
+legalize_top
 
 # TREE
-# BUFx4 to BUFx12 on M4 to M7, with the slow corner's M5 estimate from the
-# constraints. The builder's own insertion delay is switched off, because it
-# would read the placed view's unbuffered clock net as a tree. The slices are
+# BUFx4 to BUFx12 on M4 to M7 below the hub taps and on the fabric mux, with
+# the slow corner's M5 estimate from the constraints. Only these nets are
+# listed, so the trunk and the slice chains are not buffered again. The
+# builder's own insertion delay is switched off, and the slices are
 # balanced below instead. No non-default rule and no dummy load, for the
 # reasons given in the slice's tree stage (ODB-0445, CTS-0118).
+lappend tree_nets [[output_net [dict get $muxes u_fabric_clock_mux.u_mux]] getName]
+puts "cts: tree nets $tree_nets"
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -clk_nets $tree_nets \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load -no_insertion_delay
@@ -141,6 +317,92 @@ repair_clock_nets
 legalize_top
 estimate_parasitics -placement
 write_db [file rootname $::env(OUTPUT)].tree.odb
+report_clock_areas "cts tree" $channel_centres $channel_width
+
+# TAP BALANCE
+# The taps' groups differ in size and so in the depth of the builder's tree
+# below them. Each group's register median is brought to the latest one by
+# BUFx12 stages at its tap, which take over every load of the tap.
+set tap_names {}
+foreach item $taps {
+  lassign $item area tap sinks
+  set names {}
+  foreach iterm $sinks {
+    set names [concat $names [sink_registers $iterm]]
+  }
+  lappend tap_names [list $area $tap $names]
+}
+set tap_target ""
+foreach item $tap_names {
+  lassign $item area tap names
+  set median [group_median $names]
+  puts [format "cts: tap %s register median %.1f ps" $area $median]
+  if {$tap_target eq "" || $median > $tap_target} {
+    set tap_target $median
+  }
+}
+
+# DELAY STAGES
+# A stage is a BUFx12 beside the driver that takes over all of its loads.
+proc add_delay_stages {driver prefix count} {
+  set block [ord::get_db_block]
+  lassign [[$driver getInst] getLocation] x y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name "${prefix}_delay[incr ::delay_stages]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set net [$driver getNet]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+set delay_stages 0
+
+# Stages go in by batches, each sized from the delay per stage of the batch
+# before. The first guess of 30 ps is above the 23 ps that a BUFx12 stage
+# adds, because the first stage also unloads the weak mux and adds less, and
+# an early batch should fall short rather than overshoot. For the same
+# reason the measured delay per stage is taken as 15 ps at least, and each
+# batch covers only 80% of what is left. Without that rule the slice pins
+# were overshot by 50 to 70 ps in top clock tree 2, and with it still by up
+# to 47 ps, because a first batch averages 15 to 19 ps a stage and the later
+# stages add 23.5 ps each.
+proc delay_until {driver prefix measure target} {
+  set step 30.0
+  set arrival [{*}$measure]
+  set stages 0
+  while {$target - $arrival > $step / 2.0 && $stages < 120} {
+    set count [expr {max(1, int(floor(0.8 * ($target - $arrival) / $step)))}]
+    add_delay_stages $driver $prefix $count
+    estimate_parasitics -placement
+    set moved [{*}$measure]
+    incr stages $count
+    puts [format "cts: %s %d delay stages, %.1f ps against %.1f ps" $prefix $stages $moved $target]
+    if {$moved <= $arrival} {
+      break
+    }
+    set step [expr {max(15.0, ($moved - $arrival) / $count)}]
+    set arrival $moved
+  }
+  return [list $arrival $stages]
+}
+
+foreach item $tap_names {
+  lassign $item area tap names
+  lassign [delay_until [$tap findITerm Y] clock_tap_$area [list group_median $names] $tap_target] arrival stages
+  puts [format "cts: tap %s register median %.1f ps after %d delay stages, target %.1f ps" $area $arrival $stages $tap_target]
+}
+legalize_top
+estimate_parasitics -placement
 
 # REGISTER FILE CLOCKS
 # Each register file clock pin gets a BUFx8 beside it, whose input climbs
@@ -172,76 +434,12 @@ legalize_top
 estimate_parasitics -placement
 
 # SLICE CLOCK PINS
-# The builder takes the slice pin as one sink among the lockup latches and
-# skips slice 3's net, which has no latch, so the net repair above buffers
-# its wire. The placed view gives
-# the slice's clock pin the whole unbuffered clock net of the slice (828 fF),
-# so each pin gets a BUFx24 of its own beside it. Every slice pin should
-# arrive at the registers' median less the slice's insertion delay. The
-# slices cannot be made earlier than their repeated wire allows, so the hub's
-# tree is first delayed at its root by BUFx12 stages until the latest slice
-# fits, and each earlier slice then gets BUFx12 stages at the root of its own
-# net until it lies within half a stage of its target. The stages stand at
-# the mux output and take over all of its loads, so that everything behind
-# the mux is delayed with it, the lockup latches of a slice's chain too.
-proc add_delay_stages {driver prefix count} {
-  set block [ord::get_db_block]
-  lassign [[$driver getInst] getLocation] x y
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set name "${prefix}_delay[incr ::delay_stages]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    set net [$driver getNet]
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    [$buffer findITerm Y] connect $output
-    [$buffer findITerm A] connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-  }
-}
-set delay_stages 0
-
-set slice_buffers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "slc_slice"} {
-    set clock [$inst findITerm clk]
-    lassign [$clock getAvgXY] found x y
-    set x [expr {[[$inst getBBox] xMin] - [ord::microns_to_dbu 1.5]}]
-    lappend slice_buffers [list [add_clock_buffer $clock "slice_clock_[$inst getName]" BUFx24_ASAP7_75t_L $x $y] "[$inst getName]/clk"]
-  }
-}
-legalize_top
-estimate_parasitics -placement
-
-# DELAY STAGES
-# Stages go in by batches, each sized from the delay per stage of the batch
-# before. The first guess of 30 ps is above the 23 ps that a BUFx12 stage
-# adds, because the first stage also unloads the weak mux and adds less, and
-# an early batch should fall short rather than overshoot.
-proc delay_until {driver prefix measure target} {
-  set step 30.0
-  set arrival [{*}$measure]
-  set stages 0
-  while {$target - $arrival > $step / 2.0 && $stages < 120} {
-    set count [expr {max(1, int(floor(($target - $arrival) / $step + 0.5)))}]
-    add_delay_stages $driver $prefix $count
-    estimate_parasitics -placement
-    set moved [{*}$measure]
-    incr stages $count
-    if {$moved <= $arrival} {
-      break
-    }
-    set step [expr {($moved - $arrival) / $count}]
-    set arrival $moved
-  }
-  return [list $arrival $stages]
-}
+# Every slice pin should arrive at the registers' median less the slice's
+# insertion delay. The slices cannot be made earlier than their chains
+# allow, so the hub clock is first delayed at its mux by BUFx12 stages until
+# the latest slice fits, and each earlier slice then gets stages at its own
+# mux until it lies within half a stage of its target. The stages take over
+# every load of the mux, so the lockup latches follow their slice.
 
 # HUB ROOT DELAY
 proc latest_slice_need {slice_buffers insertion} {
@@ -282,6 +480,8 @@ estimate_parasitics -placement
 # mean arrival of the balanced tree.
 read_constraints
 estimate_parasitics -placement
+set median [report_clock_areas "cts balanced" $channel_centres $channel_width]
+report_slice_pins "cts balanced" $median $slice_insertion(slow)
 write_db [file rootname $::env(OUTPUT)].balanced.odb
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
@@ -330,6 +530,8 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: $hold_buffers hold buffers"
+set median [report_clock_areas cts $channel_centres $channel_width]
+report_slice_pins cts $median $slice_insertion(slow)
 report_backend_summary cts
 
 write_stage

@@ -38,14 +38,16 @@ lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 
 # STRIP
 # Four slices in a row east of the hub, 10 um channels between them, and
-# bands along the north and south edges for the crossing buses. The hub
+# bands along the north and south edges for the crossing buses. Each band is
+# 44 rows (11.88 um), the most whole rows within the 12 um allowed for a
+# channel, since bands of 8.1 um left M6 over u_slice0 overflowing. The hub
 # holds all of the top's own cells with the slices' growth allowance at 40%,
 # and is never narrower than 160 um. At the slices' 54% the routability
 # inflation of global placement (44%) and its density of 0.6 pushed half of
 # the writeback buffer out of the hub into the bands (top placement 3).
 set row_height 0.270
 set site_width 0.054
-set band 8.1
+set band 11.88
 set channel 10.044
 set cell_growth 1.25
 set utilization 0.40

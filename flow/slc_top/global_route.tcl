@@ -1,10 +1,15 @@
 source flow/scripts/common.tcl
 source flow/slc_slice/backend.tcl
+source flow/slc_top/clock_trunk.tcl
 set block_dir $::env(SLICE_VIEW_DIR)
 
 # LIBRARIES
-# Both corners and propagated clocks, as in the tree stage.
+# Both corners and propagated clocks, as in the tree stage. A route of the
+# placed top before the tree keeps its clocks ideal (CLOCK_TREE_BUILT=0).
 set ::clock_tree_built 1
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_db $::env(INPUT)
 read_backend_libraries
 foreach corner $backend_corners {
@@ -21,12 +26,12 @@ set_global_routing_layer_adjustment M2-M5 0.5
 set_global_routing_layer_adjustment M6-M7 0.15
 
 # UNBUFFERED HIGH-FANOUT NETS
-# The scan enable reaches every scan flop of the top without a buffer,
-# because case analysis holds it in func and repair leaves it alone. The
-# router's edge counter overflowed on it (GRT-0228, usage 65535), so signal
-# nets of more than 1,000 pins are left out of this route and listed.
+# Before the tree stage the scan enable (about 17,900 pins) and the hub
+# clock have no buffers, and the router's edge counter overflowed on the
+# scan enable (GRT-0228, usage 65535). Nets of more than 1,000 pins are
+# therefore left out of the route and listed. The tree stage leaves none.
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1000} {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] > 1000} {
     puts "global_route: [$net getName] with [llength [$net getITerms]] pins is left out of the route"
   }
 }
@@ -57,6 +62,16 @@ report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -d
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -format end -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_backend_summary global_route
+
+# CLOCK ARRIVALS
+# The hub clock by area of the strip, and each slice pin against the
+# registers' median less the slice's insertion delay at the slow corner.
+if {$::clock_tree_built} {
+  lassign [strip_channels] channel_centres channel_width
+  set median [report_clock_areas global_route $channel_centres $channel_width]
+  lassign [view_clock_tree_path $block_dir/slc_slice_slow.lib max_clock_tree_path] max_rise max_fall
+  report_slice_pins global_route $median [expr {($max_rise + $max_fall) / 2.0}]
+}
 
 write_guides [file rootname $::env(OUTPUT)].guide
 write_stage

@@ -73,6 +73,14 @@ proc adopt_cells_into_regions {} {
 # spread 35 of them along the north band, up to 330 um from their pins.
 set hub_pattern {^(input|output)[0-9]+$|^(u_port[0-9]|u_wbuf|u_rsp_return|u_class_table|u_error_counters|u_axi_wr|u_ahb_regs|u_table_sync|u_shift_clocks|u_[a-z]+_reset_sync|u_[a-z0-9]+_clock_mux)[./]|^g_lane\\?\[[0-9]+\\?\]\.u_switch[./]}
 
+# Repair's buffers on a hub unit's net carry the unit's name, but a net
+# that crosses the strip needs them along the band. Pulled back into the hub
+# they left 390 um of the response bus from channel 1 without a repeater
+# (-348 ps, top placement 10), so they stay where repair put them.
+proc is_repair_buffer {inst} {
+  return [regexp {(^|[./])(wire|rebuffer|split|load_slew|max_cap|max_length|fanout)[0-9]+$} [$inst getName]]
+}
+
 proc bin_at {index kind y x} {
   upvar bin_x1 bin_x1
   if {![dict exists $index $kind $y]} {
@@ -285,7 +293,7 @@ proc settle_cells {row_fill hub_pattern} {
       set kind [$group getName]
     }
     set limit ""
-    if {$kind eq "" && [regexp $hub_pattern [$inst getName]]} {
+    if {$kind eq "" && [regexp $hub_pattern [$inst getName]] && ![is_repair_buffer $inst]} {
       set limit $hub_east
     }
     if {$bin < 0} {

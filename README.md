@@ -33,23 +33,23 @@ to date at the commit that carries this text.
 | aligned read streams, four ports | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
-| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `70066ad` |
-| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `70066ad` |
-| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `70066ad` |
+| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `3335f83` |
+| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `3335f83` |
+| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `3335f83` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | -81.5 ps setup (326 endpoints, TNS -5.757 ns), +31.4 ps (SS) and +1.0 ps (FF) hold; shift and capture met | `signoff run` on `slice_route_5` run 17 |
-| slice setup and hold after the clock tree | 0 | -9.9 ps setup, -33.8 ps (SS) and -45.0 ps (FF) hold with 649 hold buffers, placement parasitics; -305.9 ps setup and -108.5 ps hold on global-route parasitics before repair | `slice_route_5` (run 17) |
+| slice setup and hold after the clock tree | 0 | run 17: -9.9 ps setup, -45.0 ps (FF) hold with 649 hold buffers on placement parasitics, -305.9 ps and -108.5 ps on global-route parasitics before repair; run 18, repaired on resistance-aware global-route parasitics: -86.0 ps setup, -49.9 ps (SS) and -56.3 ps (FF) hold with 740 hold buffers (its database was not written) | `slice_route_5` (run 17), `slice_route_6` (run 18) |
 | slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter, and 0 after the stage's repairs (-123.3 ps setup, +35.3 and +4.5 ps hold on its parasitics) | `slice_route_5` (run 17) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -34.2 ps (TNS -0.39 ns, 29 endpoints), legalized, after two setup repair passes, placed slice views | `top_place_9` |
 | top global route overflow | 0 | 501,802 (280,716 on M6), on a tree before balancing and repair | `top_grt_2` |
 | slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
-| slice utilization | 54% | 52.9% (346.7 x 117.2 um) | floorplan check, clean-clone CI run on `70066ad` |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice 0.76% in the sign-off command's own check (static, ideal supplies at the M6 pins, routed, run 17); `make ir-slots` not yet run on the routed slice (0.76% func and 0.43% shift at 1.25 times load on run 13's tree database); the top not measured | `signoff run` on `slice_route_5` run 17, `slice_route_4` run 13 |
-| SLVT share | 35% at most | 21.8% (slice, routed, run 17), 23.0% (top, placed) | flow summary of `slice_route_5` run 17, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 2.0% of cell area (routed, run 17, the flow's summary; `make metrics-slice` not yet run on it); the top has no tree | flow summary of `slice_route_5` run 17 |
-| clock skew | 100 ps | slice 209.4 ps and port register skew 90.9 ps against 46.9 ps in the sign-off command (routed, SS, run 17); not measured across the hierarchy | `signoff run` on `slice_route_5` run 17 |
+| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `3335f83`; metrics script on run 17's final database |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (`make ir-slots` on run 17's final database), 0.76% in the sign-off command's own check (ideal supplies at the M6 pins); the top not measured | `slice_route_6` (run 17 finished again) |
+| SLVT share | 35% at most | 21.8% (slice, routed, run 17), 23.0% (top, placed) | `make metrics-slice` script on run 17's final database, `top_place_8` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.99% of cell area (1,585 buffers, routed, run 17); the top has no tree | `make metrics-slice` script on run 17's final database |
+| clock skew | 100 ps | slice 270.0 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 90.9 ps against 46.9 ps in the sign-off command (routed, SS); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 17's final database |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -81,18 +81,19 @@ Closed:
   every chain of the array (`make scan-flush`, 8 of 8 on the placed databases), the IR
   drop per shift slot (`make ir-slots`) and flat timing of the whole array
   (`make flat-timing`, self-test on placed data). `make signoff` runs the sign-off command
-  on both levels and then these checks; it has not run on final data.
+  on both levels and then these checks. On the routed slice (run 17) the IR drop per slot
+  passes and the layout metrics fail the 100 ps skew; the whole target has not run, since
+  the top has no final database.
 
 Open (also in `signoff/pending`):
-- The slice's timing on global-route parasitics. In run 16 of `slice_route_5` the
-  builder's second tree, for the 414 ungated registers, arrived up to 250 ps before the
-  gated registers (-330.2 ps setup, -85.1 ps hold before repair), and the global route
-  stage's hold repair of 3,697 endpoints overflowed the route. The tree stage now hangs
-  that tree on the first one (run 17: -9.9 ps setup after the tree, 649 hold buffers, hold
-  stopped at -45.0 ps on a scan input path). On global-route parasitics run 17 read -305.9
-  ps setup and -108.5 ps hold before repair, from long gate clone nets, scan input budgets
-  and the write data to the east data pairs, and the stage's repairs ended at -123.3 ps
-  setup with hold met and no overflow.
+- The slice's timing on global-route parasitics. Run 17's clock arrivals were 100 to 180 ps
+  later on global-route parasitics than on the placement parasitics that the tree stage
+  balanced and repaired on, and unevenly so, which left hold buffers in setup paths. The
+  tree stage now places every clock gate at its registers' centre and repairs on
+  resistance-aware global-route parasitics (`slice_route_6`). Run 18 finished those repairs
+  at -86.0 ps setup and -56.3 ps hold (FF), but its database was lost to a script edited
+  while it ran; run 19, with the repairs on parasitics read back from SPEF, met setup in
+  minutes and then crashed in hold repair. The layout on record is still run 17's.
 - The top: the tree stage has not reached repair (`top_cts_1`). Driven from the west-edge
   mux, the hub's tree spreads 480 ps, so a trunk of our own is needed, and the placed slice
   views give no insertion delay. Its global route on that tree overflows 501,802, 280,716
