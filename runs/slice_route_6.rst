@@ -256,6 +256,55 @@ stage, so the slice's layout on record is still run 17's.
      - not written (script edited during the stage)
      - not written (segmentation fault)
 
-What went unchecked: gate simulation of a netlist since the bench start was
-mended; the whole sign-off run on run 17 finished again (only routing, drc
-and lvs were run); the cause of the segmentation fault.
+Whole sign-off run of run 17, finished again
+--------------------------------------------
+
+``signoff run`` of every check on run 17's databases after the ECO and
+final stages were done again, with this record's configuration, bench and
+model (eight cores, 31 minutes, ``--record``, so ``runs/signoff.csv`` holds
+its figures). It ended ``SIGNOFF FAIL`` with 22 checks passed, against 18 in
+the first run. The verdict lines are in ``runs/slice_signoff_2.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First run (slice_route_5)
+     - This run
+   * - routing, drc, lvs
+     - FAIL
+     - PASS
+   * - structure
+     - FAIL (two unread bits)
+     - PASS
+   * - gatesim
+     - FAIL, every run at the first edge
+     - FAIL, 23 of 24 runs pass; the final netlist's scan run stops on the
+       port check ``response_has_credit``
+   * - rtl
+     - FAIL
+     - open, on the ``tool:`` row
+   * - slack, electrical, clocks
+     - FAIL
+     - FAIL, unchanged (-81.5 ps setup at SS, 467 slew pins, port register
+       skew 90.9 ps, clock pin slew 154.7 ps at TT)
+   * - record
+     - no row
+     - 19 figures written
+
+The scan run shifts the slice netlist's real flops with both resets released
+in test mode, so the slice's response outputs carry shifted state into the
+top's port, whose checks stay enabled while ``test_mode`` is high. With the
+slice as RTL nothing is shifted, so the RTL bench passes. The top's checks
+need to be disabled in test mode. That is not done yet.
+
+The own checks on the same database: ``make ir-slots`` passes the slice
+(0.70% func and 0.51% shift at 1.25 times load), and the layout metrics give
+21.8% SLVT, 1.99% of the cell area in hold buffers and 54.8% utilization,
+and fail the clock skew (270.0 ps over every register and macro clock pin
+on the final SPEF, against 100 ps). The metrics script had read every
+database with ideal clocks, so it failed on any routed one; it now reads a
+database that holds the tree builder's buffers with propagated clocks.
+
+What went unchecked: the cause of the segmentation fault; flat timing and
+the scan flush on final data (the top has no final database).

@@ -18,10 +18,11 @@ west edge above the tags, and the data array's logic in the strip along the nort
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
 (`top_place_9`).
 
-**Not signed off.** The slice is routed to GDS with no router markers, and its first whole
-`signoff run` ended `SIGNOFF FAIL` with 18 checks passed (`slice_route_5`, run 17,
-[runs/slice_signoff_1.txt](runs/slice_signoff_1.txt)). The top is placed and legalized,
-with no finished clock tree. The figures below come from the runs named in the
+**Not signed off.** The slice is routed to GDS (`slice_route_5`, run 17). Its latest whole
+`signoff run`, on run 17 with the ECO and final stages done again, ended `SIGNOFF FAIL` with
+22 checks passed; slack, electrical, clocks and one gatesim run fail, and rtl is open on a
+`tool:` row (`slice_route_6`, [runs/slice_signoff_2.txt](runs/slice_signoff_2.txt)). The
+top is placed with a balanced but unrepaired tree, and its global route overflows. The figures below come from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
 
@@ -41,8 +42,8 @@ to date at the commit that carries this text.
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | -81.5 ps setup (326 endpoints, TNS -5.757 ns), +31.4 ps (SS) and +1.0 ps (FF) hold; shift and capture met | `signoff run` on `slice_route_5` run 17 |
 | slice setup and hold after the clock tree | 0 | run 17: -9.9 ps setup, -45.0 ps (FF) hold with 649 hold buffers on placement parasitics, -305.9 ps and -108.5 ps on global-route parasitics before repair; run 18, repaired on resistance-aware global-route parasitics: -86.0 ps setup, -49.9 ps (SS) and -56.3 ps (FF) hold with 740 hold buffers (its database was not written) | `slice_route_5` (run 17), `slice_route_6` (run 18) |
 | slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter, and 0 after the stage's repairs (-123.3 ps setup, +35.3 and +4.5 ps hold on its parasitics) | `slice_route_5` (run 17) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -34.2 ps (TNS -0.39 ns, 29 endpoints), legalized, after two setup repair passes, placed slice views | `top_place_9` |
-| top global route overflow | 0 | 501,802 (280,716 on M6), on a tree before balancing and repair | `top_grt_2` |
+| top setup slack after placement | -47 ps, 0 at sign-off | -61.7 ps (TNS -2.08 ns), legalized, one setup repair pass, 11.88 um bands, routed slice views; -34.2 ps with 8.1 um bands, two passes and placed views | `top_place_10`, `top_place_9` |
+| top global route overflow | 0 | 526,999 before the tree, 575,877 (300,224 on M6) on the balanced, unrepaired tree | `top_place_10`, `top_grt_3` |
 | slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `3335f83`; metrics script on run 17's final database |
@@ -94,11 +95,16 @@ Open (also in `signoff/pending`):
   at -86.0 ps setup and -56.3 ps hold (FF), but its database was lost to a script edited
   while it ran; run 19, with the repairs on parasitics read back from SPEF, met setup in
   minutes and then crashed in hold repair. The layout on record is still run 17's.
-- The top: the tree stage has not reached repair (`top_cts_1`). Driven from the west-edge
-  mux, the hub's tree spreads 480 ps, so a trunk of our own is needed, and the placed slice
-  views give no insertion delay. Its global route on that tree overflows 501,802, 280,716
-  on M6, with 1,379 signals crossing `u_slice0` (`top_grt_2`). The bands are still 8.1 um;
-  widening them to 11.88 um is worked out but not run.
+- The top (`top_place_10`, `top_cts_2`, `top_grt_3`): with 11.88 um bands and the routed
+  slice views the legalized top reaches -61.7 ps after one setup repair pass. The tree
+  stage now has an own trunk for the hub with taps in each channel and a buffer tree for
+  scan_enable, and balances the hub's areas within 20 ps (150 ps over all registers), but
+  its timing repair never finished. Its global route overflows 575,877 (300,224 on M6):
+  about 600 M6 tracks cross a slice, against 1,424 signals over `u_slice0`, so no band
+  within 12 um cures it. Fewer signals over the slices, or the M6 capacity that the router
+  loses over a slice, is needed. The hub's clock gate enables fail by up to -318 ps with
+  propagated clocks, and the paths into the slices' `scan_in` pins need the same allowance
+  as the SI pins.
 - The slice's first whole sign-off run (run 17 of `slice_route_5`) fails slack (-81.5 ps
   setup at SS), electrical (467 slew pins) and clocks (port register skew, 20 clock pins'
   slew). Its routing, drc and lvs failures came from the ECO stage, which wrote its database
