@@ -191,8 +191,10 @@ Top floorplan
 The hub sits at the west end and holds all of the top's own cells at 54%,
 with the same growth allowance, and is never narrower than 160 um. The four
 slices follow in R0, so that every copy has its pins facing west, with
-10 um channels between them and 8.1 um bands along the north and south
-edges. The register files stand in a column at the east end of the hub with
+10 um channels between them and 11.88 um bands (44 rows) along the north
+and south edges. The bands were 8.1 um up to top placement 9 and were
+widened as design review finding DR-11 asks when M6 overflows over
+``u_slice0`` (``runs/top_place_10.rst``). The register files stand in a column at the east end of the hub with
 their pins facing west. The requester pins are on the north edge over the
 hub, the memory port on the south edge over the hub, and AHB-Lite, test,
 clocks and resets on the west edge. The 1,344 requester pins need M7 beside
@@ -368,7 +370,10 @@ The top's tree and global route stages are in ``mk/top_backend.mk`` and use
 the same stamps as the stages before. ``TOP_PLACED`` names the legalized
 database that the tree starts from, by default
 ``build/slc_top/8_detail_place.odb``, and both stages read the slice's views
-from ``SLICE_VIEW_DIR``. Like the slice's stages, they load the slow and the
+from ``SLICE_VIEW_DIR``. The make variable ``TOP_VIEW_DIR`` names that folder
+for every top stage from the floorplan on: the placed views by default, or
+the routed views (``TOP_VIEW_DIR=build/slc_slice/routed_views``), which must
+exist already. Synthesis always reads the placed views. Like the slice's stages, they load the slow and the
 fast corner together (``read_backend_libraries`` from
 ``flow/slc_slice/backend.tcl``), with the slice's view of each corner.
 
@@ -434,6 +439,15 @@ the test clock and the slot nets up to the muxes get no tree.
   corners with the slice's 15 ps margin, and the hold buffers are capped at
   12% of the instances, the slice's 15% scaled by the top's 8% area limit
   against the slice's 10%.
+
+Since top clock tree 2 (``runs/top_cts_2.rst``) the hub's tree is not left
+to the builder. ``flow/slc_top/clock_trunk.tcl`` places a trunk of buffer
+chains from the hub mux along the south band to channel 3, with a tap for
+the hub and for each of channels 1 to 3, moves the registers to their area's
+tap, and lets the builder build below the taps only. Each slice pin gets a
+chain of its own from its mux. The same script gives scan_enable a buffer
+tree, so that it routes with the other nets. The stage may take 150
+minutes. Its timing repair has not finished in any run.
 
 The global route keeps half of M2 to M5 and 15% of M6 and M7, as design
 review finding DR-11 requires of M6, and stops after five extra rounds with

@@ -656,6 +656,13 @@ would not fit. The first global route of the top decides this. If M6 overflows o
 the bands grow to 12 um each, which adds 110 tracks. The die then grows to 133 um, and at
 12:1 the hub widens to 248 um.
 
+The global route of the placed top with 11.88 um bands (top placement 10) still overflowed
+over ``u_slice0``, where 1,424 signals cross. The router gives about 600 horizontal M6 tracks
+over a slice, not the 1,703 of the table, and about 1,390 with the bands. Removing the
+slice's V5 and M6 obstructions and the top's grid above M5, in test sessions, barely changed
+that figure, so where the tracks are lost is not known yet. The table's supply is not met in
+the layout, and the crossing count must come down or the lost capacity be found.
+
 Power grid
 ==========
 
