@@ -5,6 +5,7 @@ module slc_axi_wr
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 test_mode,       // for the queues' checks alone
 
   // FROM THE BUFFER
   input  logic                 aw_push,
@@ -56,6 +57,7 @@ module slc_axi_wr
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .push       (aw_push),
     .push_data  ({aw_id, aw_line}),
     .pop        (aw_load),
@@ -112,6 +114,7 @@ module slc_axi_wr
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .push       (w_push),
     .push_data  ({w_last, w_data}),
     .pop        (w_load),

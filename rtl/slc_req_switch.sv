@@ -8,6 +8,7 @@ module slc_req_switch
   input  logic                             clk,
   input  logic                             rst_n,
   input  logic                             scan_en,
+  input  logic                             test_mode,       // for the check alone
 
   // SOURCES
   input  logic [NUM_SOURCES-1:0]           source_valid,
@@ -152,6 +153,6 @@ module slc_req_switch
     out_request <= selected;
   end
 
-  one_grant : assert property (@(posedge clk) disable iff (!rst_n) (grant & (grant - 1'b1)) == '0);
+  one_grant : assert property (@(posedge clk) disable iff (!rst_n || test_mode) (grant & (grant - 1'b1)) == '0);
 
 endmodule

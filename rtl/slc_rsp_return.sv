@@ -5,6 +5,7 @@ module slc_rsp_return
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,       // for the checks alone
 
   // FROM THE RETURN CROSSING REGISTERS
   input  logic [NUM_SLICES-1:0]            slice_valid,
@@ -58,7 +59,7 @@ module slc_rsp_return
     assign port_valid[p] = |port_select[p];
     assign port_response[p] = {chosen_id, chosen_status, chosen_data};
 
-    one_response_per_port : assert property (@(posedge clk) disable iff (!rst_n) (port_select[p] & (port_select[p] - 1'b1)) == '0);
+    one_response_per_port : assert property (@(posedge clk) disable iff (!rst_n || test_mode) (port_select[p] & (port_select[p] - 1'b1)) == '0);
   end
 
   // BUFFER SELECT
@@ -89,6 +90,6 @@ module slc_rsp_return
     buffer_status <= selected_status;
   end
 
-  one_buffer_response : assert property (@(posedge clk) disable iff (!rst_n) (buffer_select & (buffer_select - 1'b1)) == '0);
+  one_buffer_response : assert property (@(posedge clk) disable iff (!rst_n || test_mode) (buffer_select & (buffer_select - 1'b1)) == '0);
 
 endmodule

@@ -116,6 +116,9 @@ module slc_top
   output logic [31:0]  ahb_hrdata,
 
   // TEST
+  // The assertions of the hub's units are off while test_mode is high: the
+  // resets are released during shift, and shifted state is no state of the
+  // protocol.
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -368,6 +371,7 @@ module slc_top
     .clk            (hub_clk),
     .rst_n          (cache_rst_n),
     .scan_en        (scan_enable),
+    .test_mode      (test_mode),
     .ports_open     (ports_open),
     .table_view     (table_view),
     .req_valid      (req0_valid),
@@ -402,6 +406,7 @@ module slc_top
     .clk            (hub_clk),
     .rst_n          (cache_rst_n),
     .scan_en        (scan_enable),
+    .test_mode      (test_mode),
     .ports_open     (ports_open),
     .table_view     (table_view),
     .req_valid      (req1_valid),
@@ -436,6 +441,7 @@ module slc_top
     .clk            (hub_clk),
     .rst_n          (cache_rst_n),
     .scan_en        (scan_enable),
+    .test_mode      (test_mode),
     .ports_open     (ports_open),
     .table_view     (table_view),
     .req_valid      (req2_valid),
@@ -470,6 +476,7 @@ module slc_top
     .clk            (hub_clk),
     .rst_n          (cache_rst_n),
     .scan_en        (scan_enable),
+    .test_mode      (test_mode),
     .ports_open     (ports_open),
     .table_view     (table_view),
     .req_valid      (req3_valid),
@@ -525,6 +532,7 @@ module slc_top
     .clk             (hub_clk),
     .rst_n           (cache_rst_n),
     .scan_en         (scan_enable),
+    .test_mode       (test_mode),
     .table_view      (table_view),
     .chain_valid     (chain_valid),
     .chain_beat      (chain_beat),
@@ -553,6 +561,7 @@ module slc_top
     .clk           (hub_clk),
     .rst_n         (cache_rst_n),
     .scan_en       (scan_enable),
+    .test_mode     (test_mode),
     .aw_push       (aw_push),
     .aw_id         (aw_id),
     .aw_line       (aw_line),
@@ -651,7 +660,7 @@ module slc_top
   // register a cycle later and is not offered in that cycle, which leaves it
   // one beat every two cycles, as many as its read port gives.
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_grant
-    port_grant_agrees : assert property (@(posedge hub_clk) disable iff (!cache_rst_n)
+    port_grant_agrees : assert property (@(posedge hub_clk) disable iff (!cache_rst_n || test_mode)
       port_grant[p] == (switch_grant[0][p] | switch_grant[1][p] | switch_grant[2][p] | switch_grant[3][p]));
   end
 
@@ -686,6 +695,7 @@ module slc_top
       .clk              (hub_clk),
       .rst_n            (cache_rst_n),
       .scan_en          (scan_enable),
+      .test_mode        (test_mode),
       .source_valid     (switch_valid[k]),
       .source_continues (source_continues),
       .source_request   (source_request),
@@ -783,7 +793,7 @@ module slc_top
       end
     end
 
-    start_before_new_set : assert property (@(posedge hub_clk) disable iff (!cache_rst_n)
+    start_before_new_set : assert property (@(posedge hub_clk) disable iff (!cache_rst_n || test_mode)
       !(sreq_valid[k] && start_pending && !cfg_mig_start[k] && (sreq_class[k] == slice_config.mig_class) && (sreq_set[k] != sreq_old_set[k])));
 
     always_comb begin
@@ -802,6 +812,7 @@ module slc_top
   slc_rsp_return u_rsp_return (
     .clk            (hub_clk),
     .rst_n          (cache_rst_n),
+    .test_mode      (test_mode),
     .slice_valid    (return_valid),
     .slice_response (return_response),
     .port_valid     (port_response_valid),
@@ -815,6 +826,7 @@ module slc_top
     .clk         (hub_clk),
     .stage_rst_n (lane_rst_n),
     .hub_rst_n   (cache_rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_enable),
     .slice_valid (swb_valid),
     .slice_beat  (swb_beat_bundle),

@@ -6,6 +6,7 @@ module slc_wb_chain
   input  logic                             clk,
   input  logic [NUM_SLICES-1:0]            stage_rst_n,     // the reset of each stage's lane
   input  logic                             hub_rst_n,       // for the check alone
+  input  logic                             test_mode,       // for the check alone
   input  logic                             scan_en,
   input  logic [NUM_SLICES-1:0]            slice_valid,
   input  writeback_beat_t [NUM_SLICES-1:0] slice_beat,
@@ -53,7 +54,7 @@ module slc_wb_chain
 
     // The lane resets come through stages without a reset of their own, so
     // the check also waits for the hub's reset, which is asserted at once.
-    no_collision : assert property (@(posedge clk) disable iff (!hub_rst_n || !stage_rst_n[k]) !(slice_valid[k] && upstream_valid[k+1]));
+    no_collision : assert property (@(posedge clk) disable iff (!hub_rst_n || !stage_rst_n[k] || test_mode) !(slice_valid[k] && upstream_valid[k+1]));
   end
 
   assign hub_valid = upstream_valid[0];

@@ -6,6 +6,7 @@ module slc_wbuf
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_en,
+  input  logic                                 test_mode,         // for the checks alone
   input  remap_table_t                         table_view,
 
   // WRITEBACK CHAIN
@@ -408,6 +409,7 @@ module slc_wbuf
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .push       (install_push),
     .push_data  (install_in),
     .pop        (install_grant),
@@ -626,8 +628,8 @@ module slc_wbuf
   end
 
   // CHECKS
-  no_lost_beat : assert property (@(posedge clk) disable iff (!rst_n) !(chain_valid && !slot_found));
-  response_on_time : assert property (@(posedge clk) disable iff (!rst_n) response_valid == returned_valid);
-  write_pick_ready : assert property (@(posedge clk) disable iff (!rst_n) !w_start || write_ready[w_pick[SLOT_BITS-1:0]]);
+  no_lost_beat : assert property (@(posedge clk) disable iff (!rst_n || test_mode) !(chain_valid && !slot_found));
+  response_on_time : assert property (@(posedge clk) disable iff (!rst_n || test_mode) response_valid == returned_valid);
+  write_pick_ready : assert property (@(posedge clk) disable iff (!rst_n || test_mode) !w_start || write_ready[w_pick[SLOT_BITS-1:0]]);
 
 endmodule
