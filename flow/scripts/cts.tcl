@@ -4,6 +4,18 @@ source flow/$level/backend.tcl
 open_backend_stage 0
 set block [ord::get_db_block]
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each module, and hierarchical synthesis
+# keeps constants at module boundaries: in run 17 one TIELOx1 in u_out drove
+# 375 pins of the check-bit decoders, at 1.09 ns of slew at sign-off against
+# the 0.32 ns limit (slice sign-off run 2). Each load gets a tie cell of its
+# own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+detailed_placement
+
 # CLOCK GATES
 # Gates are split into clones of at most 16 registers within 30 um, each an
 # ICGx3 that drives its group without a tree of its own (below).
@@ -58,15 +70,31 @@ report_clock_skew
 report_clock_latency -clock clk_cache
 
 # TIMING REPAIR
-# The repair runs on global-route parasitics. On placement parasitics the
+# The repair reads global-route parasitics. On placement parasitics the
 # clock arrivals of run 17 (slice route 5) were 100 to 180 ps earlier than
 # after global route, and unevenly so, which left 649 hold buffers where
-# hold did not fail and put up to nine of them into one setup path. The
-# route is redone from scratch in the global route stage.
+# hold did not fail and put up to nine of them into one setup path. Repair
+# with the router's own parasitics reroutes every net that it touches, which
+# took 50 minutes of setup and 74 of hold repair in run 18 without closing
+# hold. So the route's parasitics are written per corner and read back over
+# placement estimates: nets that the repair leaves alone keep the route's
+# values, and nets that it changes get placement estimates (run 19 met setup
+# so in minutes). The route is redone from scratch in the global route
+# stage, and this stage leaves no route behind: in run 19 the router's
+# incremental update after the repair ended in a segmentation fault.
 set_slice_route_capacity
 global_route -congestion_iterations 50 -resistance_aware
-estimate_parasitics -global_routing
+set route_spef [file rootname $::env(OUTPUT)].route
+estimate_parasitics -global_routing -spef_file $route_spef.spef
 report_backend_summary cts_routed
+estimate_parasitics -placement
+foreach corner $backend_corners {
+  set file ${route_spef}_$corner.spef
+  if {![file exists $file]} {
+    error "cts: the global route wrote no parasitics for $corner ($file)"
+  }
+  read_spef -corner $corner $file
+}
 
 # Setup first at SS, then hold at both corners with a 15 ps margin, of which
 # sign-off in the flat top takes 4 to 6 ps.
@@ -79,13 +107,11 @@ repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 15} message]} {
   puts "cts: hold repair stopped: $message"
 }
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
 global_connect
 
-estimate_parasitics -global_routing
+# Route parasitics on untouched nets, placement estimates on the rest.
 report_backend_summary cts
 
 write_stage

@@ -26,7 +26,11 @@ report_backend_summary global_route
 # by a legalization inside it, which routes the nets that it touched. With
 # the repairs themselves inside one incremental session, setup repair stopped
 # with GRT-0228 (an edge usage of 65535) in slice route 5.
-repair_design
+# A 20% slew margin, since sign-off's extraction read the routed slice of
+# run 17 slower than this estimate: 84 pins outside the tie-cell nets were
+# 0.32 to 0.42 ns against the 0.32 ns limit (slice sign-off run 2), most of
+# them clock gate enables.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage.congestion_design.rpt
