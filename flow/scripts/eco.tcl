@@ -20,8 +20,9 @@ foreach corner $backend_corners {
 report_backend_summary eco_before
 
 # An ECO round runs only where the routed database misses setup at SS or
-# hold at either corner, and only for a few endpoints. Hundreds of misses go
-# back to the tree or placement, since one incremental round cannot mend them.
+# hold at either corner, or a port has no buffer, and only for a few hundred
+# endpoints at most. One round took run 20 from 241 endpoints at -66.8 ps to
+# 14 at -18.9 ps; more misses go back to the tree or placement.
 set needed 0
 foreach corner $backend_corners {
   set scene [sta::find_scene $corner]
@@ -30,7 +31,29 @@ foreach corner $backend_corners {
   }
 }
 set failing [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}]
-set eco_limit 200
+
+# Input ports that reach a cell other than a buffer. A scan input whose
+# chain starts at a flop with no hold miss kept no buffer in run 20, and
+# sign-off wants a buffer at every port that switches.
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB[0-9])} [[[$iterm getInst] getMaster] getName]]} {
+      lappend unbuffered $bterm
+      set needed 1
+      break
+    }
+  }
+}
+puts "eco: [llength $unbuffered] input ports without a buffer"
+set eco_limit 300
 puts "eco: $failing failing endpoints"
 if {!$needed || $failing > $eco_limit} {
   puts "eco: no round run"
@@ -53,9 +76,17 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# Buffer removal is left out, since its slew estimate crashed on the routed
+# parasitics of run 20.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+foreach bterm $unbuffered {
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name "port_buffer_[$bterm getId]" -net_name "port_buffer_[$bterm getId]_net"
+}
+repair_design -slew_margin 10
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
   puts "eco: hold repair stopped: $message"
 }
