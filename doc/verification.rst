@@ -137,7 +137,10 @@ Runs
        their set must hit, and lines that find no room are written back. In
        ``fill_after_walk`` a miss is followed by a walk and its FILL is dropped, then eight
        misses in one slice must all get MISS and hit after their FILLs. ``two_class_line``
-       shows that a line under two classes keeps two copies. ``register_access`` requires
+       shows that a line under two classes keeps two copies. In
+       ``walk_behind_held_entries`` six deferred misses hold pending entries 0 to 5 of
+       slice 0 while class 6 shrinks into a set full of its own dirty lines, and those
+       lines must still hit after the walk. ``register_access`` requires
        ERROR with no effect for sub-word, unmapped and misaligned transfers and writes to
        read-only registers, zero from write-only registers, no effect from IDLE transfers,
        and the new value from a CLASS read in the data phase of its own write.
@@ -203,11 +206,11 @@ Runs
        predicts. The first 16 reads of each set follow a fixed order in which any node held
        at 0 or 1 turns a hit into a miss or back. ``quiet_hits`` has port 0 alone read a
        full set of each slice in eviction order, and no read may get RETRY.
-       ``broken_neighbours`` marks way 0 of that set broken while the other ports read one
-       other way, once for each way, and way 1 while they read way 0. Every read must hit
-       and the injected line must end with ERROR. ``tag_repair_patterns`` repairs a single
-       tag error on a dirty line with every address and class bit set and on one with them
-       clear, in each slice, then evicts it, so memory must hold its data.
+       ``broken_neighbours`` marks way 0 of that set broken while every port reads one
+       other way in beat order, once for each way, and way 1 while they read way 0. Every
+       read must hit and the injected line must end with ERROR. ``tag_repair_patterns``
+       repairs a single tag error on a dirty line with every address and class bit set and
+       on one with them clear, in each slice, then evicts it, so memory must hold its data.
        ``broken_every_set`` breaks one way in each of the 256 sets, and each read must end
        with ERROR. ``overlap_after_walk`` widens class 7 over class 6's sets and moves class
        6 away, then fills entries 0 to 7 of each slice so that entry 7 holds a class 7
@@ -307,8 +310,37 @@ specification, where a lookup of another set two slots behind a tag row write is
 RETRY. The RETRY section of the interface specification said that FILL beats are never
 answered RETRY for a port conflict, and now excludes the fourth beat's tag row from that.
 
+A third round took the survivors of the check on commit 38ba29a. Two of them at the top and
+one at the slice were reachable from the pins, and the cases below were changed or added for
+them. Each case was seen to fail on its mutant in a bench built from the mutated netlist of
+that check, and to pass on the same netlist with no mutant on and on the RTL.
+
+- ``broken_neighbours`` (every_set run) caught ``s2_mark_ways`` bit 7 inverted in the first
+  round only where the read of way 7 happened to land in the slot behind the scrub. On
+  38ba29a the mutant sat in ``u_slice3``, where the other three ports read random beats, so
+  a port often waited on a beat it still had outstanding, and three of the eight scrub
+  writes of that slice, way 7's round among them, had no request behind them. Every port
+  now reads the other way in beat order with two requests queued, so a read of that way
+  follows every scrub write in every slice. Under the mutant it sees way 7 broken and is
+  answered ERROR.
+- ``walk_behind_held_entries`` (remap run, new) fills set 48 of slice 0 with eight dirty
+  lines of class 6, one miss at a time, and puts two clean lines of the class in set 52.
+  Six deferred misses of class 7 then hold pending entries 0 to 5 of slice 0. Class 6
+  shrinks from 32 to 16 sets, so the lines of set 52 move to set 48 and are taken into
+  entries 6 and 7. Set 48 has no invalid way, so each install must be answered MISS and the
+  clean line dropped. After the walk the eight dirty lines must hit, the moved lines are
+  read again, and the six misses are filled and must hit. The case answers two mutants of
+  entry 6. With ``~alloc_take`` stuck at 1 for ``res`` (``slc_pending`` in ``u_slice0``, at
+  the top), the take leaves a reservation behind, which keeps the way held after the
+  readout. With the hold merge of entry 6 stuck at 1 (at the slice), the first install
+  beat sees the way held. Either way the line is installed in set 48 in the way that it
+  left in set 52, over a dirty line, and the read of that line is answered MISS while
+  memory is stale. The bench cannot see which pending entry a take uses, so a change of
+  the allocation order would leave this case passing without reaching entry 6.
+
 The figures come from ``signoff run CONFIG -j 2 --only lock,design,bench,mutants`` with the
-twelve runs:
+twelve runs. Those of commit 38ba29a come from the check with ``-j 4`` and coverage added,
+and those of the working tree on top of it from ``-j 3`` with coverage added:
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +357,12 @@ twelve runs:
    * - ``slc_top``, working tree on top of 5a779be
      - 27 of 30
      - 18 of 20 (one proved equivalent and replaced)
+   * - ``slc_top``, commit 38ba29a
+     - 27 of 30
+     - 18 of 20 (one proved equivalent and replaced)
+   * - ``slc_top``, working tree on top of 38ba29a
+     - 28 of 30
+     - 19 of 20 (one proved equivalent and replaced)
    * - ``slc_slice``, commit dee58e0
      - 22 of 30, miss
      - 16 of 20
@@ -334,61 +372,76 @@ twelve runs:
    * - ``slc_slice``, working tree on top of 5a779be
      - 26 of 30 (one proved equivalent and replaced)
      - 17 of 20 (one set aside and redrawn)
+   * - ``slc_slice``, commit 38ba29a
+     - 26 of 30 (one proved equivalent and replaced)
+     - 17 of 20 (one set aside and redrawn)
+   * - ``slc_slice``, working tree on top of 38ba29a
+     - 26 of 30 (one proved equivalent and replaced)
+     - 18 of 20 (one set aside and redrawn)
 
 The twelve runs take 182,086 cycles, of which the reset run takes 37,984 and the fill run
 13,064. Their RTL simulation took 29 s in the slice's check and 41 s in the top's, which ran
 the same cycles while the machine carried other load. The top's check notes the 41 s as over
 the 40 s that keeps gatesim and mutants quick.
 
+With the third round's cases the runs take 184,515 cycles. The remap run grew from 8,371 to
+9,506 cycles and the every_set run fell from 36,177 to 35,801. Their RTL simulation took
+27.3 s in the top's check and 32.2 s in the slice's, against 27.3 s and 31.3 s for the runs
+of 38ba29a in its own checks.
+
 The victim order that ``plru_order`` requires is stricter than the interface specification,
 where any eligible way may be the victim. It follows the tree of the slice
 microarchitecture, and a change to another legal victim rule must change this case too.
 
+The survivors below are those of the check on the working tree with the third round's
+cases, which draws the same mutants as the check on 38ba29a. The number is the row of
+``mutants/mutants.csv``.
+
 Survivors at the top:
 
-- ``single_error`` stuck at 0 in the double-error term of word 1's decoder (``slc_ecc_dec``).
-  INJECT flips bits of word 0 only, and nothing else at the pins puts an error into a
-  stored word, so word 1's syndrome is always zero and the term cannot change an output.
-- A lane's writeback credit stuck at 1 (``slc_channel``). A slice never has more lines in the
-  buffer than its eight pending entries, so its credit count never stops a readout. Under
-  the mutant the count wraps through zero once every 16 cycles and delays a readout by one
-  maintenance slot, which only moves timing that the specification leaves free.
-- The test-mode reset select of the data array (``slc_slice``). It acts only in test mode,
-  where the functional outputs are not defined, and test mode is left only through a cache
-  reset, which resets the array through the retimed path.
-- Control: a buffer slot's ``staged`` condition stuck at 1 for its ``dirty`` flag
-  (``slc_wbuf``). A free slot then copies the kind of every staged beat, but its own first
-  beat sets the flag again before it is read, so no output changes. The proof did not end
-  in its time.
-- Control: ``~alloc_take`` stuck at 1 for ``res`` (``slc_pending``), caught by the axi run on
-  dee58e0 and not now. It was not analysed further, since the control bar passes.
+- #14, ``single_error`` stuck at 0 in the double-error term of word 1's decoder
+  (``slc_ecc_dec`` in ``u_slice3.u_out``). INJECT flips bits 0 and 1 of word 0 only, and
+  nothing else at the pins puts an error into a stored word. A line that moves keeps its
+  stored check bits, which match its corrected data, so word 1's syndrome is always zero and
+  the term cannot change an output.
+- #28, the test-mode reset select of the data array (``slc_slice`` in ``u_slice3``). It acts
+  only while ``test_mode`` is high, where the functional outputs are not defined.
+  ``test_mode`` changes only with both resets asserted or every clock stopped. In the first
+  case the retimed reset is already asserted when the select changes and resets the array
+  through the normal path. In the second every flop holds what the last shift or capture
+  left in it, which the specifications do not define, so no output after it can be judged.
+- #95, control: slot 13's ``staged`` condition stuck at 1 for its ``dirty`` flag
+  (``slc_wbuf``). In a free slot the flag then follows the kind of every staged beat. The
+  flag is read only when an install of the slot is queued, which happens in its install
+  state, and the slot's own first beat loads it in both designs, so no output changes. The
+  proof did not end in its time.
 
 Survivors at the slice:
 
-- ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL beat
-  only when the beat right behind a refused beat of the same line finds a way that was not
-  free one cycle before. No case arranges that race, and we found no way to time it from
-  the pins.
-- A reservation merge stuck at 0 (``slc_pending``). In the mutated netlist it cuts the chain
-  after entry 3 only where entry 4 is selected too, that is when one FILL matches two
+- #0, ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL
+  beat only when the beat right behind a refused beat of the same line finds a way that was
+  not free one cycle before. Only the end of a readout for a reservation that the walker
+  cancelled, or a CLEAR_BROKEN, frees a way of the new set in that cycle, and no case times
+  either one there. Even then the later beats write into a way whose tag is never written,
+  the buffer treats the line as refused after the first MISS, and the done pulse frees the
+  entry. What is left is a way held for a few cycles longer, which moves only victim timing
+  that the specification leaves free.
+- #1, a reservation merge stuck at 0 (``slc_pending``). In the mutated netlist it cuts the
+  chain after entry 3 only where entry 4 is selected too, that is when one FILL matches two
   entries. The id rule of the requester makes every match unique, so no legal input
   reaches it.
-- A constant bit of word 1's check-bit compare inverted (``slc_ecc_dec``). The compare now
-  looks for a nonzero syndrome that word 1 never shows, for the reason given for the top.
-- ``in_valid & init_done`` stuck at 1 in the reserved-operation decode (``slc_slice_in``),
-  and, in the control draw, ``init_done`` stuck at 1 in the WRITE decode. The top sends a
-  slice nothing until every slice has finished its sweep, so ``init_done`` is always high
-  with a request.
-- Control: the hold merge of entry 6 stuck at 1 (``slc_pending``). Only an INSTALL beat reads
-  the merged hold bit, so the mutant acts when a walker take holds entry 6, which needs
-  entries 0 to 5 busy at the take. Its line is then installed in the way that it left,
-  in the new set, whatever that way holds there. This is reachable: six deferred misses in
-  one slice before a commit that shrinks a class whose new sets hold dirty lines of the
-  class should lose one of them. No case does this yet and it has not been simulated,
-  since the control bar passes.
-- Control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). After a cache
-  reset the check-row buffer then claims the row of the last store before the reset. A
-  fill of that row finds the entry and is written there, and reads of the row are served
+- #16, a constant bit of word 1's check-bit compare inverted (``slc_ecc_dec``). The compare
+  now looks for a nonzero syndrome that word 1 never shows, for the reason given for #14.
+- #29, ``in_valid & init_done`` stuck at 1 in the reserved-operation decode
+  (``slc_slice_in``), and #97, control, ``init_done`` stuck at 1 in the WRITE decode. Both
+  act only on a request that reaches a slice during its tag sweep. The ports' ready follows
+  the slices' ``init_done`` through registers, and the slice leaves reset a few cycles
+  after the hub, so no request reaches a slice while the sweep runs. In a cycle without a
+  request, #29 only changes the status of a slot with no response, which never reaches
+  ``srsp_status`` because that register is loaded only for a response.
+- #108, control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). After a
+  cache reset the check-row buffer then claims the row of the last store before the reset.
+  A fill of that row finds the entry and is written there, and reads of the row are served
   from it, so the stale row is never read. The stale row reaches the macro only at the
   first store to another row, and only while its own row has not been filled since, and
   the fill of any line writes its whole row again before a read. What is left is one extra
@@ -447,12 +500,20 @@ lists what no run reached.
      - with the cases below, RTL of 0670df5
      - 1,539 of 1,539 (100%)
      - 503 of 503 (100%)
+   * - ``slc_top``
+     - with the mutants' third round, RTL of 38ba29a
+     - 1,639 of 1,639 (100%)
+     - 537 of 537 (100%)
    * - ``slc_slice``
      - 11 runs as committed, RTL of 97db918
      - 819 of 823 (99.5%)
      - 259 of 261 (99.2%)
    * - ``slc_slice``
      - with the cases below, RTL of 0670df5
+     - 823 of 823 (100%)
+     - 262 of 262 (100%)
+   * - ``slc_slice``
+     - with the mutants' third round, RTL of 38ba29a
      - 823 of 823 (100%)
      - 262 of 262 (100%)
 

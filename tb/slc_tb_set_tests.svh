@@ -159,11 +159,12 @@
   endtask
 
   // DOUBLE TAG ERROR BESIDE HITS
-  // The way of the injected line is marked broken while the other ports keep reading one other
-  // way of the set, so that a hit lands in the slot right behind the scrub. Way 0 is broken with
-  // each other way read, and way 1 with way 0 read. Every hit must be served, and the injected
-  // line must end with ERROR. Hits move the tree, which the bench follows: the store on the
-  // broken way comes first and the reads of the other way last.
+  // The way of the injected line is marked broken while every port keeps reading one other way
+  // of the set in beat order, so that a hit lands in the slot right behind the scrub. With random
+  // beats a port often waited on a beat still outstanding, and that slot was left empty. Way 0 is
+  // broken with each other way read, and way 1 with way 0 read. Every hit must be served, and the
+  // injected line must end with ERROR. Hits move the tree, which the bench follows: the store on
+  // the broken way comes first and the reads of the other way last.
   task automatic refill_ways(int slice, int set_index, int first_way, int second_way);
     bit in_step;
     int n;
@@ -185,7 +186,9 @@
     bit error;
     int index;
     int class_id;
+    int next_beat [NUM_PORTS];
     class_id = set_class(set_index);
+    next_beat = '{0, 1, 2, 3};
     bench::note("case broken_neighbours");
     retry_limit = 300;
     for (int s = 0; s < NUM_SLICES; s++) begin
@@ -209,9 +212,10 @@
         txn[read].error_ok = 1'b1;
         while (!txn[read].done && txn[read].retries <= retry_limit) begin
           for (int p = 0; p < NUM_PORTS; p++) begin
-            if (p != s && port_queue[p].size() < 4) begin
-              index = read_line_beat(p, read_line, bench::random_below(4), class_id);
+            if (port_queue[p].size() < 2) begin
+              index = read_line_beat(p, read_line, next_beat[p], class_id);
               txn[index].must_hit = 1'b1;
+              next_beat[p] = (next_beat[p] + 1) % 4;
             end
           end
           @(posedge clk_cache);

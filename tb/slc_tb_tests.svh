@@ -650,7 +650,74 @@
     index = read_line_beat(2, y, 0, 2);
     txn[index].must_hit = 1'b1;
     wait_idle(2000);
+    case_walk_behind_held_entries();
     case_register_access();
+  endtask
+
+  // WALK BEHIND HELD ENTRIES
+  // Six deferred misses of class 7 hold pending entries 0 to 5 of slice 0, so the walker's first
+  // take there uses entry 6. Class 6 then shrinks, and the lines of set 52 move to set 48, which
+  // holds eight dirty lines of the class, so each install must be answered MISS. The dirty lines
+  // must still be served from the cache, and the moved lines must be served again after the walk.
+  task automatic case_walk_behind_held_entries();
+    int            index;
+    int            misses [6];
+    line_address_t moved [2];
+    bench::note("case walk_behind_held_entries");
+    retry_limit = 300;
+    // One miss at a time, so that eight misses fill the eight ways of the empty set
+    for (int k = 0; k < WAYS; k++) begin
+      warm_lines(1, 6, class_line(6, k, 0), 1);
+      wait_idle(2000);
+    end
+    for (int k = 0; k < WAYS; k++) begin
+      index = write_line_beat(1, class_line(6, k, 0), 0, 6, bench::random_beat(), 16'hffff);
+      txn[index].must_hit = 1'b1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      moved[k] = class_line(6, k, 16);
+      warm_lines(2, 6, moved[k], 1);
+      wait_idle(2000);
+    end
+    wait_idle(4000);
+    tick(300);
+
+    for (int j = 0; j < 6; j++) begin
+      misses[j] = read_line_beat(0, class_line(7, j, 0), 0, 7);
+      txn[misses[j]].defer_fill = 1'b1;
+      txn[misses[j]].must_miss = 1'b1;
+    end
+    wait_idle(2000);
+    for (int j = 0; j < 6; j++) begin
+      if (txn[misses[j]].status != ST_MISS) begin
+        bench::fail($sformatf("held miss %0d ended with status %0d", j, txn[misses[j]].status));
+      end
+    end
+
+    remap(6, 8'd192, 4'd4);
+    wait_walk(20000);
+    for (int k = 0; k < WAYS; k++) begin
+      index = read_line_beat(1, class_line(6, k, 0), 0, 6);
+      txn[index].must_hit = 1'b1;
+    end
+    wait_idle(2000);
+    for (int k = 0; k < 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        index = read_line_beat(2, moved[k], b, 6);
+        txn[index].random_fill = 1'b1;
+      end
+    end
+    wait_idle(4000);
+    for (int j = 0; j < 6; j++) begin
+      index = send_fill_beats(misses[j], 2, 0, 3, 1, model::memory_line(class_line(7, j, 0)));
+    end
+    wait_idle(2000);
+    for (int j = 0; j < 6; j++) begin
+      index = read_line_beat(3, class_line(7, j, 0), 1, 7);
+      txn[index].must_hit = 1'b1;
+    end
+    wait_idle(2000);
+    retry_limit = 4000;
   endtask
 
   // FILLS
