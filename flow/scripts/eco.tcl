@@ -85,7 +85,6 @@ foreach bterm $unbuffered {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$bterm getNet] getName] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name "port_buffer_[$bterm getId]" -net_name "port_buffer_[$bterm getId]_net"
 }
-repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 15} message]} {
   puts "eco: hold repair stopped: $message"
