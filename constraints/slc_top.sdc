@@ -171,12 +171,14 @@ if {$mode eq "func"} {
   # so every path into a scan input or a lockup latch gets ten cache periods
   # for setup (9.38 ns against the 10 ns slot period) and keeps its hold check
   # at the launch edge. Sign-off holds the scan enable by case analysis and
-  # times these paths in shift mode.
+  # times these paths in shift mode. The slices' scan_in pins are scan
+  # inputs too, since each leads only to the first flop of a slice chain.
   set lockups [get_cells -quiet scan_lockup_*]
   if {$test_pins_free && [llength $lockups]} {
     set shift_inputs [concat \
       [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"] \
-      [get_pins -of_objects $lockups -filter "lib_pin_name == D"]]
+      [get_pins -of_objects $lockups -filter "lib_pin_name == D"] \
+      [get_pins -quiet {u_slice*/scan_in[*]}]]
     set_multicycle_path -setup 10 -to $shift_inputs
     set_multicycle_path -hold 9 -to $shift_inputs
   }

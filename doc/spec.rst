@@ -657,11 +657,15 @@ the bands grow to 12 um each, which adds 110 tracks. The die then grows to 133 u
 12:1 the hub widens to 248 um.
 
 The global route of the placed top with 11.88 um bands (top placement 10) still overflowed
-over ``u_slice0``, where 1,424 signals cross. The router gives about 600 horizontal M6 tracks
-over a slice, not the 1,703 of the table, and about 1,390 with the bands. Removing the
-slice's V5 and M6 obstructions and the top's grid above M5, in test sessions, barely changed
-that figure, so where the tracks are lost is not known yet. The table's supply is not met in
-the layout, and the crossing count must come down or the lost capacity be found.
+over ``u_slice0``, where 1,424 signals cross, because the router gave about 600 horizontal
+M6 tracks over a slice. The global router takes most of M6 over a hard block whose M5 is
+obstructed in its abstract, though not under a routing blockage of the top's own. The top's
+stages therefore read a copy of the slice abstract without its M5 and V5 obstructions, and
+the floorplan blocks M5 over each slice. The router's M6 resources rose from 3,696,877 to
+5,932,657, and the rest of M6 over a slice goes to its own straps (top placement 11). The
+crossings then fit by count, about 2,070 tracks for 1,421 signals, but the repeaters of the
+crossing buses crowd the north band, since the slice pins sit in the upper part of its west
+edge. The band of each repeater chain is not chosen yet.
 
 Power grid
 ==========

@@ -158,12 +158,26 @@ $(FLOW_BUILD)/slc_top/1_synth.v: $(FLOW_BUILD)/slc_top/synth.stamp
 # it stands, so its abstract and its three timing views must exist.
 # Synthesis always reads the placed views.
 TOP_VIEW_DIR ?= $(FLOW_BUILD)/slc_slice/views
-ifeq ($(TOP_VIEW_DIR),$(FLOW_BUILD)/slc_slice/views)
-TOP_SLICE_INPUTS := $(SLICE_VIEW_FILES)
-else
-TOP_SLICE_INPUTS := $(TOP_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEW_DIR)/slc_slice_$(corner).lib)
-endif
-slc_top_ENV += SLICE_VIEW_DIR=$(TOP_VIEW_DIR) \
+
+# ROUTING VIEW OF THE SLICE
+# The stages read a copy of the views in build/slc_top/slice_view, whose
+# abstract has no M5 or V5 obstruction, and the floorplan blocks M5 over
+# each slice instead. The global router drops most of M6 over a block whose
+# M5 is obstructed in its abstract, but not over a routing blockage of the
+# top's own. The hand-off abstract is not changed.
+TOP_ROUTE_VIEW_DIR := $(FLOW_BUILD)/slc_top/slice_view
+TOP_SLICE_INPUTS   := $(TOP_ROUTE_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_ROUTE_VIEW_DIR)/slc_slice_$(corner).lib)
+
+$(TOP_ROUTE_VIEW_DIR)/view.stamp: $(TOP_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEW_DIR)/slc_slice_$(corner).lib) flow/slc_top/route_view.tcl FORCE
+	$(call content_stamp,$(TOP_VIEW_DIR))
+
+$(TOP_ROUTE_VIEW_DIR)/slc_slice.lef: $(TOP_ROUTE_VIEW_DIR)/view.stamp
+	INPUT=$(TOP_VIEW_DIR)/slc_slice.lef OUTPUT=$@ tclsh flow/slc_top/route_view.tcl
+
+$(TOP_ROUTE_VIEW_DIR)/slc_slice_%.lib: $(TOP_ROUTE_VIEW_DIR)/view.stamp
+	cp $(TOP_VIEW_DIR)/slc_slice_$*.lib $@
+
+slc_top_ENV += SLICE_VIEW_DIR=$(TOP_ROUTE_VIEW_DIR) \
                SCAN_REPORT_DIR=$(FLOW_BUILD)/slc_top SCAN_SLICE_CHAINS=$(FLOW_BUILD)/slc_slice/scan_chains.txt
 TOP_GPL_TIMING   ?= 0
 

@@ -7,16 +7,27 @@ TOP_PLACED  ?= $(FLOW_BUILD)/slc_top/8_detail_place.odb
 TOP_BACKEND := flow/slc_slice/backend.tcl flow/slc_top/region_fill.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)
 
 # The tree stage splits the clock gates, builds the scan enable tree, the
-# hub trunk and the trees, balances the taps, register files and slices,
-# and repairs setup and hold. It gets 150 minutes, since it took 42 minutes
-# to reach repair in top clock tree 2.
-$(FLOW_BUILD)/slc_top/9_cts.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/slc_top/clock_trunk.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+# hub trunk and the trees, and balances the taps, register files and slices.
+# It took 42 minutes in top clock tree 2 and gets 90. Setup and hold repair
+# on the balanced tree is a stage of its own, so that it can run again
+# without the tree, and gets 90 minutes as well. TOP_SETUP_ITERATIONS bounds
+# the setup repair.
+TOP_SETUP_ITERATIONS ?= 600
+
+$(FLOW_BUILD)/slc_top/9_1_cts_balance.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/slc_top/clock_trunk.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
-$(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
+$(FLOW_BUILD)/slc_top/9_1_cts_balance.odb: $(FLOW_BUILD)/slc_top/9_1_cts_balance.stamp
 	@mkdir -p $(FLOW_BUILD)/slc_top/logs $(FLOW_BUILD)/slc_top/reports
 	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ $(slc_top_ENV) \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 150m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts.tcl
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_1_cts_balance.log flow/slc_top/cts.tcl
+
+$(FLOW_BUILD)/slc_top/9_cts.stamp: $(FLOW_BUILD)/slc_top/9_1_cts_balance.odb flow/slc_top/cts_repair.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_SETUP_ITERATIONS))
+
+$(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_1_cts_balance.odb OUTPUT=$@ $(slc_top_ENV) TOP_SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts_repair.tcl
 
 # The global route of the tree, with the overflow by area of the strip and
 # timing on its parasitics. It gets 60 minutes.

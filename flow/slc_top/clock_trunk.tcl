@@ -166,16 +166,18 @@ proc group_median {names} {
 # A buffer tree over the loads of a net, built bottom up: the loads are
 # split into groups by halving the longer side of their box, a buffer stands
 # at each group's centroid, and the buffers are grouped again until at most
-# node_size remain on the net.
+# node_size remain on the net. Groups are formed by count alone, so the span
+# allowed is larger than the strip.
 proc fanout_tree {net prefix leaf_size leaf_master node_size node_master} {
   set loads [net_loads $net]
+  set span [ord::microns_to_dbu 2000.0]
   set size $leaf_size
   set master $leaf_master
   set level 0
   set count 0
   while {[llength $loads] > $node_size} {
     set next {}
-    foreach group [split_sink_group $loads $size] {
+    foreach group [split_sink_group $loads $size $span] {
       lassign [centroid $group] x y
       set buffer [place_buffer "${prefix}_${level}_[llength $next]" $master $x $y $net SIGNAL]
       move_loads $group [output_net $buffer]

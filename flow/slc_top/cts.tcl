@@ -183,9 +183,10 @@ proc nearest_channel {x} {
 # below the hub tap (about 3,100 sinks, six to seven levels) is deeper than
 # those below the channel taps (two or three), so the fold stands west of
 # the middle between the hub tap and channel 3 by hub_tree_excess at the
-# spine's 0.48 ps/um at SS. With 250 ps the hub's registers came out 120 ps
-# before channel 3's (top clock tree 2), and the taps' delay stages made up
-# the difference.
+# spine's 0.48 ps/um at SS. The trial that measured the excess found 170 ps
+# once every register of the hub was counted. The 250 ps used before came
+# from a trial that counted only 90 of them, and put the hub's registers
+# 120 ps before channel 3's (top clock tree 2).
 set hub_mux [dict get $muxes u_hub_clock_mux.u_mux]
 set hub_net [output_net $hub_mux]
 set hub_sinks [net_loads $hub_net]
@@ -214,7 +215,7 @@ for {set k 1} {$k < [llength $slices]} {incr k} {
 }
 
 lassign [centroid [lindex $tap_sinks 0]] hub_x hub_y
-set hub_tree_excess 250.0
+set hub_tree_excess 170.0
 set trunk_delay 0.48
 set fold_x [expr {($hub_x + [lindex $channel_centres end]) / 2.0 - $hub_tree_excess / $trunk_delay / 2.0}]
 set fold ""
@@ -316,7 +317,7 @@ estimate_parasitics -placement
 repair_clock_nets
 legalize_top
 estimate_parasitics -placement
-write_db [file rootname $::env(OUTPUT)].tree.odb
+write_db [file dirname $::env(OUTPUT)]/9_1_cts_builder.odb
 report_clock_areas "cts tree" $channel_centres $channel_width
 
 # TAP BALANCE
@@ -482,7 +483,6 @@ read_constraints
 estimate_parasitics -placement
 set median [report_clock_areas "cts balanced" $channel_centres $channel_width]
 report_slice_pins "cts balanced" $median $slice_insertion(slow)
-write_db [file rootname $::env(OUTPUT)].balanced.odb
 set report_dir [file dirname $::env(OUTPUT)]/reports
 file mkdir $report_dir
 set report $report_dir/cts_clocks.txt
@@ -495,43 +495,5 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
 report_backend_summary tree
-
-# TIMING REPAIR
-# Setup at SS, then hold at both corners with the slice's 15 ps margin, since
-# flat timing reads hold 4 to 6 ps worse than a level alone. The top's limit
-# is 8% of its cell area against the slice's 10%, so the repair's count cap
-# is the slice's 15% scaled to 12%. A repair that reaches it is reported.
-repair_timing -setup -repair_tns 100
-if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 12} message]} {
-  puts "cts: hold repair stopped: $message"
-}
-legalize_top
-check_placement -verbose
-global_connect
-estimate_parasitics -placement
-
-# TIMING REPORTS
-# Insertion delay and skew of every clock, the worst setup and hold path of
-# each clock group, and the hold buffers.
-set report $report_dir/cts_timing.txt
-report_clock_latency > $report
-report_clock_skew -setup >> $report
-report_clock_skew -hold >> $report
-report_checks -path_delay max -group_path_count 1 -format end -digits 1 >> $report
-report_checks -path_delay min -group_path_count 1 -format end -digits 1 >> $report
-report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
-report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-
-set hold_buffers 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr hold_buffers
-  }
-}
-puts "cts: $hold_buffers hold buffers"
-set median [report_clock_areas cts $channel_centres $channel_width]
-report_slice_pins cts $median $slice_insertion(slow)
-report_backend_summary cts
 
 write_stage

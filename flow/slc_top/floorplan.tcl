@@ -104,6 +104,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# M5 BLOCKAGE OVER THE SLICES
+# The slice view that the top reads has no M5 or V5 obstruction, since the
+# global router drops most of M6 over a block whose M5 is obstructed in its
+# abstract. A routing blockage of the top's own takes its place over the
+# whole slice, and detailed routing honours it as any other blockage. No top
+# via can land on M5 under it, so V5 needs no blockage.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach slice [macros_of slc_slice] {
+  set box [[$block findInst $slice] getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  puts [format "floorplan: M5 blockage over %s, %.3f %.3f %.3f %.3f um" $slice \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+
 # ROWS
 cut_rows -halo_width_x 2.0 -halo_width_y 2.0 -row_min_width 2.0
 
