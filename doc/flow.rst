@@ -39,7 +39,8 @@ exactly. The targets are in ``mk/flow.mk``.
    * - ``cts-top``, ``global-route-top``
      - the top's clock tree and its global route, with the overflow of each
        layer by area of the strip (section Top clock tree and routing)
-     - the tree stage has not finished (top cts 1)
+     - 31 min to the balanced tree and 19 min of repair on five threads
+       (top cts 3), about 15 min of global route
    * - ``picture-top``
      - ``runs/top_place.png`` from the legalized top
      - 1 min
@@ -201,6 +202,51 @@ clocks and resets on the west edge. The 1,344 requester pins need M7 beside
 M5 on the 160 um of north edge. Signals route on M2 to M7. The first
 synthesis gave a die of 1,577 x 135 um.
 
+Slice routing view
+~~~~~~~~~~~~~~~~~~
+
+The slice's abstract obstructs every layer from M1 to V5 over the whole
+macro, and M6 at its straps. Given such an abstract on a ``CLASS BLOCK``
+macro, the global router also drops most of M6 over the slice. On the
+placed strip of top placement 10 its M6 resources were 6,367,757 without
+the slices and 3,696,877 with them. Copies of the abstract without its M6
+obstructions, its M6 supply pins or its V5 obstruction left M6 at 3.70 to
+3.91 M, and only a copy without the M5 obstruction restored it. An M5
+routing blockage of the top's own over the same area costs M6 nothing.
+
+The top's stages therefore read a routing view of the slice, written by
+``flow/slc_top/route_view.tcl`` into ``build/slc_top/slice_view/`` from the
+views that ``TOP_VIEW_DIR`` names. It is the abstract without its M5 and V5
+obstructions, with the three timing views copied beside it. The script stops
+unless each of the two layers has exactly one obstruction and it covers the
+whole macro. The floorplan then places an M5 routing blockage over the
+bounding box of each slice instance, found by master, so that no top wire
+lands on the slice's M5. Detailed routing treats it as any other routing
+blockage, and no top via can reach M5 under it, so V5 gets no blockage. The
+hand-off abstract is not changed, and synthesis still reads the placed
+views.
+
+.. list-table:: M6 resources of the global router on the strip
+   :header-rows: 1
+
+   * - Slice abstract at the top
+     - M6 resources
+   * - no slices
+     - 6,367,757
+   * - hand-off abstract
+     - 3,696,877
+   * - routing view, M5 blockage at the top
+     - 5,930,873
+   * - as above with the V5 obstruction kept
+     - 5,930,873
+   * - routing view without the M6 straps (not usable)
+     - 6,367,290
+
+The last row shows that the slice's 11 strap rows and their spacing take the
+remaining 7% of M6. The figures come from the placed database of top
+placement 10 with zero congestion rounds and no layer adjustment
+(``runs/top_place_11.rst``).
+
 Lane regions
 ~~~~~~~~~~~~
 
@@ -249,6 +295,16 @@ placement, found 1,789 crossing signals and its overflow over ``u_slice0``
 (``runs/top_grt_1.rst``), so the bands must grow and the crossing count must
 come down before the top can route.
 
+Until top placement 10 the router gave only 3 M6 tracks to a gcell over a
+slice, about 600 over its height. With the routing view it gives 7, and the
+crossings fit by count (about 2,070 tracks at the centre of ``u_slice0`` for
+1,421 signals), but the placed route still overflows by 326,333
+(``runs/top_place_11.rst``). About 11,000 repeaters of the crossing buses
+stand in the north bands, because repair places them on the straight line
+over a slice and settling moves each chain to the band nearest its head,
+and the slice pins lie in the upper part of the west edge. The hops between
+them crowd the north bands and rows over the upper part of the slice.
+
 The top's grid has M1 and M2 rails and M5 stripes in the hub, channels and
 bands, M6 straps on the slices' own strap tracks, M7 straps every 10.8 um
 that cross the slices' M6 straps, and M8 and M9 pairs centred on the bump
@@ -278,7 +334,7 @@ the tree never set it, so their constraints are unchanged.
      - Writes
    * - clock tree
      - ``flow/scripts/cts.tcl``
-     - ``9_cts.odb``: tree, setup repair at SS, hold repair at SS and FF
+     - ``9_cts.odb``: tie cells, tree, clock steps, setup repair at SS, hold repair at SS and FF
    * - global route
      - ``flow/scripts/global_route.tcl``
      - ``10_global_route.odb`` and its guides, after repair on global-route parasitics
@@ -300,8 +356,12 @@ The targets are ``route-slice`` (through detailed route), ``final-slice``
 legalized database that the tree starts from, by default
 ``build/slc_slice/8_detail_place.odb``.
 
-- Every clock gate is first split into ICGx3 clones of at most 16 registers,
-  by bisection on location (``flow/scripts/clock_gates.tcl``). The tree is
+- Every load of a tie cell first gets a tie cell of its own, since the kept
+  module boundaries leave constants on the check-bit decoders, and one TIELOx1
+  drove 375 pins at 1.09 ns of slew in run 17. Every clock gate is then split
+  into ICGx3 clones of at most 16 registers within 30 um, by bisection on
+  location, and each gate and clone stands at its registers' centre
+  (``flow/scripts/clock_gates.tcl``). The tree is
   built from BUFx4, BUFx8 and BUFx12 LVT buffers, with BUFx12 at the root, on
   M4 and M5, for the free clock net only, so each clone is a sink of it and
   drives its registers directly. A tree below each gate made the builder hang
@@ -327,23 +387,38 @@ legalized database that the tree starts from, by default
   input registers' gate gets the same treatment until its latest register
   arrives 20 ps before the mean arrival that the port budgets count from, so
   that the request inputs need few hold buffers beside the pins.
-- Hold is repaired with a 15 ps margin, because flat timing of the array reads
-  hold inside a block 4 to 6 ps worse than the block alone. Hold buffers are
-  capped at 10% of the cells, and a repair that reaches the cap is reported
-  rather than stopping the stage.
+- The tree stage then routes globally (resistance-aware), writes the route's
+  parasitics per corner and reads them back over placement estimates, and
+  repairs setup at SS and then hold at SS and FF. Nets that the repair leaves
+  alone keep the route's values, and nets that it changes get placement
+  estimates, which were about 140 ps optimistic in run 20. Repairing with the
+  router's own parasitics took over two hours (run 18), and the router's
+  incremental update after the repair crashed (run 19), so the stage leaves no
+  route behind. Hold is repaired with a 15 ps margin, because flat timing of
+  the array reads hold inside a block 4 to 6 ps worse than the block alone.
+  Hold buffers are capped at 15% of the instances, and a repair that reaches
+  the cap is reported rather than stopping the stage. The clock steps above
+  are still judged on placement parasitics, which leaves the port registers
+  spread over 180 ps after routing (``runs/slice_route_7.rst``).
 - Global routing keeps 45% of M2, 30% of M3, 20% of M4 and 5% of M5 free. An
   overflowing route stops the stage and keeps its database beside it. Setup
   and hold are repaired on global-route parasitics, each repair outside the
   router's incremental mode and followed by a legalization inside it, since
-  setup repair inside one incremental session stopped with GRT-0228. The
+  setup repair inside one incremental session stopped with GRT-0228. Slew
+  is repaired with a 20% margin, since sign-off's extraction read clock gate
+  enables up to 0.42 ns that this route's estimate passed. The
   kit has no antenna rules, so ``check_antennas`` only records that nothing is
   found.
 - Detailed routing uses M2 to M5, so M6 holds only the straps. A marker left
   by the router stops the stage.
-- The ECO stage runs one round (repair, incremental placement with the other
-  cells locked, the wires of every touched net destroyed, incremental global
-  and detailed route) when the routed slice misses setup or hold at no more
-  than 200 endpoints. More misses than that are sent back to the tree.
+- The ECO stage runs one round (a buffer at each input port that has none,
+  setup and hold repair, incremental placement with the other cells locked,
+  the wires of every touched net destroyed, incremental global and detailed
+  route) when the routed slice misses setup or hold at no more than 300
+  endpoints, or a port lacks its buffer. More misses than that are sent back
+  to the tree. The round leaves buffer removal out, whose slew estimate
+  crashed on routed parasitics, and slew repair, whose long-wire buffers
+  rerouted badly into an SRAM input (run 20).
 - Every gap in the rows gets decap, widest first, then filler, before
   detailed routing, because the decap cells have M1 shapes that the router
   must see. The ECO removes them for its placement and fills again. Each
@@ -357,11 +432,9 @@ legalized database that the tree starts from, by default
   shows M6 only at the straps, so the top can route over the slice on M6 and
   M7. The placed views in ``views/`` are left as they are.
 
-The tree and global route stages have run (``runs/slice_route_4.rst``). The
-global route converges with no overflow, but its nets run two to four and a
-half times their half perimeter, so timing on its parasitics is far from the
-tree stage's, and no detailed route has been run. The detailed route, ECO,
-final, GDS and routed-view stages have not been run.
+Every stage has run to GDS and routed views, last in run 20
+(``runs/slice_route_7.rst``), whose layout passes routing, drc and lvs and
+misses setup at SS by 77.4 ps after one ECO round.
 
 Top clock tree and routing
 --------------------------
@@ -383,10 +456,14 @@ fast corner together (``read_backend_libraries`` from
    * - Target
      - Script
      - Writes
-   * - ``cts-top``
+   * - ``cts-top``, tree
      - ``flow/slc_top/cts.tcl``, at most 90 minutes
-     - ``9_cts.odb``, with ``9_cts.tree.odb`` after the builder and
-       ``9_cts.balanced.odb`` before repair, ``reports/cts_clocks.txt`` and
+     - ``9_1_cts_balance.odb``, the balanced tree before repair, with
+       ``9_1_cts_builder.odb`` after the builder and
+       ``reports/cts_clocks.txt``
+   * - ``cts-top``, repair
+     - ``flow/slc_top/cts_repair.tcl``, at most 90 minutes
+     - ``9_cts.odb``, after setup and hold repair, and
        ``reports/cts_timing.txt``
    * - ``global-route-top``
      - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``, at most
@@ -446,11 +523,23 @@ chains from the hub mux along the south band to channel 3, with a tap for
 the hub and for each of channels 1 to 3, moves the registers to their area's
 tap, and lets the builder build below the taps only. Each slice pin gets a
 chain of its own from its mux. The same script gives scan_enable a buffer
-tree, so that it routes with the other nets. The stage may take 150
-minutes. Its timing repair has not finished in any run.
+tree, so that it routes with the other nets.
 
-The global route keeps half of M2 to M5 and 15% of M6 and M7, as design
-review finding DR-11 requires of M6, and stops after five extra rounds with
+Setup and hold repair is a stage of its own, so that it can run again on
+the balanced tree without rebuilding it. The worst setup endpoints after
+the tree are clock gate enables, which resizing cannot recover, and the
+repair spent about 200 iterations on one of them (``runs/top_cts_3.rst``).
+Each endpoint therefore gets at most 10 passes, the buffer removal move is
+left out, and ``TOP_SETUP_ITERATIONS`` (600) is passed as the iteration
+limit, although this version of the repair did not stop at it. Every
+buffer and inverter that drives a clock net is marked untouchable first,
+since the repair once swapped the hub's clock path to SLVT and moved the
+hub's registers 106 ps earlier. Clock gates and muxes stay free, because the
+repair stops with RSZ-3006 where it must buffer a data net into an
+untouchable cell.
+
+The global route takes half of M2 to M5 and 15% of M6 and M7, as design
+review finding DR-11 allows for M6, and stops after five extra rounds with
 the overflow left in place, since it is read for where the overflow lies.
 ``overflow_map.tcl`` sorts the congested gcells by area of the strip. The
 router's report names no layer in this version, only the direction, and
@@ -460,9 +549,6 @@ over each slice by kind, and the signals that cross the centre of each slice
 by the unit that drives them. Timing is then read on the route's
 parasitics at both corners.
 
-The tree stage has run six times on the legalized top of top placement 8
-and has not yet reached its end, so no repaired tree exists
-(``runs/top_cts_1.rst``). The global route has run on the tree before
-balancing and repair (``runs/top_grt_2.rst``). It overflows by 501,802,
-mostly on M6 over ``u_slice0`` and ``u_slice1`` and in the hub, and it leaves
-out the scan enable, which has 17,858 pins and no buffer.
+The tree stage first reached its end in top clock tree 3
+(``runs/top_cts_3.rst``), with setup and hold still failing, and its global
+route is ``runs/top_grt_4.rst``.

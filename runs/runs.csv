@@ -45,3 +45,18 @@ top_grt_3,slc_top,global route (balanced tree; no repair),72598,-612.3,-607438,-
 slice_route_6_run17_eco,slc_slice,ECO and final stages again with the router's patches kept,40994,-81.5,-5757.5,1.0,0,0,5821
 slice_route_6_run18,slc_slice,clock tree (repaired on global-route parasitics; database not written),39140,-86.0,-8010.6,-56.3,,,5669
 slice_route_6_run19,slc_slice,clock tree (setup repaired from SPEF; hold repair crashed),,,,,,,
+top_place_11,slc_top,detailed placement (setup repair; slice routing view and M5 blockage),69525,-129.3,-1536,-29.0,,,176741
+top_place_11_grt,slc_top,global route of the placed top (ideal clocks),69525,-500.2,-81958,-26.7,326333,,
+top_cts_3_run1,slc_top,clock tree (stopped at once: wrong # args in the scan enable tree),,,,,,,
+top_cts_3_run2,slc_top,clock tree (balanced; repair stopped after 17 min),73399,-246.7,-212243,-126.1,,,
+top_cts_3_run3,slc_top,clock tree repair (ended; hub clock path swapped to SLVT),83867,-287.0,-258044,-68.0,,,
+top_cts_3_run4,slc_top,clock tree repair (stopped: RSZ-3006),,,,,,,
+top_cts_3_run5,slc_top,clock tree repair (clock buffers held; hold cap reached),83867,-284.6,-131070,-90.3,,,
+top_grt_4,slc_top,global route (repaired tree of top_cts_3 run 5),83867,-618.1,-329546,-92.9,413027,,
+top_place_11_spread,slc_top,global route of the placed top (scratch: every other north band repeater chain moved south),69525,,,,166778,,
+slice_route_7_run20,slc_slice,clock tree (repaired on route parasitics read back from SPEF),39408,0.1,0.0,15.0,,,5626
+slice_route_7_run20_grt,slc_slice,global route (repaired),40537,-52.1,-2284.8,-0.8,0,,5812
+slice_route_7_run20_final,slc_slice,detailed route and sign-off run (no ECO round),40537,-66.8,-3454.0,-5.3,0,0,5812
+slice_route_7_run20_eco,slc_slice,ECO round (port buffer; setup and hold repair) and sign-off run,40554,-77.4,-2015.5,9.6,0,0,5817
+slice_route_7_run21,slc_slice,clock tree (clock steps on route parasitics; stopped in the input gates),,,,,,,
+slice_route_7_run22,slc_slice,clock tree (clock steps in groups on route parasitics; stopped in the broken-mark gates),,,,,,,

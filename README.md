@@ -16,15 +16,16 @@ the tags with their 33 um channel at the west end, then the check bits and the d
 mirrored pairs along the south edge, control and port logic over the tags, every pin on the
 west edge above the tags, and the data array's logic in the strip along the north edge. The
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
-(`top_place_9`).
+(`top_place_9`), and the routed slice of run 20 (`slice_route_7`, M2 to M6, drawn from its
+final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off.** The slice is routed to GDS (`slice_route_5`, run 17). Its latest whole
-`signoff run`, on run 17 with the ECO and final stages done again, ended `SIGNOFF FAIL` with
-22 checks passed; slack, electrical, clocks and one gatesim run fail, and rtl is open on a
-`tool:` row (`slice_route_6`, [runs/slice_signoff_2.txt](runs/slice_signoff_2.txt)). The
-top is placed with a balanced but unrepaired tree, and its global route overflows. The figures below come from the runs named in the
-table; each run's record names its commit or working tree. The README was last brought up
-to date at the commit that carries this text.
+**Not signed off.** The slice is routed to GDS (run 20 of `slice_route_7`, with one ECO
+round). Its latest whole `signoff run` ended `SIGNOFF FAIL` with 23 checks passed: slack
+(-77.4 ps setup at SS), electrical (27 slew pins) and clocks (port register skew) fail, and
+rtl is open on a `tool:` row ([runs/slice_signoff_4.txt](runs/slice_signoff_4.txt)). The top
+is placed with a balanced but unrepaired tree, and its global route overflows. The figures
+below come from the runs named in the table; each run's record names its commit or working
+tree. The README was last brought up to date at the commit that carries this text.
 
 ## Targets
 
@@ -34,23 +35,23 @@ to date at the commit that carries this text.
 | aligned read streams, four ports | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
-| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `3335f83` |
-| mutants caught, all modules | 26 of 30 | 27 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `3335f83` |
-| mutants caught, control logic | 14 of 20 | 18 (top), 17 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `3335f83` |
+| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `20c1063` |
+| mutants caught, all modules | 26 of 30 | 28 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
+| mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
-| slice setup and hold, routed (sign-off, SS and FF) | 0 | -81.5 ps setup (326 endpoints, TNS -5.757 ns), +31.4 ps (SS) and +1.0 ps (FF) hold; shift and capture met | `signoff run` on `slice_route_5` run 17 |
-| slice setup and hold after the clock tree | 0 | run 17: -9.9 ps setup, -45.0 ps (FF) hold with 649 hold buffers on placement parasitics, -305.9 ps and -108.5 ps on global-route parasitics before repair; run 18, repaired on resistance-aware global-route parasitics: -86.0 ps setup, -49.9 ps (SS) and -56.3 ps (FF) hold with 740 hold buffers (its database was not written) | `slice_route_5` (run 17), `slice_route_6` (run 18) |
-| slice global route overflow | 0 | 0 after 13 iterations, wire 1.26 times the half perimeter, and 0 after the stage's repairs (-123.3 ps setup, +35.3 and +4.5 ps hold on its parasitics) | `slice_route_5` (run 17) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -61.7 ps (TNS -2.08 ns), legalized, one setup repair pass, 11.88 um bands, routed slice views; -34.2 ps with 8.1 um bands, two passes and placed views | `top_place_10`, `top_place_9` |
-| top global route overflow | 0 | 526,999 before the tree, 575,877 (300,224 on M6) on the balanced, unrepaired tree | `top_place_10`, `top_grt_3` |
-| slice cells | about 24,000 | 38,644 after the tree (run 17), 33,420 placed in run 13 | `slice_route_5`, `slice_route_4` |
+| slice setup and hold, routed (sign-off, SS and FF) | 0 | -77.4 ps setup (123 endpoints, TNS -2.013 ns), hold met at every corner and mode | `signoff run` on `slice_route_7` run 20 with its ECO round |
+| slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
+| slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics | `slice_route_7` (run 20) |
+| top setup slack after placement | -47 ps, 0 at sign-off | -129.3 ps (TNS -1.54 ns) with the slice routing view and M5 blockages; -61.7 ps in top placement 10 and -34.2 ps with 8.1 um bands and placed views | `top_place_11`, `top_place_10`, `top_place_9` |
+| top global route overflow | 0 | 326,333 before the tree (134,635 on M6, against 290,026), 413,027 on the repaired tree (153,588 on M6) | `top_place_11`, `top_grt_4` |
+| slice cells | about 24,000 | 40,554 routed (run 20), 39,408 after the tree, 33,420 placed in run 13 | `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
-| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `3335f83`; metrics script on run 17's final database |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (`make ir-slots` on run 17's final database), 0.76% in the sign-off command's own check (ideal supplies at the M6 pins); the top not measured | `slice_route_6` (run 17 finished again) |
-| SLVT share | 35% at most | 21.8% (slice, routed, run 17), 23.0% (top, placed) | `make metrics-slice` script on run 17's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.99% of cell area (1,585 buffers, routed, run 17); the top has no tree | `make metrics-slice` script on run 17's final database |
-| clock skew | 100 ps | slice 270.0 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 90.9 ps against 46.9 ps in the sign-off command (routed, SS); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 17's final database |
+| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 20's final database |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (`make ir-slots` on run 17's final database; not run on run 20), and the sign-off command's own check passes on run 20 (ideal supplies at the M6 pins); the top not measured | `slice_route_6` (run 17), `slice_route_7` (run 20) |
+| SLVT share | 35% at most | 21.6% (slice, routed, run 20), 23.0% (top, placed) | `make metrics-slice` script on run 20's final database, `top_place_8` |
+| hold buffers | 10% slice, 8% top cell area | slice 2.00% of cell area (1,593 buffers by the script's count, routed, run 20); top 4.9% after the tree stage's repair (9,941 buffers, `top_cts_3` run 5, placement parasitics) | `make metrics-slice` script on run 20's final database |
+| clock skew | 100 ps | slice 269.5 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 98.7 ps against 46.9 ps in the sign-off command (routed, SS); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 20's final database |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -85,45 +86,44 @@ Closed:
   on both levels and then these checks. On the routed slice (run 17) the IR drop per slot
   passes and the layout metrics fail the 100 ps skew; the whole target has not run, since
   the top has no final database.
+- Gate simulation of the routed slice in the top's bench passes all 24 runs (run 20), with
+  the top's checks off in test mode.
 
 Open (also in `signoff/pending`):
-- The slice's timing on global-route parasitics. Run 17's clock arrivals were 100 to 180 ps
-  later on global-route parasitics than on the placement parasitics that the tree stage
-  balanced and repaired on, and unevenly so, which left hold buffers in setup paths. The
-  tree stage now places every clock gate at its registers' centre and repairs on
-  resistance-aware global-route parasitics (`slice_route_6`). Run 18 finished those repairs
-  at -86.0 ps setup and -56.3 ps hold (FF), but its database was lost to a script edited
-  while it ran; run 19, with the repairs on parasitics read back from SPEF, met setup in
-  minutes and then crashed in hold repair. The layout on record is still run 17's.
-- The top (`top_place_10`, `top_cts_2`, `top_grt_3`): with 11.88 um bands and the routed
-  slice views the legalized top reaches -61.7 ps after one setup repair pass. The tree
-  stage now has an own trunk for the hub with taps in each channel and a buffer tree for
-  scan_enable, and balances the hub's areas within 20 ps (150 ps over all registers), but
-  its timing repair never finished. Its global route overflows 575,877 (300,224 on M6):
-  about 600 M6 tracks cross a slice, against 1,424 signals over `u_slice0`, so no band
-  within 12 um cures it. Fewer signals over the slices, or the M6 capacity that the router
-  loses over a slice, is needed. The hub's clock gate enables fail by up to -318 ps with
-  propagated clocks, and the paths into the slices' `scan_in` pins need the same allowance
-  as the SI pins.
-- The slice's first whole sign-off run (run 17 of `slice_route_5`) fails slack (-81.5 ps
-  setup at SS), electrical (467 slew pins) and clocks (port register skew, 20 clock pins'
-  slew). Its routing, drc and lvs failures came from the ECO stage, which wrote its database
-  after an extraction that had dropped the router's 66,077 patch shapes; with the stage
-  mended, run 17's layout passes routing, drc and lvs (`slice_route_6`). Its gatesim
-  failure came from the bench's start, which never gave the reset synchronizers an edge;
-  the 48 bench runs from random and all-ones start states now pass on the RTL, and gate
-  simulation of a netlist has not been run again. The two unread `cfg_old_base` bits are
-  listed with their reason. The rtl check fails every placed netlist while it passes the
-  synthesized one, and equiv proves the final netlist equal to the synthesized one; it
-  stands as a `tool:` row in `signoff/pending`. The top has no detailed route, GDS or
-  sign-off run, and the own checks of `make signoff` have not run on final data.
-- IR drop: on the tree database of run 13, with the grid fix of `slice_route_4`, the slice
-  meets its shares (0.76% func and 0.43% shift at 1.25 times load against 1.0%, stated
-  activity, placement). No routed database has been measured.
-- Both levels are over their planned size: the slice at 38,644 cells after the tree (8
-  pending entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
-- The capture-mode timing of scan_en (captured on clk_slot4) is not run.
-- Not yet run: gate-level simulation of the final netlists. The RTL is not frozen.
+- The slice's timing (`slice_route_7`). The tree stage now splits tie nets, repairs on the
+  global route's parasitics read back from SPEF (run 20: 47 minutes, +0.1 ps setup), and
+  the ECO stage runs one round with a port buffer and without buffer removal. The routed
+  slice of run 20 misses setup at SS by 77.4 ps (123 endpoints), the worst paths looping
+  from `u_data` through the check decoders of `u_out` and back, and 27 pins exceed the
+  0.32 ns slew limit. The parasitics read back in the tree stage were about 140 ps
+  optimistic for the nets that the repairs changed.
+- Port register skew: sign-off wants every port register within 46.9 ps of the mean clock
+  arrival, and run 20 has 664 of 1,138 over at SS (98.7 ps). The ungated registers and the
+  input gates arrive early and the writeback and response gates late, because the tree
+  stage hangs them on placement parasitics. Judging each move on the global route's
+  parasitics took 1.5 minutes a gate (run 21), and moving the gates in groups failed
+  (run 22); both were stopped, and the cure is open.
+- The top (`top_place_11`, `top_cts_3`, `top_grt_4`). The global router took about 64% of
+  M6 over a slice because the slice's abstract obstructs M5; the top now reads a copy
+  without the M5 and V5 obstructions and blocks M5 over each slice itself, which restores
+  M6 (5.93 M resources against 3.70 M) and brings the placed route from 526,999 to 326,333
+  overflow. The crossing buses' repeaters crowd the north band, since every chain settles
+  in the band nearest its head; moving every other chain south gave 166,778 in a scratch
+  test, and the next placement must choose each chain's band. The tree stage now repairs
+  in a stage of its own with the clock buffers held, and ends at -284.6 ps setup (SS) and
+  -90.3 ps hold (FF) with 9,941 hold buffers; the route of that tree overflows 413,027 and
+  reads -618.1 ps setup, with the far slices 150 ps late. The worst endpoints are the hub's
+  clock gate enables, which the tree makes late. The paths into the slices' `scan_in` pins
+  now get the shift allowance of the other scan inputs in the flow's constraints.
+- The rtl check fails every placed netlist of the slice while it passes the synthesized
+  one, with the command's version 1.6d too, and equiv proves the final netlist equal to
+  the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
+  detailed route, GDS or sign-off run, and the own checks of `make signoff` have not run on
+  final data of the top.
+- Both levels are over their planned size: the slice at 40,554 routed cells (8 pending
+  entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
+- The capture-mode timing of scan_en (captured on clk_slot4) is not run at sign-off.
+- The RTL is not frozen.
 
 ## Building and testing
 
