@@ -282,6 +282,31 @@ search while it rebuffers (``rsz::Rebuffer::fullyRebuffer``, signal 6). With
 10 minutes on two threads without the abort. That run was stopped there for
 time, so whether the mode holds to the end is not known.
 
+Repeater bands
+~~~~~~~~~~~~~~
+
+Repair places a long net's repeaters about every 110 um on the straight
+line between its pins, which over a slice means over the macro, and
+``settle_cells`` in ``flow/slc_top/region_fill.tcl`` then moves them onto
+the band rows. A repeater whose driver moves too follows its driver into the
+same band, so a chain never crosses the strip between hops. The band of a
+whole chain is chosen before any cell moves:
+
+- A chain whose driver already stands in a band over a slice stays in that
+  band.
+- The other chains are grouped by unit (the instance name up to the last
+  ``/``) and ranked by the height of their driver pin. The lowest take the
+  south band until it holds half of the unit's cells, and the rest go north.
+
+Taking the band nearest to each chain's head instead sent nearly every chain
+north, because the slice pins lie in the upper part of the west edge. In top
+placement 11 that left 10,984 repeaters in the north bands and 1,384 in the
+south, and the hops between them overflowed M6 over ``u_slice0``. With the
+rule the split is 6,967 to 5,743, and the placed route's overflow fell from
+326,333 to 151,328 (``runs/top_place_12.rst``). The chains ranked south
+leave the hub downwards, so the hub's horizontal overflow trebled, and the
+wire length rose by 3.4%.
+
 First global route
 ~~~~~~~~~~~~~~~~~~
 
@@ -298,12 +323,11 @@ come down before the top can route.
 Until top placement 10 the router gave only 3 M6 tracks to a gcell over a
 slice, about 600 over its height. With the routing view it gives 7, and the
 crossings fit by count (about 2,070 tracks at the centre of ``u_slice0`` for
-1,421 signals), but the placed route still overflows by 326,333
-(``runs/top_place_11.rst``). About 11,000 repeaters of the crossing buses
-stand in the north bands, because repair places them on the straight line
-over a slice and settling moves each chain to the band nearest its head,
-and the slice pins lie in the upper part of the west edge. The hops between
-them crowd the north bands and rows over the upper part of the slice.
+1,421 signals), but the placed route of top placement 11 still overflowed
+by 326,333, because about 11,000 repeaters of the crossing buses stood in
+the north bands (``runs/top_place_11.rst``). With the chains split between the bands
+(section Repeater bands) the placed route overflows by 151,328, of which
+M6 has 27,522 and the hub's horizontal gcells 45,105.
 
 The top's grid has M1 and M2 rails and M5 stripes in the hub, channels and
 bands, M6 straps on the slices' own strap tracks, M7 straps every 10.8 um

@@ -60,3 +60,5 @@ slice_route_7_run20_final,slc_slice,detailed route and sign-off run (no ECO roun
 slice_route_7_run20_eco,slc_slice,ECO round (port buffer; setup and hold repair) and sign-off run,40554,-77.4,-2015.5,9.6,0,0,5817
 slice_route_7_run21,slc_slice,clock tree (clock steps on route parasitics; stopped in the input gates),,,,,,,
 slice_route_7_run22,slc_slice,clock tree (clock steps in groups on route parasitics; stopped in the broken-mark gates),,,,,,,
+top_place_12,slc_top,detailed placement (setup repair; repeater chains split between the bands),70103,-72.8,-3830,-29.0,,,176841
+top_place_12_grt,slc_top,global route of the placed top (ideal clocks),70103,-502.3,-81973,-26.7,151328,,

@@ -320,9 +320,11 @@ proc settle_cells {row_fill hub_pattern} {
   }
   set queue {}
   set followers [dict create]
+  set head_source [dict create]
   foreach entry $moving {
     lassign $entry inst kind limit off_rows
     set driver ""
+    set driver_pin ""
     if {$off_rows} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
@@ -331,6 +333,7 @@ proc settle_cells {row_fill hub_pattern} {
         foreach source [[$iterm getNet] getITerms] {
           if {[$source isOutputSignal]} {
             set driver [$source getInst]
+            set driver_pin $source
           }
         }
         break
@@ -340,10 +343,84 @@ proc settle_cells {row_fill hub_pattern} {
       dict lappend followers $driver $entry
     } else {
       lappend queue $entry
+      if {$off_rows} {
+        dict set head_source $inst $driver_pin
+      }
     }
   }
   set settled_row [dict create]
   set followed 0
+
+  # BAND OF EACH CHAIN
+  # A chain is a cell off the rows whose driver stays, with every cell that
+  # it drives in turn. The nearest band sent nearly every chain north, since
+  # the slice pins are in the upper part of the west edge, and the north band
+  # took 10,984 repeaters against 1,384 (top placement 11). So the chains of
+  # one unit are ranked by the height of their driver pin, and the lowest take
+  # the south band until it holds half of the unit's cells. A chain whose
+  # driver already stands in a band over a slice stays in that band.
+  set band_of [dict create]
+  set unit_chains [dict create]
+  dict for {inst driver_pin} $head_source {
+    set bbox [$inst getBBox]
+    set source_x [$bbox xMin]
+    set source_y [$bbox yMin]
+    set over_slice 0
+    if {$driver_pin ne ""} {
+      lassign [$driver_pin getAvgXY] found pin_x pin_y
+      if {$found} {
+        set source_x $pin_x
+        set source_y $pin_y
+      }
+      if {![[[$driver_pin getInst] getMaster] isBlock]} {
+        foreach span $slices {
+          if {$source_x > [lindex $span 0] && $source_x < [lindex $span 1]} {
+            set over_slice 1
+          }
+        }
+      }
+    }
+    if {$over_slice} {
+      dict set band_of $inst [expr {$source_y < $middle}]
+      continue
+    }
+    set size 0
+    set pending [list $inst]
+    while {[llength $pending]} {
+      set member [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      incr size
+      if {[dict exists $followers $member]} {
+        foreach entry [dict get $followers $member] {
+          lappend pending [lindex $entry 0]
+        }
+      }
+    }
+    set name [$inst getName]
+    set unit [string range $name 0 [expr {[string last / $name] - 1}]]
+    dict lappend unit_chains $unit [list $source_y $size $inst]
+  }
+  set band_cells {0 0}
+  set chain_count 0
+  dict for {unit chains} $unit_chains {
+    set total 0
+    foreach chain $chains {
+      incr total [lindex $chain 1]
+    }
+    set south 0
+    foreach chain [lsort -integer -index 0 $chains] {
+      lassign $chain source_y size inst
+      set side [expr {2 * $south + $size < $total}]
+      if {$side} {
+        incr south $size
+      }
+      dict set band_of $inst $side
+      lset band_cells $side [expr {[lindex $band_cells $side] + $size}]
+      incr chain_count
+    }
+  }
+  puts [format "settle: %d chains from the hub, channels or slices, %d cells to the south band and %d to the north band, %d chains continue a band" \
+    $chain_count [lindex $band_cells 1] [lindex $band_cells 0] [expr {[dict size $band_of] - $chain_count}]]
 
   set moved 0
   set stranded 0
@@ -391,6 +468,10 @@ proc settle_cells {row_fill hub_pattern} {
         break
       }
     }
+    set from_driver [expr {$side ne ""}]
+    if {$side eq "" && [dict exists $band_of $inst]} {
+      set side [dict get $band_of $inst]
+    }
     set bbox [$inst getBBox]
     set x [$bbox xMin]
     set y [$bbox yMin]
@@ -399,7 +480,7 @@ proc settle_cells {row_fill hub_pattern} {
     set best [settle_search $side]
     if {$best eq "" && $side ne ""} {
       set best [settle_search ""]
-    } elseif {$side ne ""} {
+    } elseif {$from_driver} {
       incr followed
     }
     if {$best eq ""} {
