@@ -307,6 +307,13 @@ rule the split is 6,967 to 5,743, and the placed route's overflow fell from
 leave the hub downwards, so the hub's horizontal overflow trebled, and the
 wire length rose by 3.4%.
 
+Setup repair sees its new buffers where it put them, over a slice, and
+settling then moves them into a band, about 50 um on average. In top
+placement 12 that took the repaired -40.3 ps to -72.8 ps once legalized. The
+detailed placement stage therefore repairs setup a second time on the
+settled positions and settles that repair's few buffers in turn, which
+brought the legalized top to -44.4 ps (TNS -0.35 ns, ``runs/top_place_13.rst``).
+
 First global route
 ~~~~~~~~~~~~~~~~~~
 

@@ -62,3 +62,4 @@ slice_route_7_run21,slc_slice,clock tree (clock steps on route parasitics; stopp
 slice_route_7_run22,slc_slice,clock tree (clock steps in groups on route parasitics; stopped in the broken-mark gates),,,,,,,
 top_place_12,slc_top,detailed placement (setup repair; repeater chains split between the bands),70103,-72.8,-3830,-29.0,,,176841
 top_place_12_grt,slc_top,global route of the placed top (ideal clocks),70103,-502.3,-81973,-26.7,151328,,
+top_place_13,slc_top,detailed placement (second setup repair after settling),70091,-44.4,-348,-29.0,,,176830

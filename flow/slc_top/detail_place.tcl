@@ -19,6 +19,19 @@ source flow/slc_top/region_fill.tcl
 settle_cells 0.9 $hub_pattern
 adopt_cells_into_regions
 detailed_placement
+
+# SECOND ROUND
+# Settling moves the buffers that repair left over a slice by about 50 um,
+# and in top placement 12 that took the repaired -40.3 ps to -72.8 ps, the
+# worst paths being hops from the hub to a band repeater that settling had
+# moved 170 um away. A second repair on the settled positions mends those
+# hops, and its own new buffers are settled in turn.
+estimate_parasitics -placement
+report_worst_slack -max
+repair_timing -setup -repair_tns 100
+settle_cells 0.9 $hub_pattern
+adopt_cells_into_regions
+detailed_placement
 check_placement -verbose
 global_connect
 
