@@ -63,3 +63,6 @@ slice_route_7_run22,slc_slice,clock tree (clock steps in groups on route parasit
 top_place_12,slc_top,detailed placement (setup repair; repeater chains split between the bands),70103,-72.8,-3830,-29.0,,,176841
 top_place_12_grt,slc_top,global route of the placed top (ideal clocks),70103,-502.3,-81973,-26.7,151328,,
 top_place_13,slc_top,detailed placement (second setup repair after settling),70091,-44.4,-348,-29.0,,,176830
+top_cts_4_run1,slc_top,clock tree repair (one round; tie net of 54 pins at 13 ns slew),84636,-263.0,-902025,-131.6,,,
+top_cts_4_run2,slc_top,clock tree repair (second round after settling; tie net of 54 pins at 13 ns slew),95948,-202.0,-747851,-60.9,,,
+top_place_14,slc_top,detailed placement (a tie cell for each load; second setup repair after settling),70081,-20.7,-57,-29.0,,,176843

@@ -90,6 +90,24 @@ puts [format "cts repair: hold repair took %.1f min, %d cells and %.1f um2 added
   [expr {$area_after - $area_before}] [expr {100.0 * ($area_after - $area_before) / $area_after}]]
 
 legalize_top
+estimate_parasitics -placement
+report_backend_summary "cts settled"
+
+# SECOND ROUND
+# Settling moves the repairs' cells that stood over a slice into a band, as
+# in the detailed placement stage. In top clock tree 4 that took the repaired
+# tree from -57.4 ns of setup TNS to -902.0 ns, with single gates left
+# driving the long wires of moved loads (531 ps through one AO32x1). Setup
+# and hold are repaired again on the settled positions, and that round's
+# cells are settled in turn.
+set start [clock seconds]
+repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal \
+  -max_iterations $setup_iterations
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 12} message]} {
+  puts "cts repair: second hold repair stopped: $message"
+}
+puts [format "cts repair: second round took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+legalize_top
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

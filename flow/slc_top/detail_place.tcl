@@ -3,6 +3,16 @@ set block_dir $::env(SLICE_VIEW_DIR)
 
 open_stage
 
+# TIE CELLS
+# Synthesis leaves one tie cell for a group of constant inputs. In top clock
+# tree 4 a TIELOx1 at x = 885 um drove 54 pins across the hub through 241 fF
+# of wire, and its 3.3 ns of slew passed through an AOI22 into the worst
+# setup path (-263.0 ps). Each load gets a tie cell of its own beside it.
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # ELECTRICAL REPAIR
 # Scan stitching wired the chains after the last electrical repair, and each
 # chain's hop back to slice 0 is about 1.1 mm long.
