@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at the content that commit ``39459b0`` gave ``rtl/``. No
+file in ``rtl/`` has changed since. A later change to it needs a reason from a
+report, a finding of the design review or a failing test, named in its
+commit message and added to the list below.
+
+State at the freeze
+-------------------
+
+- The bench's twelve runs pass on both levels, with 100% of lines and
+  branches covered (three unreachable arms excluded), and the mutants are
+  caught 28 of 30 at the top and 26 of 30 at the slice (19 and 18 of 20 in
+  control logic), in the clean-clone CI run on commit ``20c1063``, which
+  carries the same RTL.
+- The slice is routed to GDS (``slice_route_7``, run 20). Its netlist of
+  the synthesis equals the RTL by the sign-off command's rtl check, and the
+  final netlist equals the synthesized one by its equiv check.
+- The top is placed within the -47 ps of that stage (``top_place_14``),
+  and its clock tree has been built and repaired on the placement before
+  (``top_cts_4``), with setup and hold still open.
+
+Why no RTL change was made for the open timing
+----------------------------------------------
+
+- The slice's worst setup path at sign-off (-77.4 ps at SS, run 20) runs
+  from ``u_data/stage3_select`` through the read merge and the syndrome
+  tree to ``u_data/current_syndrome``. Its capture clock arrives 95 ps
+  before its launch clock, so the miss comes from the clock tree, which is
+  open (port register skew), and not from the logic depth.
+- The top's worst path after its tree ran through a tie net of 54 pins
+  that the flow had left at 13 ns of slew, and the next worst through
+  the repairs' cells that settling had moved (``top_cts_4``).
+
+Changes after the freeze
+------------------------
+
+None.

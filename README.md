@@ -89,6 +89,9 @@ Closed:
   the top has no final database.
 - Gate simulation of the routed slice in the top's bench passes all 24 runs (run 20), with
   the top's checks off in test mode.
+- RTL freeze: the RTL is frozen at the content of `rtl/` in commit `39459b0`, and a later
+  change needs a reason from a report, a review finding or a failing test
+  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open (also in `signoff/pending`):
 - The slice's timing (`slice_route_7`). The tree stage now splits tie nets, repairs on the
@@ -131,7 +134,6 @@ Open (also in `signoff/pending`):
 - Both levels are over their planned size: the slice at 40,554 routed cells (8 pending
   entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run at sign-off.
-- The RTL is not frozen.
 
 ## Building and testing
 
