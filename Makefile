@@ -24,7 +24,7 @@ ci: bench unit floorplan-check early signoff-own signoff-own-selftest metrics-se
 
 bench:
 	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slc_slice
-	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_slc_top
+	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) -D slice_views=build/slc_slice/views --only lock,design,bench,coverage,mutants --out build/signoff/ci_slc_top
 
 # Halos and utilization are judged on the legalized database.
 floorplan-check: place-slice
@@ -32,7 +32,7 @@ floorplan-check: place-slice
 
 early: floorplan-check synth-top
 	$(SIGNOFF) run signoff/slc_slice.toml -j $(THREADS) --early build/slc_slice/8_detail_place.odb --out build/signoff/early_slc_slice
-	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) --early build/slc_top/1_synth.v --out build/signoff/early_slc_top
+	$(SIGNOFF) run signoff/slc_top.toml -j $(THREADS) -D slice_views=build/slc_slice/views --early build/slc_top/1_synth.v --out build/signoff/early_slc_top
 
 # OWN LAYOUT METRICS
 # SLVT share, hold buffers, utilization and clock skew, which sign-off does not

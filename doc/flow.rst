@@ -567,7 +567,10 @@ buffer and inverter that drives a clock net is marked untouchable first,
 since the repair once swapped the hub's clock path to SLVT and moved the
 hub's registers 106 ps earlier. Clock gates and muxes stay free, because the
 repair stops with RSZ-3006 where it must buffer a data net into an
-untouchable cell.
+untouchable cell. Settling then moves the repairs' cells that stand over a
+slice into a band, so setup and hold are repaired a second time on the
+settled positions and that round's few cells are settled in turn
+(``runs/top_cts_4.rst``).
 
 The global route takes half of M2 to M5 and 15% of M6 and M7, as design
 review finding DR-11 allows for M6, and stops after five extra rounds with
@@ -583,3 +586,15 @@ parasitics at both corners.
 The tree stage first reached its end in top clock tree 3
 (``runs/top_cts_3.rst``), with setup and hold still failing, and its global
 route is ``runs/top_grt_4.rst``.
+
+The stages after the global route are written but have not run, since no
+route of the top has yet come near zero overflow with timing nearly met.
+``route-top`` runs the detailed router on the global route's guides for at
+most ``TOP_DRT_ITERATIONS`` rounds and writes the database whatever markers
+remain, printing their count as a miss. ``final-top`` checks the fill,
+writes the final database and DEF, and streams the GDS with the kit's cells
+and the slice's own GDS (``TOP_SLICE_GDS``), the register files staying
+empty. Both extract with M8 and M9 given the extraction rules' resistance,
+which the platform leaves out. The sign-off configuration of the top reads
+the slice's routed views; CI's early check, which has only the placed
+slice, names the placed views with ``-D slice_views``.

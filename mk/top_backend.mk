@@ -55,9 +55,56 @@ $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt: $(FLOW_BUILD)/slc_top/9_c
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb REPORT=$@ $(slc_top_ENV) SIGNOFF_MODE=capture \
 	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_top/logs/scan_enable_capture.log flow/slc_top/scan_enable_timing.tcl
 
+# DETAILED ROUTE
+# From the global route's guides, for at most TOP_DRT_ITERATIONS rounds of
+# the router, with five hours. The database is written whatever markers
+# remain; the stage prints their count and keeps the router's report.
+TOP_DRT_ITERATIONS ?= 64
+
+$(FLOW_BUILD)/slc_top/11_detail_route.stamp: $(FLOW_BUILD)/slc_top/10_global_route.odb flow/slc_top/detail_route.tcl flow/slc_top/open_backend.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_DRT_ITERATIONS))
+
+$(FLOW_BUILD)/slc_top/11_detail_route.odb: $(FLOW_BUILD)/slc_top/11_detail_route.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/10_global_route.odb OUTPUT=$@ $(slc_top_ENV) TOP_DRT_ITERATIONS=$(TOP_DRT_ITERATIONS) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 300m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/11_detail_route.log flow/slc_top/detail_route.tcl
+
+# FINAL DATABASE AND GDS
+$(FLOW_BUILD)/slc_top/12_final.stamp: $(FLOW_BUILD)/slc_top/11_detail_route.odb flow/slc_top/final.tcl flow/slc_top/open_backend.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
+
+$(FLOW_BUILD)/slc_top/12_final.odb: $(FLOW_BUILD)/slc_top/12_final.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/11_detail_route.odb OUTPUT=$@ $(slc_top_ENV) \
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/12_final.log flow/slc_top/final.tcl
+
+$(FLOW_BUILD)/slc_top/final.odb: $(FLOW_BUILD)/slc_top/12_final.odb
+	cp $< $@
+
+# KLayout reads the top's DEF with the kit's LEFs, the register file's and
+# the slice's hand-off abstract, and merges the cells' layouts with the
+# slice's GDS. The register files and SRAMs have no layout in the kit, so
+# their cells stay empty and are black boxes to the decks.
+TOP_SLICE_GDS ?= $(FLOW_BUILD)/slc_slice/final.gds
+TOP_LEFS := $(ORFS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach tag,L R SL,$(ORFS_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+            $(ORFS_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_VIEW_DIR)/slc_slice.lef
+TOP_GDS  := $(foreach tag,L R SL,$(ORFS_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(TOP_SLICE_GDS)
+
+$(FLOW_BUILD)/slc_top/klayout/slc_top.lyt: $(ORFS_PLATFORM)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	sed 's,<lef-files>.*</lef-files>,$(foreach file,$(TOP_LEFS),<lef-files>$(shell realpath -m --relative-to=$(FLOW_BUILD)/slc_top $(file))</lef-files>),' $< > $@
+
+$(FLOW_BUILD)/slc_top/final.gds: $(FLOW_BUILD)/slc_top/12_final.odb $(FLOW_BUILD)/slc_top/klayout/slc_top.lyt $(TOP_SLICE_GDS)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=slc_top -rd in_def=$(FLOW_BUILD)/slc_top/12_final.def \
+	  -rd in_files="$(TOP_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/slc_top/klayout/slc_top.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/slc_top/logs/final_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/slc_top/logs/final_gds.log; exit 1; }
+
 # TOP BACKEND TARGETS
-.PHONY: cts-top global-route-top global-route-placed-top scan-enable-timing-top
+.PHONY: cts-top global-route-top global-route-placed-top scan-enable-timing-top route-top final-top
 cts-top: $(FLOW_BUILD)/slc_top/9_cts.odb
 global-route-top: $(FLOW_BUILD)/slc_top/10_global_route.odb
 global-route-placed-top: $(FLOW_BUILD)/slc_top/placed_route/global_route.odb
 scan-enable-timing-top: $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt
+route-top: $(FLOW_BUILD)/slc_top/11_detail_route.odb
+final-top: $(FLOW_BUILD)/slc_top/final.odb $(FLOW_BUILD)/slc_top/final.gds

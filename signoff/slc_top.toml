@@ -13,6 +13,12 @@ sdc = ["constraints/slc_top.sdc"]
 name = "capture"
 sdc = ["constraints/slc_top.sdc"]
 
+# The slice's hand-off views: the routed ones for sign-off. The early check
+# in CI, which has only the placed slice, names build/slc_slice/views with
+# -D slice_views.
+[vars]
+slice_views = "build/slc_slice/routed_views"
+
 [files]
 synth = "build/slc_top/1_synth.v"
 odb = "build/slc_top/final.odb"
@@ -36,9 +42,9 @@ model = ["tests/models/fakeram7_64x256.v"]
 
 [[macro]]
 name = "slc_slice"
-lef = "build/slc_slice/views/slc_slice.lef"
+lef = "$slice_views/slc_slice.lef"
 gds = "build/slc_slice/final.gds"
-lib = { slow = "build/slc_slice/views/slc_slice_slow.lib", typical = "build/slc_slice/views/slc_slice_typical.lib", fast = "build/slc_slice/views/slc_slice_fast.lib" }
+lib = { slow = "$slice_views/slc_slice_slow.lib", typical = "$slice_views/slc_slice_typical.lib", fast = "$slice_views/slc_slice_fast.lib" }
 
 # TEST CLOCKS IN FUNC
 # The test clock and its slots are defined in every mode, so that the slot
