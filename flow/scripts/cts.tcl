@@ -53,8 +53,10 @@ estimate_parasitics -placement
 
 # SRAM CLOCKS
 # Each SRAM's clock pin moves to the register tree 50 ps ahead of the
-# registers, which covers its 50 ps input hold without buffers.
-hang_sram_clocks 50 BUFx8_ASAP7_75t_L
+# registers, which covers its 50 ps input hold without buffers. A BUFx8 at
+# the pin is fed by a BUFx12 at the tree tap, which drives the wire along
+# the macro row.
+hang_sram_clocks 50 BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 detailed_placement
 
 # INPUT REGISTER CLOCKS

@@ -3,9 +3,10 @@
 # time as the registers that launch into them, every input pin would need a
 # hold buffer chain. After the tree, each SRAM gets a buffer of its own beside
 # its clock pin, so that its 25 fF pin and wire no longer load a shared leaf.
-# That buffer's input then moves up the tree, one level at a time, until the
-# pin arrives early_ps before the registers' median. Tree buffers left without
-# a load are removed. Needs propagated clocks and placement parasitics.
+# That buffer is driven by a feed buffer whose input moves up the tree, one
+# level at a time, until the pin arrives early_ps before the registers'
+# median. Tree buffers left without a load are removed. Needs propagated
+# clocks and placement parasitics.
 
 proc clock_pin_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -69,10 +70,10 @@ proc tree_buffer_input {net} {
 # that measure returns is later than the target. At each level the buffer is
 # tried where it stands and beside the tree buffer that drove it before, whose
 # input is on the new net. Standing at its pin, a buffer far from the tree
-# hangs a long wire on the upper net. It goes back down when neither place
-# brings the arrival nearer the target than before, so that a long step is
-# not taken past the target. Returns the arrivals before and after and the
-# levels climbed.
+# hangs a long wire on the upper net, so at_driver_only keeps it beside the
+# tree buffer. It goes back down when no place brings the arrival nearer the
+# target than before, so that a long step is not taken past the target.
+# Returns the arrivals before and after and the levels climbed.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -82,7 +83,7 @@ proc net_driver {net} {
   return ""
 }
 
-proc climb_tree {input measure target} {
+proc climb_tree {input measure target {at_driver_only 0}} {
   set buffer [$input getInst]
   set arrival [{*}$measure]
   set start $arrival
@@ -94,7 +95,11 @@ proc climb_tree {input measure target} {
       break
     }
     set here [$buffer getLocation]
-    set places [list $here [[net_driver $net] getLocation]]
+    set places {}
+    if {!$at_driver_only} {
+      lappend places $here
+    }
+    lappend places [[net_driver $net] getLocation]
     $input disconnect
     $input connect $upper
     set best ""
@@ -190,7 +195,9 @@ proc register_arrivals {gated names} {
     if {![string match *DFF* $cell] && ![string match SDF* $cell]} {
       continue
     }
-    if {[dict exists $names [get_full_name [$pin instance]]] == $gated} {
+    # The gated set holds database names, which keep the escapes before
+    # brackets that the timer's names drop.
+    if {[dict exists $names [[sta::sta_to_db_inst [$pin instance]] getName]] == $gated} {
       set arrival [get_property $pin arrival_max_rise]
       if {$arrival ne ""} {
         lappend arrivals $arrival
@@ -305,9 +312,10 @@ proc balance_register_tree {root_net_name} {
     $root_net_name $start $arrival $target $steps $removed]
 }
 
-proc hang_sram_clocks {early_ps buffer_master} {
+proc hang_sram_clocks {early_ps buffer_master feed_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
+  set feed_cell [[ord::get_db] findMaster $feed_master]
 
   # A BUFFER BESIDE EACH CLOCK PIN
   set buffers {}
@@ -331,10 +339,22 @@ proc hang_sram_clocks {early_ps buffer_master} {
     $clock disconnect
     $clock connect $output
     [$buffer findITerm Y] connect $output
-    [$buffer findITerm A] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend buffers [list $buffer $inst]
+
+    # The feed buffer climbs and stays beside the tree buffer that it taps,
+    # so that the wire along the macro row is on its own net. Hung on the
+    # upper tree nets, up to 190 um of it made the registers below those
+    # nets about 50 ps late on global-route parasitics.
+    set feed [odb::dbInst_create $block $feed_cell "sram_feed_[llength $buffers]"]
+    set feed_net [odb::dbNet_create $block "sram_feed_[llength $buffers]_net"]
+    $feed_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed_net
+    [$feed findITerm Y] connect $feed_net
+    [$feed findITerm A] connect $net
+    $feed setLocation {*}[[net_driver $net] getLocation]
+    $feed setPlacementStatus PLACED
+    lappend buffers [list $feed $inst]
   }
   estimate_parasitics -placement
 
@@ -346,7 +366,7 @@ proc hang_sram_clocks {early_ps buffer_master} {
     set input [$buffer findITerm A]
     set pin_name "[$inst getName]/clk"
     set target [expr {[median_register_arrival] - $early_ps}]
-    lassign [climb_tree $input [list clock_pin_arrival $pin_name] $target] start arrival steps
+    lassign [climb_tree $input [list clock_pin_arrival $pin_name] $target 1] start arrival steps
     puts [format "sram clocks: %s from %.1f to %.1f ps, %d levels up" [$inst getName] $start $arrival $steps]
   }
 
@@ -362,7 +382,9 @@ proc hang_sram_clocks {early_ps buffer_master} {
 # and those chains filled the column beside the pins. Each clone of the
 # gates named here gets a buffer of its own beside its clock pin, whose input
 # climbs the tree until the gate's latest register arrives early_ps before
-# the mean.
+# the mean. The buffer stays beside the tree buffer that it taps. Left at
+# their gates, three of them hung about 50 um of wire each on one upper net
+# and delayed the 2,000 registers below it by 7 ps.
 proc latest_register_arrival {gate} {
   set latest ""
   set output [$gate findITerm GCLK]
@@ -414,7 +436,7 @@ proc hang_gate_clocks {gate_pattern early_ps buffer_master} {
 
   foreach gate $gates {
     set input [[$block findInst "gate_clock_[$gate getId]"] findITerm A]
-    lassign [climb_tree $input [list latest_register_arrival $gate] $target] start arrival steps
+    lassign [climb_tree $input [list latest_register_arrival $gate] $target 1] start arrival steps
     puts [format "gate clocks: %s from %.1f to %.1f ps, %d levels up" [$gate getName] $start $arrival $steps]
   }
   set removed [remove_unloaded_tree_buffers]
