@@ -66,3 +66,5 @@ top_place_13,slc_top,detailed placement (second setup repair after settling),700
 top_cts_4_run1,slc_top,clock tree repair (one round; tie net of 54 pins at 13 ns slew),84636,-263.0,-902025,-131.6,,,
 top_cts_4_run2,slc_top,clock tree repair (second round after settling; tie net of 54 pins at 13 ns slew),95948,-202.0,-747851,-60.9,,,
 top_place_14,slc_top,detailed placement (a tie cell for each load; second setup repair after settling),70081,-20.7,-57,-29.0,,,176843
+top_cts_5,slc_top,clock tree repair (two rounds; top placement 14),96128,-213.9,-886290,-54.7,,,
+top_grt_5,slc_top,global route (repaired tree of top placement 14),96128,-483.3,-375332,-151.0,282181,,

@@ -44,7 +44,7 @@ tree. The README was last brought up to date at the commit that carries this tex
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics | `slice_route_7` (run 20) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -20.7 ps (TNS -0.06 ns, 10 endpoints) with a tie cell for each load and a second setup repair after settling; -44.4 ps without the tie cells, -72.8 ps in top placement 12 | `top_place_14`, `top_place_13`, `top_place_12` |
-| top global route overflow | 0 | 151,328 before the tree (27,522 on M6, 45,105 horizontal in the hub), 326,333 in top placement 11; 413,027 on the repaired tree of top placement 11 | `top_place_12`, `top_place_11`, `top_grt_4` |
+| top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 151,328 before the tree on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_12`, `top_grt_4` |
 | slice cells | about 24,000 | 40,554 routed (run 20), 39,408 after the tree, 33,420 placed in run 13 | `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 20's final database |
@@ -120,7 +120,12 @@ Open (also in `signoff/pending`):
   and a tie cell for each load to -20.7 ps (TNS -0.06 ns, `top_place_14`): one TIELOx1
   had driven 54 pins across the hub at up to 13 ns of slew. The tree on top placement 13
   (`top_cts_4`) ended at -202.0 ps setup (TNS -748 ns) and -60.9 ps hold at FF after a
-  second repair round, its worst paths running through that tie net. The tree stage now repairs
+  second repair round, its worst paths running through that tie net. On top placement 14
+  the tree ends at -213.9 ps setup (TNS -886 ns) and -54.7 ps hold at FF (`top_cts_5`):
+  the first setup repair reaches -169.1 ps (TNS -44.5 ns), and the hold repair with the
+  settling after it multiplies the TNS twentyfold. The worst path returns from lane 3's
+  channel to a response queue gate in the hub, with 89 ps of clock skew against it. The
+  tree's global route overflows 282,181, two thirds of it in the hub, at -483.3 ps. The tree stage now repairs
   in a stage of its own with the clock buffers held, and ends at -284.6 ps setup (SS) and
   -90.3 ps hold (FF) with 9,941 hold buffers; the route of that tree overflows 413,027 and
   reads -618.1 ps setup, with the far slices 150 ps late. The worst endpoints are the hub's
