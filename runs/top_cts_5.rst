@@ -59,6 +59,26 @@ takes 986 ps. Most of the endpoints in the stage's list of the 200 worst
 lie in the ports' response queues and on the channels' return repeaters,
 and the next group is the writeback chain's hub beats.
 
+Where the TNS grows
+-------------------
+
+A scratch session ran the repair stage again on the balanced tree, with
+counts between its steps and the database kept after settling::
+
+  probe: setup violations 1339                       (after the first setup repair)
+  probe after hold repair slow: setup -169.1 ps, tns -57797.1 ps, hold -59.4 ps
+  probe: setup violations 1595
+  settle: 1717 of 1717 cells moved onto rows (1715 off the rows, 2 east of the hub), 658 in their driver's band, 39.0 um on average, 126.9 um at most, 0 without room
+  probe: setup violations 9803
+
+So the hold repair itself costs little (TNS -44.5 to -57.8 ns), and the
+settling of its 1,717 cells that stood over a slice or outside the rows
+multiplies the failing endpoints by six. The worst path after settling is an
+input of port 0 (``req0_wdata[77]`` to ``u_port0/head_request[93]``): it
+carries eight hold buffers worth 519 ps, and its register's clock arrives
+153 ps before the mean arrival to which the input budget refers. Why the
+hold repair chose eight buffers there was not traced.
+
 Global route of the tree
 ------------------------
 
