@@ -95,3 +95,61 @@ The whole tree stage with t3 ran once (at four threads, 35 minutes)::
 What was not measured at the tree: arrivals at TT and FF, and clock-pin
 slew at TT, where sign-off holds it to 60 ps. On global-route parasitics
 at SS the largest clock gate input slew rose from 51.0 to 73.8 ps.
+
+Run 23: routing the new tree
+----------------------------
+
+The tree database of that whole-stage run was routed with the committed
+stages (``make -o build/slc_slice/9_cts.odb final-slice`` at six threads, in
+a build folder of its own, since the tree itself ran at four). The global
+route stage took 26 minutes::
+
+  Total          2674861        772318           28.87%             0 /  0 /  0
+  global_route slow: setup -150.1 ps, tns -29500.5 ps, hold 20.4 ps
+  global_route_repaired slow: setup -52.7 ps, tns -865.9 ps, hold 20.4 ps
+  global_route_repaired fast: setup 261.9 ps, tns 0.0 ps, hold 12.7 ps
+  global_route_repaired: cells 38957, SLVT 21.7%, cell area 5689 um2, hold buffers 1.7% of it
+
+On that stage's database, measured as in the trials, 48 of 1,337 port
+registers lie more than 46.9 ps from the register mean (-58.0 to +62.3 ps),
+as at the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+     - Run 23
+   * - fresh route of the tree, SS
+     - -142.8 ps
+     - -150.1 ps, TNS -29.5 ns
+   * - after the stage's repairs, SS
+     - -52.1 ps, TNS -2.28 ns
+     - -52.7 ps, TNS -0.87 ns
+   * - hold after the stage, SS and FF
+     - +30.1 and -0.8 ps
+     - +20.4 and +12.7 ps
+   * - cells
+     - 40,537
+     - 38,957
+   * - port registers over 46.9 ps (global-route parasitics)
+     - 855 (base trial, same tree)
+     - 48
+
+The detailed route stopped with two markers after 64 rounds, both at one
+write-data pin of the first tag SRAM, where the pin meets the macro's edge::
+
+  violation type: Metal Spacing
+  	srcs: net:u_tags.macro_wdata\[410\] net:VSS
+  	bbox = (34.3480, 28.0320) - (34.4050, 28.0560) on Layer M4
+  violation type: Short
+  	srcs: net:u_tags.macro_wdata\[410\] inst:u_tags.g_macro\[0\].u_tag_sram/u_macro
+  	bbox = (34.4050, 28.0320) - (34.4080, 28.0560) on Layer M4
+
+The router's count fell 11,199, 2,281, 1,535, 149, 60, 27 and then stayed
+at two. A scratch session destroyed that net's wires on the kept database
+and ran the router again; the two markers came back, and the session was
+stopped. Run 20 had routed the same pin clean. The ECO, final and sign-off
+stages did not run on run 23, so run 20 stays the slice's layout on record.
+Its stamps no longer match the committed tree stage, which a later run of
+``make route-slice`` will therefore rebuild.

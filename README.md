@@ -22,10 +22,13 @@ final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png)
 **Not signed off.** The slice is routed to GDS (run 20 of `slice_route_7`, with one ECO
 round). Its latest whole `signoff run` ended `SIGNOFF FAIL` with 23 checks passed: slack
 (-77.4 ps setup at SS), electrical (27 slew pins) and clocks (port register skew) fail, and
-rtl is open on a `tool:` row ([runs/slice_signoff_4.txt](runs/slice_signoff_4.txt)). The top
-is placed with a balanced but unrepaired tree, and its global route overflows. The figures
-below come from the runs named in the table; each run's record names its commit or working
-tree. The README was last brought up to date at the commit that carries this text.
+rtl is open on a `tool:` row ([runs/slice_signoff_4.txt](runs/slice_signoff_4.txt)). The
+slice's tree stage has since been corrected (`slice_route_8`), and its first route stopped
+in detailed routing at two markers. The top is placed within the -47 ps of that stage
+(-20.7 ps, `top_place_14`), and its repaired tree misses setup by 213.9 ps with a global
+route that overflows. The RTL is frozen. The figures below come from the runs named in the
+table; each run's record names its commit or working tree. The README was last brought up
+to date at the commit that carries this text.
 
 ## Targets
 
@@ -42,16 +45,16 @@ tree. The README was last brought up to date at the commit that carries this tex
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | -77.4 ps setup (123 endpoints, TNS -2.013 ns), hold met at every corner and mode | `signoff run` on `slice_route_7` run 20 with its ECO round |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
-| slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics | `slice_route_7` (run 20) |
+| slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -20.7 ps (TNS -0.06 ns, 10 endpoints) with a tie cell for each load and a second setup repair after settling; -44.4 ps without the tie cells, -72.8 ps in top placement 12 | `top_place_14`, `top_place_13`, `top_place_12` |
 | top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 151,328 before the tree on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_12`, `top_grt_4` |
 | slice cells | about 24,000 | 40,554 routed (run 20), 39,408 after the tree, 33,420 placed in run 13 | `slice_route_7`, `slice_route_4` |
-| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 69,604 after setup repair | `top_place_9` |
+| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,081 after setup repair, 96,128 after the tree and its repairs | `top_place_9`, `top_place_14`, `top_cts_5` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 20's final database |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (`make ir-slots` on run 17's final database; not run on run 20), and the sign-off command's own check passes on run 20 (ideal supplies at the M6 pins); the top not measured | `slice_route_6` (run 17), `slice_route_7` (run 20) |
 | SLVT share | 35% at most | 21.6% (slice, routed, run 20), 23.0% (top, placed) | `make metrics-slice` script on run 20's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 2.00% of cell area (1,593 buffers by the script's count, routed, run 20); top 4.9% after the tree stage's repair (9,941 buffers, `top_cts_3` run 5, placement parasitics) | `make metrics-slice` script on run 20's final database |
-| clock skew | 100 ps | slice 269.5 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 98.7 ps against 46.9 ps in the sign-off command (routed, SS); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 20's final database |
+| hold buffers | 10% slice, 8% top cell area | slice 2.00% of cell area (1,593 buffers by the script's count, routed, run 20); top: the tree stage's first hold repair added 733 um2 (4.9% of the cell area) and stopped at its buffer cap, and its second round added 11,481 cells more, not counted by kind | `make metrics-slice` script on run 20's final database, `top_cts_5` |
+| clock skew | 100 ps | slice 269.5 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 98.7 ps against 46.9 ps in the sign-off command (routed, SS, run 20); with the corrected tree, register arrivals 370.6 to 485.5 ps and 48 of 1,337 port registers over 46.9 ps on global-route parasitics (run 23, not routed); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 20's final database, `slice_route_8` |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -77,8 +80,11 @@ Closed:
   no overflow.
 - The top's reset chain, one register copy per lane, port queues with their own copy of the
   arbitration, a registered memory port, the class table's outputs in two stages per lane,
-  and a legalization that finishes in 4 minutes (`top_place_3` to `top_place_9`). The
-  legalized top is within the -47 ps of this stage (-34.2 ps).
+  and a legalization that finishes in 4 minutes (`top_place_3` to `top_place_9`). With the
+  slice routing view, the repeater chains shared between the bands, a second setup repair
+  after settling and a tie cell for each load, the legalized top is within the -47 ps of
+  this stage (-20.7 ps, TNS -0.06 ns, `top_place_12` to `top_place_14`). Both levels are
+  thus placed at full size within 5% of the period at SS (the slice at -3.9 ps, run 16).
 - Own checks, each with a self-test that sees it fail on a bad input: the four-state reset
   check in Icarus (`make signoff-own`), the layout metrics script, the scan flush through
   every chain of the array (`make scan-flush`, 8 of 8 on the placed databases), the IR
@@ -94,43 +100,31 @@ Closed:
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open (also in `signoff/pending`):
-- The slice's timing (`slice_route_7`). The tree stage now splits tie nets, repairs on the
-  global route's parasitics read back from SPEF (run 20: 47 minutes, +0.1 ps setup), and
-  the ECO stage runs one round with a port buffer and without buffer removal. The routed
-  slice of run 20 misses setup at SS by 77.4 ps (123 endpoints), the worst paths looping
-  from `u_data` through the check decoders of `u_out` and back, and 27 pins exceed the
-  0.32 ns slew limit. The parasitics read back in the tree stage were about 140 ps
-  optimistic for the nets that the repairs changed.
+- The slice's timing (`slice_route_7`, run 20 on record). The routed slice misses setup at
+  SS by 77.4 ps (123 endpoints), the worst path launched on a late leaf of the register
+  tree and captured on an early gate (95 ps of skew against it), and 27 pins exceed the
+  0.32 ns slew limit. Giving those loads a buffer of their own cleared the slew in a scratch
+  session on run 20 but took setup to -120.8 ps after repair, so it was not kept.
 - Port register skew: sign-off wants every port register within 46.9 ps of the mean clock
-  arrival, and run 20 has 664 of 1,138 over at SS (98.7 ps). The ungated registers and the
-  input gates arrive early and the writeback and response gates late, because the tree
-  stage hangs them on placement parasitics. Judging each move on the global route's
-  parasitics took 1.5 minutes a gate (run 21), and moving the gates in groups failed
-  (run 22); both were stopped, and the cure is open.
-- The top (`top_place_11`, `top_cts_3`, `top_grt_4`). The global router took about 64% of
-  M6 over a slice because the slice's abstract obstructs M5; the top now reads a copy
-  without the M5 and V5 obstructions and blocks M5 over each slice itself, which restores
-  M6 (5.93 M resources against 3.70 M) and brings the placed route from 526,999 to 326,333
-  overflow. The crossing buses' repeaters crowded the north band, since every chain settled
-  in the band nearest its head. The placement now gives each unit's lowest chains the
-  south band up to half its cells (`top_place_12`): the placed route falls to 151,328
-  (27,522 on M6), but the hub's horizontal overflow trebles to 45,105 near its east edge.
-  Setup after placement read -72.8 ps there, since settling moved the repair's buffers;
-  a second repair after settling brings the legalized top to -44.4 ps (`top_place_13`),
-  and a tie cell for each load to -20.7 ps (TNS -0.06 ns, `top_place_14`): one TIELOx1
-  had driven 54 pins across the hub at up to 13 ns of slew. The tree on top placement 13
-  (`top_cts_4`) ended at -202.0 ps setup (TNS -748 ns) and -60.9 ps hold at FF after a
-  second repair round, its worst paths running through that tie net. On top placement 14
-  the tree ends at -213.9 ps setup (TNS -886 ns) and -54.7 ps hold at FF (`top_cts_5`):
-  the first setup repair reaches -169.1 ps (TNS -44.5 ns), and the hold repair with the
-  settling after it multiplies the TNS twentyfold. The worst path returns from lane 3's
-  channel to a response queue gate in the hub, with 89 ps of clock skew against it. The
-  tree's global route overflows 282,181, two thirds of it in the hub, at -483.3 ps. The tree stage now repairs
-  in a stage of its own with the clock buffers held, and ends at -284.6 ps setup (SS) and
-  -90.3 ps hold (FF) with 9,941 hold buffers; the route of that tree overflows 413,027 and
-  reads -618.1 ps setup, with the far slices 150 ps late. The worst endpoints are the hub's
-  clock gate enables, which the tree makes late. The paths into the slices' `scan_in` pins
-  now get the shift allowance of the other scan inputs in the flow's constraints.
+  arrival, and run 20 has 664 of 1,138 over at SS (98.7 ps). Its tree stage had joined the
+  ungated registers' tree a level too high (a name lookup that missed every array
+  register) and hung the SRAM and input gate clock wires on the upper tree nets. With
+  those fixed (`slice_route_8`) the stage leaves 48 of 1,337 over on global-route
+  parasitics, against 855 before, and the same after the global route stage of run 23
+  (-52.7 ps setup, TNS -0.87 ns, hold met). Run 23's detailed route stopped at two markers
+  on one write-data pin of the first tag SRAM, which rerouting that net alone did not
+  clear, so no routed slice with the new tree has been signed off.
+- The top (`top_place_14`, `top_cts_5`). The legalized top is at -20.7 ps, with the slice
+  routing view (M6 over the slices restored), repeater chains shared between the bands, a
+  second setup repair after settling and a tie cell for each load (one TIELOx1 had driven
+  54 hub pins at up to 13 ns of slew). Its tree's first setup repair reaches -169.1 ps
+  (TNS -44.5 ns); the hold repair then costs little, but settling its 1,717 displaced cells
+  takes the failing endpoints from 1,595 to 9,803, and the stage ends at -213.9 ps setup
+  (TNS -886 ns) and -54.7 ps hold at FF. The worst path returns from lane 3's channel to a
+  response queue gate in the hub with 89 ps of clock skew against it. The tree's global
+  route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. The
+  top's detailed route, final and GDS stages are written but have not run, since no route
+  is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
