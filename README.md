@@ -16,7 +16,7 @@ the tags with their 33 um channel at the west end, then the check bits and the d
 mirrored pairs along the south edge, control and port logic over the tags, every pin on the
 west edge above the tags, and the data array's logic in the strip along the north edge. The
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
-(`top_place_9`), and the routed slice of run 20 (`slice_route_7`, M2 to M6, drawn from its
+(`top_place_14`), and the routed slice of run 20 (`slice_route_7`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
 **Not signed off.** The slice is routed to GDS (run 20 of `slice_route_7`, with one ECO
