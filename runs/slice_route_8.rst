@@ -149,7 +149,22 @@ write-data pin of the first tag SRAM, where the pin meets the macro's edge::
 The router's count fell 11,199, 2,281, 1,535, 149, 60, 27 and then stayed
 at two. A scratch session destroyed that net's wires on the kept database
 and ran the router again; the two markers came back, and the session was
-stopped. Run 20 had routed the same pin clean. The ECO, final and sign-off
+stopped. Run 20 had routed the same pin clean.
+
+A scratch session extracted the database that the stage kept with its two
+markers and measured it as in the trials::
+
+  routed_markers slow: setup -62.2 ps, tns -2202.3 ps, hold 23.0 ps
+  routed_markers fast: setup 235.7 ps, tns 0.0 ps, hold 6.0 ps
+  portskew slow: mean 433.1 over 102 of 1337, earliest -54.5 latest 86.3
+
+Run 20 read -66.8 ps (TNS -3.45 ns) and -5.3 ps of FF hold at the same
+point, and the same measure counted 934 of 1,337 port registers over on its
+final database. Of the 102 over in run 23, 48 are the registers of the
+writeback bus gate (late), 39 those of three input gates (early) and nine
+ungated registers on two leaves of the register tree. The routed database
+also has 65 pins over the 0.32 ns slew limit, all in ``u_data`` (0.45 ns at
+worst), against 27 in run 20 after its ECO round. The ECO, final and sign-off
 stages did not run on run 23, so run 20 stays the slice's layout on record.
 Its stamps no longer match the committed tree stage, which a later run of
 ``make route-slice`` will therefore rebuild.
