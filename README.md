@@ -113,7 +113,10 @@ Open (also in `signoff/pending`):
   parasitics, against 855 before, and the same after the global route stage of run 23
   (-52.7 ps setup, TNS -0.87 ns, hold met). Run 23's detailed route stopped at two markers
   on one write-data pin of the first tag SRAM, which rerouting that net alone did not
-  clear, so no routed slice with the new tree has been signed off.
+  clear, so no routed slice with the new tree has been signed off. Extracted with its
+  markers, run 23 reads -62.2 ps setup with hold met and 102 port registers over by the
+  same measure (934 on run 20), the writeback bus gate late and three input gates early,
+  and 65 slew pins in `u_data`.
 - The top (`top_place_14`, `top_cts_5`). The legalized top is at -20.7 ps, with the slice
   routing view (M6 over the slices restored), repeater chains shared between the bands, a
   second setup repair after settling and a tie cell for each load (one TIELOx1 had driven
