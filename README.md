@@ -158,6 +158,7 @@ self-tests of the own checks.
 | `make synth-slice`, `gpl-slice`, `place-slice`, `views-slice` | the slice flow, stage by stage |
 | `make route-slice`, `final-slice`, `routed-views-slice` | the slice's tree, routing, fill, GDS and routed views |
 | `make synth-top`, `place-top`, `cts-top`, `global-route-top` | the top flow, its clock tree and its global route |
+| `make route-top`, `final-top` | the top's detailed route, final database and GDS (written, not yet run) |
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
 | `make scan-flush`, `scan-flush-selftest` | the scan flush through every chain of the array (about 40 min in Icarus) and its self-test |
 | `make ir-slots`, `ir-slots-selftest` | static IR drop per rail for the func peak and each shift slot, and its self-test |
