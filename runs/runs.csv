@@ -71,3 +71,4 @@ top_grt_5,slc_top,global route (repaired tree of top placement 14),96128,-483.3,
 slice_route_8_run23,slc_slice,clock tree (register join by database names; SRAM feed and gate buffers at their taps),38059,0.1,0.0,15.0,,,5531
 slice_route_8_run23_grt,slc_slice,global route (repaired),38957,-52.7,-865.9,12.7,0,,5689
 slice_route_8_run23_drt,slc_slice,detailed route (stopped with 2 markers at a tag SRAM pin; figures from a scratch extraction),38957,-62.2,-2202.3,6.0,0,2,5689
+top_place_12_grt30,slc_top,global route of the placed top (scratch: 30 extra rounds with the slice's layer adjustments),70103,-2484.7,-1197518,-50.8,93008,,

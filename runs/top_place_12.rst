@@ -202,3 +202,25 @@ with TNS 3.83 ns. Hold was not repaired (ideal clocks). The placed route
 still overflows by 151,328, two thirds of it in the hub. The hub's rise was
 not traced net by net. Neither the tree, the tree's route, any bench nor a
 sign-off check was run on this placement.
+
+Longer global routes of the placed top
+--------------------------------------
+
+Two scratch global routes of this placement (ideal clocks, the stage's
+script with its settings made variable) asked whether the router clears
+the overflow when given more rounds. Both ran 30 extra rounds, which slowed
+from about 2 minutes to over 10 minutes a round:
+
+- with the stage's adjustments (0.5 on M2 to M5): stopped unfinished after
+  4 hours 47 minutes, in its 28th round;
+- with the slice's adjustments (0.45, 0.30, 0.20 and 0.05 on M2 to M5,
+  which route clean in the slice): it ended after 4 hours 41 minutes of
+  routing::
+
+    Total         16852099       5021564           29.80%            44 / 34 / 93008
+    global_route slow: setup -2484.7 ps, tns -1197518.4 ps, hold -26.7 ps
+
+The total fell from 151,328 to 93,008, but the hub's horizontal overflow
+stayed at 42,627 (45,105 with five rounds), and the detours cost about 2 ns
+of setup. More rounds and looser adjustments do not clear the hub, so the
+cure has to come from the hub's floorplan or its cell count.

@@ -125,7 +125,10 @@ Open (also in `signoff/pending`):
   takes the failing endpoints from 1,595 to 9,803, and the stage ends at -213.9 ps setup
   (TNS -886 ns) and -54.7 ps hold at FF. The worst path returns from lane 3's channel to a
   response queue gate in the hub with 89 ps of clock skew against it. The tree's global
-  route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. The
+  route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. Given
+  30 rounds and the slice's looser layer adjustments, a placed route of top placement 12
+  fell from 151,328 to 93,008 overflow in 4 hours 41 minutes, but the hub's horizontal
+  overflow stayed at 42,627 and the detours cost about 2 ns of setup. The
   top's detailed route, final and GDS stages are written but have not run, since no route
   is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
