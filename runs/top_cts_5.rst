@@ -76,8 +76,20 @@ settling of its 1,717 cells that stood over a slice or outside the rows
 multiplies the failing endpoints by six. The worst path after settling is an
 input of port 0 (``req0_wdata[77]`` to ``u_port0/head_request[93]``): it
 carries eight hold buffers worth 519 ps, and its register's clock arrives
-153 ps before the mean arrival to which the input budget refers. Why the
-hold repair chose eight buffers there was not traced.
+153 ps before the mean arrival to which the input budget refers.
+
+A second probe stopped right after the hold repair and listed where its
+cells stood before legalization. Of the 10,056 hold buffers, about 3,300
+stand at the hub's north edge (y above 134 um, x from 100 to 300 um), on the
+nets of the request and response ports (2,361 at the top level, 517 in
+``u_port0`` and 338 in ``u_port3``), which is where those pins are. The
+hub's registers arrive from 1,065 to 1,185 ps, against a mean of about
+1,123 ps to which the port budgets refer, so the input registers clocked
+after the mean need hold chains beside their pins, and those chains
+overfill the edge rows that settling then spreads out. The slice avoids
+this by clocking its input registers' gates ahead of the mean; the top's
+tree has no such step yet. This points at the next change and was not
+tried.
 
 Global route of the tree
 ------------------------

@@ -122,7 +122,9 @@ Open (also in `signoff/pending`):
   second setup repair after settling and a tie cell for each load (one TIELOx1 had driven
   54 hub pins at up to 13 ns of slew). Its tree's first setup repair reaches -169.1 ps
   (TNS -44.5 ns); the hold repair then costs little, but settling its 1,717 displaced cells
-  takes the failing endpoints from 1,595 to 9,803, and the stage ends at -213.9 ps setup
+  takes the failing endpoints from 1,595 to 9,803. About 3,300 of the hold buffers are
+  chains beside the port pins at the hub's north edge, for input registers clocked after
+  the mean arrival that the port budgets refer to; the stage ends at -213.9 ps setup
   (TNS -886 ns) and -54.7 ps hold at FF. The worst path returns from lane 3's channel to a
   response queue gate in the hub with 89 ps of clock skew against it. The tree's global
   route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. Given
