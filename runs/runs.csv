@@ -72,3 +72,6 @@ slice_route_8_run23,slc_slice,clock tree (register join by database names; SRAM 
 slice_route_8_run23_grt,slc_slice,global route (repaired),38957,-52.7,-865.9,12.7,0,,5689
 slice_route_8_run23_drt,slc_slice,detailed route (stopped with 2 markers at a tag SRAM pin; figures from a scratch extraction),38957,-62.2,-2202.3,6.0,0,2,5689
 top_place_12_grt30,slc_top,global route of the placed top (scratch: 30 extra rounds with the slice's layer adjustments),70103,-2484.7,-1197518,-50.8,93008,,
+top_place_15,slc_top,detailed placement (scratch floorplan: register files at the hub's west end; not kept),70369,-7.3,-41,-27.0,,,176854
+top_place_15_grt,slc_top,global route of the placed top (register files at the west end; not kept),70369,-1038.4,-119375,-25.5,180194,,
+top_place_14_grt,slc_top,global route of the placed top (ideal clocks; baseline for top placement 15),70081,-521.1,-81010,-26.7,153757,,
