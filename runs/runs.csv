@@ -75,3 +75,5 @@ top_place_12_grt30,slc_top,global route of the placed top (scratch: 30 extra rou
 top_place_15,slc_top,detailed placement (scratch floorplan: register files at the hub's west end; not kept),70369,-7.3,-41,-27.0,,,176854
 top_place_15_grt,slc_top,global route of the placed top (register files at the west end; not kept),70369,-1038.4,-119375,-25.5,180194,,
 top_place_14_grt,slc_top,global route of the placed top (ideal clocks; baseline for top placement 15),70081,-521.1,-81010,-26.7,153757,,
+top_place_16,slc_top,detailed placement (scratch floorplan: register files in a row at the hub's east end; not kept),69843,-8.4,-13,-25.8,,,176759
+top_place_16_grt,slc_top,global route of the placed top (register files in a row; not kept),69843,-752.7,-146263,-25.1,167863,,

@@ -1,5 +1,5 @@
-Top placement 15: the register files at the hub's west end (not kept)
-=====================================================================
+Top placements 15 and 16: the register files moved (not kept)
+==============================================================
 
 The placed routes of top placements 11 and 12 put all of the hub's
 horizontal overflow between 187 um and the west edge of ``u_slice0``
@@ -90,3 +90,60 @@ What was not run: the tree and its repairs, detailed routing, any bench or
 sign-off check on this placement. The area table of ``overflow_map.tcl``
 counts gcells once in two dimensions and sums to 83,150 (placement 14) and
 78,350 (placement 15) against the router's totals per layer above.
+
+Top placement 16: the register files in a row at the east end
+-------------------------------------------------------------
+
+A second floorplan kept the register files at the hub's east end, next to
+the writeback chain's entry, but in a row at the core's mid-height
+(y = 54.8 to 88.4 um) from x = 217.1 um westwards, each with its pins facing
+west and a 6 um channel in front of it, so that they take 34 um of the exit's
+height instead of 105. The same make targets ran in the same folder::
+
+  worst slack max -8.36
+  worst slack min -25.80
+  tns max -13.25
+  Total         14357786       4613482           32.13%            57 / 45 / 167863
+  global_route slow: setup -752.7 ps, tns -146263.4 ps, hold -25.1 ps
+  global_route fast: setup -41.3 ps, tns -101.3 ps, hold -51.0 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top placement 14
+     - Top placement 16
+   * - legalized, SS, ideal clocks
+     - -20.7 ps, TNS -0.06 ns
+     - -8.4 ps, TNS -0.01 ns
+   * - placed route, overflow
+     - 153,757
+     - 167,863
+   * - M2, M3, M4
+     - 39,774, 15,339, 26,677
+     - 36,007, 17,967, 22,179
+   * - M5, M6, M7
+     - 8,949, 27,592, 35,426
+     - 9,521, 42,601, 39,588
+   * - hub, horizontal and vertical
+     - 45,589 and 13,182
+     - 31,294 and 13,082
+   * - over ``u_slice0``, horizontal and vertical
+     - 7,117 and 8,489
+     - 10,974 and 8,747
+   * - north band of ``u_slice0``, horizontal
+     - 586
+     - 1,238
+   * - setup at the placed route, SS
+     - -521.1 ps
+     - -752.7 ps
+
+The hub's horizontal overflow fell by 31%, more than in placement 15, and
+its vertical overflow stayed. The total still rose, by 9%, mostly on M6
+over ``u_slice0`` and in its north band, where the register files' column
+never stood. The worst path at the placed route runs inside the writeback
+buffer (``u_wbuf/w_slot[1]`` to ``u_wbuf/w_pick[2]``). Both moves thus open
+the hub's exit, and both runs lose more over the first slice than they win
+in the hub; with the placer's own spread between runs unknown, the gain in
+the hub is the only figure that both runs agree on. The floorplan keeps the
+column, and the hub's overflow stays open.
