@@ -77,3 +77,5 @@ top_place_15_grt,slc_top,global route of the placed top (register files at the w
 top_place_14_grt,slc_top,global route of the placed top (ideal clocks; baseline for top placement 15),70081,-521.1,-81010,-26.7,153757,,
 top_place_16,slc_top,detailed placement (scratch floorplan: register files in a row at the hub's east end; not kept),69843,-8.4,-13,-25.8,,,176759
 top_place_16_grt,slc_top,global route of the placed top (register files in a row; not kept),69843,-752.7,-146263,-25.1,167863,,
+top_cts_6,slc_top,clock tree repair (trial: the repairs' cells in the hub's margin put on its edge rows; not kept),96143,-212.9,-847543,-50.4,,,
+top_grt_6,slc_top,global route (repaired tree of top_cts_6; not kept),96143,-513.2,-332294,-131.2,277356,,
