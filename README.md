@@ -47,7 +47,7 @@ to date at the commit that carries this text.
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -20.7 ps (TNS -0.06 ns, 10 endpoints) with a tie cell for each load and a second setup repair after settling; -44.4 ps without the tie cells, -72.8 ps in top placement 12 | `top_place_14`, `top_place_13`, `top_place_12` |
-| top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 151,328 before the tree on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_12`, `top_grt_4` |
+| top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 153,757 before the tree on top placement 14 and 151,328 on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_15` (baseline route of placement 14), `top_place_12`, `top_grt_4` |
 | slice cells | about 24,000 | 40,554 routed (run 20), 39,408 after the tree, 33,420 placed in run 13 | `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,081 after setup repair, 96,128 after the tree and its repairs | `top_place_9`, `top_place_14`, `top_cts_5` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 20's final database |
@@ -125,14 +125,22 @@ Open (also in `signoff/pending`):
   takes the failing endpoints from 1,595 to 9,803. About 3,300 of the hold buffers are
   chains beside the port pins at the hub's north edge, for input registers clocked after
   the mean arrival that the port budgets refer to; the stage ends at -213.9 ps setup
-  (TNS -886 ns) and -54.7 ps hold at FF. The worst path returns from lane 3's channel to a
+  (TNS -886 ns) and -54.7 ps hold at FF. Those chains are not the cause: put on the
+  hub's edge rows, which are only about a quarter full, they leave settling 482 cells to
+  move, almost all over the slices, and settling still takes the TNS from -57.8 to
+  -570.5 ns (`top_cts_6`, not kept); which settled cells carry the loss is the open
+  question. The worst path returns from lane 3's channel to a
   response queue gate in the hub with 89 ps of clock skew against it. The tree's global
   route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. Given
   30 rounds and the slice's looser layer adjustments, a placed route of top placement 12
   fell from 151,328 to 93,008 overflow in 4 hours 41 minutes, but the hub's horizontal
-  overflow stayed at 42,627 and the detours cost about 2 ns of setup. The
-  top's detailed route, final and GDS stages are written but have not run, since no route
-  is near zero overflow.
+  overflow stayed at 42,627 and the detours cost about 2 ns of setup. The register files'
+  column at the hub's east end walls off M2 and M4 over 105 of the 141 um of the hub's
+  exit; moved to the west end or laid in a row, it cut the hub's horizontal overflow at
+  the placed route by 27% and 31%, but the total rose from 153,757 to 180,194 and
+  167,863, mostly on M6 over the first slice, so the column stays (`top_place_15`,
+  `top_place_16`). The top's detailed route, final and GDS stages are written but have
+  not run, since no route is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
