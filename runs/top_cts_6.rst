@@ -108,9 +108,23 @@ the rows over the slices, yet it still takes the setup TNS from -57.8 to
 placer then moves 16,896 cells, 3,745 of them by more than 5 um (mostly
 port input buffers and hold buffers of ``u_port0``), and the TNS falls by
 another 142 ns. The trial had put all of the margin's cells on a single row,
-which is the likely reason for those moves; it was not checked. Which
-of the 482 settled cells carry the loss was not listed, so the next probe
-should name the settled cells and the endpoints that each one's move
-breaks. The trial is not kept.
+which is the likely reason for those moves; it was not checked. The trial
+is not kept.
+
+A second probe listed the cells that settling moves and the worst path of
+every failing endpoint after it::
+
+  probe2: 482 cells moved by settling
+  probe2: 7769 failing endpoints, 2 through a settled cell
+
+Of the 482 cells, 321 are hold buffers of ``u_wb_chain`` and 87 of lane 0's
+channel, moved up to 127 um, and 13 are setup repair buffers of lane 3 and
+the writeback buffer. Only two failing endpoints (four paths, through one
+NAND3 of ``u_wbuf``) have a settled cell on their worst path. So the
+settled cells do not lie on the paths that fail; the likely mechanism is
+their load: a hold buffer moved far from its driver hangs its wire on the
+driver's net and slows every other path through that driver. That was not
+traced, and it is the next probe: the drivers of the settled cells, and
+the failing paths through them.
 
 What was not run: detailed routing, any bench or sign-off check.
