@@ -370,7 +370,7 @@ the tree never set it, so their constraints are unchanged.
      - ``flow/scripts/global_route.tcl``
      - ``10_global_route.odb`` and its guides, after repair on global-route parasitics
    * - detailed route
-     - ``flow/scripts/detail_route.tcl``
+     - ``flow/scripts/detail_route.tcl``, then ``marker_recovery.tcl`` if markers at macro pins remain
      - ``11_detail_route.odb`` with decap and fill, and its extracted SPEF
    * - ECO
      - ``flow/scripts/eco.tcl``
@@ -440,8 +440,19 @@ legalized database that the tree starts from, by default
   enables up to 0.42 ns that this route's estimate passed. The
   kit has no antenna rules, so ``check_antennas`` only records that nothing is
   found.
-- Detailed routing uses M2 to M5, so M6 holds only the straps. A marker left
-  by the router stops the stage.
+- Detailed routing uses M2 to M5, so M6 holds only the straps. A marker that
+  the router leaves at a macro pin gets one recovery round
+  (``flow/scripts/marker_recovery.tcl``), in a session of its own on the
+  database that the route kept beside its report, since the router keeps
+  its own copy of the design within a session. The pin gets a BUFx2 of its
+  own 2 um outside the macro's pin edge, the buffer is legalized with every
+  other cell locked, the global router routes the changed nets
+  incrementally and the detailed router runs again. In run 23 a tag SRAM's
+  write-data pin was reached from M5 over the macro's pin column by a via
+  whose M4 enclosure entered the macro, and rerouting that net, or every net
+  within a micron of the markers, from the old guides gave the same route
+  (slice route 8). Any other marker, or one left after the round, stops the
+  stage.
 - The ECO stage runs one round (a buffer at each input port that has none,
   setup and hold repair, incremental placement with the other cells locked,
   the wires of every touched net destroyed, incremental global and detailed

@@ -7,7 +7,26 @@ SLICE_BACKEND := flow/slc_slice/backend.tcl constraints/slc_slice.sdc
 
 $(eval $(call flow_stage,slc_slice,9_cts,$(SLICE_PLACED),flow/scripts/cts.tcl,$(SLICE_BACKEND) flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl))
 $(eval $(call flow_stage,slc_slice,10_global_route,$(FLOW_BUILD)/slc_slice/9_cts.odb,flow/scripts/global_route.tcl,$(SLICE_BACKEND)))
-$(eval $(call flow_stage,slc_slice,11_detail_route,$(FLOW_BUILD)/slc_slice/10_global_route.odb,flow/scripts/detail_route.tcl,$(SLICE_BACKEND)))
+
+# DETAILED ROUTE
+# The route session keeps its database beside its report when markers
+# remain. Markers at macro pins then get one recovery round in a session of
+# its own, whose database becomes the stage's; see marker_recovery.tcl. The
+# kept database of an earlier run is removed first, so that a failed route
+# is never followed by a recovery from stale data.
+SLICE_ROUTE := $(FLOW_BUILD)/slc_slice/11_detail_route
+$(SLICE_ROUTE).stamp: $(FLOW_BUILD)/slc_slice/10_global_route.odb flow/scripts/detail_route.tcl flow/scripts/marker_recovery.tcl $(SLICE_BACKEND) $(FLOW_SCRIPTS) flow/slc_slice/pins.tcl FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_slice_ENV))
+
+$(SLICE_ROUTE).odb: $(SLICE_ROUTE).stamp
+	@mkdir -p $(FLOW_BUILD)/slc_slice/logs $(FLOW_BUILD)/slc_slice/reports
+	rm -f $(SLICE_ROUTE).markers.odb $(SLICE_ROUTE).recovery_markers.odb
+	LEVEL=slc_slice INPUT=$(FLOW_BUILD)/slc_slice/10_global_route.odb OUTPUT=$@ $(slc_slice_ENV) \
+	  $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/11_detail_route.log flow/scripts/detail_route.tcl \
+	|| { test -f $(SLICE_ROUTE).markers.odb && cp $(SLICE_ROUTE).drc.rpt $(SLICE_ROUTE).first.drc.rpt \
+	  && LEVEL=slc_slice INPUT=$(SLICE_ROUTE).markers.odb OUTPUT=$@ $(slc_slice_ENV) \
+	     GUIDES=$(FLOW_BUILD)/slc_slice/10_global_route.guide MARKER_REPORT=$(SLICE_ROUTE).first.drc.rpt \
+	     $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/11_marker_recovery.log flow/scripts/marker_recovery.tcl; }
 $(eval $(call flow_stage,slc_slice,11_1_eco,$(FLOW_BUILD)/slc_slice/11_detail_route.odb,flow/scripts/eco.tcl,$(SLICE_BACKEND)))
 $(eval $(call flow_stage,slc_slice,12_final,$(FLOW_BUILD)/slc_slice/11_1_eco.odb,flow/scripts/final.tcl,$(SLICE_BACKEND)))
 

@@ -14,7 +14,10 @@ set markers [drt::detailed_route_num_drvs]
 puts "detail_route: $markers markers"
 
 # A marker left by the router fails the stage, after the database is kept
-# beside it for inspection.
+# beside it. A marker at a macro pin then gets a recovery round in a session
+# of its own (flow/scripts/marker_recovery.tcl), since the router keeps its
+# own copy of the design within a session: run again in the same session
+# after the netlist changed, it gave the same two markers (slice route 8).
 if {$markers > 0} {
   write_db $stage.markers.odb
   error "detail_route: $markers markers remain, see $stage.drc.rpt"
