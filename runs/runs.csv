@@ -79,3 +79,6 @@ top_place_16,slc_top,detailed placement (scratch floorplan: register files in a 
 top_place_16_grt,slc_top,global route of the placed top (register files in a row; not kept),69843,-752.7,-146263,-25.1,167863,,
 top_cts_6,slc_top,clock tree repair (trial: the repairs' cells in the hub's margin put on its edge rows; not kept),96143,-212.9,-847543,-50.4,,,
 top_grt_6,slc_top,global route (repaired tree of top_cts_6; not kept),96143,-513.2,-332294,-131.2,277356,,
+slice_route_8_run23_recovery,slc_slice,detailed route with the marker recovery round (BUFx2 at the tag SRAM pin),38958,-62.2,-2202.3,6.0,0,0,5689
+slice_route_8_run23_eco,slc_slice,ECO round (one port buffer; setup and hold repair) and sign-off run,38991,-73.3,-1593.9,10.1,0,0,5695
+slice_route_8_tree13,slc_slice,clock tree and global route (trial: writeback bus gate hung at the mean; not kept),39335,-49.6,-1316.8,4.0,0,,5722

@@ -16,17 +16,20 @@ the tags with their 33 um channel at the west end, then the check bits and the d
 mirrored pairs along the south edge, control and port logic over the tags, every pin on the
 west edge above the tags, and the data array's logic in the strip along the north edge. The
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
-(`top_place_14`), and the routed slice of run 20 (`slice_route_7`, M2 to M6, drawn from its
+(`top_place_14`), and the routed slice of run 23 (`slice_route_8`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off.** The slice is routed to GDS (run 20 of `slice_route_7`, with one ECO
-round). Its latest whole `signoff run` ended `SIGNOFF FAIL` with 23 checks passed: slack
-(-77.4 ps setup at SS), electrical (27 slew pins) and clocks (port register skew) fail, and
-rtl is open on a `tool:` row ([runs/slice_signoff_4.txt](runs/slice_signoff_4.txt)). The
-slice's tree stage has since been corrected (`slice_route_8`), and its first route stopped
-in detailed routing at two markers. The top is placed within the -47 ps of that stage
-(-20.7 ps, `top_place_14`), and its repaired tree misses setup by 213.9 ps with a global
-route that overflows. The RTL is frozen. The figures below come from the runs named in the
+**Not signed off.** The slice is routed to GDS (run 23 of `slice_route_8`, with the
+corrected tree, a marker recovery round and one ECO round). Its latest whole `signoff run`
+ended `SIGNOFF FAIL` with 23 checks passed: slack (-73.3 ps setup at SS), electrical (7
+slew pins) and clocks (port register skew 50.5 ps against 46.9, 33 of 1,138 over, and one
+clock pin at 64.4 ps against 60 at TT) fail, record fails because the figures on record
+in `runs/signoff.csv` are still run 20's (cell area and wire length differ by more than
+2%), and rtl is open on a `tool:` row
+([runs/slice_signoff_5.txt](runs/slice_signoff_5.txt)). The top is placed within the
+-47 ps of that stage (-20.7 ps, `top_place_14`), and its repaired tree misses setup by
+213.9 ps with a global route that overflows. The RTL is frozen. The figures below come
+from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
 
@@ -43,18 +46,18 @@ to date at the commit that carries this text.
 | mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
-| slice setup and hold, routed (sign-off, SS and FF) | 0 | -77.4 ps setup (123 endpoints, TNS -2.013 ns), hold met at every corner and mode | `signoff run` on `slice_route_7` run 20 with its ECO round |
+| slice setup and hold, routed (sign-off, SS and FF) | 0 | -73.3 ps setup (83 endpoints, TNS -1.594 ns), hold met at every corner and mode (run 23); -77.4 ps, 123 endpoints (run 20) | `signoff run` on `slice_route_8` run 23 and `slice_route_7` run 20, each with its ECO round |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -20.7 ps (TNS -0.06 ns, 10 endpoints) with a tie cell for each load and a second setup repair after settling; -44.4 ps without the tie cells, -72.8 ps in top placement 12 | `top_place_14`, `top_place_13`, `top_place_12` |
 | top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 153,757 before the tree on top placement 14 and 151,328 on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_15` (baseline route of placement 14), `top_place_12`, `top_grt_4` |
-| slice cells | about 24,000 | 40,554 routed (run 20), 39,408 after the tree, 33,420 placed in run 13 | `slice_route_7`, `slice_route_4` |
+| slice cells | about 24,000 | 38,991 routed (run 23), 40,554 routed (run 20), 33,420 placed in run 13 | `slice_route_8`, `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,081 after setup repair, 96,128 after the tree and its repairs | `top_place_9`, `top_place_14`, `top_cts_5` |
-| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.8% routed | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 20's final database |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (`make ir-slots` on run 17's final database; not run on run 20), and the sign-off command's own check passes on run 20 (ideal supplies at the M6 pins); the top not measured | `slice_route_6` (run 17), `slice_route_7` (run 20) |
-| SLVT share | 35% at most | 21.6% (slice, routed, run 20), 23.0% (top, placed) | `make metrics-slice` script on run 20's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 2.00% of cell area (1,593 buffers by the script's count, routed, run 20); top: the tree stage's first hold repair added 733 um2 (4.9% of the cell area) and stopped at its buffer cap, and its second round added 11,481 cells more, not counted by kind | `make metrics-slice` script on run 20's final database, `top_cts_5` |
-| clock skew | 100 ps | slice 269.5 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose), and port register skew 98.7 ps against 46.9 ps in the sign-off command (routed, SS, run 20); with the corrected tree, register arrivals 370.6 to 485.5 ps and 48 of 1,337 port registers over 46.9 ps on global-route parasitics (run 23, not routed); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 20's final database, `slice_route_8` |
+| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (run 23) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's final database |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
+| SLVT share | 35% at most | 21.8% (slice, routed, run 23), 23.0% (top, placed) | `make metrics-slice` script on run 23's final database, `top_place_8` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's first hold repair added 733 um2 (4.9% of the cell area) and stopped at its buffer cap, and its second round added 11,481 cells more, not counted by kind | `make metrics-slice` script on run 23's final database, `top_cts_5` |
+| clock skew | 100 ps | slice 194.1 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose; 269.5 ps in run 20), and port register skew 50.5 ps against 46.9 ps in the sign-off command, 33 of 1,138 over (routed, SS, run 23; 98.7 ps and 664 in run 20); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 23's final database, `slice_route_8` |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -93,30 +96,27 @@ Closed:
   on both levels and then these checks. On the routed slice (run 17) the IR drop per slot
   passes and the layout metrics fail the 100 ps skew; the whole target has not run, since
   the top has no final database.
-- Gate simulation of the routed slice in the top's bench passes all 24 runs (run 20), with
+- Gate simulation of the routed slice in the top's bench passes all 24 runs (runs 20 and 23), with
   the top's checks off in test mode.
 - RTL freeze: the RTL is frozen at the content of `rtl/` in commit `39459b0`, and a later
   change needs a reason from a report, a review finding or a failing test
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open (also in `signoff/pending`):
-- The slice's timing (`slice_route_7`, run 20 on record). The routed slice misses setup at
-  SS by 77.4 ps (123 endpoints), the worst path launched on a late leaf of the register
-  tree and captured on an early gate (95 ps of skew against it), and 27 pins exceed the
-  0.32 ns slew limit. Giving those loads a buffer of their own cleared the slew in a scratch
-  session on run 20 but took setup to -120.8 ps after repair, so it was not kept.
-- Port register skew: sign-off wants every port register within 46.9 ps of the mean clock
-  arrival, and run 20 has 664 of 1,138 over at SS (98.7 ps). Its tree stage had joined the
-  ungated registers' tree a level too high (a name lookup that missed every array
-  register) and hung the SRAM and input gate clock wires on the upper tree nets. With
-  those fixed (`slice_route_8`) the stage leaves 48 of 1,337 over on global-route
-  parasitics, against 855 before, and the same after the global route stage of run 23
-  (-52.7 ps setup, TNS -0.87 ns, hold met). Run 23's detailed route stopped at two markers
-  on one write-data pin of the first tag SRAM, which rerouting that net alone did not
-  clear, so no routed slice with the new tree has been signed off. Extracted with its
-  markers, run 23 reads -62.2 ps setup with hold met and 102 port registers over by the
-  same measure (934 on run 20), the writeback bus gate late and three input gates early,
-  and 65 slew pins in `u_data`.
+- The slice's timing (`slice_route_8`, run 23 on record). The routed slice misses setup at
+  SS by 73.3 ps (83 endpoints, TNS -1.594 ns), on the same path as run 20, from
+  `u_data/stage3_select` through the check decoders to `u_data/current_syndrome`; its ECO
+  round improves TNS and the endpoint count but takes the worst path from -62.2 to
+  -73.3 ps, as in run 20. Seven pins in `u_data` exceed the 0.32 ns slew limit (0.449 ns at
+  worst), against 27 in run 20.
+- Port register skew and clock pin slew: sign-off wants every port register within
+  46.9 ps of the mean clock arrival; run 23 has 33 of 1,138 over at SS (50.5 ps, an input
+  register of `u_in` clocked early), against 664 (98.7 ps) in run 20, after the tree
+  stage's fixes (`slice_route_8`). One clock pin in `u_data` reaches 64.4 ps of slew at TT
+  against 60, which run 20 met. Hanging the writeback bus gate at the mean, in a trial
+  tree, raised the port registers over the limit from 48 to 144 on global-route
+  parasitics and was not kept. Run 23's detailed route needed a marker recovery round for
+  one tag SRAM pin, now a scripted part of the stage.
 - The top (`top_place_14`, `top_cts_5`). The legalized top is at -20.7 ps, with the slice
   routing view (M6 over the slices restored), repeater chains shared between the bands, a
   second setup repair after settling and a tie cell for each load (one TIELOx1 had driven
@@ -146,7 +146,7 @@ Open (also in `signoff/pending`):
   the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
   detailed route, GDS or sign-off run, and the own checks of `make signoff` have not run on
   final data of the top.
-- Both levels are over their planned size: the slice at 40,554 routed cells (8 pending
+- Both levels are over their planned size: the slice at 38,991 routed cells (8 pending
   entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run at sign-off.
 
