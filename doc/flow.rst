@@ -474,9 +474,9 @@ legalized database that the tree starts from, by default
   shows M6 only at the straps, so the top can route over the slice on M6 and
   M7. The placed views in ``views/`` are left as they are.
 
-Every stage has run to GDS and routed views, last in run 20
-(``runs/slice_route_7.rst``), whose layout passes routing, drc and lvs and
-misses setup at SS by 77.4 ps after one ECO round.
+Every stage has run to GDS and routed views, last in run 23
+(``runs/slice_route_8.rst``), whose layout passes routing, drc and lvs and
+misses setup at SS by 73.3 ps after its marker recovery and one ECO round.
 
 Top clock tree and routing
 --------------------------
