@@ -211,8 +211,7 @@ failing endpoints::
   eco_after: cells 38991, SLVT 21.8%, cell area 5695 um2, hold buffers 1.7% of it
 
 The final stage, the GDS and the three routed views (one session a corner)
-followed. ``signoff run signoff/slc_slice.toml -j 5`` on that final database
-(full results in ``runs/slice_signoff_5.txt``)::
+followed. ``signoff run signoff/slc_slice.toml -j 5`` on that final database::
 
   FAIL  electrical   10 of 19 items passed
         fail slew/func/SS: 7 pins over; worst u_data/place4630/A 0.4491 ns (at most 0.32)
@@ -247,9 +246,12 @@ followed. ``signoff run signoff/slc_slice.toml -j 5`` on that final database
      - 40,554
      - 38,991
 
-The record check fails too, since ``runs/signoff.csv`` still holds run 20's
-figures (cell area 5,711.5 against 5,833.4 um2 and wire length 450,810
-against 460,590 um, each beyond its 2%). The other checks pass: drc, lvs,
+The record check of that run failed too, since ``runs/signoff.csv`` still
+held run 20's figures (cell area 5,711.5 against 5,833.4 um2 and wire length
+450,810 against 460,590 um, each beyond its 2%). A second whole run with
+``--record`` (``-j 10``) gave the same results in every other check and
+wrote run 23's figures there; its output is the excerpt in
+``runs/slice_signoff_5.txt``. The other checks pass: drc, lvs,
 routing, equiv, gatesim (24 runs), bench, coverage, mutants, ir and power,
 with rtl open on its ``tool:`` row (1,757 registers, as before).
 

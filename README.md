@@ -23,10 +23,9 @@ final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png)
 corrected tree, a marker recovery round and one ECO round). Its latest whole `signoff run`
 ended `SIGNOFF FAIL` with 23 checks passed: slack (-73.3 ps setup at SS), electrical (7
 slew pins) and clocks (port register skew 50.5 ps against 46.9, 33 of 1,138 over, and one
-clock pin at 64.4 ps against 60 at TT) fail, record fails because the figures on record
-in `runs/signoff.csv` are still run 20's (cell area and wire length differ by more than
-2%), and rtl is open on a `tool:` row
-([runs/slice_signoff_5.txt](runs/slice_signoff_5.txt)). The top is placed within the
+clock pin at 64.4 ps against 60 at TT) fail, and rtl is open on a `tool:` row
+([runs/slice_signoff_5.txt](runs/slice_signoff_5.txt), the run with `--record` whose
+figures are in `runs/signoff.csv`). The top is placed within the
 -47 ps of that stage (-20.7 ps, `top_place_14`), and its repaired tree misses setup by
 213.9 ps with a global route that overflows. The RTL is frozen. The figures below come
 from the runs named in the
