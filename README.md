@@ -127,8 +127,9 @@ Open (also in `signoff/pending`):
   (TNS -886 ns) and -54.7 ps hold at FF. Those chains are not the cause: put on the
   hub's edge rows, which are only about a quarter full, they leave settling 482 cells to
   move, almost all over the slices, and settling still takes the TNS from -57.8 to
-  -570.5 ns (`top_cts_6`, not kept); which settled cells carry the loss is the open
-  question. The worst path returns from lane 3's channel to a
+  -570.5 ns (`top_cts_6`, not kept), although only 2 of the 7,769 failing endpoints have a
+  settled cell on their worst path; the drivers of the settled cells (321 hold buffers of
+  the writeback chain moved up to 127 um) are the next thing to trace. The worst path returns from lane 3's channel to a
   response queue gate in the hub with 89 ps of clock skew against it. The tree's global
   route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. Given
   30 rounds and the slice's looser layer adjustments, a placed route of top placement 12
