@@ -195,8 +195,11 @@ slices follow in R0, so that every copy has its pins facing west, with
 10 um channels between them and 11.88 um bands (44 rows) along the north
 and south edges. The bands were 8.1 um up to top placement 9 and were
 widened as design review finding DR-11 asks when M6 overflows over
-``u_slice0`` (``runs/top_place_10.rst``). The register files stand in a column at the east end of the hub with
-their pins facing west. The requester pins are on the north edge over the
+``u_slice0`` (``runs/top_place_10.rst``). The register files stand in a column at the west end of the hub,
+mirrored so that their pins face east, with the writeback buffer's region
+beside them (see the lane regions below). At the hub's east end the column
+took M2 and M4 from 105 of the exit's 141 um, and the buffer's logic piled
+up around it (``runs/top_place_17.rst``). The requester pins are on the north edge over the
 hub, the memory port on the south edge over the hub, and AHB-Lite, test,
 clocks and resets on the west edge. The 1,344 requester pins need M7 beside
 M5 on the 160 um of north edge. Signals route on M2 to M7. The first
@@ -268,6 +271,14 @@ flops:
   and ``u_slice0``. The response routing, the buffer's slot state and the
   switch behind them take most of a cycle in the hub, so the long hop is
   the one from the slice's output register to this channel.
+
+The writeback buffer (``u_wbuf``) has a region of its own beside its
+register files at the hub's west end: the full core height, from 3 um east
+of the column, as wide as the buffer's cells with half their area again at
+45%. Its read and write buses then stay short, and only its interfaces
+cross the hub. Global placement runs at a target density of 0.45 at the
+top, against 0.6 at the slice, because the hub's cells fill only about 40%
+of it and at 0.6 the placer packed them against the hub's east end.
 
 The long hops are then the hub-to-channel path of the request (edges 1 to 2)
 and the slice-to-hub path of the response (edges 8 to 9), each with a whole

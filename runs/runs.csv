@@ -82,3 +82,7 @@ top_grt_6,slc_top,global route (repaired tree of top_cts_6; not kept),96143,-513
 slice_route_8_run23_recovery,slc_slice,detailed route with the marker recovery round (BUFx2 at the tag SRAM pin),38958,-62.2,-2202.3,6.0,0,0,5689
 slice_route_8_run23_eco,slc_slice,ECO round (one port buffer; setup and hold repair) and sign-off run,38991,-73.3,-1593.9,10.1,0,0,5695
 slice_route_8_tree13,slc_slice,clock tree and global route (trial: writeback bus gate hung at the mean; not kept),39335,-49.6,-1316.8,4.0,0,,5722
+top_place_17,slc_top,detailed placement (target density 0.45 at the top),69385,-1.9,-2,-25.7,,,176719
+top_place_17_grt,slc_top,global route of the placed top (target density 0.45),69385,-340.0,-59962,-25.0,101365,,
+top_place_18,slc_top,detailed placement (register files at the hub's west end beside a writeback buffer region; density 0.45),70075,-63.4,-82,-25.8,,,176718
+top_place_18_grt,slc_top,global route of the placed top (top placement 18),70075,-122.7,-5449,-25.0,41648,,

@@ -89,12 +89,14 @@ foreach slice [macros_of slc_slice] {
 }
 
 # REGISTER FILES
-# A column at the east end of the hub, next to the writeback chain's entry
-# from slice 0, with the pins facing west into the hub.
-set x [expr {$margin + $hub_width - $regfile_width - 4.0}]
+# A column at the west end of the hub, with the pins facing east into the
+# writeback buffer's region beside it. At the hub's east end the column took
+# M2 and M4 from 105 of the exit's 141 um, and the buffer's own nets crossed
+# it (top placement 14).
+set x [expr {$margin + 4.0}]
 set y [expr {$margin + $band}]
 foreach regfile [macros_of fakeregfile_128x64] {
-  place_macro -macro_name $regfile -location [list $x $y] -orientation R0
+  place_macro -macro_name $regfile -location [list $x $y] -orientation MY
   set y [expr {$y + $regfile_height + 2.0}]
 }
 

@@ -16,7 +16,11 @@ source flow/slc_top/regions.tcl
 # rebuffering once (top placement 1), so it runs only with TOP_GPL_TIMING=1,
 # and then keeps none of its virtual resizing, which got it past its first
 # timing pass.
-set density $place_density($level)
+# The hub's own cells fill about 40% of it, and at the common target of 0.6
+# the placer packed them against the hub's east end, next to the register
+# files and the exit, while the west half stayed sparse (top placement 14).
+# A lower target spreads them westward.
+set density 0.45
 if {$::env(TOP_GPL_TIMING)} {
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
 } else {

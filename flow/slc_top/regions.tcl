@@ -256,3 +256,38 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 if {[llength $unplaced]} {
   puts "regions: [llength $unplaced] writeback chain registers have no slice in their fan-in and stay free"
 }
+
+# WRITEBACK BUFFER REGION
+# The writeback buffer's logic is held in a strip beside its register files
+# at the hub's west end, so that its read and write buses stay short and its
+# nets leave the hub's exit free. The strip is as wide as the buffer's cells
+# with half their area again fill to the regions' limit.
+set regfile_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set regfile_east [expr {max($regfile_east, [[$inst getBBox] xMax])}]
+  }
+}
+set buffer_members {}
+set buffer_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [regexp {^u_wbuf[./]} [$inst getName]]} {
+    lappend buffer_members $inst
+    set buffer_area [expr {$buffer_area + double([$master getWidth]) * double([$master getHeight])}]
+  }
+}
+set buffer_west [expr {$regfile_east + [ord::microns_to_dbu 3.0]}]
+set buffer_width [expr {int($cell_growth * $buffer_area / $fill_limit / double([$core dy]))}]
+set boxes [row_boxes $buffer_west [$core yMin] [expr {$buffer_west + $buffer_width}] [$core yMax]]
+set region [odb::dbRegion_create $block "buffer"]
+$region setRegionType INCLUSIVE
+foreach box $boxes {
+  odb::dbBox_create $region {*}$box
+}
+set group [odb::dbGroup_create $region "buffer"]
+foreach inst $buffer_members {
+  $group addInst $inst
+}
+puts [format "regions: writeback buffer, %d cells, %.1f um2 of %.1f um2 rows, %.1f um wide" \
+  [llength $buffer_members] [expr {$buffer_area / 1e6}] [expr {[boxes_area $boxes] / 1e6}] [ord::dbu_to_microns $buffer_width]]

@@ -25,9 +25,11 @@ ended `SIGNOFF FAIL` with 23 checks passed: slack (-73.3 ps setup at SS), electr
 slew pins) and clocks (port register skew 50.5 ps against 46.9, 33 of 1,138 over, and one
 clock pin at 64.4 ps against 60 at TT) fail, and rtl is open on a `tool:` row
 ([runs/slice_signoff_5.txt](runs/slice_signoff_5.txt), the run with `--record` whose
-figures are in `runs/signoff.csv`). The top is placed within the
--47 ps of that stage (-20.7 ps, `top_place_14`), and its repaired tree misses setup by
-213.9 ps with a global route that overflows. The RTL is frozen. The figures below come
+figures are in `runs/signoff.csv`). With the register files and the writeback buffer at
+the hub's west end, the placed top (`top_place_17`, placement 18) is at -63.4 ps on two
+endpoints, against the -47 ps of that stage, and its placed route overflows 41,648, none
+of it in the hub; its tree is being built. The tree of the earlier top placement 14 missed
+setup by 213.9 ps with a global route that overflows 282,181. The RTL is frozen. The figures below come
 from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
@@ -48,8 +50,8 @@ to date at the commit that carries this text.
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | -73.3 ps setup (83 endpoints, TNS -1.594 ns), hold met at every corner and mode (run 23); -77.4 ps, 123 endpoints (run 20) | `signoff run` on `slice_route_8` run 23 and `slice_route_7` run 20, each with its ECO round |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -20.7 ps (TNS -0.06 ns, 10 endpoints) with a tie cell for each load and a second setup repair after settling; -44.4 ps without the tie cells, -72.8 ps in top placement 12 | `top_place_14`, `top_place_13`, `top_place_12` |
-| top global route overflow | 0 | 282,181 on the repaired tree of top placement 14 (56,630 on M6, 41,872 horizontal and 21,981 vertical in the hub); 153,757 before the tree on top placement 14 and 151,328 on top placement 12; 413,027 on the repaired tree of top placement 11 | `top_cts_5`, `top_place_15` (baseline route of placement 14), `top_place_12`, `top_grt_4` |
+| top setup slack after placement | -47 ps, 0 at sign-off | -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_17`, `top_place_14` |
+| top global route overflow | 0 | placed route of top placement 18: 41,648 (23 in the hub, 25,851 on M7, almost all over the first two slices); 101,365 for placement 17 and 153,757 for placement 14; 282,181 on the repaired tree of top placement 14 | `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
 | slice cells | about 24,000 | 38,991 routed (run 23), 40,554 routed (run 20), 33,420 placed in run 13 | `slice_route_8`, `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,081 after setup repair, 96,128 after the tree and its repairs | `top_place_9`, `top_place_14`, `top_cts_5` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (run 23) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's final database |
