@@ -86,3 +86,5 @@ top_place_17,slc_top,detailed placement (target density 0.45 at the top),69385,-
 top_place_17_grt,slc_top,global route of the placed top (target density 0.45),69385,-340.0,-59962,-25.0,101365,,
 top_place_18,slc_top,detailed placement (register files at the hub's west end beside a writeback buffer region; density 0.45),70075,-63.4,-82,-25.8,,,176718
 top_place_18_grt,slc_top,global route of the placed top (top placement 18),70075,-122.7,-5449,-25.0,41648,,
+top_cts_7,slc_top,clock tree repair (two rounds; top placement 18),97615,-241.0,-76486,0.4,,,
+top_grt_7,slc_top,global route (repaired tree of top placement 18),97615,-387.4,-334889,-154.4,76339,,

@@ -28,8 +28,8 @@ clock pin at 64.4 ps against 60 at TT) fail, and rtl is open on a `tool:` row
 figures are in `runs/signoff.csv`). With the register files and the writeback buffer at
 the hub's west end, the placed top (`top_place_17`, placement 18) is at -63.4 ps on two
 endpoints, against the -47 ps of that stage, and its placed route overflows 41,648, none
-of it in the hub; its tree is being built. The tree of the earlier top placement 14 missed
-setup by 213.9 ps with a global route that overflows 282,181. The RTL is frozen. The figures below come
+of it in the hub. Its repaired tree ends at -241.0 ps with hold met, and the tree's global
+route overflows 76,339 (`top_cts_7`), against 282,181 on top placement 14. The RTL is frozen. The figures below come
 from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
@@ -51,13 +51,13 @@ to date at the commit that carries this text.
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_17`, `top_place_14` |
-| top global route overflow | 0 | placed route of top placement 18: 41,648 (23 in the hub, 25,851 on M7, almost all over the first two slices); 101,365 for placement 17 and 153,757 for placement 14; 282,181 on the repaired tree of top placement 14 | `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
+| top global route overflow | 0 | 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
 | slice cells | about 24,000 | 38,991 routed (run 23), 40,554 routed (run 20), 33,420 placed in run 13 | `slice_route_8`, `slice_route_7`, `slice_route_4` |
-| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,081 after setup repair, 96,128 after the tree and its repairs | `top_place_9`, `top_place_14`, `top_cts_5` |
+| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,075 after setup repair, 97,615 after the tree and its repairs (top placement 18) | `top_place_9`, `top_place_17`, `top_cts_7` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (run 23) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's final database |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
 | SLVT share | 35% at most | 21.8% (slice, routed, run 23), 23.0% (top, placed) | `make metrics-slice` script on run 23's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's first hold repair added 733 um2 (4.9% of the cell area) and stopped at its buffer cap, and its second round added 11,481 cells more, not counted by kind | `make metrics-slice` script on run 23's final database, `top_cts_5` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's hold repair on top placement 18 added 18,840 cells and 1,373.4 um2, 9.0% of the cell area by its own count (2.1% by the stage summary, which counts the cells named hold) | `make metrics-slice` script on run 23's final database, `top_cts_7` |
 | clock skew | 100 ps | slice 194.1 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose; 269.5 ps in run 20), and port register skew 50.5 ps against 46.9 ps in the sign-off command, 33 of 1,138 over (routed, SS, run 23; 98.7 ps and 664 in run 20); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 23's final database, `slice_route_8` |
 | hold in shift at each slot | met | not measured | |
 
@@ -118,31 +118,23 @@ Open (also in `signoff/pending`):
   tree, raised the port registers over the limit from 48 to 144 on global-route
   parasitics and was not kept. Run 23's detailed route needed a marker recovery round for
   one tag SRAM pin, now a scripted part of the stage.
-- The top (`top_place_14`, `top_cts_5`). The legalized top is at -20.7 ps, with the slice
-  routing view (M6 over the slices restored), repeater chains shared between the bands, a
-  second setup repair after settling and a tie cell for each load (one TIELOx1 had driven
-  54 hub pins at up to 13 ns of slew). Its tree's first setup repair reaches -169.1 ps
-  (TNS -44.5 ns); the hold repair then costs little, but settling its 1,717 displaced cells
-  takes the failing endpoints from 1,595 to 9,803. About 3,300 of the hold buffers are
-  chains beside the port pins at the hub's north edge, for input registers clocked after
-  the mean arrival that the port budgets refer to; the stage ends at -213.9 ps setup
-  (TNS -886 ns) and -54.7 ps hold at FF. Those chains are not the cause: put on the
-  hub's edge rows, which are only about a quarter full, they leave settling 482 cells to
-  move, almost all over the slices, and settling still takes the TNS from -57.8 to
-  -570.5 ns (`top_cts_6`, not kept), although only 2 of the 7,769 failing endpoints have a
-  settled cell on their worst path; the drivers of the settled cells (321 hold buffers of
-  the writeback chain moved up to 127 um) are the next thing to trace. The worst path returns from lane 3's channel to a
-  response queue gate in the hub with 89 ps of clock skew against it. The tree's global
-  route overflows 282,181 (56,630 on M6), two thirds of it in the hub, at -483.3 ps. Given
-  30 rounds and the slice's looser layer adjustments, a placed route of top placement 12
-  fell from 151,328 to 93,008 overflow in 4 hours 41 minutes, but the hub's horizontal
-  overflow stayed at 42,627 and the detours cost about 2 ns of setup. The register files'
-  column at the hub's east end walls off M2 and M4 over 105 of the 141 um of the hub's
-  exit; moved to the west end or laid in a row, it cut the hub's horizontal overflow at
-  the placed route by 27% and 31%, but the total rose from 153,757 to 180,194 and
-  167,863, mostly on M6 over the first slice, so the column stays (`top_place_15`,
-  `top_place_16`). The top's detailed route, final and GDS stages are written but have
-  not run, since no route is near zero overflow.
+- The top (`top_place_17`, `top_cts_7`). Cut lines through the placed route of top
+  placement 14 showed the hub's cells packed against its east end at the placer's target
+  density of 0.6, with 2,509 of the writeback buffer's nets crossing the register files'
+  column at the hub's exit. With a target density of 0.45 at the top, and the column at
+  the hub's west end beside a region that holds the buffer, the placed route overflows
+  41,648 against 153,757 and the hub none of it; the legalized top misses by 63.4 ps on
+  two endpoints of the writeback chain's hub stage, whose buffer now stands at the other
+  end of the hub. The tree on it ends at -241.0 ps setup (TNS -76.5 ns, against
+  -886 ns on placement 14) with hold met at both corners, but its hold repair adds
+  18,840 cells, 9.0% of the cell area by its own count against the top's 8%, and brings
+  some overflow back into the hub. The tree's global route overflows 76,339 (36,489 on
+  M7, the only vertical layer over a slice, mostly over the first two slices) at
+  -387.4 ps. The worst path is lane 3's configuration crossing from the hub to channel 2
+  (-241.0 ps). The hold repair's share, the vertical demand over the slices and that
+  crossing are the next work; the earlier trials are in `top_place_15`, `top_cts_6` and
+  `top_grt_4`. The top's detailed route, final and GDS stages are written but have not
+  run, since no route is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
