@@ -472,6 +472,30 @@ legalized database that the tree starts from, by default
   to the tree. The round leaves buffer removal out, whose slew estimate
   crashed on routed parasitics, and slew repair, whose long-wire buffers
   rerouted badly into an SRAM input (run 20).
+- Two timing ECO rounds are written (``flow/scripts/timing_eco.tcl``,
+  stages ``11_2_timing_eco`` and ``11_3_timing_eco``, ``make
+  timing-eco-slice``) but not yet in the chain to the final stage, since
+  the second round's detailed route had not converged on run 25. Each runs
+  on the previous
+  stage's own extraction, with TT loaded beside SS and FF for the clock pin
+  slew limit. A round swaps cells on paths within 10 ps of failing at SS to
+  their SLVT twins of the same width, so that no wire changes, and takes
+  back a swap round that costs hold. It moves a register that launches a
+  failing path and has setup to spare on its inputs onto a nearby clock net
+  that arrives earlier, gives each register, gate or macro clock pin over
+  59.5 ps at TT a BUFx4 of its own, repairs hold, and puts a repeater of the
+  driver's cell halfway along each signal net with a pin over 0.32 ns, with
+  every load beyond that point behind it. New and resized cells are
+  legalized with the rest locked, and only the nets whose pins changed or
+  moved are routed again. Electrical repair is left out, as in the first
+  round, since its long-wire buffers rerouted into an SRAM write-data pin at
+  417 ps, and clock nets are left to the tree stage, since the SRAM clock
+  feeds' wire is part of their SRAMs' arrival. The second round judges the
+  first one's moves on extracted parasitics, and a round that has only
+  threshold swaps to do writes its database without routing
+  (``runs/slice_route_9.rst``). The rounds read the constraints with the
+  test pins free, as every flow stage does, so their own reports time the
+  scan paths at the functional period as well.
 - Every gap in the rows gets decap, widest first, then filler, before
   detailed routing, because the decap cells have M1 shapes that the router
   must see. The ECO removes them for its placement and fills again. Each

@@ -28,7 +28,18 @@ $(SLICE_ROUTE).odb: $(SLICE_ROUTE).stamp
 	     GUIDES=$(FLOW_BUILD)/slc_slice/10_global_route.guide MARKER_REPORT=$(SLICE_ROUTE).first.drc.rpt \
 	     $(OPENROAD_RUN) -log $(FLOW_BUILD)/slc_slice/logs/11_marker_recovery.log flow/scripts/marker_recovery.tcl; }
 $(eval $(call flow_stage,slc_slice,11_1_eco,$(FLOW_BUILD)/slc_slice/11_detail_route.odb,flow/scripts/eco.tcl,$(SLICE_BACKEND)))
-$(eval $(call flow_stage,slc_slice,12_final,$(FLOW_BUILD)/slc_slice/11_1_eco.odb,flow/scripts/final.tcl,$(SLICE_BACKEND)))
+
+# TIMING ECO ROUNDS
+# Two rounds of threshold-voltage swaps, clock moves, slew and hold repair on
+# the routed database; the second judges the first one's changes on
+# extracted parasitics (see timing_eco.tcl). The final stage still reads the
+# first ECO round, since the second round's detailed route has not yet
+# converged; SLICE_ROUTED=$(FLOW_BUILD)/slc_slice/11_3_timing_eco.odb puts
+# the rounds in the chain.
+$(eval $(call flow_stage,slc_slice,11_2_timing_eco,$(FLOW_BUILD)/slc_slice/11_1_eco.odb,flow/scripts/timing_eco.tcl,$(SLICE_BACKEND)))
+$(eval $(call flow_stage,slc_slice,11_3_timing_eco,$(FLOW_BUILD)/slc_slice/11_2_timing_eco.odb,flow/scripts/timing_eco.tcl,$(SLICE_BACKEND)))
+SLICE_ROUTED ?= $(FLOW_BUILD)/slc_slice/11_1_eco.odb
+$(eval $(call flow_stage,slc_slice,12_final,$(SLICE_ROUTED),flow/scripts/final.tcl,$(SLICE_BACKEND)))
 
 # FINAL DATABASE AND GDS
 # final.tcl writes the DEF beside its database. KLayout reads the DEF with a
@@ -73,8 +84,9 @@ $(foreach corner,$(SLICE_CORNERS),$(eval $(call slice_routed_view,$(corner))))
 SLICE_ROUTED_VIEWS := $(foreach corner,$(SLICE_CORNERS),$(FLOW_BUILD)/slc_slice/routed_views/$(corner).done)
 
 # BACKEND TARGETS
-.PHONY: route-slice final-slice routed-views-slice picture-route-slice
+.PHONY: route-slice timing-eco-slice final-slice routed-views-slice picture-route-slice
 route-slice: $(FLOW_BUILD)/slc_slice/11_detail_route.odb
+timing-eco-slice: $(FLOW_BUILD)/slc_slice/11_3_timing_eco.odb
 final-slice: $(FLOW_BUILD)/slc_slice/final.odb $(FLOW_BUILD)/slc_slice/final.gds
 routed-views-slice: $(SLICE_ROUTED_VIEWS)
 

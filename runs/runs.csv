@@ -88,3 +88,7 @@ top_place_18,slc_top,detailed placement (register files at the hub's west end be
 top_place_18_grt,slc_top,global route of the placed top (top placement 18),70075,-122.7,-5449,-25.0,41648,,
 top_cts_7,slc_top,clock tree repair (two rounds; top placement 18),97615,-241.0,-76486,0.4,,,
 top_grt_7,slc_top,global route (repaired tree of top placement 18),97615,-387.4,-334889,-154.4,76339,,
+slice_route_9_run24a,slc_slice,timing ECO first round with electrical repair (not kept; the round's own report after extraction),39046,-69.6,-491,-35.3,,0,5704
+slice_route_9_run24b,slc_slice,timing ECO first round with BUFx4 repeaters and a moved feed buffer (not kept; functional reading with SS and FF),39010,-22.2,-51,-31.3,,0,5697
+slice_route_9_run25,slc_slice,timing ECO first round (functional reading with SS and FF),39009,7.0,0,-31.6,,0,5697
+slice_route_9_run25_r2,slc_slice,timing ECO second round (detailed route at 435 markers after 14 iterations; not finished),,,,10.1,,435,

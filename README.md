@@ -109,7 +109,17 @@ Open (also in `signoff/pending`):
   `u_data/stage3_select` through the check decoders to `u_data/current_syndrome`; its ECO
   round improves TNS and the endpoint count but takes the worst path from -62.2 to
   -73.3 ps, as in run 20. Seven pins in `u_data` exceed the 0.32 ns slew limit (0.449 ns at
-  worst), against 27 in run 20.
+  worst), against 27 in run 20. The 83 endpoints start at five registers: the select
+  registers sit on the latest leaf of the register tree, 146 ps after the syndrome
+  registers that they feed. A timing ECO stage (`flow/scripts/timing_eco.tcl`, two
+  rounds, `make timing-eco-slice`) swaps such paths to SLVT, moves those registers onto
+  nearby SRAM clock buffers that arrive about 100 ps earlier, buffers the clock pins over
+  the TT limit and repeats the long signal nets. Its first round on run 23 reads +7.0 ps
+  setup and no signal pin over the limit in a functional session, but -31.6 ps of hold at
+  input registers behind three new clock buffers, and the second round, which repairs
+  that hold, had not finished its detailed route (435 markers after 14 iterations,
+  `slice_route_9`). The stage is therefore not yet in the chain to the final database.
+  One SRAM clock feed (0.3345 ns at `sram_clock_9/A`) is left to the tree stage.
 - Port register skew and clock pin slew: sign-off wants every port register within
   46.9 ps of the mean clock arrival; run 23 has 33 of 1,138 over at SS (50.5 ps, an input
   register of `u_in` clocked early), against 664 (98.7 ps) in run 20, after the tree
@@ -164,6 +174,7 @@ self-tests of the own checks.
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make synth-slice`, `gpl-slice`, `place-slice`, `views-slice` | the slice flow, stage by stage |
 | `make route-slice`, `final-slice`, `routed-views-slice` | the slice's tree, routing, fill, GDS and routed views |
+| `make timing-eco-slice` | the two timing ECO rounds on the routed slice (not yet in the chain to `final-slice`) |
 | `make synth-top`, `place-top`, `cts-top`, `global-route-top` | the top flow, its clock tree and its global route |
 | `make route-top`, `final-top` | the top's detailed route, final database and GDS (written, not yet run) |
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
