@@ -59,10 +59,15 @@ Result
      - -483.3 ps, hold -151.0 ps
      - -387.4 ps, TNS -334.9 ns; hold -154.4 ps at FF
 
+The repair's own report says ``Inserted 9422 hold buffers`` (RSZ-0032),
+while the stage's count of cells before and after it differs by 18,840, and
+4,291 cells named ``hold`` stand in the database at the end of the stage
+(2.1% of the cell area). These counts were not reconciled.
+
 With the buffer at the west end the tree's route overflows 73% less than
 tree 5's, and the stage ends with hold met at both corners and a tenth of
-tree 5's TNS. The hold repair's cells (9.0% of the cell area by the repair's
-own count, against the top's 8% limit) bring a fifth of the overflow back
+tree 5's TNS. The hold repair's cells (9.0% of the cell area by the stage's count,
+against the top's 8% limit) bring a fifth of the overflow back
 into the hub. The worst path at the end of the stage is lane 3's
 configuration crossing, ``g_lane[3].u_channel/hub_new_base[4]`` to
 ``cfg_new_base[4]`` (-241.0 ps), a hop from the hub to channel 2.

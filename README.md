@@ -57,7 +57,7 @@ to date at the commit that carries this text.
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (run 23) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's final database |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
 | SLVT share | 35% at most | 21.8% (slice, routed, run 23), 23.0% (top, placed) | `make metrics-slice` script on run 23's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's hold repair on top placement 18 added 18,840 cells and 1,373.4 um2, 9.0% of the cell area by its own count (2.1% by the stage summary, which counts the cells named hold) | `make metrics-slice` script on run 23's final database, `top_cts_7` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's hold repair on top placement 18 reports 9,422 hold buffers, and the stage counts 18,840 cells and 1,373.4 um2 added over it (9.0% of the cell area); 4,291 cells named hold remain at the end of the stage (2.1%) | `make metrics-slice` script on run 23's final database, `top_cts_7` |
 | clock skew | 100 ps | slice 194.1 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose; 269.5 ps in run 20), and port register skew 50.5 ps against 46.9 ps in the sign-off command, 33 of 1,138 over (routed, SS, run 23; 98.7 ps and 664 in run 20); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 23's final database, `slice_route_8` |
 | hold in shift at each slot | met | not measured | |
 
@@ -136,9 +136,9 @@ Open (also in `signoff/pending`):
   41,648 against 153,757 and the hub none of it; the legalized top misses by 63.4 ps on
   two endpoints of the writeback chain's hub stage, whose buffer now stands at the other
   end of the hub. The tree on it ends at -241.0 ps setup (TNS -76.5 ns, against
-  -886 ns on placement 14) with hold met at both corners, but its hold repair adds
-  18,840 cells, 9.0% of the cell area by its own count against the top's 8%, and brings
-  some overflow back into the hub. The tree's global route overflows 76,339 (36,489 on
+  -886 ns on placement 14) with hold met at both corners, but its hold repair (9,422
+  hold buffers by the repair's report, 18,840 cells and 9.0% of the cell area by the
+  stage's count, against the top's 8%) brings some overflow back into the hub. The tree's global route overflows 76,339 (36,489 on
   M7, the only vertical layer over a slice, mostly over the first two slices) at
   -387.4 ps. The worst path is lane 3's configuration crossing from the hub to channel 2
   (-241.0 ps). The hold repair's share, the vertical demand over the slices and that
