@@ -472,30 +472,40 @@ legalized database that the tree starts from, by default
   to the tree. The round leaves buffer removal out, whose slew estimate
   crashed on routed parasitics, and slew repair, whose long-wire buffers
   rerouted badly into an SRAM input (run 20).
-- Two timing ECO rounds are written (``flow/scripts/timing_eco.tcl``,
-  stages ``11_2_timing_eco`` and ``11_3_timing_eco``, ``make
-  timing-eco-slice``) but not yet in the chain to the final stage, since
-  the second round's detailed route had not converged on run 25. Each runs
-  on the previous
-  stage's own extraction, with TT loaded beside SS and FF for the clock pin
-  slew limit. A round swaps cells on paths within 10 ps of failing at SS to
-  their SLVT twins of the same width, so that no wire changes, and takes
-  back a swap round that costs hold. It moves a register that launches a
-  failing path and has setup to spare on its inputs onto a nearby clock net
-  that arrives earlier, gives each register, gate or macro clock pin over
-  59.5 ps at TT a BUFx4 of its own, repairs hold, and puts a repeater of the
-  driver's cell halfway along each signal net with a pin over 0.32 ns, with
-  every load beyond that point behind it. New and resized cells are
-  legalized with the rest locked, and only the nets whose pins changed or
-  moved are routed again. Electrical repair is left out, as in the first
-  round, since its long-wire buffers rerouted into an SRAM write-data pin at
-  417 ps, and clock nets are left to the tree stage, since the SRAM clock
-  feeds' wire is part of their SRAMs' arrival. The second round judges the
-  first one's moves on extracted parasitics, and a round that has only
-  threshold swaps to do writes its database without routing
-  (``runs/slice_route_9.rst``). The rounds read the constraints with the
-  test pins free, as every flow stage does, so their own reports time the
-  scan paths at the functional period as well.
+- A timing ECO round follows the first ECO round (``flow/scripts/timing_eco.tcl``,
+  stage ``11_2_timing_eco``, ``make timing-eco-slice``), and the final stage
+  reads it. A second round, ``11_3_timing_eco``, is written but not in the
+  chain. The round runs on the previous stage's own extraction, with TT
+  loaded beside SS and FF for the clock pin slew limit, and does the
+  following:
+
+  - It swaps cells on paths within 10 ps of failing at SS to their SLVT
+    twins of the same width, so that no wire changes, and takes back a swap
+    round that costs hold.
+  - It moves a register that launches a failing path and has setup to spare
+    on its inputs onto a nearby clock net that arrives earlier.
+  - It gives each register or macro clock pin over 60 ps on the rising edge
+    at TT a BUFx4 of its own. Clock gates are tree nodes and are left.
+  - It makes a port register that arrives more than 41.9 ps before the
+    port registers' mean at SS later by threshold voltage alone: the clock
+    buffer of its gate becomes its RVT twin, and the gate too if needed. A
+    repeater on the gate's clock net made the input registers 29 ps later
+    at FF and cost 14.6 ps of input hold (run 27).
+  - It repairs hold.
+  - It puts a repeater of the driver's cell halfway along each signal net
+    with a pin over 0.32 ns, with every load beyond that point behind it,
+    and a BUFx4 at 70% of the way along a clock net from one buffer to one
+    pin, such as an SRAM clock feed, where an Elmore estimate keeps the
+    SRAM's arrival.
+
+  New and resized cells are legalized with the rest locked, and only the
+  nets whose pins changed or moved are routed again. Electrical repair is
+  left out, as in the first round, since its long-wire buffers rerouted
+  into an SRAM write-data pin at 417 ps. A round that has only threshold
+  swaps to do writes its database without routing. The round reads the
+  constraints with the test pins free, as every flow stage does, so its
+  own reports time the scan paths at the functional period as well
+  (``runs/slice_route_9.rst``, ``runs/slice_route_10.rst``).
 - Every gap in the rows gets decap, widest first, then filler, before
   detailed routing, because the decap cells have M1 shapes that the router
   must see. The ECO removes them for its placement and fills again. Each
@@ -509,9 +519,10 @@ legalized database that the tree starts from, by default
   shows M6 only at the straps, so the top can route over the slice on M6 and
   M7. The placed views in ``views/`` are left as they are.
 
-Every stage has run to GDS and routed views, last in run 23
-(``runs/slice_route_8.rst``), whose layout passes routing, drc and lvs and
-misses setup at SS by 73.3 ps after its marker recovery and one ECO round.
+Every stage has run to GDS and routed views, last in run 28
+(``runs/slice_route_10.rst``), whose timing ECO round on run 23's routed
+database brings setup to +5.9 ps at SS and hold to +4.8 ps at FF. The sign-off command passes
+every check on it but rtl, which is open on its ``tool:`` row.
 
 Top clock tree and routing
 --------------------------

@@ -30,15 +30,15 @@ $(SLICE_ROUTE).odb: $(SLICE_ROUTE).stamp
 $(eval $(call flow_stage,slc_slice,11_1_eco,$(FLOW_BUILD)/slc_slice/11_detail_route.odb,flow/scripts/eco.tcl,$(SLICE_BACKEND)))
 
 # TIMING ECO ROUNDS
-# Two rounds of threshold-voltage swaps, clock moves, slew and hold repair on
-# the routed database; the second judges the first one's changes on
-# extracted parasitics (see timing_eco.tcl). The final stage still reads the
-# first ECO round, since the second round's detailed route has not yet
-# converged; SLICE_ROUTED=$(FLOW_BUILD)/slc_slice/11_3_timing_eco.odb puts
-# the rounds in the chain.
+# Threshold-voltage swaps, clock moves, clock and port register fixes, slew
+# and hold repair on the routed database (see timing_eco.tcl). The final
+# stage reads the first round, which met setup, hold and the slew limits on
+# run 28. A second round, 11_3, judges the first one's changes on extracted
+# parasitics and is not in the chain; SLICE_ROUTED names the database that
+# the final stage reads.
 $(eval $(call flow_stage,slc_slice,11_2_timing_eco,$(FLOW_BUILD)/slc_slice/11_1_eco.odb,flow/scripts/timing_eco.tcl,$(SLICE_BACKEND)))
 $(eval $(call flow_stage,slc_slice,11_3_timing_eco,$(FLOW_BUILD)/slc_slice/11_2_timing_eco.odb,flow/scripts/timing_eco.tcl,$(SLICE_BACKEND)))
-SLICE_ROUTED ?= $(FLOW_BUILD)/slc_slice/11_1_eco.odb
+SLICE_ROUTED ?= $(FLOW_BUILD)/slc_slice/11_2_timing_eco.odb
 $(eval $(call flow_stage,slc_slice,12_final,$(SLICE_ROUTED),flow/scripts/final.tcl,$(SLICE_BACKEND)))
 
 # FINAL DATABASE AND GDS
@@ -86,7 +86,7 @@ SLICE_ROUTED_VIEWS := $(foreach corner,$(SLICE_CORNERS),$(FLOW_BUILD)/slc_slice/
 # BACKEND TARGETS
 .PHONY: route-slice timing-eco-slice final-slice routed-views-slice picture-route-slice
 route-slice: $(FLOW_BUILD)/slc_slice/11_detail_route.odb
-timing-eco-slice: $(FLOW_BUILD)/slc_slice/11_3_timing_eco.odb
+timing-eco-slice: $(FLOW_BUILD)/slc_slice/11_2_timing_eco.odb
 final-slice: $(FLOW_BUILD)/slc_slice/final.odb $(FLOW_BUILD)/slc_slice/final.gds
 routed-views-slice: $(SLICE_ROUTED_VIEWS)
 

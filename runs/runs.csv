@@ -92,3 +92,6 @@ slice_route_9_run24a,slc_slice,timing ECO first round with electrical repair (no
 slice_route_9_run24b,slc_slice,timing ECO first round with BUFx4 repeaters and a moved feed buffer (not kept; functional reading with SS and FF),39010,-22.2,-51,-31.3,,0,5697
 slice_route_9_run25,slc_slice,timing ECO first round (functional reading with SS and FF),39009,7.0,0,-31.6,,0,5697
 slice_route_9_run25_r2,slc_slice,timing ECO second round (detailed route at 435 markers after 14 iterations; not finished),,,,10.1,,435,
+slice_route_10_run26,slc_slice,timing ECO first round with stronger drivers on single-load clock nets (not kept; functional reading with SS and FF),,4.0,0,-11.5,,0,
+slice_route_10_run27,slc_slice,timing ECO first round with a port skew repeater on each input gate's clock net (not kept; functional reading with SS and FF),,6.9,0,-14.6,,0,
+slice_route_10_run28,slc_slice,timing ECO first round with RVT port skew swaps (kept; sign-off reading),39004,5.9,0,4.8,,0,5713

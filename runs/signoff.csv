@@ -6,15 +6,15 @@ slc_slice,bench_power_window_end_ns,13032
 slc_slice,bench_power_window_start_ns,11787
 slc_slice,bench_random_lines_per_kcycle,659
 slc_slice,bench_write_lines_per_kcycle,1000
-slc_slice,cell_area_um2,5711.54
+slc_slice,cell_area_um2,5713.26
 slc_slice,core_area_um2,39632.9
 slc_slice,die_area_um2,40630.3
 slc_slice,excepted_endpoints,8
 slc_slice,exceptions,5
-slc_slice,hold_slack_ns,0.010122
+slc_slice,hold_slack_ns,0.004846
 slc_slice,period_ns,0.938
-slc_slice,power_mw,47.0021
-slc_slice,setup_slack_ns,-0.073303
+slc_slice,power_mw,47.0106
+slc_slice,setup_slack_ns,0.0059
 slc_slice,synth_cells,32361
 slc_slice,timed_endpoints,51254
-slc_slice,wire_length_um,450814
+slc_slice,wire_length_um,450781

@@ -32,7 +32,7 @@ report_backend_summary timing_eco_before
 set setup_margin 10.0
 set hold_floor 5.0
 set clock_slew_limit 60.0
-set clock_slew_margin 0.5
+set clock_slew_margin 0.0
 set skew_reach 40.0
 # Liberty's slew limit at SS, in ps
 set slew_limit 320.0
@@ -139,18 +139,20 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # CLOCK PIN SLEW AT TT
+# The rising edge is the one that the sign-off command judges at a clock pin.
 proc typical_slew {pin} {
   sta::redirect_string_begin
   report_slews -corner typical $pin
   set text [sta::redirect_string_end]
-  set slew 0.0
-  foreach {all low high} [regexp -all -inline {([0-9.]+):([0-9.]+)} $text] {
-    set slew [expr {max($slew, $high)}]
+  if {![regexp {\^ ([0-9.]+):([0-9.]+)} $text -> low high]} {
+    error "timing eco: no rising slew in '$text'"
   }
-  return $slew
+  return $high
 }
 
-# Register, gate and macro clock pins over the limit less the margin, by net.
+# Register and macro clock pins over the limit less the margin, by net. These
+# are the tree's sinks, where the limit applies; a clock gate's own clock pin
+# is a tree node, and the registers behind it are judged at theirs.
 proc clock_pins_over {} {
   set over [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -158,7 +160,8 @@ proc clock_pins_over {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [string match BUF* $master_name] || [string match ICG* $master_name]} {
         continue
       }
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -320,8 +323,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 report_round "skew, [llength $moves] registers moved"
 
 # CLOCK PIN SLEW
-# A register, gate or macro clock pin over the limit at TT gets a buffer of
-# its own beside it, fed from the same net.
+# A register or macro clock pin over the limit at TT gets a buffer of its
+# own beside it, fed from the same net. Neither a buffer before a clock gate
+# (run 25: 47 ps later at the gate's registers and 31.6 ps of input hold)
+# nor a stronger driver on a gate's own clock net (run 26: the net was
+# routed again with 132 ps of slew at FF) is used, now that gates are left.
 set clock_fixes 0
 dict for {net_name over} [clock_pins_over] {
   set x 0
@@ -341,6 +347,138 @@ dict for {net_name over} [clock_pins_over] {
   puts "timing eco: [llength $over] clock pins of $net_name over [expr {$clock_slew_limit - $clock_slew_margin}] ps get a buffer at ($x $y)"
 }
 
+# PORT REGISTER SKEW
+# The port budgets count from the mean clock arrival at the registers on
+# port paths, and each of those registers is to arrive within 5% of the
+# period of that mean at every corner, which the specification's limit
+# gives as 46.9 ps. Registers that arrive earlier than the window at SS less
+# a 5 ps margin and sit behind a clock gate whose own clock net runs from a
+# buffer to that gate alone are made later by threshold voltage, which
+# keeps every wire and so every parasitic: the buffer becomes its RVT twin,
+# and the gate too where that is not enough. In run 23 the input registers
+# behind the three gates of the input stage arrived up to 50.5 ps before
+# the mean by the sign-off command's reading. A BUFx8 halfway along each
+# gate's 96 um clock net (run 27) made them 29 ps later at FF, and their
+# input hold -14.6 ps.
+# The test inputs are left out, as in functional mode, where they are held,
+# but with the test pins free the set is still that of shift mode: 1,336
+# registers on run 23 with a mean clock arrival of 432.0 ps at SS, where
+# the sign-off command's functional reading counts 1,138 with a mean of
+# 404.8 ps. The registers that both find early are those of the same three
+# gates.
+set port_skew_limit 46.9
+set port_skew_margin 5.0
+proc port_registers {} {
+  set cells [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[string match */D [get_full_name $pin]]} {
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell ne "" && [llength [get_pins -quiet [get_full_name $cell]/CLK]] && [llength [get_pins -quiet [get_full_name $cell]/D]]} {
+      dict set cells [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+set registers [port_registers]
+set total 0.0
+foreach name $registers {
+  set port_arrival($name) [get_property [get_pins $name/CLK] arrival_max_rise]
+  set total [expr {$total + $port_arrival($name)}]
+}
+set mean [expr {$total / [llength $registers]}]
+set feeds [dict create]
+set early 0
+foreach name $registers {
+  set offset [expr {$port_arrival($name) - $mean}]
+  if {$offset > -($port_skew_limit - $port_skew_margin)} {
+    continue
+  }
+  incr early
+  set gate [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/CLK]] -filter "direction == output"]]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    puts [format "timing eco: port register %s at %.1f ps from the mean is not behind a gate, left" $name $offset]
+    continue
+  }
+  set feed [[$gate findITerm CLK] getNet]
+  set driver [net_driver $feed]
+  if {[llength [$feed getITerms]] != 2 || $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "timing eco: port register %s at %.1f ps from the mean is behind %s, whose clock net is not one buffer's to it alone, left" $name $offset [$gate getName]]
+    continue
+  }
+  if {![dict exists $feeds [$feed getName]] || $offset < [dict get $feeds [$feed getName]]} {
+    dict set feeds [$feed getName] $offset
+  }
+}
+puts [format "timing eco: %d port registers, mean clock arrival %.1f ps at SS, %d earlier than %.1f ps before it" \
+  [llength $registers] $mean $early [expr {$port_skew_limit - $port_skew_margin}]]
+proc rvt_twin {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} {
+    return NULL
+  }
+  return $twin
+}
+
+proc earliest_behind {gate} {
+  set earliest ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  return $earliest
+}
+
+set port_swaps 0
+dict for {net_name offset} $feeds {
+  set db_net [$block findNet $net_name]
+  set driver [net_driver $db_net]
+  foreach iterm [$db_net getITerms] {
+    if {$iterm ne $driver} {
+      set gate [$iterm getInst]
+    }
+  }
+  foreach inst [list [$driver getInst] $gate] {
+    if {[earliest_behind $gate] - $mean > -($port_skew_limit - $port_skew_margin)} {
+      break
+    }
+    set original [[$inst getMaster] getName]
+    set twin [rvt_twin $inst]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    incr port_swaps
+    puts [format "timing eco: %s from %s to %s, its gate's earliest register now %.1f ps from the mean" \
+      [$inst getName] $original [$twin getName] [expr {[earliest_behind $gate] - $mean}]]
+  }
+}
+report_round "port register skew, $port_swaps cells to RVT"
+
 # HOLD
 # The moved registers and the new clock buffers shift hold, which is
 # repaired with the same margin as in the first round. Setup is not repaired
@@ -358,12 +496,10 @@ report_round "hold repair"
 # driver's own wire ends there. Electrical repair is not used here, since its
 # long-wire buffers rerouted badly into the SRAM inputs in run 20 and again
 # in a first try of this round, where one gave an SRAM write-data pin 417 ps.
-# A clock net is left to the tree stage and reported. The SRAM clock feeds
-# run up to 195 um from the root, and their wire is part of the SRAM's clock
-# arrival: a BUFx2 halfway along one clocked its SRAM 100 ps later, and a
-# BUFx4 at 88% of the way did not lower its slew.
+# A clock net from one buffer to one pin gets a repeater of its own, below;
+# any other clock net is left to the tree stage and reported.
 # The repeaters come after hold repair, since their new nets have no
-# parasitics until they are routed, and the next round judges them.
+# parasitics until they are routed; the routed result is judged afresh.
 set repeaters 0
 foreach pin_name [slew_violators] {
   set pin [get_pins $pin_name]
@@ -381,7 +517,26 @@ foreach pin_name [slew_violators] {
   lassign [$driver_inst getLocation] x0 y0
   lassign [$load_inst getLocation] x1 y1
   if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} {
-    puts [format "timing eco: %s at %.1f ps is on the clock net %s, left" $pin_name $slew $net_name]
+    set clock_master [[$driver_inst getMaster] getName]
+    if {[llength [$db_net getITerms]] != 2 || ![string match BUF* $clock_master]} {
+      puts [format "timing eco: %s at %.1f ps is on the clock net %s, which is not one buffer's to one pin, left" $pin_name $slew $net_name]
+      continue
+    }
+    # FEED REPEATER
+    # A clock net from one buffer to one pin, such as an SRAM clock feed
+    # along the macro row, gets a BUFx4 at 70% of the way. The feed's wire
+    # is part of its SRAM's clock arrival, and the write paths into the
+    # last data SRAMs had 4 to 13 ps of setup (run 26), so the arrival is to
+    # stay: by Elmore a cut at f saves 2 f (1 - f) of the wire's own delay,
+    # about 46 ps of the 110 ps of a 226 um feed at 70%, against about 40 ps
+    # for the BUFx4 itself at SS, and the slew at its input falls to about
+    # half (f squared). A BUFx2 halfway clocked its SRAM 100 ps later.
+    set x [ord::dbu_to_microns [expr {round($x0 + 0.7 * ($x1 - $x0))}]]
+    set y [ord::dbu_to_microns [expr {round($y0 + 0.7 * ($y1 - $y0))}]]
+    incr repeaters
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -load_pins [list $pin_name] -location [list $x $y] \
+      -buffer_name "${prefix}_feed_repeater_$repeaters" -net_name "${prefix}_feed_repeater_${repeaters}_net"
+    puts [format "timing eco: %s at %.1f ps on the clock net %s gets a BUFx4 at 70%% of the way, at (%.1f %.1f)" $pin_name $slew $net_name $x $y]
     continue
   }
   if {[string match "${prefix}_slew_repeater_*" [$driver_inst getName]]} {

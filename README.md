@@ -16,16 +16,15 @@ the tags with their 33 um channel at the west end, then the check bits and the d
 mirrored pairs along the south edge, control and port logic over the tags, every pin on the
 west edge above the tags, and the data array's logic in the strip along the north edge. The
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
-(`top_place_14`), and the routed slice of run 23 (`slice_route_8`, M2 to M6, drawn from its
+(`top_place_14`), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off.** The slice is routed to GDS (run 23 of `slice_route_8`, with the
-corrected tree, a marker recovery round and one ECO round). Its latest whole `signoff run`
-ended `SIGNOFF FAIL` with 23 checks passed: slack (-73.3 ps setup at SS), electrical (7
-slew pins) and clocks (port register skew 50.5 ps against 46.9, 33 of 1,138 over, and one
-clock pin at 64.4 ps against 60 at TT) fail, and rtl is open on a `tool:` row
-([runs/slice_signoff_5.txt](runs/slice_signoff_5.txt), the run with `--record` whose
-figures are in `runs/signoff.csv`). With the register files and the writeback buffer at
+**Not signed off.** The slice is routed to GDS: run 28 of `slice_route_10` is a timing ECO
+round on run 23's routed database (`slice_route_8`), followed by the final stage, the GDS
+and the routed views. Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks pass,
+with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
+([runs/slice_signoff_6.txt](runs/slice_signoff_6.txt), the run with `--record` whose
+figures are in `runs/signoff.csv`). So the slice is not signed off while that row stands. With the register files and the writeback buffer at
 the hub's west end, the placed top (`top_place_17`, placement 18) is at -63.4 ps on two
 endpoints, against the -47 ps of that stage, and its placed route overflows 41,648, none
 of it in the hub. Its repaired tree ends at -241.0 ps with hold met, and the tree's global
@@ -47,18 +46,18 @@ to date at the commit that carries this text.
 | mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
-| slice setup and hold, routed (sign-off, SS and FF) | 0 | -73.3 ps setup (83 endpoints, TNS -1.594 ns), hold met at every corner and mode (run 23); -77.4 ps, 123 endpoints (run 20) | `signoff run` on `slice_route_8` run 23 and `slice_route_7` run 20, each with its ECO round |
+| slice setup and hold, routed (sign-off, SS and FF) | 0 | +5.9 ps setup at SS and +4.8 ps hold at FF after the timing ECO round (run 28); -73.3 ps setup, 83 endpoints, before it (run 23) | `signoff run` on `slice_route_10` run 28 and `slice_route_8` run 23 |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_17`, `top_place_14` |
 | top global route overflow | 0 | 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
-| slice cells | about 24,000 | 38,991 routed (run 23), 40,554 routed (run 20), 33,420 placed in run 13 | `slice_route_8`, `slice_route_7`, `slice_route_4` |
+| slice cells | about 24,000 | 39,004 routed (run 28), 38,991 (run 23), 40,554 (run 20), 33,420 placed in run 13 | `slice_route_10`, `slice_route_8`, `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,075 after setup repair, 97,615 after the tree and its repairs (top placement 18) | `top_place_9`, `top_place_17`, `top_cts_7` |
-| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (run 23) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's final database |
+| slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (runs 23 and 28) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's and run 28's final databases |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
-| SLVT share | 35% at most | 21.8% (slice, routed, run 23), 23.0% (top, placed) | `make metrics-slice` script on run 23's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,297 buffers by the script's count, routed, run 23); top: the tree stage's hold repair on top placement 18 reports 9,422 hold buffers, and the stage counts 18,840 cells and 1,373.4 um2 added over it (9.0% of the cell area); 4,291 cells named hold remain at the end of the stage (2.1%) | `make metrics-slice` script on run 23's final database, `top_cts_7` |
-| clock skew | 100 ps | slice 194.1 ps over every register and macro clock pin on the final SPEF (the SRAMs and input registers are clocked early on purpose; 269.5 ps in run 20), and port register skew 50.5 ps against 46.9 ps in the sign-off command, 33 of 1,138 over (routed, SS, run 23; 98.7 ps and 664 in run 20); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 23's final database, `slice_route_8` |
+| SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 23.0% (top, placed) | `make metrics-slice` script on run 28's final database, `top_place_8` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,299 buffers by the script's count, routed, run 28; 1,297 in run 23); top: the tree stage's hold repair on top placement 18 reports 9,422 hold buffers, and the stage counts 18,840 cells and 1,373.4 um2 added over it (9.0% of the cell area); 4,291 cells named hold remain at the end of the stage (2.1%) | `make metrics-slice` script on run 28's final database, `top_cts_7` |
+| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps; the SRAMs and input registers are clocked early on purpose, and the timing ECO round moves three registers to earlier clock nets; 194.1 ps in run 23), so the metrics script fails; port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10` |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -99,35 +98,25 @@ Closed:
   the top has no final database.
 - Gate simulation of the routed slice in the top's bench passes all 24 runs (runs 20 and 23), with
   the top's checks off in test mode.
+- The slice's timing (`slice_route_9`, `slice_route_10`). A timing ECO round after the first
+  ECO round (`flow/scripts/timing_eco.tcl`, now in the chain to the final database) does
+  the following on run 23's routed database:
+  - SLVT swaps of the same width on paths within 10 ps of failing;
+  - moves three select registers from the latest leaf onto nearby SRAM clock buffers;
+  - a BUFx4 at the one register clock pin over 60 ps at TT;
+  - RVT twins for the clock buffers of the input stage's three gates, whose registers
+    arrived 50.5 ps before the port registers' mean;
+  - hold repair;
+  - repeaters on five long signal nets and on one SRAM clock feed.
+
+  In run 28 the sign-off command passes slack (+5.9 ps setup at SS, +4.8 ps hold at FF),
+  electrical (no pin over 0.32 ns), clocks (port register skew 44.0 ps, clock pin slew
+  52.3 ps at TT), drc, lvs, routing, gatesim and every other check but rtl.
 - RTL freeze: the RTL is frozen at the content of `rtl/` in commit `39459b0`, and a later
   change needs a reason from a report, a review finding or a failing test
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open (also in `signoff/pending`):
-- The slice's timing (`slice_route_8`, run 23 on record). The routed slice misses setup at
-  SS by 73.3 ps (83 endpoints, TNS -1.594 ns), on the same path as run 20, from
-  `u_data/stage3_select` through the check decoders to `u_data/current_syndrome`; its ECO
-  round improves TNS and the endpoint count but takes the worst path from -62.2 to
-  -73.3 ps, as in run 20. Seven pins in `u_data` exceed the 0.32 ns slew limit (0.449 ns at
-  worst), against 27 in run 20. The 83 endpoints start at five registers: the select
-  registers sit on the latest leaf of the register tree, 146 ps after the syndrome
-  registers that they feed. A timing ECO stage (`flow/scripts/timing_eco.tcl`, two
-  rounds, `make timing-eco-slice`) swaps such paths to SLVT, moves those registers onto
-  nearby SRAM clock buffers that arrive about 100 ps earlier, buffers the clock pins over
-  the TT limit and repeats the long signal nets. Its first round on run 23 reads +7.0 ps
-  setup and no signal pin over the limit in a functional session, but -31.6 ps of hold at
-  input registers behind three new clock buffers, and the second round, which repairs
-  that hold, had not finished its detailed route (435 markers after 14 iterations,
-  `slice_route_9`). The stage is therefore not yet in the chain to the final database.
-  One SRAM clock feed (0.3345 ns at `sram_clock_9/A`) is left to the tree stage.
-- Port register skew and clock pin slew: sign-off wants every port register within
-  46.9 ps of the mean clock arrival; run 23 has 33 of 1,138 over at SS (50.5 ps, an input
-  register of `u_in` clocked early), against 664 (98.7 ps) in run 20, after the tree
-  stage's fixes (`slice_route_8`). One clock pin in `u_data` reaches 64.4 ps of slew at TT
-  against 60, which run 20 met. Hanging the writeback bus gate at the mean, in a trial
-  tree, raised the port registers over the limit from 48 to 144 on global-route
-  parasitics and was not kept. Run 23's detailed route needed a marker recovery round for
-  one tag SRAM pin, now a scripted part of the stage.
 - The top (`top_place_17`, `top_cts_7`). Cut lines through the placed route of top
   placement 14 showed the hub's cells packed against its east end at the placer's target
   density of 0.6, with 2,509 of the writeback buffer's nets crossing the register files'
@@ -147,10 +136,12 @@ Open (also in `signoff/pending`):
   run, since no route is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
-  the synthesized one; it stands as a `tool:` row in `signoff/pending`. The top has no
+  the synthesized one. It was tried again in the whole run on run 28 (1,756 registers,
+  the same 258 macro inputs and one output), and stands as a `tool:` row in
+  `signoff/pending`. It is the one item between the slice and `SIGNOFF PASS`. The top has no
   detailed route, GDS or sign-off run, and the own checks of `make signoff` have not run on
   final data of the top.
-- Both levels are over their planned size: the slice at 38,991 routed cells (8 pending
+- Both levels are over their planned size: the slice at 39,004 routed cells (8 pending
   entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run at sign-off.
 
