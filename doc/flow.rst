@@ -250,6 +250,16 @@ remaining 7% of M6. The figures come from the placed database of top
 placement 10 with zero congestion rounds and no layer adjustment
 (``runs/top_place_11.rst``).
 
+The router does the same one layer up: across each M6 strap row that the
+abstract obstructs it gives M7 no capacity, although an M7 wire can cross
+an M6 strap. On the route of top clock tree 7, 6,152 of the 6,260
+capacity-free vertical gcells over the slices lay on a strap row. A trial
+route of placement 18 with the strap rows as M6 blockages of the top's own
+overflowed 17,952 (3,460 on M7), against 41,810 (26,044 on M7) with the
+obstructions (``runs/top_grt_5.rst``). That view is not in the flow yet. It
+changed the placement, whose legalization then failed beside the register
+files' column.
+
 Lane regions
 ~~~~~~~~~~~~
 

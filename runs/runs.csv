@@ -95,3 +95,9 @@ slice_route_9_run25_r2,slc_slice,timing ECO second round (detailed route at 435 
 slice_route_10_run26,slc_slice,timing ECO first round with stronger drivers on single-load clock nets (not kept; functional reading with SS and FF),,4.0,0,-11.5,,0,
 slice_route_10_run27,slc_slice,timing ECO first round with a port skew repeater on each input gate's clock net (not kept; functional reading with SS and FF),,6.9,0,-14.6,,0,
 slice_route_10_run28,slc_slice,timing ECO first round with RVT port skew swaps (kept; sign-off reading),39004,5.9,0,4.8,,0,5713
+top_cts_8,slc_top,clock tree with an input tap on top placement 18 (not kept),97532,-238.2,-45427,1.9,,,
+top_cts_8_grt,slc_top,global route of top clock tree 8 (not kept),,-536.2,-157207,-145.2,72470,,
+top_grt_5_v0,slc_top,trial global route of placement 18 with the slice's M6 strap obstructions (own session),,,,,41810,,
+top_grt_5_v1,slc_top,trial global route of placement 18 with M6 blockages of the top's own at the strap rows (own session),,,,,17952,,
+top_place_19,slc_top,legalization with the routing view without M6 strap obstructions (trial; DPL-0036 on one cell),,,,,,,
+top_place_20,slc_top,as top_place_19 with the buffer region from the rows' start (trial; detailed placement stopped with DPL-0036 on 108 cells),,,,,,,

@@ -50,7 +50,7 @@ to date at the commit that carries this text.
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
 | top setup slack after placement | -47 ps, 0 at sign-off | -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_17`, `top_place_14` |
-| top global route overflow | 0 | 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
+| top global route overflow | 0 | 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); 17,952 in a trial route of placement 18 with the slices' M6 strap rows as blockages of the top's own (against 41,810 for the same route with the abstract's obstructions; not in the flow, `top_grt_5`); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
 | slice cells | about 24,000 | 39,004 routed (run 28), 38,991 (run 23), 40,554 (run 20), 33,420 placed in run 13 | `slice_route_10`, `slice_route_8`, `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,075 after setup repair, 97,615 after the tree and its repairs (top placement 18) | `top_place_9`, `top_place_17`, `top_cts_7` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (runs 23 and 28) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's and run 28's final databases |
@@ -130,10 +130,26 @@ Open (also in `signoff/pending`):
   stage's count, against the top's 8%) brings some overflow back into the hub. The tree's global route overflows 76,339 (36,489 on
   M7, the only vertical layer over a slice, mostly over the first two slices) at
   -387.4 ps. The worst path is lane 3's configuration crossing from the hub to channel 2
-  (-241.0 ps). The hold repair's share, the vertical demand over the slices and that
-  crossing are the next work; the earlier trials are in `top_place_15`, `top_cts_6` and
-  `top_grt_4`. The top's detailed route, final and GDS stages are written but have not
-  run, since no route is near zero overflow.
+  (-241.0 ps). The earlier trials are in `top_place_15`, `top_cts_6` and `top_grt_4`.
+  - Hold: every one of the 4,720 hold misses at FF on that tree starts at an input
+    port. The timer credits no common path between an input's reference pin and the
+    register that captures it. So the 5% derates on the top's 730 ps insertion at FF
+    leave about 73 ps to build on each input bit. A tap of their own, 31 ps early, for
+    the registers that capture inputs cut the worst miss only from -90.3 to -80.5 ps
+    and left the repair's volume as it was (`top_cts_8`, not kept).
+  - M7: most of the M7 overflow lay where the global router gave M7 no capacity across
+    the slices' M6 strap rows (6,152 of 6,260 capacity-free vertical gcells over the
+    slices). In a trial route of placement 18, the rows as M6 blockages of the top's
+    own, in place of the abstract's obstructions, took the overflow from 41,810 to
+    17,952, and M7's from 26,044 to 3,460 (`top_grt_5`).
+  - That view is not in the flow yet. It changed the placement, and legalization
+    failed on cells beside the register files' column: one cell in placement 19, and
+    108 repair buffers in placement 20, whose writeback buffer region started 1 um
+    further west.
+  - Next: the M6 view with a legal home beside the column, the hold repair's volume,
+    and lane 3's crossing.
+  The top's detailed route, final and GDS stages are written but have not run, since no
+  route is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one. It was tried again in the whole run on run 28 (1,756 registers,
