@@ -256,9 +256,16 @@ an M6 strap. On the route of top clock tree 7, 6,152 of the 6,260
 capacity-free vertical gcells over the slices lay on a strap row. A trial
 route of placement 18 with the strap rows as M6 blockages of the top's own
 overflowed 17,952 (3,460 on M7), against 41,810 (26,044 on M7) with the
-obstructions (``runs/top_grt_5.rst``). That view is not in the flow yet. It
-changed the placement, whose legalization then failed beside the register
-files' column.
+obstructions (``runs/top_grt_5.rst``). The routing view therefore also
+leaves out the M6 obstructions. ``route_view.tcl`` writes the strap rows to
+``slc_slice_m6.txt`` beside it, one rectangle in microns a line, and stops
+if the abstract has none (it was seen to stop on an abstract without
+them). The PDN stage, after ``pdngen``, places an M6 routing blockage over
+each row at each slice instance in the instance's orientation, so that the
+grid is built as before; the supply shapes of the ``3_pdn`` database had
+the same counts on every layer as top placement 18's. The M6 supply pins
+stay in the view. Top placement 22, the first with this view in the flow,
+overflows 7,417 at its placed route (``runs/top_place_18.rst``).
 
 Lane regions
 ~~~~~~~~~~~~
@@ -283,9 +290,15 @@ flops:
   the one from the slice's output register to this channel.
 
 The writeback buffer (``u_wbuf``) has a region of its own beside its
-register files at the hub's west end: the full core height, from 3 um east
-of the column, as wide as the buffer's cells with half their area again at
-45%. Its read and write buses then stay short, and only its interfaces
+register files at the hub's west end: the full core height, from the rows'
+start at the column's 2 um halo, as wide as the buffer's cells with half
+their area again at 45%. Started 1 um further east, it left a strip of 19
+sites beside the endcaps in which a BUFx12f could not be legalized (top
+placement 19). Cells that later stages add under the buffer's name, such as
+the tie cells of the register files' constant pins, join its group before
+each settling (``flow/slc_top/unit_groups.tcl``), because settling moves
+only cells of class ``CORE`` and the tie cells were otherwise left over the
+column, out of the legalizer's reach (``runs/top_place_18.rst``). Its read and write buses then stay short, and only its interfaces
 cross the hub. Global placement runs at a target density of 0.45 at the
 top, against 0.6 at the slice, because the hub's cells fill only about 40%
 of it and at 0.6 the placer packed them against the hub's east end.
@@ -339,7 +352,8 @@ First global route
 ~~~~~~~~~~~~~~~~~~
 
 ``flow/slc_top/global_route.tcl`` routes M2 to M7 with adjustments of 0.5 on
-M2 to M5 and 0.15 on M6 and M7, and ``overflow_map.tcl`` sorts the router's
+M2 to M5 and 0.10 on M6 and M7 (0.15 until top placement 21; the plan allows
+at most 0.15 on M6), and ``overflow_map.tcl`` sorts the router's
 congested gcells by area of the strip (hub, channel, band, over a slice) and
 counts the signals that cross the centre of ``u_slice0``. Over a slice only
 M6 and M7 are free, and M6 is the only horizontal one, so the east-west
@@ -356,6 +370,14 @@ by 326,333, because about 11,000 repeaters of the crossing buses stood in
 the north bands (``runs/top_place_11.rst``). With the chains split between the bands
 (section Repeater bands) the placed route overflows by 151,328, of which
 M6 has 27,522 and the hub's horizontal gcells 45,105.
+
+A gcell of this route is 0.57 um on a side and holds 8 or 9 tracks of M6 or
+M7 at their 0.064 um pitch. An adjustment of 0.15 leaves 6 or 7 of them,
+and 0.10 leaves 7 or 8. Over a slice those layers meet no pin and no cell,
+and the overflow of top placement 21's placed route over ``u_slice0`` was
+about 11 tracks a gcell column. With 0.10 in place of 0.15 the same
+database's placed route overflowed 7,489 against 17,058
+(``runs/top_place_18.rst``).
 
 The top's grid has M1 and M2 rails and M5 stripes in the hub, channels and
 bands, M6 straps on the slices' own strap tracks, M7 straps every 10.8 um

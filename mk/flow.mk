@@ -29,10 +29,12 @@ FLOW_SCRIPTS := flow/scripts/common.tcl
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
 # only when that hash changes, so a stage reruns on new content and never on
-# a newer date alone.
+# a newer date alone. Paths inside the working tree are hashed relative to
+# it, so that a tree checked out elsewhere (the sources of synthesis are
+# named by absolute path) does not rebuild the same content.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sed 's|$(CURDIR)/||g' | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
@@ -161,18 +163,23 @@ TOP_VIEW_DIR ?= $(FLOW_BUILD)/slc_slice/views
 
 # ROUTING VIEW OF THE SLICE
 # The stages read a copy of the views in build/slc_top/slice_view, whose
-# abstract has no M5 or V5 obstruction, and the floorplan blocks M5 over
-# each slice instead. The global router drops most of M6 over a block whose
-# M5 is obstructed in its abstract, but not over a routing blockage of the
-# top's own. The hand-off abstract is not changed.
+# abstract has no M5 or V5 obstruction and no M6 obstruction at the strap
+# rows. The floorplan blocks M5 over each slice instead, and the PDN stage
+# blocks M6 over the strap rows, which route_view.tcl lists in
+# slc_slice_m6.txt. The global router drops most of the layer above an
+# obstructed layer of a block's abstract, but not above a routing blockage
+# of the top's own. The hand-off abstract is not changed.
 TOP_ROUTE_VIEW_DIR := $(FLOW_BUILD)/slc_top/slice_view
-TOP_SLICE_INPUTS   := $(TOP_ROUTE_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_ROUTE_VIEW_DIR)/slc_slice_$(corner).lib)
+TOP_SLICE_INPUTS   := $(TOP_ROUTE_VIEW_DIR)/slc_slice.lef $(TOP_ROUTE_VIEW_DIR)/slc_slice_m6.txt $(foreach corner,$(SLICE_CORNERS),$(TOP_ROUTE_VIEW_DIR)/slc_slice_$(corner).lib)
 
 $(TOP_ROUTE_VIEW_DIR)/view.stamp: $(TOP_VIEW_DIR)/slc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(TOP_VIEW_DIR)/slc_slice_$(corner).lib) flow/slc_top/route_view.tcl FORCE
 	$(call content_stamp,$(TOP_VIEW_DIR))
 
 $(TOP_ROUTE_VIEW_DIR)/slc_slice.lef: $(TOP_ROUTE_VIEW_DIR)/view.stamp
-	INPUT=$(TOP_VIEW_DIR)/slc_slice.lef OUTPUT=$@ tclsh flow/slc_top/route_view.tcl
+	INPUT=$(TOP_VIEW_DIR)/slc_slice.lef OUTPUT=$@ M6_OUTPUT=$(TOP_ROUTE_VIEW_DIR)/slc_slice_m6.txt tclsh flow/slc_top/route_view.tcl
+
+$(TOP_ROUTE_VIEW_DIR)/slc_slice_m6.txt: $(TOP_ROUTE_VIEW_DIR)/slc_slice.lef
+	@test -f $@
 
 $(TOP_ROUTE_VIEW_DIR)/slc_slice_%.lib: $(TOP_ROUTE_VIEW_DIR)/view.stamp
 	cp $(TOP_VIEW_DIR)/slc_slice_$*.lib $@
@@ -200,7 +207,7 @@ $(FLOW_BUILD)/slc_top/8_1_legalize.odb: $(FLOW_BUILD)/slc_top/8_1_legalize.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/7_scan_stitch.odb OUTPUT=$@ $(slc_top_ENV) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 15m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/8_1_legalize.log flow/slc_top/legalize.tcl
 
-$(FLOW_BUILD)/slc_top/8_detail_place.stamp: $(FLOW_BUILD)/slc_top/8_1_legalize.odb flow/slc_top/detail_place.tcl flow/slc_top/region_fill.tcl $(FLOW_SCRIPTS) constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
+$(FLOW_BUILD)/slc_top/8_detail_place.stamp: $(FLOW_BUILD)/slc_top/8_1_legalize.odb flow/slc_top/detail_place.tcl flow/slc_top/region_fill.tcl flow/slc_top/unit_groups.tcl $(FLOW_SCRIPTS) constraints/slc_top.sdc $(TOP_SLICE_INPUTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/8_detail_place.odb: $(FLOW_BUILD)/slc_top/8_detail_place.stamp

@@ -4,7 +4,7 @@
 # starts from, so that a backend run can start from a copy of it. Both stages
 # read the slice's views from SLICE_VIEW_DIR, as every top stage does.
 TOP_PLACED  ?= $(FLOW_BUILD)/slc_top/8_detail_place.odb
-TOP_BACKEND := flow/slc_slice/backend.tcl flow/slc_top/region_fill.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)
+TOP_BACKEND := flow/slc_slice/backend.tcl flow/slc_top/region_fill.tcl flow/slc_top/unit_groups.tcl constraints/slc_top.sdc $(TOP_SLICE_INPUTS)
 
 # The tree stage splits the clock gates, builds the scan enable tree, the
 # hub trunk and the trees, and balances the taps, register files and slices.
@@ -61,12 +61,16 @@ $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt: $(FLOW_BUILD)/slc_top/9_c
 # remain; the stage prints their count and keeps the router's report.
 TOP_DRT_ITERATIONS ?= 64
 
+# The router takes most of the top's time, so it has a thread count of its
+# own, pinned like FLOW_THREADS, since its result depends on it.
+TOP_DRT_THREADS ?= 10
+
 $(FLOW_BUILD)/slc_top/11_detail_route.stamp: $(FLOW_BUILD)/slc_top/10_global_route.odb flow/slc_top/detail_route.tcl flow/slc_top/open_backend.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
-	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_DRT_ITERATIONS))
+	$(call content_stamp,$(TOP_DRT_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_DRT_ITERATIONS))
 
 $(FLOW_BUILD)/slc_top/11_detail_route.odb: $(FLOW_BUILD)/slc_top/11_detail_route.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/10_global_route.odb OUTPUT=$@ $(slc_top_ENV) TOP_DRT_ITERATIONS=$(TOP_DRT_ITERATIONS) \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 300m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/11_detail_route.log flow/slc_top/detail_route.tcl
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 300m openroad -no_init -threads $(TOP_DRT_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/11_detail_route.log flow/slc_top/detail_route.tcl
 
 # FINAL DATABASE AND GDS
 $(FLOW_BUILD)/slc_top/12_final.stamp: $(FLOW_BUILD)/slc_top/11_detail_route.odb flow/slc_top/final.tcl flow/slc_top/open_backend.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE

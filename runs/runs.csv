@@ -101,3 +101,11 @@ top_grt_5_v0,slc_top,trial global route of placement 18 with the slice's M6 stra
 top_grt_5_v1,slc_top,trial global route of placement 18 with M6 blockages of the top's own at the strap rows (own session),,,,,17952,,
 top_place_19,slc_top,legalization with the routing view without M6 strap obstructions (trial; DPL-0036 on one cell),,,,,,,
 top_place_20,slc_top,as top_place_19 with the buffer region from the rows' start (trial; detailed placement stopped with DPL-0036 on 108 cells),,,,,,,
+top_place_21,slc_top,detailed placement (M6 routing view; the slice views of top placement 14),70089,0.26,0,-26.3,,,13113
+top_place_21_grt,slc_top,placed route of top placement 21 (M6 and M7 at 0.15),70089,-134.1,-6732,-25.3,17058,,13113
+top_place_21_grt10,slc_top,placed route of top placement 21 with M6 and M7 at 0.10 (own session),,,,,7489,,
+top_place_22,slc_top,detailed placement (M6 routing view; run 28's slice views),70094,0.19,0,-26.3,,,13114
+top_place_22_grt,slc_top,placed route of top placement 22 (M6 and M7 at 0.10),70094,-174.4,-9606,-25.3,7417,,13114
+top_cts_9,slc_top,clock tree repair (two rounds; top placement 21),97386,-179.2,-52539,-9.3,,,15678
+top_grt_9,slc_top,global route (repaired tree 9 of top placement 21),97386,-368.0,-80028,-101.0,19209,,15678
+top_cts_10,slc_top,clock tree repair (two rounds; top placement 22; hold repair stopped at RSZ-0060),95477,-233.2,-60661,-73.4,,,15543

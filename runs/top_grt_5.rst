@@ -107,3 +107,7 @@ So the flow keeps the routing view with the M6 obstructions, and top
 placement 18 stays the top's placement on record. The next try needs a home
 for the cells that land beside the column, or a legalizer reach wider than
 the region.
+
+Correction: the 108 cells of top placement 20 were not repair buffers but
+the tie cells of the two register files' constant pins, which settling
+does not move (``runs/top_place_18.rst``).

@@ -1,6 +1,7 @@
 source flow/scripts/common.tcl
 source flow/slc_slice/backend.tcl
 source flow/slc_top/region_fill.tcl
+source flow/slc_top/unit_groups.tcl
 source flow/scripts/clock_gates.tcl
 source flow/scripts/sram_clocks.tcl
 source flow/slc_top/clock_trunk.tcl
@@ -21,6 +22,7 @@ set block [ord::get_db_block]
 # Cells over a slice have no row, so every legalization first settles them
 # in the bands and lets the regions take in the cells on their rows.
 proc legalize_top {} {
+  join_unit_groups
   settle_cells 0.9 $::hub_pattern
   adopt_cells_into_regions
   detailed_placement

@@ -1,6 +1,7 @@
 source flow/scripts/common.tcl
 source flow/slc_slice/backend.tcl
 source flow/slc_top/region_fill.tcl
+source flow/slc_top/unit_groups.tcl
 source flow/slc_top/clock_trunk.tcl
 set block_dir $::env(SLICE_VIEW_DIR)
 
@@ -40,6 +41,7 @@ foreach net [$block getNets] {
 puts "cts repair: $clock_cells clock buffers held"
 
 proc legalize_top {} {
+  join_unit_groups
   settle_cells 0.9 $::hub_pattern
   adopt_cells_into_regions
   detailed_placement

@@ -26,6 +26,8 @@ repair_timing -setup -repair_tns 100
 # New buffers over a slice move to the rows, and those in a region's rows
 # join the region, before they are legalized.
 source flow/slc_top/region_fill.tcl
+source flow/slc_top/unit_groups.tcl
+join_unit_groups
 settle_cells 0.9 $hub_pattern
 adopt_cells_into_regions
 detailed_placement
@@ -39,6 +41,7 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 repair_timing -setup -repair_tns 100
+join_unit_groups
 settle_cells 0.9 $hub_pattern
 adopt_cells_into_regions
 detailed_placement

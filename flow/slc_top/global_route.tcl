@@ -21,9 +21,14 @@ set block [ord::get_db_block]
 
 # LAYER ADJUSTMENT
 # The hub is dense, so the lower layers keep the usual half. M6 and M7 carry
-# the crossing buses over the slices, and M6 is held to the plan's 0.15.
+# the crossing buses over the slices, where they meet no pin and no cell. A
+# gcell of 0.57 um holds 8 or 9 tracks of either, so an adjustment of 0.15
+# leaves 6 or 7 of them and one of 0.10 leaves 7 or 8. On top placement 21,
+# whose placed route overflowed by about 14 tracks a column over u_slice0,
+# 0.10 took the overflow from 17,058 to 7,489 (M6 from 6,924 to 2,286, M7
+# from 3,663 to 1,825). The plan allows at most 0.15 on M6.
 set_global_routing_layer_adjustment M2-M5 0.5
-set_global_routing_layer_adjustment M6-M7 0.15
+set_global_routing_layer_adjustment M6-M7 0.10
 
 # UNBUFFERED HIGH-FANOUT NETS
 # Before the tree stage the scan enable (about 17,900 pins) and the hub

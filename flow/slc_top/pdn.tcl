@@ -89,4 +89,41 @@ add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 
+# M6 BLOCKAGE AT THE SLICES' STRAP ROWS
+# The routing view of the slice has no M6 obstruction, since the global
+# router gave M7 no capacity across the strap rows of a block whose M6 is
+# obstructed in its abstract (see route_view.tcl). A routing blockage of the
+# top's own takes the place of each strap row, after pdngen, so that the
+# grid is built as before. The rows are in the slice's own frame and follow
+# each instance's orientation.
+set rows_file [open $block_dir/slc_slice_m6.txt]
+set rows [split [string trim [read $rows_file]] "\n"]
+close $rows_file
+set m6 [[ord::get_db_tech] findLayer M6]
+set blockages 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "slc_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  foreach row $rows {
+    lassign [lmap value $row {ord::microns_to_dbu $value}] x0 y0 x1 y1
+    switch $orient {
+      R0 { set shape [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] }
+      MX { set shape [list [expr {$x + $x0}] [expr {$y + $height - $y1}] [expr {$x + $x1}] [expr {$y + $height - $y0}]] }
+      MY { set shape [list [expr {$x + $width - $x1}] [expr {$y + $y0}] [expr {$x + $width - $x0}] [expr {$y + $y1}]] }
+      R180 { set shape [list [expr {$x + $width - $x1}] [expr {$y + $height - $y1}] [expr {$x + $width - $x0}] [expr {$y + $height - $y0}]] }
+      default { error "pdn: [$inst getName] has orientation $orient, which the strap rows do not follow" }
+    }
+    odb::dbObstruction_create [ord::get_db_block] $m6 {*}$shape
+    incr blockages
+  }
+}
+puts "pdn: $blockages M6 blockages at the slices' strap rows"
+
 write_stage

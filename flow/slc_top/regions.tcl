@@ -277,7 +277,12 @@ foreach inst [$block getInsts] {
     set buffer_area [expr {$buffer_area + double([$master getWidth]) * double([$master getHeight])}]
   }
 }
-set buffer_west [expr {$regfile_east + [ord::microns_to_dbu 3.0]}]
+# The strip starts where the rows start, at the column's 2 um halo. Started
+# 1 um further east, it left a strip of 19 sites beside the endcaps where
+# no BUFx12f fits, and a repair buffer that global placement put there lay
+# more than the legalizer's 500 sites from any legal site (DPL-0036 in top
+# placement 19).
+set buffer_west [expr {$regfile_east + [ord::microns_to_dbu 2.0]}]
 set buffer_width [expr {int($cell_growth * $buffer_area / $fill_limit / double([$core dy]))}]
 set boxes [row_boxes $buffer_west [$core yMin] [expr {$buffer_west + $buffer_width}] [$core yMax]]
 set region [odb::dbRegion_create $block "buffer"]

@@ -24,11 +24,13 @@ round on run 23's routed database (`slice_route_8`), followed by the final stage
 and the routed views. Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks pass,
 with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
 ([runs/slice_signoff_6.txt](runs/slice_signoff_6.txt), the run with `--record` whose
-figures are in `runs/signoff.csv`). So the slice is not signed off while that row stands. With the register files and the writeback buffer at
-the hub's west end, the placed top (`top_place_17`, placement 18) is at -63.4 ps on two
-endpoints, against the -47 ps of that stage, and its placed route overflows 41,648, none
-of it in the hub. Its repaired tree ends at -241.0 ps with hold met, and the tree's global
-route overflows 76,339 (`top_cts_7`), against 282,181 on top placement 14. The RTL is frozen. The figures below come
+figures are in `runs/signoff.csv`). So the slice is not signed off while that row stands. With the slice routing view free of
+M6 strap obstructions and M6 and M7 at 0.10 in the top's global route, the placed top
+(`top_place_18`, placement 22, with run 28's slice views) meets its stage at +0.19 ps and
+its placed route overflows 7,417, against 41,648 for placement 18. Its repaired tree
+(`top_cts_9`, tree 10) ends at -233.2 ps setup and -73.4 ps hold at FF, since its hold
+repair reached the buffer cap; tree 9, on the older slice views, ends at -179.2 ps and
+-9.3 ps, and its global route overflows 19,209 against 76,339 for tree 7. The RTL is frozen. The figures below come
 from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
@@ -49,15 +51,15 @@ to date at the commit that carries this text.
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | +5.9 ps setup at SS and +4.8 ps hold at FF after the timing ECO round (run 28); -73.3 ps setup, 83 endpoints, before it (run 23) | `signoff run` on `slice_route_10` run 28 and `slice_route_8` run 23 |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
-| top setup slack after placement | -47 ps, 0 at sign-off | -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_17`, `top_place_14` |
-| top global route overflow | 0 | 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); 17,952 in a trial route of placement 18 with the slices' M6 strap rows as blockages of the top's own (against 41,810 for the same route with the abstract's obstructions; not in the flow, `top_grt_5`); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
+| top setup slack after placement | -47 ps, 0 at sign-off | +0.19 ps with run 28's slice views and the M6 routing view (placement 22; +0.26 ps for placement 21 on the older views); -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_18`, `top_place_17`, `top_place_14` |
+| top global route overflow | 0 | 19,209 on the repaired tree 9 of top placement 21 (M6 and M7 at 0.10); placed route of placement 22: 7,417 (placement 21: 17,058 with M6 and M7 at 0.15, 7,489 at 0.10); 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); 17,952 in a trial route of placement 18 with the slices' M6 strap rows as blockages of the top's own (against 41,810 for the same route with the abstract's obstructions, `top_grt_5`; that view is now in the flow); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_9`, `top_place_18`, `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
 | slice cells | about 24,000 | 39,004 routed (run 28), 38,991 (run 23), 40,554 (run 20), 33,420 placed in run 13 | `slice_route_10`, `slice_route_8`, `slice_route_7`, `slice_route_4` |
-| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,075 after setup repair, 97,615 after the tree and its repairs (top placement 18) | `top_place_9`, `top_place_17`, `top_cts_7` |
+| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,094 after setup repair (placement 22), 95,477 after the tree and its repairs (tree 10); 97,615 after tree 7 | `top_place_9`, `top_place_18`, `top_cts_9`, `top_cts_7` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (runs 23 and 28) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's and run 28's final databases |
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
 | SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 23.0% (top, placed) | `make metrics-slice` script on run 28's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,299 buffers by the script's count, routed, run 28; 1,297 in run 23); top: the tree stage's hold repair on top placement 18 reports 9,422 hold buffers, and the stage counts 18,840 cells and 1,373.4 um2 added over it (9.0% of the cell area); 4,291 cells named hold remain at the end of the stage (2.1%) | `make metrics-slice` script on run 28's final database, `top_cts_7` |
-| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps; the SRAMs and input registers are clocked early on purpose, and the timing ECO round moves three registers to earlier clock nets; 194.1 ps in run 23), so the metrics script fails; port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10` |
+| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,299 buffers by the script's count, routed, run 28; 1,297 in run 23); top: the first hold repair of tree 9 adds 18,319 cells and 1,335.5 um2 (8.7% of the cell area), and tree 10's stops at the buffer cap after 9,915 cells (4.9%) with hold unmet; on tree 7 the repair reported 9,422 hold buffers and the stage counted 18,840 cells (9.0%) | `make metrics-slice` script on run 28's final database, `top_cts_9`, `top_cts_7` |
+| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10` |
 | hold in shift at each slot | met | not measured | |
 
 ## Status
@@ -117,7 +119,7 @@ Closed:
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
 
 Open (also in `signoff/pending`):
-- The top (`top_place_17`, `top_cts_7`). Cut lines through the placed route of top
+- The top (`top_place_17`, `top_cts_7`, and since then `top_place_18` and `top_cts_9`). Cut lines through the placed route of top
   placement 14 showed the hub's cells packed against its east end at the placer's target
   density of 0.6, with 2,509 of the writeback buffer's nets crossing the register files'
   column at the hub's exit. With a target density of 0.45 at the top, and the column at
@@ -142,18 +144,26 @@ Open (also in `signoff/pending`):
     slices). In a trial route of placement 18, the rows as M6 blockages of the top's
     own, in place of the abstract's obstructions, took the overflow from 41,810 to
     17,952, and M7's from 26,044 to 3,460 (`top_grt_5`).
-  - That view is not in the flow yet. It changed the placement, and legalization
-    failed on cells beside the register files' column: one cell in placement 19, and
-    108 repair buffers in placement 20, whose writeback buffer region started 1 um
-    further west.
-  - Next: the M6 view with a legal home beside the column, the hold repair's volume,
-    and lane 3's crossing.
-  The top's detailed route, final and GDS stages are written but have not run, since no
-  route is near zero overflow.
+  - That view is now in the flow (`top_place_18`). Placement 20's legalization had
+    failed on 108 tie cells of the register files' constant pins, which settling does
+    not move, and those cells now join the writeback buffer's group. With M6 and M7 at
+    0.10, whose gcells hold 8 or 9 tracks and meet no pin over a slice, placement 22's
+    placed route overflows 7,417 and meets its stage at +0.19 ps.
+  - The tree on it (tree 10, `top_cts_9`) ends at -233.2 ps setup and -73.4 ps hold at
+    FF, because its hold repair stopped at the buffer cap (RSZ-0060) in both rounds. Run
+    28's slice views give 25 ps more slice insertion at SS than the views that the top
+    read before. Tree 9, on those older views, met setup at -179.2 ps and hold at FF
+    within 9.3 ps, and its global route overflows 19,209, 6,637 of it in the hub where
+    the hold buffers went.
+  - Next: hold at the input ports (the repair's volume and cap), lane 3's crossing, the
+    slice pins' balance (u_slice1 59 ps late), and the remaining overflow over u_slice0.
+  The top's detailed route, final and GDS stages are written; a first detailed route of
+  tree 9 runs (see `runs/`), and no route is near zero overflow.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
-  the synthesized one. It was tried again in the whole run on run 28 (1,756 registers,
-  the same 258 macro inputs and one output), and stands as a `tool:` row in
+  the synthesized one. It was tried again in the whole run on run 28 and once more alone
+  (`signoff run --only rtl`) on the same database (1,756 registers, the same 258 macro
+  inputs and one output both times), and stands as a `tool:` row in
   `signoff/pending`. It is the one item between the slice and `SIGNOFF PASS`. The top has no
   detailed route, GDS or sign-off run, and the own checks of `make signoff` have not run on
   final data of the top.
@@ -181,9 +191,9 @@ self-tests of the own checks.
 | `make model` | the Murphi models (several minutes, outside CI) |
 | `make synth-slice`, `gpl-slice`, `place-slice`, `views-slice` | the slice flow, stage by stage |
 | `make route-slice`, `final-slice`, `routed-views-slice` | the slice's tree, routing, fill, GDS and routed views |
-| `make timing-eco-slice` | the two timing ECO rounds on the routed slice (not yet in the chain to `final-slice`) |
+| `make timing-eco-slice` | the timing ECO round on the routed slice (`11_2_timing_eco`, which `final-slice` reads) |
 | `make synth-top`, `place-top`, `cts-top`, `global-route-top` | the top flow, its clock tree and its global route |
-| `make route-top`, `final-top` | the top's detailed route, final database and GDS (written, not yet run) |
+| `make route-top`, `final-top` | the top's detailed route (`TOP_DRT_THREADS`, 10, and `TOP_DRT_ITERATIONS` rounds), final database and GDS |
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
 | `make scan-flush`, `scan-flush-selftest` | the scan flush through every chain of the array (about 40 min in Icarus) and its self-test |
 | `make ir-slots`, `ir-slots-selftest` | static IR drop per rail for the func peak and each shift slot, and its self-test |
