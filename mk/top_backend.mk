@@ -105,10 +105,17 @@ $(FLOW_BUILD)/slc_top/final.gds: $(FLOW_BUILD)/slc_top/12_final.odb $(FLOW_BUILD
 	  || { tail -20 $(FLOW_BUILD)/slc_top/logs/final_gds.log; exit 1; }
 
 # TOP BACKEND TARGETS
-.PHONY: cts-top global-route-top global-route-placed-top scan-enable-timing-top route-top final-top
+.PHONY: cts-top global-route-top global-route-placed-top scan-enable-timing-top route-top final-top picture-route-top
 cts-top: $(FLOW_BUILD)/slc_top/9_cts.odb
 global-route-top: $(FLOW_BUILD)/slc_top/10_global_route.odb
 global-route-placed-top: $(FLOW_BUILD)/slc_top/placed_route/global_route.odb
 scan-enable-timing-top: $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt
 route-top: $(FLOW_BUILD)/slc_top/11_detail_route.odb
 final-top: $(FLOW_BUILD)/slc_top/final.odb $(FLOW_BUILD)/slc_top/final.gds
+
+# LAYOUT PICTURE
+# runs/top_route.png is written by this target from the top's final DEF, with
+# the slices drawn as their abstracts and the signal layers M2 to M7.
+picture-route-top: $(FLOW_BUILD)/slc_top/12_final.odb
+	ASPECT=0.1 EXTRA_LEFS=$(abspath $(TOP_VIEW_DIR)/slc_slice.lef) \
+	  $(PYTHON_EXE) flow/scripts/layout_image.py $(FLOW_BUILD)/slc_top/12_final.def runs/top_route.png M2 M3 M4 M5 M6 M7

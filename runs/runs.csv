@@ -109,3 +109,5 @@ top_place_22_grt,slc_top,placed route of top placement 22 (M6 and M7 at 0.10),70
 top_cts_9,slc_top,clock tree repair (two rounds; top placement 21),97386,-179.2,-52539,-9.3,,,15678
 top_grt_9,slc_top,global route (repaired tree 9 of top placement 21),97386,-368.0,-80028,-101.0,19209,,15678
 top_cts_10,slc_top,clock tree repair (two rounds; top placement 22; hold repair stopped at RSZ-0060),95477,-233.2,-60661,-73.4,,,15543
+top_grt_10,slc_top,global route (repaired tree 10 of top placement 22),95477,-385.3,-104395,-104.2,14812,,15543
+top_route_1,slc_top,detailed route of tree 9 (rounds 0 and 1 only; a first pass),97386,-236.6,-99352,-99.8,,16596,15678

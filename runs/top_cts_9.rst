@@ -89,3 +89,20 @@ the placed route had 23. Over ``u_slice0`` it has 4,195 horizontal and
 3,053 vertical. With the route's parasitics the hold at FF falls back to
 -101.0 ps and setup at SS to -368.0 ps. The router's five congestion rounds
 end there by the stage's setting.
+
+Global route of tree 10
+-----------------------
+
+::
+
+  Total         16023625       4628282           28.88%            22 / 19 / 14812
+  global_route slow: setup -385.3 ps, tns -104395.2 ps, hold 1.6 ps
+  global_route fast: setup -101.5 ps, tns -716.2 ps, hold -104.2 ps
+
+By layer: M2 2,573, M3 1,231, M4 2,571, M5 1,353, M6 4,167, M7 2,917. With
+the repair's cap, tree 10 put fewer cells into the hub, whose overflow is
+3,694 (2,058 horizontal, 1,636 vertical) against tree 9's 6,637. Over
+``u_slice0`` it has 3,157 horizontal and 2,463 vertical, and in the north
+bands of ``u_slice0`` and ``u_slice1`` 1,302 and 1,010. At the slice pins
+``u_slice1/clk`` stands 40.6 ps after its target and ``u_slice0/clk``
+18.5 ps before it.

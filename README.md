@@ -16,7 +16,8 @@ the tags with their 33 um channel at the west end, then the check bits and the d
 mirrored pairs along the south edge, control and port logic over the tags, every pin on the
 west edge above the tags, and the data array's logic in the strip along the north edge. The
 legalized top with its lane regions is in [runs/top_place.png](runs/top_place.png)
-(`top_place_14`), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
+(`top_place_14`), the first detailed route of the top (`top_route_1`, with its markers) in
+[runs/top_route.png](runs/top_route.png), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
 **Not signed off.** The slice is routed to GDS: run 28 of `slice_route_10` is a timing ECO
@@ -30,7 +31,9 @@ M6 strap obstructions and M6 and M7 at 0.10 in the top's global route, the place
 its placed route overflows 7,417, against 41,648 for placement 18. Its repaired tree
 (`top_cts_9`, tree 10) ends at -233.2 ps setup and -73.4 ps hold at FF, since its hold
 repair reached the buffer cap; tree 9, on the older slice views, ends at -179.2 ps and
--9.3 ps, and its global route overflows 19,209 against 76,339 for tree 7. The RTL is frozen. The figures below come
+-9.3 ps, and its global route overflows 19,209 against 76,339 for tree 7. A first detailed
+route of tree 9, stopped by setting after the router's rounds 0 and 1, leaves 16,596
+markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The RTL is frozen. The figures below come
 from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
@@ -157,8 +160,13 @@ Open (also in `signoff/pending`):
     the hold buffers went.
   - Next: hold at the input ports (the repair's volume and cap), lane 3's crossing, the
     slice pins' balance (u_slice1 59 ps late), and the remaining overflow over u_slice0.
-  The top's detailed route, final and GDS stages are written; a first detailed route of
-  tree 9 runs (see `runs/`), and no route is near zero overflow.
+  - A first detailed route of tree 9 (`top_route_1`) ran the router's rounds 0 and 1 only
+    (`TOP_DRT_ITERATIONS=1`), since a round took about 40 minutes at 10 threads and 22 GB
+    and the default of 64 rounds could not end within the stage's five hours. It leaves
+    16,596 markers, 7,074 of them on M6 and M7 where the global route overflowed over
+    u_slice0, at -236.6 ps setup at SS and -99.8 ps hold at FF. The final stage and the GDS
+    ran on it, with run 28's slice GDS merged; a whole sign-off run of the top on it had
+    not ended when this README was written, and its result goes to `runs/` when it has.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one. It was tried again in the whole run on run 28 and once more alone
@@ -194,6 +202,7 @@ self-tests of the own checks.
 | `make timing-eco-slice` | the timing ECO round on the routed slice (`11_2_timing_eco`, which `final-slice` reads) |
 | `make synth-top`, `place-top`, `cts-top`, `global-route-top` | the top flow, its clock tree and its global route |
 | `make route-top`, `final-top` | the top's detailed route (`TOP_DRT_THREADS`, 10, and `TOP_DRT_ITERATIONS` rounds), final database and GDS |
+| `make picture-route-top`, `picture-route-slice` | the pictures of the routed top and slice in `runs/` |
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
 | `make scan-flush`, `scan-flush-selftest` | the scan flush through every chain of the array (about 40 min in Icarus) and its self-test |
 | `make ir-slots`, `ir-slots-selftest` | static IR drop per rail for the func peak and each shift slot, and its self-test |
