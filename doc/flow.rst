@@ -656,7 +656,10 @@ buffer and inverter that drives a clock net is marked untouchable first,
 since the repair once swapped the hub's clock path to SLVT and moved the
 hub's registers 106 ps earlier. Clock gates and muxes stay free, because the
 repair stops with RSZ-3006 where it must buffer a data net into an
-untouchable cell. Settling then moves the repairs' cells that stand over a
+untouchable cell. ``global_connect`` skips untouchable cells (ODB-0383), so
+the stage releases every held cell for its last connection and holds it
+again; before that change the first routed top had 2,038 supply pins on no
+net (``runs/top_route_1.rst``). Settling then moves the repairs' cells that stand over a
 slice into a band, so setup and hold are repaired a second time on the
 settled positions and that round's few cells are settled in turn
 (``runs/top_cts_4.rst``).

@@ -81,3 +81,53 @@ The GDS merge (``def2stream.py``) wrote 263 MB with four warnings, one for
 each memory macro without a layout (``GDS_ALLOW_EMPTY``), and ``No orphan
 cells in the final layout``. The picture ``runs/top_route.png`` comes from
 ``make picture-route-top``'s command on the final DEF.
+
+Sign-off run (had not ended when this record was written)
+---------------------------------------------------------
+
+``signoff run signoff/slc_top.toml -j 10 --record -D
+slice_views=<run 28's routed views>`` in the build folder of placement 21,
+with run 28's slice GDS. Its results up to 25 minutes into the run, as the
+command printed them:
+
+::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  FAIL  size         1 of 2 items passed, 75 s
+          fail cells: 48917 cells (at most 42000), buffers and ties aside; 28000 planned
+  PASS  design       14 of 14 items passed, 132 s
+  PASS  bench        17 of 17 items passed, 191 s
+  FAIL  structure    3 of 6 items passed, 200 s
+          fail latch: 32 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
+          fail constant_output: 42 constant outputs not listed under [[allow]] what = "constant_output": m_axi_awaddr[0], ...
+          fail unread_input: 24 unread inputs not listed under [[allow]] what = "unread_input": ahb_hburst[0], ...
+  PASS  placement    4 of 4 items passed, 245 s
+  FAIL  grid         6 of 7 items passed, 316 s
+          fail pins: 2038 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_trunk_root/VDD, ...
+  PASS  coverage     5 of 5 items passed, 326 s
+  FAIL  equiv        4 of 6 items passed, 833 s
+          fail registers: 16570 of 16595 registers' next states differ from the synthesised netlist: ...
+          fail macros: 32 of 1482 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+          note: 32 registers of the final netlist have no partner: scan_lockup_0_0, ...
+  PASS  crossings    8 of 8 items passed, 1538 s
+
+Diagnosis so far:
+
+- grid: a session of our own read the final database. ``clock_trunk_root``
+  is marked untouchable and its VDD pin is on no net, ``global_connect``
+  warns ``ODB-0383 ... is marked do not touch and will be skipped in global
+  connections`` for each held cell, and once the cells are released the
+  same command connects the pin to VDD. The tree stages hold the trunk, the
+  clock buffers and the muxes' delay stages (1,019 held cells, 2,038 pins).
+  ``flow/slc_top/cts_repair.tcl`` now releases them for its last
+  ``global_connect`` and holds them again; that stage has not run since.
+- equiv: the held cells include the scan enable tree's buffers, so every
+  scan flop's select would come from an unpowered buffer, which would
+  explain nearly every register; that was not confirmed. The 32 slice
+  ``scan_in`` pins are driven by the lockup latches, which the synthesized
+  netlist does not have.
+- structure: ``signoff/slc_top.toml`` has no ``[[allow]]`` entries yet for
+  the lockup latches, the memory port's constant outputs or the AHB inputs
+  that the interface leaves unread.
+- size: the top's cell count is the known miss of the pending row
+  ``top_cells``.

@@ -111,7 +111,25 @@ if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 12} message]
 puts [format "cts repair: second round took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 legalize_top
 check_placement -verbose
+
+# SUPPLY OF THE HELD CELLS
+# global_connect skips every cell marked untouchable (ODB-0383), so the tree's
+# buffers, the muxes' delay stages and the other held cells lost their VDD
+# and VSS: the sign-off command's grid check found 2,038 supply pins on no
+# net in top route 1, all of them on such cells. They are released for the
+# connection and held again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+puts "cts repair: [llength $held] held cells connected to the supply"
 estimate_parasitics -placement
 
 # TIMING REPORTS

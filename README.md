@@ -165,8 +165,13 @@ Open (also in `signoff/pending`):
     and the default of 64 rounds could not end within the stage's five hours. It leaves
     16,596 markers, 7,074 of them on M6 and M7 where the global route overflowed over
     u_slice0, at -236.6 ps setup at SS and -99.8 ps hold at FF. The final stage and the GDS
-    ran on it, with run 28's slice GDS merged; a whole sign-off run of the top on it had
-    not ended when this README was written, and its result goes to `runs/` when it has.
+    ran on it, with run 28's slice GDS merged. The first whole sign-off run of the top, on
+    it, had not ended when this README was written. Of its first checks, lock, design,
+    bench, coverage, placement and crossings pass; size, structure, grid and equiv fail
+    (`top_route_1`). The grid failure is a flow fault: the tree stages' untouchable cells
+    (1,019) were skipped by `global_connect` and have no supply, and
+    `flow/slc_top/cts_repair.tcl` now connects them (not yet run). Each failure has a
+    row in `signoff/pending`.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one. It was tried again in the whole run on run 28 and once more alone
