@@ -106,3 +106,20 @@ the repair's cap, tree 10 put fewer cells into the hub, whose overflow is
 bands of ``u_slice0`` and ``u_slice1`` 1,302 and 1,010. At the slice pins
 ``u_slice1/clk`` stands 40.6 ps after its target and ``u_slice0/clk``
 18.5 ps before it.
+
+Trial: delay cells for the hold repair (not kept)
+-------------------------------------------------
+
+A session of our own ran the repair stage's script on tree 10's balanced
+tree with the platform's HB delay cells (``HB*xp67``, barred by the
+``*xp*`` pattern of ``FLOW_DONT_USE``) freed for the two hold repairs only:
+
+::
+
+  cts repair: hold repair took 21.4 min, 13418 cells and 1367.0 um2 added (8.9% of the cell area)
+  cts settled slow: setup -371.2 ps, tns -243193.1 ps, hold -96.0 ps
+  cts settled fast: setup 36.5 ps, tns 0.0 ps, hold -73.6 ps
+
+The repair did not reach its cap, but it added more area than tree 10's
+capped repair, and setup after settling fell to -371.2 ps against -210.5 ps.
+The second round was not awaited, and the trial was not kept.

@@ -87,8 +87,8 @@ Sign-off run (had not ended when this record was written)
 
 ``signoff run signoff/slc_top.toml -j 10 --record -D
 slice_views=<run 28's routed views>`` in the build folder of placement 21,
-with run 28's slice GDS. Its results up to 25 minutes into the run, as the
-command printed them:
+with run 28's slice GDS. Its results up to 44 minutes into the run, as the
+command printed them (the slack items shortened to four):
 
 ::
 
@@ -110,6 +110,17 @@ command printed them:
           fail macros: 32 of 1482 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
           note: 32 registers of the final netlist have no partner: scan_lockup_0_0, ...
   PASS  crossings    8 of 8 items passed, 1538 s
+  PASS  gatesim      24 of 24 items passed, 1790 s
+  FAIL  macros       10 of 11 items passed, 2011 s
+          fail lef/slc_slice: 3 differences from the LEF that the layout was made with: the obstructions on M5, the obstructions on V5, the obstructions on M6
+  PASS  mutants      2 of 2 items passed, 2160 s
+  FAIL  slack        39 of 63 items passed, 2624 s
+          fail setup/func/SS: -0.46953 ns (at least 0), u_wb_chain/g_stage[3].beat[143]$_SDFF_PN0_/QN to scan_lockup_6_0/D; 2170 of 35890 endpoints miss, by 105.7 ns in all
+          fail hold/func/FF: -0.098238 ns (at least 0), u_slice0/swb_line[33] to u_wb_chain/hub_beat[182]$_DFF_P_/D; 602 of 35664 endpoints miss, by 14.67 ns in all
+          fail hold/shift/SS: -0.98633 ns (at least 0), u_ahb_regs/shadow_flat[10]$_SDFFE_PN1P_/QN to u_wbuf/u_install_queue/g_entry[0].entry[152]$_DFF_P_/SI; 171 of 37356 endpoints miss, by 151.2 ns in all
+          fail output_hold/shift/SS: -0.67036 ns (at least 0), u_ahb_regs/hrdata[29]$_SDFFE_PN0P_/QN to ahb_hrdata[29]; 34 of 765 endpoints miss, by 21.66 ns in all
+          (and 20 more failing slack items, in the run's report)
+  PASS  corners      14 of 14 items passed, 2624 s
 
 Diagnosis so far:
 
@@ -131,3 +142,11 @@ Diagnosis so far:
   that the interface leaves unread.
 - size: the top's cell count is the known miss of the pending row
   ``top_cells``.
+- slack: setup at SS misses by 469.5 ps on 2,170 endpoints and hold at FF
+  by 98.2 ps on 602, as the stages' own figures said. In shift mode hold
+  misses by 986.3 ps at SS, from a register of ``u_ahb_regs`` into a scan
+  input of ``u_wbuf``, on 171 endpoints; those paths were not read yet.
+- macros: the database holds the slice's routing view, whose abstract lacks
+  the M5, V5 and M6 strap obstructions that the top's own blockages stand in
+  for, and the command compares it with the hand-off abstract. The final
+  stage does not yet restore those obstructions.

@@ -63,7 +63,7 @@ to date at the commit that carries this text.
 | SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 23.0% (top, placed) | `make metrics-slice` script on run 28's final database, `top_place_8` |
 | hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,299 buffers by the script's count, routed, run 28; 1,297 in run 23); top: the first hold repair of tree 9 adds 18,319 cells and 1,335.5 um2 (8.7% of the cell area), and tree 10's stops at the buffer cap after 9,915 cells (4.9%) with hold unmet; on tree 7 the repair reported 9,422 hold buffers and the stage counted 18,840 cells (9.0%) | `make metrics-slice` script on run 28's final database, `top_cts_9`, `top_cts_7` |
 | clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10` |
-| hold in shift at each slot | met | not measured | |
+| hold in shift at each slot | met | not measured per slot; the first routed top misses hold in shift mode by 986.3 ps at SS on 171 endpoints, from `u_ahb_regs` into a scan input of `u_wbuf` (sign-off command) | `top_route_1` |
 
 ## Status
 
@@ -167,8 +167,9 @@ Open (also in `signoff/pending`):
     u_slice0, at -236.6 ps setup at SS and -99.8 ps hold at FF. The final stage and the GDS
     ran on it, with run 28's slice GDS merged. The first whole sign-off run of the top, on
     it, had not ended when this README was written. Of its first checks, lock, design,
-    bench, coverage, placement and crossings pass; size, structure, grid and equiv fail
-    (`top_route_1`). The grid failure is a flow fault: the tree stages' untouchable cells
+    bench, coverage, placement, crossings, gatesim, mutants and corners pass; size,
+    structure, grid, equiv, macros and slack fail (`top_route_1`; setup -469.5 ps at SS,
+    hold -98.2 ps at FF, shift hold -986.3 ps at SS). The grid failure is a flow fault: the tree stages' untouchable cells
     (1,019) were skipped by `global_connect` and have no supply, and
     `flow/slc_top/cts_repair.tcl` now connects them (not yet run). Each failure has a
     row in `signoff/pending`.
