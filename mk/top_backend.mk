@@ -83,6 +83,16 @@ $(FLOW_BUILD)/slc_top/12_final.odb: $(FLOW_BUILD)/slc_top/12_final.stamp
 $(FLOW_BUILD)/slc_top/final.odb: $(FLOW_BUILD)/slc_top/12_final.odb
 	cp $< $@
 
+$(FLOW_BUILD)/slc_top/final.spef: $(FLOW_BUILD)/slc_top/12_final.odb
+	cp $(FLOW_BUILD)/slc_top/12_final.spef $@
+
+# The final netlist, for flat timing of the whole array (mk/signoff.mk).
+# OpenROAD leaves the physical cells (fill, taps, decaps) out of it.
+$(FLOW_BUILD)/slc_top/final.v: $(FLOW_BUILD)/slc_top/final.odb
+	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -exit > $(FLOW_BUILD)/slc_top/logs/final_verilog.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/slc_top/logs/final_verilog.log; exit 1; }
+	test -s $@
+
 # KLayout reads the top's DEF with the kit's LEFs, the register file's and
 # the slice's hand-off abstract, and merges the cells' layouts with the
 # slice's GDS. The register files and SRAMs have no layout in the kit, so
@@ -111,7 +121,7 @@ global-route-top: $(FLOW_BUILD)/slc_top/10_global_route.odb
 global-route-placed-top: $(FLOW_BUILD)/slc_top/placed_route/global_route.odb
 scan-enable-timing-top: $(FLOW_BUILD)/slc_top/reports/scan_enable_capture.txt
 route-top: $(FLOW_BUILD)/slc_top/11_detail_route.odb
-final-top: $(FLOW_BUILD)/slc_top/final.odb $(FLOW_BUILD)/slc_top/final.gds
+final-top: $(FLOW_BUILD)/slc_top/final.odb $(FLOW_BUILD)/slc_top/final.gds $(FLOW_BUILD)/slc_top/final.spef $(FLOW_BUILD)/slc_top/final.v
 
 # LAYOUT PICTURE
 # runs/top_route.png is written by this target from the top's final DEF, with

@@ -88,10 +88,40 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, chains and lockup latches are added on the placed database, after synthesis"
+reason = "scan flops, chains and lockup latches are added on the placed database, after synthesis, and are compared in functional mode: test_mode low, which holds the internal scan enable low (test_mode and the scan enable captured on slot 4), and the slices' scan inputs at the zero that the RTL ties them to, since in functional mode the lockup latches that now drive them hold a value that no register reads; the chains are tested by the scan shift simulation"
+
+# STRUCTURE
+# The interface document's AXI write port and AHB-Lite port sections fix
+# these values and leave these inputs unused.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "one DLLx1 lockup latch on the launching slot at each of the 32 slot crossings of the eight chains (scan_in to the top's segment to slices 0 to 3), so that a chain crosses from one shift slot to the next without a hold race"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]", "m_axi_awaddr[5]",
+  "m_axi_awlen[0]", "m_axi_awlen[1]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]",
+  "m_axi_awsize[0]", "m_axi_awsize[1]", "m_axi_awsize[2]",
+  "m_axi_awburst[0]", "m_axi_awburst[1]",
+  "m_axi_awcache[0]", "m_axi_awcache[1]", "m_axi_awcache[2]", "m_axi_awcache[3]",
+  "m_axi_awprot[0]", "m_axi_awprot[1]", "m_axi_awprot[2]",
+  "m_axi_wstrb[0]", "m_axi_wstrb[1]", "m_axi_wstrb[2]", "m_axi_wstrb[3]", "m_axi_wstrb[4]", "m_axi_wstrb[5]", "m_axi_wstrb[6]", "m_axi_wstrb[7]", "m_axi_wstrb[8]", "m_axi_wstrb[9]", "m_axi_wstrb[10]", "m_axi_wstrb[11]", "m_axi_wstrb[12]", "m_axi_wstrb[13]", "m_axi_wstrb[14]", "m_axi_wstrb[15]"]
+reason = "every write burst is one full line: awaddr = {line, 6'b0}, awlen = 3, awsize = 4, awburst = INCR, awcache = 4'b0011, awprot = 0, and wstrb all ones"
+
+[[allow]]
+what = "unread_input"
+names = ["req0_addr[0]", "req0_addr[1]", "req0_addr[2]", "req0_addr[3]",
+  "req1_addr[0]", "req1_addr[1]", "req1_addr[2]", "req1_addr[3]",
+  "req2_addr[0]", "req2_addr[1]", "req2_addr[2]", "req2_addr[3]",
+  "req3_addr[0]", "req3_addr[1]", "req3_addr[2]", "req3_addr[3]",
+  "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]",
+  "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]",
+  "ahb_htrans[0]"]
+reason = "request address bits [3:0] are ignored (a beat is 16 bytes); ahb_hburst and ahb_hprot are ignored and every beat of a burst is a single transfer, so htrans[0], which only tells BUSY from IDLE and SEQ from NONSEQ, changes nothing: IDLE and BUSY have no effect"
 
 # RESETS
 [[crossing]]
