@@ -478,6 +478,59 @@ foreach item $slice_buffers {
 legalize_top
 estimate_parasitics -placement
 
+# FABRIC TREE IN TEST MODE
+# In test mode the hub's registers and the AHB side's both run on clk_slot0,
+# through u_hub_clock_mux and u_fabric_clock_mux. In func the two clocks are
+# unrelated, so the fabric tree is short (about 290 ps at SS) against the
+# hub's (about 1,340 ps at SS, behind the hub mux's delay stages and the
+# trunk). In top route 1 that left every chain hop from an AHB-side register
+# into a hub register 0.7 to 1.0 ns short of hold in shift and capture (171
+# endpoints at SS, -986.3 ps, u_ahb_regs into u_wbuf), and the AHB outputs
+# short of their hold against the slot clock's mean arrival. The slot input
+# of the fabric mux therefore gets a buffer of its own, and BUFx12 stages on
+# it until the AHB side's register median meets the hub registers' median
+# with test_mode high. Func timing does not pass through that input.
+set fabric_names {}
+foreach pin [all_registers -clock clk_fabric -edge_triggered -clock_pins] {
+  lappend fabric_names [get_full_name [$pin instance]]
+}
+if {[llength $fabric_names] == 0} {
+  error "cts: no register on clk_fabric"
+}
+set fabric_mux [dict get $muxes u_fabric_clock_mux.u_mux]
+set slot_pin ""
+foreach iterm [$fabric_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [timer_name [$driver getInst]] eq "u_shift_clocks.g_slot\[0\].u_slot_cell.u_icg"} {
+      set slot_pin $iterm
+    }
+  }
+}
+if {$slot_pin eq ""} {
+  error "cts: no slot 0 input found on u_fabric_clock_mux.u_mux"
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+# The mux is held, so it is released while its input pin moves to the
+# buffer's net and from stage to stage.
+lassign [$slot_pin getAvgXY] found x y
+$fabric_mux setDoNotTouch 0
+set fabric_test_buffer [add_clock_buffer $slot_pin u_fabric_clock_mux_test BUFx12_ASAP7_75t_L $x $y]
+estimate_parasitics -placement
+set hub_test_median [median_register_arrival]
+set fabric_test_start [group_median $fabric_names]
+lassign [delay_until [$fabric_test_buffer findITerm Y] u_fabric_clock_mux_test [list group_median $fabric_names] $hub_test_median] arrival stages
+$fabric_mux setDoNotTouch 1
+puts [format "cts: test mode: AHB side register median from %.1f to %.1f ps (%d registers), %d delay stages, hub register median %.1f ps" \
+  $fabric_test_start $arrival [llength $fabric_names] $stages $hub_test_median]
+unset_case_analysis [get_ports test_mode]
+read_constraints
+legalize_top
+estimate_parasitics -placement
+
 # TREE REPORTS
 # The constraints are read again, so that the port budgets count from the
 # mean arrival of the balanced tree.
