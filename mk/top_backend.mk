@@ -29,14 +29,15 @@ $(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_1_cts_balance.odb OUTPUT=$@ $(slc_top_ENV) TOP_SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts_repair.tcl
 
-# The global route of the tree, with the overflow by area of the strip and
-# timing on its parasitics. It gets 60 minutes.
+# The global route of the tree, with the overflow by area of the strip, the
+# repairs on its parasitics and timing. The route took 25 minutes on tree 10
+# before the repairs were added; the stage gets 100.
 $(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/10_global_route.odb: $(FLOW_BUILD)/slc_top/10_global_route.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 100m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
 
 # A global route of the legalized top before the tree, read for its
 # overflow by area, with ideal clocks. It writes to placed_route/, so that
@@ -87,7 +88,7 @@ $(FLOW_BUILD)/slc_top/final.spef: $(FLOW_BUILD)/slc_top/12_final.odb
 	cp $(FLOW_BUILD)/slc_top/12_final.spef $@
 
 # The final netlist, for flat timing of the whole array (mk/signoff.mk).
-# OpenROAD leaves the physical cells (fill, taps, decaps) out of it.
+# The fill, tap and decap cells stay in it as instances without pins.
 $(FLOW_BUILD)/slc_top/final.v: $(FLOW_BUILD)/slc_top/final.odb
 	echo 'read_db $<; write_verilog $@' | openroad -no_init -no_splash -exit > $(FLOW_BUILD)/slc_top/logs/final_verilog.log 2>&1 \
 	  || { tail -20 $(FLOW_BUILD)/slc_top/logs/final_verilog.log; exit 1; }

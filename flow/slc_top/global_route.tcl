@@ -1,6 +1,8 @@
 source flow/scripts/common.tcl
 source flow/slc_slice/backend.tcl
 source flow/slc_top/clock_trunk.tcl
+source flow/slc_top/region_fill.tcl
+source flow/slc_top/unit_groups.tcl
 set block_dir $::env(SLICE_VIEW_DIR)
 
 # LIBRARIES
@@ -51,6 +53,43 @@ global_route -verbose -allow_congestion -congestion_iterations 5 -skip_large_fan
   -congestion_report_file $report_dir/congestion_top.rpt
 
 source flow/slc_top/overflow_map.tcl
+
+# REPAIR ON THE ROUTE
+# After the tree, slews, loads and setup are repaired once more on the
+# route's parasitics, as in the slice's global route stage, and each repair
+# is legalized inside the router's incremental mode, which routes the nets
+# that it touched. Top route 1 had no such step: sign-off found 1,125 pins
+# over the 0.32 ns slew limit at SS (up to 0.573 ns) and 4 drivers over
+# their load limit in its routed database. The margins are the slice's.
+# Setup repair is bounded as in the tree repair stage (10 passes an
+# endpoint, no buffer removal) and stops after 300 iterations. Hold is not
+# repaired here: the tree repair stage's hold repair already reached its
+# buffer cap, and the top's hold buffers stand at the 8% limit of its cell
+# area. The overflow map above is the first route's; the repaired route's
+# congestion is in congestion_top_timing.rpt.
+if {$::clock_tree_built} {
+  proc legalize_top {} {
+    join_unit_groups
+    settle_cells 0.9 $::hub_pattern
+    adopt_cells_into_regions
+    detailed_placement
+  }
+  estimate_parasitics -global_routing
+  report_backend_summary "global_route before repair"
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  legalize_top
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_top_design.rpt
+  estimate_parasitics -global_routing
+  set start [clock seconds]
+  repair_timing -setup -repair_tns 100 -max_passes 10 -skip_buffer_removal -max_iterations 300
+  puts [format "global_route: setup repair took %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
+  global_route -start_incremental
+  legalize_top
+  global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_top_timing.rpt
+  global_connect
+  check_placement -verbose
+}
 
 # TIMING ON ROUTED LAYERS
 # Insertion delay and skew of every clock, and the worst setup and hold path
