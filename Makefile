@@ -4,7 +4,7 @@ SHELL := /bin/bash
 THREADS ?= 6
 SIGNOFF ?= signoff
 
-.PHONY: all ci bench early floorplan-check formal metrics-slice metrics-selftest clean
+.PHONY: all ci bench early floorplan-check formal metrics-slice metrics-top metrics-selftest clean
 
 all: ci
 
@@ -45,6 +45,13 @@ metrics-slice:
 	  METRICS_SPEF=build/slc_slice/12_final.spef \
 	  REPORT=build/metrics/slc_slice.txt $(METRICS) > build/metrics/slc_slice.log 2>&1
 	cat build/metrics/slc_slice.txt
+
+metrics-top:
+	@mkdir -p build/metrics
+	LEVEL=slc_top INPUT=build/slc_top/final.odb SDC_FILE=constraints/slc_top.sdc \
+	  SLICE_VIEW_DIR=$(TOP_ROUTE_VIEW_DIR) METRICS_SPEF=build/slc_top/12_final.spef \
+	  REPORT=build/metrics/slc_top.txt $(METRICS) > build/metrics/slc_top.log 2>&1
+	cat build/metrics/slc_top.txt
 
 metrics-selftest: place-slice
 	@mkdir -p build/metrics

@@ -6,7 +6,10 @@
 SIGNOFF_OWN_DIR := build/signoff/own
 SIGNOFF_STEPS   := $(SIGNOFF_OWN_DIR)/steps.txt
 
-# The final databases of both levels, and the targets that build them.
+# The final databases of both levels, and the targets that build them. The
+# top's final database is taken as built (make final-top with
+# TOP_VIEW_DIR=build/slc_slice/routed_views, as in the top's records), since
+# its flow reads the placed slice views unless told otherwise.
 FINAL_SLICE_ODB ?= build/slc_slice/final.odb
 FINAL_TOP_ODB   ?= build/slc_top/final.odb
 SIGNOFF_BUILD   ?= final-slice routed-views-slice
@@ -42,6 +45,8 @@ signoff: $(SIGNOFF_BUILD)
 	  IR_SLICE_DB=$(FINAL_SLICE_ODB) IR_TOP_DB=$(FINAL_TOP_ODB),$(SIGNOFF_OWN_DIR)/ir)
 	$(call signoff_step,layout_metrics,$(OWN_MAKE) metrics-slice && \
 	  cp build/metrics/slc_slice.txt $(SIGNOFF_OWN_DIR)/metrics_slc_slice.txt,$(SIGNOFF_OWN_DIR)/metrics_slc_slice.txt)
+	$(call signoff_step,layout_metrics_top,$(OWN_MAKE) metrics-top && \
+	  cp build/metrics/slc_top.txt $(SIGNOFF_OWN_DIR)/metrics_slc_top.txt,$(SIGNOFF_OWN_DIR)/metrics_slc_top.txt)
 	@printf '\n%-18s %-6s %s\n' check result report
 	@awk '{printf "%-18s %-6s %s\n", $$1, $$2, $$3}' $(SIGNOFF_STEPS)
 	@! grep -q ' FAIL ' $(SIGNOFF_STEPS)

@@ -3,10 +3,16 @@
 # skew. Run as
 #   LEVEL=slc_slice INPUT=x.odb SDC_FILE=... SIGNOFF_MODE=func REPORT=x.txt \
 #     openroad -no_init -exit scripts/layout_metrics.tcl
+# At the top, SLICE_VIEW_DIR names the slice's timing views, and the skew is
+# that of the top's own clk_cache sinks, the slices' clock pins among them.
 # The last line of the report is METRICS PASS or METRICS FAIL, and a failure
 # exits with status 1.
 
 source flow/scripts/common.tcl
+# The top reads the slice's timing views from SLICE_VIEW_DIR, as its stages do.
+if {[info exists ::env(SLICE_VIEW_DIR)]} {
+  set block_dir $::env(SLICE_VIEW_DIR)
+}
 
 # LIMITS
 # Olivenite-SLC specification, section Targets. A test may tighten them
@@ -55,7 +61,10 @@ read_constraints
 set dbu [$block getDbUnitsPerMicron]
 
 # CELL MIX
-# Hold buffers are the ones the repair and ECO steps name hold*.
+# Hold buffers are the ones the repair and ECO steps name holdN, at any
+# depth of the hierarchy: the top keeps its units, so its names read
+# u_wb_chain/hold20870, which a match on the whole name missed (3,737 of
+# the 22,984 in top route 1).
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -77,7 +86,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
@@ -140,7 +149,14 @@ if {[llength $clocks] == 0} {
   set earliest 1e9
   set latest -1e9
   set sinks 0
-  foreach pin [get_pins -hierarchical -filter "is_register_clock == 1"] {
+  # At the top the AHB side's registers run on clk_fabric, so only the
+  # registers that clk_cache clocks are taken there.
+  if {$level eq "slc_top"} {
+    set sink_pins [all_registers -clock $clock_name -clock_pins]
+  } else {
+    set sink_pins [get_pins -hierarchical -filter "is_register_clock == 1"]
+  }
+  foreach pin $sink_pins {
     foreach arrival [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] {
       if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
         continue
