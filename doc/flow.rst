@@ -587,7 +587,7 @@ fast corner together (``read_backend_libraries`` from
        ``reports/cts_timing.txt``
    * - ``global-route-top``
      - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``, at most
-       60 minutes
+       100 minutes
      - ``10_global_route.odb`` and its guides, ``reports/congestion_top.rpt``,
        ``reports/overflow_top.txt`` and ``reports/global_route_timing.txt``
 
@@ -631,6 +631,15 @@ the test clock and the slot nets up to the muxes get no tree.
   slice fits, and each earlier slice then gets stages at its own mux. The
   stages take over every load of the mux, so the lockup latches follow
   their slice. They are added in batches sized from the batch before.
+- In test mode the hub's registers and the AHB side's both run on
+  ``clk_slot0``, but in func their clocks are unrelated and the AHB side's
+  tree is about 1 ns shorter at SS. With test_mode held high, the fabric
+  mux's slot 0 input therefore gets a BUFx12 of its own and BUFx12 stages
+  on it until the clk_fabric registers' median meets the median of all
+  registers (38 stages in tree 11, ``runs/top_cts_10.rst``). Func timing
+  does not pass through that input. Without it every chain hop from the AHB
+  side into the hub missed hold in shift and capture by up to 986 ps
+  (``runs/top_signoff_1.rst``).
 - The constraints are read again after balancing, so that the port budgets
   count from the balanced tree. Setup is then repaired at SS and hold at both
   corners with the slice's 15 ps margin, and the hold buffers are capped at
@@ -672,19 +681,27 @@ router's report names no layer in this version, only the direction, and
 over a slice M6 is the only horizontal layer, so horizontal overflow over a
 slice is M6's. The map also counts the nets named in the horizontal gcells
 over each slice by kind, and the signals that cross the centre of each slice
-by the unit that drives them. Timing is then read on the route's
-parasitics at both corners.
+by the unit that drives them. After the tree the stage then repairs slews
+and loads (with the slice's margins of 20% and 10%) and setup (at most 300
+iterations, 10 passes an endpoint) on the route's parasitics, each repair
+legalized inside the router's incremental mode, as the slice's global route
+stage does; top route 1, routed without that step, had 1,125 pins over the
+slew limit at sign-off. Hold is left to the tree repair stage. Timing is
+then read on the route's parasitics at both corners.
 
 The tree stage first reached its end in top clock tree 3
 (``runs/top_cts_3.rst``), with setup and hold still failing, and its global
 route is ``runs/top_grt_4.rst``.
 
-The stages after the global route are written but have not run, since no
-route of the top has yet come near zero overflow with timing nearly met.
-``route-top`` runs the detailed router on the global route's guides for at
+No route of the top has yet come near zero overflow with timing nearly
+met, so the stages after the global route have run only as a first pass
+(``runs/top_route_1.rst``, ``runs/top_signoff_1.rst``). ``route-top`` runs the detailed router on the global route's guides for at
 most ``TOP_DRT_ITERATIONS`` rounds and writes the database whatever markers
 remain, printing their count as a miss. ``final-top`` checks the fill,
-writes the final database and DEF, and streams the GDS with the kit's cells
+connects every cell to the supply (the held ones too, and stops if a supply
+pin stays on no net), puts the hand-off abstract's M5, V5 and M6 strap
+obstructions back into the slice's master, which the top was placed and
+routed without, writes the final database and DEF, and streams the GDS with the kit's cells
 and the slice's own GDS (``TOP_SLICE_GDS``), the register files staying
 empty. Both extract with M8 and M9 given the extraction rules' resistance,
 which the platform leaves out. The sign-off configuration of the top reads

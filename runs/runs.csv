@@ -111,3 +111,6 @@ top_grt_9,slc_top,global route (repaired tree 9 of top placement 21),97386,-368.
 top_cts_10,slc_top,clock tree repair (two rounds; top placement 22; hold repair stopped at RSZ-0060),95477,-233.2,-60661,-73.4,,,15543
 top_grt_10,slc_top,global route (repaired tree 10 of top placement 22),95477,-385.3,-104395,-104.2,14812,,15543
 top_route_1,slc_top,detailed route of tree 9 (rounds 0 and 1 only; a first pass),97386,-236.6,-99352,-99.8,,16596,15678
+top_signoff_1,slc_top,whole sign-off run (top route 1 after the corrected final stage; SIGNOFF FAIL; drc in the sampled windows),97386,-469.5,-105700,-98.2,,2347,15692
+top_cts_11,slc_top,clock tree repair (two rounds; top placement 22; AHB side's tree balanced in test mode; hold repair stopped at RSZ-0060),95526,-233.2,-60792,-73.7,,,15553
+top_grt_11,slc_top,global route before its repairs (tree 11),95526,-422.9,-108563,-108.1,14804,,15553

@@ -18,3 +18,19 @@ slc_slice,setup_slack_ns,0.0059
 slc_slice,synth_cells,32361
 slc_slice,timed_endpoints,51254
 slc_slice,wire_length_um,450781
+slc_top,bench_cycles,14874
+slc_top,bench_hit_latency_cycles,12
+slc_top,bench_lines_per_kcycle,1000
+slc_top,bench_power_window_end_ns,13032
+slc_top,bench_power_window_start_ns,11787
+slc_top,bench_random_lines_per_kcycle,659
+slc_top,bench_write_lines_per_kcycle,1000
+slc_top,cell_area_um2,15691.8
+slc_top,core_area_um2,233331
+slc_top,die_area_um2,237216
+slc_top,hold_slack_ns,-0.986331
+slc_top,period_ns,0.938
+slc_top,power_mw,65.7295
+slc_top,setup_slack_ns,-0.469533
+slc_top,synth_cells,53522
+slc_top,wire_length_um,2.68346e+06

@@ -1,6 +1,11 @@
 include = "signoff/slc_top.limits.toml"
 design = "design.json"
 
+# The timing audit of the routed top (sdc, exceptions, constrained, clocks)
+# ran past its 60-minute time-out at func SS, with patience 3, in the first
+# whole run (top sign-off 1), so every tool gets twice that.
+patience = 6
+
 [[mode]]
 name = "func"
 sdc = ["constraints/slc_top.sdc"]
@@ -15,9 +20,10 @@ sdc = ["constraints/slc_top.sdc"]
 
 # The slice's hand-off views: the routed ones for sign-off. The early check
 # in CI, which has only the placed slice, names build/slc_slice/views with
-# -D slice_views.
+# -D slice_views. slice_signoff is the folder of the slice's own whole run.
 [vars]
 slice_views = "build/slc_slice/routed_views"
+slice_signoff = "build/signoff/slc_slice"
 
 [files]
 synth = "build/slc_top/1_synth.v"
@@ -45,6 +51,8 @@ name = "slc_slice"
 lef = "$slice_views/slc_slice.lef"
 gds = "build/slc_slice/final.gds"
 lib = { slow = "$slice_views/slc_slice_slow.lib", typical = "$slice_views/slc_slice_typical.lib", fast = "$slice_views/slc_slice_fast.lib" }
+# The slice's own whole run, which the levels check reads.
+report = "$slice_signoff/report.json"
 
 # TEST CLOCKS IN FUNC
 # The test clock and its slots are defined in every mode, so that the slot

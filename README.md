@@ -33,7 +33,13 @@ its placed route overflows 7,417, against 41,648 for placement 18. Its repaired 
 repair reached the buffer cap; tree 9, on the older slice views, ends at -179.2 ps and
 -9.3 ps, and its global route overflows 19,209 against 76,339 for tree 7. A first detailed
 route of tree 9, stopped by setting after the router's rounds 0 and 1, leaves 16,596
-markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The RTL is frozen. The figures below come
+markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The first whole
+`signoff run` of the top, on that route after a corrected final stage, ended `SIGNOFF FAIL`
+with 17 checks passing, among them equiv, rtl, grid, structure, macros, crossings and gatesim,
+and size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
+audit failing, each on a `signoff/pending` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
+`top_signoff_1`); the own checks ran on the final data of both levels (`own_final_1`).
+The RTL is frozen. The figures below come
 from the runs named in the
 table; each run's record names its commit or working tree. The README was last brought up
 to date at the commit that carries this text.
@@ -59,11 +65,11 @@ to date at the commit that carries this text.
 | slice cells | about 24,000 | 39,004 routed (run 28), 38,991 (run 23), 40,554 (run 20), 33,420 placed in run 13 | `slice_route_10`, `slice_route_8`, `slice_route_7`, `slice_route_4` |
 | top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,094 after setup repair (placement 22), 95,477 after the tree and its repairs (tree 10); 97,615 after tree 7 | `top_place_9`, `top_place_18`, `top_cts_9`, `top_cts_7` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (runs 23 and 28) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's and run 28's final databases |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.70% func and 0.51% shift at 1.25 times load (the IR script on run 23's final database, as on run 17's), and the sign-off command's own check passes on run 23 (ideal supplies at the M6 pins); the top not measured | `slice_route_8` (run 23), `slice_route_6` (run 17) |
-| SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 23.0% (top, placed) | `make metrics-slice` script on run 28's final database, `top_place_8` |
-| hold buffers | 10% slice, 8% top cell area | slice 1.66% of cell area (1,299 buffers by the script's count, routed, run 28; 1,297 in run 23); top: the first hold repair of tree 9 adds 18,319 cells and 1,335.5 um2 (8.7% of the cell area), and tree 10's stops at the buffer cap after 9,915 cells (4.9%) with hold unmet; on tree 7 the repair reported 9,422 hold buffers and the stage counted 18,840 cells (9.0%) | `make metrics-slice` script on run 28's final database, `top_cts_9`, `top_cts_7` |
-| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); not measured across the hierarchy | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10` |
-| hold in shift at each slot | met | not measured per slot; the first routed top misses hold in shift mode by 986.3 ps at SS on 171 endpoints, from `u_ahb_regs` into a scan input of `u_wbuf` (sign-off command) | `top_route_1` |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.67% func and 0.51% shift at 1.25 times load (the IR script on run 28's final database; 0.70% and 0.51% on run 23's); top, on top route 1's final database: 9.93% VDD and 11.51% VSS func (limit 2.0% at 1.25 times), worst at the register files at the die's west end, and 3.0 to 4.2% in each shift slot, 10.60% func for the levels added (limit 3.0%); the sign-off command's own check gives the top 5.59% VDD and 6.79% VSS at the same macros (limit 1.6%) | `own_final_1` (`make ir-slots`), `top_signoff_1` |
+| SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 19.5% (top, top route 1) | `make metrics-slice` script on run 28's final database, `make metrics-top` on top route 1's (`own_final_1`) |
+| hold buffers | 10% slice, 8% top cell area | slice 5.64% of cell area (4,410 buffers, routed, run 28); top 10.76% (22,984 buffers, 1,687.0 um2 of 15,678.1 um2, top route 1), over its limit. Both by the metrics script once it counted buffers at any depth of the hierarchy: before, it matched whole names and counted 1,299 (1.66%) in the slice and 3,737 at the top. The tree repair stage stops at the buffer cap, with hold unmet, after 9,915 cells (4.9%) on tree 10 and 9,920 on tree 11 | `own_final_1`, `top_cts_9`, `top_cts_10` |
+| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); across the hierarchy, flat timing of top route 1 with run 28's slice gives 490.4 ps at SS and 382.8 ps at FF for clk_cache, and the top's own clk_cache registers span 486.4 ps (`make metrics-top`) | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10`, `own_final_1` |
+| hold in shift at each slot | met | every slot boundary of the array meets hold in shift at both corners, by 321.6 ps at the least (slot 1 to slot 2 at FF; flat timing of top route 1 with run 28's slice); inside slot 0 the top misses hold by 986.3 ps at SS on 171 endpoints, from the AHB side's registers into scan inputs of hub registers, whose trees differ by about 1 ns in test mode (the tree stage now balances them, tree 11, not yet routed) | `own_final_1`, `top_signoff_1` |
 
 ## Status
 
@@ -98,9 +104,11 @@ Closed:
   every chain of the array (`make scan-flush`, 8 of 8 on the placed databases), the IR
   drop per shift slot (`make ir-slots`) and flat timing of the whole array
   (`make flat-timing`, self-test on placed data). `make signoff` runs the sign-off command
-  on both levels and then these checks. On the routed slice (run 17) the IR drop per slot
-  passes and the layout metrics fail the 100 ps skew; the whole target has not run, since
-  the top has no final database.
+  on both levels and then these checks. Each check ran by its own target on the final
+  data of both levels (top route 1 and run 28, `own_final_1`); `make signoff` as one target
+  has not run. Before commit `030316e` the metrics script matched hold buffers by the whole
+  instance name, which missed those inside units and undercounted both levels (the slice's
+  1.66% is 5.64%); `make metrics-top` came with it.
 - Gate simulation of the routed slice in the top's bench passes all 24 runs (runs 20 and 23), with
   the top's checks off in test mode.
 - The slice's timing (`slice_route_9`, `slice_route_10`). A timing ECO round after the first
@@ -158,29 +166,55 @@ Open (also in `signoff/pending`):
     read before. Tree 9, on those older views, met setup at -179.2 ps and hold at FF
     within 9.3 ps, and its global route overflows 19,209, 6,637 of it in the hub where
     the hold buffers went.
-  - Next: hold at the input ports (the repair's volume and cap), lane 3's crossing, the
-    slice pins' balance (u_slice1 59 ps late), and the remaining overflow over u_slice0.
+  - Next: hold at the input ports (the repair's volume and cap, and the top's hold
+    buffers at 10.76% of its cell area), lane 3's crossing, the slice pins' balance
+    (u_slice1 59 ps late), the remaining overflow over u_slice0, the grid at the register
+    files (IR), the func exception for the test paths behind the lockup latches, and the
+    reset-to-output path in the test modes (`rst_fabric_n` to `ahb_hreadyout`, -373.5 ps at
+    SS in shift).
   - A first detailed route of tree 9 (`top_route_1`) ran the router's rounds 0 and 1 only
     (`TOP_DRT_ITERATIONS=1`), since a round took about 40 minutes at 10 threads and 22 GB
     and the default of 64 rounds could not end within the stage's five hours. It leaves
     16,596 markers, 7,074 of them on M6 and M7 where the global route overflowed over
-    u_slice0, at -236.6 ps setup at SS and -99.8 ps hold at FF. The final stage and the GDS
-    ran on it, with run 28's slice GDS merged. The first whole sign-off run of the top, on
-    it, had not ended when this README was written. Of its first checks, lock, design,
-    bench, coverage, placement, crossings, gatesim, mutants and corners pass; size,
-    structure, grid, equiv, macros and slack fail (`top_route_1`; setup -469.5 ps at SS,
-    hold -98.2 ps at FF, shift hold -986.3 ps at SS). The grid failure is a flow fault: the tree stages' untouchable cells
-    (1,019) were skipped by `global_connect` and have no supply, and
-    `flow/slc_top/cts_repair.tcl` now connects them (not yet run). Each failure has a
-    row in `signoff/pending`.
+    u_slice0, at -236.6 ps setup at SS and -99.8 ps hold at FF.
+  - The first whole sign-off run of the top (`top_signoff_1`) ran on that route after the
+    final stage had connected the tree stages' untouchable cells to the supply (global_connect
+    skips them, ODB-0383) and put the hand-off abstract's obstructions back into the slice's
+    master, with `[[allow]]` entries for the lockup latches, the fixed AXI outputs and the
+    unread inputs, and the inserted scan compared with test_mode low. It ended `SIGNOFF FAIL`
+    after 3 hours: 17 checks pass; size, routing (16,340 markers), drc (2,347 in the sampled
+    windows), lvs (480 shorts), electrical (1,125 pins over the slew limit at SS) and slack
+    (setup -469.5 ps at SS, hold -98.2 ps at FF, hold in shift -986.3 ps) fail as the
+    unfinished route and the missing repairs lead one to expect; ir fails at 5.59% on VDD
+    at the register files against 1.6%; the timing audit at func SS ran past its
+    60-minute time-out, so sdc, exceptions, constrained and clocks could not run (the
+    configuration now gives patience 6); levels found no run of the slice in that build
+    folder, and with the slice's own report named it is `OPEN` on the slice's `tool:` row.
+  - The worst setup paths in func at sign-off are test paths into the lockup latches and the
+    slices' `scan_in` pins, which the sign-off SDC times at the cache period in func; without
+    them func setup at SS is -260.1 ps (our reading of the command's report). That exception
+    is not written yet.
+  - The shift and capture hold misses are chain hops from the AHB side's registers into hub
+    registers: in test mode both run on slot 0, and the AHB side's tree is about 1 ns shorter
+    than the hub's. The tree stage now balances it in test mode (tree 11, `top_cts_10`: 38
+    delay stages on the fabric mux's slot input, 1,078.3 ps against the hub's 1,071.5 ps),
+    and the global route stage repairs slews, loads and setup on its parasitics. Tree 11
+    ends the tree repair at -233.2 ps setup and -73.7 ps hold at FF, its hold repair again at
+    the buffer cap; its global route and detailed route had not ended when this README was
+    written.
+  - The own checks on top route 1's final data with run 28's slice (`own_final_1`): flat
+    timing fails in every mode (func setup -579.6 ps at SS, hold in shift -986.3 ps) but
+    every slot boundary meets hold in shift by 321.6 ps at the least; the scan flush passes
+    8 of 8 chains; the IR script gives 9.93% VDD func at 1.25 times load against 2.0%,
+    worst at the register files; the metrics script gives the top 10.76% of its cell area
+    in hold buffers against 8%, and 486.4 ps of clk_cache skew.
 - The rtl check fails every placed netlist of the slice while it passes the synthesized
   one, with the command's version 1.6d too, and equiv proves the final netlist equal to
   the synthesized one. It was tried again in the whole run on run 28 and once more alone
   (`signoff run --only rtl`) on the same database (1,756 registers, the same 258 macro
   inputs and one output both times), and stands as a `tool:` row in
-  `signoff/pending`. It is the one item between the slice and `SIGNOFF PASS`. The top has no
-  detailed route, GDS or sign-off run, and the own checks of `make signoff` have not run on
-  final data of the top.
+  `signoff/pending`. It was tried once more alone on run 28 with the same result
+  (`top_signoff_1`). It is the one item between the slice and `SIGNOFF PASS`.
 - Both levels are over their planned size: the slice at 39,004 routed cells (8 pending
   entries, which the finding-4 case needs) and the top at 53,073 synthesized cells.
 - The capture-mode timing of scan_en (captured on clk_slot4) is not run at sign-off.
@@ -212,9 +246,9 @@ self-tests of the own checks.
 | `make signoff-own`, `signoff-own-selftest` | the four-state reset check and its self-test |
 | `make scan-flush`, `scan-flush-selftest` | the scan flush through every chain of the array (about 40 min in Icarus) and its self-test |
 | `make ir-slots`, `ir-slots-selftest` | static IR drop per rail for the func peak and each shift slot, and its self-test |
-| `make metrics-slice`, `metrics-selftest` | SLVT, hold buffers, utilization and skew of the final slice |
+| `make metrics-slice`, `metrics-top`, `metrics-selftest` | SLVT, hold buffers, utilization and skew of the final slice and top |
 | `make formal` | the table handshake proof |
-| `make signoff` | the sign-off command on both levels, then flat timing, the scan flush, the four-state check, IR per slot and the layout metrics |
+| `make signoff` | the sign-off command on both levels, then flat timing, the scan flush, the four-state check, IR per slot and the layout metrics of both levels (the top's final database as built) |
 | `make flat-timing`, `flat-timing-selftest` | flat timing of the whole array and its self-test |
 
 Runs are recorded in [runs/runs.csv](runs/runs.csv) with a note for each run that decided
