@@ -119,8 +119,34 @@ IR_TOP_DB=build/slc_top/final.odb``, 2 threads, 6 and 36 minutes):
 (percentages at 1.25 times the load; the top's slots 2 to 4 lie at 3.0 to
 4.2%.) The worst func drop is at the register files at the die's west end,
 as in the sign-off command's own check (5.59% VDD, 6.79% VSS at the same
-macros, ``runs/top_signoff_1.rst``). The top's grid was not studied further
-in this run.
+macros, ``runs/top_signoff_1.rst``). A reading of our own of the script's
+voltage file for func VDD, by 50 um columns from the west edge, shows a
+drop over the whole hub, not at the register files alone: median 24.1, 20.6,
+18.1, 15.8 and 14.0 mV in the five columns from x = 0 to 250 um (the hub,
+where the register files and most of the top's cells stand), and 3.4 to
+8.1 mV in the columns over the slices (x = 250 to 600 um, worst 47.9 mV at
+one node near x = 400 um). The M1 and M2 rails, M5 at 5.4 um and M6 at
+10.8 um are the slice's grid, which meets its share with a source at every
+M6 pin; at the top the current of the dense hub reaches its bumps through
+M7 to M9.
+
+A trial of our own, not kept, rebuilt the top's grid on the same final
+database (its supply wires removed, ``pdngen -dont_add_pins`` with the
+stage's grid definitions) and ran the IR script's func case on it:
+
+::
+
+  grid                                          func VDD   func VSS
+  the stage's grid, rebuilt (control)            50.037     58.000 mV
+  M5 in the core at 2.7 um instead of 5.4 um     48.900     55.800 mV
+  M7 twice as wide, M8 at 12.5 um instead of 25  37.944     44.800 mV
+
+The control gives the stage's figures to the microvolt. Twice the M5 moves
+the worst node from the register files to ``u_slice1`` and gains 2%; twice
+the M7 and M8 gains 24%. The limit at 1.25 times load is 2.0%, about 10 mV
+at this load, so neither change is near it: the drop lies below M7 or in the
+power that the script assigns (211 mW in func, where the sign-off command's
+own workload gives 65.7 mW), and the grid is not changed.
 
 What was not run: ``make signoff`` as one target, and any own check on a
 top built from run 28's slice views (tree 10 and later).
