@@ -587,7 +587,7 @@ fast corner together (``read_backend_libraries`` from
        ``reports/cts_timing.txt``
    * - ``global-route-top``
      - ``flow/slc_top/global_route.tcl`` with ``overflow_map.tcl``, at most
-       100 minutes
+       300 minutes
      - ``10_global_route.odb`` and its guides, ``reports/congestion_top.rpt``,
        ``reports/overflow_top.txt`` and ``reports/global_route_timing.txt``
 
@@ -686,7 +686,9 @@ and loads (with the slice's margins of 20% and 10%) and setup (at most 300
 iterations, 10 passes an endpoint) on the route's parasitics, each repair
 legalized inside the router's incremental mode, as the slice's global route
 stage does; top route 1, routed without that step, had 1,125 pins over the
-slew limit at sign-off. Hold is left to the tree repair stage. Timing is
+slew limit at sign-off. Hold is left to the tree repair stage. On tree 11
+the slew and load repair alone took about 100 minutes, four times the
+route (``runs/top_cts_10.rst``). Timing is
 then read on the route's parasitics at both corners.
 
 The tree stage first reached its end in top clock tree 3

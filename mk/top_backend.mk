@@ -30,14 +30,17 @@ $(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts_repair.tcl
 
 # The global route of the tree, with the overflow by area of the strip, the
-# repairs on its parasitics and timing. The route took 25 minutes on tree 10
-# before the repairs were added; the stage gets 100.
+# repairs on its parasitics and timing. The route takes about 25 minutes,
+# but on tree 11 the slew and load repair on its parasitics took about 100
+# more and the setup repair after it was still running 2 h 46 min into the
+# stage (runs/top_cts_10.rst), so the stage gets 300 minutes, as the
+# detailed route does.
 $(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/10_global_route.odb: $(FLOW_BUILD)/slc_top/10_global_route.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) \
-	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 100m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
+	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 300m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
 
 # A global route of the legalized top before the tree, read for its
 # overflow by area, with ideal clocks. It writes to placed_route/, so that

@@ -80,5 +80,21 @@ Global route, before its repairs::
   global_route before repair slow: setup -422.9 ps, tns -108562.5 ps, hold -2.7 ps
   global_route before repair fast: setup -151.2 ps, tns -922.9 ps, hold -108.1 ps
 
-The repairs on the route's parasitics and the detailed route had not ended
-when this record was written.
+The repairs on the route's parasitics (the stage's lines)::
+
+  [INFO RSZ-0034] Found 700 slew violations.
+  [INFO RSZ-0039] Resized 177 instances.
+  [INFO RSZ-0038] Inserted 1050 buffers in 585 nets.
+  settle: 440 of 440 cells moved onto rows (440 off the rows), 164 in their driver's band, 43.0 um on average, 147.7 um at most, 0 without room
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+  [INFO RSZ-0094] Found 3904 endpoints with setup violations.
+
+``repair_design`` took about 100 minutes on the route's parasitics (from
+about 26 minutes into the stage to about 2 h 7 min), one thread busy, where
+the whole route had taken 23 minutes; the setup repair that follows it had
+run for about 40 minutes, without a progress line yet, when this record was
+written, 2 h 46 min into the stage, so the stage's figures after repair,
+its detailed route and its final database are not known. This step's time
+is itself a finding: on the top, a repair on global route parasitics costs
+more than the route, and the setup repair's iteration bound did not bound
+its time here either.

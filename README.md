@@ -200,8 +200,9 @@ Open (also in `signoff/pending`):
     delay stages on the fabric mux's slot input, 1,078.3 ps against the hub's 1,071.5 ps),
     and the global route stage repairs slews, loads and setup on its parasitics. Tree 11
     ends the tree repair at -233.2 ps setup and -73.7 ps hold at FF, its hold repair again at
-    the buffer cap; its global route and detailed route had not ended when this README was
-    written.
+    the buffer cap. Its global route overflows 14,804 before the repairs on the route's
+    parasitics; the slew and load repair took about 100 minutes, and the setup repair after
+    it and the detailed route had not ended when this README was written.
   - The own checks on top route 1's final data with run 28's slice (`own_final_1`): flat
     timing fails in every mode (func setup -579.6 ps at SS, hold in shift -986.3 ps) but
     every slot boundary meets hold in shift by 321.6 ps at the least; the scan flush passes
