@@ -142,5 +142,33 @@ Audit again with patience 6
 ---------------------------
 
 ``signoff run signoff/slc_top.toml -j 8 --only
-sdc,exceptions,constrained,clocks`` with patience 6, on the same database,
-had not ended when this record was written.
+sdc,exceptions,constrained,clocks -D slice_views=<run 28's routed views>``
+with patience 6, on the same database, ended after 101 minutes (the
+command's lines, shortened)::
+
+  FAIL  exceptions   2 of 3 items passed, 6083 s
+          fail paths: 2 of 14 exceptions match no path in any mode: set_false_path at constraints/slc_top.sdc:163 from constraints/slc_top.sdc:142, set_false_path at constraints/slc_top.sdc:164 from constraints/slc_top.sdc:142
+  FAIL  clocks       14 of 27 items passed, 6085 s
+          fail tree/func: clk_test: drives 5 registers with no tree between
+          fail port_skew/func/SS/clk_cache: 0.048419 ns (at most 0.0469), u_port1/u_response_queue/read_pointer[0]$_SDFFE_PN1P_/CLK at 1.091, mean 1.14; 9 of 3365 port registers over
+          fail slew/func/TT: 168.53 ps (at most 60), g_lane[1].u_channel/cfg_old_log2[0]$_DFF_P_/CLK; 120 of 16622 pins over
+          fail port_skew/shift/SS/clk_slot0: 0.92825 ns (at most 0.5), u_ahb_regs/shadow_base[23]$_SDFFE_PN0P_/CLK at 0.3107, mean 1.239; 176 of 3549 port registers over
+  FAIL  constrained  24 of 26 items passed, 6085 s
+          fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], scan_in[1], scan_in[2], scan_in[3], scan_in[4] and 3 more
+          fail output_delay/func: 8 outputs have no set_output_delay: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+  PASS  sdc          31 of 31 items passed, 6090 s
+
+So every check of the command has now reported on this database: sdc
+passes, and exceptions, constrained and clocks fail, each with a pending
+row:
+
+- The func false paths from ``scan_in`` and to ``scan_out`` match no path,
+  since test_mode low deselects every scan input, and those ports then have
+  no delay in func. A budget on the slot clocks in func, as ``scan_en`` has,
+  in place of the false paths, is the likely fix; it changes the SDC and so
+  every stage of the top, and is not written yet.
+- clocks: the slot ring's 5 registers hang on ``clk_test`` with no tree; the
+  port registers' skew at SS is 48.4 ps against 46.9 ps on 9 of 3,365; in
+  shift and capture the port registers on ``clk_slot0`` spread 928.3 ps
+  against 500 ps, the AHB side's registers again (tree 11 balances them);
+  120 clock pins are over 60 ps of slew at TT, up to 168.5 ps.

@@ -37,7 +37,8 @@ markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The first wh
 `signoff run` of the top, on that route after a corrected final stage, ended `SIGNOFF FAIL`
 with 17 checks passing, among them equiv, rtl, grid, structure, macros, crossings and gatesim,
 and size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
-audit failing, each on a `signoff/pending` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
+audit failing (run again alone with a longer time-out, sdc passes), each on a
+`signoff/pending` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
 `top_signoff_1`); the own checks ran on the final data of both levels (`own_final_1`).
 The RTL is frozen. The figures below come
 from the runs named in the
@@ -169,9 +170,11 @@ Open (also in `signoff/pending`):
   - Next: hold at the input ports (the repair's volume and cap, and the top's hold
     buffers at 10.76% of its cell area), lane 3's crossing, the slice pins' balance
     (u_slice1 59 ps late), the remaining overflow over u_slice0, the grid at the register
-    files (IR), the func exception for the test paths behind the lockup latches, and the
-    reset-to-output path in the test modes (`rst_fabric_n` to `ahb_hreadyout`, -373.5 ps at
-    SS in shift).
+    files (IR), the func exception for the test paths behind the lockup latches, func
+    budgets on the scan ports in place of false paths that match nothing, a buffer between
+    `clk_test` and the slot ring, the clock pin slews over 60 ps at TT, the reset-to-output
+    path in the test modes (`rst_fabric_n` to `ahb_hreadyout`, -373.5 ps at SS in shift),
+    and the global route stage's repair time.
   - A first detailed route of tree 9 (`top_route_1`) ran the router's rounds 0 and 1 only
     (`TOP_DRT_ITERATIONS=1`), since a round took about 40 minutes at 10 threads and 22 GB
     and the default of 64 rounds could not end within the stage's five hours. It leaves
@@ -187,8 +190,12 @@ Open (also in `signoff/pending`):
     (setup -469.5 ps at SS, hold -98.2 ps at FF, hold in shift -986.3 ps) fail as the
     unfinished route and the missing repairs lead one to expect; ir fails at 5.59% on VDD
     at the register files against 1.6%; the timing audit at func SS ran past its
-    60-minute time-out, so sdc, exceptions, constrained and clocks could not run (the
-    configuration now gives patience 6); levels found no run of the slice in that build
+    60-minute time-out, so sdc, exceptions, constrained and clocks could not run. Run again
+    alone with patience 6 (now in the configuration), sdc passes and the other three fail:
+    the func false paths on the scan ports match no path and leave those ports without a
+    delay, the slot ring hangs on `clk_test` with no tree, port register skew is 48.4 ps
+    against 46.9 ps at SS in func and 928.3 ps against 500 ps on `clk_slot0` in shift, and
+    120 clock pins exceed 60 ps of slew at TT. levels found no run of the slice in that build
     folder, and with the slice's own report named it is `OPEN` on the slice's `tool:` row.
   - The worst setup paths in func at sign-off are test paths into the lockup latches and the
     slices' `scan_in` pins, which the sign-off SDC times at the cache period in func; without
