@@ -126,6 +126,11 @@ Closed:
   In run 28 the sign-off command passes slack (+5.9 ps setup at SS, +4.8 ps hold at FF),
   electrical (no pin over 0.32 ns), clocks (port register skew 44.0 ps, clock pin slew
   52.3 ps at TT), drc, lvs, routing, gatesim and every other check but rtl.
+- The first full pass of both levels: each is routed to GDS (the top dirty, `top_route_1`),
+  each has had a whole `signoff run` in func, shift and capture at SS, TT and FF with every
+  miss on a `signoff/pending` row (the slice's run 28, `slice_route_10`; the top's
+  `top_signoff_1`, whose timing audit completed in a second run with a longer time-out),
+  and the own checks have run on the final data of both levels (`own_final_1`).
 - RTL freeze: the RTL is frozen at the content of `rtl/` in commit `39459b0`, and a later
   change needs a reason from a report, a review finding or a failing test
   ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
