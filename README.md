@@ -38,7 +38,8 @@ markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The first wh
 with 17 checks passing, among them equiv, rtl, grid, structure, macros, crossings and gatesim,
 and size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
 audit failing (run again alone with a longer time-out, sdc passes), each on a
-`signoff/pending` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
+`signoff/pending` row but levels, which is `OPEN` through the slice's `tool:` row once the
+slice's own report is named ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
 `top_signoff_1`); the own checks ran on the final data of both levels (`own_final_1`).
 The RTL is frozen. The figures below come
 from the runs named in the
