@@ -43,6 +43,7 @@ module slc_ahb_regs
 
   phase_t                      phase;
   logic                        data_phase_ready;
+  logic                        error_q;
   logic [NUM_CLASSES-1:0][7:0] shadow_base;
   logic [NUM_CLASSES-1:0][3:0] shadow_log2;
   logic                        write_pending;
@@ -58,6 +59,10 @@ module slc_ahb_regs
   // for logic that is out of reset instead of being answered OKAY and lost. This departs from the
   // AHB-Lite habit of a high HREADYOUT during reset.
   assign hreadyout = data_phase_ready && rst_n;
+
+  // The reset asserts asynchronously and the flop clears only at the next edge, so the
+  // response is gated as well and reads OKAY from the assertion on.
+  assign hresp = error_q && rst_n;
 
   // ADDRESS DECODE
   logic       address_phase;
@@ -135,7 +140,7 @@ module slc_ahb_regs
     if (!rst_n) begin
       phase <= PHASE_NONE;
       data_phase_ready <= 1'b1;
-      hresp <= 1'b0;
+      error_q <= 1'b0;
       hrdata <= '0;
       write_pending <= 1'b0;
       xfer_valid <= 1'b0;
@@ -160,7 +165,7 @@ module slc_ahb_regs
               write_pending <= 1'b1;
               phase <= PHASE_NONE;
             end else if (cache_in_reset) begin
-              hresp <= 1'b1;
+              error_q <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else begin
               phase <= PHASE_CACHE_START;
@@ -169,7 +174,7 @@ module slc_ahb_regs
         end
         PHASE_CACHE_START: begin
           if (cache_in_reset || (commit_access && !commit_entry_valid)) begin
-            hresp <= 1'b1;
+            error_q <= 1'b1;
             phase <= PHASE_ERROR_FIRST;
           end else begin
             xfer_valid <= 1'b1;
@@ -180,7 +185,7 @@ module slc_ahb_regs
           if (xfer_done) begin
             xfer_valid <= 1'b0;
             if (xfer_error) begin
-              hresp <= 1'b1;
+              error_q <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else begin
               data_phase_ready <= 1'b1;
@@ -190,13 +195,13 @@ module slc_ahb_regs
           end
         end
         default: begin
-          hresp <= 1'b0;
+          error_q <= 1'b0;
           phase <= PHASE_NONE;
           if (address_phase) begin
             hrdata <= '0;
             if (!legal) begin
               data_phase_ready <= 1'b0;
-              hresp <= 1'b1;
+              error_q <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else if (class_register && !hwrite) begin
               hrdata <= {20'd0, shadow_log2[haddr[4:2]], shadow_base[haddr[4:2]]};
@@ -210,7 +215,7 @@ module slc_ahb_regs
               write_pending <= 1'b1;
             end else if (cache_in_reset) begin
               data_phase_ready <= 1'b0;
-              hresp <= 1'b1;
+              error_q <= 1'b1;
               phase <= PHASE_ERROR_FIRST;
             end else begin
               data_phase_ready <= 1'b0;

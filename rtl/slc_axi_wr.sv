@@ -48,6 +48,9 @@ module slc_axi_wr
   logic               aw_queue_valid;
   logic [AW_BITS-1:0] aw_queue_head;
   logic               aw_load;
+  logic               awvalid_q;
+  logic               wvalid_q;
+  logic               bready_q;
 
   slc_fifo #(
     .WIDTH      (AW_BITS),
@@ -73,11 +76,15 @@ module slc_axi_wr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_awvalid <= 1'b0;
+      awvalid_q <= 1'b0;
     end else begin
-      m_axi_awvalid <= aw_queue_valid || (m_axi_awvalid && !m_axi_awready);
+      awvalid_q <= aw_queue_valid || (m_axi_awvalid && !m_axi_awready);
     end
   end
+
+  // The reset asserts asynchronously and the flops clear only at the next
+  // edge, so the handshake outputs are gated with the reset as well.
+  assign m_axi_awvalid = awvalid_q & rst_n;
 
   logic                 aw_clk;
   logic [LINE_BITS-1:0] aw_line_out;
@@ -130,10 +137,10 @@ module slc_axi_wr
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_wvalid <= 1'b0;
+      wvalid_q <= 1'b0;
       m_axi_wlast <= 1'b0;
     end else begin
-      m_axi_wvalid <= w_queue_valid || (m_axi_wvalid && !m_axi_wready);
+      wvalid_q <= w_queue_valid || (m_axi_wvalid && !m_axi_wready);
       if (w_load) begin
         m_axi_wlast <= w_queue_head[W_BITS-1];
       end else if (m_axi_wready) begin
@@ -141,6 +148,8 @@ module slc_axi_wr
       end
     end
   end
+
+  assign m_axi_wvalid = wvalid_q & rst_n;
 
   logic w_clk;
 
@@ -163,15 +172,17 @@ module slc_axi_wr
   // still frees the slot, so its line is lost and counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      m_axi_bready <= 1'b0;
+      bready_q <= 1'b0;
       b_valid <= 1'b0;
       b_error <= 1'b0;
     end else begin
-      m_axi_bready <= 1'b1;
+      bready_q <= 1'b1;
       b_valid <= m_axi_bvalid && m_axi_bready;
       b_error <= m_axi_bvalid && m_axi_bready && (m_axi_bresp != 2'b00);
     end
   end
+
+  assign m_axi_bready = bready_q & rst_n;
 
   always_ff @(posedge clk) begin
     b_id <= m_axi_bid;

@@ -821,7 +821,7 @@ module slc_lookup
     s2_line_busy       <= line_busy;
     s2_depends         <= depends;
     s2_tag_macro       <= |target[7:4];
-    s2_tag_inject      <= inject_here & tag_intent;
+    s2_tag_inject      <= inject_here & tag_intent & (|target);
     s2_alloc_line      <= s1_take ? take_line : s1_line;
     s2_alloc_out_line  <= s1_take ? take_line : victim_line;
     s2_entry_mask      <= (install_none | install_refused) ? mask_now : (mask_now | beat_bit);
@@ -1080,12 +1080,13 @@ module slc_lookup
   assign scrub_ready = scrub_state != SCRUB_IDLE;
   assign scrub_set   = scrub_set_q;
 
+  // An INJECT of either kind replaces the one armed in the slice.
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_armed        <= 1'b0;
       tag_armed_double <= 1'b0;
-    end else if (inject_valid & inject_tag) begin
-      tag_armed        <= 1'b1;
+    end else if (inject_valid) begin
+      tag_armed        <= inject_tag;
       tag_armed_double <= inject_double;
     end else if (tag_write_enable & s2_tag_inject) begin
       tag_armed <= 1'b0;

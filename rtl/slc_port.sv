@@ -87,6 +87,8 @@ module slc_port
   port_response_t         queue_head;
   logic [CREDIT_BITS-1:0] queue_count;
   logic                   output_load;
+  logic                   ready_q;
+  logic                   valid_q;
 
   // INCOMING REQUEST
   assign accept = req_valid & req_ready;
@@ -276,12 +278,16 @@ module slc_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
-      req_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       outstanding <= outstanding_next;
-      req_ready <= ports_open && request_room && (outstanding_next < CREDIT_BITS'(RSP_QUEUE_DEPTH));
+      ready_q <= ports_open && request_room && (outstanding_next < CREDIT_BITS'(RSP_QUEUE_DEPTH));
     end
   end
+
+  // The reset asserts asynchronously and the flop clears only at the next
+  // edge, so the handshake outputs are gated with the reset as well.
+  assign req_ready = ready_q & rst_n;
 
   // RESPONSE QUEUE
   slc_fifo #(
@@ -306,11 +312,13 @@ module slc_port
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_valid <= 1'b0;
+      valid_q <= 1'b0;
     end else begin
-      rsp_valid <= queue_head_valid || (rsp_valid && !rsp_ready);
+      valid_q <= queue_head_valid || (rsp_valid && !rsp_ready);
     end
   end
+
+  assign rsp_valid = valid_q & rst_n;
 
   logic output_clk;
 

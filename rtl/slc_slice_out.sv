@@ -212,8 +212,8 @@ module slc_slice_out
     if (reset) begin
       armed        <= 1'b0;
       armed_double <= 1'b0;
-    end else if (inject_valid & ~inject_tag) begin
-      armed        <= 1'b1;
+    end else if (inject_valid) begin
+      armed        <= ~inject_tag;
       armed_double <= inject_double;
     end else if (write_data_en) begin
       armed <= 1'b0;
