@@ -140,10 +140,13 @@ if {$mode eq "func"} {
 
 # EXCEPTIONS
 if {$mode eq "func"} {
-  # The table handshake is the only path between the two clocks. Its request,
-  # acknowledge and reset views enter two-flop synchronizers, and its payload
-  # is held stable from staging until the far side has captured it. The bound
-  # of one cache period keeps the bits of each word within one capture cycle.
+  # The table handshake is the only functional path between the two clocks.
+  # Its request, acknowledge and reset views enter two-flop synchronizers, and
+  # its payload is held stable from staging until the far side has captured
+  # it. The bound of one cache period keeps the bits of each word within one
+  # capture cycle. The chain hops between the AHB side and the hub cross too,
+  # but carry data only in the test modes, where both sides run on the slot
+  # clocks; the flow repairs their hold under the capture constraints.
   set_max_delay -ignore_clock_latency 938 -from [get_clocks clk_fabric] -to [get_clocks clk_cache]
   set_max_delay -ignore_clock_latency 938 -from [get_clocks clk_cache] -to [get_clocks clk_fabric]
   # The clocks are asynchronous, so hold between them has no meaning.
@@ -188,4 +191,8 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency 4000 -from $resets
   # Held through the whole pattern, so no hold relation to the slot clocks.
   set_false_path -hold -from $resets
+  # The handshake outputs are gated with the resets, which reach them through
+  # the synchronizers' bypass in these modes. A reset held through the pattern
+  # never changes an output that the tester strobes.
+  set_false_path -from $resets -to [all_outputs]
 }

@@ -101,8 +101,12 @@ ICGs therefore see a live scan enable in shift, which only adds checks.
 
 The implementation flow sets ``FLOW_TEST_PINS_FREE=1`` and reads the
 functional constraints with no case analysis on the test pins. Timing-driven
-placement and repair then see the scan paths too, and hold repair after the
-clock tree covers shift.
+placement and repair then see the scan paths too. The chain hops between the
+AHB side and the hub cross between ``clk_fabric`` and ``clk_cache`` in func,
+where hold between the clocks is not timed, so at the top a stage after the
+tree repairs hold with the capture constraints, one session at each corner
+(``flow/slc_top/test_hold.tcl``). Capture leaves the scan enable free, so its
+checks include every shift hop.
 
 Drivers, loads and derates
 --------------------------
@@ -212,16 +216,21 @@ blanket false path and no clock group.
 
 - Between ``clk_fabric`` and ``clk_cache`` (func): ``set_max_delay
   -ignore_clock_latency 938`` in both directions, and ``set_false_path
-  -hold``. The table handshake is the only path between the clocks. Its
-  request, acknowledge and reset views enter two-flop synchronizers, and its
-  payload is held stable from staging until the far side has captured it, so
-  only the spread of the bits matters, which one cache period bounds. Hold has
-  no meaning between asynchronous clocks.
+  -hold``. The table handshake is the only functional path between the
+  clocks. Its request, acknowledge and reset views enter two-flop
+  synchronizers, and its payload is held stable from staging until the far
+  side has captured it, so only the spread of the bits matters, which one
+  cache period bounds. Hold has no meaning between asynchronous clocks. The
+  chain hops between the two sides also cross, but carry data only in the
+  test modes, whose constraints time their hold.
 - ``rst_cache_n`` and ``rst_fabric_n``: ``set_max_delay -ignore_clock_latency``
   of 938 ps in func and 4,000 ps in the test modes, and ``set_false_path
   -hold``. Both resets are asynchronous. In func they reach only their
   synchronizers, and in the test modes the tester holds them through a
-  pattern.
+  pattern. In the test modes they also reach the handshake outputs, which
+  are gated with the resets, through the synchronizers' bypass: a false path
+  from the resets to every output, since a reset held through the pattern
+  never changes a strobed output.
 - ``scan_in[*]`` and ``scan_out[*]`` in func at the top, and ``scan_out[*]``
   in func at the slice: false paths. The chains carry nothing while the scan
   enable is low. At the top they are set only once scan flops exist, since

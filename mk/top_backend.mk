@@ -29,17 +29,41 @@ $(FLOW_BUILD)/slc_top/9_cts.odb: $(FLOW_BUILD)/slc_top/9_cts.stamp
 	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_1_cts_balance.odb OUTPUT=$@ $(slc_top_ENV) TOP_SETUP_ITERATIONS=$(TOP_SETUP_ITERATIONS) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_cts.log flow/slc_top/cts_repair.tcl
 
+# HOLD IN THE TEST MODES
+# Hold repair with the capture constraints, which time the chain hops and
+# functional paths between the AHB side and the hub that the func
+# constraints leave out, one session a corner (see test_hold.tcl), the slow
+# corner first. TOP_TEST_HOLD_PERCENT caps each session's buffers as a
+# share of the cell count.
+TOP_TEST_HOLD_PERCENT ?= 2
+
+$(FLOW_BUILD)/slc_top/9_2_test_hold_slow.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/test_hold.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_TEST_HOLD_PERCENT))
+
+$(FLOW_BUILD)/slc_top/9_2_test_hold_slow.odb: $(FLOW_BUILD)/slc_top/9_2_test_hold_slow.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) SIGNOFF_MODE=capture TIMING_CORNER=slow \
+	  TOP_TEST_HOLD_PERCENT=$(TOP_TEST_HOLD_PERCENT) FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_2_test_hold_slow.log flow/slc_top/test_hold.tcl
+
+$(FLOW_BUILD)/slc_top/9_3_test_hold_fast.stamp: $(FLOW_BUILD)/slc_top/9_2_test_hold_slow.odb flow/slc_top/test_hold.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) $(TOP_TEST_HOLD_PERCENT))
+
+$(FLOW_BUILD)/slc_top/9_3_test_hold_fast.odb: $(FLOW_BUILD)/slc_top/9_3_test_hold_fast.stamp
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_2_test_hold_slow.odb OUTPUT=$@ $(slc_top_ENV) SIGNOFF_MODE=capture TIMING_CORNER=fast \
+	  TOP_TEST_HOLD_PERCENT=$(TOP_TEST_HOLD_PERCENT) FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 60m \
+	  openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_3_test_hold_fast.log flow/slc_top/test_hold.tcl
+
 # The global route of the tree, with the overflow by area of the strip, the
 # repairs on its parasitics and timing. The route takes about 25 minutes,
 # but on tree 11 the slew and load repair on its parasitics took about 100
 # more and the setup repair after it was still running 2 h 46 min into the
 # stage (runs/top_cts_10.rst), so the stage gets 300 minutes, as the
 # detailed route does.
-$(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_cts.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
+$(FLOW_BUILD)/slc_top/10_global_route.stamp: $(FLOW_BUILD)/slc_top/9_3_test_hold_fast.odb flow/slc_top/global_route.tcl flow/slc_top/overflow_map.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
 	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV))
 
 $(FLOW_BUILD)/slc_top/10_global_route.odb: $(FLOW_BUILD)/slc_top/10_global_route.stamp
-	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_cts.odb OUTPUT=$@ $(slc_top_ENV) \
+	LEVEL=slc_top INPUT=$(FLOW_BUILD)/slc_top/9_3_test_hold_fast.odb OUTPUT=$@ $(slc_top_ENV) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 300m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/10_global_route.log flow/slc_top/global_route.tcl
 
 # A global route of the legalized top before the tree, read for its

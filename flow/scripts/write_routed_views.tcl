@@ -5,10 +5,15 @@ source flow/scripts/common.tcl
 # write_timing_model would count the clock port's driver into every arc.
 set ::clock_tree_built 1
 open_stage
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
+# The timer sees extracted parasitics only once they are read back.
 set views [file dirname $::env(OUTPUT)]
 file mkdir $views
+set spef $views/${level}_$corner.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+report_parasitic_annotation
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 report_worst_slack -max
 report_worst_slack -min
@@ -16,7 +21,7 @@ report_worst_slack -min
 # NETLIST AND PARASITICS
 if {$corner eq "slow"} {
   write_verilog $views/$level.v
-  write_spef $views/$level.spef
+  file copy -force $spef $views/$level.spef
 }
 
 # ABSTRACT
