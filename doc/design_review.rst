@@ -52,8 +52,9 @@ First review
        The FILL goes to the new set and never frees the entry. Eight such cases make every
        miss in the slice RETRY, or deadlock the walk.
      - serious
-     - The walker cancels the class's reservations in each set it walks. A FILL that matches
-       no reservation is answered OK and dropped.
+     - In each set it walks, the walker cancels the class's reservations whose lines move to
+       another set. A reservation whose line keeps its set is kept and completed by its FILL.
+       A FILL that matches no reservation is answered OK and dropped.
      - ``remap``: ``fill_after_walk`` (eight new misses in one slice get reservations).
        Model runs ``messages`` and ``pipeline_walk`` (fail with the cancel off).
    * - DR-5

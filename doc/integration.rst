@@ -52,8 +52,8 @@ the block. They may be asserted at any time.
 - A fabric reset alone returns the shadow table to its reset values and leaves the cache
   running. Software rewrites the shadow before its next commit.
 - The AHB-Lite manager must be reset by ``rst_fabric_n`` too. The block holds
-  ``ahb_hreadyout`` low for the one cycle in which the fabric reset is released, so a
-  transfer started in that cycle waits one cycle and is then carried out.
+  ``ahb_hreadyout`` low while ``rst_fabric_n`` is asserted and for two ``clk_fabric`` rising
+  edges after it rises, so a transfer started then waits and is then carried out.
 - In test mode both resets come straight from the pins.
 
 Test
@@ -161,11 +161,13 @@ Power
 Power reaches the block from bumps on a 50 um grid, VDD and VSS alternating, through M9 and
 M8. The block's M9 and M8 straps lie under the bump columns and rows. Below them, M7 straps
 land on the slices' M6 straps and on the hub's own grid. The block has one supply, VDD, and
-one ground, VSS, at 0.63 V nominal.
+one ground, VSS, at 0.7 V nominal. Timing is signed off at 0.63 V (SS, 100 C) and 0.77 V
+(FF, 0 C).
 
-The static IR budget inside the block is 2.4% of the supply (15.1 mV) at the larger of the
-functional peak and the worst shift slot, of which 0.8% is in the slice and 1.6% in the top.
-The budget is counted from the bumps, so the chip's own package and bump drop comes on top.
+The static IR budget inside the block is 2.4% of the SS supply of 0.63 V (15.1 mV) at the
+larger of the functional peak and the worst shift slot, of which 0.8% is in the slice and
+1.6% in the top. The budget is counted from the bumps, so the chip's own package and bump
+drop comes on top.
 
 Routing layers
 ==============

@@ -293,6 +293,9 @@ WRITE
   and the error is counted. The strobed bytes are still merged, but the check bits keep the
   old syndrome, so the word goes on reading as uncorrectable until a WRITE rewrites all of
   its bytes.
+- A WRITE that leaves any byte of the beat unstrobed reads both words of the beat. A
+  single-bit error in either is corrected, counted and rewritten, and a double-bit error in
+  either answers ERROR and is counted, as for a partly strobed word.
 - Miss: MISS and a reservation as for a READ. The write is not performed. The requester
   fills the line and sends the WRITE again once its FILL beats are answered.
 
@@ -317,10 +320,11 @@ Misses
 
 On a miss the victim is chosen by tree pseudo-LRU among the ways of the set that are invalid
 or hold the request's own class, and that are not reserved, not broken and not waiting for a
-readout. Invalid ways are not preferred, and any eligible way may be the victim. With no such
-way the response is MISS with no reservation, and the FILL beats that follow are dropped. The
-victim's tag is invalidated when the way is reserved. A dirty victim is read out and written
-to memory.
+readout. The way used last is never the victim while another way is eligible. Beyond that,
+which eligible way is chosen is free. With no such way the response is MISS with no
+reservation, whatever the free pending entries, and the FILL beats that follow are dropped.
+The victim's tag is invalidated when the way is reserved. A dirty victim is read out and
+written to memory.
 
 A miss takes one pending entry, which holds both the reservation and a dirty victim on its
 way out. It is given a reservation only when at least one entry is still free after the
@@ -332,7 +336,7 @@ RETRY
 
 A request answered RETRY had no effect and may be sent again. The causes are:
 
-- a miss that finds too few free pending entries (see Misses),
+- a miss that finds an eligible way but too few free pending entries (see Misses),
 - a line with a reservation or in flight (being read out, in the buffer or being installed).
   A line stays in flight until the buffer reports it done, and a lookup can still be
   answered RETRY for up to two cycles after that,
@@ -343,8 +347,8 @@ A request answered RETRY had no effect and may be sent again. The causes are:
   double-bit error marks the way broken in the slice's maintenance slots (see Errors and
   counters),
 - a FILL beat to a way whose dirty victim has not been read out completely,
-- a request to the same set as the request in the slot ahead of it in that slice, when
-  that request is answered RETRY.
+- a request that uses the tag row or pending-entry state written by the slot ahead of it in
+  that slice, when that slot is answered RETRY.
 
 FILL and INSTALL beats are never answered RETRY for a data or check macro port. The fourth
 beat of a line writes its tag row, so it is answered RETRY like a lookup when the slot two
@@ -370,9 +374,10 @@ multiple of 2^log2. The global set is G = base | (L & (2^log2 - 1)), the slice i
 G[1:0] = L[1:0] and the set within the slice is G[7:2]. The reset entry of class c is
 base = 32c, log2 = 5, which gives each class 32 of the 256 sets (8 in each slice).
 
-Classes should be given disjoint ranges. Overlap is not checked. Overlapping classes still
-never hit or evict each other's lines, because every tag holds its class, but they compete
-for the invalid ways of the shared sets.
+Classes must be given disjoint ranges for every WRITE to complete. Overlap is not checked,
+and a WRITE to a shared set is answered MISS for as long as other classes hold all of its
+ways. Overlapping classes never hit or evict each other's lines, because every tag holds its
+class.
 
 One class per line
 ------------------
@@ -430,7 +435,10 @@ Requests meeting on one address or resource
      - the first to reach the slice gets MISS and the reservation. The other gets RETRY until
        the fourth FILL beat is in, then hits. Which port is first is free.
    * - a READ or WRITE to a line with a reservation
-     - RETRY if it reaches the slice before the slot of the fourth FILL beat, a hit after it
+     - RETRY if it reaches the slice before the slot of the fourth FILL beat, a hit after it,
+       except that a READ of the beat that the fourth beat wrote is RETRY in the next slot,
+       and a READ of another beat is RETRY two slots after it (port conflicts with the fourth
+       beat's writes)
    * - a FILL or INSTALL beat meets a READ or store on the same SRAM in one slot
      - the FILL or INSTALL beat is taken. The READ or store gets RETRY.
    * - a FILL to a way whose dirty victim is still being read out
@@ -458,7 +466,8 @@ Requests meeting on one address or resource
    * - a line whose set does not change under the remap
      - served as usual, RETRY only while its set is being walked
    * - a reservation of the migrating class when the walker reaches its set
-     - cancelled. Its FILL beats are answered OK and dropped.
+     - cancelled when its line moves to another set, and its FILL beats are answered OK and
+       dropped. A reservation whose line keeps its set is kept and completed by its FILL.
    * - an install to a new set with no invalid, unreserved way
      - a dirty line is written to memory, a clean one dropped. A later request misses.
    * - requests of other classes during a migration
@@ -586,9 +595,13 @@ Access rules
   not depend on it.
 - ERROR is the two-cycle AHB-Lite error response. It is given for a transfer with
   ``ahb_hsize`` other than word, an unmapped address, a write to a read-only register, and a
-  cache register while the cache domain is in reset (given at once, with no wait state).
-  A misaligned address is an unmapped one.
-- A read of a write-only register returns zero with OKAY.
+  cache register while the cache domain is in reset. A misaligned address is an unmapped
+  one.
+- The ERROR for a cache register while the cache domain is in reset is given at once, with
+  no wait state, once the fabric side has seen the reset (up to three ``clk_fabric`` cycles
+  after ``rst_cache_n`` falls). An access that starts earlier ends OKAY or ERROR.
+- A read of a write-only register returns zero with OKAY, except while the cache domain is
+  in reset, when it is answered ERROR like every cache register.
 - IDLE and BUSY transfers are answered OKAY with no effect. ``ahb_hburst`` and
   ``ahb_hprot`` are ignored, and every beat of a burst is handled as a single transfer.
 
@@ -616,8 +629,9 @@ Errors and counters
 - INJECT arms one error in the named slice and replaces one already armed there. A data
   injection flips bit 0 (and bit 1 for two bits) of word 0 of the next beat written by a
   WRITE, FILL or INSTALL in that slice. A tag injection flips line bit 0 (and bit 1) of the
-  next tag entry written for a request in that slice: a dirty-bit update, the emptied
-  victim entry of a reservation, or a FILL or INSTALL completion.
+  next tag entry written for a request in that slice: a dirty-bit update, the emptied entry
+  of a valid victim (a reservation of an invalid way writes no entry), or a FILL or INSTALL
+  completion.
 - Any tag error in a way that is not broken answers the request RETRY and starts a scrub of
   that way. The scrub reads the entry in one maintenance slot and writes it in the next.
 - A single-bit tag error is rewritten corrected and counted in TAG_CORRECTED.

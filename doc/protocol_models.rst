@@ -277,10 +277,10 @@ are those of the model, and "line B" is a line already cached clean in way 1.
 - FILL to a dirty victim's way before its readout. Line A is dirty in way 0, a READ
   of line B misses and takes way 0, and its FILL beat arrives before the readout. The
   FILL must get RETRY, and the readout must carry line A's data to memory.
-- Walker passes a reservation. A READ misses in the old set, the commit follows, and
-  the FILL is held until the walker has released the old set. The FILL must be
-  answered OK and dropped, the line must not appear in the old set, and new misses
-  must get reservations.
+- Walker passes a reservation of a line that moves. A READ misses in the old set, the
+  commit follows, and the FILL is held until the walker has released the old set. The
+  FILL must be answered OK and dropped, the line must not appear in the old set, and
+  new misses must get reservations.
 - FILL from a cancelled miss meeting a new reservation. Port 0 misses line A in the
   old set and reads memory, the walker cancels the reservation and releases the set,
   port 1 misses line A in the new set, fills it, writes it and has it evicted to
@@ -307,6 +307,10 @@ holds in the runs above.
   the walker's first step for that set passes the compare stage. Requests ahead of that
   step are served as before the walk. A request whose tag read and compare see the set
   in different walk states is answered RETRY.
+- The models cancel every reservation of the walked set. The RTL cancels only those
+  whose lines move to another set. A reservation whose line keeps its set is kept and
+  completed by its FILL (Olivenite-SLC interface specification, section Requests
+  meeting on one address or resource).
 - In the models, a miss whose victim is dirty needs two free pending entries (the
   reservation and the readout), and one with a clean or invalid victim. Otherwise it is
   answered RETRY. The RTL keeps the reservation and the readout in one entry, so there a

@@ -338,9 +338,10 @@ Errors
   match the corrected data. A word with a double-bit error leaves as read. Errors on
   readout beats pulse the same two events.
 - ``cfg_inject_valid`` arms one error. A tag injection flips line bit 0 (and bit 1 for a
-  double) of the next tag entry written for a request: a dirty-bit update, a reservation's
-  empty victim entry, or a FILL or INSTALL completion. A data injection flips bit 0 (and
-  bit 1) of word 0 of the next beat written by a WRITE, FILL or INSTALL.
+  double) of the next tag entry written for a request: a dirty-bit update, the emptied entry
+  of a valid victim (a reservation of an invalid way writes no entry), or a FILL or INSTALL
+  completion. A data injection flips bit 0 (and bit 1) of word 0 of the next beat written
+  by a WRITE, FILL or INSTALL.
 
 Reset
 =====

@@ -71,10 +71,10 @@ that comes nearest 24,000 placed cells. With 8 entries the slice synthesizes to 
 cells (32,030) and places at about 32,600 (32,608), so the slice is over its planned size at
 any allowed value, and 4 would be the nearest. We keep 8 because the testbench case for
 design review finding DR-4 (``fill_after_walk``) needs eight reservations in one slice. A
-miss whose FILL arrives after the walker has passed its set is followed by eight new misses
-in that slice, which must all get reservations. With 4 entries only four of them can, the
-other four are answered RETRY for as long as the case holds their FILLs, and the ``remap``
-run fails.
+miss whose FILL arrives after the walker has moved its line to another set is followed by
+eight new misses in that slice, which must all get reservations. With 4 entries only four of
+them can, the other four are answered RETRY for as long as the case holds their FILLs, and
+the ``remap`` run fails.
 
 The first synthesis of the top gave 48,284 cells against the 22,000 planned, mostly the
 15,347 flops of the response queues and the port, crossing and writeback chain registers.
@@ -249,8 +249,8 @@ bits and two stores in one set lose a dirty bit.
 
 - A READ or partly strobed WRITE whose data row is written by the slot one ahead is answered
   RETRY, because that data arrives after its syndrome is formed. The check row of a fill or
-  install completion one slot ahead is forwarded ahead of the syndrome, so a READ in the
-  slot after the fourth FILL beat hits.
+  install completion one slot ahead is forwarded ahead of the syndrome, so a READ of another
+  beat in the slot after the fourth FILL beat hits.
 - FILL and INSTALL beats write only the data macros until the fourth beat, so they are never
   refused for a data or check port. The READ or store that meets them is answered RETRY.
 - A lookup reads both tag macros. When the slot two ahead writes one of them, a lookup of
@@ -295,14 +295,16 @@ another set of the same slice.
   the migrating class. The slice uses the old set while its walker has not released it, and
   the new set after.
 - Each slice's walker visits the class's old sets in order. In each set it cancels the
-  class's miss reservations and reads every line of the class. A line whose set is unchanged
-  stays. Any other line goes through the buffer and comes back as four INSTALL beats for its
-  new set.
+  class's miss reservations whose lines move and reads every line of the class. A line whose
+  set is unchanged stays. Any other line goes through the buffer and comes back as four
+  INSTALL beats for its new set.
 - An install takes only an invalid, unreserved way. When there is none, a dirty line is
   written to memory and a clean one is dropped. Installs are never refused because of the
   walk.
-- A set is released only when every line taken from it is installed or written. A request
-  whose old set is being walked, or whose line is in flight, is answered RETRY.
+- A set is released only when every line taken from it is installed or written, one cycle
+  after the buffer reports the last of them done. A request whose old set is being walked,
+  or whose line is in flight, is answered RETRY. A lookup of the set can still be answered
+  RETRY for the walk for up to three cycles after that report.
 - A FILL that matches no reservation (one cancelled by the walker, for example) is answered
   OK and dropped.
 - A further commit is refused from the moment one is accepted until all four slices have
@@ -311,9 +313,9 @@ another set of the same slice.
 The walker visits old sets in increasing order. A request of the migrating class uses its
 old set above the walker's set, is answered RETRY on the walker's set, and uses its new set
 below it. On reaching a set the walker marks it and waits four cycles, so that requests that
-saw it unmarked commit. It then cancels the class's reservations in the set and takes the
-lines that move, one per maintenance slot. A cancelled reservation keeps its way until its
-victim readout, if any, is done, and a broken way is never taken.
+saw it unmarked commit. It then cancels the class's reservations in the set whose lines move
+and takes the lines that move, one per maintenance slot. A cancelled reservation keeps its
+way until its victim readout, if any, is done, and a broken way is never taken.
 
 Protocol rules
 --------------

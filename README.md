@@ -70,7 +70,7 @@ to date at the commit that carries this text.
 | static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.67% func and 0.51% shift at 1.25 times load (the IR script on run 28's final database; 0.70% and 0.51% on run 23's); top, on top route 1's final database: 9.93% VDD and 11.51% VSS func (limit 2.0% at 1.25 times), worst at the register files at the die's west end, and 3.0 to 4.2% in each shift slot, 10.60% func for the levels added (limit 3.0%); the sign-off command's own check gives the top 5.59% VDD and 6.79% VSS at the same macros (limit 1.6%) | `own_final_1` (`make ir-slots`), `top_signoff_1` |
 | SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 19.5% (top, top route 1) | `make metrics-slice` script on run 28's final database, `make metrics-top` on top route 1's (`own_final_1`) |
 | hold buffers | 10% slice, 8% top cell area | slice 5.64% of cell area (4,410 buffers, routed, run 28); top 10.76% (22,984 buffers, 1,687.0 um2 of 15,678.1 um2, top route 1), over its limit. Both by the metrics script once it counted buffers at any depth of the hierarchy: before, it matched whole names and counted 1,299 (1.66%) in the slice and 3,737 at the top. The tree repair stage stops at the buffer cap, with hold unmet, after 9,915 cells (4.9%) on tree 10 and 9,920 on tree 11 | `own_final_1`, `top_cts_9`, `top_cts_10` |
-| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); across the hierarchy, flat timing of top route 1 with run 28's slice gives 490.4 ps at SS and 382.8 ps at FF for clk_cache, and the top's own clk_cache registers span 486.4 ps (`make metrics-top`) | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10`, `own_final_1` |
+| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); across the hierarchy, flat timing of top route 1 with run 28's slice gives 490.4 ps at SS and 382.8 ps at FF for clk_cache, and the top's own clk_cache registers span 486.4 ps (`make metrics-top`); within each shift slot the same flat timing gives 1,033.5 ps on clk_slot0 at SS and 183 to 1,433 ps on clk_slot1 to clk_slot4, a range that `own_final_1` does not break down by slot | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10`, `own_final_1` |
 | hold in shift at each slot | met | every slot boundary of the array meets hold in shift at both corners, by 321.6 ps at the least (slot 1 to slot 2 at FF; flat timing of top route 1 with run 28's slice); inside slot 0 the top misses hold by 986.3 ps at SS on 171 endpoints, from the AHB side's registers into scan inputs of hub registers, whose trees differ by about 1 ns in test mode (the tree stage now balances them, tree 11, not yet routed) | `own_final_1`, `top_signoff_1` |
 
 ## Status
