@@ -487,7 +487,11 @@ the buffer are registered in ``slc_rsp_return``, so the buffer's return path has
 test mode the pins drive the resets directly.
 
 ``slc_ahb_regs`` holds ``hreadyout`` low while the synchronized fabric reset is asserted, so a
-transfer started during reset or in its last cycles waits for logic that is out of reset. The
+transfer started during reset or in its last cycles waits for logic that is out of reset.
+Because the flops reset only at the first edge after the asynchronous assertion, every output
+that the Resets table fixes is also gated with its synchronized reset: ``req_ready`` and
+``rsp_valid`` in ``slc_port``, ``awvalid``, ``wvalid`` and ``bready`` in ``slc_axi_wr``, and
+``hresp`` and ``hreadyout`` in ``slc_ahb_regs``. They fall with the assertion itself. The
 reset chain's output is the only signal of the chain used outside it, so both stages of the
 synchronizer feed nothing but the next flop.
 
