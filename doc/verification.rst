@@ -77,10 +77,11 @@ never written holds a hash of its address.
 
 A cache reset is judged the same way wherever it occurs. From the third clock edge of the
 reset no port may take a request or give a response, and the AXI valids must be low. The
-driver of every port offers a READ throughout the reset, so the READ is taken in the first
-cycle that ready is high again. Ready may not rise within 64 cycles of the release, because
-the tag sweep takes one set a cycle. After the reset the model's latest values fall back to
-the memory image.
+``reset_first_edge`` case judges from the first edge instead (see Reset outputs, injections
+and progress). The driver of every port offers a READ throughout the reset, so the READ is
+taken in the first cycle that ready is high again. Ready may not rise within 64 cycles of
+the release, because the tag sweep takes one set a cycle. After the reset the model's latest
+values fall back to the memory image.
 
 Runs
 ====
@@ -119,7 +120,9 @@ Runs
        adjacent cycles, on one port and on two. ``two_port_byte_write`` has two ports write
        different bytes of one word zero to two cycles apart. ``two_way_dirty_evict`` has two
        ports dirty two ways of one set, then misses to that set until both lines reach
-       memory. ``store_beside_read`` and ``model_overwrite`` follow.
+       memory. ``store_beside_read`` and ``model_overwrite`` follow. In
+       ``periodic_writer`` port 1 must complete a request behind a periodic writer of the
+       same beat within ``PROGRESS_BOUND`` cycles.
      - DR-1, DR-14
      -
    * - ``+test=latency``
@@ -165,6 +168,9 @@ Runs
        ERROR. ``walk_broken_way`` walks that set, ``clear_broken`` requires misses in it to
        be served again, and ``axi_error_response`` answers one writeback SLVERR.
        ``tag_injection_refused`` times a scrub read onto a clean row.
+       ``tag_injection_on_fill`` requires a tag injection armed before a miss to an invalid
+       way to land on the FILL completion. ``inject_other_kind`` arms one kind of injection
+       and then the other, and only the second may act.
      - DR-9
      -
    * - ``+test=reset +seed=3``
@@ -182,7 +188,9 @@ Runs
        CLASS write and a STATUS read in every fabric cycle after a cache reset, and asserts
        a cache reset in every cache cycle of the table copy. ``copy_every_bit`` copies five
        tables after a cache reset, which set every bit of every entry once, two of them in
-       entries that the copy must refuse.
+       entries that the copy must refuse. ``reset_first_edge`` asserts each reset between two
+       edges while its outputs are active and requires every output of the Resets table to
+       be low from the first edge.
      - DR-7, SR-2
      -
    * - ``+test=scan``
@@ -221,6 +229,109 @@ Runs
 Every run also prints ``FIGURE cycles``, one NOTE line for each case as it starts, and a
 count of requests and statuses for each port.
 
+Reset outputs, injections and progress
+======================================
+
+Four cases check rules of the interface specification that no earlier case reached. Each is
+added to an existing run, so the run count stays at twelve.
+
+- ``reset_first_edge`` (reset run). Four fabric resets fall inside the first or the second
+  cycle of the ERROR response to a read of 0xF00, and from the first ``clk_fabric`` edge
+  ``ahb_hresp`` must be OKAY and ``ahb_hreadyout`` low. All four ports then send random
+  traffic over 24 lines of their own class in two sets, so dirty victims are written back,
+  with AWREADY high 50% and WREADY 60% of cycles. Eight cache resets are asserted between
+  two edges in a cycle where port 0 offers a request with ``req0_ready`` high, and every
+  second one also while AW or W is offered. The requesters keep their offered request,
+  valid and fields, through the reset and hold ``rsp{p}_ready`` high. From the first edge
+  of the reset ``req{p}_ready``, ``rsp{p}_valid``, ``m_axi_awvalid``, ``m_axi_wvalid`` and
+  ``m_axi_bready`` must be low.
+- ``tag_injection_on_fill`` (ecc run). Set X of class 5 holds one line B. With a tag
+  injection armed, a READ of line M misses, 20 cycles later a READ of B must be OK, and
+  after M's four FILL beats a READ of B must be answered RETRY. With one bit M must then
+  hit, and with two bits B must hit and M must get ERROR. A third variant fills all eight
+  ways first, and the READ of B before the FILL must be answered RETRY.
+- ``inject_other_kind`` (ecc run). INJECT of one kind and then of the other goes to one
+  slice, in all eight orders of first kind, first width and second width, and a full-strobe
+  WRITE to a clean line L follows. A second pass writes a dirty line D of the slice first,
+  so that a data injection and a tag injection have different targets. This pass is needed
+  because a two-bit tag injection loses L, and with it any data error in L.
+- ``periodic_writer`` (forward run). Port 0 writes bytes 0 to 3, or all 16 bytes, of beat
+  2 of a line of class 3 in slice 1 in the cycle after each of its responses. Port 1 sends
+  a WRITE of bytes 4 to 7 or a READ of the beat one cycle after port 0's first WRITE and
+  sends it again after each RETRY. Port 1 must be answered within ``PROGRESS_BOUND``
+  cycles of its first acceptance, and port 0 sends ``PROGRESS_BOUND / 13 + 10`` WRITEs, so
+  that it is still writing when the bound has passed.
+
+The READ of L or D in ``inject_other_kind`` must be answered as below, and no other counter
+may step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second INJECT
+     - READ of L
+     - READ of D (second pass)
+     - Counter step
+   * - tag, one bit
+     - RETRY, then OK
+     - OK
+     - TAG_CORRECTED +1
+   * - tag, two bits
+     - RETRY, then ERROR
+     - OK
+     - TAG_BROKEN +1, BROKEN_REQUESTS any
+   * - data, one bit
+     - OK
+     - OK
+     - DATA_CORRECTED +1
+   * - data, two bits
+     - ERROR in the first pass, OK in the second
+     - ERROR
+     - DATA_UNCORRECTED +1
+
+``PROGRESS_BOUND`` is 400 cycles until the specification states a bound. Each try of a
+retried request takes 13 cycles, from its acceptance to the acceptance of the resend. A
+mend that forwards the row of the slot ahead answers port 1 at its first try, and one that
+gives the retried request the next slot answers it at its second, so 400 cycles leaves
+about 30 tries.
+
+On commit 8d5e0c4 the forward, ecc and reset runs fail on these cases, and the other nine
+runs pass. The counts below were taken with ``+error_limit=1000``, since a run stops after
+10 failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - First failure
+     - Seen
+   * - ``reset_first_edge``
+     - ``ahb_hresp ERROR at edge 1 of a fabric reset``, then ``req0_ready high at edge 1 of
+       a cache reset, request taken``
+     - ``req0_ready`` and ``m_axi_bready`` in 8 of 8 cache resets, ``m_axi_wvalid`` in 4,
+       ``m_axi_awvalid`` in 2, ``rsp{p}_valid`` of some port in 8 (``rsp0_valid`` in 2),
+       ``ahb_hresp`` in 4 of 4 fabric resets
+   * - ``inject_other_kind``
+     - ``data 1-bit then tag 1-bit in slice 0: DATA_CORRECTED stepped by 1, expected 0``
+     - 14 of 16 passes fail. The two that pass are first passes with a two-bit tag injection
+       second.
+   * - ``tag_injection_on_fill``
+     - ``1-bit in slice 1: READ of B after the FILL completion answered OK, not RETRY``
+     - both variants with an invalid victim fail, and the full set passes
+   * - ``periodic_writer``
+     - ``WRITE of bytes 4 to 7 behind WRITEs of strobe 000f: port 1 answered 532 cycles
+       after its first acceptance, after 40 RETRY, bound 400``
+     - all three variants, each answered only once port 0 stopped
+
+On a scratch copy of that RTL outside the repository, with each output of the Resets table
+gated with the reset, each INJECT clearing the other kind's arm, a tag injection spent only
+on a row write that stores an entry, and a row refused for the slot ahead held for the
+refused source, all twelve runs passed. Port 1 was then answered after 25 cycles and one
+RETRY. The twelve runs took 199,190 cycles, against 184,515 before the cases were added.
+Their RTL simulation took 25.7 s, against 25.0 s before, and 22.0 s in a check with less
+load on the machine. The ecc run grew from 5,263 to 14,834 cycles, the reset run from
+38,117 to 41,476 and the forward run from 6,364 to 8,109.
+
 Limits
 ======
 
@@ -237,6 +348,13 @@ Limits
   answered ERROR.
 - ``two_way_dirty_evict`` relies on the pseudo-LRU choosing both dirty ways within 30
   misses to their set.
+- ``tag_injection_on_fill`` relies on the tree pseudo-LRU never taking the way of the line
+  used last. The interface specification lets a miss take any eligible way, and a design
+  that took B's way would fail the case at the READ of B before the FILL.
+- Only ``reset_first_edge`` judges the reset outputs from the first edge, and only there do
+  the requesters keep their request through a cache reset. Elsewhere a requester replaces
+  its offered request by the READ that it holds through the reset, which changes a beat
+  that the port has not taken.
 - With 8 pending entries and 8 buffer credits a slice runs out of entries before credits,
   because every line in the buffer holds its entry until the B response. We therefore check
   the FILL RETRY of ``fill_before_readout`` against the readout itself, with the memory port

@@ -262,7 +262,8 @@ package slc_model;
       return 1'b1;
     endfunction
 
-    // A line whose writeback got an error response is lost, so memory holds its latest value again.
+    // A dirty line that is lost without a good writeback (an error response, or a way marked broken)
+    // takes its latest value from memory again.
     static function void line_lost(line_address_t line);
       beat_state_t state;
       for (int b = 0; b < BEATS; b++) begin

@@ -222,6 +222,61 @@ module slc_tb;
     end
   end
 
+  // OUTPUTS UNDER RESET
+  // The drivers' own checks start at the third edge of a reset, which a start from a random state
+  // needs. Where a case asks for it, the outputs that the Resets table fixes are judged from the
+  // first edge after each assertion.
+  int cache_reset_edge  = 0;
+  int fabric_reset_edge = 0;
+
+  always @(posedge clk_cache) begin
+    if (rst_cache_n || test_mode) begin
+      cache_reset_edge = 0;
+    end else begin
+      cache_reset_edge = cache_reset_edge + 1;
+      if (reset_outputs_checked) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (req_ready[p] && req_valid[p]) begin
+            bench::fail($sformatf("req%0d_ready high at edge %0d of a cache reset, request taken", p, cache_reset_edge));
+          end else if (req_ready[p]) begin
+            bench::fail($sformatf("req%0d_ready high at edge %0d of a cache reset", p, cache_reset_edge));
+          end
+          if (rsp_valid[p] && rsp_ready[p]) begin
+            bench::fail($sformatf("rsp%0d_valid high at edge %0d of a cache reset, response handed over", p,
+                                  cache_reset_edge));
+          end else if (rsp_valid[p]) begin
+            bench::fail($sformatf("rsp%0d_valid high at edge %0d of a cache reset", p, cache_reset_edge));
+          end
+        end
+        if (m_axi_awvalid) begin
+          bench::fail($sformatf("m_axi_awvalid high at edge %0d of a cache reset", cache_reset_edge));
+        end
+        if (m_axi_wvalid) begin
+          bench::fail($sformatf("m_axi_wvalid high at edge %0d of a cache reset", cache_reset_edge));
+        end
+        if (m_axi_bready) begin
+          bench::fail($sformatf("m_axi_bready high at edge %0d of a cache reset", cache_reset_edge));
+        end
+      end
+    end
+  end
+
+  always @(posedge clk_fabric) begin
+    if (rst_fabric_n || test_mode) begin
+      fabric_reset_edge = 0;
+    end else begin
+      fabric_reset_edge = fabric_reset_edge + 1;
+      if (reset_outputs_checked) begin
+        if (ahb_hresp) begin
+          bench::fail($sformatf("ahb_hresp ERROR at edge %0d of a fabric reset", fabric_reset_edge));
+        end
+        if (ahb_hreadyout) begin
+          bench::fail($sformatf("ahb_hreadyout high at edge %0d of a fabric reset", fabric_reset_edge));
+        end
+      end
+    end
+  end
+
   `include "slc_tb_tasks.svh"
   `include "slc_tb_tests.svh"
   `include "slc_tb_register_tests.svh"

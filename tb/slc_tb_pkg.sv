@@ -52,6 +52,8 @@ package slc_tb_pkg;
   int  rsp_ready_percent [NUM_PORTS] = '{100, 100, 100, 100};
   bit  rsp_hold          [NUM_PORTS] = '{0, 0, 0, 0};
   bit  probe_in_reset                = 1'b1;
+  bit  hold_in_reset                 = 1'b0;   // requesters keep their offered request through a cache reset
+  bit  reset_outputs_checked         = 1'b0;   // reset outputs judged from the first edge of each reset
   int  awready_percent               = 100;
   int  wready_percent                = 100;
   int  bdelay_max                    = 0;

@@ -40,6 +40,7 @@ module slc_tb_requester #(
   bit           reset_checked = 1'b0;   // a cache reset has reached this port
   longint       release_cycle = 0;
   int           in_flight     = 0;
+  int           held          = -1;     // request kept on the pins through a cache reset
 
   initial begin
     for (int i = 0; i < 64; i++) begin
@@ -82,16 +83,16 @@ module slc_tb_requester #(
     open_txns[PORT]   = open_txns[PORT] - 1;
   endfunction
 
-  function automatic void abandon_all();
+  function automatic void abandon_all(int keep);
     while (outstanding.size() > 0) begin
       outstanding_t o;
       o = outstanding.pop_front();
       finish_txn(o.index, ST_RETRY, '0, 1'b1);
     end
-    if (present >= 0) begin
+    if (present >= 0 && present != keep) begin
       finish_txn(present, ST_RETRY, '0, 1'b1);
-      present = -1;
     end
+    present = -1;
     while (resend.size() > 0) begin
       finish_txn(resend.pop_front(), ST_RETRY, '0, 1'b1);
     end
@@ -99,7 +100,7 @@ module slc_tb_requester #(
       finish_txn(port_queue[PORT].pop_front(), ST_RETRY, '0, 1'b1);
     end
     foreach (txn[i]) begin
-      if (txn[i].port == PORT && !txn[i].done) begin
+      if (txn[i].port == PORT && !txn[i].done && i != keep) begin
         finish_txn(i, ST_RETRY, '0, 1'b1);
       end
     end
@@ -339,8 +340,9 @@ module slc_tb_requester #(
     // since the bench leaves test mode only through one.
     if (test_mode) begin
       if (reset_edges == 0) begin
-        abandon_all();
+        abandon_all(-1);
       end
+      held = -1;
       reset_edges = 1;
       req_valid <= bench::random_percent(50);
       req_op    <= OP_WRITE;
@@ -353,7 +355,12 @@ module slc_tb_requester #(
     end else if (!rst_n) begin
       reset_edges = reset_edges + 1;
       if (reset_edges == 1) begin
-        abandon_all();
+        held = hold_in_reset ? present : -1;
+        abandon_all(held);
+        if (held >= 0) begin
+          present = held;
+          id_hold[txn[held].id] = 1;
+        end
       end
       if (reset_edges >= 3) begin
         if (req_valid && req_ready) begin
@@ -370,6 +377,14 @@ module slc_tb_requester #(
       release_cycle = cycle;
       rsp_ready <= 1'b1;
     end else begin
+      // The model forgets every write in flight at the release, so a WRITE kept through the reset
+      // is presented to it again.
+      if (reset_edges > 0 && held >= 0) begin
+        if (present == held && txn[held].op == OP_WRITE && !txn[held].unchecked) begin
+          model::write_present(model::beat_of(txn[held].address), txn[held].wstrb, txn[held].wdata);
+        end
+        held = -1;
+      end
       reset_edges = 0;
       depth = outstanding.size();
 

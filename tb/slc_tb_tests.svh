@@ -347,6 +347,88 @@
     wait_idle(2000);
     r = read_line_beat(1, x, 0, 1);
     txn[r].must_hit = 1'b1;
+    wait_idle(2000);
+    case_periodic_writer();
+  endtask
+
+  // REQUEST BEHIND A PERIODIC WRITER
+  // Port 0 writes beat 2 of a line of slice 1 again in the cycle after each response, and port 1
+  // sends its request to the beat one cycle after port 0's first, then again after each RETRY. Both
+  // ports then run on the same 13-cycle loop, so port 1 meets port 0's data row write in the slot
+  // ahead at every try. Port 0 keeps writing for well past the bound.
+  localparam int PROGRESS_BOUND = 400;   // cycles from a request's first acceptance to its response
+
+  task automatic case_periodic_writer();
+    localparam int WRITES = PROGRESS_BOUND / 13 + 10;
+    line_address_t x;
+    logic [15:0]   strobe;
+    int            first;
+    int            behind;
+    int            index;
+    longint        start;
+    longint        first_accept;
+    longint        behind_accept;
+    longint        took;
+    string         what;
+
+    bench::note("case periodic_writer");
+    for (int variant = 0; variant < 3; variant++) begin
+      x = class_line(3, variant, 1 + 4 * variant);
+      strobe = variant == 2 ? 16'hffff : 16'h000f;
+      if (variant == 0) begin
+        what = $sformatf("periodic_writer: WRITE of bytes 4 to 7 behind WRITEs of strobe %h", strobe);
+      end else begin
+        what = $sformatf("periodic_writer: READ behind WRITEs of strobe %h", strobe);
+      end
+      warm_lines(2, 3, x, 1);
+      wait_idle(2000);
+
+      start = cycle + 4;
+      first = -1;
+      for (int n = 0; n < WRITES; n++) begin
+        index = write_line_beat(0, x, 2, 3, bench::random_beat(), strobe);
+        txn[index].not_before = start;
+        txn[index].must_hit = 1'b1;
+        if (n == 0) begin
+          first = index;
+        end
+      end
+      if (variant == 0) begin
+        behind = write_line_beat(1, x, 2, 3, bench::random_beat(), 16'h00f0);
+      end else begin
+        behind = read_line_beat(1, x, 2, 3);
+      end
+      txn[behind].not_before = start + 1;
+      txn[behind].must_hit = 1'b1;
+
+      // The first acceptances must be one cycle apart, since every resend keeps that distance.
+      while (txn[behind].accept_cycle == 0) begin
+        @(posedge clk_cache);
+        if (cycle - start > 200) begin
+          bench::fail($sformatf("%s: port 1 never took its request", what));
+          break;
+        end
+      end
+      first_accept = txn[first].accept_cycle;
+      behind_accept = txn[behind].accept_cycle;
+      if (behind_accept - first_accept != 1) begin
+        bench::fail($sformatf("%s: accepted in cycles %0d and %0d, not one cycle apart", what, first_accept,
+                              behind_accept));
+      end
+      wait_txn(behind, 13 * WRITES + 2000);
+      took = txn[behind].response_cycle - behind_accept;
+      if (took > PROGRESS_BOUND) begin
+        bench::fail($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY, bound %0d",
+                              what, took, txn[behind].retries, PROGRESS_BOUND));
+      end else begin
+        bench::note($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY", what, took,
+                              txn[behind].retries));
+      end
+      wait_idle(2000);
+      index = read_line_beat(2, x, 2, 3);
+      txn[index].must_hit = 1'b1;
+      wait_idle(2000);
+    end
   endtask
 
   // LATENCY AND RESPONSE QUEUE
@@ -1150,6 +1232,259 @@
     index = read_line_beat(1, x, 0, 2);
     wait_idle(2000);
     case_tag_injection_refused();
+    case_tag_injection_on_fill();
+    case_inject_other_kind();
+  endtask
+
+  // COUNTER STEPS
+  task automatic read_counters(output int values [COUNTERS]);
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_counter(k, values[k]);
+    end
+  endtask
+
+  // Fails for every counter whose step differs from the one expected, where an expected step below
+  // zero allows any. The counts and the end-of-run ranges then move by the steps seen, so that only
+  // the case judges them.
+  task automatic expect_steps(string what, inout int counts [COUNTERS], input int expected [COUNTERS],
+                              output int steps [COUNTERS]);
+    int after [COUNTERS];
+    read_counters(after);
+    for (int k = 0; k < COUNTERS; k++) begin
+      steps[k] = after[k] - counts[k];
+      if (expected[k] >= 0 && steps[k] != expected[k]) begin
+        bench::fail($sformatf("%s: %s stepped by %0d, expected %0d", what, counter_name[k], steps[k], expected[k]));
+      end
+      counter_low[k]  = counter_low[k] + steps[k];
+      counter_high[k] = counter_high[k] + steps[k];
+      counts[k] = after[k];
+    end
+  endtask
+
+  function automatic string status_text(logic [1:0] status);
+    case (status)
+      ST_OK:    return "OK";
+      ST_MISS:  return "MISS";
+      ST_RETRY: return "RETRY";
+      default:  return "ERROR";
+    endcase
+  endfunction
+
+  function automatic void expect_read(string what, string name, int index, bit retried, bit error);
+    if (retried && txn[index].retries == 0) begin
+      bench::fail($sformatf("%s: READ of %s not answered RETRY", what, name));
+    end else if (!retried && txn[index].retries != 0) begin
+      bench::fail($sformatf("%s: READ of %s answered RETRY %0d times", what, name, txn[index].retries));
+    end
+    if (txn[index].status != (error ? ST_ERROR : ST_OK)) begin
+      bench::fail($sformatf("%s: READ of %s ended %s after %0d RETRY, expected %s", what, name,
+                            status_text(txn[index].status), txn[index].retries, status_text(error ? ST_ERROR : ST_OK)));
+    end
+  endfunction
+
+  // INJECTIONS OF BOTH KINDS
+  function automatic string inject_kind(bit tag);
+    if (tag) begin
+      return "tag";
+    end
+    return "data";
+  endfunction
+
+  // Two INJECTs of different kinds go to one slice, and only the second may act. Order bit 0 makes
+  // the first one a tag injection, bit 1 makes the first two bits wide and bit 2 the second. A
+  // full-strobe WRITE to clean line L then writes both its tag entry (the dirty bit) and its data
+  // row. In the split pass a full-strobe WRITE to dirty line D of the slice comes first and writes
+  // only a data row, so that each kind has its own target. D is written and answered before L's
+  // WRITE is sent, because a RETRY of D would let L take the data injection.
+  task automatic case_inject_other_kind();
+    line_address_t line;
+    line_address_t dirty;
+    bit            error;
+    bit            last_tag;
+    bit            last_double;
+    int            slice;
+    int            index;
+    int            line_read;
+    int            dirty_read;
+    int            counts [COUNTERS];
+    int            expected [COUNTERS];
+    int            steps [COUNTERS];
+    string         what;
+
+    bench::note("case inject_other_kind");
+    retry_limit = 50;
+    read_counters(counts);
+    for (int order = 0; order < 8; order++) begin
+      slice       = order % NUM_SLICES;
+      last_tag    = !order[0];
+      last_double = order[2];
+      dirty = class_line(4, 0, 8 + order);
+      index = write_line_beat(0, dirty, 0, 4, bench::random_beat(), 16'hffff);
+      txn[index].random_fill = 1'b1;
+      wait_idle(2000);
+
+      for (int split = 0; split < 2; split++) begin
+        what = $sformatf("inject_other_kind: %s %0d-bit then %s %0d-bit in slice %0d", inject_kind(!last_tag),
+                         order[1] ? 2 : 1, inject_kind(last_tag), last_double ? 2 : 1, slice);
+        if (split) begin
+          what = {what, ", D written first"};
+        end
+        line = class_line(4, split, order);
+        warm_lines(0, 4, line, 1);
+        wait_idle(2000);
+
+        reg_write(REG_INJECT, inject_word(slice, order[0], order[1]), 0, error);
+        reg_write(REG_INJECT, inject_word(slice, last_tag, last_double), 0, error);
+        if (split) begin
+          index = write_line_beat(0, dirty, 0, 4, bench::random_beat(), 16'hffff);
+          txn[index].must_hit = 1'b1;
+          wait_idle(2000);
+        end
+        index = write_line_beat(0, line, 0, 4, bench::random_beat(), 16'hffff);
+        txn[index].must_hit = 1'b1;
+        wait_idle(2000);
+        if (split) begin
+          dirty_read = read_line_beat(0, dirty, 0, 4);
+          txn[dirty_read].error_ok = 1'b1;
+        end
+        line_read = read_line_beat(0, line, 0, 4);
+        txn[line_read].error_ok = 1'b1;
+        wait_idle(2000);
+        tick(40);
+
+        // Answers and counter steps
+        expect_read(what, "L", line_read, last_tag, last_double && (last_tag || !split));
+        if (split) begin
+          expect_read(what, "D", dirty_read, 1'b0, last_double && !last_tag);
+        end
+        expected = '{0, 0, 0, 0, 0, 0, 0};
+        if (last_tag && last_double) begin
+          expected[3] = 1;
+          expected[4] = -1;
+        end else if (last_tag) begin
+          expected[2] = 1;
+        end else begin
+          expected[last_double ? 1 : 0] = 1;
+        end
+        expect_steps(what, counts, expected, steps);
+
+        // Cleanup: a broken way has lost its dirty line, and an uncorrectable word is rewritten
+        if (steps[3] > 0) begin
+          model::line_lost(line);
+          reg_write(REG_CLEAR_BROKEN, 32'h1, 0, error);
+        end else begin
+          index = write_line_beat(0, line, 0, 4, bench::random_beat(), 16'hffff);
+          txn[index].random_fill = 1'b1;
+        end
+        index = write_line_beat(1, dirty, 0, 4, bench::random_beat(), 16'hffff);
+        txn[index].random_fill = 1'b1;
+        wait_idle(2000);
+        index = read_line_beat(1, line, 0, 4);
+        txn[index].random_fill = 1'b1;
+        wait_idle(2000);
+      end
+    end
+    retry_limit = 4000;
+  endtask
+
+  // TAG INJECTION ON A FILL
+  // A miss in set X of class 5 reserves a way while a tag injection is armed in the slice. When the
+  // way was invalid, the reservation empties no entry, so the injection waits for the FILL
+  // completion, and the READ of B after it must be answered RETRY and start the scrub. When every
+  // way is valid (variant 2), the emptied victim entry takes it, and the READ of B before the FILL
+  // is answered RETRY. B is the line used last, so the tree pseudo-LRU never takes its way, and in
+  // variants 0 and 1 the victim is an invalid way.
+  task automatic case_tag_injection_on_fill();
+    line_address_t b;
+    line_address_t m;
+    bit            error;
+    bit            double;
+    int            slice;
+    int            offset;
+    int            miss;
+    int            index;
+    int            lines;
+    int            counts [COUNTERS];
+    int            expected [COUNTERS];
+    int            steps [COUNTERS];
+    string         what;
+
+    bench::note("case tag_injection_on_fill");
+    retry_limit = 50;
+    for (int variant = 0; variant < 3; variant++) begin
+      slice  = 1 + variant;
+      offset = 4 * variant + slice;
+      double = variant == 1;
+      lines  = variant == 2 ? WAYS : 1;
+      what   = $sformatf("tag_injection_on_fill: %0d-bit in slice %0d", double ? 2 : 1, slice);
+      if (variant == 2) begin
+        what = {what, ", set full"};
+      end
+      b = class_line(5, lines - 1, offset);
+      m = class_line(5, lines, offset);
+      for (int k = 0; k < lines; k++) begin
+        warm_lines(0, 5, class_line(5, k, offset), 1);
+        wait_idle(2000);
+      end
+      read_counters(counts);
+
+      reg_write(REG_INJECT, inject_word(slice, 1'b1, double), 0, error);
+      miss = read_line_beat(0, m, 0, 5);
+      txn[miss].defer_fill = 1'b1;
+      txn[miss].must_miss  = 1'b1;
+      wait_idle(2000);
+      tick(20);
+      index = raw_txn(1, OP_READ, b, 0, 5, '0, '0);
+      wait_idle(2000);
+      if (variant == 2) begin
+        if (txn[index].status != ST_RETRY) begin
+          bench::fail($sformatf("%s: READ of B after the reservation answered %s, not RETRY", what,
+                                status_text(txn[index].status)));
+        end
+        tick(40);
+      end else if (txn[index].status != ST_OK) begin
+        bench::fail($sformatf("%s: READ of B before the FILL answered %s, not OK: the victim was not an invalid way",
+                              what, status_text(txn[index].status)));
+      end
+
+      void'(send_fill_beats(miss, 0, 1, 2, 3, model::memory_line(m)));
+      wait_idle(2000);
+      index = raw_txn(1, OP_READ, b, 0, 5, '0, '0);
+      wait_idle(2000);
+      if (variant != 2 && txn[index].status != ST_RETRY) begin
+        bench::fail($sformatf("%s: READ of B after the FILL completion answered %s, not RETRY", what,
+                              status_text(txn[index].status)));
+      end
+      tick(40);
+      expected = '{0, 0, 0, 0, 0, 0, 0};
+      expected[double ? 3 : 2] = 1;
+      expected[4] = double ? -1 : 0;
+
+      // The line of the repaired way must hit, and that of a broken way must be refused
+      index = read_line_beat(2, b, 0, 5);
+      txn[index].must_hit = 1'b1;
+      for (int k = 0; k < BEATS; k++) begin
+        index = read_line_beat(3, m, k, 5);
+        txn[index].must_hit = !double;
+        txn[index].error_ok = double;
+      end
+      wait_idle(2000);
+      if (double && txn[index].status != ST_ERROR) begin
+        bench::fail($sformatf("%s: READ of M in the broken way answered %s, not ERROR", what,
+                              status_text(txn[index].status)));
+      end
+      expect_steps(what, counts, expected, steps);
+
+      for (int k = 0; k < lines; k++) begin
+        index = read_line_beat(2, class_line(5, k, offset), 1, 5);
+        txn[index].random_fill = 1'b1;
+      end
+      wait_idle(2000);
+      if (steps[3] > 0) begin
+        reg_write(REG_CLEAR_BROKEN, 32'h1, 0, error);
+      end
+    end
+    retry_limit = 4000;
   endtask
 
   // RESETS
@@ -1425,8 +1760,101 @@
     end
     check_table();
     case_copy_cycles();
+    case_reset_first_edge();
     awready_percent = 100;
     wready_percent  = 100;
+  endtask
+
+  // RESET OUTPUTS FROM THE FIRST EDGE
+  // The cache reset falls between two edges in a cycle where port 0 offers a request with its ready
+  // high, and where asked also while a writeback is offered on AW or W.
+  task automatic cache_reset_while_taking(bit with_writeback);
+    longint start;
+    start = cycle;
+    forever begin
+      @(posedge clk_cache);
+      #(cache_period * 0.1);
+      if (req_valid[0] && req_ready[0] && (!with_writeback || m_axi_awvalid || m_axi_wvalid)) begin
+        break;
+      end
+      if (cycle - start > 3000) begin
+        if (with_writeback) begin
+          bench::fail("reset_first_edge: no writeback offered while port 0 had a request taken");
+        end else begin
+          bench::fail("reset_first_edge: port 0 never had a request taken");
+        end
+        return;
+      end
+    end
+    #(cache_period * (0.05 + 0.7 * real'(bench::random_below(1000)) / 1000.0));
+    rst_cache_n = 1'b0;
+    #(cache_period * real'(CACHE_RESET_CYCLES));
+    rst_cache_n = 1'b1;
+    model::cache_reset();
+    counters_cleared();
+    status_class = 0;
+  endtask
+
+  // The fabric reset falls inside the first or the second cycle of the ERROR response to a read of
+  // an unmapped word.
+  task automatic fabric_reset_in_error(int error_cycle);
+    int     index;
+    longint start;
+    index = bench::ahb_submit(1'b0, 12'hf00, '0);
+    start = cycle;
+    do begin
+      @(posedge clk_fabric);
+      #(fabric_period * 0.1);
+      if (cycle - start > 2000) begin
+        bench::fail("reset_first_edge: the read of 0xf00 got no ERROR response");
+        return;
+      end
+    end while (!(ahb_hresp && !ahb_hreadyout));
+    if (error_cycle == 2) begin
+      @(posedge clk_fabric);
+      #(fabric_period * 0.1);
+      if (!(ahb_hresp && ahb_hreadyout)) begin
+        bench::fail("reset_first_edge: the ERROR response to 0xf00 has no second cycle");
+      end
+    end
+    #(fabric_period * (0.05 + 0.7 * real'(bench::random_below(1000)) / 1000.0));
+    rst_fabric_n = 1'b0;
+    model::table_reset_shadow();
+    #(fabric_period * real'(FABRIC_RESET_CYCLES));
+    rst_fabric_n = 1'b1;
+    settle_fabric();
+    while (!ahb_cmd[index].done) begin
+      @(posedge clk_fabric);
+    end
+  endtask
+
+  task automatic case_reset_first_edge();
+    bench::note("case reset_first_edge");
+    awready_percent       = 50;
+    wready_percent        = 60;
+    bdelay_max            = 10;
+    hold_in_reset         = 1'b1;
+    reset_outputs_checked = 1'b1;
+
+    // Fabric reset inside an ERROR response
+    for (int trial = 0; trial < 4; trial++) begin
+      fabric_reset_in_error(1 + trial % 2);
+    end
+    check_table();
+
+    // Cache reset under traffic and writebacks
+    for (int trial = 0; trial < 8; trial++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        random_traffic(p, p, 400, 2 * (trial % 2), 2, 12, 50, 20);
+      end
+      tick(20 + bench::random_below(200));
+      cache_reset_while_taking(trial % 2 == 1);
+      wait_open(4000);
+    end
+
+    hold_in_reset         = 1'b0;
+    reset_outputs_checked = 1'b0;
+    bdelay_max            = 0;
   endtask
 
   // TEST MODE
