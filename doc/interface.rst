@@ -341,8 +341,10 @@ A request answered RETRY had no effect and may be sent again. The causes are:
   A line stays in flight until the buffer reports it done, and a lookup can still be
   answered RETRY for up to two cycles after that,
 - a request of the migrating class, FILL beats included, whose old set is being walked,
-- a READ or WRITE that meets a port conflict on a single-port SRAM in its slot, including a
-  READ or partly strobed WRITE of a data row that the slot one ahead of it writes,
+- a READ or WRITE that meets a port conflict on a single-port SRAM in its slot,
+- a READ or partly strobed WRITE of a data row that the slot one ahead of it writes with an
+  injected data error (see Errors and counters). Behind any other write of its row it is
+  served in its own slot,
 - a tag error in any way of the set that is not broken. A single-bit error is repaired and a
   double-bit error marks the way broken in the slice's maintenance slots (see Errors and
   counters),
@@ -421,12 +423,11 @@ Requests meeting on one address or resource
      - both OK. The bytes written by only one survive. Where strobes overlap, the later in
        the slice's order wins, and the order is free.
    * - two ports write different bytes of one word in adjacent cycles
-     - the later one is answered RETRY when the earlier one writes its data row in the slot
-       ahead. Once both are answered OK, both sets of bytes are kept and the check bits match
-       the merged word.
+     - both are served in their own slots. Both sets of bytes are kept and the check bits
+       match the merged word.
    * - READ from one port and WRITE to the same beat from another
      - the READ returns the whole beat before or after the WRITE, never a mix. The order is
-       free. A READ in the slot right after the WRITE is answered RETRY.
+       free. A READ in the slot right after the WRITE returns the written beat.
    * - WRITE then READ of one beat from one port
      - not allowed before the WRITE's response. After it, the READ returns the written data.
    * - back-to-back WRITEs to the four beats of a line, then READs
@@ -436,9 +437,8 @@ Requests meeting on one address or resource
        the fourth FILL beat is in, then hits. Which port is first is free.
    * - a READ or WRITE to a line with a reservation
      - RETRY if it reaches the slice before the slot of the fourth FILL beat, a hit after it,
-       except that a READ of the beat that the fourth beat wrote is RETRY in the next slot,
-       and a READ of another beat is RETRY two slots after it (port conflicts with the fourth
-       beat's writes)
+       except that a READ of another beat is RETRY two slots after it (a port conflict with
+       the fourth beat's writes)
    * - a FILL or INSTALL beat meets a READ or store on the same SRAM in one slot
      - the FILL or INSTALL beat is taken. The READ or store gets RETRY.
    * - a FILL to a way whose dirty victim is still being read out
@@ -628,10 +628,11 @@ Errors and counters
   that is answered RETRY and sent again can count the same error again.
 - INJECT arms one error in the named slice and replaces one already armed there. A data
   injection flips bit 0 (and bit 1 for two bits) of word 0 of the next beat written by a
-  WRITE, FILL or INSTALL in that slice. A tag injection flips line bit 0 (and bit 1) of the
-  next tag entry written for a request in that slice: a dirty-bit update, the emptied entry
-  of a valid victim (a reservation of an invalid way writes no entry), or a FILL or INSTALL
-  completion.
+  WRITE, FILL or INSTALL in that slice. A READ or partly strobed WRITE of that beat in the
+  slot right after that write is answered RETRY. A tag injection flips line bit 0 (and
+  bit 1) of the next tag entry written for a request in that slice: a dirty-bit update, the
+  emptied entry of a valid victim (a reservation of an invalid way writes no entry), or a
+  FILL or INSTALL completion.
 - Any tag error in a way that is not broken answers the request RETRY and starts a scrub of
   that way. The scrub reads the entry in one maintenance slot and writes it in the next.
 - A single-bit tag error is rewritten corrected and counted in TAG_CORRECTED.

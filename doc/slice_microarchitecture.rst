@@ -83,8 +83,9 @@ slot sampled at edge e is sampled by the top at e + ``SWB_LATENCY``.
        registered
    * - 8
      - 4
-     - correction from the syndrome, store merge and new check bits, data and check rows
-       written, response and ``swb`` registers loaded
+     - correction from the syndrome (of the row written one slot ahead, when that is the
+       row read), store merge and new check bits, data and check rows written, response and
+       ``swb`` registers loaded
 
 ``SWB_LATENCY`` is 6, one more than first planned, because a writeback beat leaves
 corrected like a READ beat (see Errors).
@@ -114,6 +115,8 @@ RETRY causes
 - a miss finds no free pending entry (see Pending entries),
 - a tag error in the set (any non-broken way),
 - a port conflict on a tag, data or check macro (see Ports and forwarding),
+- a READ or partial WRITE right behind a write of its data row that takes an injected data
+  error,
 - a FILL to a reservation whose dirty victim is not read out yet,
 - the slot one ahead did not commit and this slot used its tag row or entry state.
 
@@ -139,7 +142,7 @@ and its request answered RETRY.
    * - data
      - READ hit, partial WRITE, readout, edge 6
      - WRITE, FILL, INSTALL, edge 8
-     - the write two slots ahead at edge 6
+     - the write two slots ahead at edge 6, the write one slot ahead in stage 4
    * - check
      - READ, WRITE, readout, edge 6
      - eviction from the check-row buffer, FILL and INSTALL completion, edge 8
@@ -152,13 +155,25 @@ and its request answered RETRY.
   and a free entry, the fourth FILL or INSTALL beat, a walker take and a scrub write. A
   claimed row is written back as read when the slot finds nothing to change. READ hits
   never claim the tag port, so streaming hits see no tag conflicts.
-- A READ or partial WRITE whose data row is written by the slot one ahead gets RETRY,
-  because that data arrives after its syndrome is formed. A store one ahead changes only
-  its own beat's check bits, so its row is forwarded in stage 4. A fill or install
-  completion one ahead rewrites every beat of the row, so its row (a register in stage 4)
-  is forwarded in stage 3, ahead of the syndrome. Without this, a READ that hits the line
-  in the slot after its fourth FILL beat checks the new data against the old check bits
-  and is answered ERROR.
+- A data row written by the slot one ahead arrives after the syndrome of the READ, partial
+  WRITE or readout behind it is formed. Stage 4 then takes the row from ``last_data`` in
+  place of the row read, and judges it by the syndrome formed from the row as read. That
+  row is the one the slot ahead found, so its syndrome is the one kept in a word that the
+  slot ahead left uncorrectable (a partial store over a double-bit error), and every other
+  word it wrote is clean. ``slc_slice_out`` therefore keeps a double-bit error of a
+  forwarded row only in a word that the store did not fill, and drops every other error.
+- A RETRY there would let a writer of the same word hold a request back for ever, since
+  every request takes the same 13-cycle loop from acceptance to its next acceptance. Only
+  an injected flip is missing from that syndrome, so the slot right behind a write that
+  takes one is refused (``flip_next``), once for each injection.
+- The forward select is joined with the strobes ahead of the decoder's output, so the path
+  from the syndrome register to the data macros' write data, the worst of the slice, keeps
+  its one select. Only the data side, which has levels to spare, gains a 2:1 select.
+- A store one ahead changes only its own beat's check bits, so its check row is forwarded
+  in stage 4. A fill or install completion one ahead rewrites every beat of the check row,
+  so that row (a register in stage 4) is forwarded in stage 3, ahead of the syndrome.
+  Without this, a READ that hits the line in the slot after its fourth FILL beat checks the
+  new data against the old check bits and is answered ERROR.
 - The check macro is written only with a fill row or with the row that a store moves out
   of the check-row buffer. A store's own row goes into the buffer, so the store merge and
   re-encode end at a register and not at the macro.
@@ -341,7 +356,8 @@ Errors
   double) of the next tag entry written for a request: a dirty-bit update, the emptied entry
   of a valid victim (a reservation of an invalid way writes no entry), or a FILL or INSTALL
   completion. A data injection flips bit 0 (and bit 1) of word 0 of the next beat written
-  by a WRITE, FILL or INSTALL.
+  by a WRITE, FILL or INSTALL. It is armed one cycle after the pulse, so that the commit of
+  the slot behind that write can learn from registers that the row it takes carries a flip.
 
 Reset
 =====

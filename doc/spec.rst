@@ -247,10 +247,13 @@ compares its macro and row with the writes still in flight from the two slots ah
 takes their merged value. Without this forwarding, back-to-back beats of one line lose check
 bits and two stores in one set lose a dirty bit.
 
-- A READ or partly strobed WRITE whose data row is written by the slot one ahead is answered
-  RETRY, because that data arrives after its syndrome is formed. The check row of a fill or
-  install completion one slot ahead is forwarded ahead of the syndrome, so a READ of another
-  beat in the slot after the fourth FILL beat hits.
+- The data row written by the slot one ahead lands after the syndrome of a READ or partly
+  strobed WRITE is formed, so that slot corrects the written row (edge 8) in place of the
+  row it read. The written word is clean unless a partial store kept a double-bit error in
+  it, and then the syndrome formed from the row as read is the one kept. No RETRY is needed,
+  except right behind a write that takes an injected data error. The check row of a fill or
+  install completion one slot ahead is forwarded ahead of the syndrome, so a READ in the
+  slot after the fourth FILL beat hits.
 - FILL and INSTALL beats write only the data macros until the fourth beat, so they are never
   refused for a data or check port. The READ or store that meets them is answered RETRY.
 - A lookup reads both tag macros. When the slot two ahead writes one of them, a lookup of
@@ -363,12 +366,20 @@ is written, at the smallest size at which requests collide. The models must show
 - no lookup answers from a stale copy,
 - a dirty line in flight is never answered MISS,
 - every reservation is freed,
-- no request is lost, livelocked or deadlocked.
+- no request is lost, livelocked or deadlocked,
+- a READ or partly strobed WRITE right behind a write of its data row is never retried for
+  that row, whatever the other ports send, because the row is forwarded to it. It is
+  answered 12 cycles after acceptance (13 at most), as any hit. Only a write that takes an
+  injected data error retries it, once for each INJECT, so a request sent again at once is
+  then answered within 25 cycles of its first acceptance (two passes and the cycle to
+  resend).
 
 The pipeline model holds the tag, check and data rows as read-modify-write state with the
-forwarding from the two slots ahead and no other bypass. It does not model the RETRY of a
-data row written one slot ahead, nor the check-row write buffer, so both rest on the
-testbench alone. The runs, their sizes and what they leave out are given in Protocol models.
+forwarding from the two slots ahead and no other bypass. It merges the data row written one
+slot ahead at the read, where the RTL takes it after the syndrome, and it has neither the
+check-row write buffer nor a liveness check. That forwarding, the buffer and the bound above
+rest on the testbench alone. The runs, their sizes and what they leave out are given in
+Protocol models.
 
 Clocks, resets and test
 =======================

@@ -29,6 +29,7 @@ module slc_data_array
 
   // STAGE 4 ROWS
   output logic [DATA_BITS-1:0]      current_data,
+  output logic                      current_forwarded,
   output logic [CHECK_BITS-1:0]     current_syndrome,
   output logic [4*CHECK_BITS-1:0]   current_check_row
 );
@@ -56,6 +57,7 @@ module slc_data_array
   logic                       stage3_data_forward;
   logic                       stage3_data_read;
   logic [1:0]                 stage3_beat;
+  logic [7:0]                 stage3_row;
   logic                       stage3_check_forward;
   logic                       stage3_check_buffer;
   logic                       stage3_check_read;
@@ -69,6 +71,7 @@ module slc_data_array
 
   // Stage 4
   logic                       stage4_check_forward;
+  logic                       stage4_data_forward;
   logic [DATA_BITS-1:0]       raw_data;
   logic [CHECK_BITS-1:0]      raw_syndrome;
   logic [CHECK_ROW_BITS-1:0]  raw_check_row;
@@ -221,6 +224,7 @@ module slc_data_array
 
   always_ff @(posedge clk) begin
     stage3_beat       <= read_row[1:0];
+    stage3_row        <= read_row;
     stage3_macro      <= read_macro;
     stage3_check_addr <= read_check_addr;
   end
@@ -280,9 +284,8 @@ module slc_data_array
   end
 
   // SYNDROME
-  // A store one slot ahead never changes this beat's check bits, since a slot
-  // that reads a data row being stored is refused, so the syndrome is final
-  // here.
+  // A data row written one slot ahead lands after this syndrome is formed.
+  // Stage 4 takes the written row and judges the syndrome made here.
   assign stage3_check = stage3_check_row[stage3_beat * CHECK_BITS +: CHECK_BITS];
 
   for (genvar k = 0; k < 2; k++) begin : g_syndrome
@@ -295,14 +298,17 @@ module slc_data_array
   // ---------------------------------------------------------------------------
   // STAGE 4 ROWS
   // ---------------------------------------------------------------------------
-  // The check-row write one slot ahead lands after this read, so it is taken
-  // here. It changed another beat's check bits only.
+  // The data and check rows written one slot ahead land after this read, so
+  // they are taken here.
   always_ff @(posedge clk) begin
     if (reset) begin
       stage4_check_forward <= 1'b0;
+      stage4_data_forward  <= 1'b0;
     end else begin
       stage4_check_forward <= stage3_check_read & write_check_en & (write_macro == stage3_macro)
                             & (write_check_addr == stage3_check_addr);
+      stage4_data_forward  <= write_data_en & (|(stage3_select & (WAYS'(1) << write_way)))
+                            & (write_row == stage3_row);
     end
   end
 
@@ -319,7 +325,8 @@ module slc_data_array
     raw_check_row <= stage3_check_row;
   end
 
-  assign current_data      = raw_data;
+  assign current_data      = stage4_data_forward ? last_data : raw_data;
+  assign current_forwarded = stage4_data_forward;
   assign current_syndrome  = raw_syndrome;
   assign current_check_row = stage4_check_forward ? last_check_row : raw_check_row;
 

@@ -118,6 +118,7 @@ module slc_lookup
   output logic                         check_read_macro,
   output logic [7:0]                   check_read_addr,
   input  logic                         data_conflict,
+  input  logic                         data_flip_next,
 
   // ERROR INJECTION
   input  logic                         inject_valid,
@@ -905,9 +906,10 @@ module slc_lookup
   assign line_taken = (|(s2_res_busy & ~s3_completed & ~s4_completed)) | s2_out_busy
                     | (s3_alloc & s2_match_w1_line) | (s3_alloc_out & s2_match_w1_out) | s2_match_w2;
 
-  // A data row read here is refused when the slot one ahead writes that row,
-  // since its new data arrives only after this slot's syndrome is formed.
-  assign row_ahead    = (s3_store | s3_fill_write) & (s3_way == s2_way) & (s3_set == s2_set) & (s3_beat == s2_beat);
+  // A data row that the slot one ahead writes reaches this slot in stage 4,
+  // judged by the syndrome of the row it replaces. An injected flip in that
+  // write would not show there, so the read is refused when one is armed.
+  assign row_ahead    = data_flip_next & (s3_store | s3_fill_write) & (s3_way == s2_way) & (s3_set == s2_set) & (s3_beat == s2_beat);
   assign read_refused = data_conflict | (data_read & row_ahead);
 
   // READ AND WRITE

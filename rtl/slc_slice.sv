@@ -226,6 +226,8 @@ module slc_slice
   logic [4*CHECK_BITS-1:0] check_write_row;
   logic [4*CHECK_BITS-1:0] check_write_fill_row;
   logic [DATA_BITS-1:0]   current_data;
+  logic                   current_forwarded;
+  logic                   flip_next;
   logic [CHECK_BITS-1:0]  current_syndrome;
   logic [4*CHECK_BITS-1:0] current_check_row;
   logic [DATA_BITS-1:0]   swb_corrected;
@@ -537,6 +539,7 @@ module slc_slice
     .check_read_macro   (check_read_macro),
     .check_read_addr    (check_read_addr),
     .data_conflict      (data_conflict),
+    .data_flip_next     (flip_next),
     .inject_valid       (cfg_inject_valid),
     .inject_tag         (cfg_inject_tag),
     .inject_double      (cfg_inject_double),
@@ -613,6 +616,7 @@ module slc_slice
     .write_check       (check_write_row),
     .write_fill_check  (check_write_fill_row),
     .current_data      (current_data),
+    .current_forwarded (current_forwarded),
     .current_syndrome  (current_syndrome),
     .current_check_row (current_check_row)
   );
@@ -671,6 +675,7 @@ module slc_slice
     .inject_tag           (cfg_inject_tag),
     .inject_double        (cfg_inject_double),
     .current_data         (current_data),
+    .current_forwarded    (current_forwarded),
     .current_syndrome     (current_syndrome),
     .current_check_row    (current_check_row),
     .write_data_en        (data_write_en),
@@ -683,6 +688,7 @@ module slc_slice
     .write_check_addr     (check_write_addr),
     .write_check          (check_write_row),
     .write_fill_check     (check_write_fill_row),
+    .flip_next            (flip_next),
     .swb_corrected        (swb_corrected),
     .swb_old_check        (swb_old_check),
     .srsp_valid           (srsp_valid),

@@ -30,6 +30,7 @@ module slc_slice_out
 
   // STAGE 4 ROWS AND WRITE
   input  logic [DATA_BITS-1:0]      current_data,
+  input  logic                      current_forwarded,
   input  logic [CHECK_BITS-1:0]     current_syndrome,
   input  logic [4*CHECK_BITS-1:0]   current_check_row,
   output logic                      write_data_en,
@@ -42,6 +43,7 @@ module slc_slice_out
   output logic [7:0]                write_check_addr,
   output logic [4*CHECK_BITS-1:0]   write_check,
   output logic [4*CHECK_BITS-1:0]   write_fill_check,
+  output logic                      flip_next,
 
   // WRITEBACK BEAT (stage 4)
   output logic [DATA_BITS-1:0]      swb_corrected,
@@ -89,10 +91,13 @@ module slc_slice_out
   logic                      read_double;
   logic                      store_single;
   logic                      store_double;
-  logic [DATA_BITS-1:0]      store_data;
   logic [4*CHECK_BITS-1:0]   store_check_row;
+  logic [WORDS-1:0]          last_partial;      // words of the last row written that a store did not fill
 
   // INJECTION
+  logic                      inject_seen;
+  logic                      inject_data;
+  logic                      inject_data_double;
   logic                      armed;
   logic                      armed_double;
   logic [DATA_BITS-1:0]      flip;
@@ -142,6 +147,12 @@ module slc_slice_out
   // The syndrome comes from stage 3. Decoding it as the syndrome of an all-zero
   // word gives the error vector, which is added to the raw word.
   //
+  // A row written by the slot one ahead arrives as written, but with the
+  // syndrome of the row as that slot found it. The written word is clean,
+  // except where a store kept a double-bit error, and there that syndrome is
+  // still the one stored. So only a double-bit error in a word the store did
+  // not fill is taken from it.
+  //
   // A partial store merges its bytes into the raw word and encodes that. A
   // single-bit error in a byte that the store keeps is then fixed in the data,
   // and since the code is linear its syndrome, which equals the check bits of
@@ -150,9 +161,13 @@ module slc_slice_out
 
   for (genvar k = 0; k < WORDS; k++) begin : g_word
     logic [63:0] raw;
-    logic [63:0] error_bits;
+    logic [63:0] decoded;
+    logic        decoded_single;
+    logic        decoded_double;
     logic [63:0] keep;
+    logic [63:0] fix_mask;
     logic [63:0] merged_raw;
+    logic [63:0] row_word;
     logic [63:0] fix;
     logic [7:0]  merged_check;
 
@@ -165,14 +180,22 @@ module slc_slice_out
     slc_ecc_dec u_decode (
       .data         (64'd0),
       .check        (current_syndrome[8 * k +: 8]),
-      .corrected    (error_bits),
-      .single_error (single_error[k]),
-      .double_error (double_error[k])
+      .corrected    (decoded),
+      .single_error (decoded_single),
+      .double_error (decoded_double)
     );
 
-    assign corrected[64 * k +: 64] = raw ^ error_bits;
+    assign single_error[k] = decoded_single & ~current_forwarded;
+    assign double_error[k] = decoded_double & (~current_forwarded | last_partial[k]);
+
+    // The forward and the choice of a store over a fill are joined with the
+    // strobes ahead of the decoder's output, so the path from the syndrome to
+    // the write data keeps a single select.
+    assign fix_mask                = keep & {64{s4_store & ~current_forwarded}};
+    assign corrected[64 * k +: 64] = current_forwarded ? raw : (raw ^ decoded);
     assign merged_raw              = (s4_wdata[64 * k +: 64] & ~keep) | (raw & keep);
-    assign fix                     = error_bits & keep;
+    assign row_word                = s4_store ? merged_raw : s4_wdata[64 * k +: 64];
+    assign fix                     = decoded & fix_mask;
 
     slc_ecc_enc u_merged_encode (
       .data  (merged_raw),
@@ -181,7 +204,7 @@ module slc_slice_out
 
     // A double-bit error is kept rather than written over: the old syndrome
     // goes into the new check bits, so the word still reads as uncorrectable.
-    assign merged[64 * k +: 64]  = merged_raw ^ fix;
+    assign merged[64 * k +: 64]  = (row_word & ~fix_mask) | ((raw ^ decoded) & fix_mask);
     assign new_check[8 * k +: 8] = merged_check
                                  ^ (((|fix) | (double_error[k] & ~word_full[k])) ? current_syndrome[8 * k +: 8] : 8'd0);
     assign word_full[k]          = &s4_wstrb[8 * k +: 8];
@@ -198,7 +221,6 @@ module slc_slice_out
   // at a negative offset, which Verilator evaluates wrongly in the emitted
   // Verilog, so the mutant bench lost the check bits of beats 1 to 3.
   always_comb begin
-    store_data      = merged;
     store_check_row = current_check_row;
     for (int b = 0; b < BEATS; b++) begin
       if (s4_beat == 2'(b)) begin
@@ -208,15 +230,39 @@ module slc_slice_out
   end
 
   // ERROR INJECTION
+  // The slot one behind a flipped write takes its row without the flip's
+  // syndrome, so its commit is refused instead (flip_next). The pulse arms a
+  // cycle late, so that the commit learns from registers alone whether the
+  // next row written carries a flip.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      inject_seen <= 1'b0;
+      inject_data <= 1'b0;
+    end else begin
+      inject_seen <= inject_valid;
+      inject_data <= inject_valid & ~inject_tag;
+    end
+    inject_data_double <= inject_double;
+  end
+
+  // An INJECT of either kind replaces the one armed in the slice.
   always_ff @(posedge clk) begin
     if (reset) begin
       armed        <= 1'b0;
       armed_double <= 1'b0;
-    end else if (inject_valid) begin
-      armed        <= ~inject_tag;
-      armed_double <= inject_double;
+    end else if (inject_seen) begin
+      armed        <= inject_data;
+      armed_double <= inject_data_double;
     end else if (write_data_en) begin
       armed <= 1'b0;
+    end
+  end
+
+  assign flip_next = inject_data | (armed & ~write_data_en);
+
+  always_ff @(posedge clk) begin
+    if (write_data_en) begin
+      last_partial <= {WORDS{s4_store}} & ~word_full;
     end
   end
 
@@ -226,7 +272,7 @@ module slc_slice_out
   assign write_data_en    = s4_store | s4_fill_write;
   assign write_way        = s4_way;
   assign write_row        = {s4_set, s4_beat};
-  assign write_data       = (s4_store ? store_data : s4_wdata) ^ flip;
+  assign write_data       = merged ^ flip;
   assign write_check_en   = s4_store | s4_fill_check;
   assign write_check_store = s4_store;
   assign write_macro      = s4_way[2];

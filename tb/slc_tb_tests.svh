@@ -356,7 +356,7 @@
   // sends its request to the beat one cycle after port 0's first, then again after each RETRY. Both
   // ports then run on the same 13-cycle loop, so port 1 meets port 0's data row write in the slot
   // ahead at every try. Port 0 keeps writing for well past the bound.
-  localparam int PROGRESS_BOUND = 400;   // cycles from a request's first acceptance to its response
+  localparam int PROGRESS_BOUND = 25;    // cycles from a request's first acceptance to its response, from the specification
 
   task automatic case_periodic_writer();
     localparam int WRITES = PROGRESS_BOUND / 13 + 10;
