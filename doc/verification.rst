@@ -289,48 +289,8 @@ may step.
      - ERROR
      - DATA_UNCORRECTED +1
 
-``PROGRESS_BOUND`` is 400 cycles until the specification states a bound. Each try of a
-retried request takes 13 cycles, from its acceptance to the acceptance of the resend. A
-mend that forwards the row of the slot ahead answers port 1 at its first try, and one that
-gives the retried request the next slot answers it at its second, so 400 cycles leaves
-about 30 tries.
-
-On commit 8d5e0c4 the forward, ecc and reset runs fail on these cases, and the other nine
-runs pass. The counts below were taken with ``+error_limit=1000``, since a run stops after
-10 failures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case
-     - First failure
-     - Seen
-   * - ``reset_first_edge``
-     - ``ahb_hresp ERROR at edge 1 of a fabric reset``, then ``req0_ready high at edge 1 of
-       a cache reset, request taken``
-     - ``req0_ready`` and ``m_axi_bready`` in 8 of 8 cache resets, ``m_axi_wvalid`` in 4,
-       ``m_axi_awvalid`` in 2, ``rsp{p}_valid`` of some port in 8 (``rsp0_valid`` in 2),
-       ``ahb_hresp`` in 4 of 4 fabric resets
-   * - ``inject_other_kind``
-     - ``data 1-bit then tag 1-bit in slice 0: DATA_CORRECTED stepped by 1, expected 0``
-     - 14 of 16 passes fail. The two that pass are first passes with a two-bit tag injection
-       second.
-   * - ``tag_injection_on_fill``
-     - ``1-bit in slice 1: READ of B after the FILL completion answered OK, not RETRY``
-     - both variants with an invalid victim fail, and the full set passes
-   * - ``periodic_writer``
-     - ``WRITE of bytes 4 to 7 behind WRITEs of strobe 000f: port 1 answered 532 cycles
-       after its first acceptance, after 40 RETRY, bound 400``
-     - all three variants, each answered only once port 0 stopped
-
-On a scratch copy of that RTL outside the repository, with each output of the Resets table
-gated with the reset, each INJECT clearing the other kind's arm, a tag injection spent only
-on a row write that stores an entry, and a row refused for the slot ahead held for the
-refused source, all twelve runs passed. Port 1 was then answered after 25 cycles and one
-RETRY. The twelve runs took 199,190 cycles, against 184,515 before the cases were added.
-Their RTL simulation took 25.7 s, against 25.0 s before, and 22.0 s in a check with less
-load on the machine. The ecc run grew from 5,263 to 14,834 cycles, the reset run from
-38,117 to 41,476 and the forward run from 6,364 to 8,109.
+``PROGRESS_BOUND`` is the bound that the specification gives among its protocol
+properties, 25 cycles from the first acceptance.
 
 Limits
 ======
@@ -348,9 +308,8 @@ Limits
   answered ERROR.
 - ``two_way_dirty_evict`` relies on the pseudo-LRU choosing both dirty ways within 30
   misses to their set.
-- ``tag_injection_on_fill`` relies on the tree pseudo-LRU never taking the way of the line
-  used last. The interface specification lets a miss take any eligible way, and a design
-  that took B's way would fail the case at the READ of B before the FILL.
+- ``tag_injection_on_fill`` relies on the rule of the interface specification that the
+  way used last is never the victim while another way is eligible.
 - Only ``reset_first_edge`` judges the reset outputs from the first edge, and only there do
   the requesters keep their request through a cache reset. Elsewhere a requester replaces
   its offered request by the READ that it holds through the reset, which changes a beat
