@@ -122,7 +122,11 @@ Runs
        ports dirty two ways of one set, then misses to that set until both lines reach
        memory. ``store_beside_read`` and ``model_overwrite`` follow. In
        ``periodic_writer`` port 1 must complete a request behind a periodic writer of the
-       same beat within ``PROGRESS_BOUND`` cycles.
+       same beat within ``PROGRESS_BOUND`` cycles, and in ``conflict_behind_writer`` behind
+       a periodic writer of another row of its data macro or of a tag row of another set.
+       ``forward_kept_error`` and ``forward_injected_error`` judge a request one slot behind
+       a store over an uncorrectable word and one behind a write that takes an injected
+       error.
      - DR-1, DR-14
      -
    * - ``+test=latency``
@@ -232,7 +236,7 @@ count of requests and statuses for each port.
 Reset outputs, injections and progress
 ======================================
 
-Four cases check rules of the interface specification that no earlier case reached. Each is
+Seven cases check rules of the interface specification that no earlier case reached. Each is
 added to an existing run, so the run count stays at twelve.
 
 - ``reset_first_edge`` (reset run). Four fabric resets fall inside the first or the second
@@ -261,6 +265,28 @@ added to an existing run, so the run count stays at twelve.
   sends it again after each RETRY. Port 1 must be answered within ``PROGRESS_BOUND``
   cycles of its first acceptance, and port 0 sends ``PROGRESS_BOUND / 13 + 10`` WRITEs, so
   that it is still writing when the bound has passed.
+- ``conflict_behind_writer`` (forward run). Port 0 runs the same loop with full-strobe
+  WRITEs of beat 2 of a line of class 3 in slice 1. Port 1 sends a READ of beat 3, which is
+  another row of the same data macro, two cycles after port 0's first WRITE and again after
+  each RETRY. Further variants send the READ one and three cycles behind, send a WRITE of
+  bytes 4 to 11 of beat 3 two cycles behind, and have port 0 write a different clean line
+  in each pass, so that every WRITE writes its tag row for the dirty bit, while port 1 reads
+  a line of another set two cycles behind. Port 1 must be answered within
+  ``PROGRESS_BOUND`` cycles of its first acceptance, and port 0's WRITEs must be taken
+  exactly 13 cycles apart.
+- ``forward_kept_error`` (forward run). In each slice a two-bit data injection lands on a
+  full-strobe WRITE of beat 1. Port 0 then stores bytes 0 to 3, bytes 8 to 15 and bytes 0
+  to 7 of the beat in turn, and port 1 reads the beat one cycle after each store. The first
+  two stores keep word 0 uncorrectable, so they and the READs behind them must be answered
+  ERROR. The READ behind the third store must be OK and return every byte stored so far,
+  because the bytes of a store answered ERROR are merged too. DATA_UNCORRECTED must step
+  once for each ERROR, and no other counter may step.
+- ``forward_injected_error`` (forward run). In each slice a one-bit data injection lands on
+  port 0's WRITE of beat 1, either full-strobe or of every byte but 4 to 7. Port 1's READ,
+  or its WRITE of bytes 4 to 7, one cycle behind must be answered RETRY exactly once and
+  then OK with the corrected data, and DATA_CORRECTED must step by 1. Behind port 0's next
+  WRITE of the beat, with no injection armed, port 1's READ must be answered OK at its
+  first try, within 13 cycles, and no counter may step.
 
 The READ of L or D in ``inject_other_kind`` must be answered as below, and no other counter
 may step.
@@ -289,15 +315,22 @@ may step.
      - ERROR
      - DATA_UNCORRECTED +1
 
-``PROGRESS_BOUND`` is 400 cycles until the specification states a bound. Each try of a
-retried request takes 13 cycles, from its acceptance to the acceptance of the resend. A
-mend that forwards the row of the slot ahead answers port 1 at its first try, and one that
-gives the retried request the next slot answers it at its second, so 400 cycles leaves
-about 30 tries.
+``PROGRESS_BOUND`` is 25 cycles, the bound that the protocol properties of the
+specification give for a READ or partial WRITE right behind a write of its data row (two
+tries of 12 cycles and the cycle to resend). Each try of a retried request takes 13 cycles,
+from its acceptance to the acceptance of the resend, so the bound allows one RETRY. The
+specification gives no bound for a port conflict. It lists the conflict as a cause of RETRY
+and requires that no request is livelocked, so ``conflict_behind_writer`` holds port 1 to
+the same 25 cycles.
 
-On commit 8d5e0c4 the forward, ecc and reset runs fail on these cases, and the other nine
-runs pass. The counts below were taken with ``+error_limit=1000``, since a run stops after
-10 failures:
+In ``forward_kept_error`` the store of bytes 0 to 7 rewrites the uncorrectable word but
+leaves word 1 unstrobed, and the interface specification answers ERROR for a double-bit
+error in either word of such a store. The case therefore accepts OK or ERROR for that store
+and counts the answer in the step of DATA_UNCORRECTED.
+
+On commit 8d5e0c4 the forward, ecc and reset runs fail on the first four of these cases,
+and the other nine runs pass. The counts below were taken with ``+error_limit=1000``, since
+a run stops after 10 failures:
 
 .. list-table::
    :header-rows: 1

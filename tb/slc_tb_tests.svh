@@ -349,6 +349,9 @@
     txn[r].must_hit = 1'b1;
     wait_idle(2000);
     case_periodic_writer();
+    case_conflict_behind_writer();
+    case_forward_kept_error();
+    case_forward_injected_error();
   endtask
 
   // REQUEST BEHIND A PERIODIC WRITER
@@ -357,18 +360,49 @@
   // ports then run on the same 13-cycle loop, so port 1 meets port 0's data row write in the slot
   // ahead at every try. Port 0 keeps writing for well past the bound.
   localparam int PROGRESS_BOUND = 25;    // cycles from a request's first acceptance to its response, from the specification
+  localparam int LOOP_WRITES    = PROGRESS_BOUND / 13 + 10;
+
+  // Waits for the first acceptance of a request behind another, which must trail it by exactly gap
+  // cycles. Every resend on the 13-cycle loop keeps that distance.
+  task automatic accept_behind(string what, int ahead, int behind, int gap, output longint accepted);
+    longint start;
+    start = cycle;
+    while (txn[behind].accept_cycle == 0) begin
+      @(posedge clk_cache);
+      if (cycle - start > 200) begin
+        bench::fail($sformatf("%s: port %0d never took its request", what, txn[behind].port));
+        break;
+      end
+    end
+    accepted = txn[behind].accept_cycle;
+    if (accepted - txn[ahead].accept_cycle != gap) begin
+      bench::fail($sformatf("%s: accepted in cycles %0d and %0d, not %0d apart", what, txn[ahead].accept_cycle,
+                            accepted, gap));
+    end
+  endtask
+
+  // Judges port 1's request against the bound once it has its final response.
+  task automatic expect_progress(string what, int behind, longint accepted);
+    longint took;
+    wait_txn(behind, 13 * LOOP_WRITES + 2000);
+    took = txn[behind].response_cycle - accepted;
+    if (took > PROGRESS_BOUND) begin
+      bench::fail($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY, bound %0d",
+                            what, took, txn[behind].retries, PROGRESS_BOUND));
+    end else begin
+      bench::note($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY", what, took,
+                            txn[behind].retries));
+    end
+  endtask
 
   task automatic case_periodic_writer();
-    localparam int WRITES = PROGRESS_BOUND / 13 + 10;
     line_address_t x;
     logic [15:0]   strobe;
     int            first;
     int            behind;
     int            index;
     longint        start;
-    longint        first_accept;
-    longint        behind_accept;
-    longint        took;
+    longint        accepted;
     string         what;
 
     bench::note("case periodic_writer");
@@ -385,7 +419,7 @@
 
       start = cycle + 4;
       first = -1;
-      for (int n = 0; n < WRITES; n++) begin
+      for (int n = 0; n < LOOP_WRITES; n++) begin
         index = write_line_beat(0, x, 2, 3, bench::random_beat(), strobe);
         txn[index].not_before = start;
         txn[index].must_hit = 1'b1;
@@ -401,33 +435,248 @@
       txn[behind].not_before = start + 1;
       txn[behind].must_hit = 1'b1;
 
-      // The first acceptances must be one cycle apart, since every resend keeps that distance.
-      while (txn[behind].accept_cycle == 0) begin
-        @(posedge clk_cache);
-        if (cycle - start > 200) begin
-          bench::fail($sformatf("%s: port 1 never took its request", what));
-          break;
-        end
-      end
-      first_accept = txn[first].accept_cycle;
-      behind_accept = txn[behind].accept_cycle;
-      if (behind_accept - first_accept != 1) begin
-        bench::fail($sformatf("%s: accepted in cycles %0d and %0d, not one cycle apart", what, first_accept,
-                              behind_accept));
-      end
-      wait_txn(behind, 13 * WRITES + 2000);
-      took = txn[behind].response_cycle - behind_accept;
-      if (took > PROGRESS_BOUND) begin
-        bench::fail($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY, bound %0d",
-                              what, took, txn[behind].retries, PROGRESS_BOUND));
-      end else begin
-        bench::note($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY", what, took,
-                              txn[behind].retries));
-      end
+      accept_behind(what, first, behind, 1, accepted);
+      expect_progress(what, behind, accepted);
       wait_idle(2000);
       index = read_line_beat(2, x, 2, 3);
       txn[index].must_hit = 1'b1;
       wait_idle(2000);
+    end
+  endtask
+
+  // PORT CONFLICT BEHIND A PERIODIC WRITER
+  // The same loop as periodic_writer, with port 1 behind port 0 on another row of the macro that
+  // port 0 writes. Two slots behind a full-strobe WRITE of beat 2, a READ or partial WRITE of beat 3
+  // reads that data macro in the cycle the WRITE writes it, and one and three slots behind it does
+  // not. In the tag variant port 0 writes a different clean line in each pass, so each WRITE sets a
+  // dirty bit and writes its tag row, and port 1 looks up another set two slots behind.
+  task automatic case_conflict_behind_writer();
+    line_address_t x;
+    line_address_t line;
+    int            gap;
+    int            ahead [LOOP_WRITES];
+    int            behind;
+    int            index;
+    longint        start;
+    longint        accepted;
+    string         what;
+
+    bench::note("case conflict_behind_writer");
+    for (int variant = 0; variant < 5; variant++) begin
+      gap = variant == 1 ? 1 : (variant == 2 ? 3 : 2);
+      x = class_line(3, 4 + variant, 13);
+      case (variant)
+        0:       what = "conflict_behind_writer: READ of beat 3 two slots behind WRITEs of beat 2";
+        1:       what = "conflict_behind_writer: READ of beat 3 one slot behind WRITEs of beat 2";
+        2:       what = "conflict_behind_writer: READ of beat 3 three slots behind WRITEs of beat 2";
+        3:       what = "conflict_behind_writer: WRITE of beat 3, strobe 0ff0, two slots behind WRITEs of beat 2";
+        default: what = "conflict_behind_writer: READ of another set two slots behind WRITEs that dirty a line";
+      endcase
+      warm_lines(2, 3, x, 1);
+      if (variant == 4) begin
+        for (int n = 0; n < LOOP_WRITES; n++) begin
+          warm_lines(2, 3, class_line(3, 10 + n / 3, 21 + 4 * (n % 3)), 1);
+        end
+      end
+      wait_idle(4000);
+
+      // Port 0 on its loop, port 1 behind
+      start = cycle + 4;
+      for (int n = 0; n < LOOP_WRITES; n++) begin
+        if (variant == 4) begin
+          line = class_line(3, 10 + n / 3, 21 + 4 * (n % 3));
+          ahead[n] = write_line_beat(0, line, 0, 3, bench::random_beat(), 16'hffff);
+          txn[ahead[n]].not_before = start + 13 * n;
+        end else begin
+          ahead[n] = write_line_beat(0, x, 2, 3, bench::random_beat(), 16'hffff);
+          txn[ahead[n]].not_before = start;
+        end
+        txn[ahead[n]].must_hit = 1'b1;
+      end
+      if (variant == 3) begin
+        behind = write_line_beat(1, x, 3, 3, bench::random_beat(), 16'h0ff0);
+      end else begin
+        behind = read_line_beat(1, x, variant == 4 ? 0 : 3, 3);
+      end
+      txn[behind].not_before = start + gap;
+      txn[behind].must_hit = 1'b1;
+
+      accept_behind(what, ahead[0], behind, gap, accepted);
+      expect_progress(what, behind, accepted);
+      wait_idle(2000);
+
+      // Port 0 must have kept the loop, or the case has not tested the slot it names.
+      for (int n = 1; n < LOOP_WRITES; n++) begin
+        if (txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle != 13) begin
+          bench::fail($sformatf("%s: port 0 took WRITE %0d %0d cycles after the one before, not 13", what, n,
+                                txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle));
+          break;
+        end
+      end
+      for (int k = 2; k < 4; k++) begin
+        index = read_line_beat(2, x, k, 3);
+        txn[index].must_hit = 1'b1;
+      end
+      wait_idle(2000);
+    end
+  endtask
+
+  // ROW FORWARDED WITH A KEPT ERROR
+  // A two-bit injection leaves word 0 of beat 1 uncorrectable. Port 0 then stores over the beat
+  // three times, and port 1 reads the beat one slot behind each store. A store of bytes 0 to 3 and
+  // one of word 1 alone keep the error, so both stores and both READs must be answered ERROR, and the
+  // stored bytes are merged all the same. A store of all of word 0 clears the error, and the READ
+  // behind it must be OK with the merged beat. The stores bypass the model, which drops the bytes of
+  // a WRITE answered ERROR, so the beat is written in full at the end to bring the model back in step.
+  task automatic case_forward_kept_error();
+    localparam logic [15:0] STROBES [3] = '{16'h000f, 16'hff00, 16'h00ff};
+    line_address_t x;
+    logic [127:0]  kept;
+    logic [127:0]  data;
+    bit            error;
+    int            store;
+    int            read;
+    int            index;
+    int            uncorrected;
+    int            counts [COUNTERS];
+    int            steps [COUNTERS];
+    longint        accepted;
+    string         what;
+
+    bench::note("case forward_kept_error");
+    for (int slice = 0; slice < NUM_SLICES; slice++) begin
+      x = class_line(1, 56, slice);
+      warm_lines(2, 1, x, 1);
+      wait_idle(2000);
+      read_counters(counts);
+
+      reg_write(REG_INJECT, inject_word(slice, 1'b0, 1'b1), 0, error);
+      kept = bench::random_beat();
+      index = write_line_beat(0, x, 1, 1, kept, 16'hffff);
+      txn[index].must_hit = 1'b1;
+      wait_idle(2000);
+
+      // Three stores, each with a READ one slot behind
+      uncorrected = 0;
+      for (int k = 0; k < 3; k++) begin
+        what = $sformatf("forward_kept_error: slice %0d, store of strobe %h", slice, STROBES[k]);
+        data = bench::random_beat();
+        store = raw_txn(0, OP_WRITE, x, 1, 1, data, STROBES[k]);
+        read = raw_txn(1, OP_READ, x, 1, 1, '0, '0);
+        txn[store].unchecked = 1'b1;
+        txn[store].error_ok = 1'b1;
+        txn[read].unchecked = 1'b1;
+        txn[read].error_ok = 1'b1;
+        txn[store].not_before = cycle + 4;
+        txn[read].not_before = cycle + 5;
+        accept_behind(what, store, read, 1, accepted);
+        wait_idle(2000);
+        kept = model::merge(kept, data, STROBES[k]);
+        if (k < 2 && txn[store].status != ST_ERROR) begin
+          bench::fail($sformatf("%s: store over the kept error answered %s, not ERROR", what,
+                                status_text(txn[store].status)));
+        end else if (k == 2 && txn[store].status != ST_OK && txn[store].status != ST_ERROR) begin
+          bench::fail($sformatf("%s: store of the whole word answered %s", what, status_text(txn[store].status)));
+        end else if (k == 2) begin
+          bench::note($sformatf("%s: store of the whole word answered %s", what, status_text(txn[store].status)));
+        end
+        if (txn[store].status == ST_ERROR) begin
+          uncorrected = uncorrected + 1;
+        end
+        if (k < 2 && txn[read].status != ST_ERROR) begin
+          bench::fail($sformatf("%s: READ one slot behind answered %s, not ERROR", what, status_text(txn[read].status)));
+        end else if (k == 2 && txn[read].status != ST_OK) begin
+          bench::fail($sformatf("%s: READ one slot behind answered %s, not OK", what, status_text(txn[read].status)));
+        end else if (k == 2 && txn[read].rdata != kept) begin
+          bench::fail($sformatf("%s: READ one slot behind returned %h, expected %h", what, txn[read].rdata, kept));
+        end
+        if (txn[read].status == ST_ERROR) begin
+          uncorrected = uncorrected + 1;
+        end
+      end
+      tick(40);
+      expect_steps($sformatf("forward_kept_error: slice %0d", slice), counts, '{0, uncorrected, 0, 0, 0, 0, 0},
+                   steps);
+
+      // The model takes the beat again from a full-strobe WRITE
+      index = write_line_beat(0, x, 1, 1, bench::random_beat(), 16'hffff);
+      txn[index].must_hit = 1'b1;
+      wait_idle(2000);
+      index = read_line_beat(1, x, 1, 1);
+      txn[index].must_hit = 1'b1;
+      txn[index].no_retry = 1'b1;
+      wait_idle(2000);
+    end
+  endtask
+
+  // REQUEST BEHIND AN INJECTED WRITE
+  // A one-bit injection lands on port 0's WRITE of beat 1, and port 1's READ, or partial WRITE of
+  // bytes 4 to 7, of the beat one slot behind is answered RETRY once, then served from the array
+  // with the bit corrected and counted. Port 0's next WRITE of the beat carries no flip, and the
+  // READ one slot behind it must be served at its first try. Port 0 leaves bytes 4 to 7 alone in the
+  // WRITE variant, because the model holds back a WRITE to bytes that another port is writing.
+  task automatic case_forward_injected_error();
+    line_address_t x;
+    logic [15:0]   strobe;
+    bit            error;
+    int            write;
+    int            behind;
+    int            counts [COUNTERS];
+    int            steps [COUNTERS];
+    longint        accepted;
+    string         request;
+    string         what;
+
+    bench::note("case forward_injected_error");
+    for (int variant = 0; variant < 2; variant++) begin
+      strobe = variant == 0 ? 16'hffff : 16'hff0f;
+      for (int slice = 0; slice < NUM_SLICES; slice++) begin
+        request = variant == 0 ? "READ" : "WRITE of bytes 4 to 7";
+        what = $sformatf("forward_injected_error: slice %0d, %s behind the injected WRITE", slice, request);
+        x = class_line(1, 57 + variant, slice);
+        warm_lines(2, 1, x, 1);
+        wait_idle(2000);
+        read_counters(counts);
+
+        // Injected WRITE, request one slot behind
+        reg_write(REG_INJECT, inject_word(slice, 1'b0, 1'b0), 0, error);
+        write = write_line_beat(0, x, 1, 1, bench::random_beat(), strobe);
+        txn[write].must_hit = 1'b1;
+        if (variant == 0) begin
+          behind = read_line_beat(1, x, 1, 1);
+        end else begin
+          behind = write_line_beat(1, x, 1, 1, bench::random_beat(), 16'h00f0);
+        end
+        txn[behind].must_hit = 1'b1;
+        txn[write].not_before = cycle + 4;
+        txn[behind].not_before = cycle + 5;
+        accept_behind(what, write, behind, 1, accepted);
+        wait_idle(2000);
+        if (txn[behind].retries != 1 || txn[behind].status != ST_OK) begin
+          bench::fail($sformatf("%s: answered %s after %0d RETRY, expected OK after 1", what,
+                                status_text(txn[behind].status), txn[behind].retries));
+        end
+        tick(40);
+        expect_steps(what, counts, '{1, 0, 0, 0, 0, 0, 0}, steps);
+
+        // The next WRITE carries no flip
+        what = $sformatf("forward_injected_error: slice %0d, READ behind the next WRITE", slice);
+        write = write_line_beat(0, x, 1, 1, bench::random_beat(), 16'hffff);
+        txn[write].must_hit = 1'b1;
+        behind = read_line_beat(1, x, 1, 1);
+        txn[behind].must_hit = 1'b1;
+        txn[behind].no_retry = 1'b1;
+        txn[write].not_before = cycle + 4;
+        txn[behind].not_before = cycle + 5;
+        accept_behind(what, write, behind, 1, accepted);
+        wait_idle(2000);
+        if (txn[behind].response_cycle - accepted > 13) begin
+          bench::fail($sformatf("%s: answered %0d cycles after acceptance, more than 13", what,
+                                txn[behind].response_cycle - accepted));
+        end
+        tick(40);
+        expect_steps(what, counts, '{0, 0, 0, 0, 0, 0, 0}, steps);
+      end
     end
   endtask
 
