@@ -342,6 +342,9 @@ A request answered RETRY had no effect and may be sent again. The causes are:
   answered RETRY for up to two cycles after that,
 - a request of the migrating class, FILL beats included, whose old set is being walked,
 - a READ or WRITE that meets a port conflict on a single-port SRAM in its slot,
+- a READ or WRITE that would write a tag, data or check row two slots ahead of a request
+  sent again after a RETRY for a port conflict, when it was not sent again after one
+  itself. It gives up its ports to that request, once for each such RETRY,
 - a READ or partly strobed WRITE of a data row that the slot one ahead of it writes with an
   injected data error (see Errors and counters). Behind any other write of its row it is
   served in its own slot,

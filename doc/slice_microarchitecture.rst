@@ -21,7 +21,7 @@ Units
      - Job
    * - ``slc_slice_in``
      - input register, operation decode, choice of old or new set, maintenance-slot
-       arbitration and ``maint_req``
+       arbitration, ``maint_req`` and the waiting request of each port
    * - ``slc_tag_array``
      - the two ``slc_sram_64x256``, tag port schedule, tag sweep and ``init_done``
    * - ``slc_lookup``
@@ -115,6 +115,8 @@ RETRY causes
 - a miss finds no free pending entry (see Pending entries),
 - a tag error in the set (any non-broken way),
 - a port conflict on a tag, data or check macro (see Ports and forwarding),
+- a READ or WRITE two slots ahead of a waiting request gives up its ports (see Waiting
+  requests),
 - a READ or partial WRITE right behind a write of its data row that takes an injected data
   error,
 - a FILL to a reservation whose dirty victim is not read out yet,
@@ -189,6 +191,28 @@ the write slot the store owns anyway. A FILL or INSTALL completion writes into t
 when it holds that row, and to the macro otherwise. A read takes the row from the entry
 when the entry will hold it at its read edge. The four stores of a line therefore read the
 check macro once and write it once.
+
+Waiting requests
+----------------
+
+A request on a 13-cycle loop that is refused by the slot two ahead of it comes back two
+slots behind the same writer's next request, so a port conflict alone could refuse it for
+ever. ``slc_slice_in`` therefore keeps, for each port, the line and beat of the first READ,
+WRITE or FILL beat refused for a tag conflict or for a data or check conflict at the
+commit (``refused_valid``). When the switch sends that request again, the entry is spent
+and ``s0_waited`` is set in its stage 0.
+
+In that cycle the slot two ahead is in stage 2. A READ or WRITE there that claims a tag
+row, or is a store hit, yields: ``tag_write_intent`` falls, so the lookup reads both tag
+macros, and the slot is retried, so it writes no data or check row in stage 4. A slot
+behind it that took that tag row is retried with it. A slot that is
+waiting itself (``s2_waited``) keeps its ports, and a slot that yields counts as refused,
+so it waits the next time and two requests never take turns refusing each other. FILL and
+INSTALL beats and the maintenance operations never yield.
+
+All terms come from registers, so the commit gains an OR input at the depth of
+``data_conflict`` and the tag macro selects gain two gates. The match of the waiting
+entries is made on the slice inputs ahead of the input register.
 
 Dependence between slots
 ------------------------

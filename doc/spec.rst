@@ -262,6 +262,13 @@ bits and two stores in one set lose a dirty bit.
 - A slot that uses the tag row or entry state of the slot one ahead is answered RETRY when
   that slot is. A slot already bound to be retried is not used as a source, so a retry
   never runs down a chain of slots of one set.
+- Each slice keeps, for each port, the line and beat of the first READ, WRITE or FILL beat
+  refused because the slot two ahead held a tag, data or check macro. When that request
+  is sent again, a READ or WRITE two slots ahead of it gives up its tag row write and its
+  data and check writes and is answered RETRY, unless it is such a request itself. The
+  entry is spent then, and a later refusal arms it again. A READ or WRITE that gives up its
+  ports counts as refused for a port. FILL and INSTALL beats, walker takes and scrubs keep
+  their ports.
 
 - A fill and a migration install write a line's check row once, when the fourth beat is in.
 - A single-bit data error is corrected in flight and counted. A double-bit error returns
@@ -372,14 +379,25 @@ is written, at the smallest size at which requests collide. The models must show
   answered 12 cycles after acceptance (13 at most), as any hit. Only a write that takes an
   injected data error retries it, once for each INJECT, so a request sent again at once is
   then answered within 25 cycles of its first acceptance (two passes and the cycle to
-  resend).
+  resend),
+- a READ, WRITE or FILL beat refused for a macro port that the slot two ahead of it holds
+  is given the port when it is sent again, unless the slot two ahead is a FILL or INSTALL
+  beat, a walker take, a scrub write or a request that waits in the same way. With every
+  requester sending again at once it is answered within 38 cycles of its first acceptance
+  (three passes), and each such FILL, INSTALL, take or scrub write two slots ahead of it,
+  or of the request two ahead of it, adds one pass. A READ or WRITE that gives up its port
+  waits itself, so on that loop it gives one up at most once. FILL beats cannot starve a request, since
+  each writes a beat of a reservation that its own port made with a miss. A port on the
+  13-cycle loop sends at most 32 of them (four for each pending entry) before a request
+  that gives up its port or holds none. Installs and takes are limited by the lines of a
+  migration, and scrub writes by the tag errors found.
 
 The pipeline model holds the tag, check and data rows as read-modify-write state with the
 forwarding from the two slots ahead and no other bypass. It merges the data row written one
 slot ahead at the read, where the RTL takes it after the syndrome, and it has neither the
-check-row write buffer nor a liveness check. That forwarding, the buffer and the bound above
-rest on the testbench alone. The runs, their sizes and what they leave out are given in
-Protocol models.
+check-row write buffer nor a liveness check. That forwarding, the buffer, the waiting
+requests and the bounds above rest on the testbench alone. The runs, their sizes and what
+they leave out are given in Protocol models.
 
 Clocks, resets and test
 =======================

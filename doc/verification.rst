@@ -122,8 +122,9 @@ Runs
        ports dirty two ways of one set, then misses to that set until both lines reach
        memory. ``store_beside_read`` and ``model_overwrite`` follow. In
        ``periodic_writer`` port 1 must complete a request behind a periodic writer of the
-       same beat within ``PROGRESS_BOUND`` cycles, and in ``conflict_behind_writer`` behind
-       a periodic writer of another row of its data macro or of a tag row of another set.
+       same beat within ``PROGRESS_BOUND`` cycles, and in ``conflict_behind_writer`` within
+       ``CONFLICT_BOUND`` cycles behind a periodic writer of another row of its data macro
+       or of a tag row of another set.
        ``forward_kept_error`` and ``forward_injected_error`` judge a request one slot behind
        a store over an uncorrectable word and one behind a write that takes an injected
        error.
@@ -272,7 +273,7 @@ added to an existing run, so the run count stays at twelve.
   bytes 4 to 11 of beat 3 two cycles behind, and have port 0 write a different clean line
   in each pass, so that every WRITE writes its tag row for the dirty bit, while port 1 reads
   a line of another set two cycles behind. Port 1 must be answered within
-  ``PROGRESS_BOUND`` cycles of its first acceptance, and port 0's WRITEs must be taken
+  ``CONFLICT_BOUND`` cycles of its first acceptance, and port 0's WRITEs must be taken
   exactly 13 cycles apart.
 - ``forward_kept_error`` (forward run). In each slice a two-bit data injection lands on a
   full-strobe WRITE of beat 1. Port 0 then stores bytes 0 to 3, bytes 8 to 15 and bytes 0

@@ -19,6 +19,7 @@ module slc_lookup
   input  logic                         s0_scrub,
   input  logic                         s0_init_retry,
   input  logic                         s0_walk_retry,
+  input  logic                         s0_waited,
   input  logic [SET_BITS-1:0]          s0_set,
   input  logic [LINE_BITS-1:0]         s0_line,
   input  logic [2:0]                   s0_class,
@@ -125,6 +126,12 @@ module slc_lookup
   input  logic                         inject_tag,
   input  logic                         inject_double,
 
+  // PORT REFUSALS
+  output logic                         refused_valid,
+  output logic [2:0]                   refused_src,
+  output logic [LINE_BITS-1:0]         refused_line,
+  output logic [1:0]                   refused_beat,
+
   // STAGE 3
   output logic                         s3_response,
   output logic [1:0]                   s3_status,
@@ -212,6 +219,7 @@ module slc_lookup
   logic                       s1_scrub_write;
   logic                       s1_init_retry;
   logic                       s1_walk_retry;
+  logic                       s1_waited;        // sent again after a port refusal
   logic                       s1_same_w1;       // same set as the slot one ahead
   logic                       s1_same_w2;       // same set as the slot two ahead
   logic [1:0]                 s1_from_w1;       // macro rows taken from the slot one ahead
@@ -246,6 +254,7 @@ module slc_lookup
   logic                       s2_scrub_write;
   logic                       s2_init_retry;
   logic                       s2_walk_retry;
+  logic                       s2_waited;
   logic [SET_BITS-1:0]        s2_set;
   logic [2:0]                 s2_class;
   logic [2:0]                 s2_src;
@@ -387,6 +396,7 @@ module slc_lookup
       s1_scrub_write <= 1'b0;
       s1_init_retry  <= 1'b0;
       s1_walk_retry  <= 1'b0;
+      s1_waited      <= 1'b0;
     end else begin
       s1_request     <= s0_request;
       s1_read        <= s0_read;
@@ -400,6 +410,7 @@ module slc_lookup
       s1_scrub_write <= s0_scrub & (scrub_state == SCRUB_WRITE);
       s1_init_retry  <= s0_init_retry;
       s1_walk_retry  <= s0_walk_retry;
+      s1_waited      <= s0_waited;
     end
   end
 
@@ -742,6 +753,7 @@ module slc_lookup
       s2_scrub_write  <= 1'b0;
       s2_init_retry   <= 1'b0;
       s2_walk_retry   <= 1'b0;
+      s2_waited       <= 1'b0;
       s2_tag_intent   <= 1'b0;
       s2_hold_new     <= 1'b0;
       s2_alloc_intent <= 1'b0;
@@ -761,6 +773,7 @@ module slc_lookup
       s2_scrub_write  <= s1_scrub_write;
       s2_init_retry   <= s1_init_retry;
       s2_walk_retry   <= s1_walk_retry;
+      s2_waited       <= s1_waited;
       s2_tag_intent   <= tag_intent;
       s2_hold_new     <= ~early_fail & (miss_alloc | (s1_take & take_found) | (install_alloc & plru_victim_found));
       s2_alloc_intent <= ~early_fail & (miss_alloc | (s1_take & take_found));
@@ -877,6 +890,8 @@ module slc_lookup
   logic       entry_ok;
   logic       row_ahead;
   logic       read_refused;
+  logic       yield_tag;
+  logic       yielded;
   logic       rw_retry;
   logic       rw_commit;
   logic       miss_commit;
@@ -912,9 +927,18 @@ module slc_lookup
   assign row_ahead    = data_flip_next & (s3_store | s3_fill_write) & (s3_way == s2_way) & (s3_set == s2_set) & (s3_beat == s2_beat);
   assign read_refused = data_conflict | (data_read & row_ahead);
 
+  // YIELD TO A WAITING REQUEST
+  // The request in stage 0 was refused for a macro port by the slot two
+  // ahead of it, which is now in this stage. A READ or WRITE here that holds
+  // a tag macro this cycle, or would write a data or check macro in stage 4,
+  // gives its ports up and is retried, unless it is waiting itself. FILL,
+  // INSTALL and maintenance slots keep their ports.
+  assign yield_tag = s0_waited & ~s2_waited & (s2_read | s2_write);
+  assign yielded   = yield_tag & (s2_tag_intent | (s2_write & s2_hit));
+
   // READ AND WRITE
   assign rw_retry = early_retry | s2_tag_fail | s2_err_fail | s2_line_busy | line_taken | cascade
-                  | (s2_hit & read_refused)
+                  | (s2_hit & read_refused) | yielded
                   | (~s2_hit & ~s2_set_broken & s2_victim_found & (~entry_ok | s2_entry_short));
   assign rw_commit      = (s2_read | s2_write) & ~rw_retry;
   assign miss_commit    = rw_commit & ~s2_hit & ~s2_set_broken & s2_victim_found;
@@ -973,11 +997,18 @@ module slc_lookup
   end
 
   // TAG ROW WRITE
-  assign tag_write_intent = s2_tag_intent;
+  assign tag_write_intent = s2_tag_intent & ~yield_tag;
   assign tag_write_macro  = s2_tag_macro;
   assign tag_write_set    = s2_set;
   assign tag_write_rows   = {s2_tag_row[1], s2_tag_row[0]};
   assign tag_write_enable = s2_tag_intent & op_commit;
+
+  // PORT REFUSALS
+  assign refused_valid = ((s2_read | s2_write) & (s2_tag_fail | (s2_hit & data_conflict) | yielded))
+                       | (s2_fill & s2_tag_fail);
+  assign refused_src   = s2_src;
+  assign refused_line  = s2_alloc_line;
+  assign refused_beat  = s2_beat;
 
   // PENDING ENTRY COMMANDS
   assign alloc_valid    = miss_commit | take_commit;

@@ -105,6 +105,7 @@ module slc_slice
   logic                   s0_scrub;
   logic                   s0_init_retry;
   logic                   s0_walk_retry;
+  logic                   s0_waited;
   logic                   s0_tag_read;
   logic [SET_BITS-1:0]    s0_set;
   logic [LINE_BITS-1:0]   s0_line;
@@ -233,6 +234,12 @@ module slc_slice
   logic [DATA_BITS-1:0]   swb_corrected;
   logic [CHECK_BITS-1:0]  swb_old_check;
 
+  // Port refusals
+  logic                   refused_valid;
+  logic [2:0]             refused_src;
+  logic [LINE_BITS-1:0]   refused_line;
+  logic [1:0]             refused_beat;
+
   // Stage 3
   logic                   s3_response;
   logic [1:0]             s3_status;
@@ -282,6 +289,10 @@ module slc_slice
     .readout_set   (readout_set),
     .readout_way   (readout_way),
     .take_ready    (take_ready),
+    .refused_valid (refused_valid),
+    .refused_src   (refused_src),
+    .refused_line  (refused_line),
+    .refused_beat  (refused_beat),
     .s0_valid      (s0_valid),
     .s0_request    (s0_request),
     .s0_read       (s0_read),
@@ -293,6 +304,7 @@ module slc_slice
     .s0_readout    (s0_readout),
     .s0_scrub      (s0_scrub),
     .s0_init_retry (s0_init_retry),
+    .s0_waited     (s0_waited),
     .s0_walk_retry (s0_walk_retry),
     .s0_tag_read   (s0_tag_read),
     .s0_set        (s0_set),
@@ -456,6 +468,7 @@ module slc_slice
     .s0_scrub           (s0_scrub),
     .s0_init_retry      (s0_init_retry),
     .s0_walk_retry      (s0_walk_retry),
+    .s0_waited          (s0_waited),
     .s0_set             (s0_set),
     .s0_line            (s0_line),
     .s0_class           (s0_class),
@@ -543,6 +556,10 @@ module slc_slice
     .inject_valid       (cfg_inject_valid),
     .inject_tag         (cfg_inject_tag),
     .inject_double      (cfg_inject_double),
+    .refused_valid      (refused_valid),
+    .refused_src        (refused_src),
+    .refused_line       (refused_line),
+    .refused_beat       (refused_beat),
     .s3_response        (s3_response),
     .s3_status          (s3_status),
     .s3_dst             (s3_dst),

@@ -37,6 +37,12 @@ module slc_slice_in
   input  logic [WAY_BITS-1:0]    readout_way,
   input  logic                   take_ready,
 
+  // PORT REFUSALS (stage 2)
+  input  logic                   refused_valid,
+  input  logic [2:0]             refused_src,
+  input  logic [LINE_BITS-1:0]   refused_line,
+  input  logic [1:0]             refused_beat,
+
   // STAGE 0
   output logic                   s0_valid,
   output logic                   s0_request,
@@ -49,6 +55,7 @@ module slc_slice_in
   output logic                   s0_readout,
   output logic                   s0_scrub,
   output logic                   s0_init_retry,
+  output logic                   s0_waited,
   output logic                   s0_walk_retry,
   output logic                   s0_tag_read,
   output logic [SET_BITS-1:0]    s0_set,
@@ -94,6 +101,13 @@ module slc_slice_in
   logic [SET_BITS-1:0]    op_set;
   logic [WAY_BITS-1:0]    op_way;
 
+  // WAITING REQUESTS
+  logic [NUM_PORTS-1:0]   waiting;
+  logic [LINE_BITS-1:0]   waiting_line [NUM_PORTS];
+  logic [1:0]             waiting_beat [NUM_PORTS];
+  logic [NUM_PORTS-1:0]   arrived;
+  logic                   in_waited;
+
   // DECODE
   logic                   from_port;
   logic                   migrating;
@@ -126,6 +140,43 @@ module slc_slice_in
     in_old_set <= sreq_old_set;
     in_wdata   <= sreq_wdata;
     in_wstrb   <= sreq_wstrb;
+  end
+
+  // WAITING REQUESTS
+  // Each port keeps the first of its requests that was refused for a macro
+  // port and not yet sent again. The entry is spent when that request comes
+  // back, whatever it then meets, and a later refusal arms it again.
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : g_waiting
+    logic arm;
+
+    assign arm        = refused_valid & (refused_src == 3'(p)) & ~waiting[p];
+    assign arrived[p] = sreq_valid & (sreq_src == 3'(p)) & waiting[p]
+                      & (sreq_line == waiting_line[p]) & (sreq_beat == waiting_beat[p]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        waiting[p] <= 1'b0;
+      end else if (arm) begin
+        waiting[p] <= 1'b1;
+      end else if (arrived[p]) begin
+        waiting[p] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arm) begin
+        waiting_line[p] <= refused_line;
+        waiting_beat[p] <= refused_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_waited <= 1'b0;
+    end else begin
+      in_waited <= |arrived;
+    end
   end
 
   // MAINTENANCE ARBITRATION
@@ -174,6 +225,7 @@ module slc_slice_in
   assign s0_install = in_valid & init_done & (in_src == SRC_BUFFER) & (in_op == OP_INSTALL);
   assign s0_bad     = in_valid & init_done & ~s0_read & ~s0_write & ~s0_fill & ~s0_install;
   assign s0_init_retry = in_valid & ~init_done;
+  assign s0_waited     = in_waited;
 
   assign s0_take    = in_maint & op_take;
   assign s0_readout = in_maint & op_readout;

@@ -506,8 +506,12 @@
       expect_progress(what, behind, accepted, CONFLICT_BOUND);
       wait_idle(2000);
 
-      // Port 0 must have kept the loop, or the case has not tested the slot it names.
+      // Port 0 must have kept the loop while port 1 was retried, or the case has not tested the
+      // slot it names. Once port 1 is given the port, port 0 may be retried in its favour.
       for (int n = 1; n < LOOP_WRITES; n++) begin
+        if (txn[ahead[n]].accept_cycle > txn[behind].response_cycle - 12) begin
+          break;
+        end
         if (txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle != 13) begin
           bench::fail($sformatf("%s: port 0 took WRITE %0d %0d cycles after the one before, not 13", what, n,
                                 txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle));
