@@ -114,3 +114,5 @@ top_route_1,slc_top,detailed route of tree 9 (rounds 0 and 1 only; a first pass)
 top_signoff_1,slc_top,whole sign-off run (top route 1 after the corrected final stage; SIGNOFF FAIL; drc in the sampled windows),97386,-469.5,-105700,-98.2,,2347,15692
 top_cts_11,slc_top,clock tree repair (two rounds; top placement 22; AHB side's tree balanced in test mode; hold repair stopped at RSZ-0060),95526,-233.2,-60792,-73.7,,,15553
 top_grt_11,slc_top,global route before its repairs (tree 11),95526,-422.9,-108563,-108.1,14804,,15553
+slice_route_10_run29,slc_slice,rebuild of run 28 (commit 8d5e0c4) on a new machine through the final stage; repeats run 28,39004,,,4.8,,,5697
+slice_place_fwd,slc_slice,detailed placement of commit 856381e (data row forwarded; not kept: the port-conflict mend followed),,-58.9,-6288,,,,
