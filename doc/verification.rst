@@ -332,6 +332,14 @@ and counts the answer in the step of DATA_UNCORRECTED.
 Limits
 ======
 
+- The progress cases hold both requesters on the 13-cycle loop of the specification. They
+  do not reach a second refused request of one port while the first still waits (each
+  slice keeps one waiting request per port), a pipelined requester that keeps FILL beats
+  two slots ahead of a waiting request, a stream of stores two slots ahead of every
+  maintenance slot, which can refuse a dirty victim's readout again and again since
+  readouts do not wait, nor a fourth INSTALL beat refused for a tag port, which has no
+  waiting entry. Probes outside the repository showed these cases can exceed the stated
+  bound or have none.
 - The SRAM write gating in shift is not visible at the pins. Test mode may only be entered
   and left with both resets asserted, and the cache reset sweeps every tag, so the scan run
   checks only that the ports recover. The gating is left to the wrappers' own tests.

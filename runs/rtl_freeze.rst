@@ -1,10 +1,10 @@
 RTL freeze
 ==========
 
-The RTL is frozen at the content that commit ``39459b0`` gave ``rtl/``. No
-file in ``rtl/`` has changed since. A later change to it needs a reason from a
-report, a finding of the design review or a failing test, named in its
-commit message and added to the list below.
+The RTL was frozen at the content that commit ``39459b0`` gave ``rtl/``. A
+later change to it needs a reason from a report, a finding of the design
+review or a failing test, named in its commit message and added to the list
+below.
 
 State at the freeze
 -------------------
@@ -36,4 +36,16 @@ Why no RTL change was made for the open timing
 Changes after the freeze
 ------------------------
 
-None.
+Each change below has a bench case that failed before it and passes after it
+(``runs/bench_faults_1.rst``); the layouts of record before them are of
+commit ``8d5e0c4``.
+
+- ``5b1eda2``: the handshake outputs of the requester ports, the memory port
+  and ``ahb_hresp`` are gated with their synchronized reset, so they fall with
+  its asynchronous assertion (``reset_first_edge``); an INJECT clears the
+  other kind's arm (``inject_other_kind``); a tag injection is spent only by
+  a row write that stores an entry (``tag_injection_on_fill``).
+- ``856381e``: the data row written one slot ahead is forwarded into the READ
+  or partial WRITE behind it (``periodic_writer``).
+- ``120dcf3``: a request refused for a macro port that an earlier slot holds
+  is given the port at its next pass (``conflict_behind_writer``).

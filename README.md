@@ -20,31 +20,42 @@ legalized top with its lane regions is in [runs/top_place.png](runs/top_place.pn
 [runs/top_route.png](runs/top_route.png), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off.** The slice is routed to GDS: run 28 of `slice_route_10` is a timing ECO
-round on run 23's routed database (`slice_route_8`), followed by the final stage, the GDS
-and the routed views. Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks pass,
-with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
+**Not signed off, and the RTL has changed since the layouts of record.** Four defects found
+at the pins were mended in the RTL, each with a bench case that failed before and passes
+after ([runs/bench_faults_1.rst](runs/bench_faults_1.rst)): the handshake outputs now fall
+with the asynchronous assertion of their reset, an INJECT replaces an armed injection of
+either kind, a tag injection is no longer lost on a reservation of an invalid way, and no
+requester loop can starve a request, through the data row of the slot ahead (now
+forwarded) or a macro port of an earlier slot (now given to the refused request at its
+next pass). The bench's twelve runs pass on both levels with these changes
+(`signoff run --only lock,design,bench` on commit `120dcf3`). The slice's routed views now
+carry the wire parasitics: without them, as up to commit `8d5e0c4`, they gave the slice
+about 280 ps too little clock insertion at SS, so every top tree so far was balanced to a
+slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)). The top
+flow now repairs hold under the capture constraints after its tree, at each corner in a
+session of its own (`flow/slc_top/test_hold.tcl`), since the func constraints time no hold
+on the chain hops between the AHB side and the hub. A new layout of both levels with these
+changes has started with the slice (run 30, from synthesis) and has not reached its final
+stage at this commit; the top follows on the slice's new routed views. Until then every
+layout figure below is of the RTL of commit `8d5e0c4`.
+
+The layouts of record, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
+`slice_route_10`, a timing ECO round on run 23's routed database, which run 29 rebuilt
+exactly on a new machine). Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks
+pass, with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
 ([runs/slice_signoff_6.txt](runs/slice_signoff_6.txt), the run with `--record` whose
-figures are in `runs/signoff.csv`). So the slice is not signed off while that row stands. With the slice routing view free of
-M6 strap obstructions and M6 and M7 at 0.10 in the top's global route, the placed top
-(`top_place_18`, placement 22, with run 28's slice views) meets its stage at +0.19 ps and
-its placed route overflows 7,417, against 41,648 for placement 18. Its repaired tree
-(`top_cts_9`, tree 10) ends at -233.2 ps setup and -73.4 ps hold at FF, since its hold
-repair reached the buffer cap; tree 9, on the older slice views, ends at -179.2 ps and
--9.3 ps, and its global route overflows 19,209 against 76,339 for tree 7. A first detailed
-route of tree 9, stopped by setting after the router's rounds 0 and 1, leaves 16,596
-markers at -236.6 ps setup and -99.8 ps hold at FF (`top_route_1`). The first whole
-`signoff run` of the top, on that route after a corrected final stage, ended `SIGNOFF FAIL`
-with 17 checks passing, among them equiv, rtl, grid, structure, macros, crossings and gatesim,
-and size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
-audit failing (run again alone with a longer time-out, sdc passes), each on a
-`signoff/pending` row but levels, which is `OPEN` through the slice's `tool:` row once the
-slice's own report is named ([runs/top_signoff_1.txt](runs/top_signoff_1.txt),
-`top_signoff_1`); the own checks ran on the final data of both levels (`own_final_1`).
-The RTL is frozen. The figures below come
-from the runs named in the
-table; each run's record names its commit or working tree. The README was last brought up
-to date at the commit that carries this text.
+figures are in `runs/signoff.csv`). The top (`top_place_18`, placement 22, with run 28's
+slice views) meets its placement stage at +0.19 ps and its placed route overflows 7,417.
+Its repaired tree (`top_cts_9`, tree 10) ends at -233.2 ps setup and -73.4 ps hold at FF,
+since its hold repair reached the buffer cap. A first detailed route of tree 9, stopped
+after the router's rounds 0 and 1, leaves 16,596 markers (`top_route_1`). The first whole
+`signoff run` of the top, on that route, ended `SIGNOFF FAIL` with 17 checks passing, and
+size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
+audit failing, each on a `signoff/pending` row but levels, which is `OPEN` through the
+slice's `tool:` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt), `top_signoff_1`);
+the own checks ran on the final data of both levels (`own_final_1`). The figures below come
+from the runs named in the table; each run's record names its commit or working tree. The
+README was last brought up to date at the commit that carries this text.
 
 ## Targets
 
@@ -132,11 +143,30 @@ Closed:
   miss on a `signoff/pending` row (the slice's run 28, `slice_route_10`; the top's
   `top_signoff_1`, whose timing audit completed in a second run with a longer time-out),
   and the own checks have run on the final data of both levels (`own_final_1`).
-- RTL freeze: the RTL is frozen at the content of `rtl/` in commit `39459b0`, and a later
-  change needs a reason from a report, a review finding or a failing test
-  ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)).
+- RTL freeze at the content of `rtl/` in commit `39459b0`; a later change needs a reason from
+  a report, a review finding or a failing test. The changes since, each for a failing bench
+  case, are listed in [runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+- Corrections of the specification, interface, integration notes, design review, protocol
+  models and pending list where they were false of the design or left a reader to guess.
 
 Open (also in `signoff/pending`):
+- The new layout of both levels on the RTL of commit `120dcf3`, with the slice's routed views
+  carrying their SPEF and the top's hold repair under the capture constraints, and a whole
+  `signoff run` of both levels on it. The slice's run 30 started from synthesis; the top's
+  new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run yet. On the RTL of
+  `856381e` (forwarding alone) the slice's detailed placement was at -58.9 ps (TNS -6.3 ns)
+  against -3.9 ps for `8d5e0c4`, its worst paths from the syndrome register to the data
+  macros' write data, where a long wire took 414 ps against 239 ps; that run was stopped
+  for the port mend, so whether the slice still closes at sign-off is open.
+- Weaknesses of the livelock mends, found by probes and not mended: each slice keeps one
+  waiting request per port, so a second refused request of the same port waits for the
+  first to be sent again; the bound allows one extra pass for each FILL, INSTALL, walker
+  take or scrub write two slots ahead, and a pipelined requester whose misses keep FILL
+  beats two slots ahead of a victim can hold it off for longer than the stated 38 cycles;
+  a stream of stores two slots ahead of every maintenance slot can refuse a dirty victim's
+  readout again and again, since readouts do not wait; and a fourth INSTALL beat refused
+  for a tag port has no waiting entry. The bench's cases hold the requesters on the
+  13-cycle loop of the specification only.
 - The top (`top_place_17`, `top_cts_7`, and since then `top_place_18` and `top_cts_9`). Cut lines through the placed route of top
   placement 14 showed the hub's cells packed against its east end at the placer's target
   density of 0.6, with 2,509 of the writeback buffer's nets crossing the register files'
