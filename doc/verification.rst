@@ -338,7 +338,7 @@ Limits
   two slots ahead of a waiting request, a stream of stores two slots ahead of every
   maintenance slot, which can refuse a dirty victim's readout again and again since
   readouts do not wait, nor a fourth INSTALL beat refused for a tag port, which has no
-  waiting entry. Probes outside the repository showed these cases can exceed the stated
+  waiting entry. By reasoning about the mend, not by a run, these can exceed the stated
   bound or have none.
 - The SRAM write gating in shift is not visible at the pins. Test mode may only be entered
   and left with both resets asserted, and the cache reset sweeps every tag, so the scan run

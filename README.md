@@ -158,7 +158,7 @@ Open (also in `signoff/pending`):
   against -3.9 ps for `8d5e0c4`, its worst paths from the syndrome register to the data
   macros' write data, where a long wire took 414 ps against 239 ps; that run was stopped
   for the port mend, so whether the slice still closes at sign-off is open.
-- Weaknesses of the livelock mends, found by probes and not mended: each slice keeps one
+- Weaknesses of the livelock mends, found by reasoning about them and not mended: each slice keeps one
   waiting request per port, so a second refused request of the same port waits for the
   first to be sent again; the bound allows one extra pass for each FILL, INSTALL, walker
   take or scrub write two slots ahead, and a pipelined requester whose misses keep FILL
