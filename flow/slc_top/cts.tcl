@@ -19,15 +19,6 @@ read_constraints
 set_routing_layers -signal $signal_layers($level) -clock $clock_layers($level)
 set block [ord::get_db_block]
 
-# Cells over a slice have no row, so every legalization first settles them
-# in the bands and lets the regions take in the cells on their rows.
-proc legalize_top {} {
-  join_unit_groups
-  settle_cells 0.9 $::hub_pattern
-  adopt_cells_into_regions
-  detailed_placement
-}
-
 # SLICE INSERTION DELAY
 # The slice's clock pin carries the delay from the pin to its registers as
 # the view's min and max clock tree path arcs. The tree builder would take

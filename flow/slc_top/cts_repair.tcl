@@ -40,13 +40,6 @@ foreach net [$block getNets] {
 }
 puts "cts repair: $clock_cells clock buffers held"
 
-proc legalize_top {} {
-  join_unit_groups
-  settle_cells 0.9 $::hub_pattern
-  adopt_cells_into_regions
-  detailed_placement
-}
-
 proc cell_count_and_area {} {
   set count 0
   set area 0.0

@@ -68,12 +68,6 @@ source flow/slc_top/overflow_map.tcl
 # area. The overflow map above is the first route's; the repaired route's
 # congestion is in congestion_top_timing.rpt.
 if {$::clock_tree_built} {
-  proc legalize_top {} {
-    join_unit_groups
-    settle_cells 0.9 $::hub_pattern
-    adopt_cells_into_regions
-    detailed_placement
-  }
   estimate_parasitics -global_routing
   report_backend_summary "global_route before repair"
   repair_design -slew_margin 20 -cap_margin 10

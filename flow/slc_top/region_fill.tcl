@@ -557,3 +557,13 @@ proc check_region_fill {limit} {
     error "region fill: above [expr {round(100 * $limit)}]% in [join $over {, }]"
   }
 }
+
+# LEGALIZATION AFTER PLACEMENT
+# Cells over a slice have no row, so every legalization first settles them
+# in the bands and lets the regions take in the cells on their rows.
+proc legalize_top {} {
+  join_unit_groups
+  settle_cells 0.9 $::hub_pattern
+  adopt_cells_into_regions
+  detailed_placement
+}

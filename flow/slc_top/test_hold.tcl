@@ -18,13 +18,6 @@ open_stage
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-proc legalize_top {} {
-  join_unit_groups
-  settle_cells 0.9 $::hub_pattern
-  adopt_cells_into_regions
-  detailed_placement
-}
-
 proc hold_buffer_area {} {
   set count 0
   set area 0.0
