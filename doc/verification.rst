@@ -272,9 +272,10 @@ added to an existing run, so the run count stays at twelve.
   each RETRY. Further variants send the READ one and three cycles behind, send a WRITE of
   bytes 4 to 11 of beat 3 two cycles behind, and have port 0 write a different clean line
   in each pass, so that every WRITE writes its tag row for the dirty bit, while port 1 reads
-  a line of another set two cycles behind. Port 1 must be answered within
-  ``CONFLICT_BOUND`` cycles of its first acceptance, and port 0's WRITEs must be taken
-  exactly 13 cycles apart.
+  a line of another set two cycles behind. The last sixteen variants repeat the first with
+  each port behind the next one in each slice, since each port waits on its own. The request
+  behind must be answered within ``CONFLICT_BOUND`` cycles of its first acceptance, and the
+  writer's WRITEs must be taken exactly 13 cycles apart until then.
 - ``forward_kept_error`` (forward run). In each slice a two-bit data injection lands on a
   full-strobe WRITE of beat 1. Port 0 then stores bytes 0 to 3, bytes 8 to 15 and bytes 0
   to 7 of the beat in turn, and port 1 reads the beat one cycle after each store. The first

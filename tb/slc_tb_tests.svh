@@ -388,10 +388,10 @@
     wait_txn(behind, 13 * LOOP_WRITES + 2000);
     took = txn[behind].response_cycle - accepted;
     if (took > bound) begin
-      bench::fail($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY, bound %0d",
+      bench::fail($sformatf("%s: the request behind answered %0d cycles after its first acceptance, after %0d RETRY, bound %0d",
                             what, took, txn[behind].retries, bound));
     end else begin
-      bench::note($sformatf("%s: port 1 answered %0d cycles after its first acceptance, after %0d RETRY", what, took,
+      bench::note($sformatf("%s: the request behind answered %0d cycles after its first acceptance, after %0d RETRY", what, took,
                             txn[behind].retries));
     end
   endtask
@@ -450,7 +450,9 @@
   // port 0 writes. Two slots behind a full-strobe WRITE of beat 2, a READ or partial WRITE of beat 3
   // reads that data macro in the cycle the WRITE writes it, and one and three slots behind it does
   // not. In the tag variant port 0 writes a different clean line in each pass, so each WRITE sets a
-  // dirty bit and writes its tag row, and port 1 looks up another set two slots behind.
+  // dirty bit and writes its tag row, and port 1 looks up another set two slots behind. The last
+  // sixteen variants repeat the first with every port behind the next one in every slice, since
+  // each port waits on its own in each slice.
   task automatic case_conflict_behind_writer();
     line_address_t x;
     line_address_t line;
@@ -458,20 +460,26 @@
     int            ahead [LOOP_WRITES];
     int            behind;
     int            index;
+    int            writer;
+    int            victim;
     longint        start;
     longint        accepted;
     string         what;
 
     bench::note("case conflict_behind_writer");
-    for (int variant = 0; variant < 5; variant++) begin
+    for (int variant = 0; variant < 21; variant++) begin
       gap = variant == 1 ? 1 : (variant == 2 ? 3 : 2);
-      x = class_line(3, 4 + variant, 13);
+      victim = variant < 5 ? 1 : (variant - 5) % 4;
+      writer = variant < 5 ? 0 : (victim + 1) % 4;
+      x = class_line(3, 4 + variant, variant < 5 ? 13 : 12 + (variant - 5) / 4);
       case (variant)
         0:       what = "conflict_behind_writer: READ of beat 3 two slots behind WRITEs of beat 2";
         1:       what = "conflict_behind_writer: READ of beat 3 one slot behind WRITEs of beat 2";
         2:       what = "conflict_behind_writer: READ of beat 3 three slots behind WRITEs of beat 2";
         3:       what = "conflict_behind_writer: WRITE of beat 3, strobe 0ff0, two slots behind WRITEs of beat 2";
-        default: what = "conflict_behind_writer: READ of another set two slots behind WRITEs that dirty a line";
+        4:       what = "conflict_behind_writer: READ of another set two slots behind WRITEs that dirty a line";
+        default: what = $sformatf("conflict_behind_writer: port %0d READs beat 3 two slots behind port %0d in slice %0d",
+                                  victim, writer, (variant - 5) / 4);
       endcase
       warm_lines(2, 3, x, 1);
       if (variant == 4) begin
@@ -486,18 +494,18 @@
       for (int n = 0; n < LOOP_WRITES; n++) begin
         if (variant == 4) begin
           line = class_line(3, 10 + n / 3, 21 + 4 * (n % 3));
-          ahead[n] = write_line_beat(0, line, 0, 3, bench::random_beat(), 16'hffff);
+          ahead[n] = write_line_beat(writer, line, 0, 3, bench::random_beat(), 16'hffff);
           txn[ahead[n]].not_before = start + 13 * n;
         end else begin
-          ahead[n] = write_line_beat(0, x, 2, 3, bench::random_beat(), 16'hffff);
+          ahead[n] = write_line_beat(writer, x, 2, 3, bench::random_beat(), 16'hffff);
           txn[ahead[n]].not_before = start;
         end
         txn[ahead[n]].must_hit = 1'b1;
       end
       if (variant == 3) begin
-        behind = write_line_beat(1, x, 3, 3, bench::random_beat(), 16'h0ff0);
+        behind = write_line_beat(victim, x, 3, 3, bench::random_beat(), 16'h0ff0);
       end else begin
-        behind = read_line_beat(1, x, variant == 4 ? 0 : 3, 3);
+        behind = read_line_beat(victim, x, variant == 4 ? 0 : 3, 3);
       end
       txn[behind].not_before = start + gap;
       txn[behind].must_hit = 1'b1;
@@ -506,14 +514,15 @@
       expect_progress(what, behind, accepted, CONFLICT_BOUND);
       wait_idle(2000);
 
-      // Port 0 must have kept the loop while port 1 was retried, or the case has not tested the
-      // slot it names. Once port 1 is given the port, port 0 may be retried in its favour.
+      // The writer must have kept the loop while the request behind was retried, or the case has
+      // not tested the slot it names. Once that request is given the port, the writer may be
+      // retried in its favour.
       for (int n = 1; n < LOOP_WRITES; n++) begin
         if (txn[ahead[n]].accept_cycle > txn[behind].response_cycle - 12) begin
           break;
         end
         if (txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle != 13) begin
-          bench::fail($sformatf("%s: port 0 took WRITE %0d %0d cycles after the one before, not 13", what, n,
+          bench::fail($sformatf("%s: the writer took WRITE %0d %0d cycles after the one before, not 13", what, n,
                                 txn[ahead[n]].accept_cycle - txn[ahead[n - 1]].accept_cycle));
           break;
         end
