@@ -501,6 +501,12 @@ and those of the working tree on top of it from ``-j 3`` with coverage added:
    * - ``slc_slice``, working tree on top of 38ba29a
      - 26 of 30 (one proved equivalent and replaced)
      - 18 of 20 (one set aside and redrawn)
+   * - ``slc_top``, commit c3724bd (clean clone, ``-j 8``)
+     - 28 of 30
+     - 19 of 20 (one proved equivalent and replaced)
+   * - ``slc_slice``, commit c3724bd (clean clone, ``-j 8``)
+     - 26 of 30 (one proved equivalent and replaced, one hung and counted caught)
+     - 18 of 20
 
 The twelve runs take 182,086 cycles, of which the reset run takes 37,984 and the fill run
 13,064. Their RTL simulation took 29 s in the slice's check and 41 s in the top's, which ran
@@ -516,9 +522,10 @@ The victim order that ``plru_order`` requires is stricter than the interface spe
 where any eligible way may be the victim. It follows the tree of the slice
 microarchitecture, and a change to another legal victim rule must change this case too.
 
-The survivors below are those of the check on the working tree with the third round's
-cases, which draws the same mutants as the check on 38ba29a. The number is the row of
-``mutants/mutants.csv``.
+The survivors below are those of the check on commit c3724bd, whose RTL draws its mutants
+anew. The number is the row of ``mutants/mutants.csv``. Each of them was a survivor of
+the check on 38ba29a too, under the number in parentheses where it changed, and the
+reasons are unchanged.
 
 Survivors at the top:
 
@@ -533,7 +540,7 @@ Survivors at the top:
   case the retimed reset is already asserted when the select changes and resets the array
   through the normal path. In the second every flop holds what the last shift or capture
   left in it, which the specifications do not define, so no output after it can be judged.
-- #95, control: slot 13's ``staged`` condition stuck at 1 for its ``dirty`` flag
+- #96 (#95), control: slot 13's ``staged`` condition stuck at 1 for its ``dirty`` flag
   (``slc_wbuf``). In a free slot the flag then follows the kind of every staged beat. The
   flag is read only when an install of the slot is queued, which happens in its install
   state, and the slot's own first beat loads it in both designs, so no output changes. The
@@ -541,7 +548,7 @@ Survivors at the top:
 
 Survivors at the slice:
 
-- #0, ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL
+- #1 (#0), ``'refused_now | install_none'`` stuck at 0 (``slc_lookup``). It changes an INSTALL
   beat only when the beat right behind a refused beat of the same line finds a way that was
   not free one cycle before. Only the end of a readout for a reservation that the walker
   cancelled, or a CLEAR_BROKEN, frees a way of the new set in that cycle, and no case times
@@ -549,20 +556,20 @@ Survivors at the slice:
   the buffer treats the line as refused after the first MISS, and the done pulse frees the
   entry. What is left is a way held for a few cycles longer, which moves only victim timing
   that the specification leaves free.
-- #1, a reservation merge stuck at 0 (``slc_pending``). In the mutated netlist it cuts the
+- #2 (#1), a reservation merge stuck at 0 (``slc_pending``). In the mutated netlist it cuts the
   chain after entry 3 only where entry 4 is selected too, that is when one FILL matches two
   entries. The id rule of the requester makes every match unique, so no legal input
   reaches it.
 - #16, a constant bit of word 1's check-bit compare inverted (``slc_ecc_dec``). The compare
   now looks for a nonzero syndrome that word 1 never shows, for the reason given for #14.
-- #29, ``in_valid & init_done`` stuck at 1 in the reserved-operation decode
+- #30 (#29), ``in_valid & init_done`` stuck at 1 in the reserved-operation decode
   (``slc_slice_in``), and #97, control, ``init_done`` stuck at 1 in the WRITE decode. Both
   act only on a request that reaches a slice during its tag sweep. The ports' ready follows
   the slices' ``init_done`` through registers, and the slice leaves reset a few cycles
   after the hub, so no request reaches a slice while the sweep runs. In a cycle without a
   request, #29 only changes the status of a slot with no response, which never reaches
   ``srsp_status`` because that register is loaded only for a response.
-- #108, control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). After a
+- #109 (#108), control: the reset value of ``buffer_valid`` inverted (``slc_data_array``). After a
   cache reset the check-row buffer then claims the row of the last store before the reset.
   A fill of that row finds the entry and is written there, and reads of the row are served
   from it, so the stale row is never read. The stale row reaches the macro only at the
