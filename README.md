@@ -27,8 +27,9 @@ with the asynchronous assertion of their reset, an INJECT replaces an armed inje
 either kind, a tag injection is no longer lost on a reservation of an invalid way, and no
 requester loop can starve a request, through the data row of the slot ahead (now
 forwarded) or a macro port of an earlier slot (now given to the refused request at its
-next pass). The bench's twelve runs pass on both levels with these changes
-(`signoff run --only lock,design,bench` on commit `120dcf3`). The slice's routed views now
+next pass). The bench's twelve runs pass on both levels with these changes, with full line and
+branch coverage and the mutants caught as required (the clean-clone CI run on commit
+`c3724bd`). The slice's routed views now
 carry the wire parasitics: without them, as up to commit `8d5e0c4`, they gave the slice
 about 280 ps too little clock insertion at SS, so every top tree so far was balanced to a
 slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)). The top
@@ -65,9 +66,9 @@ README was last brought up to date at the commit that carries this text.
 | aligned read streams, four ports | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
-| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `20c1063` |
-| mutants caught, all modules | 26 of 30 | 28 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
-| mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `20c1063` |
+| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `c3724bd` |
+| mutants caught, all modules | 26 of 30 | 28 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `c3724bd` |
+| mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `c3724bd` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | +5.9 ps setup at SS and +4.8 ps hold at FF after the timing ECO round (run 28); -73.3 ps setup, 83 endpoints, before it (run 23) | `signoff run` on `slice_route_10` run 28 and `slice_route_8` run 23 |
