@@ -65,7 +65,22 @@ After the mends
 A probe outside the repository showed a second starvation of the same kind on 856381e,
 through a port conflict with a write two slots ahead (a READ of beat 3 two slots behind a
 looping full-strobe WRITE of beat 2 of the same line: 231 RETRY and no other answer in 3,000
-cycles). It is not covered by these cases.
+cycles). The case ``conflict_behind_writer`` was added for it, with ``forward_kept_error``
+and ``forward_injected_error`` for the two survivors in the forwarding logic. On 856381e
+the two forwarding cases pass and fail on each of those mutants made by hand, and the
+conflict case fails in its three two-slot variants::
+
+  BENCH FAIL: conflict_behind_writer: READ of beat 3 two slots behind WRITEs of beat 2: port 1 answered 155 cycles after its first acceptance, after 11 RETRY, bound 25 (cycle 6477)
+  BENCH FAIL: conflict_behind_writer: WRITE of beat 3, strobe 0ff0, two slots behind WRITEs of beat 2: port 1 answered 155 cycles after its first acceptance, after 11 RETRY, bound 25 (cycle 7071)
+  BENCH FAIL: conflict_behind_writer: READ of another set two slots behind WRITEs that dirty a line: port 1 answered 155 cycles after its first acceptance, after 11 RETRY, bound 25 (cycle 7337)
+
+With the waiting entries of commit 120dcf3 every two-slot variant is answered 25 cycles
+after its first acceptance, after one RETRY, against the specification's 38. The case held
+only port 1 behind port 0 in slice 1 at first, and the slice's mutants check left the beat
+compare of port 0's waiting entry alive (25 of 30, against 26 needed), the top's port 3's arm
+in slice 2 and slice 3's waiting flag. Commit c3724bd puts every port behind the next one in
+every slice, and the clean-clone check of that commit catches 26 of 30 in the slice and 28
+of 30 at the top, with 18 and 19 of 20 in control logic.
 
 The twelve runs took 199,190 cycles with the cases, against 184,515 before. The ecc run grew
 from 5,263 to 14,834 cycles, the reset run from 38,117 to 41,476 and the forward run from
