@@ -116,3 +116,5 @@ top_cts_11,slc_top,clock tree repair (two rounds; top placement 22; AHB side's t
 top_grt_11,slc_top,global route before its repairs (tree 11),95526,-422.9,-108563,-108.1,14804,,15553
 slice_route_10_run29,slc_slice,rebuild of run 28 (commit 8d5e0c4) on a new machine through the final stage; repeats run 28,39004,,,4.8,,,5697
 slice_place_fwd,slc_slice,detailed placement of commit 856381e (data row forwarded; not kept: the port-conflict mend followed),,-58.9,-6288,,,,
+slice_route_11_run30_place,slc_slice,detailed placement (commit 120dcf3: forwarding and waiting entries),,-33.5,-1771,,,,
+slice_route_11_run30_cts,slc_slice,clock tree and its repair (commit 120dcf3; run 29 at the same stage: +0.1 ps),40550,-114.3,-6093,15.0,,,5900

@@ -158,7 +158,13 @@ Open (also in `signoff/pending`):
   `856381e` (forwarding alone) the slice's detailed placement was at -58.9 ps (TNS -6.3 ns)
   against -3.9 ps for `8d5e0c4`, its worst paths from the syndrome register to the data
   macros' write data, where a long wire took 414 ps against 239 ps; that run was stopped
-  for the port mend, so whether the slice still closes at sign-off is open.
+  for the port mend. Run 30, on `120dcf3`, places at -33.5 ps (TNS -1.8 ns) and ends its
+  tree stage at -114.3 ps setup at SS (TNS -6.1 ns) and +15.0 ps hold at FF with 40,550
+  cells, where run 29 ends the same stage at +0.1 ps with 38,059. Its worst paths run from
+  the data SRAMs' read data (clock at 483 ps) to `u_data/current_syndrome`, whose gate
+  `u_raw_gate` the gate split now cuts into clones, one of them clocked at 300.7 ps against
+  the single gate's 326.8 ps in run 29, and from the syndrome register to the data macros'
+  write data. Whether the slice closes at sign-off on this RTL is open.
 - Weaknesses of the livelock mends, found by reasoning about them and not mended: each slice keeps one
   waiting request per port, so a second refused request of the same port waits for the
   first to be sent again; the bound allows one extra pass for each FILL, INSTALL, walker
