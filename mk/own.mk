@@ -10,13 +10,13 @@ signoff-own:
 	$(OWN_XPROP) --work $(OWN_DIR)/xprop
 
 # SELF TEST
-# The bad copy of slc_port drops the reset of req_ready. The check must stop with an unknown
+# The bad copy of slc_port drops the reset of the req_ready flop. The check must stop with an unknown
 # req0_ready (exit 1), which the repository RTL must not show. Exit 2 means the check could not run.
 OWN_BAD_PORT := $(OWN_DIR)/selftest/slc_port.sv
 
 signoff-own-selftest:
 	@mkdir -p $(OWN_DIR)/selftest
-	sed -e "/^ *req_ready <= 1'b0;$$/d" rtl/slc_port.sv > $(OWN_BAD_PORT)
+	sed -e "/^ *ready_q <= 1'b0;$$/d" rtl/slc_port.sv > $(OWN_BAD_PORT)
 	test "$$(diff rtl/slc_port.sv $(OWN_BAD_PORT) | grep -c '^<')" -eq 1
 	status=0; $(OWN_XPROP) --work $(OWN_DIR)/selftest/bad --replace rtl/slc_port.sv=$(OWN_BAD_PORT) \
 	  > $(OWN_DIR)/selftest/bad.log || status=$$?; \
