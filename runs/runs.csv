@@ -118,3 +118,4 @@ slice_route_10_run29,slc_slice,rebuild of run 28 (commit 8d5e0c4) on a new machi
 slice_place_fwd,slc_slice,detailed placement of commit 856381e (data row forwarded; not kept: the port-conflict mend followed),,-58.9,-6288,,,,
 slice_route_11_run30_place,slc_slice,detailed placement (commit 120dcf3: forwarding and waiting entries),,-33.5,-1771,,,,
 slice_route_11_run30_cts,slc_slice,clock tree and its repair (commit 120dcf3; run 29 at the same stage: +0.1 ps),40550,-114.3,-6093,15.0,,,5900
+slice_route_11_run30_grt,slc_slice,global route (commit 120dcf3; stopped with GRT-0116: overflow 295 on M2 to M5; run 29 had none),40550,,,,295,,5900

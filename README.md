@@ -36,8 +36,8 @@ slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)).
 flow now repairs hold under the capture constraints after its tree, at each corner in a
 session of its own (`flow/slc_top/test_hold.tcl`), since the func constraints time no hold
 on the chain hops between the AHB side and the hub. A new layout of both levels with these
-changes has started with the slice (run 30, from synthesis) and has not reached its final
-stage at this commit; the top follows on the slice's new routed views. Until then every
+changes has started with the slice (run 30, from synthesis), whose global route stopped
+with overflow; the top follows on the slice's new routed views. Until then every
 layout figure below is of the RTL of commit `8d5e0c4`.
 
 The layouts of record, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
@@ -153,7 +153,7 @@ Closed:
 Open (also in `signoff/pending`):
 - The new layout of both levels on the RTL of commit `120dcf3`, with the slice's routed views
   carrying their SPEF and the top's hold repair under the capture constraints, and a whole
-  `signoff run` of both levels on it. The slice's run 30 started from synthesis; the top's
+  `signoff run` of both levels on it. The slice's run 30 stopped at its global route; the top's
   new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run yet. On the RTL of
   `856381e` (forwarding alone) the slice's detailed placement was at -58.9 ps (TNS -6.3 ns)
   against -3.9 ps for `8d5e0c4`, its worst paths from the syndrome register to the data
@@ -164,7 +164,9 @@ Open (also in `signoff/pending`):
   the data SRAMs' read data (clock at 483 ps) to `u_data/current_syndrome`, whose gate
   `u_raw_gate` the gate split now cuts into clones, one of them clocked at 300.7 ps against
   the single gate's 326.8 ps in run 29, and from the syndrome register to the data macros'
-  write data. Whether the slice closes at sign-off on this RTL is open.
+  write data. Its global route then stopped with GRT-0116, 295 gcells of overflow left
+  (M3 152, M5 82, M4 39, M2 22), where run 29's route has none, so run 30 goes no further.
+  Whether the slice closes at sign-off on this RTL is open.
 - Weaknesses of the livelock mends, found by reasoning about them and not mended: each slice keeps one
   waiting request per port, so a second refused request of the same port waits for the
   first to be sent again; the bound allows one extra pass for each FILL, INSTALL, walker
