@@ -28,8 +28,9 @@ either kind, a tag injection is no longer lost on a reservation of an invalid wa
 requester loop can starve a request, through the data row of the slot ahead (now
 forwarded) or a macro port of an earlier slot (now given to the refused request at its
 next pass). The bench's twelve runs pass on both levels with these changes, with full line and
-branch coverage and the mutants caught as required (the clean-clone CI run on commit
-`c3724bd`). The slice's routed views now
+branch coverage and the mutants caught as required (the bench, coverage and mutants checks
+of a clean-clone CI run on commit `c3724bd`; the whole CI run passes on `aa22675`, which
+changes only the own checks' self-test). The slice's routed views now
 carry the wire parasitics: without them, as up to commit `8d5e0c4`, they gave the slice
 about 280 ps too little clock insertion at SS, so every top tree so far was balanced to a
 slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)). The top
