@@ -30,14 +30,19 @@ proc median_register_arrival {} {
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
-# The tree's own buffers, and the wire buffers that the tree's net repair
-# puts on its long nets. The climb stopped at those before, one level up.
+# The tree's own buffers, and the wire and slew buffers that the tree's net
+# repair puts on its long nets. The climb stopped at those before, one level
+# up. Repair buffers take the hierarchy of the loads that they drive
+# (u_data/load_slew8112), so the name is matched after its last '/': matched
+# on the whole name, four data and check SRAMs of run 30 stayed 0 levels up,
+# clocked 130 to 180 ps after the other macros.
 proc is_tree_buffer {inst} {
   set name [$inst getName]
   if {[string match clkbuf* $name] || [string match delaybuf* $name]} {
     return 1
   }
-  if {![string match wire* $name]} {
+  set leaf [lindex [split $name /] end]
+  if {![regexp {^(wire|load_slew)[0-9]+$} $leaf]} {
     return 0
   }
   foreach iterm [$inst getITerms] {
