@@ -30,6 +30,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# SRAM CLOCKS BEFORE THE TREE
+# The tree stage clocks every SRAM 50 ps ahead of the registers
+# (flow/scripts/cts.tcl), which covers the macros' input hold. With ideal
+# clocks the SRAM clock pins get the same offset, so that placement and its
+# repairs see the paths into the macros 50 ps shorter and those out of them
+# 50 ps longer, as the tree will make them. Without it, the output stage's
+# decoders settled at the west end in runs 30 and 31, up to 190 um from the
+# east data macros, and run 31's tree stage ended with the macros' write
+# data 62.8 ps short at SS.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
+  if {[llength $sram_clock_pins]} {
+    set_clock_latency -50 $sram_clock_pins
+  }
+}
+
 # CASE ANALYSIS
 set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
 

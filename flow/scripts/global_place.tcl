@@ -25,14 +25,8 @@ if {$level eq "slc_top"} {
 # At the top, timing-driven placement aborts inside OpenSTA's required-time
 # search during rebuffering (Signal 6 in RequiredCmp::requiredsSave), so the
 # top is placed for wire length and congestion and repaired afterwards.
-# In the slice, the timing-driven pass keeps no buffers of its own
-# (-keep_resize_below_overflow 0): buffers that it kept on the nets of the
-# data path group are no members of the group, and with the output stage's
-# decoders in the group the placement of the rest stalled at an overflow of
-# 0.5 once the group had finished, and diverged (GPL-0305). The stage's own
-# repair_design below buffers the placed nets.
 if {$level eq "slc_slice"} {
-  global_placement -timing_driven -routability_driven -density $density -keep_resize_below_overflow 0
+  global_placement -timing_driven -routability_driven -density $density
 } else {
   global_placement -routability_driven -density $density
 }

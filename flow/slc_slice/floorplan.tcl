@@ -125,12 +125,7 @@ foreach inst [$block getInsts] {
 # its buses reach every pair. Left free, the joins settled at the foot of the
 # channels beside the pair selects, and the rest by the first data pair, and
 # their buses ran straight across the macros, where no horizontal track is
-# free. The pair selects stay free beside their pins. The output stage's
-# SEC-DED decoders join them: they sit between the syndrome registers and
-# the write data of every data and check macro. Left free, they settled over
-# the tags at the west end in run 30, with the syndrome registers pulled to
-# the strip's west edge, so that the path from the syndrome to the write
-# data of the east data macros ran about 80 um west and 270 um back east.
+# free. The pair selects stay free beside their pins.
 set strip_bottom [expr {$margin + $data_height + 2.0}]
 set strip_top [expr {$margin + $core_height}]
 set data_west [expr {min([[[$block findInst [lindex [macros_of fakeram_256x64] 0]] getBBox] xMin], \
@@ -139,8 +134,6 @@ set data_members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match u_data/* $name] && ![regexp {\.u_merge/} $name] && ![[$inst getMaster] isBlock]} {
-    lappend data_members $inst
-  } elseif {[regexp {^u_out/g_word\\\[[0-9]+\\\]\.u_decode/} $name]} {
     lappend data_members $inst
   }
 }
@@ -155,9 +148,6 @@ foreach inst $data_members {
 puts "floorplan: data path, [llength $data_members] cells north of the row"
 if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.u_join/}]] != 3 * 128} {
   error "floorplan: the data path group lacks read chain joins"
-}
-if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.u_decode/}]] == 0} {
-  error "floorplan: the data path group lacks the output stage's decoders"
 }
 
 # ROWS
