@@ -40,6 +40,15 @@ write_db [file rootname $::env(OUTPUT)].tree.odb
 
 set ::clock_tree_built 1
 read_constraints
+# The constraints read before the tree set the SRAM clock pins 50 ps early
+# for the ideal clocks of placement. Read again, they do not take that back,
+# and a pin latency replaces the propagated arrival at the pin, so it is
+# removed here. Left in, run 32's macros were timed at -50 ps, about 350 ps
+# ahead of their tree, and the stage ended at -349.1 ps at SS.
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"] -filter "lib_pin_name == clk"]
+if {[llength $sram_clock_pins]} {
+  unset_clock_latency $sram_clock_pins
+}
 estimate_parasitics -placement
 
 # UNGATED REGISTERS
