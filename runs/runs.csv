@@ -119,3 +119,10 @@ slice_place_fwd,slc_slice,detailed placement of commit 856381e (data row forward
 slice_route_11_run30_place,slc_slice,detailed placement (commit 120dcf3: forwarding and waiting entries),,-33.5,-1771,,,,
 slice_route_11_run30_cts,slc_slice,clock tree and its repair (commit 120dcf3; run 29 at the same stage: +0.1 ps),40550,-114.3,-6093,15.0,,,5900
 slice_route_11_run30_grt,slc_slice,global route (commit 120dcf3; stopped with GRT-0116: overflow 295 on M2 to M5; run 29 had none),40550,,,,295,,5900
+slice_route_11_run30_cts2,slc_slice,clock tree stage of run 30 again at commit b2126ea (every SRAM clock climbs),39680,-95.1,-7130,15.0,,,5822
+slice_route_11_run31_place,slc_slice,detailed placement (commit d95988e: decoders fenced in the data strip; not kept),,-25.0,-3823,,,,
+slice_route_11_run31_cts,slc_slice,clock tree and its repair (commit d95988e; hold repair stopped with RSZ-0064; not kept),40977,-62.8,-533,-42.5,,,5953
+slice_route_11_run32_place,slc_slice,detailed placement (commit 46df1ca: SRAM clock pins 50 ps early before the tree),,-5.8,-25,,,,
+slice_route_11_run32_cts,slc_slice,clock tree and its repair (commit 46df1ca; the placement offset left on the SRAM clock pins; not kept),41608,-349.1,-383668,-40.2,,,5948
+top_cts_11,slc_top,tree 12 on run 29's slice views with wire parasitics (commit b2126ea; repair crashed after 600 iterations at -292.2 ps),,-292.2,,,,,
+slice_route_11_run32_cts2,slc_slice,clock tree and its repair (commit 0f8d0d6 on run 32's placement; run 29: +0.1 ps),39538,0.2,0,15.0,,,5808

@@ -37,8 +37,14 @@ slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)).
 flow now repairs hold under the capture constraints after its tree, at each corner in a
 session of its own (`flow/slc_top/test_hold.tcl`), since the func constraints time no hold
 on the chain hops between the AHB side and the hub. A new layout of both levels with these
-changes has started with the slice (run 30, from synthesis), whose global route stopped
-with overflow; the top follows on the slice's new routed views. Until then every
+changes has started with the slice ([runs/slice_route_11.rst](runs/slice_route_11.rst),
+runs 30 to 32): run 30 stopped at its global route with overflow; two causes were found
+and mended in the flow (an SRAM clock climb that left four macros at their leaf, and the
+output stage's decoders placed at the west end); run 32 places at -5.8 ps with the
+SRAMs' early clock counted and ends its tree stage at +0.2 ps setup at SS and +15.0 ps hold
+at FF. The top follows on
+the slice's new routed views; a trial of the top on run 29's views with wire parasitics
+stopped in its tree repair ([runs/top_cts_11.rst](runs/top_cts_11.rst)). Until then every
 layout figure below is of the RTL of commit `8d5e0c4`.
 
 The layouts of record, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
@@ -153,21 +159,29 @@ Closed:
 
 Open (also in `signoff/pending`):
 - The new layout of both levels on the RTL of commit `120dcf3`, with the slice's routed views
-  carrying their SPEF and the top's hold repair under the capture constraints, and a whole
-  `signoff run` of both levels on it. The slice's run 30 stopped at its global route; the top's
-  new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run yet. On the RTL of
-  `856381e` (forwarding alone) the slice's detailed placement was at -58.9 ps (TNS -6.3 ns)
-  against -3.9 ps for `8d5e0c4`, its worst paths from the syndrome register to the data
-  macros' write data, where a long wire took 414 ps against 239 ps; that run was stopped
-  for the port mend. Run 30, on `120dcf3`, places at -33.5 ps (TNS -1.8 ns) and ends its
-  tree stage at -114.3 ps setup at SS (TNS -6.1 ns) and +15.0 ps hold at FF with 40,550
-  cells, where run 29 ends the same stage at +0.1 ps with 38,059. Its worst paths run from
-  the data SRAMs' read data (clock at 483 ps) to `u_data/current_syndrome`, whose gate
-  `u_raw_gate` the gate split now cuts into clones, one of them clocked at 300.7 ps against
-  the single gate's 326.8 ps in run 29, and from the syndrome register to the data macros'
-  write data. Its global route then stopped with GRT-0116, 295 gcells of overflow left
-  (M3 152, M5 82, M4 39, M2 22), where run 29's route has none, so run 30 goes no further.
-  Whether the slice closes at sign-off on this RTL is open.
+  carrying their SPEF (written one corner a session) and the top's hold repair under the
+  capture constraints, and a whole `signoff run` of both levels on it
+  ([runs/slice_route_11.rst](runs/slice_route_11.rst)).
+  - Run 30 (`120dcf3`) placed at -33.5 ps (TNS -1.8 ns, run 29 on `8d5e0c4`: -3.9 ps), ended
+    its tree stage at -114.3 ps setup at SS and stopped at its global route with 295 gcells
+    of overflow. Four SRAMs had stayed at their leaf, 130 to 180 ps late, because the clock
+    climb did not know the tree repair's buffers by their hierarchical names (mended in
+    `b2126ea`; the tree stage again: -95.1 ps). The output stage's decoders had settled over
+    the tags, up to 270 um from the east data macros.
+  - Run 31 fenced the decoders into the data strip (`d95988e`): -25.0 ps placed, -62.8 ps
+    and -42.5 ps hold at FF after the tree, with a scan enable tree about 100 ps slower; not
+    kept.
+  - Run 32 (`46df1ca`, `0f8d0d6`) gives the SRAM clock pins their 50 ps offset before the
+    tree, so that placement sees the write data as the tree will clock it: -5.8 ps (TNS
+    -25 ps) placed. Its first tree stage kept the offset after the tree (-349.1 ps, not kept);
+    with the offset removed the tree stage ends at +0.2 ps setup at SS and +15.0 ps hold at FF
+    with 39,538 cells (run 29: +0.1 ps, 38,059), and its global route follows.
+  - The top's new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run. A trial of
+    the top on run 29's routed views with SPEF ([runs/top_cts_11.rst](runs/top_cts_11.rst))
+    placed at -49.75 ps; its tree delayed the hub's registers by about 390 ps to meet the
+    slices' 520.9 ps insertion, and its setup repair stayed at -292.2 ps on the lane-to-slice
+    inputs for its 600 iterations and then stopped on an assertion in the resizer.
+  Whether both levels close at sign-off on this RTL is open.
 - Weaknesses of the livelock mends, found by reasoning about them and not mended: each slice keeps one
   waiting request per port, so a second refused request of the same port waits for the
   first to be sent again; the bound allows one extra pass for each FILL, INSTALL, walker
