@@ -115,3 +115,29 @@ constraints and gave the same netlist byte for byte.
   Every SRAM climbed (2 to 8 levels, to 300.6 to 325.7 ps at the data
   macros), and the hold repair inserted 3,973 buffers. Run 29 ended the same
   stage at +0.1 ps and +15.0 ps with 38,059 cells.
+
+The rtl check, tried again
+--------------------------
+
+``signoff run signoff/slc_slice.toml --only rtl -j 1`` with ``-D
+slice_dir`` naming a folder whose ``final.odb`` is run 32's placed database
+and whose ``1_synth.v`` is its synthesized netlist: ``SIGNOFF PARTIAL``, rtl
+open on its ``tool:`` row, 1,774 of 5,624 registers and 258 of 1,792 macro
+inputs reported different, with 569 registers of the RTL and 562 of the
+netlist without a partner (``u_lookup.s2_read_row[1][254]`` against
+``u_lookup.s2_read_row[0][256]``), the pattern of runs 17 to 28.
+
+Run 32, global route (its own lines, before its repairs)
+--------------------------------------------------------
+
+::
+
+  Total          2702742        838571           31.03%             0 /  0 /  0
+  global_route slow: setup -147.4 ps, tns -29705.3 ps, hold 32.3 ps
+  global_route fast: setup 181.9 ps, tns 0.0 ps, hold 9.0 ps
+
+No overflow, after 17 of the router's extra iterations (run 29: 13). Run 29
+stood at -150.1 ps (TNS -29.5 ns) at the same point and closed later. The
+stage's repairs, the detailed route, the ECO rounds, the final stage, the
+routed views and a whole sign-off of run 32 had not finished when this
+record was written.

@@ -41,8 +41,8 @@ changes has started with the slice ([runs/slice_route_11.rst](runs/slice_route_1
 runs 30 to 32): run 30 stopped at its global route with overflow; two causes were found
 and mended in the flow (an SRAM clock climb that left four macros at their leaf, and the
 output stage's decoders placed at the west end); run 32 places at -5.8 ps with the
-SRAMs' early clock counted and ends its tree stage at +0.2 ps setup at SS and +15.0 ps hold
-at FF. The top follows on
+SRAMs' early clock counted, ends its tree stage at +0.2 ps setup at SS and +15.0 ps hold
+at FF and routes globally with no overflow. The top follows on
 the slice's new routed views; a trial of the top on run 29's views with wire parasitics
 stopped in its tree repair ([runs/top_cts_11.rst](runs/top_cts_11.rst)). Until then every
 layout figure below is of the RTL of commit `8d5e0c4`.
@@ -175,7 +175,8 @@ Open (also in `signoff/pending`):
     tree, so that placement sees the write data as the tree will clock it: -5.8 ps (TNS
     -25 ps) placed. Its first tree stage kept the offset after the tree (-349.1 ps, not kept);
     with the offset removed the tree stage ends at +0.2 ps setup at SS and +15.0 ps hold at FF
-    with 39,538 cells (run 29: +0.1 ps, 38,059), and its global route follows.
+    with 39,538 cells (run 29: +0.1 ps, 38,059); its global route has no overflow and stands at
+    -147.4 ps before its repairs (run 29: -150.1 ps). The rest of its chain has not run.
   - The top's new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run. A trial of
     the top on run 29's routed views with SPEF ([runs/top_cts_11.rst](runs/top_cts_11.rst))
     placed at -49.75 ps; its tree delayed the hub's registers by about 390 ps to meet the
