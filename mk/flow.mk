@@ -77,7 +77,7 @@ $(eval $(call flow_stage,slc_slice,2_floorplan,$(FLOW_BUILD)/slc_slice/1_synth.v
 $(eval $(call flow_stage,slc_slice,3_pdn,$(FLOW_BUILD)/slc_slice/2_floorplan.odb,flow/slc_slice/pdn.tcl,))
 $(eval $(call flow_stage,slc_slice,4_taps,$(FLOW_BUILD)/slc_slice/3_pdn.odb,flow/scripts/taps.tcl,))
 $(eval $(call flow_stage,slc_slice,5_scan_swap,$(FLOW_BUILD)/slc_slice/4_taps.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt),SCAN_STEP=swap))
-$(eval $(call flow_stage,slc_slice,6_global_place,$(FLOW_BUILD)/slc_slice/5_scan_swap.odb,flow/scripts/global_place.tcl,constraints/slc_slice.sdc))
+$(eval $(call flow_stage,slc_slice,6_global_place,$(FLOW_BUILD)/slc_slice/5_scan_swap.odb,flow/scripts/global_place.tcl,constraints/slc_slice.sdc flow/slc_slice/way_selects.tcl))
 $(eval $(call flow_stage,slc_slice,7_scan_stitch,$(FLOW_BUILD)/slc_slice/6_global_place.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_stitch.tcl),SCAN_STEP=stitch))
 $(eval $(call flow_stage,slc_slice,8_detail_place,$(FLOW_BUILD)/slc_slice/7_scan_stitch.odb,flow/scripts/detail_place.tcl,constraints/slc_slice.sdc flow/scripts/fence_buffers.tcl))
 

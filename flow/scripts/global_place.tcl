@@ -31,6 +31,10 @@ if {$level eq "slc_slice"} {
   global_placement -routability_driven -density $density
 }
 
+if {$level eq "slc_slice"} {
+  source flow/slc_slice/way_selects.tcl
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

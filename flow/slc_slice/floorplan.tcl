@@ -153,33 +153,11 @@ if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.
   error "floorplan: the data path group lacks read chain joins"
 }
 
-# WAY SELECTS
-# Each bit of the stage 3 way select gates one way's 128 read bits in that
-# way's pair select, and is read in the strip by one forwarding term only.
-# Fenced into the strip with the rest of the data path, the select of the
-# east pair stood up to 270 um from its gates, behind a 154 ps wire buffer,
-# on the slice's worst path (run 32's final database, slice route 11). Each
-# pair's two select registers are therefore fenced into that pair's channel.
-set data_pairs [lrange $pairs 2 end]
-if {[llength $select_registers] != 2 * 2 * [llength $data_pairs]} {
-  error "floorplan: found [expr {[llength $select_registers] / 2}] way select registers, expected [expr {2 * [llength $data_pairs]}]"
+# The stage 3 way select registers stay out of the group: global placement
+# moves them into their pairs' channels (flow/slc_slice/way_selects.tcl).
+if {[llength $select_registers] != 2 * 8} {
+  error "floorplan: found [expr {[llength $select_registers] / 2}] way select registers, expected 8"
 }
-foreach {way inst} $select_registers {
-  lassign [lindex $data_pairs [expr {$way / 2}]] west east
-  set channel_west [[[$block findInst $west] getBBox] xMax]
-  set channel_east [[[$block findInst $east] getBBox] xMin]
-  set name "way_select_[expr {$way / 2}]"
-  set region [$block findRegion $name]
-  if {$region eq "NULL"} {
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $channel_west [ord::microns_to_dbu $margin] \
-      $channel_east [ord::microns_to_dbu [expr {$margin + $data_height}]]
-    odb::dbGroup_create $region $name
-  }
-  [$block findGroup $name] addInst $inst
-}
-puts "floorplan: [expr {[llength $select_registers] / 2}] way select registers in their pairs' channels"
 
 # ROWS
 # Rows stop 2 um from every macro, which leaves room for its supply vias and
