@@ -73,7 +73,7 @@ $(FLOW_BUILD)/slc_slice/1_synth.v: $(FLOW_BUILD)/slc_slice/synth.stamp
 	cp $(slc_slice_ORFS)/reports/asap7/slc_slice/base/synth_stat.txt $(FLOW_BUILD)/slc_slice/synth_stat.txt
 
 # SLICE STAGES
-$(eval $(call flow_stage,slc_slice,2_floorplan,$(FLOW_BUILD)/slc_slice/1_synth.v,flow/slc_slice/floorplan.tcl,constraints/slc_slice.sdc))
+$(eval $(call flow_stage,slc_slice,2_floorplan,$(FLOW_BUILD)/slc_slice/1_synth.v,flow/slc_slice/floorplan.tcl,constraints/slc_slice.sdc flow/slc_slice/way_selects.tcl))
 $(eval $(call flow_stage,slc_slice,3_pdn,$(FLOW_BUILD)/slc_slice/2_floorplan.odb,flow/slc_slice/pdn.tcl,))
 $(eval $(call flow_stage,slc_slice,4_taps,$(FLOW_BUILD)/slc_slice/3_pdn.odb,flow/scripts/taps.tcl,))
 $(eval $(call flow_stage,slc_slice,5_scan_swap,$(FLOW_BUILD)/slc_slice/4_taps.odb,flow/scripts/scan_step.tcl,$(wildcard flow/scripts/scan_swap.tcl flow/scan_exclude.txt),SCAN_STEP=swap))

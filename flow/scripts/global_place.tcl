@@ -33,6 +33,7 @@ if {$level eq "slc_slice"} {
 
 if {$level eq "slc_slice"} {
   source flow/slc_slice/way_selects.tcl
+  place_way_selects
 }
 
 # ELECTRICAL REPAIR

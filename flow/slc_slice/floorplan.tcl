@@ -130,13 +130,13 @@ set strip_bottom [expr {$margin + $data_height + 2.0}]
 set strip_top [expr {$margin + $core_height}]
 set data_west [expr {min([[[$block findInst [lindex [macros_of fakeram_256x64] 0]] getBBox] xMin], \
   [[[$block findInst [lindex [macros_of fakeram_256x64] 1]] getBBox] xMin])}]
+source flow/slc_slice/way_selects.tcl
+set select_cells [concat {*}[dict values [way_select_cells]]]
 set data_members {}
-set select_registers {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_data/stage3_select\\?\[([0-9]+)\\?\]} $name -> way]} {
-    lappend select_registers $way $inst
-  } elseif {[string match u_data/* $name] && ![regexp {\.u_merge/} $name] && ![[$inst getMaster] isBlock]} {
+  if {[string match u_data/* $name] && ![regexp {\.u_merge/} $name] && ![[$inst getMaster] isBlock]
+      && $inst ni $select_cells} {
     lappend data_members $inst
   }
 }
@@ -153,11 +153,7 @@ if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.
   error "floorplan: the data path group lacks read chain joins"
 }
 
-# The stage 3 way select registers stay out of the group: global placement
-# moves them into their pairs' channels (flow/slc_slice/way_selects.tcl).
-if {[llength $select_registers] != 2 * 8} {
-  error "floorplan: found [expr {[llength $select_registers] / 2}] way select registers, expected 8"
-}
+puts "floorplan: [llength $select_cells] way select cells left out of the data path group"
 
 # ROWS
 # Rows stop 2 um from every macro, which leaves room for its supply vias and
