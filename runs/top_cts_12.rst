@@ -90,4 +90,67 @@ bound and without the assertion of ``top_cts_11``::
   cts repair: hold repair took 15.7 min, 9965 cells and 726.4 um2 added (4.9% of the cell area)
 
 The second round of the repair, the test-hold stages and everything after
-them were still running or not started at the time of this record.
+them were still running when that session ended, and the stage was not run
+again.
+
+Lane loops with and without derates
+-----------------------------------
+
+A lane's four hops form a loop through the lane's registers: the hub's
+switch register to the forward register (a), the forward register to the
+slice's input (b), the slice's output to the return register (c) and the
+return register into the hub (d). A clock offset on any register moves slack
+from one hop of the loop to the next, so only the sum of the four slacks
+says whether a lane can close by clock skew. A probe of the balanced tree
+(``9_1_cts_balance.odb``, both corners loaded, placement parasitics, SS)
+took the worst slack of each hop, first with the SDC's 5% derates and then
+with every derate set to 1.0. Hop (b) is taken on ``sreq_line``, and
+``cfg_clear_broken`` is shown beside it.
+
+.. list-table:: Worst slack (ps) at SS, derated / without derates
+   :header-rows: 1
+
+   * - Lane
+     - (a) hub to forward
+     - (b) ``sreq_line``
+     - ``cfg_clear_broken``
+     - (c) slice to return
+     - (d) return into hub
+   * - 0
+     - 607.7 / 635.7
+     - 365.8 / 482.8
+     - 8.8 / 129.3
+     - -182.4 / -5.1 (``swb_valid``)
+     - 91.9 / 141.9
+   * - 1
+     - 200.9 / 284.6
+     - 202.5 / 331.2
+     - 100.1 / 220.1
+     - -175.4 / 3.7 (``swb_valid``)
+     - 84.0 / 133.9
+   * - 2
+     - -116.2 / -18.0
+     - 210.4 / 336.4
+     - -100.7 / 26.7
+     - -294.2 / -114.2 (``init_done``)
+     - 93.7 / 146.3
+   * - 3
+     - -106.7 / 9.3
+     - -62.1 / 72.8
+     - -364.3 / -228.5
+     - -222.5 / -44.0 (``init_done``)
+     - -257.1 / -157.4
+
+Lane 3's loop sums to -648.4 ps with the derates and to -119.3 ps without
+them, so the derates cost that loop 529 ps, about 130 ps a hop. The clock
+paths of the two ends of each hop share almost nothing: every slice clock
+leaves the input pin through a mux of its own and runs about 900 ps to the
+slice's registers (pin at 911.5 ps plus 520.9 ps of insertion), and the
+hub's registers sit behind 19 delay stages at the hub mux and the trunk
+(about 1,450 ps). Skew alone cannot close lane 3, and a tree whose slice and
+hub branches share more of their path, or a shorter insertion, is the
+larger lever. Without derates the loop still misses by 119 ps, in the slice's
+own input and output paths as much as in the hops: ``cfg_clear_broken``
+needs 115.5 ps of setup at the pin in the slice's view, and ``init_done``
+leaves the slice 995 ps after its clock pin (an output register at the pin
+would give about 600 ps).
