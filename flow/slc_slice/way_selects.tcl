@@ -12,7 +12,11 @@
 # cells a channel made global placement diverge (run 34, first try).
 
 # The cells of each way's select: the register, then every inverter or buffer
-# on its output outside the pair selects.
+# that it drives outside the pair selects, through any number of them, except
+# those that the floorplan put into a group. The timing-driven placement
+# buffers the register's output, and in run 34's second try the select still
+# ran from the channel to a buffer left in the middle of the slice and back
+# (110 ps).
 proc way_select_cells {} {
   set block [ord::get_db_block]
   set cells [dict create]
@@ -20,19 +24,23 @@ proc way_select_cells {} {
     if {![regexp {^u_data/stage3_select\\?\[([0-9]+)\\?\]} [$inst getName] -> way]} {
       continue
     }
-    dict lappend cells $way $inst
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        set load_inst [$load getInst]
-        if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$load_inst getMaster] getName]]
-            && ![regexp {\.u_merge/} [$load_inst getName]]} {
-          dict lappend cells $way $load_inst
+    set members [list $inst]
+    for {set index 0} {$index < [llength $members]} {incr index} {
+      foreach iterm [[lindex $members $index] getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set load_inst [$load getInst]
+          if {[$load isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$load_inst getMaster] getName]]
+              && ![regexp {\.u_merge/} [$load_inst getName]] && [$load_inst getGroup] eq "NULL"
+              && $load_inst ni $members} {
+            lappend members $load_inst
+          }
         }
       }
     }
+    dict set cells $way $members
   }
   if {[dict size $cells] != 8} {
     error "way selects: found [dict size $cells] select registers, expected 8"
