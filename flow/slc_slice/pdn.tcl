@@ -50,6 +50,9 @@ pdngen
 # chain through it and overflowed there. It is blocked on every signal
 # layer, so the chain climbs its channels to the north strip as planned.
 # The blockage comes after the grid, whose rail vias it would otherwise stop.
+# It reaches the macros' south edge, since a 0.1 um gap left below it took
+# M3 line ends in the channels that no spacing rule allows (run 33: four
+# markers that rerouting the nets brought back).
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row_west [ord::dbu_to_microns [$die xMax]]
@@ -65,7 +68,7 @@ foreach inst [$block getInsts] {
 }
 foreach layer {M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [ord::microns_to_dbu $row_west] 0 [ord::microns_to_dbu $row_east] [ord::microns_to_dbu [expr {$row_bottom - 0.1}]]
+    [ord::microns_to_dbu $row_west] 0 [ord::microns_to_dbu $row_east] [ord::microns_to_dbu $row_bottom]
 }
 
 write_stage
