@@ -780,7 +780,20 @@ passes a beat allow, so that alone is too close. The case should also refuse INS
 in at least two separate turns of the buffer's record, since every refusal after the first
 then costs the mutant a record life.
 
-No netlist has been simulated yet (gatesim).
+A prototype of such a case was run in a scratch copy of the bench and not kept. After
+``install_behind_writers`` it moved class 4 from base 144 to base 128, so that one line of
+each of sets 36 to 39 of slice 3 was installed in a turn of the buffer's record of its own,
+with ports 2 and 3 as in that case. The four lines took 24 buffer slots on the design and
+43 under the mutant (8, 8, 13 and 14 a line), and the walk ended 437 and 711 cycles after
+the commit. Ports 2 and 3 were refused often enough that both can hold records older than
+the buffer's, so the documents allow four passes a beat, 16 slots a line and 64 for the
+four, and two of the four lines passed the mutant early. A case that holds each line to 16
+slots would need a port 2 stream in which every request writes a tag row, a port 3 that
+reads only ways whose macros the installs never use, and the buffer's slots rebuilt from the
+ports' response cycles; that has not been built.
+
+The routed slice's netlist is simulated in the top's bench by the sign-off command's gatesim
+check, which passed all 24 runs on runs 20 and 23 and in run 28's sign-off.
 
 .. list-table::
    :header-rows: 1
