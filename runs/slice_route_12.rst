@@ -51,6 +51,24 @@ stage's repairs::
   global_route_repaired slow: setup -90.7 ps, tns -42809.5 ps, hold 33.3 ps
   global_route_repaired fast: setup 183.9 ps, tns 0.0 ps, hold 15.0 ps
 
-against -57.5 ps (TNS -1.69 ns) for run 32. The detailed route, the ECO
-rounds, the final database, the routed views and a whole sign-off run had
-not finished when this record was written.
+against -57.5 ps (TNS -1.69 ns) for run 32.
+
+Detailed route
+--------------
+
+The detailed route ended after 38 minutes (6 threads) with four markers,
+all M3 metal spacing in the 0.1 um gap between the margin's blockage and
+the data macros' south edge, at the foot of three channels, on the write
+data nets ``u_data/net4990`` and ``u_data/net4991`` (``wd_in[1]`` of ways 0
+to 4)::
+
+  violation type: Metal Spacing
+    srcs: obstruction:  obstruction:  obstruction:  obstruction:  net:u_data/net4990
+    bbox = (266.9040, 1.0040) - (266.9220, 1.0210) on Layer M3
+
+The marker recovery stopped, since none of them is at a macro pin. A trial
+of a wider recovery on the kept database, which routed both nets again
+globally and in detail, brought the same four markers back in every round
+and was stopped. Run 33 ends here. The blockage now reaches the macros'
+edge (``f366d84``), and the new layout continues as run 34
+(``slice_route_13``).
