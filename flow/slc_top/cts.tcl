@@ -181,8 +181,8 @@ proc move_mux {name x y} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[string match ${name}_clock_mux.* [$inst getName]]} {
-      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $inst setPlacementStatus PLACED
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     }
   }
 }
