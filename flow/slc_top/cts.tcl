@@ -246,10 +246,12 @@ if {$clock_spine eq "port"} {
     }
     set x [lindex $channel_centres $k]
     move_mux $name $x $y
+    $mux setDoNotTouch 0
     move_loads [list $clock_input] [output_net [dict get $port_stations $k]]
     set corners [list [list $driver_x $driver_y] [list $driver_x $north_lane] [list $x $north_lane] [list $x $y]]
     set slot_chain [buffer_chain ${name}_slot_clock $trunk_master [$slot getNet] $corners $trunk_step]
     move_loads [list $slot] [output_net [lindex $slot_chain end]]
+    $mux setDoNotTouch 1
     puts "cts: ${name}_clock_mux in channel $k, slot clock chain of [llength $slot_chain] buffers"
   }
   legalize_top
