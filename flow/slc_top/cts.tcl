@@ -177,15 +177,28 @@ if {$clock_spine ni {hub port}} {
   error "cts: TOP_CLOCK_SPINE is $clock_spine, not hub or port"
 }
 set spine_lane [expr {$south_lane - 3.0}]
+# The muxes stay FIRM, since legalization keeps every cell of the hub's
+# units west of the hub's east edge, and stand side by side on the row's
+# sites.
 proc move_mux {name x y} {
   set block [ord::get_db_block]
+  set row [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row yMax] - [$row yMin]}]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set y [ord::microns_to_dbu $y]
+  set y [expr {$y - ($y - [$row yMin]) % $row_height}]
+  set x [ord::microns_to_dbu $x]
+  set x [expr {$x - ($x - [$row xMin]) % $site}]
   foreach inst [$block getInsts] {
     if {[string match ${name}_clock_mux.* [$inst getName]]} {
       $inst setPlacementStatus PLACED
-      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
   }
 }
+
 proc slot_input {mux} {
   foreach iterm [$mux getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
