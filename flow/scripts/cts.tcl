@@ -76,6 +76,14 @@ detailed_placement
 # the pattern takes either separator.
 hang_gate_clocks u_in?u_input_gate.u_icg* 20 BUFx8_ASAP7_75t_L
 detailed_placement
+
+# WAY SELECT CLOCKS
+# The way select registers stand alone in their pairs' channels
+# (way_selects.tcl), and the builder hung them on leaves up to 100 um away:
+# in run 34 they were clocked up to 140 ps after the syndrome registers that
+# they feed. Each is brought to the mean arrival.
+hang_register_clocks u_data/stage3_select* 0 BUFx4_ASAP7_75t_L
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 

@@ -448,3 +448,52 @@ proc hang_gate_clocks {gate_pattern early_ps buffer_master} {
   puts [format "gate clocks: %d gates, target %.1f ps, %d tree buffers removed" [llength $gates] $target $removed]
   estimate_parasitics -placement
 }
+
+# REGISTER CLOCKS
+# The same for single registers: each register that matches gets a buffer of
+# its own beside its clock pin, whose input climbs the tree until the pin
+# arrives early_ps before the mean arrival.
+proc hang_register_clocks {register_pattern early_ps buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set clocks [all_clocks]
+  if {[llength $clocks] != 1} {
+    error "register clocks: expected one clock, found [llength $clocks]"
+  }
+  set target [expr {[mean_clock_arrival [get_full_name [lindex $clocks 0]] slow] - $early_ps}]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match $register_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "register clocks: no register matches $register_pattern"
+  }
+  foreach register $registers {
+    set clock [$register findITerm CLK]
+    set net [$clock getNet]
+    set name "register_clock_[$register getId]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $clock disconnect
+    $clock connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    lassign [$register getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  foreach register $registers {
+    set input [[$block findInst "register_clock_[$register getId]"] findITerm A]
+    lassign [climb_tree $input [list clock_pin_arrival [$register getName]/CLK] $target 1] start arrival steps
+    puts [format "register clocks: %s from %.1f to %.1f ps, %d levels up" [$register getName] $start $arrival $steps]
+  }
+  set removed [remove_unloaded_tree_buffers]
+  puts [format "register clocks: %d registers, target %.1f ps, %d tree buffers removed" [llength $registers] $target $removed]
+  estimate_parasitics -placement
+}
