@@ -16,16 +16,13 @@ TOP_SETUP_ITERATIONS ?= 600
 # How late the forward registers of a lane beyond one hop from the hub are
 # clocked (cts.tcl, LATE FORWARD REGISTERS); 0 gives them no tap of their own.
 TOP_FORWARD_SKEW_PS ?= 0
-# Where clk_cache meets the muxes (cts.tcl, PORT SPINE): hub, every mux in
-# the hub, or port, each slice's mux in its channel on a spine from the port.
-TOP_CLOCK_SPINE ?= hub
 
 $(FLOW_BUILD)/slc_top/9_1_cts_balance.stamp: $(TOP_PLACED) flow/slc_top/cts.tcl flow/slc_top/clock_trunk.tcl flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE
-	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) TOP_FORWARD_SKEW_PS=$(TOP_FORWARD_SKEW_PS) TOP_CLOCK_SPINE=$(TOP_CLOCK_SPINE))
+	$(call content_stamp,$(FLOW_THREADS) $(FLOW_DONT_USE) $(slc_top_ENV) TOP_FORWARD_SKEW_PS=$(TOP_FORWARD_SKEW_PS))
 
 $(FLOW_BUILD)/slc_top/9_1_cts_balance.odb: $(FLOW_BUILD)/slc_top/9_1_cts_balance.stamp
 	@mkdir -p $(FLOW_BUILD)/slc_top/logs $(FLOW_BUILD)/slc_top/reports
-	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ $(slc_top_ENV) TOP_FORWARD_SKEW_PS=$(TOP_FORWARD_SKEW_PS) TOP_CLOCK_SPINE=$(TOP_CLOCK_SPINE) \
+	LEVEL=slc_top INPUT=$(TOP_PLACED) OUTPUT=$@ $(slc_top_ENV) TOP_FORWARD_SKEW_PS=$(TOP_FORWARD_SKEW_PS) \
 	  FLOW_DONT_USE="$(FLOW_DONT_USE)" timeout 90m openroad -no_init -threads $(FLOW_THREADS) -exit -log $(FLOW_BUILD)/slc_top/logs/9_1_cts_balance.log flow/slc_top/cts.tcl
 
 $(FLOW_BUILD)/slc_top/9_cts.stamp: $(FLOW_BUILD)/slc_top/9_1_cts_balance.odb flow/slc_top/cts_repair.tcl flow/slc_top/clock_trunk.tcl $(TOP_BACKEND) $(FLOW_SCRIPTS) FORCE

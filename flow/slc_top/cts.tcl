@@ -162,120 +162,6 @@ proc nearest_channel {x} {
   return $best
 }
 
-# PORT SPINE
-# With TOP_CLOCK_SPINE=port, clk_cache runs east from its port along the
-# south band to channel 3 before any mux. Each slice's mux stands in its own
-# channel and takes clk_cache from the spine there, and the hub mux stands in
-# channel 3 at the spine's end and drives the hub trunk back west. A slice
-# and the top's registers then share the spine up to the slice's channel,
-# where before they shared nothing after the port. The 5% derates cost lane
-# 3's loop of four hops 529 ps on the balanced tree of top_cts_12, against a
-# loop 119 ps short without them. Each moved mux's slot clock gets a chain of
-# its own from the slot ring.
-set clock_spine $::env(TOP_CLOCK_SPINE)
-if {$clock_spine ni {hub port}} {
-  error "cts: TOP_CLOCK_SPINE is $clock_spine, not hub or port"
-}
-set spine_lane [expr {$south_lane - 3.0}]
-# The muxes stay FIRM, since legalization keeps every cell of the hub's
-# units west of the hub's east edge, and stand side by side on the row's
-# sites.
-proc move_mux {name x y} {
-  set block [ord::get_db_block]
-  set row [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row yMax] - [$row yMin]}]
-  set site [[[lindex [$block getRows] 0] getSite] getWidth]
-  set y [ord::microns_to_dbu $y]
-  set y [expr {$y - ($y - [$row yMin]) % $row_height}]
-  set x [ord::microns_to_dbu $x]
-  set x [expr {$x - ($x - [$row xMin]) % $site}]
-  foreach inst [$block getInsts] {
-    if {[string match ${name}_clock_mux.* [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-  }
-}
-
-proc slot_input {mux} {
-  foreach iterm [$mux getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match u_shift_clocks.* [timer_name [$driver getInst]]]} {
-        return $iterm
-      }
-    }
-  }
-  error "cts: no slot clock input on [$mux getName]"
-}
-if {$clock_spine eq "port"} {
-  set port [$block findBTerm clk_cache]
-  set port_net [$port getNet]
-  set port_box [$port getBBox]
-  set port_x [expr {[ord::dbu_to_microns [$port_box xMax]] + 2.0}]
-  set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-  set port_stations [dict create]
-  set port_spine {}
-  set net $port_net
-  set corners [list [list $port_x $port_y] [list $port_x $spine_lane]]
-  for {set k 0} {$k < [llength $slices]} {incr k} {
-    lappend corners [list [lindex $channel_centres $k] $spine_lane]
-    set chain [buffer_chain clock_port_spine_[llength $port_spine] $trunk_master $net $corners $trunk_step]
-    set port_spine [concat $port_spine $chain]
-    dict set port_stations $k [lindex $chain end]
-    set net [output_net [lindex $chain end]]
-    set corners [list [list [lindex $channel_centres $k] $spine_lane]]
-  }
-  set moved {}
-  foreach entry $slices {
-    set name [[lindex $entry 1] getName]
-    set k [lsearch -exact -index 1 $slices [lindex $entry 1]]
-    lappend moved [list $name $k [expr {$spine_lane + 2.0}]]
-  }
-  lappend moved [list u_hub [expr {[llength $slices] - 1}] [expr {$spine_lane + 4.0}]]
-  foreach item $moved {
-    lassign $item name k y
-    set mux [dict get $muxes ${name}_clock_mux.u_mux]
-    set clock_input ""
-    foreach iterm [$mux getITerms] {
-      if {[$iterm getNet] eq $port_net} {
-        set clock_input $iterm
-      }
-    }
-    if {$clock_input eq ""} {
-      error "cts: ${name}_clock_mux.u_mux has no clk_cache input"
-    }
-    set slot [slot_input $mux]
-    lassign [iterm_location $slot] slot_x slot_y
-    set driver_x ""
-    foreach driver [[$slot getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [iterm_location $driver] driver_x driver_y
-      }
-    }
-    set x [lindex $channel_centres $k]
-    move_mux $name $x $y
-    $mux setDoNotTouch 0
-    move_loads [list $clock_input] [output_net [dict get $port_stations $k]]
-    set corners [list [list $driver_x $driver_y] [list $driver_x $north_lane] [list $x $north_lane] [list $x $y]]
-    set slot_chain [buffer_chain ${name}_slot_clock $trunk_master [$slot getNet] $corners $trunk_step]
-    move_loads [list $slot] [output_net [lindex $slot_chain end]]
-    $mux setDoNotTouch 1
-    puts "cts: ${name}_clock_mux in channel $k, slot clock chain of [llength $slot_chain] buffers"
-  }
-  legalize_top
-  foreach inst [$block getInsts] {
-    if {[string match *_clock_mux.* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
-  puts "cts: port spine of [llength $port_spine] buffers to channel [expr {[llength $slices] - 1}]"
-}
-
 # HUB TRUNK
 # Driven from the hub mux at the west edge, the builder's tree ran 17 to 18
 # buffers deep and its far registers arrived 480 ps after the median. The
@@ -328,66 +214,41 @@ foreach iterm $hub_sinks {
   lset tap_sinks $k [concat [lindex $tap_sinks $k] [list $iterm]]
 }
 
-if {$clock_spine eq "hub"} {
-  lassign [$hub_mux getLocation] x y
-  set mux_x [ord::dbu_to_microns $x]
-  set mux_y [ord::dbu_to_microns $y]
-  set trunk_root [place_buffer clock_trunk_root $trunk_master $mux_x $mux_y $hub_net CLOCK]
-  set spine_net [output_net $trunk_root]
-  set spine {}
-  set corners [list [list $mux_x $mux_y] [list $mux_x $south_lane]]
-  set stations [dict create]
-  for {set k 1} {$k < [llength $slices]} {incr k} {
-    lappend corners [list [lindex $channel_centres $k] $south_lane]
-    set chain [buffer_chain clock_trunk_[llength $spine] $trunk_master $spine_net $corners $trunk_step]
-    set spine [concat $spine $chain]
-    dict set stations $k [lindex $chain end]
-    set spine_net [output_net [lindex $chain end]]
-    set corners [list [list [lindex $channel_centres $k] $south_lane]]
-  }
-
-  lassign [centroid [lindex $tap_sinks 0]] hub_x hub_y
-  set hub_tree_excess 170.0
-  set trunk_delay 0.48
-  set fold_x [expr {($hub_x + [lindex $channel_centres end]) / 2.0 - $hub_tree_excess / $trunk_delay / 2.0}]
-  set fold ""
-  foreach buffer $spine {
-    set x [ord::dbu_to_microns [lindex [$buffer getLocation] 0]]
-    if {$fold eq "" || abs($x - $fold_x) < abs([ord::dbu_to_microns [lindex [$fold getLocation] 0]] - $fold_x)} {
-      set fold $buffer
-    }
-  }
-  set fold_x [ord::dbu_to_microns [lindex [$fold getLocation] 0]]
-  set fold_y [expr {$south_lane + 1.0}]
-  set corners [list [list $fold_x $fold_y] [list $hub_x $fold_y] [list $hub_x $hub_y]]
-  set return_chain [buffer_chain clock_trunk_return $trunk_master [output_net $fold] $corners $trunk_step]
-  set hub_tap [lindex $return_chain end]
-} else {
-  # From channel 3 west: a station in each channel and the hub tap at the
-  # hub's registers.
-  lassign [$hub_mux getLocation] x y
-  set mux_x [ord::dbu_to_microns $x]
-  set mux_y [ord::dbu_to_microns $y]
-  set trunk_root [place_buffer clock_trunk_root $trunk_master $mux_x $mux_y $hub_net CLOCK]
-  set spine_net [output_net $trunk_root]
-  set spine {}
-  set stations [dict create]
-  set corners [list [list $mux_x $mux_y] [list $mux_x $south_lane]]
-  for {set k [expr {[llength $slices] - 1}]} {$k >= 1} {incr k -1} {
-    lappend corners [list [lindex $channel_centres $k] $south_lane]
-    set chain [buffer_chain clock_trunk_[llength $spine] $trunk_master $spine_net $corners $trunk_step]
-    set spine [concat $spine $chain]
-    dict set stations $k [lindex $chain end]
-    set spine_net [output_net [lindex $chain end]]
-    set corners [list [list [lindex $channel_centres $k] $south_lane]]
-  }
-  lassign [centroid [lindex $tap_sinks 0]] hub_x hub_y
-  lappend corners [list $hub_x $south_lane] [list $hub_x $hub_y]
-  set return_chain [buffer_chain clock_trunk_return $trunk_master $spine_net $corners $trunk_step]
-  set hub_tap [lindex $return_chain end]
-  set fold_x $mux_x
+lassign [$hub_mux getLocation] x y
+set mux_x [ord::dbu_to_microns $x]
+set mux_y [ord::dbu_to_microns $y]
+set trunk_root [place_buffer clock_trunk_root $trunk_master $mux_x $mux_y $hub_net CLOCK]
+set spine_net [output_net $trunk_root]
+set spine {}
+set corners [list [list $mux_x $mux_y] [list $mux_x $south_lane]]
+set stations [dict create]
+for {set k 1} {$k < [llength $slices]} {incr k} {
+  lappend corners [list [lindex $channel_centres $k] $south_lane]
+  set chain [buffer_chain clock_trunk_[llength $spine] $trunk_master $spine_net $corners $trunk_step]
+  set spine [concat $spine $chain]
+  dict set stations $k [lindex $chain end]
+  set spine_net [output_net [lindex $chain end]]
+  set corners [list [list [lindex $channel_centres $k] $south_lane]]
 }
+
+lassign [centroid [lindex $tap_sinks 0]] hub_x hub_y
+set hub_tree_excess 170.0
+set trunk_delay 0.48
+set fold_x [expr {($hub_x + [lindex $channel_centres end]) / 2.0 - $hub_tree_excess / $trunk_delay / 2.0}]
+set fold ""
+foreach buffer $spine {
+  set x [ord::dbu_to_microns [lindex [$buffer getLocation] 0]]
+  if {$fold eq "" || abs($x - $fold_x) < abs([ord::dbu_to_microns [lindex [$fold getLocation] 0]] - $fold_x)} {
+    set fold $buffer
+  }
+}
+set fold_x [ord::dbu_to_microns [lindex [$fold getLocation] 0]]
+set fold_y [expr {$south_lane + 1.0}]
+set corners [list [list $fold_x $fold_y] [list $hub_x $fold_y] [list $hub_x $hub_y]]
+set return_chain [buffer_chain clock_trunk_return $trunk_master [output_net $fold] $corners $trunk_step]
+
 set taps {}
+set hub_tap [lindex $return_chain end]
 $hub_tap swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 lappend taps [list hub $hub_tap [lindex $tap_sinks 0]]
 for {set k 1} {$k < [llength $slices]} {incr k} {
@@ -442,22 +303,16 @@ foreach entry $slices {
   set y [ord::dbu_to_microns $y]
   set k [lsearch -exact -index 1 $slices $slice]
   set channel_x [lindex $channel_centres $k]
-  lassign [iterm_location $clock_pin] pin_x pin_y
-  if {$clock_spine eq "hub"} {
-    set corners [list [list $x $y] [list $x $north_lane] [list $channel_x $north_lane]]
-    set chain_end [list $channel_x $north_lane]
-  } else {
-    set corners [list [list $x $y] [list $channel_x $pin_y]]
-    set chain_end [list $channel_x $pin_y]
-  }
+  set corners [list [list $x $y] [list $x $north_lane] [list $channel_x $north_lane]]
   set chain [buffer_chain slice_clock_${name} $trunk_master $mux_net $corners $trunk_step]
+  lassign [iterm_location $clock_pin] pin_x pin_y
   set drop [place_buffer slice_clock_${name}_pin BUFx12_ASAP7_75t_L [expr {$pin_x - 2.0}] $pin_y \
     [output_net [lindex $chain end]] CLOCK]
   move_loads [list $clock_pin] [output_net $drop]
   lappend slice_buffers [list $drop "$name/clk"]
   if {[llength $latches]} {
     lassign [centroid $latches] latch_x latch_y
-    set corners [list $chain_end [list $channel_x $north_lane] [list $latch_x $north_lane] [list $latch_x $latch_y]]
+    set corners [list [list $channel_x $north_lane] [list $latch_x $north_lane] [list $latch_x $latch_y]]
     set latch_chain [buffer_chain slice_clock_${name}_latches $trunk_master [output_net [lindex $chain end]] $corners $trunk_step]
     move_loads $latches [output_net [lindex $latch_chain end]]
   }
