@@ -1,5 +1,5 @@
-Slice route 13: run 34, the way selects in their pairs' channels
-================================================================
+Slice route 13: runs 34 to 36, the way selects in their pairs' channels
+=======================================================================
 
 Run 34 lays out the same RTL as run 33 (commit ``12a45b9``), with three flow
 changes: each way select register of the read chain, with the inverters and
@@ -42,5 +42,49 @@ buffer stayed in the middle of the slice (110 ps). The last form moves 24
 cells (eight registers, eight inverters, eight buffers); the design area is
 21,420 um2 at 53% (run 33: 21,448 um2).
 
-The stages after detailed placement had not finished when this record was
-written.
+Tree stage
+----------
+
+The registers in the channels are far from the register tree's leaves,
+which stay in the strip and over the tags. Three runs share run 34's
+detailed placement and differ in how the select registers are clocked:
+
+.. list-table:: Tree stage, SS (its own lines)
+   :header-rows: 1
+
+   * - Run
+     - Select register clocks
+     - Setup
+     - Hold at FF
+   * - 33
+     - in the strip, on the builder's leaves
+     - -29.0 ps
+     - +15.0 ps
+   * - 34
+     - on the builder's leaves, up to 100 um away
+     - -122.2 ps
+     - +15.0 ps
+   * - 35 (``33b0c70``)
+     - a BUFx4 each, whose input climbed the tree to the mean arrival
+     - -134.9 ps
+     - +15.0 ps
+   * - 36 (``71f01ea``)
+     - the pin buffer of the way's own SRAM
+     - running at this record
+     -
+
+In run 34 the worst path was ``stage3_select[4]`` to ``current_syndrome[14]``
+(-56.5 ps on placement parasitics): the select register was clocked at
+460 ps and the syndrome register at 315 ps. In run 35 the climb took ways 0 to
+3 from about 470 to 340 to 361 ps, against a target of 356 ps, but ways 4 to 7
+only from about 492 to 458 to 476 ps, one level up, since a buffer placed
+beside a higher tree buffer then drives a long wire into the channel.
+
+Run 35 went on in ``/work/main``: its global route has no overflow and
+stands at -252.2 ps at SS before the stage's repairs and at -246.1 ps after
+them, with hold at -10.6 ps (SS) and -33.6 ps (FF), against run 33's
+-146.5 and -90.7 ps. Its detailed route was running at this record, as the
+first route with the margin blocked up to the macros. Run 36 runs in its own
+working tree (``/work/wt_36``, build folder ``/var/cache/olivenite/b36``) from
+a copy of run 34's stages up to detailed placement, whose content stamps
+matched, so that it started at the tree stage.
