@@ -134,3 +134,10 @@ slice_route_12_run33_place,slc_slice,detailed placement of the RTL of 12a45b9 (r
 slice_route_12_run33_cts,slc_slice,clock tree and its repair (commit 5135fae; run 32: +0.2 ps),41794,-29.0,-1318,15.0,,,6112
 slice_route_12_run33_grt,slc_slice,global route before its repairs (commit 5135fae; run 32: -147.4 ps),41794,-146.5,-65618,10.4,0,,6112
 slice_route_12_run33_grt_repaired,slc_slice,global route after its repairs (commit 5135fae; run 32: -57.5 ps),,-90.7,-42810,15.0,0,,
+slice_route_12_run33_droute,slc_slice,detailed route (commit 5135fae): four M3 spacing markers under the macro row; marker recovery stopped,,,,,,4,
+slice_route_13_run34_place,slc_slice,detailed placement with the way selects in their channels (commit a2e8771; run 33: -30.65 ps),,-1.17,-6,,,,21420
+slice_route_13_run34_cts,slc_slice,clock tree and its repair (commit f366d84; select registers on the builder's leaves),41354,-122.2,,15.0,,,6081
+slice_route_13_run35_cts,slc_slice,clock tree and its repair (commit 33b0c70; select registers climbing the tree),41379,-134.9,-1841,15.0,,,6085
+slice_route_13_run35_grt,slc_slice,global route before its repairs (commit 33b0c70),41379,-252.2,-32575,-13.4,0,,6085
+slice_route_13_run35_grt_repaired,slc_slice,global route after its repairs (commit 33b0c70),42659,-246.1,-117100,-33.6,0,,6245
+top_cts_13_port_spine,slc_top,balanced tree with clk_cache on a spine from the port (commit 47232d0; lane 3 loop -670.9 ps against -648.4),,-324.4,,,,,
