@@ -46,8 +46,15 @@ their leaf, and the output stage's decoders placed at the west end); run 32 plac
 ps with the SRAMs' early clock counted, ends its tree stage at +0.2 ps setup at SS and +15.0
 ps hold at FF and routes globally with no overflow. Run 33, the slice on the RTL with the
 waiting records (commit `12a45b9`, [runs/slice_route_12.rst](runs/slice_route_12.rst)),
-places at -30.65 ps, ends its tree stage at -29.0 ps setup at SS and +15.0 ps hold at FF
-and routes globally with no overflow; the rest of its chain was running at this commit.
+places at -30.65 ps, ends its tree stage at -29.0 ps setup at SS and +15.0 ps hold at FF,
+routes globally with no overflow at -90.7 ps after the repairs, and stopped at its detailed
+route with four M3 spacing markers under the macro row (the margin's blockage now reaches
+the macros, `f366d84`). Runs 34 to 36 on the same RTL ([runs/slice_route_13.rst](runs/slice_route_13.rst))
+move the way select registers of the read chain into their pairs' channels, which takes
+detailed placement to -1.17 ps (TNS -6 ps), but the registers there are clocked late
+after the tree (-122.2 ps in run 34, -134.9 ps in run 35); run 36 clocks them from their
+SRAMs' pin buffers and was at its tree stage at this commit, and run 35's detailed route
+was running.
 The top follows on
 the slice's new routed views; a trial of the top on run 29's views with wire parasitics
 stopped in its tree repair ([runs/top_cts_11.rst](runs/top_cts_11.rst)). Until then every
@@ -110,7 +117,10 @@ Closed:
   and 26 of 30 at the slice (commit `2372cbd`), 19 and 18 of 20 in control logic; the
   survivors that no pin can show are argued in `doc/verification.rst`, except one at the
   slice in the new logic (the clock gate enable of the buffer record's first entry), which
-  no case tells apart yet.
+  no case tells apart yet: a scratch case that moved four lines through the buffer in turns
+  of its own took 43 buffer slots under it against 24 on the design, inside the 64 that the
+  documents allow (`doc/verification.rst`). A clean-clone CI run on commit `f366d84` gave
+  the same counts on both levels (26 and 28 of 30, 18 and 19 of 20).
 - SBY proof of the table handshake (`formal/`).
 - Constraints by mode, the flow through detailed placement of both levels, scan swap and
   stitch into eight chains, the floorplan check, the scan shift simulation, and `signoff run
@@ -167,7 +177,7 @@ Closed:
   models and pending list where they were false of the design or left a reader to guess.
 
 Open (also in `signoff/pending`):
-- The new layout of both levels on the RTL of commit `12a45b9` (run 33 has started), with the slice's routed views
+- The new layout of both levels on the RTL of commit `12a45b9` (runs 33 to 36 of the slice, none routed clean yet), with the slice's routed views
   carrying their SPEF (written one corner a session) and the top's hold repair under the
   capture constraints, and a whole `signoff run` of both levels on it
   ([runs/slice_route_11.rst](runs/slice_route_11.rst)).
@@ -200,7 +210,16 @@ Open (also in `signoff/pending`):
     lane 3's 1,070 um hop from the hub, and a late tap for them (`TOP_FORWARD_SKEW_PS`,
     [runs/top_cts_12.rst](runs/top_cts_12.rst)) takes slice 3's request inputs from -307 to
     -62 ps but leaves `cfg_clear_broken` at -364 ps, the hop from the hub at -110 ps and the
-    return hop from channel 1 into the ports at -257 ps. The top's lane timing is open.
+    return hop from channel 1 into the ports at -257 ps. The four hops of a lane form a loop
+    whose slacks skew can only move around: lane 3's sums to -648.4 ps at SS with the 5%
+    derates and to -119.3 ps without them (`top_cts_12`), so the derates cost it 529 ps,
+    because a slice's clock and the top's registers share nothing after the port. A tree
+    with `clk_cache` on a spine from the port to channel 3 and the muxes along it
+    ([runs/top_cts_13.rst](runs/top_cts_13.rst), not kept) made the hub's registers 400 ps
+    later and the loop 22 ps worse. The top's lane timing is open; what is left to try is a
+    shorter slice insertion (520.9 ps at SS), slice outputs and inputs registered at their
+    pins (`init_done` leaves the slice 995 ps after its clock pin, `cfg_clear_broken` needs
+    115.5 ps of setup there), and faster repeated wires on the lanes.
   Whether both levels close at sign-off on this RTL is open.
 - Weaknesses of the livelock mends, found by reasoning: a request refused while both entries
   of its port are held is not recorded, so it can be held back for as long as two other
