@@ -34,6 +34,13 @@ up to 140 um from the east pair's channel. Three forms were tried:
        moved there
      - -1.17 ps, TNS -0.006 ns
 
+An RTL form came first and was not kept: a copy of the select register in
+each pair select (``slc_read_merge``), registered from the same stage 2 term.
+The bench and coverage passed on it, but the mutants check drew a new sample
+from the changed RTL and caught 25 of 30 against the 26 required; the new
+survivor was the test-mode reset select of pair 0's copy, which acts only in
+test mode. The flow form moves the same registers without an RTL change.
+
 In the second form the register's output inverter, a cell of ``u_data`` and
 so a member of the strip's group, stayed in the strip, and the select ran
 from the channel up to it and back through a 95 ps wire buffer. In the third
