@@ -141,3 +141,4 @@ slice_route_13_run35_cts,slc_slice,clock tree and its repair (commit 33b0c70; se
 slice_route_13_run35_grt,slc_slice,global route before its repairs (commit 33b0c70),41379,-252.2,-32575,-13.4,0,,6085
 slice_route_13_run35_grt_repaired,slc_slice,global route after its repairs (commit 33b0c70),42659,-246.1,-117100,-33.6,0,,6245
 top_cts_13_port_spine,slc_top,balanced tree with clk_cache on a spine from the port (commit 47232d0; lane 3 loop -670.9 ps against -648.4),,-324.4,,,,,
+slice_route_13_run36_cts,slc_slice,clock tree and its repair (commit 71f01ea; select registers on their SRAMs' pin buffers),41312,-111.0,-2486,15.0,,,6077

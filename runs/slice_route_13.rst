@@ -77,8 +77,8 @@ detailed placement and differ in how the select registers are clocked:
      - +15.0 ps
    * - 36 (``71f01ea``)
      - the pin buffer of the way's own SRAM
-     - running at this record
-     -
+     - -111.0 ps
+     - +15.0 ps
 
 In run 34 the worst path was ``stage3_select[4]`` to ``current_syndrome[14]``
 (-56.5 ps on placement parasitics): the select register was clocked at
@@ -87,11 +87,19 @@ In run 34 the worst path was ``stage3_select[4]`` to ``current_syndrome[14]``
 only from about 492 to 458 to 476 ps, one level up, since a buffer placed
 beside a higher tree buffer then drives a long wire into the channel.
 
+In run 36 the worst path is the same (-101.9 ps for ``current_syndrome[14]`` on
+placement parasitics): way 4's SRAM pin buffer, and with it the select register,
+arrives at 485 ps, behind a 111 ps feed wire, against the syndrome register's
+315 ps, so the SRAM clocks of the east pairs are late too. The select net still
+takes about 200 ps of buffers from the register to the gates of its pair
+(``wire7440``, ``place7094``, ``rebuffer7920``). Run 36 stopped after its tree
+stage (41,312 cells, 22.7% SLVT).
+
 Run 35 went on in ``/work/main``: its global route has no overflow and
 stands at -252.2 ps at SS before the stage's repairs and at -246.1 ps after
 them, with hold at -10.6 ps (SS) and -33.6 ps (FF), against run 33's
--146.5 and -90.7 ps. Its detailed route was running at this record, as the
-first route with the margin blocked up to the macros. Run 36 runs in its own
+-146.5 and -90.7 ps. Its detailed route, the first with the margin blocked up to the macros, was
+down to 12 violations after its third round and still running at this record. Run 36 runs in its own
 working tree (``/work/wt_36``, build folder ``/var/cache/olivenite/b36``) from
 a copy of run 34's stages up to detailed placement, whose content stamps
 matched, so that it started at the tree stage.

@@ -53,8 +53,8 @@ the macros, `f366d84`). Runs 34 to 36 on the same RTL ([runs/slice_route_13.rst]
 move the way select registers of the read chain into their pairs' channels, which takes
 detailed placement to -1.17 ps (TNS -6 ps), but the registers there are clocked late
 after the tree (-122.2 ps in run 34, -134.9 ps in run 35); run 36 clocks them from their
-SRAMs' pin buffers and was at its tree stage at this commit, and run 35's detailed route
-was running.
+SRAMs' pin buffers (-111.0 ps after the tree), whose feeds are late in the east pairs too.
+Run 35's detailed route was running at this commit, and no run of this RTL is routed yet.
 The top follows on
 the slice's new routed views; a trial of the top on run 29's views with wire parasitics
 stopped in its tree repair ([runs/top_cts_11.rst](runs/top_cts_11.rst)). Until then every
