@@ -5,7 +5,7 @@
 SLICE_PLACED  ?= $(FLOW_BUILD)/slc_slice/8_detail_place.odb
 SLICE_BACKEND := flow/slc_slice/backend.tcl constraints/slc_slice.sdc
 
-$(eval $(call flow_stage,slc_slice,9_cts,$(SLICE_PLACED),flow/scripts/cts.tcl,$(SLICE_BACKEND) flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl))
+$(eval $(call flow_stage,slc_slice,9_cts,$(SLICE_PLACED),flow/scripts/cts.tcl,$(SLICE_BACKEND) flow/scripts/clock_gates.tcl flow/scripts/sram_clocks.tcl flow/slc_slice/way_selects.tcl))
 $(eval $(call flow_stage,slc_slice,10_global_route,$(FLOW_BUILD)/slc_slice/9_cts.odb,flow/scripts/global_route.tcl,$(SLICE_BACKEND)))
 
 # DETAILED ROUTE

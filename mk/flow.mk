@@ -58,7 +58,10 @@ FORCE:
 # Source attributes carry the checkout's path, so they are dropped to keep the
 # netlist, and every stamp after it, the same in any clone.
 slc_slice_CONFIG   := $(abspath flow/slc_slice/config.mk)
-slc_slice_ENV      := SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func
+# Where the way select registers stand: strip, edge or channel
+# (flow/slc_slice/way_selects.tcl).
+SLICE_WAY_SELECTS ?= edge
+slc_slice_ENV      := SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func SLICE_WAY_SELECTS=$(SLICE_WAY_SELECTS)
 slc_slice_ORFS     := $(abspath $(FLOW_BUILD)/slc_slice/orfs)
 
 $(FLOW_BUILD)/slc_slice/synth.stamp: $(SLICE_VERILOG) flow/slc_slice/config.mk constraints/slc_slice.sdc FORCE

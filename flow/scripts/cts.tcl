@@ -78,31 +78,36 @@ hang_gate_clocks u_in?u_input_gate.u_icg* 20 BUFx8_ASAP7_75t_L
 detailed_placement
 
 # WAY SELECT CLOCKS
-# The way select registers stand alone in their pairs' channels
-# (way_selects.tcl), away from the register tree's leaves. The builder
-# clocked them up to 140 ps after the syndrome registers that they feed
-# (run 34), and a buffer of their own that climbed the tree still left the
-# east pairs' 100 ps late (run 35), since the tree does not reach into the
-# channels. Each is clocked from the pin buffer of its own way's SRAM, which
-# stands in the same channel 50 ps ahead of the registers.
-set way_macros [dict create]
-set way_registers [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_data/g_data\\?\[([0-9]+)\\?\]\.u_data_sram/u_macro$} [$inst getName] -> way]} {
-    dict set way_macros $way $inst
-  } elseif {[regexp {^u_data/stage3_select\\?\[([0-9]+)\\?\]} [$inst getName] -> way]} {
-    dict set way_registers $way $inst
+# In the channel form (SLICE_WAY_SELECTS, way_selects.tcl) the way select
+# registers stand alone in their pairs' channels, away from the register
+# tree's leaves. The builder clocked them up to 140 ps after the syndrome
+# registers that they feed (run 34), and a buffer of their own that climbed
+# the tree still left the east pairs' 100 ps late (run 35), since the tree
+# does not reach into the channels. Each is then clocked from the pin buffer
+# of its own way's SRAM, which stands in the same channel. In the strip and
+# edge forms the registers stand among the strip's leaves and keep the
+# builder's clock.
+source flow/slc_slice/way_selects.tcl
+if {[way_select_mode] eq "channel"} {
+  set way_macros [dict create]
+  set way_registers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_data/g_data\\?\[([0-9]+)\\?\]\.u_data_sram/u_macro$} [$inst getName] -> way]} {
+      dict set way_macros $way $inst
+    } elseif {[regexp {^u_data/stage3_select\\?\[([0-9]+)\\?\]} [$inst getName] -> way]} {
+      dict set way_registers $way $inst
+    }
   }
-}
-if {[dict size $way_macros] != 8 || [dict size $way_registers] != 8} {
-  error "cts: found [dict size $way_registers] way select registers and [dict size $way_macros] data SRAMs, expected 8 of each"
-}
-dict for {way register} $way_registers {
-  set sram_clock [[[dict get $way_macros $way] findITerm clk] getNet]
-  set clock [$register findITerm CLK]
-  $clock disconnect
-  $clock connect $sram_clock
-  puts "cts: [$register getName] clocked from [$sram_clock getName]"
+  if {[dict size $way_macros] != 8 || [dict size $way_registers] != 8} {
+    error "cts: found [dict size $way_registers] way select registers and [dict size $way_macros] data SRAMs, expected 8 of each"
+  }
+  dict for {way register} $way_registers {
+    set sram_clock [[[dict get $way_macros $way] findITerm clk] getNet]
+    set clock [$register findITerm CLK]
+    $clock disconnect
+    $clock connect $sram_clock
+    puts "cts: [$register getName] clocked from [$sram_clock getName]"
+  }
 }
 puts "cts: [remove_unloaded_tree_buffers] tree buffers removed"
 detailed_placement

@@ -131,7 +131,16 @@ set strip_top [expr {$margin + $core_height}]
 set data_west [expr {min([[[$block findInst [lindex [macros_of fakeram_256x64] 0]] getBBox] xMin], \
   [[[$block findInst [lindex [macros_of fakeram_256x64] 1]] getBBox] xMin])}]
 source flow/slc_slice/way_selects.tcl
-set select_cells [concat {*}[dict values [way_select_cells]]]
+# The way select cells that way_selects.tcl moves into the channels stay out
+# of the group: all of them in the channel form, all but the registers in the
+# edge form, none in the strip form.
+set select_cells {}
+dict for {way cells} [way_select_cells] {
+  switch [way_select_mode] {
+    channel {lappend select_cells {*}$cells}
+    edge {lappend select_cells {*}[lrange $cells 1 end]}
+  }
+}
 set data_members {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -153,7 +162,7 @@ if {[llength [lsearch -all -regexp [lmap inst $data_members {$inst getName}] {\.
   error "floorplan: the data path group lacks read chain joins"
 }
 
-puts "floorplan: [llength $select_cells] way select cells left out of the data path group"
+puts "floorplan: [llength $select_cells] way select cells left out of the data path group ([way_select_mode] form)"
 
 # ROWS
 # Rows stop 2 um from every macro, which leaves room for its supply vias and

@@ -4,12 +4,28 @@
 # read in the data strip by one forwarding term only. Fenced into the strip
 # with the rest of the data path, the select of the east pair stood up to
 # 270 um from its gates, behind a 154 ps wire buffer, on the slice's worst
-# path (run 32's final database, slice route 11). The registers and the
-# inverters or buffers that they drive outside the pair selects therefore
-# stay out of the data path group, and after the last global placement they
-# are moved to the centroid of their pair select's cells, in the pair's
-# channel, before the electrical repair buffers their nets. A fence of two
-# cells a channel made global placement diverge (run 34, first try).
+# path (run 32's final database, slice route 11).
+#
+# SLICE_WAY_SELECTS chooses where the registers and the inverters or buffers
+# that they drive outside the pair selects stand after the last global
+# placement, before the electrical repair buffers their nets:
+#   strip    where the placer put them, the registers in the strip;
+#   edge     each register at the strip's south edge straight above its pair's
+#            channel, among the strip's register tree leaves, and its
+#            inverters and buffers at its pair select's centroid, in the
+#            channel, beside the 128 gates that they drive;
+#   channel  register, inverters and buffers at the pair select's centroid,
+#            clocked from their way's SRAM clock pin buffer (cts.tcl).
+# In the channel form the registers were clocked up to 140 ps after the
+# syndrome registers that they feed (runs 34 to 36, slice route 13). A fence
+# of two cells a channel made global placement diverge (run 34, first try).
+proc way_select_mode {} {
+  set mode [expr {[info exists ::env(SLICE_WAY_SELECTS)] ? $::env(SLICE_WAY_SELECTS) : "edge"}]
+  if {$mode ni {strip edge channel}} {
+    error "way selects: SLICE_WAY_SELECTS is '$mode', expected strip, edge or channel"
+  }
+  return $mode
+}
 
 # The cells of each way's select: the register, then every inverter or buffer
 # that it drives outside the pair selects, through any number of them, except
@@ -49,6 +65,11 @@ proc way_select_cells {} {
 }
 
 proc place_way_selects {} {
+  set mode [way_select_mode]
+  if {$mode eq "strip"} {
+    puts "way selects: left where global placement put them (strip)"
+    return
+  }
   set block [ord::get_db_block]
   set merge_cells [dict create]
   foreach inst [$block getInsts] {
@@ -59,6 +80,12 @@ proc place_way_selects {} {
   if {[dict size $merge_cells] != 4} {
     error "way selects: found [dict size $merge_cells] pair selects, expected 4"
   }
+  # The strip's south edge, two rows in, for the registers of the edge form.
+  set region [$block findRegion data_path]
+  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+    error "way selects: the data path region with one box is missing"
+  }
+  set edge_y [expr {[[lindex [$region getBoundaries] 0] yMin] + [ord::microns_to_dbu 0.54]}]
   dict for {way cells} [way_select_cells] {
     set sum_x 0.0
     set sum_y 0.0
@@ -72,9 +99,14 @@ proc place_way_selects {} {
     set y [expr {round($sum_y / [llength $pair_cells])}]
     foreach inst $cells {
       lassign [$inst getLocation] old_x old_y
-      $inst setLocation $x $y
+      if {$mode eq "edge" && $inst eq [lindex $cells 0]} {
+        $inst setLocation $x $edge_y
+      } else {
+        $inst setLocation $x $y
+      }
+      lassign [$inst getLocation] new_x new_y
       puts [format "way selects: %s from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
-        [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] [ord::dbu_to_microns $new_x] [ord::dbu_to_microns $new_y]]
     }
   }
 }
