@@ -60,7 +60,7 @@ FORCE:
 slc_slice_CONFIG   := $(abspath flow/slc_slice/config.mk)
 # Where the way select registers stand: strip, edge or channel
 # (flow/slc_slice/way_selects.tcl).
-SLICE_WAY_SELECTS ?= edge
+SLICE_WAY_SELECTS ?= strip
 slc_slice_ENV      := SDC_FILE=constraints/slc_slice.sdc FLOW_TEST_PINS_FREE=1 SIGNOFF_MODE=func SLICE_WAY_SELECTS=$(SLICE_WAY_SELECTS)
 slc_slice_ORFS     := $(abspath $(FLOW_BUILD)/slc_slice/orfs)
 

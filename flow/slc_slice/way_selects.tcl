@@ -17,10 +17,15 @@
 #   channel  register, inverters and buffers at the pair select's centroid,
 #            clocked from their way's SRAM clock pin buffer (cts.tcl).
 # In the channel form the registers were clocked up to 140 ps after the
-# syndrome registers that they feed (runs 34 to 36, slice route 13). A fence
-# of two cells a channel made global placement diverge (run 34, first try).
+# syndrome registers that they feed (runs 34 to 36, slice route 13), and in
+# the edge form the builder still put them on late leaves, at 458 to 507 ps
+# against the syndrome registers' 317 ps, which ended the tree stage at
+# -209.0 ps at SS; the strip form ended it at -31.2 ps, with the registers at
+# about 390 ps (runs 37 and 38, slice route 14). The strip form is the
+# default. A fence of two cells a channel made global placement diverge
+# (run 34, first try).
 proc way_select_mode {} {
-  set mode [expr {[info exists ::env(SLICE_WAY_SELECTS)] ? $::env(SLICE_WAY_SELECTS) : "edge"}]
+  set mode [expr {[info exists ::env(SLICE_WAY_SELECTS)] ? $::env(SLICE_WAY_SELECTS) : "strip"}]
   if {$mode ni {strip edge channel}} {
     error "way selects: SLICE_WAY_SELECTS is '$mode', expected strip, edge or channel"
   }
