@@ -50,9 +50,14 @@ pdngen
 # chain through it and overflowed there. It is blocked on every signal
 # layer, so the chain climbs its channels to the north strip as planned.
 # The blockage comes after the grid, whose rail vias it would otherwise stop.
-# It reaches the macros' south edge, since a 0.1 um gap left below it took
-# M3 line ends in the channels that no spacing rule allows (run 33: four
-# markers that rerouting the nets brought back).
+# On M2, M3 and M5 it reaches the macros' south edge, since a 0.1 um gap
+# left below it took M3 line ends in the channels that no spacing rule
+# allows (run 33: four markers that rerouting the nets brought back). On M4,
+# the macros' pin layer, it stops 0.1 um short of that edge, as it did in
+# run 33: up to the edge, it stood too close to each macro's lowest pin, and
+# the M4 wires that reach those pins broke the spacing rule against it
+# (run 38: twelve markers, one at the lowest read data pin of each data,
+# check and tag macro).
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set row_west [ord::dbu_to_microns [$die xMax]]
@@ -66,9 +71,12 @@ foreach inst [$block getInsts] {
     set row_bottom [expr {min($row_bottom, [ord::dbu_to_microns [$box yMin]])}]
   }
 }
+proc margin_top {layer row_bottom} {
+  return [expr {$layer eq "M4" ? $row_bottom - 0.1 : $row_bottom}]
+}
 foreach layer {M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [ord::microns_to_dbu $row_west] 0 [ord::microns_to_dbu $row_east] [ord::microns_to_dbu $row_bottom]
+    [ord::microns_to_dbu $row_west] 0 [ord::microns_to_dbu $row_east] [ord::microns_to_dbu [margin_top $layer $row_bottom]]
 }
 
 write_stage
