@@ -55,9 +55,13 @@ foreach bterm [$block getBTerms] {
 puts "eco: [llength $unbuffered] input ports without a buffer"
 set eco_limit 300
 puts "eco: $failing failing endpoints"
+# Without a round the database is unchanged, and so are its parasitics,
+# which the next stage reads beside it. Run 38's timing ECO round stopped
+# for want of them.
 if {!$needed || $failing > $eco_limit} {
   puts "eco: no round run"
   write_stage
+  file copy -force $routed_spef $stage.spef
   exit
 }
 
