@@ -142,3 +142,17 @@ slice_route_13_run35_grt,slc_slice,global route before its repairs (commit 33b0c
 slice_route_13_run35_grt_repaired,slc_slice,global route after its repairs (commit 33b0c70),42659,-246.1,-117100,-33.6,0,,6245
 top_cts_13_port_spine,slc_top,balanced tree with clk_cache on a spine from the port (commit 47232d0; lane 3 loop -670.9 ps against -648.4),,-324.4,,,,,
 slice_route_13_run36_cts,slc_slice,clock tree and its repair (commit 71f01ea; select registers on their SRAMs' pin buffers),41312,-111.0,-2486,15.0,,,6077
+slice_route_14_run37_place,slc_slice,detailed placement with the way select registers at the strip's south edge (commit ca2ca96; SLICE_WAY_SELECTS=edge),36000,-7.18,-68,,,,21435
+slice_route_14_run37_cts,slc_slice,clock tree and its repair (commit ca2ca96; edge form; select registers clocked at 428 to 507 ps),42531,-209.0,-15886,15.0,,,6177
+slice_route_14_run38_place,slc_slice,detailed placement (commit ca2ca96; SLICE_WAY_SELECTS=strip; run 33's form),35959,-30.65,-213,,,,21448
+slice_route_14_run38_cts,slc_slice,clock tree and its repair (commit ca2ca96; strip form),41807,-31.2,-2291,15.0,,,6117
+slice_route_14_run38_grt,slc_slice,global route before its repairs (commit ca2ca96),41807,-150.0,-70695,10.6,0,,6117
+slice_route_14_run38_grt_repaired,slc_slice,global route after its repairs (commit ca2ca96),42845,-82.9,-48334,15.0,0,,6261
+slice_route_14_run38_droute,slc_slice,detailed route (commit ca2ca96): twelve M4 markers at the margin and two at a write data pin; marker recovery stopped (DRT-1231),,,,,,14,
+slice_route_14_run38_droute_recovered,slc_slice,detailed route after flow/eco/run38_margin_m4.tcl and the marker recovery,42846,-113.0,-52696,4.9,,0,6262
+slice_route_14_run38_final,slc_slice,timing ECO round and final database (eco.tcl of cf7101e; no first ECO round: 1622 failing endpoints),42913,-85.5,-18765,10.0,,,6267
+slice_route_14_run39_cts,slc_slice,clock tree and its repair (commit 36efc79),,-32.0,-2115,15.0,,,
+slice_route_14_run39_grt_repaired,slc_slice,global route after its repairs (commit 36efc79),42956,-97.4,-53755,14.6,0,,6284
+slice_route_14_run39_droute,slc_slice,detailed route (commit 36efc79): one short at a data macro's write data pin and none at the margin,,,,,,1,
+top_place_23,slc_top,detailed placement of the RTL of 12a45b9 on run 38's placed views (trial: those views carry no clock tree),70418,-422.5,-2490,-26.1,,,
+top_place_24,slc_top,detailed placement of the RTL of 12a45b9 on run 38's routed views (commit ca2ca96),70416,-390.1,-1330,-26.1,,,

@@ -96,8 +96,68 @@ with the macro, ``u_data/net5092``). No marker was left at the margin. The
 flow's marker recovery (``flow/scripts/marker_recovery.tcl``) then ran on
 that database with that report, in a session of its own.
 
+The recovery round cleared it (a buffer at the pin) and left no marker::
+
+  detail_route slow: setup -113.0 ps, tns -52696.1 ps, hold 24.0 ps
+  detail_route fast: setup 164.3 ps, tns 0.0 ps, hold 4.9 ps
+  detail_route: cells 42846, SLVT 23.8%, cell area 6262 um2
+
+The rest of the chain then ran with ``make final-slice routed-views-slice``
+in run 38's working tree. The first ECO round runs for 300 failing endpoints
+at most and ran none (1,622 failing). Its stage then wrote no parasitics
+beside its database, and the timing ECO round stopped for want of them; the
+ECO stage now copies the routed parasitics when it runs no round
+(``cf7101e``), and run 38 went on with that ``eco.tcl`` and the rest of the
+flow of ``ca2ca96``. The timing ECO round::
+
+  timing eco: SLVT round 1, 1532 cells, setup -85.8 ps at SS (1156 endpoints)
+  timing eco: SLVT round 3, 230 cells, setup -85.8 ps at SS (810 endpoints)
+  timing eco: skew, 2 registers moved, setup -85.8 ps at SS (786 endpoints)
+  timing eco: hold repair, setup -85.8 ps at SS (786 endpoints), hold 21.7 ps at SS and 10.0 ps at FF
+  final slow: setup -85.5 ps, tns -18765.4 ps, hold 21.8 ps
+  final fast: setup 219.0 ps, tns 0.0 ps, hold 10.0 ps
+  final: cells 42913, SLVT 29.6%, cell area 6267 um2
+
+The useful skew step found most launchers of the failing paths behind a
+clock gate (``u_lookup/from_w1[0]``, ``u_lookup/s2_fixed_way[2]``,
+``u_data/current_syndrome[*]``), which it does not move, and moved two
+registers. The final database, GDS and the three routed views (one corner a
+session, SPEF read back) were written; the whole sign-off run on them is
+``slice_signoff_7``.
+
 Run 39
 ------
 
-Run 39 is the flow of ``36efc79`` from the grid on, in a working tree of its
-own, ``make final-slice routed-views-slice FLOW_THREADS=6``.
+Run 39 is the flow of ``36efc79`` from the floorplan on, in a working tree of
+its own, ``make final-slice routed-views-slice FLOW_THREADS=6``::
+
+  cts slow: setup -32.0 ps, tns -2114.8 ps, hold 29.2 ps
+  global_route slow: setup -151.3 ps, tns -70338.7 ps, hold 30.5 ps
+  global_route_repaired slow: setup -97.4 ps, tns -53754.7 ps, hold 30.5 ps
+
+Its global route has no overflow. Its detailed route ended with one marker,
+a short between ``u_data/net15497`` and data macro 4 at a write data pin, and
+none at the margin, so the M4 blockage of ``36efc79`` leaves the lowest pins
+clean. The marker recovery stopped at once, since the short lies at no pin of its
+net (``marker recovery: 1 markers, none at a macro pin``): the net passes the
+macro's pin edge on M4. Run 39 stops there; the next round for such a
+marker is a new detailed route of that net alone, as for run 38's margin
+markers.
+
+What the runs show
+------------------
+
+On this RTL the slice misses setup at SS by 82.9 to 97.4 ps at its global
+route and by 85.5 ps after the timing ECO round, with hundreds of failing
+endpoints, where the RTL of ``8d5e0c4`` (run 23) missed by 52.7 ps with a
+TNS of -0.87 ns at the same stage. The misses are the new logic's control
+paths from the lookup's stage 2 registers through the data array's
+forwarding terms into the pending entries, the PLRU set gates and the
+lookup's row gates. Their launchers arrive 50 to 106 ps after the clock
+gates and registers that capture them, and sit behind clock gates
+themselves, so neither the tree stage's repair nor the timing ECO round's
+register moves can reach them. What is left to try is a useful skew step in
+the tree stage that hangs those gates' clocks, or the launchers' own clock
+gates, earlier on the tree, as the input registers' gates already are
+(``hang_gate_clocks`` in ``flow/scripts/sram_clocks.tcl``), judged at the
+global route.

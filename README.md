@@ -54,13 +54,35 @@ move the way select registers of the read chain into their pairs' channels, whic
 detailed placement to -1.17 ps (TNS -6 ps), but the registers there are clocked late
 after the tree (-122.2 ps in run 34, -134.9 ps in run 35); run 36 clocks them from their
 SRAMs' pin buffers (-111.0 ps after the tree), whose feeds are late in the east pairs too.
-Run 35's detailed route was running at this commit, and no run of this RTL is routed yet.
-The top follows on
-the slice's new routed views; a trial of the top on run 29's views with wire parasitics
-stopped in its tree repair ([runs/top_cts_11.rst](runs/top_cts_11.rst)). Until then every
-layout figure below is of the RTL of commit `8d5e0c4`.
+Runs 37 and 38 ([runs/slice_route_14.rst](runs/slice_route_14.rst), on a new machine from
+synthesis on) compare the select registers at the strip's south edge above their channels
+(`SLICE_WAY_SELECTS=edge`: -7.18 ps placed, but -209.0 ps after the tree, the registers
+again on late leaves) with run 33's form (`strip`, now the default: -31.2 ps after the tree).
+Run 38 routes globally with no overflow at -82.9 ps after the repairs and is the first run
+of this RTL routed clean: its detailed route left twelve M4 markers against the margin's
+blockage at each macro's lowest pin, which the grid script now avoids (`36efc79`) and which
+a one-off script cleared on its database (`flow/eco/run38_margin_m4.tcl`), and one at a
+write data pin that the marker recovery cleared. Routed, it misses setup at SS by 113.0 ps
+with 1,622 failing endpoints, too many for the ECO round; after the timing ECO round and the
+final stage it misses by 85.5 ps (TNS -18.8 ns) with hold met (+10.0 ps at FF). Its whole
+`signoff run` ([runs/slice_signoff_7.txt](runs/slice_signoff_7.txt), with `--record`) ended
+`SIGNOFF FAIL`: 23 checks pass, among them routing, drc, lvs, electrical, gatesim, bench,
+coverage and mutants; slack (setup -85.5 ps at SS, 791 endpoints), clocks (port register
+skew 51.9 ps against 46.9 ps) and ir (0.93% against 0.8%) fail and are now on
+`signoff/pending` rows; rtl is open on its `tool:` row. The misses are
+control paths from late registers into clock gates and registers clocked early (the pending
+entries' line registers and payload gates, the PLRU set gates, the lookup's row gates), whose
+launchers the timing ECO round cannot move since they sit behind clock gates. Run 39, the
+flow of `36efc79`, routes globally with no overflow at -97.4 ps after the repairs and leaves
+one short in its detailed route, where a net passes a data macro's pin edge, which the marker
+recovery does not take; none is left at the margin. The top on the new RTL is placed on run 38's routed views at -390.1 ps (TNS -1.33 ns,
+[runs/top_place_23.rst](runs/top_place_23.rst)): every path worse than -35 ps is in lane 3,
+the worst a wire of 626 ps to slice 3's `swbc_done_entry` pins with a 1.9 ns slew that the
+placement's repair left unbuffered. Its tree and route on these views have not run. Until they have, every top layout figure below is of the
+RTL of commit `8d5e0c4`.
 
-The layouts of record, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
+The figures below name their runs: those of runs 37 to 39 are of the RTL of commit `12a45b9`,
+the rest of the RTL of commit `8d5e0c4`. The layouts of record before run 38, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
 `slice_route_10`, a timing ECO round on run 23's routed database, which run 29 rebuilt
 exactly on a new machine). Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks
 pass, with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
@@ -177,7 +199,7 @@ Closed:
   models and pending list where they were false of the design or left a reader to guess.
 
 Open (also in `signoff/pending`):
-- The new layout of both levels on the RTL of commit `12a45b9` (runs 33 to 36 of the slice, none routed clean yet), with the slice's routed views
+- The new layout of both levels on the RTL of commit `12a45b9` (runs 33 to 39 of the slice; run 38 routed clean and misses setup at SS by 85.5 ps after its timing ECO round, [runs/slice_route_14.rst](runs/slice_route_14.rst)), with the slice's routed views
   carrying their SPEF (written one corner a session) and the top's hold repair under the
   capture constraints, and a whole `signoff run` of both levels on it
   ([runs/slice_route_11.rst](runs/slice_route_11.rst)).
