@@ -85,10 +85,17 @@ detailed_placement
 # the tree still left the east pairs' 100 ps late (run 35), since the tree
 # does not reach into the channels. Each is then clocked from the pin buffer
 # of its own way's SRAM, which stands in the same channel. In the strip and
-# edge forms the registers stand among the strip's leaves and keep the
-# builder's clock.
+# edge forms the registers stand among the strip's leaves, where the builder
+# clocked them 85 ps after the syndrome registers behind the read chain
+# (run 38, -85.5 ps at SS after routing), so they get a buffer of their own
+# that climbs until they arrive 65 ps before the mean. Their own inputs come
+# from stage 2 registers through the way decoder and have about 500 ps to
+# spare.
 source flow/slc_slice/way_selects.tcl
-if {[way_select_mode] eq "channel"} {
+if {[way_select_mode] ne "channel"} {
+  hang_register_clocks {^u_data/stage3_select} 65 BUFx8_ASAP7_75t_L
+  detailed_placement
+} else {
   set way_macros [dict create]
   set way_registers [dict create]
   foreach inst [[ord::get_db_block] getInsts] {

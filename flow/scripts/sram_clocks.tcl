@@ -449,3 +449,76 @@ proc hang_gate_clocks {gate_pattern early_ps buffer_master} {
   estimate_parasitics -placement
 }
 
+
+# EARLY REGISTER CLOCKS
+# The registers that match a pattern get one buffer of their own, placed at
+# their centre, whose input climbs the tree until the latest of them arrives
+# early_ps before the mean clock arrival. For launch registers whose own
+# input paths are short.
+proc latest_arrival_of {registers} {
+  set latest ""
+  foreach register $registers {
+    set arrival [clock_pin_arrival [$register getName]/CLK]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc hang_register_clocks {register_pattern early_ps buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set clocks [all_clocks]
+  if {[llength $clocks] != 1} {
+    error "register clocks: expected one clock, found [llength $clocks]"
+  }
+  set target [expr {[mean_clock_arrival [get_full_name [lindex $clocks 0]] slow] - $early_ps}]
+  set registers {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$block getInsts] {
+    if {[regexp $register_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers $inst
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "register clocks: no register matches $register_pattern"
+  }
+  # The buffer starts on the leaf of the latest register.
+  set latest ""
+  foreach register $registers {
+    set arrival [clock_pin_arrival [$register getName]/CLK]
+    if {$arrival ne "" && ($latest eq "" || $arrival > [lindex $latest 0])} {
+      set latest [list $arrival [[$register findITerm CLK] getNet]]
+    }
+  }
+  if {$latest eq ""} {
+    error "register clocks: the registers of $register_pattern have no clock arrival"
+  }
+  set name "register_clock_[[lindex $registers 0] getId]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  foreach register $registers {
+    set clock [$register findITerm CLK]
+    $clock disconnect
+    $clock connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect [lindex $latest 1]
+  set count [llength $registers]
+  $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  estimate_parasitics -placement
+
+  lassign [climb_tree [$buffer findITerm A] [list latest_arrival_of $registers] $target 1] start arrival steps
+  set removed [remove_unloaded_tree_buffers]
+  puts [format "register clocks: %d registers of %s from %.1f to %.1f ps against %.1f ps, %d levels up, %d tree buffers removed" \
+    $count $register_pattern $start $arrival $target $steps $removed]
+  estimate_parasitics -placement
+}

@@ -17,6 +17,68 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+
+# STRAPS BESIDE THE MACROS
+# The rows beside a macro end at its halo, and where the nearest M5 strap
+# lies a whole pitch inside the row, the rail feeds the cells at the row end
+# from one side only. Run 38's static drop peaked there at 0.93%, against
+# 0.8%, at the clock gates of the raw data registers 5.2 um from the strap
+# at the row end beside data SRAM 0. Each halo edge that faces rows gets a
+# strap pair of its own just outside it, unless a strap of the pitch is
+# already within 1.5 um or a macro at least as tall stands beside it.
+set core [[ord::get_db_block] getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_x_max [ord::dbu_to_microns [$core xMax]]
+set macro_spans {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_spans [list [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}] [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}] \
+      [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+  }
+}
+set pair_width [expr {0.12 + 0.072 + 0.12}]
+set edge_offsets {}
+foreach span $macro_spans {
+  lassign $span west east bottom top
+  foreach {edge side} [list $west -1 $east 1] {
+    set row_x [expr {$edge + $side * 0.2}]
+    set covered [expr {$row_x <= $core_x || $row_x >= $core_x_max}]
+    foreach other $macro_spans {
+      lassign $other other_west other_east other_bottom other_top
+      if {$row_x > $other_west && $row_x < $other_east && $other_bottom <= $bottom && $other_top >= $top} {
+        set covered 1
+      }
+    }
+    # The nearest strap of the pitch on the rows' side of the edge
+    set k [expr {floor(($edge - $core_x - 2.7) / 5.4)}]
+    if {$side < 0} {
+      set strap [expr {$core_x + 2.7 + 5.4 * $k}]
+      if {$strap + $pair_width > $edge} {
+        set strap [expr {$strap - 5.4}]
+      }
+      set gap [expr {$edge - $strap - $pair_width}]
+    } else {
+      set strap [expr {$core_x + 2.7 + 5.4 * ($k + 1)}]
+      if {$strap < $edge} {
+        set strap [expr {$strap + 5.4}]
+      }
+      set gap [expr {$strap - $edge}]
+    }
+    if {$gap < 1.5} {
+      set covered 1
+    }
+    if {!$covered} {
+      set start [expr {$side < 0 ? $edge - 0.2 - $pair_width : $edge + 0.2}]
+      lappend edge_offsets [format %.3f [expr {$start - $core_x}]]
+    }
+  }
+}
+foreach offset [lsort -unique -real $edge_offsets] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $offset -number_of_straps 1
+}
+puts "pdn: [llength [lsort -unique $edge_offsets]] strap pairs beside macro halos at offsets $edge_offsets"
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
