@@ -80,7 +80,7 @@ slot sampled at edge e is sampled by the top at e + ``SWB_LATENCY``.
      - 3
      - way select (collected pair by pair along the macro row), forwarding of the writes
        one and two slots ahead, check-row buffer read, syndrome of the beat's two words
-       registered, PLRU nodes of a committed update written
+       registered
    * - 8
      - 4
      - correction from the syndrome (of the row written one slot ahead, when that is the
@@ -89,51 +89,6 @@ slot sampled at edge e is sampled by the top at e + ``SWB_LATENCY``.
 
 ``SWB_LATENCY`` is 6, one more than first planned, because a writeback beat leaves
 corrected like a READ beat (see Errors).
-
-Clock gates and the commit
---------------------------
-
-The commit of stage 2 is the latest signal of the slice. A clock gate's enable needs more
-margin than a register's data input, because the gate is clocked ahead of the registers
-it feeds and its setup is longer. We therefore keep the commit off every gate enable.
-Each gate below opens on every slot that may write its registers, and the commit at most
-chooses between the new and the old value.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 37 37
-
-   * - Gate
-     - Enable (registers only)
-     - Use of the commit
-   * - pending-entry payload
-     - ``alloc_try`` on the lowest free entry, or ``beat_alloc`` on its entry
-     - none for an allocation; an INSTALL keeps the old ``set`` and ``way`` unless it
-       commits
-   * - PLRU set
-     - the sweep, or ``stage3_touch`` on the set
-     - already in ``stage3_touch``
-   * - stage 2 tag row
-     - ``row_try``: a READ, WRITE, take, scrub write, or the last FILL or INSTALL beat of
-       an entry, without an early retry
-     - none, since only a slot with ``s2_tag_intent`` reads the row
-
-- ``alloc_try`` is formed from stage 2 registers by a READ or WRITE miss with a victim and
-  no failure known before the commit, and by a take that found a line. It covers every
-  ``alloc_valid``. The state bits of the entry are still set by ``alloc_valid``.
-- A free entry may therefore take a payload without being allocated. This is safe because
-  every reader of the payload is qualified by ``res``, ``hold``, ``out`` or ``readout``,
-  the next allocation writes the whole payload, and ``swbc_done`` of an entry never comes
-  before its last readout beat.
-- A committed PLRU update is written at edge 7 from the stage 3 registers, one edge after
-  the commit. The stage 0 read misses that write, so stage 1 takes the update of the slot
-  three ahead from stage 4 registers, after those of the slots one and two ahead. No
-  update is in flight while the sweep runs.
-- The stage 2 tag row registers now also load on READ hits and on retried misses, which
-  claim no row.
-- With ``scan_en`` high every gate is open. The payload and PLRU registers then load other
-  values than before, which the RTL bench can see on the ``swb`` payload pins while
-  ``swb_valid`` is low after a scan test.
 
 Operations
 ==========

@@ -58,7 +58,6 @@ module slc_lookup
   input  logic                         free_two,
   input  logic                         free_three,
   input  logic [ENTRY_BITS-1:0]        free_index,
-  output logic                         alloc_try,
   output logic                         alloc_valid,
   output logic                         alloc_take,
   output logic [LINE_BITS-1:0]         alloc_line,
@@ -875,17 +874,9 @@ module slc_lookup
     s2_wstrb <= s1_wstrb;
   end
 
-  // The row registers are clocked for every slot that may claim the row,
-  // since tag_intent waits for the tag compare. Only a slot with
-  // s2_tag_intent reads them.
-  logic row_try;
-
-  assign row_try = ~s1_init_retry & ~s1_walk_retry
-                 & (rw | s1_take | s1_scrub_write | ((s1_fill | s1_install) & ((mask_now | beat_bit) == '1)));
-
   slc_clock_gate u_stage2_row_gate (
     .clk       (clk),
-    .enable    (row_try),
+    .enable    (tag_intent),
     .scan_en   (scan_en),
     .gated_clk (stage2_row_clk)
   );
@@ -1042,12 +1033,6 @@ module slc_lookup
   assign refused_beat  = s2_beat;
 
   // PENDING ENTRY COMMANDS
-  // Every slot that can allocate raises alloc_try from registers alone, a
-  // superset of alloc_valid that clocks the payload of the free entry.
-  assign alloc_try      = ~s2_tag_fail & ~s2_gave_up
-                        & (((s2_read | s2_write) & ~s2_hit & ~s2_set_broken & s2_victim_found & ~s2_entry_short
-                            & ~early_retry & ~s2_line_busy)
-                           | (s2_take & s2_take_found));
   assign alloc_valid    = miss_commit | take_commit;
   assign alloc_take     = s2_take;
   assign alloc_line     = s2_alloc_line;

@@ -35,7 +35,6 @@ module slc_pending
   output logic                         free_two,
   output logic                         free_three,
   output logic [ENTRY_BITS-1:0]        free_index,
-  input  logic                         alloc_try,
   input  logic                         alloc_valid,
   input  logic                         alloc_take,
   input  logic [LINE_BITS-1:0]         alloc_line,
@@ -121,16 +120,12 @@ module slc_pending
   logic [N-1:0]          started;
   logic [N-1:0]          fresh;
   logic [N-1:0]          place_write;  // set and way rewritten at this edge
-  logic [N-1:0]          place_try;    // payload clocked at this edge
   logic [N-1:0]          same_set;     // entry's set matched the lookup at stage 0
 
   // ENTRIES
   for (genvar e = 0; e < N; e++) begin : g_entry
     logic                 alloc_here;
-    logic                 alloc_load;
     logic                 beat_here;
-    logic                 beat_try_here;
-    logic                 beat_place;
     logic                 readout_here;
     logic                 done_here;
     logic                 cancel_here;
@@ -216,27 +211,17 @@ module slc_pending
       end
     end
 
-    // PAYLOAD LOAD
-    // The lowest free entry takes the allocation payload on every slot that
-    // may allocate, committed or not. A free entry's payload is read by
-    // nothing, and the next allocation writes all of it again, so the commit
-    // stays off the gate and the select. An install beat places its way in an
-    // entry in use, so there the commit still chooses the new or the old value.
-    assign beat_try_here  = beat_alloc & (beat_entry == ENTRY_BITS'(e));
-    assign beat_place     = beat_here & beat_alloc & ~beat_refuse;
-    assign alloc_load     = free_first[e] & ~beat_try_here;
-    assign place_write[e] = alloc_here | beat_place;
-    assign place_try[e]   = (alloc_try & free_first[e]) | beat_try_here;
+    assign place_write[e] = alloc_here | (beat_here & beat_alloc & ~beat_refuse);
 
     slc_clock_gate u_payload_gate (
       .clk       (clk),
-      .enable    (place_try[e]),
+      .enable    (place_write[e]),
       .scan_en   (scan_en),
       .gated_clk (payload_clk)
     );
 
     always_ff @(posedge payload_clk) begin
-      if (alloc_load) begin
+      if (alloc_here) begin
         line_q     <= alloc_line;
         klass_q    <= alloc_class;
         src_q      <= alloc_src;
@@ -245,7 +230,7 @@ module slc_pending
         kind_q     <= alloc_kind;
         set_q      <= alloc_set;
         way_q      <= alloc_way;
-      end else if (beat_place) begin
+      end else begin
         set_q      <= beat_alloc_set;
         way_q      <= beat_alloc_way;
       end

@@ -39,9 +39,6 @@ module slc_plru
   logic [NODES-1:0]     stage3_state;
   logic [SET_BITS-1:0]  stage3_set;
   logic                 stage3_touch;
-  logic [NODES-1:0]     stage4_state;
-  logic [SET_BITS-1:0]  stage4_set;
-  logic                 stage4_touch;
 
   // Node 0 chooses the half, nodes 1 and 2 the pair within the lower and upper
   // half, nodes 3 to 6 the way within each pair. A node at 0 points to its lower
@@ -96,10 +93,6 @@ module slc_plru
   endfunction
 
   // STATE ARRAY
-  // A committed update is written one edge after its commit, from the stage 3
-  // registers, so that the set gates see registers alone. The read of stage 0
-  // misses that one write, and stage 1 takes it from stage 4 instead. No
-  // update is in flight while the sweep runs.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic             sweep_here;
     logic             write_here;
@@ -107,7 +100,7 @@ module slc_plru
     logic [NODES-1:0] nodes;
 
     assign sweep_here = sweep_active & (sweep_set == SET_BITS'(s));
-    assign write_here = stage3_touch & (stage3_set == SET_BITS'(s));
+    assign write_here = stage2_touch & commit & (stage2_set == SET_BITS'(s));
 
     slc_clock_gate u_set_gate (
       .clk       (clk),
@@ -120,7 +113,7 @@ module slc_plru
       if (sweep_here) begin
         nodes <= '0;
       end else begin
-        nodes <= stage3_state;
+        nodes <= stage2_state;
       end
     end
 
@@ -137,14 +130,12 @@ module slc_plru
 
   // STAGE 1 PICK AND UPDATE
   // The update of the operation one slot ahead is taken before it commits, and
-  // those of the two and three slots ahead once committed.
+  // that of the one two slots ahead once committed.
   always_comb begin
     if (stage2_touch & (stage2_set == stage1_set)) begin
       current = stage2_state;
     end else if (stage3_touch & (stage3_set == stage1_set)) begin
       current = stage3_state;
-    end else if (stage4_touch & (stage4_set == stage1_set)) begin
-      current = stage4_state;
     end else begin
       current = read_state;
     end
@@ -160,11 +151,9 @@ module slc_plru
     if (reset) begin
       stage2_touch <= 1'b0;
       stage3_touch <= 1'b0;
-      stage4_touch <= 1'b0;
     end else begin
       stage2_touch <= touch;
       stage3_touch <= stage2_touch & commit;
-      stage4_touch <= stage3_touch;
     end
   end
 
@@ -173,8 +162,6 @@ module slc_plru
     stage2_set   <= stage1_set;
     stage3_state <= stage2_state;
     stage3_set   <= stage2_set;
-    stage4_state <= stage3_state;
-    stage4_set   <= stage3_set;
   end
 
 endmodule

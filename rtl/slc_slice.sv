@@ -147,7 +147,6 @@ module slc_slice
   logic                   free_two;
   logic                   free_three;
   logic [ENTRY_BITS-1:0]  free_index;
-  logic                   alloc_try;
   logic                   alloc_valid;
   logic                   alloc_take;
   logic [LINE_BITS-1:0]   alloc_line;
@@ -408,7 +407,6 @@ module slc_slice
     .free_two           (free_two),
     .free_three         (free_three),
     .free_index         (free_index),
-    .alloc_try          (alloc_try),
     .alloc_valid        (alloc_valid),
     .alloc_take         (alloc_take),
     .alloc_line         (alloc_line),
@@ -507,7 +505,6 @@ module slc_slice
     .free_two           (free_two),
     .free_three         (free_three),
     .free_index         (free_index),
-    .alloc_try          (alloc_try),
     .alloc_valid        (alloc_valid),
     .alloc_take         (alloc_take),
     .alloc_line         (alloc_line),
