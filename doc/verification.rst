@@ -343,6 +343,23 @@ it may not, so the case still shows that the aggressor refused the victim.
   and it must be answered within ``ABANDONED_BOUND`` cycles of its first acceptance, but not
   at a pass taken before T + 130. This is the only case that reaches the release of an
   expired record in ``slc_slice_in``.
+- ``both_entries_held`` (``+test=waiting``, a listed miss). It fails on the current RTL, so
+  its run stays out of the bench's runs in ``design.json`` and is run by ``make
+  bench-misses``, which fails while it does. Class 4 has its reset entry, and lines L0 to L7 of
+  slice 2 are each the only line of one of eight untouched sets, so all of them sit in way
+  0. L1 and L2 are made dirty by one full-strobe WRITE each. In loops of 14 cycles from T
+  port 2 writes bytes 4 to 11 of L1 at T + 14k + 4 and port 3 those of L2 at T + 14k + 8,
+  each again in the cycle after its response. Port 1 reads a new beat of one of L3 to L7 at
+  T + 14k + 6, two slots behind port 2, and sends it again 15 cycles after its RETRY, at T +
+  14(k + 2) + 5, where no writer is two slots ahead. Two of these READs then hold port 1's
+  record and next entry in every loop. From loop 2 port 1 reads beat 1 of L0 at T + 14k +
+  10, two slots behind port 3, and sends it again in the cycle after each RETRY. The READ of
+  L0 must be answered OK within ``HELD_BOUND`` cycles of its first acceptance, and every
+  offset-6 READ within three passes for the first and 13 for the others. The case fails
+  when its conflict is not set up: when a class 4 line of slice 2 was sent earlier in the
+  run, when L1 or L2 is not dirty or is written back, when a pass or WRITE misses its
+  planned cycle before the READ of L0 ends, when one of the three offset-6 READs ahead of
+  L0's first pass is served at that pass, or when L0 is served at its first pass.
 
 ``store_ahead_of_readout`` (fill run) turns the order around. The request that waits is
 older than the maintenance operation behind it, so it must keep its ports.
@@ -403,7 +420,10 @@ tries), which ``conflict_behind_writer`` holds port 1 to. Each try of a retried 
 13 cycles, from its acceptance to the acceptance of the resend.
 
 The bounds of the last five cases come from the waiting records of the Protocol
-properties. A recorded request loses at most one pass to each older record, so with n
+properties, and that of ``both_entries_held`` from the rank that a request refused with both
+entries of its port held must then have. As written, the Protocol properties still allow
+that READ to be held back without bound, because two other READs of its port are refused
+ahead of it in every loop. A recorded request loses at most one pass to each older record, so with n
 records in use it is served within n + 1 passes, and a pass of the victims here takes 14
 cycles where the specification counts 13. A bound of n passes is therefore 14 (n - 1) + 12
 cycles, and three passes give 40 cycles where the specification states 38.
@@ -428,6 +448,11 @@ cycles, and three passes give 40 cycles where the specification states 38.
      - 168
      - The abandoned record is dropped 128 cycles after it is armed, and the READ then needs
        the 40 of ``FILLS_BOUND``.
+   * - ``HELD_BOUND``
+     - 41
+     - Three passes of 14 cycles, with 13 cycles for the last answer. The READ of L0 is
+       refused while both entries of port 1 are held, and from then on it must outrank the
+       WRITE two slots ahead, which holds no record.
    * - ``READOUT_BOUND``
      - 159
      - Ports 0 and 1 and the maintenance operation are the sources of the slice, so each of

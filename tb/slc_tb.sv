@@ -328,6 +328,7 @@ module slc_tb;
       "scan":     test_scan();
       "random":   test_random();
       "every_set": test_every_set();
+      "waiting":  test_waiting();
       default:    bench::fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();

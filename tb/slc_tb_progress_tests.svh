@@ -685,3 +685,273 @@
     end
     wait_idle(2000);
   endtask
+
+  // BOTH ENTRIES OF A PORT HELD
+  // Class 4 under its reset entry, slice 2. L0 to L7 are the only lines of eight swept sets, so
+  // each sits in way 0 and shares its data and check macros with the others. L1 and L2 are dirty,
+  // so the partial WRITEs of ports 2 and 3 write no tag row. In loops of 14 edges from T port 2
+  // writes L1 at offset 4 and port 3 writes L2 at offset 8, each again in the cycle after its
+  // response. Port 1 reads a beat of L3 to L7 at offset 6, two slots behind port 2, and sends it
+  // again 15 edges after its RETRY, at offset 5 two loops on. Two of these READs then hold port
+  // 1's record and next entry at every loop. From loop 2 port 1 reads beat 1 of L0 at offset
+  // 10, two slots behind port 3, and sends it again in the cycle after each RETRY.
+  localparam int HELD_CLASS  = 4;
+  localparam int HELD_SLICE  = 2;
+  localparam int HELD_FRAMES = 24;
+  localparam int HELD_BOUND  = 2 * STARVE_LOOP + 13;   // three passes of the READ of L0
+  localparam int REREAD_GAP  = 15;                     // RETRY to the next acceptance of an offset-6 READ
+  localparam int REREAD_FIRST_BOUND = 3;               // passes: the record, no older one
+  localparam int REREAD_NEXT_BOUND  = 13;              // passes: from the next entry
+
+  int     held_writes [$];
+  int     held_passes [$];           // one transaction a pass of an offset-6 READ
+  longint held_pass_edges [$];
+
+  task automatic settle();
+    @(posedge clk_cache);
+    #(cache_period / 4.0);
+  endtask
+
+  // Each WRITE is queued in the cycle of the previous one's final response, so that it is taken
+  // two edges after it whatever RETRY came before.
+  task automatic held_writer(int port, line_address_t line, longint first_edge, int count);
+    longint next_edge;
+    int     index;
+    next_edge = first_edge;
+    for (int n = 0; n < count; n++) begin
+      index = write_line_beat(port, line, 2, HELD_CLASS, bench::random_beat(), 16'h0ff0);
+      take_at(index, next_edge);
+      txn[index].resend_gap = 1;
+      txn[index].must_hit = 1'b1;
+      held_writes.push_back(index);
+      while (!txn[index].done) begin
+        settle();
+      end
+      next_edge = txn[index].response_cycle + 2;
+    end
+  endtask
+
+  task automatic case_both_entries_held();
+    line_address_t line [8];
+    logic [511:0]  memory_before [3];
+    int            first_pass [HELD_FRAMES];
+    int            last_pass [HELD_FRAMES];
+    int            passes [HELD_FRAMES];
+    longint        due [HELD_FRAMES];
+    int            victim;
+    int            index;
+    int            history;
+    int            refused_first;
+    longint        start;
+    longint        victim_edge;
+    longint        last;
+    longint        took;
+    logic [31:0]   active;
+    string         what;
+
+    bench::note("case both_entries_held");
+    what = "both_entries_held: port 1 READs L0 two slots behind port 3 while two READs hold its entries";
+    history = txn.size();
+    for (int k = 0; k < 8; k++) begin
+      line[k] = class_line(HELD_CLASS, 80, 4 * k + HELD_SLICE);
+    end
+
+    // Reset entry of class 4
+    if (active_base[HELD_CLASS] != RESET_BASE_STEP * 8'(HELD_CLASS) || active_log2[HELD_CLASS] != RESET_LOG2) begin
+      remap(HELD_CLASS, RESET_BASE_STEP * 8'(HELD_CLASS), RESET_LOG2);
+      wait_walk(4000);
+    end
+    reg_read(REG_ACTIVE + 12'(4 * HELD_CLASS), 0, active);
+    if (active[11:0] != model::entry_word(RESET_BASE_STEP * 8'(HELD_CLASS), RESET_LOG2)) begin
+      bench::fail($sformatf("%s: ACTIVE_%0d reads %h, not the reset entry", what, HELD_CLASS, active));
+    end
+
+    // Preconditions: swept sets, no other class in the range, responses never stalled
+    for (int i = 0; i < history; i++) begin
+      if (txn[i].class_id == HELD_CLASS && model::slice_of(model::line_of(txn[i].address)) == HELD_SLICE) begin
+        bench::fail($sformatf("%s: line %h of class %0d in slice %0d was sent earlier in the run, so its sets are not as swept",
+                              what, model::line_of(txn[i].address), HELD_CLASS, HELD_SLICE));
+        break;
+      end
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      int base;
+      int size;
+      base = int'(active_base[c]);
+      size = 1 << active_log2[c];
+      if (c != HELD_CLASS && base < 32 * (HELD_CLASS + 1) && base + size > 32 * HELD_CLASS) begin
+        bench::fail($sformatf("%s: class %0d (base %0d, %0d sets) overlaps the sets of class %0d", what, c, base, size,
+                              HELD_CLASS));
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (rsp_ready_percent[p] != 100 || rsp_hold[p]) begin
+        bench::fail($sformatf("%s: rsp%0d_ready is not held high", what, p));
+      end
+    end
+
+    // L0 to L7 in way 0, then L1 and L2 dirty
+    for (int k = 0; k < 8; k++) begin
+      index = read_line_beat(0, line[k], 0, HELD_CLASS);
+      txn[index].must_miss = 1'b1;
+    end
+    wait_idle(2000);
+    for (int k = 1; k <= 2; k++) begin
+      index = write_line_beat(0, line[k], 0, HELD_CLASS, bench::random_beat(), 16'hffff);
+      txn[index].must_hit = 1'b1;
+    end
+    wait_idle(2000);
+    for (int k = 1; k <= 2; k++) begin
+      memory_before[k] = model::memory_line(line[k]);
+      if (memory_before[k] == model::latest_line(line[k])) begin
+        bench::fail($sformatf("%s: L%0d is not dirty after its full-strobe WRITE", what, k));
+      end
+    end
+
+    start = cycle + 40;
+    victim_edge = start + 2 * STARVE_LOOP + 10;
+    victim = -1;
+    held_writes.delete();
+    held_passes.delete();
+    held_pass_edges.delete();
+    for (int k = 0; k < HELD_FRAMES; k++) begin
+      due[k] = start + STARVE_LOOP * k + 6;
+      passes[k] = 0;
+    end
+
+    fork
+      held_writer(2, line[1], start + 4, HELD_FRAMES + 4);
+      held_writer(3, line[2], start + 8, HELD_FRAMES + 4);
+
+      // Port 1 queues each pass three edges ahead of its next_edge. An offset-6 READ is sent as one raw
+      // transaction a pass, so that no pass waits in the driver behind the resend of the READ of L0.
+      begin
+        bit busy;
+        busy = 1'b1;
+        while (busy) begin
+          settle();
+          if (victim < 0 && victim_edge <= cycle + 3) begin
+            victim = read_line_beat(1, line[0], 1, HELD_CLASS);
+            take_at(victim, victim_edge);
+            txn[victim].resend_gap = 1;
+            txn[victim].must_hit = 1'b1;
+          end
+          busy = victim < 0;
+          for (int k = 0; k < HELD_FRAMES; k++) begin
+            if (due[k] != 0 && due[k] <= cycle + 3) begin
+              index = read_line_beat(1, line[3 + k % 5], (1 + k / 5) % 4, HELD_CLASS);
+              take_at(index, due[k]);
+              txn[index].raw = 1'b1;
+              txn[index].must_hit = 1'b1;
+              if (passes[k] == 0) begin
+                first_pass[k] = index;
+              end
+              last_pass[k] = index;
+              passes[k]++;
+              held_passes.push_back(index);
+              held_pass_edges.push_back(due[k]);
+              due[k] = 0;
+            end else if (due[k] == 0 && txn[last_pass[k]].done && txn[last_pass[k]].status == ST_RETRY) begin
+              if (passes[k] > REREAD_NEXT_BOUND) begin
+                continue;
+              end
+              due[k] = txn[last_pass[k]].response_cycle + REREAD_GAP;
+            end
+            if (due[k] != 0 || !txn[last_pass[k]].done) begin
+              busy = 1'b1;
+            end
+          end
+        end
+      end
+    join
+    wait_txn(victim, 4000);
+    wait_idle(2000);
+
+    // The conflict must have been set up: every pass of port 1 and every WRITE taken on its next_edge
+    // until the READ of L0 ended, the first three offset-6 READs and the first pass of L0 refused.
+    last = txn[victim].accept_cycle;
+    for (int j = 0; j < held_passes.size(); j++) begin
+      if (held_pass_edges[j] < last && txn[held_passes[j]].accept_cycle != held_pass_edges[j]) begin
+        bench::fail($sformatf("%s: a pass of port 1 at %h taken in cycle %0d, planned for cycle %0d", what,
+                              txn[held_passes[j]].address, txn[held_passes[j]].accept_cycle, held_pass_edges[j]));
+      end
+    end
+    for (int p = 2; p <= 3; p++) begin
+      longint offset;
+      offset = p == 2 ? 4 : 8;
+      index = -1;
+      foreach (held_writes[n]) begin
+        if (index < 0 && txn[held_writes[n]].port == p) begin
+          index = held_writes[n];
+        end
+      end
+      if (index < 0 || txn[index].first_accept_cycle != start + offset) begin
+        bench::fail($sformatf("%s: port %0d's first WRITE taken in cycle %0d, planned for cycle %0d", what, p,
+                              index < 0 ? 0 : txn[index].first_accept_cycle, start + offset));
+      end
+      for (int n = 0; n < held_writes.size(); n++) begin
+        index = held_writes[n];
+        if (txn[index].port == p && txn[index].first_accept_cycle < last
+            && ((txn[index].first_accept_cycle - start - offset) % STARVE_LOOP != 0
+                || (txn[index].accept_cycle - start - offset) % STARVE_LOOP != 0)) begin
+          bench::fail($sformatf("%s: WRITE %0d of port %0d taken in cycles %0d and %0d, off its loop at offset %0d", what, n,
+                                p, txn[index].first_accept_cycle, txn[index].accept_cycle, offset));
+          break;
+        end
+      end
+    end
+    refused_first = 0;
+    for (int k = 0; k < HELD_FRAMES; k++) begin
+      if (txn[first_pass[k]].status == ST_RETRY) begin
+        refused_first++;
+      end else if (k < 3) begin
+        bench::fail($sformatf("%s: offset-6 READ %0d answered %s at its first pass, so it did not meet port 2's WRITE",
+                              what, k, status_text(txn[first_pass[k]].status)));
+      end
+    end
+    if (txn[victim].first_accept_cycle != victim_edge || txn[victim].retries == 0) begin
+      bench::fail($sformatf("%s: the READ of L0 taken first in cycle %0d after %0d RETRY, planned for cycle %0d and refused there",
+                            what, txn[victim].first_accept_cycle, txn[victim].retries, victim_edge));
+    end
+    if (last - longint'(STARVE_LOOP) * txn[victim].retries != victim_edge) begin
+      bench::fail($sformatf("%s: the READ of L0 taken last in cycle %0d after %0d RETRY, not every %0d cycles from cycle %0d",
+                            what, last, txn[victim].retries, STARVE_LOOP, victim_edge));
+    end
+    for (int k = 1; k <= 2; k++) begin
+      if (model::memory_line(line[k]) != memory_before[k]) begin
+        bench::fail($sformatf("%s: L%0d was written back during the case", what, k));
+      end
+    end
+
+    // The READ of L0 within three passes
+    took = txn[victim].response_cycle - victim_edge;
+    if (txn[victim].status != ST_OK || took > HELD_BOUND) begin
+      bench::fail($sformatf("%s: the READ of L0 answered %s at answer %0d (%0d RETRY), %0d cycles after its first acceptance in cycle %0d, bound %0d",
+                            what, status_text(txn[victim].status), txn[victim].retries + 1, txn[victim].retries, took,
+                            victim_edge, HELD_BOUND));
+    end else begin
+      bench::note($sformatf("%s: the READ of L0 answered OK %0d cycles after its first acceptance, after %0d RETRY", what,
+                            took, txn[victim].retries));
+    end
+
+    // Each offset-6 READ within its own bound, in passes
+    for (int k = 0; k < HELD_FRAMES; k++) begin
+      int limit;
+      limit = k == 0 ? REREAD_FIRST_BOUND : REREAD_NEXT_BOUND;
+      if (txn[last_pass[k]].status != ST_OK || passes[k] > limit) begin
+        bench::fail($sformatf("%s: offset-6 READ %0d answered %s at pass %0d, %0d cycles after its first acceptance, bound %0d passes",
+                              what, k, status_text(txn[last_pass[k]].status), passes[k],
+                              txn[last_pass[k]].response_cycle - txn[first_pass[k]].accept_cycle, limit));
+      end
+    end
+    bench::note($sformatf("%s: %0d of %0d offset-6 READs refused at their first pass", what, refused_first, HELD_FRAMES));
+
+    // Read back what the case wrote
+    for (int k = 1; k <= 2; k++) begin
+      for (int b = 0; b < 4; b += 2) begin
+        index = read_line_beat(0, line[k], b, HELD_CLASS);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    wait_idle(2000);
+  endtask

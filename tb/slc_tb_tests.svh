@@ -358,6 +358,13 @@
     case_abandoned_refusal();
   endtask
 
+  // LISTED MISSES
+  // Cases that fail on the current RTL, run by make bench-misses and kept out
+  // of the sign-off runs until their mend lands.
+  task automatic test_waiting();
+    case_both_entries_held();
+  endtask
+
   // REQUEST BEHIND A PERIODIC WRITER
   // Port 0 writes beat 2 of a line of slice 1 again in the cycle after each response, and port 1
   // sends its request to the beat one cycle after port 0's first, then again after each RETRY. Both
