@@ -14,7 +14,7 @@ MISS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno
 bench-misses:
 	@mkdir -p $(MISS_DIR)
 	files=$$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))'); \
-	  $(MISS_VERILATOR) --Mdir $(MISS_DIR)/obj -o bench tests/models/*.v $$files > $(MISS_DIR)/build.log 2>&1 \
+	  $(MISS_VERILATOR) --Mdir $(MISS_DIR)/obj -o bench tests/models/*.v tests/misses/bench_cells.v $$files > $(MISS_DIR)/build.log 2>&1 \
 	  || { tail -20 $(MISS_DIR)/build.log; echo "bench-misses: the bench did not build"; exit 2; }
 	failed=0; for run in $(MISS_RUNS); do \
 	  $(MISS_DIR)/obj/bench +verilator+seed+1 +test=$$run +period_ns=0.938 > $(MISS_DIR)/$$run.log 2>&1 || true; \
