@@ -156,3 +156,7 @@ slice_route_14_run39_grt_repaired,slc_slice,global route after its repairs (comm
 slice_route_14_run39_droute,slc_slice,detailed route (commit 36efc79): one short at a data macro's write data pin and none at the margin,,,,,,1,
 top_place_23,slc_top,detailed placement of the RTL of 12a45b9 on run 38's placed views (trial: those views carry no clock tree),70418,-422.5,-2490,-26.1,,,
 top_place_24,slc_top,detailed placement of the RTL of 12a45b9 on run 38's routed views (commit ca2ca96),70416,-390.1,-1330,-26.1,,,
+slice_route_15_run40_grt_repaired,slc_slice,global route after its repairs (commit 8336e7c),43201,-84.5,-47458,14.3,0,,6297
+slice_route_15_run40_final,slc_slice,timing ECO round and final database (commit 8336e7c),43259,-83.0,-25060,10.0,,0,6302
+slice_route_15_run41_grt_repaired,slc_slice,global route after its repairs (trial RTL: commit off the clock gates; not landed),43034,-81.5,-4040,14.7,0,,6278
+slice_route_15_run42_grt_repaired,slc_slice,global route after its repairs (trial RTL: and the compare precompute; not landed),43856,-148.5,-22591,13.0,0,,6343

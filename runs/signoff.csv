@@ -6,18 +6,18 @@ slc_slice,bench_power_window_end_ns,13357
 slc_slice,bench_power_window_start_ns,11815
 slc_slice,bench_random_lines_per_kcycle,659
 slc_slice,bench_write_lines_per_kcycle,1000
-slc_slice,cell_area_um2,6283.76
+slc_slice,cell_area_um2,6318.36
 slc_slice,core_area_um2,40412.6
 slc_slice,die_area_um2,41419.9
 slc_slice,excepted_endpoints,8
 slc_slice,exceptions,5
-slc_slice,hold_slack_ns,0.010046
+slc_slice,hold_slack_ns,0.009983
 slc_slice,period_ns,0.938
-slc_slice,power_mw,48.6257
-slc_slice,setup_slack_ns,-0.085547
+slc_slice,power_mw,48.7224
+slc_slice,setup_slack_ns,-0.082987
 slc_slice,synth_cells,34791
-slc_slice,timed_endpoints,55057
-slc_slice,wire_length_um,498838
+slc_slice,timed_endpoints,55052
+slc_slice,wire_length_um,507185
 slc_top,bench_cycles,14874
 slc_top,bench_hit_latency_cycles,12
 slc_top,bench_lines_per_kcycle,1000

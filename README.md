@@ -20,7 +20,7 @@ legalized top with its lane regions is in [runs/top_place.png](runs/top_place.pn
 [runs/top_route.png](runs/top_route.png), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off, and the RTL has changed since the layouts of record.** Four defects found
+**Not signed off.** Run 40 (flow of `8336e7c`, [runs/slice_route_15.rst](runs/slice_route_15.rst)) adds M5 straps beside the macro halos, which bring the slice's static drop within its limit, and early way select clocks; its whole sign-off run (`slice_signoff_8`) leaves slack (-83.0 ps at SS) and clocks (53.0 ps port skew) open and rtl on its `tool:` row. The case `both_entries_held` fails on this RTL and is a listed miss (`make bench-misses`), since no mend of its cause has landed. Figures of earlier runs follow. Four defects found
 at the pins were mended in the RTL, each with a bench case that failed before and passes
 after ([runs/bench_faults_1.rst](runs/bench_faults_1.rst)): the handshake outputs now fall
 with the asynchronous assertion of their reset, an INJECT replaces an armed injection of
