@@ -263,19 +263,22 @@ bits and two stores in one set lose a dirty bit.
 - A slot that uses the tag row or entry state of the slot one ahead is answered RETRY when
   that slot is. A slot already bound to be retried is not used as a source, so a retry
   never runs down a chain of slots of one set.
-- Each slice keeps a waiting record for each of its six sources: the four ports, the buffer
-  and the maintenance operation. A request refused for a tag, data or check port takes its
-  source's record when the record is free, and the record holds its line and beat (for
-  maintenance, whichever operation takes the next slot). A port and the buffer also keep a
-  next entry, which a request takes when it is refused while the record is held. When the
-  record frees, the next entry becomes the record. Records are ranked by the order in which
-  they were armed, and a next entry that becomes the record ranks as armed then. When the
-  request of a record is sent again, a slot two ahead of it that writes a tag, data or check
-  row gives up those writes unless it holds an older record and was given its own ports,
-  and a slot one ahead whose tag row or entry state it would take gives that up. Such a slot
-  is answered RETRY, or repeated for maintenance, and counts as refused for a port. An entry
-  armed again by its own request keeps its place, and a record whose request has not come
-  back within 128 cycles is dropped.
+- Each slice keeps waiting requests for its six sources: the four ports, the buffer and the
+  maintenance operation. The ports and the buffer share a pool of 17 entries, and the
+  maintenance operation has one record of its own, which stands for whichever operation
+  takes the next slot. A request or INSTALL beat refused for a tag, data or check port takes
+  a free entry, which holds its source, line and beat. The entries of one source queue in the
+  order in which they were taken, and the first of them is the source's record. When the
+  record frees, the next entry of its source becomes the record. Records are ranked by the
+  order in which they were armed, and an entry that becomes the record ranks as armed then.
+  When the request of a record is sent again, a slot two ahead of it that writes a tag, data
+  or check row gives up those writes unless it holds an older record and was given its own
+  ports, and a slot one ahead whose tag row or entry state it would take gives that up. Such
+  a slot is answered RETRY, or repeated for maintenance, and counts as refused for a port.
+  An entry armed again by its own request keeps its place, and an entry whose request has
+  not come back within 128 cycles is dropped. The pool keeps one entry free: when only one
+  is free, the lowest entry that was last refused at least 11 cycles earlier and whose
+  request is not coming back in that cycle is dropped.
 
 - A fill and a migration install write a line's check row once, when the fourth beat is in.
 - A single-bit data error is corrected in flight and counted. A double-bit error returns
@@ -388,24 +391,27 @@ is written, at the smallest size at which requests collide. The models must show
   then answered within 25 cycles of its first acceptance (two passes and the cycle to
   resend),
 - a request, INSTALL beat or maintenance operation refused for a tag, data or check port
-  takes its source's waiting record if that record is free. From then on it loses at most
-  one pass to each record armed before its own, whatever the other sources send, so with
-  six records it is served within seven passes. A request sent again at once is answered
-  within 90 cycles of its first acceptance, and within 38 cycles (three passes) when at most
-  one other record is older. A RETRY for another cause alone frees the record, and the count
-  starts again at the next refusal for a port. A record whose request has not come back
-  within 128 cycles is dropped,
-- a request or INSTALL beat refused while its source's record is held takes the source's
-  next entry if that entry is free. It becomes the record when the record frees and then
-  loses at most one pass to each record armed before that cycle. With its port sending
-  every request again at once it is answered within 168 cycles (13 passes) of the
-  acceptance that took the next entry. When the record's request is not sent again, the
-  record is dropped 128 cycles after its last refusal and the next entry takes its place
-  then,
-- a request refused while both entries of its port are held is not recorded, and it takes
-  an entry at a later refusal that finds one free. It is held back without bound only
-  while two other requests of its own port are refused for a port ahead of it in every
-  loop.
+  becomes its source's record when its source holds no other entry. From then on it loses
+  at most one pass to each record armed before its own, whatever the other sources send, so
+  with six records it is served within seven passes. A request sent again at once is
+  answered within 90 cycles of its first acceptance, and within 38 cycles (three passes)
+  when at most one other record is older. A RETRY for another cause alone frees the entry,
+  and the count starts again at the next refusal for a port. An entry whose request has not
+  come back within 128 cycles is dropped,
+- a request or INSTALL beat refused while its source holds entries takes a free entry
+  behind them. With j entries of its source ahead of it, all sent again at once, it is
+  served within 6j + 7 passes and answered within 78j + 90 cycles of the acceptance that took
+  the entry: 168 cycles (13 passes) in the next entry, behind the record alone. When the
+  record's request is not sent again, the record is dropped 128 cycles after its last
+  refusal and the next entry takes its place then,
+- a refused request always finds a free entry, and a request sent again at once is back
+  within 10 cycles of its refusal, so its entry is never dropped. At most 16 other entries
+  are ahead of it, in its own queue or as older records, and each of them ends within 924
+  cycles (seven passes of at most 132 cycles) however its requester resends. Any request
+  that its requester sends again at once is therefore answered within 15,000 cycles of its
+  first refusal for a port, however many requests of its port are outstanding or refused
+  and whatever the timing of their resends. A request that is sent again later keeps its
+  entry unless the pool is down to one free entry, and takes a new one at its next refusal.
 
 The pipeline model holds the tag, check and data rows as read-modify-write state with the
 forwarding from the two slots ahead and no other bypass. It merges the data row written one

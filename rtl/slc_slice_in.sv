@@ -105,32 +105,63 @@ module slc_slice_in
   // WAITING REQUESTS
   localparam int RECORDS      = NUM_PORTS + 2;    // ports, buffer, maintenance
   localparam int MAINT_RECORD = NUM_PORTS + 1;
+  localparam int POOL         = 17;               // entries shared by the ports and the buffer
+  localparam int SLOT_BITS    = $clog2(POOL);
+  localparam int SPARE_AGE    = POOL - 6;         // youngest entry that the pool may drop
   localparam int AGE_BITS     = 7;
 
-  logic [RECORDS-1:0]     armed;                  // record waits for its request to come back
-  logic [AGE_BITS-1:0]    record_age [RECORDS];
   logic [RECORDS-1:0]     armed_before [RECORDS]; // [i][j]: record i was armed before record j
   logic [RECORDS-1:0]     arrived;                // the record's request is back
-  logic [RECORDS-1:0]     next_arrived;           // the next entry's request is back
-  logic [RECORDS-1:0]     second_entry;           // the request is back in entry 1
-  logic [RECORDS-1:0]     fresh;
+  logic [RECORDS-1:0]     fresh;                  // the source has a new record
   logic [RECORDS-1:0]     over_two;
   logic [RECORDS-1:0]     over_one;
   logic                   maint_start;
   logic [2:0]             s0_source;
   logic                   s0_holder;
   logic                   s0_exposed;
-  logic                   s0_tracked;             // the request holds one of its source's entries
-  logic                   s0_which_entry;
+  logic                   s0_tracked;             // the request holds an entry
+  logic [SLOT_BITS-1:0]   s0_slot;
   logic                   s1_holder;
   logic                   s1_exposed;
   logic                   s1_tracked;
-  logic                   s1_which_entry;
+  logic [SLOT_BITS-1:0]   s1_slot;
   logic [2:0]             s1_source;
   logic                   s2_tracked;
-  logic                   s2_which_entry;
+  logic [SLOT_BITS-1:0]   s2_slot;
   logic [2:0]             s2_source;
 
+  // ENTRY POOL
+  logic [POOL-1:0]        held;
+  logic [POOL-1:0]        waiting;                // held, and its request not yet back
+  logic [POOL-1:0]        spare;                  // lowest free entry
+  logic [POOL-1:0]        head;                   // first entry of its source, the record
+  logic [POOL-1:0]        match;
+  logic [POOL-1:0]        head_match;
+  logic [POOL-1:0]        back;
+  logic [POOL-1:0]        pass;
+  logic [POOL-1:0]        take;
+  logic [POOL-1:0]        expired;
+  logic [POOL-1:0]        droppable;
+  logic [POOL-1:0]        drop;
+  logic [POOL-1:0]        ends;
+  logic [POOL-1:0]        stays;
+  logic [POOL-1:0]        same_source;            // held by the source of the stage 2 slot
+  logic [POOL-1:0]        ahead_of [POOL];        // [e][i]: entry i is ahead of entry e in their source's queue
+  logic [POOL-1:0]        of_source [MAINT_RECORD];
+  logic [2:0]             entry_source [POOL];
+  logic [AGE_BITS-1:0]    entry_age [POOL];
+  logic                   s2_pooled;              // stage 2 slot of a port or the buffer
+  logic                   s2_refused;
+  logic                   low_on_entries;
+  logic [SLOT_BITS-1:0]   back_slot;
+
+  // MAINTENANCE RECORD
+  logic                   maint_held;
+  logic                   maint_armed;
+  logic                   maint_refused;
+  logic                   maint_pass;
+  logic                   maint_expired;
+  logic [AGE_BITS-1:0]    maint_age;
   // DECODE
   logic                   from_port;
   logic                   migrating;
@@ -166,134 +197,162 @@ module slc_slice_in
   end
 
   // WAITING REQUESTS
-  // A port or the buffer has two entries, its record and the next. A request
-  // refused for a macro port takes the record when it is free and the next
-  // entry otherwise. When the record frees, the next entry becomes the record.
-  // The maintenance record stands for whichever operation takes the next slot.
-  for (genvar r = 0; r < RECORDS; r++) begin : g_record
-    logic own_pass;
-    logic refused;
-    logic rearmed;
-    logic expired;
+  // The ports and the buffer share one pool of entries. A request refused for
+  // a macro port takes the lowest free entry, and the entries of one source
+  // queue in the order they were taken, the first being the source's record.
+  assign s2_pooled  = s2_source < 3'(MAINT_RECORD);
+  assign s2_refused = refused_valid & s2_pooled;
 
-    assign refused = refused_valid & (s2_source == 3'(r));
-    assign expired = armed[r] & (record_age[r] == '1) & ~arrived[r];
+  // The pool keeps one entry free. When it is down to one, the lowest entry
+  // that was refused at least SPARE_AGE cycles ago and is not back now is
+  // dropped. A request sent again at once is back sooner, so no entry of a
+  // requester that keeps its resends prompt is ever dropped.
+  assign spare          = ~held & (held + 1'b1);
+  assign low_on_entries = ~|(~held & ~spare);
+  assign drop           = low_on_entries ? (droppable & (~droppable + 1'b1)) : '0;
+  assign ends           = (pass & {POOL{~s2_refused}}) | expired | drop;
+  assign stays          = held & ~expired & ~drop;
 
-    if (r < MAINT_RECORD) begin : g_entries
-      logic       record_entry;               // entry that is the record
-      logic [1:0] entry_held;
-      logic [1:0] entry_armed;
-      logic [1:0] is_record;
-      logic [1:0] match;
-      logic [1:0] back;
-      logic [1:0] pass;
-      logic [1:0] take;
-      logic [1:0] arm;
-      logic [1:0] held_next;
-      logic [1:0] armed_next;
-      logic       record_frees;
+  for (genvar e = 0; e < POOL; e++) begin : g_entry
+    logic [2:0]           source;
+    logic [LINE_BITS-1:0] line;
+    logic [1:0]           beat;
+    logic                 entry_clk;
 
-      for (genvar e = 0; e < 2; e++) begin : g_entry
-        logic [LINE_BITS-1:0] line;
-        logic [1:0]           beat;
-        logic                 entry_clk;
+    assign entry_source[e] = source;
+    assign same_source[e] = held[e] & (entry_source[e] == s2_source);
+    assign head[e]        = held[e] & ~|(held & ahead_of[e]);
+    assign match[e]       = sreq_valid & waiting[e] & (sreq_src == entry_source[e])
+                          & (sreq_line == line) & (sreq_beat == beat);
+    assign pass[e]        = s2_tracked & s2_pooled & (s2_slot == SLOT_BITS'(e));
+    assign take[e]        = s2_refused & ~s2_tracked & spare[e];
+    assign expired[e]     = waiting[e] & (entry_age[e] == '1) & ~match[e];
+    assign droppable[e]   = waiting[e] & (entry_age[e] >= AGE_BITS'(SPARE_AGE)) & ~match[e];
 
-        assign is_record[e] = record_entry == 1'(e);
-        assign match[e]     = sreq_valid & (sreq_src == 3'(r)) & entry_armed[e]
-                            & (sreq_line == line) & (sreq_beat == beat);
-        assign pass[e]      = s2_tracked & (s2_source == 3'(r)) & (s2_which_entry == 1'(e));
-        assign take[e]      = refused & ~s2_tracked & ~entry_held[e] & (is_record[e] | entry_held[1-e]);
-        assign arm[e]       = take[e] | (pass[e] & refused);
-
-        always_comb begin
-          held_next[e]  = entry_held[e];
-          armed_next[e] = entry_armed[e];
-          if (arm[e]) begin
-            held_next[e]  = 1'b1;
-            armed_next[e] = 1'b1;
-          end else if (pass[e] | (is_record[e] & expired)) begin
-            held_next[e]  = 1'b0;
-            armed_next[e] = 1'b0;
-          end else if (back[e]) begin
-            armed_next[e] = 1'b0;
-          end
-        end
-
-        // A free entry loads every stage 2 slot of its source, so that the
-        // gate's enable comes from registers and not from the commit.
-        slc_clock_gate u_entry_gate (
-          .clk       (clk),
-          .enable    (~entry_held[e] & (s2_source == 3'(r))),
-          .scan_en   (scan_en),
-          .gated_clk (entry_clk)
-        );
-
-        always_ff @(posedge entry_clk) begin
-          line <= refused_line;
-          beat <= refused_beat;
-        end
-      end
-
-      // Two entries of one line and beat come back in order, record first.
-      assign back[0]         = match[0] & (~record_entry | ~match[1]);
-      assign back[1]         = match[1] & (record_entry | ~match[0]);
-      assign arrived[r]      = |(back & is_record);
-      assign next_arrived[r] = |(back & ~is_record);
-      assign second_entry[r] = back[1];
-      assign armed[r]        = |(entry_armed & is_record);
-
-      // A next entry that becomes the record ranks as armed then.
-      assign own_pass     = |(pass & is_record);
-      assign rearmed      = |(arm & is_record);
-      assign record_frees = (own_pass & ~refused) | expired;
-      assign fresh[r]     = |(take & is_record) | (record_frees & |(held_next & ~is_record));
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          entry_held   <= '0;
-          entry_armed  <= '0;
-          record_entry <= 1'b0;
-        end else begin
-          entry_held   <= held_next;
-          entry_armed  <= armed_next;
-          record_entry <= record_entry ^ record_frees;
-        end
-      end
-    end else begin : g_maint
-      logic held;
-
-      assign arrived[r]      = maint_start & armed[r];
-      assign next_arrived[r] = 1'b0;
-      assign second_entry[r] = 1'b0;
-      assign own_pass        = s2_tracked & (s2_source == 3'(r));
-      assign fresh[r]        = refused & ~held;
-      assign rearmed         = fresh[r] | (own_pass & refused);
-
-      always_ff @(posedge clk) begin
-        if (reset) begin
-          held     <= 1'b0;
-          armed[r] <= 1'b0;
-        end else if (rearmed) begin
-          held     <= 1'b1;
-          armed[r] <= 1'b1;
-        end else if (own_pass | expired) begin
-          held     <= 1'b0;
-          armed[r] <= 1'b0;
-        end else if (arrived[r]) begin
-          armed[r] <= 1'b0;
-        end
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        held[e]    <= 1'b0;
+        waiting[e] <= 1'b0;
+      end else if (take[e] | (pass[e] & s2_refused)) begin
+        held[e]    <= 1'b1;
+        waiting[e] <= 1'b1;
+      end else if (ends[e]) begin
+        held[e]    <= 1'b0;
+        waiting[e] <= 1'b0;
+      end else if (back[e]) begin
+        waiting[e] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (fresh[r] | rearmed) begin
-        record_age[r] <= '0;
-      end else if (armed[r]) begin
-        record_age[r] <= record_age[r] + 1'b1;
+      if (spare[e] | pass[e]) begin
+        entry_age[e] <= '0;
+      end else if (held[e]) begin
+        entry_age[e] <= entry_age[e] + 1'b1;
+      end
+    end
+
+    // The spare entry loads every stage 2 slot of a port or the buffer, so
+    // that the gate's enable comes from registers and not from the refusal.
+    slc_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (spare[e] & s2_pooled),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      source <= s2_source;
+      line   <= refused_line;
+      beat   <= refused_beat;
+    end
+
+    // QUEUE ORDER
+    // An entry taken now is behind every held entry of its source and ahead
+    // of none.
+    for (genvar i = 0; i < POOL; i++) begin : g_ahead
+      if (i == e) begin : g_self
+        assign ahead_of[e][i] = 1'b0;
+      end else begin : g_other
+        always_ff @(posedge clk) begin
+          if (spare[e]) begin
+            ahead_of[e][i] <= same_source[i];
+          end else if (spare[i]) begin
+            ahead_of[e][i] <= 1'b0;
+          end
+        end
       end
     end
   end
 
+  // Two entries of one line and beat come back in queue order, so the record
+  // is taken first and then the lowest of the rest.
+  assign head_match = match & head;
+  assign back       = |head_match ? head_match : (match & (~match + 1'b1));
+
+  always_comb begin
+    back_slot = '0;
+    for (int e = 0; e < POOL; e++) begin
+      if (back[e]) begin
+        back_slot = back_slot | SLOT_BITS'(e);
+      end
+    end
+  end
+
+  // RECORDS
+  // A source has a new record when a refusal takes an entry while the source
+  // holds none, or when its record ends and another entry of it is held.
+  // Either case is worked out for both outcomes of the refusal, which comes
+  // late, and the refusal only selects.
+  for (genvar r = 0; r < MAINT_RECORD; r++) begin : g_record
+    logic at_stage2;
+    logic others;
+    logic head_ends;
+    logic fresh_if_refused;
+    logic fresh_if_served;
+
+    for (genvar e = 0; e < POOL; e++) begin : g_source
+      assign of_source[r][e] = entry_source[e] == 3'(r);
+    end
+
+    assign at_stage2        = s2_source == 3'(r);
+    assign others           = |(held & ~head & of_source[r]);
+    assign head_ends        = |(head & of_source[r] & (expired | drop));
+    assign fresh_if_refused = (at_stage2 & ~s2_tracked & ~|(stays & of_source[r])) | (head_ends & others);
+    assign fresh_if_served  = (|(pass & head & of_source[r]) | head_ends) & others;
+    assign fresh[r]         = (refused_valid & at_stage2) ? fresh_if_refused : fresh_if_served;
+    assign arrived[r]       = |(back & head & of_source[r]);
+  end
+
+  // The maintenance record stands for whichever operation takes the next slot.
+  assign maint_refused         = refused_valid & (s2_source == 3'(MAINT_RECORD));
+  assign maint_pass            = s2_tracked & (s2_source == 3'(MAINT_RECORD));
+  assign maint_expired         = maint_armed & (maint_age == '1) & ~arrived[MAINT_RECORD];
+  assign arrived[MAINT_RECORD] = maint_start & maint_armed;
+  assign fresh[MAINT_RECORD]   = maint_refused & ~maint_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      maint_held  <= 1'b0;
+      maint_armed <= 1'b0;
+    end else if (maint_refused) begin
+      maint_held  <= 1'b1;
+      maint_armed <= 1'b1;
+    end else if (maint_pass | maint_expired) begin
+      maint_held  <= 1'b0;
+      maint_armed <= 1'b0;
+    end else if (arrived[MAINT_RECORD]) begin
+      maint_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (maint_refused) begin
+      maint_age <= '0;
+    end else if (maint_armed) begin
+      maint_age <= maint_age + 1'b1;
+    end
+  end
   // ARMING ORDER
   // One bit per pair of records, set when the later of the two is armed anew.
   // Arming again in place leaves it.
@@ -342,7 +401,7 @@ module slc_slice_in
       s0_holder       <= |arrived;
       s0_outranks_two <= |(arrived & over_two);
       s0_outranks_one <= |(arrived & over_one);
-      s0_tracked      <= |(arrived | next_arrived);
+      s0_tracked      <= |back | arrived[MAINT_RECORD];
       s1_holder       <= s0_holder;
       s1_exposed      <= s0_exposed;
       s1_tracked      <= s0_tracked;
@@ -351,10 +410,10 @@ module slc_slice_in
   end
 
   always_ff @(posedge clk) begin
-    s0_which_entry <= |second_entry;
-    s1_which_entry <= s0_which_entry;
+    s0_slot        <= back_slot;
+    s1_slot        <= s0_slot;
     s1_source      <= s0_source;
-    s2_which_entry <= s1_which_entry;
+    s2_slot        <= s1_slot;
     s2_source      <= s1_source;
   end
 
