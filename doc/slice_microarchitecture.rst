@@ -199,10 +199,12 @@ Waiting requests
 
 A request on a 13-cycle loop that is refused by the slot two ahead of it comes back two
 slots behind the same writer's next slot, so a port conflict alone could refuse it for
-ever. ``slc_slice_in`` therefore keeps a waiting record for each source that can be
-refused for a port: the four ports, the buffer and the maintenance operation. A port and
-the buffer have two entries, of which one is the record and the other the next entry. A
-record is ranked by the time it was armed, and the oldest record always gets its ports.
+ever. ``slc_slice_in`` therefore keeps waiting requests for each source that can be
+refused for a port: the four ports, the buffer and the maintenance operation. The ports and
+the buffer share a pool of 17 entries (``POOL``), and the maintenance operation has a record
+of its own. The entries of one source form a queue in the order in which they were taken,
+and the first of them is the source's record. A record is ranked by the time it was armed,
+and the oldest record always gets its ports.
 
 .. list-table::
    :header-rows: 1
@@ -210,55 +212,65 @@ record is ranked by the time it was armed, and the oldest record always gets its
 
    * - Register
      - Meaning
-   * - ``entry_held``, ``entry_armed`` (two bits for each port and the buffer)
+   * - ``held``, ``waiting`` (one bit each for every entry)
      - the entry is in use, the entry waits for its request to come back
-   * - ``record_entry`` (one for each port and the buffer)
-     - which of the two entries is the record
-   * - ``line``, ``beat`` (in each entry)
+   * - ``source``, ``line``, ``beat`` (in each entry)
      - the refused request
-   * - ``held``, ``armed[5]``
+   * - ``ahead_of[e][i]`` (one for each ordered pair of entries)
+     - entry i was taken before entry e and has the same source
+   * - ``entry_age[e]``
+     - cycles since entry e was taken or last passed stage 2
+   * - ``maint_held``, ``maint_armed``, ``maint_age``
      - the maintenance record
-   * - ``record_age[r]``
-     - cycles since record r was armed
-   * - ``i_first`` (one for each pair)
+   * - ``i_first`` (one for each pair of records)
      - which record of the pair was armed first
    * - ``s0_outranks_two``, ``s0_outranks_one``
      - the request in stage 0 outranks the slot two ahead, the slot one ahead
    * - ``s1_holder``, ``s1_exposed``, ``s1_source``, ``s2_source``
      - rank of the slots in stages 1 and 2
-   * - ``s0_tracked``, ``s0_which_entry`` and their stage 1 and 2 copies
-     - the slot's request holds an entry of its source, and which one
+   * - ``s0_tracked``, ``s0_slot`` and their stage 1 and 2 copies
+     - the slot's request holds an entry, and which one
    * - ``s2_gave_up`` (``slc_lookup``)
      - the slot gave up its tag row or entry state in stage 1
 
 A slot counts as refused for a port when it meets a tag conflict, a data or check conflict
 at the commit, gives up its ports, or is retried with the slot ahead that it depends on
 (``refused_valid``). That covers READ, WRITE, FILL and INSTALL beats, readouts, walker
-takes and scrubs. A refused request that holds no entry takes its source's record when the
-record is free, and the next entry when only the record is held. A request refused while
-both are held is not recorded.
+takes and scrubs. A refused request of a port or the buffer that holds no entry takes the
+lowest free entry (``spare``), behind every held entry of its source. An entry is the
+record (``head``) when no held entry is ahead of it.
 
-The match on source, line and beat is made for both entries on the slice inputs ahead of
-the input register. When both entries hold the same line and beat, the record matches
-first. The maintenance record is matched by the next maintenance operation, whichever it
-is. From the match an entry stays held until that pass reaches stage 2, where a new refusal
-arms it again in its place and anything else frees it. A request of the next entry that
-comes back therefore frees the entry when it is served, although it outranks nothing. A
-record whose request has not come back after 128 cycles is freed, since a READ or WRITE
-answered RETRY need not be sent again.
+The pool keeps one entry free, so a refusal always finds one. When only one entry is free,
+the lowest entry that has waited at least ``SPARE_AGE`` (11) cycles since it was last
+armed, and whose request is not coming back in that cycle, is dropped. At most 3 held
+entries are in flight between their match and stage 2, at most 11 were armed in the last 11
+cycles and at most one matches, so with 16 entries held one can always be dropped. A
+request that its requester sends again in the cycle after its RETRY comes back 9 cycles
+after its refusal, or 10 when the answer takes 13 cycles, so such an entry is never
+dropped.
 
-When the record frees, ``record_entry`` flips and the next entry becomes the record. It is
-ranked as armed in that cycle, behind every record armed before it, and its age starts
-from zero. A pass of that request already in flight is still matched to its entry in
-stage 2.
+The match on source, line and beat is made for every entry on the slice inputs ahead of
+the input register. When several entries hold the same line and beat, the record matches
+first and then the lowest of the others. The maintenance record is matched by the next
+maintenance operation, whichever it is. From the match an entry stays held until that pass
+reaches stage 2, where a new refusal arms it again in its place and anything else frees
+it. A request of an entry behind the record that comes back therefore frees the entry when
+it is served, although it outranks nothing. An entry whose request has not come back after
+128 cycles is freed, since a READ or WRITE answered RETRY need not be sent again.
 
-The line and beat of an entry are loaded through a clock gate in every cycle in which the
-entry is free and stage 2 holds a slot of its source. We load free entries this way so that
-the gate's enable comes from registers, and the refusal, which is late in the commit, only
-sets the entry's state bits.
+When the record frees, the next entry of its source becomes the record. It is ranked as
+armed in that cycle, behind every record armed before it. A pass of that request already in
+flight is still matched to its entry in stage 2.
+
+The source, line and beat of an entry are loaded through a clock gate in every cycle in
+which the entry is the spare one and stage 2 holds a slot of a port or the buffer. We load
+the spare entry this way so that the gate's enable comes from registers, and the refusal,
+which is late in the commit, only sets the entry's state bits. For the same reason a new
+record is worked out for both outcomes of the refusal and the refusal selects between
+them.
 
 A request that comes back with its record outranks a slot ahead of it when that slot
-holds no record, holds one armed later, or is exposed. A request of a next entry holds no
+holds no record, holds one armed later, or is exposed. A request behind its record holds no
 record. A slot is exposed when it holds a record but the slot two ahead of it kept its
 ports, so it may lose its data or check read while it still holds its tag claim. Both
 comparisons are made on the slice inputs ahead of the input register and registered as
@@ -277,23 +289,17 @@ comparisons are made on the slice inputs ahead of the input register and registe
 
 Every pass that a recorded request loses is then charged to a pass in which an older
 record gets its ports and ends, so a request loses at most one pass for each record armed
-before its own. A request in the next entry waits for its source's record to end, which
-takes at most seven passes of that record, and then counts as newly armed.
+before its own. A request behind its source's record waits for each entry ahead of it to
+end, which takes at most seven passes of each, and then counts as newly armed.
 
 Every term of the yield comes from registers. ``given_way`` takes the place of the old
 yield term in the commit of a READ or WRITE and adds one OR input to that of a FILL,
 INSTALL, take or scrub, and ``tag_write_intent`` is ``s2_tag_intent`` gated by one
 register. The stage 2 register inputs of the tag claim and the entry update gain one AND
 after ``tag_intent``, whose other input comes from registers and the stage 0 set compare
-that ``s1_from_w1`` already uses. The next entries add one line and beat compare for each
-port and the buffer on the path from the slice inputs to ``s0_outranks_two`` and
-``s0_outranks_one``, in parallel with the record's. ``record_entry`` selects the record's
-compare, which adds one AND-OR level ahead of those registers.
-
-Two entries for each source leave one case. A request refused while both entries of its
-port are held takes an entry only at a later refusal that finds one free, so it is held
-back without bound only while two other requests of its own port are refused ahead of it
-in every loop.
+that ``s1_from_w1`` already uses. Every entry adds one source, line and beat compare on the
+path from the slice inputs to ``s0_outranks_two`` and ``s0_outranks_one``, in parallel, and
+``head`` and the source decode, which come from registers, select the record's compare.
 
 Dependence between slots
 ------------------------
