@@ -16,7 +16,6 @@ include mk/backend.mk
 include mk/own_layout.mk
 include mk/top_backend.mk
 include mk/signoff.mk
-include mk/misses.mk
 
 # CI
 # The own checks' self-tests run here too, so that a check that stops failing
