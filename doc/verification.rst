@@ -131,7 +131,9 @@ Runs
        error. ``pipelined_fills``, ``second_refusal`` and ``install_behind_writers`` hold a
        READ, a second refused request of one port and a fourth INSTALL beat behind writers,
        and ``abandoned_refusal`` holds a READ behind the record of a request that is never
-       sent again. Each must end within its own bound.
+       sent again. ``both_entries_held`` and ``resent_reads_ahead`` hold a READ of port 1
+       behind a partial writer while other READs of the port wait ahead of it. Each must
+       end within its own bound.
      - DR-1, DR-14
      -
    * - ``+test=latency``
@@ -243,10 +245,13 @@ Runs
 Every run also prints ``FIGURE cycles``, one NOTE line for each case as it starts, and a
 count of requests and statuses for each port.
 
+``+test=waiting`` runs ``both_entries_held`` and ``resent_reads_ahead`` alone. It is not one
+of the runs in ``design.json``, and ``make bench-misses`` runs it.
+
 Reset outputs, injections and progress
 ======================================
 
-Thirteen cases check rules of the interface specification that no earlier case reached. Each
+Fifteen cases check rules of the interface specification that no earlier case reached. Each
 is added to an existing run, so the run count stays at twelve.
 
 - ``reset_first_edge`` (reset run). Four fabric resets fall inside the first or the second
@@ -299,7 +304,7 @@ is added to an existing run, so the run count stays at twelve.
   WRITE of the beat, with no injection armed, port 1's READ must be answered OK at its
   first try, within 13 cycles, and no counter may step.
 
-The last five cases hold a victim behind writers: FILL beats, waiting requests, stores ahead
+The next five cases hold a victim behind writers: FILL beats, waiting requests, stores ahead
 of maintenance slots, tag writes ahead of INSTALL beats and a periodic writer behind an
 abandoned record. The victim is sent again in the cycle after the one that follows each
 RETRY, a 14-cycle loop, and the aggressors keep going for the case's bound divided by 14,
@@ -343,23 +348,66 @@ it may not, so the case still shows that the aggressor refused the victim.
   and it must be answered within ``ABANDONED_BOUND`` cycles of its first acceptance, but not
   at a pass taken before T + 130. This is the only case that reaches the release of an
   expired record in ``slc_slice_in``.
-- ``both_entries_held`` (``+test=waiting``, a listed miss). It fails on the current RTL, so
-  its run stays out of the bench's runs in ``design.json`` and is run by ``make
-  bench-misses``, which fails while it does. Class 4 has its reset entry, and lines L0 to L7 of
-  slice 2 are each the only line of one of eight untouched sets, so all of them sit in way
-  0. L1 and L2 are made dirty by one full-strobe WRITE each. In loops of 14 cycles from T
-  port 2 writes bytes 4 to 11 of L1 at T + 14k + 4 and port 3 those of L2 at T + 14k + 8,
-  each again in the cycle after its response. Port 1 reads a new beat of one of L3 to L7 at
-  T + 14k + 6, two slots behind port 2, and sends it again 15 cycles after its RETRY, at T +
-  14(k + 2) + 5, where no writer is two slots ahead. Two of these READs then hold port 1's
-  record and next entry in every loop. From loop 2 port 1 reads beat 1 of L0 at T + 14k +
-  10, two slots behind port 3, and sends it again in the cycle after each RETRY. The READ of
-  L0 must be answered OK within ``HELD_BOUND`` cycles of its first acceptance, and every
-  offset-6 READ within three passes for the first and 13 for the others. The case fails
-  when its conflict is not set up: when a class 4 line of slice 2 was sent earlier in the
-  run, when L1 or L2 is not dirty or is written back, when a pass or WRITE misses its
-  planned cycle before the READ of L0 ends, when one of the three offset-6 READs ahead of
-  L0's first pass is served at that pass, or when L0 is served at its first pass.
+In the last two cases the requests that wait ahead of the victim belong to its own port.
+Class 4 has its reset entry, and lines L0 to L7 of slice 2 are each the only line of one of
+eight untouched sets, so all of them sit in way 0 and share its data and check macros. L1 and
+L2 are made dirty by one full-strobe WRITE each. In loops of 14 cycles from T port 2 writes
+bytes 4 to 11 of L1 at T + 14k + 4 and port 3 those of L2 at T + 14k + 8, each again in the
+cycle after its response. Port 1 reads a new beat of one of L3 to L7 at T + 14k + 6, two
+slots behind port 2, and sends it again 15 cycles after its RETRY, at T + 14(k + 2) + 5,
+where no writer is two slots ahead. Two of these READs then hold entries of port 1 in every
+loop. From loop 2 port 1 reads beat 1 of L0 at T + 14k + 10, two slots behind port 3, and
+sends it again in the cycle after each RETRY. The READ of L0 must be answered OK within
+``HELD_BOUND`` cycles of its first acceptance, and every offset-6 READ within
+``REREAD_BOUND`` passes. A case fails when its conflict is not set up:
+
+- a class 4 line of slice 2 other than L0 to L7 was sent earlier in the run,
+- L1 or L2 is not dirty, or is written back during the case,
+- a pass or WRITE misses its planned cycle before the READ of L0 ends,
+- one of the three offset-6 READs ahead of L0's first pass is served at its first pass,
+- L0 is served at its first pass.
+
+The two cases differ only in how long port 1 keeps sending offset-6 READs.
+
+- ``both_entries_held`` (forward run). Port 1 starts offset-6 READs in 24 loops, and the
+  writers stop four loops after the last of them.
+- ``resent_reads_ahead`` (forward run). This is the input of a field report, in which the
+  READ of L0 was answered RETRY at every pass for 3,000 cycles on the RTL of commit 6738f9f.
+  It runs after ``both_entries_held`` on the same lines, which are then read again as hits.
+  Port 1 starts offset-6 READs in every loop, for 3,000 cycles (215 loops), and stops six
+  loops after the READ of L0 is answered when that comes first. The beats of L3 to L7 come
+  round every 20 loops, and an offset-6 READ is sent at most ten times, so no beat has two
+  READs outstanding.
+
+Both cases were run in the forward run and in ``+test=waiting``, on the RTL of the working
+tree at commit bff6755 and on a copy of it with ``slc_slice_in`` of commit 6738f9f. The
+figures are the same in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - RTL
+     - READ of L0
+     - Offset-6 READs
+   * - ``both_entries_held``
+     - bff6755
+     - OK after 2 RETRY, 40 cycles
+     - 24, each RETRY then OK
+   * - ``both_entries_held``
+     - ``slc_slice_in`` of 6738f9f
+     - OK after 23 RETRY, 334 cycles (fails)
+     - 24, each RETRY then OK
+   * - ``resent_reads_ahead``
+     - bff6755
+     - OK after 2 RETRY, 40 cycles
+     - 12, each RETRY then OK
+   * - ``resent_reads_ahead``
+     - ``slc_slice_in`` of 6738f9f
+     - OK after 214 RETRY, 3,008 cycles (fails)
+     - 215, each RETRY then OK
+
+On the older RTL the READ of L0 is answered only once port 1 stops its offset-6 READs.
 
 ``store_ahead_of_readout`` (fill run) turns the order around. The request that waits is
 older than the maintenance operation behind it, so it must keep its ports.
@@ -419,14 +467,17 @@ that they give for a request refused for a macro port that an earlier slot holds
 tries), which ``conflict_behind_writer`` holds port 1 to. Each try of a retried request takes
 13 cycles, from its acceptance to the acceptance of the resend.
 
-The bounds of the last five cases come from the waiting records of the Protocol
-properties, and that of ``both_entries_held`` from the rank that a request refused with both
-entries of its port held must then have. As written, the Protocol properties still allow
-that READ to be held back without bound, because two other READs of its port are refused
-ahead of it in every loop. A recorded request loses at most one pass to each older record, so with n
-records in use it is served within n + 1 passes, and a pass of the victims here takes 14
-cycles where the specification counts 13. A bound of n passes is therefore 14 (n - 1) + 12
-cycles, and three passes give 40 cycles where the specification states 38.
+The bounds of the cases that hold a victim behind writers come from the waiting requests of
+the Protocol properties. A record loses at most one pass to each older record, so with n
+records in use it is served within n + 1 passes. A request with j entries of its port ahead,
+all sent again at once, is served within 6j + 7 passes, and any request sent again at once
+is answered within 15,000 cycles of its first refusal, whatever the other requests of its
+port do. The READ of L0 in ``both_entries_held`` and ``resent_reads_ahead`` can therefore no
+longer be held back without bound. Its entries ahead are offset-6 READs that are not sent
+again at once, so only the 15,000 cycles apply to it in general, and the cases hold it to
+the tighter ``HELD_BOUND`` that the rules give for their own input. A pass of the victims
+here takes 14 cycles where the specification counts 13. A bound of n passes is therefore
+14 (n - 1) + 12 cycles, and three passes give 40 cycles where the specification states 38.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +501,20 @@ cycles, and three passes give 40 cycles where the specification states 38.
        the 40 of ``FILLS_BOUND``.
    * - ``HELD_BOUND``
      - 41
-     - Three passes of 14 cycles, with 13 cycles for the last answer. The READ of L0 is
-       refused while both entries of port 1 are held, and from then on it must outrank the
-       WRITE two slots ahead, which holds no record.
+     - Three passes of 14 cycles, with 13 cycles for the last answer. The first pass of L0
+       (T + 38) is refused two slots behind port 3 and takes an entry behind the offset-6
+       READs of loops 1 and 2, because that of loop 0 was served at T + 33. Those two are
+       sent again at T + 47 and T + 61 and are served there (``REREAD_BOUND``). L0 is then the
+       record of port 1, and at its third pass it outranks the WRITE of port 3 two slots
+       ahead. That WRITE holds no record, because port 3 gives up its ports only to a record
+       two slots behind it, and before T + 61 no pass at offset 10 was a record. No other
+       record is older either. Port 2 is two slots ahead only of first passes, which are no
+       records, and port 0, the buffer and the maintenance operation have nothing to do.
+   * - ``REREAD_BOUND``
+     - 2 passes
+     - An offset-6 READ is refused at its first pass and sent again at offset 5. There no
+       slot two ahead writes a row, and the slot one ahead is the WRITE of port 2 to another
+       set, so no rule of the pipeline refuses the READ, whatever its rank.
    * - ``READOUT_BOUND``
      - 159
      - Ports 0 and 1 and the maintenance operation are the sources of the slice, so each of

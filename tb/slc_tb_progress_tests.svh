@@ -686,26 +686,29 @@
     wait_idle(2000);
   endtask
 
-  // BOTH ENTRIES OF A PORT HELD
+  // WAITING READS OF ONE PORT
   // Class 4 under its reset entry, slice 2. L0 to L7 are the only lines of eight swept sets, so
   // each sits in way 0 and shares its data and check macros with the others. L1 and L2 are dirty,
   // so the partial WRITEs of ports 2 and 3 write no tag row. In loops of 14 edges from T port 2
   // writes L1 at offset 4 and port 3 writes L2 at offset 8, each again in the cycle after its
   // response. Port 1 reads a beat of L3 to L7 at offset 6, two slots behind port 2, and sends it
-  // again 15 edges after its RETRY, at offset 5 two loops on. Two of these READs then hold port
-  // 1's record and next entry at every loop. From loop 2 port 1 reads beat 1 of L0 at offset
-  // 10, two slots behind port 3, and sends it again in the cycle after each RETRY.
-  localparam int HELD_CLASS  = 4;
-  localparam int HELD_SLICE  = 2;
-  localparam int HELD_FRAMES = 24;
-  localparam int HELD_BOUND  = 2 * STARVE_LOOP + 13;   // three passes of the READ of L0
-  localparam int REREAD_GAP  = 15;                     // RETRY to the next acceptance of an offset-6 READ
-  localparam int REREAD_FIRST_BOUND = 3;               // passes: the record, no older one
-  localparam int REREAD_NEXT_BOUND  = 13;              // passes: from the next entry
+  // again 15 edges after its RETRY, at offset 5 two loops on. Two of these READs then hold entries
+  // of port 1 at every loop. From loop 2 port 1 reads beat 1 of L0 at offset 10, two slots behind
+  // port 3, and sends it again in the cycle after each RETRY.
+  localparam int HELD_CLASS   = 4;
+  localparam int HELD_SLICE   = 2;
+  localparam int HELD_BOUND   = 2 * STARVE_LOOP + 13;   // three passes of the READ of L0
+  localparam int REREAD_GAP   = 15;                     // RETRY to the next acceptance of an offset-6 READ
+  localparam int REREAD_BOUND = 2;                      // passes of an offset-6 READ
+  localparam int REREAD_LIMIT = 10;                     // passes sent, so each READ ends before its beat comes round
+  localparam int HELD_FRAMES  = 24;                     // loops of both_entries_held
+  localparam int AHEAD_CYCLES = 3000;                   // cycles of loops in resent_reads_ahead while L0 is open
+  localparam int AHEAD_TAIL   = 6;                      // loops in resent_reads_ahead after the answer to L0
 
   int     held_writes [$];
   int     held_passes [$];           // one transaction a pass of an offset-6 READ
   longint held_pass_edges [$];
+  longint held_writers_end;          // last edge at which a writer may be taken first
 
   task automatic settle();
     @(posedge clk_cache);
@@ -714,11 +717,11 @@
 
   // Each WRITE is queued in the cycle of the previous one's final response, so that it is taken
   // two edges after it whatever RETRY came before.
-  task automatic held_writer(int port, line_address_t line, longint first_edge, int count);
+  task automatic held_writer(int port, line_address_t line, longint first_edge);
     longint next_edge;
     int     index;
     next_edge = first_edge;
-    for (int n = 0; n < count; n++) begin
+    while (next_edge <= held_writers_end) begin
       index = write_line_beat(port, line, 2, HELD_CLASS, bench::random_beat(), 16'h0ff0);
       take_at(index, next_edge);
       txn[index].resend_gap = 1;
@@ -731,29 +734,33 @@
     end
   endtask
 
-  task automatic case_both_entries_held();
+  // Port 1 starts an offset-6 READ in each loop up to max_frames. With tail above zero it stops
+  // tail loops after the READ of L0 is answered. L0 to L7 may have been sent by an earlier case of
+  // the run, and are then read as hits in place of misses.
+  task automatic held_loops(string what, int max_frames, int tail);
     line_address_t line [8];
+    bit            cached [8];
     logic [511:0]  memory_before [3];
-    int            first_pass [HELD_FRAMES];
-    int            last_pass [HELD_FRAMES];
-    int            passes [HELD_FRAMES];
-    longint        due [HELD_FRAMES];
+    int            first_pass [$];
+    int            last_pass [$];
+    int            passes [$];
+    longint        due [$];
+    int            frames;
     int            victim;
     int            index;
     int            history;
     int            refused_first;
+    int            most_passes;
     longint        start;
     longint        victim_edge;
     longint        last;
     longint        took;
     logic [31:0]   active;
-    string         what;
 
-    bench::note("case both_entries_held");
-    what = "both_entries_held: port 1 READs L0 two slots behind port 3 while two READs hold its entries";
     history = txn.size();
     for (int k = 0; k < 8; k++) begin
       line[k] = class_line(HELD_CLASS, 80, 4 * k + HELD_SLICE);
+      cached[k] = 1'b0;
     end
 
     // Reset entry of class 4
@@ -766,13 +773,26 @@
       bench::fail($sformatf("%s: ACTIVE_%0d reads %h, not the reset entry", what, HELD_CLASS, active));
     end
 
-    // Preconditions: swept sets, no other class in the range, responses never stalled
+    // Preconditions: swept sets that only L0 to L7 entered, no other class in the range, responses never stalled
     for (int i = 0; i < history; i++) begin
-      if (txn[i].class_id == HELD_CLASS && model::slice_of(model::line_of(txn[i].address)) == HELD_SLICE) begin
+      line_address_t sent;
+      int            match;
+      if (txn[i].class_id != HELD_CLASS || model::slice_of(model::line_of(txn[i].address)) != HELD_SLICE) begin
+        continue;
+      end
+      sent = model::line_of(txn[i].address);
+      match = -1;
+      for (int k = 0; k < 8; k++) begin
+        if (line[k] == sent) begin
+          match = k;
+        end
+      end
+      if (match < 0) begin
         bench::fail($sformatf("%s: line %h of class %0d in slice %0d was sent earlier in the run, so its sets are not as swept",
-                              what, model::line_of(txn[i].address), HELD_CLASS, HELD_SLICE));
+                              what, sent, HELD_CLASS, HELD_SLICE));
         break;
       end
+      cached[match] = 1'b1;
     end
     for (int c = 0; c < NUM_CLASSES; c++) begin
       int base;
@@ -793,7 +813,11 @@
     // L0 to L7 in way 0, then L1 and L2 dirty
     for (int k = 0; k < 8; k++) begin
       index = read_line_beat(0, line[k], 0, HELD_CLASS);
-      txn[index].must_miss = 1'b1;
+      if (cached[k]) begin
+        txn[index].must_hit = 1'b1;
+      end else begin
+        txn[index].must_miss = 1'b1;
+      end
     end
     wait_idle(2000);
     for (int k = 1; k <= 2; k++) begin
@@ -811,23 +835,24 @@
     start = cycle + 40;
     victim_edge = start + 2 * STARVE_LOOP + 10;
     victim = -1;
+    frames = 0;
     held_writes.delete();
     held_passes.delete();
     held_pass_edges.delete();
-    for (int k = 0; k < HELD_FRAMES; k++) begin
-      due[k] = start + STARVE_LOOP * k + 6;
-      passes[k] = 0;
-    end
+    held_writers_end = start + STARVE_LOOP * (max_frames + 3) + 8;
 
     fork
-      held_writer(2, line[1], start + 4, HELD_FRAMES + 4);
-      held_writer(3, line[2], start + 8, HELD_FRAMES + 4);
+      held_writer(2, line[1], start + 4);
+      held_writer(3, line[2], start + 8);
 
       // Port 1 queues each pass three edges ahead of its next_edge. An offset-6 READ is sent as one raw
       // transaction a pass, so that no pass waits in the driver behind the resend of the READ of L0.
       begin
-        bit busy;
+        bit     busy;
+        bit     more;
+        longint next_due;
         busy = 1'b1;
+        more = 1'b1;
         while (busy) begin
           settle();
           if (victim < 0 && victim_edge <= cycle + 3) begin
@@ -837,7 +862,27 @@
             txn[victim].must_hit = 1'b1;
           end
           busy = victim < 0;
-          for (int k = 0; k < HELD_FRAMES; k++) begin
+
+          // Next loop's offset-6 READ
+          if (more) begin
+            next_due = start + STARVE_LOOP * frames + 6;
+            if (frames == max_frames
+                || (tail > 0 && victim >= 0 && txn[victim].done
+                    && next_due > txn[victim].response_cycle + STARVE_LOOP * tail)) begin
+              more = 1'b0;
+              held_writers_end = start + STARVE_LOOP * (frames + 3) + 8;
+            end else if (next_due <= cycle + 3) begin
+              due.push_back(next_due);
+              passes.push_back(0);
+              first_pass.push_back(-1);
+              last_pass.push_back(-1);
+              frames++;
+            end
+          end
+          busy |= more;
+
+          // Passes of the offset-6 READs
+          for (int k = 0; k < frames; k++) begin
             if (due[k] != 0 && due[k] <= cycle + 3) begin
               index = read_line_beat(1, line[3 + k % 5], (1 + k / 5) % 4, HELD_CLASS);
               take_at(index, due[k]);
@@ -852,7 +897,7 @@
               held_pass_edges.push_back(due[k]);
               due[k] = 0;
             end else if (due[k] == 0 && txn[last_pass[k]].done && txn[last_pass[k]].status == ST_RETRY) begin
-              if (passes[k] > REREAD_NEXT_BOUND) begin
+              if (passes[k] >= REREAD_LIMIT) begin
                 continue;
               end
               due[k] = txn[last_pass[k]].response_cycle + REREAD_GAP;
@@ -901,12 +946,16 @@
       end
     end
     refused_first = 0;
-    for (int k = 0; k < HELD_FRAMES; k++) begin
+    most_passes = 0;
+    for (int k = 0; k < frames; k++) begin
       if (txn[first_pass[k]].status == ST_RETRY) begin
         refused_first++;
       end else if (k < 3) begin
         bench::fail($sformatf("%s: offset-6 READ %0d answered %s at its first pass, so it did not meet port 2's WRITE",
                               what, k, status_text(txn[first_pass[k]].status)));
+      end
+      if (passes[k] > most_passes) begin
+        most_passes = passes[k];
       end
     end
     if (txn[victim].first_accept_cycle != victim_edge || txn[victim].retries == 0) begin
@@ -934,17 +983,16 @@
                             took, txn[victim].retries));
     end
 
-    // Each offset-6 READ within its own bound, in passes
-    for (int k = 0; k < HELD_FRAMES; k++) begin
-      int limit;
-      limit = k == 0 ? REREAD_FIRST_BOUND : REREAD_NEXT_BOUND;
-      if (txn[last_pass[k]].status != ST_OK || passes[k] > limit) begin
+    // Each offset-6 READ within two passes
+    for (int k = 0; k < frames; k++) begin
+      if (txn[last_pass[k]].status != ST_OK || passes[k] > REREAD_BOUND) begin
         bench::fail($sformatf("%s: offset-6 READ %0d answered %s at pass %0d, %0d cycles after its first acceptance, bound %0d passes",
                               what, k, status_text(txn[last_pass[k]].status), passes[k],
-                              txn[last_pass[k]].response_cycle - txn[first_pass[k]].accept_cycle, limit));
+                              txn[last_pass[k]].response_cycle - txn[first_pass[k]].accept_cycle, REREAD_BOUND));
       end
     end
-    bench::note($sformatf("%s: %0d of %0d offset-6 READs refused at their first pass", what, refused_first, HELD_FRAMES));
+    bench::note($sformatf("%s: %0d of %0d offset-6 READs refused at their first pass, %0d passes at most, over %0d cycles from cycle %0d",
+                          what, refused_first, frames, most_passes, STARVE_LOOP * frames, start));
 
     // Read back what the case wrote
     for (int k = 1; k <= 2; k++) begin
@@ -954,4 +1002,18 @@
       end
     end
     wait_idle(2000);
+  endtask
+
+  task automatic case_both_entries_held();
+    bench::note("case both_entries_held");
+    held_loops("both_entries_held: port 1 READs L0 two slots behind port 3 while two READs hold its entries", HELD_FRAMES,
+               0);
+  endtask
+
+  // The input of a field report. The offset-6 READs go on for AHEAD_CYCLES, or for AHEAD_TAIL loops
+  // past the answer to L0, so that a READ of L0 held back for good shows as such.
+  task automatic case_resent_reads_ahead();
+    bench::note("case resent_reads_ahead");
+    held_loops("resent_reads_ahead: port 1 READs L0 two slots behind port 3 while its offset-6 READs are sent again",
+               AHEAD_CYCLES / STARVE_LOOP + 1, AHEAD_TAIL);
   endtask

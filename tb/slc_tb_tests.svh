@@ -356,13 +356,15 @@
     case_second_refusal();
     case_install_behind_writers();
     case_abandoned_refusal();
+    case_both_entries_held();
+    case_resent_reads_ahead();
   endtask
 
-  // LISTED MISSES
-  // Cases that fail on the current RTL, run by make bench-misses and kept out
-  // of the sign-off runs until their mend lands.
+  // WAITING READS ALONE
+  // The forward run's last two cases alone, outside the sign-off runs
   task automatic test_waiting();
     case_both_entries_held();
+    case_resent_reads_ahead();
   endtask
 
   // REQUEST BEHIND A PERIODIC WRITER
