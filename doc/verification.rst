@@ -132,8 +132,10 @@ Runs
        READ, a second refused request of one port and a fourth INSTALL beat behind writers,
        and ``abandoned_refusal`` holds a READ behind the record of a request that is never
        sent again. ``both_entries_held`` and ``resent_reads_ahead`` hold a READ of port 1
-       behind a partial writer while other READs of the port wait ahead of it. Each must
-       end within its own bound.
+       behind a partial writer while other READs of the port wait ahead of it.
+       ``pool_pressure`` holds up to 16 entries of one slice's pool with READs that are
+       never sent again, and victims of ports 1 and 3 in entries 0 to 16 must be served
+       at their second pass. Each must end within its own bound.
      - DR-1, DR-14
      -
    * - ``+test=latency``
@@ -251,7 +253,7 @@ of the runs in ``design.json``, and ``make bench-misses`` runs it.
 Reset outputs, injections and progress
 ======================================
 
-Fifteen cases check rules of the interface specification that no earlier case reached. Each
+Sixteen cases check rules of the interface specification that no earlier case reached. Each
 is added to an existing run, so the run count stays at twelve.
 
 - ``reset_first_edge`` (reset run). Four fabric resets fall inside the first or the second
@@ -346,8 +348,9 @@ it may not, so the case still shows that the aggressor refused the victim.
   record, and it is not sent again. Port 1 then reads beat 1 from T + 16, two slots behind
   each WRITE. That READ is refused without a record until the abandoned record is dropped,
   and it must be answered within ``ABANDONED_BOUND`` cycles of its first acceptance, but not
-  at a pass taken before T + 130. This is the only case that reaches the release of an
-  expired record in ``slc_slice_in``.
+  at a pass taken before T + 130. It is the only case in which a victim waits for the
+  release of an expired record in ``slc_slice_in``.
+
 In the last two cases the requests that wait ahead of the victim belong to its own port.
 Class 4 has its reset entry, and lines L0 to L7 of slice 2 are each the only line of one of
 eight untouched sets, so all of them sit in way 0 and share its data and check macros. L1 and
@@ -408,6 +411,109 @@ figures are the same in both runs.
      - 215, each RETRY then OK
 
 On the older RTL the READ of L0 is answered only once port 1 stops its offset-6 READs.
+
+``pool_pressure`` (forward run) fills the shared pool of slice 2, so that the source, line
+and beat of every entry are compared when a request comes back. It uses L0 to L7 under the
+same preconditions. In blocks of four cycles ports 1 and 3 write bytes 4 to 11 of a beat of
+L1 and of L2, and the two READs that follow are refused for the data macro. A READ of port 0
+or 2 refused there is never sent again, which the interface specification allows, so its
+entry stays held until it expires 128 cycles later.
+
+- A round is a number of such READs and then a victim, a READ of port 1 or 3 that is sent
+  again in the cycle after each RETRY. Its port holds no other entry, so the victim takes the
+  lowest free entry as the port's record.
+- Port 0 or 2 writes bytes 0 to 3 and 12 to 15 of a beat of L1 or L2 two slots ahead of the
+  victim's second pass and never sends that WRITE again. It must give way, be answered RETRY
+  and take an entry, and the victim must be answered OK at its second pass, within
+  ``POOL_BOUND`` cycles.
+- The victims alternate between ports 1 and 3. A victim takes the entry that the one before
+  it freed, or the entry three above it when one READ is refused first. Each sequence of
+  rounds is followed by 128 cycles in which every entry expires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First victim
+     - READs ahead of it
+     - Rounds
+     - Entries of the victims
+   * - port 1
+     - 0
+     - 6
+     - 0, 3, 6
+   * - port 3
+     - 1
+     - 6
+     - 1, 4, 7
+   * - port 1
+     - 2
+     - 6
+     - 2, 5, 8
+   * - port 3
+     - 7
+     - 6
+     - 7, 10, 13
+   * - port 1
+     - 8
+     - 4
+     - 8, 11
+   * - port 3
+     - 9
+     - 4
+     - 9, 12
+   * - port 1
+     - 14
+     - 1
+     - 14
+   * - port 3
+     - 15
+     - 1
+     - 15
+   * - port 1
+     - 17
+     - 1
+     - 16
+   * - port 3
+     - 16, and 4 behind it
+     - 1
+     - 0
+
+With 16 entries held the pool drops its lowest old entry. In the last sequence the sixteenth
+READ makes the pool drop entry 0, and the victim takes it. The victim's refusal and the four
+READs behind it keep 16 entries held, and the pool drops an entry five times while the
+victim waits, the last time when the victim's entry is 8 cycles old. Sent again at once, the victim is back before its
+entry may be dropped, so it must still be answered at its second pass. The case fails when
+its setup is not met:
+
+- a WRITE of port 1 or 3 is not taken in its planned cycle or not answered OK,
+- a READ of port 0 or 2 is not taken in its planned cycle or not answered RETRY,
+- the WRITE ahead of a victim's second pass is not taken in its planned cycle or not
+  answered RETRY,
+- a victim is not taken in its planned cycle, or not again 13 cycles later after one RETRY.
+
+The entry that a victim takes is not visible at the pins. We traced the pool of
+``slc_slice_in`` in a copy of the RTL, and the victims took the entries in the table, so
+ports 1 and 3 each held every entry from 0 to 13 and one of them each entry from 14 to 16.
+The figures below come from the forward run (``+test=forward``) on the RTL of
+commit 34ddbb9 and on copies of it that change one term of ``slc_slice_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Forward run
+   * - 34ddbb9
+     - passes. All 36 victims are answered OK after one RETRY, 25 cycles after their first
+       acceptance. The run takes 26,092 cycles, 2,575 more than without the case.
+   * - bit 0 of the source of entry e held at 0, e from 3 to 16
+     - fails in ``pool_pressure`` at the first victim in entry e
+   * - bit 0 of the source of entry 0, 1 or 2 held at 0
+     - fails earlier, in ``abandoned_refusal``, ``conflict_behind_writer`` or
+       ``both_entries_held``
+   * - entries dropped from an age of 0 or 8 cycles in place of 11
+     - fails, the victim in entry 0 is dropped
+   * - entries dropped from an age of 9 cycles
+     - passes
 
 ``store_ahead_of_readout`` (fill run) turns the order around. The request that waits is
 older than the maintenance operation behind it, so it must keep its ports.
@@ -510,6 +616,17 @@ here takes 14 cycles where the specification counts 13. A bound of n passes is t
        two slots behind it, and before T + 61 no pass at offset 10 was a record. No other
        record is older either. Port 2 is two slots ahead only of first passes, which are no
        records, and port 0, the buffer and the maintenance operation have nothing to do.
+   * - ``POOL_BOUND``
+     - 25
+     - The victim takes its port's record at its first refusal. Sent again at once it is back
+       within 10 cycles, long before the 128 cycles and before its entry is old enough to be
+       dropped, so the record arrives at its second pass. The slot two ahead there is a
+       WRITE of port 0 or 2 that holds no record, because every entry of that port holds a
+       READ or WRITE of another beat that is never sent again. The WRITE therefore gives up
+       its writes, the slot one ahead is empty, and no rule of the pipeline refuses the
+       victim. Two passes of 13 cycles, with the 12-cycle answer. The records of ports 0 and
+       2 are older but never come back, so they take no pass. Counting one pass for each
+       older record would allow four passes (51 cycles).
    * - ``REREAD_BOUND``
      - 2 passes
      - An offset-6 READ is refused at its first pass and sent again at offset 5. There no
@@ -560,6 +677,15 @@ Limits
   miss reaching the slice too late for the slot behind X's first pass, so that no beat is
   refused before X. Should a beat be refused earlier, it is older than X, X may lose one pass
   to it, and the bound still holds.
+- ``pool_pressure`` places its victims in pool entries by counting refusals, so the entries
+  in its table rest on a trace of the RTL. Its plan needs every answer to take 12 cycles.
+  With a 13-cycle answer a victim's second pass no longer stands two slots behind the
+  WRITE planned for it, and the case fails its setup check.
+- The READs that hold entries in ``pool_pressure`` never come back, so a wrong line or beat
+  in an entry of port 0 or 2 is not seen. Only L0 and L3 to L7 and their four beats are
+  compared, so a line bit that is equal in all six lines is checked for one value only.
+  The last drop while its victim waits falls at an entry age of 8 cycles, so dropping from
+  9 or 10 cycles in place of 11 passes.
 - The SRAM write gating in shift is not visible at the pins. Test mode may only be entered
   and left with both resets asserted, and the cache reset sweeps every tag, so the scan run
   checks only that the ports recover. The gating is left to the wrappers' own tests.

@@ -734,28 +734,13 @@
     end
   endtask
 
-  // Port 1 starts an offset-6 READ in each loop up to max_frames. With tail above zero it stops
-  // tail loops after the READ of L0 is answered. L0 to L7 may have been sent by an earlier case of
-  // the run, and are then read as hits in place of misses.
-  task automatic held_loops(string what, int max_frames, int tail);
-    line_address_t line [8];
-    bit            cached [8];
-    logic [511:0]  memory_before [3];
-    int            first_pass [$];
-    int            last_pass [$];
-    int            passes [$];
-    longint        due [$];
-    int            frames;
-    int            victim;
-    int            index;
-    int            history;
-    int            refused_first;
-    int            most_passes;
-    longint        start;
-    longint        victim_edge;
-    longint        last;
-    longint        took;
-    logic [31:0]   active;
+  // Class 4 under its reset entry and L0 to L7 in way 0 of their sets, then L1 and L2 dirty. L0 to
+  // L7 may have been sent by an earlier case of the run, and are then read as hits in place of misses.
+  task automatic prepare_held_lines(string what, ref line_address_t line [8]);
+    bit          cached [8];
+    int          index;
+    int          history;
+    logic [31:0] active;
 
     history = txn.size();
     for (int k = 0; k < 8; k++) begin
@@ -826,10 +811,34 @@
     end
     wait_idle(2000);
     for (int k = 1; k <= 2; k++) begin
-      memory_before[k] = model::memory_line(line[k]);
-      if (memory_before[k] == model::latest_line(line[k])) begin
+      if (model::memory_line(line[k]) == model::latest_line(line[k])) begin
         bench::fail($sformatf("%s: L%0d is not dirty after its full-strobe WRITE", what, k));
       end
+    end
+  endtask
+
+  // Port 1 starts an offset-6 READ in each loop up to max_frames. With tail above zero it stops
+  // tail loops after the READ of L0 is answered.
+  task automatic held_loops(string what, int max_frames, int tail);
+    line_address_t line [8];
+    logic [511:0]  memory_before [3];
+    int            first_pass [$];
+    int            last_pass [$];
+    int            passes [$];
+    longint        due [$];
+    int            frames;
+    int            victim;
+    int            index;
+    int            refused_first;
+    int            most_passes;
+    longint        start;
+    longint        victim_edge;
+    longint        last;
+    longint        took;
+
+    prepare_held_lines(what, line);
+    for (int k = 1; k <= 2; k++) begin
+      memory_before[k] = model::memory_line(line[k]);
     end
 
     start = cycle + 40;
@@ -1016,4 +1025,208 @@
     bench::note("case resent_reads_ahead");
     held_loops("resent_reads_ahead: port 1 READs L0 two slots behind port 3 while its offset-6 READs are sent again",
                AHEAD_CYCLES / STARVE_LOOP + 1, AHEAD_TAIL);
+  endtask
+
+  // POOL PRESSURE
+  // The lines of both_entries_held, in blocks of four slots of slice 2. Ports 1 and 3 write bytes 4
+  // to 11 of a beat of L1 and of L2 in the first two slots, and the READs in the other two are refused
+  // for the data macro. A READ of port 0 or 2 refused there is never sent again, so its entry stays
+  // held until it expires. A round is such READs and then a victim of port 1 or 3, which takes the
+  // lowest free entry and is sent again in the cycle after its RETRY. Port 0 or 2 writes bytes 0 to 3
+  // and 12 to 15 of L1 or L2 two slots ahead of that resend and never sends the WRITE again.
+  localparam int POOL_LOOP  = 13;                // victim's first pass to its second
+  localparam int POOL_BOUND = POOL_LOOP + 12;    // two passes
+  localparam int POOL_GIVER = POOL_LOOP - 2;     // victim's first pass to the WRITE that gives way
+
+  localparam int POOL_READ_LINES [6] = '{0, 3, 4, 5, 6, 7};
+
+  function automatic int pool_write(int port, line_address_t line, int beat, logic [15:0] strobe, longint planned);
+    int index;
+    index = write_line_beat(port, line, beat, HELD_CLASS, bench::random_beat(), strobe);
+    take_at(index, planned);
+    txn[index].raw = 1'b1;
+    txn[index].must_hit = 1'b1;
+    return index;
+  endfunction
+
+  // The line follows from the slot, so that neighbouring slots read different sets, and the beat is the
+  // first that the port has not read yet in the sequence.
+  function automatic int pool_fill(string what, ref line_address_t line [8], input int port, longint planned,
+                                   ref bit used [int]);
+    int k;
+    int index;
+    k = POOL_READ_LINES[planned % 6];
+    for (int beat = 0; beat < 4; beat++) begin
+      if (!used.exists(32 * port + 4 * k + beat)) begin
+        used[32 * port + 4 * k + beat] = 1'b1;
+        index = read_line_beat(port, line[k], beat, HELD_CLASS);
+        take_at(index, planned);
+        txn[index].raw = 1'b1;
+        return index;
+      end
+    end
+    bench::fail($sformatf("%s: port %0d has read every beat of L%0d in this sequence", what, port, k));
+    return -1;
+  endfunction
+
+  // Round 0 has first_fills READs ahead of its victim, odd rounds none and later even rounds one. The
+  // victims alternate between first_port and the other odd port. The last round has fills_after READs
+  // behind its victim.
+  task automatic pool_sequence(string what, ref line_address_t line [8], input int first_port, int first_fills,
+                               int rounds, int fills_after);
+    int     writer [$];
+    longint writer_edge [$];
+    int     fill [$];
+    longint fill_edge [$];
+    int     giver [$];
+    longint giver_edge [$];
+    int     victim [$];
+    longint victim_edge [$];
+    bit     used [int];
+    int     blocks;
+    int     fills;
+    int     index;
+    int     answered;
+    longint start;
+    longint base;
+    longint planned;
+    longint took;
+
+    start = cycle + 20;
+    base = start;
+    blocks = 0;
+    fills = 0;
+    for (int r = 0; r < rounds; r++) begin
+      int     port;
+      int     leading;
+      int     items;
+      longint victim_at;
+      port = r % 2 == 0 ? first_port : 4 - first_port;
+      leading = r == 0 ? first_fills : (r % 2 == 0 ? 1 : 0);
+      items = leading + 1 + (r == rounds - 1 ? fills_after : 0);
+
+      for (int n = 0; n < items; n++) begin
+        if (n % 2 == 0) begin
+          writer.push_back(pool_write(1, line[1], blocks % 4, 16'h0ff0, base));
+          writer_edge.push_back(base);
+          writer.push_back(pool_write(3, line[2], blocks % 4, 16'h0ff0, base + 1));
+          writer_edge.push_back(base + 1);
+          blocks++;
+        end
+        planned = base + 2 + n % 2;
+        if (n == leading) begin
+          index = read_line_beat(port, line[POOL_READ_LINES[planned % 6]], victim.size() % 4, HELD_CLASS);
+          take_at(index, planned);
+          txn[index].resend_gap = 0;
+          txn[index].must_hit = 1'b1;
+          victim.push_back(index);
+          victim_edge.push_back(planned);
+          victim_at = planned;
+        end else begin
+          fill.push_back(pool_fill(what, line, fills % 2 == 0 ? 0 : 2, planned, used));
+          fill_edge.push_back(planned);
+          fills++;
+        end
+        if (n % 2 == 1) begin
+          base += 4;
+        end
+      end
+
+      // Each port writes a row of L1 or L2 at most once in the sequence, so no WRITE meets an entry of its own
+      planned = victim_at + POOL_GIVER;
+      index = giver.size();
+      giver.push_back(pool_write(index % 2 == 0 ? 0 : 2, line[(index / 2) % 2 == 0 ? 1 : 2], (index / 4) % 4, 16'hf00f,
+                                 planned));
+      giver_edge.push_back(planned);
+      base = victim_at + POOL_LOOP + 1;
+    end
+
+    foreach (victim[v]) begin
+      wait_txn(victim[v], 4000);
+    end
+    wait_idle(2000);
+
+    // Victims
+    for (int v = 0; v < victim.size(); v++) begin
+      index = victim[v];
+      took = txn[index].response_cycle - victim_edge[v];
+      if (txn[index].first_accept_cycle != victim_edge[v] || txn[index].retries != 1
+          || txn[index].accept_cycle != victim_edge[v] + POOL_LOOP) begin
+        bench::fail($sformatf("%s: victim %0d of port %0d taken first in cycle %0d and last in cycle %0d after %0d RETRY, planned for cycles %0d and %0d",
+                              what, v, txn[index].port, txn[index].first_accept_cycle, txn[index].accept_cycle,
+                              txn[index].retries, victim_edge[v], victim_edge[v] + POOL_LOOP));
+      end
+      if (txn[index].status != ST_OK || took > POOL_BOUND) begin
+        bench::fail($sformatf("%s: victim %0d of port %0d answered %s %0d cycles after its first acceptance, bound %0d",
+                              what, v, txn[index].port, status_text(txn[index].status), took, POOL_BOUND));
+      end
+    end
+
+    // Setup
+    for (int n = 0; n < writer.size(); n++) begin
+      index = writer[n];
+      if (txn[index].first_accept_cycle != writer_edge[n] || txn[index].status != ST_OK) begin
+        bench::fail($sformatf("%s: WRITE of port %0d planned for cycle %0d taken in cycle %0d and answered %s",
+                              what, txn[index].port, writer_edge[n], txn[index].first_accept_cycle,
+                              status_text(txn[index].status)));
+      end
+    end
+    for (int n = 0; n < fill.size(); n++) begin
+      index = fill[n];
+      if (index >= 0 && (txn[index].first_accept_cycle != fill_edge[n] || txn[index].status != ST_RETRY)) begin
+        bench::fail($sformatf("%s: READ of port %0d planned for cycle %0d taken in cycle %0d and answered %s, so it holds no entry",
+                              what, txn[index].port, fill_edge[n], txn[index].first_accept_cycle,
+                              status_text(txn[index].status)));
+      end
+    end
+    for (int n = 0; n < giver.size(); n++) begin
+      index = giver[n];
+      if (txn[index].first_accept_cycle != giver_edge[n] || txn[index].status != ST_RETRY) begin
+        bench::fail($sformatf("%s: WRITE of port %0d two slots ahead of victim %0d's second pass taken in cycle %0d and answered %s, planned for cycle %0d and RETRY",
+                              what, txn[index].port, n, txn[index].first_accept_cycle, status_text(txn[index].status),
+                              giver_edge[n]));
+      end
+    end
+    answered = 0;
+    foreach (victim[v]) begin
+      if (txn[victim[v]].status == ST_OK && txn[victim[v]].retries == 1) begin
+        answered++;
+      end
+    end
+    bench::note($sformatf("%s: %0d of %0d victims answered OK at their second pass, %0d READs left waiting, from cycle %0d",
+                          what, answered, victim.size(), fill.size(), start));
+
+    // Every entry expires before the next sequence
+    tick(RECORD_LIFE);
+  endtask
+
+  // Sequences: first victim's port, READs ahead of it, rounds, READs behind the last victim. The
+  // victims take entries 0, 3 and 6, 1, 4 and 7, 2, 5 and 8, 7, 10 and 13, 8 and 11, 9 and 12, then
+  // 14, 15 and 16 alone. In the last sequence every refusal drops an entry while the victim waits in
+  // entry 0.
+  localparam int POOL_SEQUENCES = 10;
+  localparam int POOL_PLAN [POOL_SEQUENCES][4] = '{
+    '{1, 0, 6, 0}, '{3, 1, 6, 0}, '{1, 2, 6, 0}, '{3, 7, 6, 0}, '{1, 8, 4, 0}, '{3, 9, 4, 0},
+    '{1, 14, 1, 0}, '{3, 15, 1, 0}, '{1, 17, 1, 0}, '{3, 16, 1, 4}};
+
+  task automatic case_pool_pressure();
+    line_address_t line [8];
+    int            index;
+
+    bench::note("case pool_pressure");
+    prepare_held_lines("pool_pressure", line);
+    wait_idle(2000);
+    tick(RECORD_LIFE);
+    for (int q = 0; q < POOL_SEQUENCES; q++) begin
+      pool_sequence($sformatf("pool_pressure: %0d READs ahead of the first victim", POOL_PLAN[q][1]), line,
+                    POOL_PLAN[q][0], POOL_PLAN[q][1], POOL_PLAN[q][2], POOL_PLAN[q][3]);
+    end
+
+    for (int k = 1; k <= 2; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        index = read_line_beat(0, line[k], b, HELD_CLASS);
+        txn[index].must_hit = 1'b1;
+      end
+    end
+    wait_idle(2000);
   endtask

@@ -358,6 +358,7 @@
     case_abandoned_refusal();
     case_both_entries_held();
     case_resent_reads_ahead();
+    case_pool_pressure();
   endtask
 
   // WAITING READS ALONE
