@@ -137,8 +137,13 @@ report_clock_latency -clock clk_cache
 # so in minutes). The route is redone from scratch in the global route
 # stage, and this stage leaves no route behind: in run 19 the router's
 # incremental update after the repair ended in a segmentation fault.
+# This route only gives the repair its parasitics, and the global route stage
+# routes again from scratch and must end without overflow. In run 43 two
+# clock nets of the tree, each led across a check macro where no horizontal
+# track is free, left 120 gcells of overflow here, and the stage stopped
+# (GRT-0116) before its repair; so overflow is allowed in this route alone.
 set_slice_route_capacity
-global_route -congestion_iterations 50 -resistance_aware
+global_route -congestion_iterations 50 -resistance_aware -allow_congestion
 set route_spef [file rootname $::env(OUTPUT)].route
 estimate_parasitics -global_routing -spef_file $route_spef.spef
 report_backend_summary cts_routed
