@@ -965,45 +965,25 @@ Survivors at the slice:
   before a cache reset and a refill of its row before the first store) was tried in a
   scratch copy of the bench and passed under the mutant, so it was not added.
 
-The check on 1fc4102 adds one survivor in the waiting records of the slice, and no case
-catches it yet.
+The pool of waiting entries replaced the two entries of each source, so the check draws
+its slice mutants anew. The check on commit b85ab10 (``signoff run signoff/slc_slice.toml
+--only lock,design,bench,coverage,mutants``) caught 26 of 30 and 17 of 20 in control
+logic. Its survivors in all modules are #0, #1, #16 and #30, which are #1, #2, #16 and #30
+above with the same reasons. Its control survivors are:
 
-- #95, control: ``~entry_held[e]`` stuck at 0 in the clock gate enable of entry 0 of the
-  buffer's record (``slc_slice_in``, ``g_record[4]``). That entry never loads a line and
-  beat, so an INSTALL beat that takes it is never matched when it comes back. It is then
-  refused again, takes the next entry, and is held behind the tag writes ahead of it until
-  the empty record is dropped 128 cycles after it was armed. Because entry 1 frees the record
-  after it is served, entry 0 is the record again at the next refusal, so every later
-  refusal that finds the record free costs a whole record life.
+- #90, ``s2_source == MAINT_RECORD`` inverted in ``maint_refused``. Under it a refused slot of
+  a port or the buffer also arms the maintenance record, and a refused maintenance slot
+  does not. We have not yet worked out what this changes at the pins.
+- #98, ``init_done`` stuck at 1 in the WRITE decode, which is #97 above.
+- #100, ``s2_install`` stuck at 0 in ``refused_valid``. An INSTALL beat refused for a port
+  then takes no entry and holds no record. The install cases bound the walk and its four
+  beats together, and the bound of ``INSTALL_BOUND`` still holds under it. Not argued
+  further.
 
-In ``install_behind_writers`` (forward run) the READ of X is answered after 109 cycles on
-the RTL and after 246 under the mutant, and ``INSTALL_BOUND`` is 539. We could not bring
-the bound below 246 from the documents. The pins show neither the first refusal of an
-INSTALL beat nor the end of the readouts, so the case can only bound the walk and the four
-beats together, each at its worst. Counting as older records only the sources that write a
-tag row ahead of the beat (port 2 and the maintenance operation) gives three passes a beat.
-With two maintenance slots for the take and for each readout the bound is still 255 cycles,
-and 287 with three, when the buffer may also be older than a readout.
-
-A case that catches #95 needs a view of the buffer's own slots. In slice 3 these are the
-cycles taken by no port request and no maintenance slot, which can be rebuilt from the
-acceptance cycles of ports 0, 2 and 3, as ``readout_behind_stores`` finds the maintenance
-slots. Under the mutant the four beats take about 13 buffer slots, against the 12 that three
-passes a beat allow, so that alone is too close. The case should also refuse INSTALL beats
-in at least two separate turns of the buffer's record, since every refusal after the first
-then costs the mutant a record life.
-
-A prototype of such a case was run in a scratch copy of the bench and not kept. After
-``install_behind_writers`` it moved class 4 from base 144 to base 128, so that one line of
-each of sets 36 to 39 of slice 3 was installed in a turn of the buffer's record of its own,
-with ports 2 and 3 as in that case. The four lines took 24 buffer slots on the design and
-43 under the mutant (8, 8, 13 and 14 a line), and the walk ended 437 and 711 cycles after
-the commit. Ports 2 and 3 were refused often enough that both can hold records older than
-the buffer's, so the documents allow four passes a beat, 16 slots a line and 64 for the
-four, and two of the four lines passed the mutant early. A case that holds each line to 16
-slots would need a port 2 stream in which every request writes a tag row, a port 3 that
-reads only ways whose macros the installs never use, and the buffer's slots rebuilt from the
-ports' response cycles; that has not been built.
+The check of the top on commit 34ddbb9, before ``pool_pressure`` was added, caught 28 of 30
+and 18 of 20 in control logic. Its survivors are #14, #28 and #95 (#14, #28 and #96 above)
+and, in control logic, #101: the clock gate enable of entry 15 inverted in ``u_slice0``.
+``pool_pressure`` fills the pool of slice 2 alone, so no case holds 16 entries of slice 0.
 
 The routed slice's netlist is simulated in the top's bench by the sign-off command's gatesim
 check, which passed all 24 runs on runs 20 and 23 and in run 28's sign-off.

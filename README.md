@@ -20,85 +20,54 @@ legalized top with its lane regions is in [runs/top_place.png](runs/top_place.pn
 [runs/top_route.png](runs/top_route.png), and the routed slice of run 28 (`slice_route_10`, M2 to M6, drawn from its
 final DEF by the picture script) in [runs/slice_route.png](runs/slice_route.png).
 
-**Not signed off.** Run 40 (flow of `8336e7c`, [runs/slice_route_15.rst](runs/slice_route_15.rst)) adds M5 straps beside the macro halos, which bring the slice's static drop within its limit, and early way select clocks; its whole sign-off run (`slice_signoff_8`) leaves slack (-83.0 ps at SS) and clocks (53.0 ps port skew) open and rtl on its `tool:` row. The case `both_entries_held` fails on this RTL and is a listed miss (`make bench-misses`), since no mend of its cause has landed. Figures of earlier runs follow. Four defects found
-at the pins were mended in the RTL, each with a bench case that failed before and passes
-after ([runs/bench_faults_1.rst](runs/bench_faults_1.rst)): the handshake outputs now fall
-with the asynchronous assertion of their reset, an INJECT replaces an armed injection of
-either kind, a tag injection is no longer lost on a reservation of an invalid way, and no
-requester loop can starve a request through the data row of the slot ahead (now
-forwarded). A request, readout or install refused for a macro port by an earlier slot of
-any kind now takes a waiting record of its source, the records are ranked by arming order,
-and every writer two slots ahead of an outranking waiting pass gives up its ports
-([runs/bench_faults_2.rst](runs/bench_faults_2.rst), commits `c136543` and `48c4ced`). The
-bench's twelve runs pass on both levels with these changes, with full line and branch
-coverage and the mutants caught as required (the bench, coverage and mutants checks as
-`make bench` runs them, on commit `12a45b9`). The slice's routed views now
-carry the wire parasitics: without them, as up to commit `8d5e0c4`, they gave the slice
-about 280 ps too little clock insertion at SS, so every top tree so far was balanced to a
-slice far shorter than it is ([runs/slice_views_1.rst](runs/slice_views_1.rst)). The top
-flow now repairs hold under the capture constraints after its tree, at each corner in a
-session of its own (`flow/slc_top/test_hold.tcl`), since the func constraints time no hold
-on the chain hops between the AHB side and the hub. A new layout of both levels with these
-changes has started with the slice ([runs/slice_route_11.rst](runs/slice_route_11.rst),
-runs 30 to 32, on the RTL of `120dcf3`): run 30 stopped at its global route with overflow;
-two causes were found and mended in the flow (an SRAM clock climb that left four macros at
-their leaf, and the output stage's decoders placed at the west end); run 32 places at -5.8
-ps with the SRAMs' early clock counted, ends its tree stage at +0.2 ps setup at SS and +15.0
-ps hold at FF and routes globally with no overflow. Run 33, the slice on the RTL with the
-waiting records (commit `12a45b9`, [runs/slice_route_12.rst](runs/slice_route_12.rst)),
-places at -30.65 ps, ends its tree stage at -29.0 ps setup at SS and +15.0 ps hold at FF,
-routes globally with no overflow at -90.7 ps after the repairs, and stopped at its detailed
-route with four M3 spacing markers under the macro row (the margin's blockage now reaches
-the macros, `f366d84`). Runs 34 to 36 on the same RTL ([runs/slice_route_13.rst](runs/slice_route_13.rst))
-move the way select registers of the read chain into their pairs' channels, which takes
-detailed placement to -1.17 ps (TNS -6 ps), but the registers there are clocked late
-after the tree (-122.2 ps in run 34, -134.9 ps in run 35); run 36 clocks them from their
-SRAMs' pin buffers (-111.0 ps after the tree), whose feeds are late in the east pairs too.
-Runs 37 and 38 ([runs/slice_route_14.rst](runs/slice_route_14.rst), on a new machine from
-synthesis on) compare the select registers at the strip's south edge above their channels
-(`SLICE_WAY_SELECTS=edge`: -7.18 ps placed, but -209.0 ps after the tree, the registers
-again on late leaves) with run 33's form (`strip`, now the default: -31.2 ps after the tree).
-Run 38 routes globally with no overflow at -82.9 ps after the repairs and is the first run
-of this RTL routed clean: its detailed route left twelve M4 markers against the margin's
-blockage at each macro's lowest pin, which the grid script now avoids (`36efc79`) and which
-a one-off script cleared on its database (`flow/eco/run38_margin_m4.tcl`), and one at a
-write data pin that the marker recovery cleared. Routed, it misses setup at SS by 113.0 ps
-with 1,622 failing endpoints, too many for the ECO round; after the timing ECO round and the
-final stage it misses by 85.5 ps (TNS -18.8 ns) with hold met (+10.0 ps at FF). Its whole
-`signoff run` ([runs/slice_signoff_7.txt](runs/slice_signoff_7.txt), with `--record`) ended
-`SIGNOFF FAIL`: 23 checks pass, among them routing, drc, lvs, electrical, gatesim, bench,
-coverage and mutants; slack (setup -85.5 ps at SS, 791 endpoints), clocks (port register
-skew 51.9 ps against 46.9 ps) and ir (0.93% against 0.8%) fail and are now on
-`signoff/pending` rows; rtl is open on its `tool:` row. The misses are
-control paths from late registers into clock gates and registers clocked early (the pending
-entries' line registers and payload gates, the PLRU set gates, the lookup's row gates), whose
-launchers the timing ECO round cannot move since they sit behind clock gates. Run 39, the
-flow of `36efc79`, routes globally with no overflow at -97.4 ps after the repairs and leaves
-one short in its detailed route, where a net passes a data macro's pin edge, which the marker
-recovery does not take; none is left at the margin. The top on the new RTL is placed on run 38's routed views at -390.1 ps (TNS -1.33 ns,
-[runs/top_place_23.rst](runs/top_place_23.rst)): every path worse than -35 ps is in lane 3,
-the worst a wire of 626 ps to slice 3's `swbc_done_entry` pins with a 1.9 ns slew that the
-placement's repair left unbuffered. Its tree and route on these views have not run. Until they have, every top layout figure below is of the
-RTL of commit `8d5e0c4`.
+**Not signed off.** This README describes the RTL and flow at the commit that carries it.
+Its figures name their runs, and each run's record names its commit.
 
-The figures below name their runs: those of runs 37 to 39 are of the RTL of commit `12a45b9`,
-the rest of the RTL of commit `8d5e0c4`. The layouts of record before run 38, both of commit `8d5e0c4`: the slice is routed to GDS (run 28 of
-`slice_route_10`, a timing ECO round on run 23's routed database, which run 29 rebuilt
-exactly on a new machine). Its latest whole `signoff run` ended `SIGNOFF OPEN`: 26 checks
-pass, with setup +5.9 ps at SS and hold +4.8 ps at FF, and rtl is open on its `tool:` row
-([runs/slice_signoff_6.txt](runs/slice_signoff_6.txt), the run with `--record` whose
-figures are in `runs/signoff.csv`). The top (`top_place_18`, placement 22, with run 28's
-slice views) meets its placement stage at +0.19 ps and its placed route overflows 7,417.
-Its repaired tree (`top_cts_9`, tree 10) ends at -233.2 ps setup and -73.4 ps hold at FF,
-since its hold repair reached the buffer cap. A first detailed route of tree 9, stopped
-after the router's rounds 0 and 1, leaves 16,596 markers (`top_route_1`). The first whole
-`signoff run` of the top, on that route, ended `SIGNOFF FAIL` with 17 checks passing, and
-size, routing, drc, lvs, electrical, slack, ir, levels and the four checks of the timing
-audit failing, each on a `signoff/pending` row but levels, which is `OPEN` through the
-slice's `tool:` row ([runs/top_signoff_1.txt](runs/top_signoff_1.txt), `top_signoff_1`);
-the own checks ran on the final data of both levels (`own_final_1`). The figures below come
-from the runs named in the table; each run's record names its commit or working tree. The
-README was last brought up to date at the commit that carries this text.
+- RTL. A request, INSTALL beat or maintenance operation refused for a macro port now waits
+  in a pool of 17 entries that the ports and the buffer share, queued per source, so every
+  request that its requester sends again at once is answered within the bound of the
+  specification (Protocol properties), however many requests of its port are outstanding
+  or refused. The cases `both_entries_held` and `resent_reads_ahead` failed on the RTL of
+  `6738f9f` (READ of L0 answered after 23 RETRY, 334 cycles, and after 214 RETRY, 3,008
+  cycles) and pass on this RTL (2 RETRY, 40 cycles); both run in the forward run of the
+  sign-off bench. Earlier mends at the pins are listed in
+  [runs/bench_faults_1.rst](runs/bench_faults_1.rst) and
+  [runs/bench_faults_2.rst](runs/bench_faults_2.rst).
+- Slice layout. Run 43 lays out the slice of this RTL
+  ([runs/slice_route_16.rst](runs/slice_route_16.rst)). Its synthesis gives the waiting
+  requests 5,598 cells (2,128 before) and the slice 37,918 cells, and its detailed placement
+  ends at -26.3 ps at SS (TNS -1.80 ns). Its tree stage stopped once in the route that
+  gives its repair parasitics (GRT-0116, 120 gcells of overflow, most of it on two clock
+  nets across a check macro); that route may now overflow, and the run goes on from the
+  tree stage. It has not reached a detailed route. The last finished layout of the slice is
+  run 40 (RTL of `12a45b9`, flow of commit `8336e7c`,
+  [runs/slice_route_15.rst](runs/slice_route_15.rst)): routed to its final database, its
+  whole sign-off run `slice_signoff_8` ended `SIGNOFF FAIL` on slack (-83.0 ps at SS) and
+  clocks (53.0 ps port register skew against 46.9 ps), with its static drop within its
+  share (0.53%).
+- Top layout. The last finished layout of the top is top route 1 of the RTL of commit
+  `8d5e0c4` (`top_route_1`, whole sign-off run `top_signoff_1`); top placement 24 placed the
+  RTL of `12a45b9` on run 38's routed views. Every top layout figure in this README and in
+  `signoff/pending` was measured on slice views written without wire parasitics, which give
+  the slice about 280 ps too little clock insertion at SS
+  ([runs/slice_views_1.rst](runs/slice_views_1.rst)), so each is optimistic. The flow now
+  writes the slice's routed views with their SPEF, and no top has been placed, balanced,
+  repaired or routed on such views of this RTL.
+- Scan hops at the top. In func the constraints remove hold between `clk_fabric` and
+  `clk_cache`, so no stage that has run repairs hold on the scan hops from the AHB side's
+  registers into the hub. `top_signoff_1` misses hold in shift and capture by 986.3 ps at SS
+  on 171 of them. The flow's hold stages under the capture constraints
+  (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run.
+- One-off scripts. `flow/eco/run38_margin_m4.tcl` ran once, on run 38's detailed route
+  (flow of commit `ca2ca96`); it is outside the build and CI, and no later layout needs it.
+
+The layouts of record before run 38, both of the RTL of commit `8d5e0c4`: the slice is
+routed to GDS (run 28 of `slice_route_10`), and its whole `signoff run` ended `SIGNOFF
+OPEN` with setup +5.9 ps at SS and hold +4.8 ps at FF, rtl open on its `tool:` row
+([runs/slice_signoff_6.txt](runs/slice_signoff_6.txt)). The top's first whole `signoff run`,
+on top route 1, ended `SIGNOFF FAIL` ([runs/top_signoff_1.txt](runs/top_signoff_1.txt)); the
+own checks ran on the final data of both levels (`own_final_1`). The slice runs between
+them are recorded in `runs/slice_route_11.rst` to `runs/slice_route_15.rst`.
 
 ## Targets
 
@@ -108,24 +77,24 @@ README was last brought up to date at the commit that carries this text.
 | aligned read streams, four ports | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
-| bench line and branch coverage | 90% | 100% lines and branches on both levels, three unreachable arms excluded | `signoff run --only coverage`, clean-clone CI run on commit `c3724bd` |
-| mutants caught, all modules | 26 of 30 | 28 (top), 26 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `c3724bd` |
-| mutants caught, control logic | 14 of 20 | 19 (top), 18 (slice) | `signoff run --only mutants`, clean-clone CI run on commit `c3724bd` |
+| bench line and branch coverage | 90% | passes on both levels, with one unreachable arm left out at the slice and two at the top | `signoff run --only coverage` on commits `b85ab10` (slice) and `34ddbb9` (top) |
+| mutants caught, all modules | 26 of 30 | 28 (top, commit `34ddbb9`), 26 (slice, commit `b85ab10`) | `signoff run --only lock,design,bench,coverage,mutants` |
+| mutants caught, control logic | 14 of 20 | 18 (top, commit `34ddbb9`), 17 (slice, commit `b85ab10`) | `signoff run --only lock,design,bench,coverage,mutants` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | +5.9 ps setup at SS and +4.8 ps hold at FF after the timing ECO round (run 28); -73.3 ps setup, 83 endpoints, before it (run 23) | `signoff run` on `slice_route_10` run 28 and `slice_route_8` run 23 |
 | slice setup and hold after the clock tree | 0 | run 20: +0.1 ps setup and +15.0 ps (FF) hold with 4,033 hold buffers, on the global route's parasitics read back over placement estimates; -142.8 ps setup on a fresh route of that database | `slice_route_7` (run 20) |
 | slice global route overflow | 0 | 0, and -52.1 ps setup, +30.1 and -0.8 ps hold after the stage's repairs on its parasitics (run 20); 0, -52.7 ps setup (TNS -0.87 ns), +20.4 and +12.7 ps hold with the corrected tree (run 23) | `slice_route_7` (run 20), `slice_route_8` (run 23) |
-| top setup slack after placement | -47 ps, 0 at sign-off | +0.19 ps with run 28's slice views and the M6 routing view (placement 22; +0.26 ps for placement 21 on the older views); -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 | `top_place_18`, `top_place_17`, `top_place_14` |
-| top global route overflow | 0 | 19,209 on the repaired tree 9 of top placement 21 (M6 and M7 at 0.10); placed route of placement 22: 7,417 (placement 21: 17,058 with M6 and M7 at 0.15, 7,489 at 0.10); 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); 17,952 in a trial route of placement 18 with the slices' M6 strap rows as blockages of the top's own (against 41,810 for the same route with the abstract's obstructions, `top_grt_5`; that view is now in the flow); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 | `top_cts_9`, `top_place_18`, `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
+| top setup slack after placement | -47 ps, 0 at sign-off | +0.19 ps with run 28's slice views and the M6 routing view (placement 22; +0.26 ps for placement 21 on the older views); -63.4 ps (TNS -0.08 ns, 2 endpoints) with the register files at the hub's west end beside a writeback buffer region (placement 18); -1.9 ps with the density alone (placement 17); -20.7 ps (TNS -0.06 ns, 10 endpoints) in top placement 14 (every top figure here: on slice views without wire parasitics, optimistic) | `top_place_18`, `top_place_17`, `top_place_14` |
+| top global route overflow | 0 | 19,209 on the repaired tree 9 of top placement 21 (M6 and M7 at 0.10); placed route of placement 22: 7,417 (placement 21: 17,058 with M6 and M7 at 0.15, 7,489 at 0.10); 76,339 on the repaired tree of top placement 18 (36,489 on M7; 6,164 horizontal and 3,264 vertical in the hub); 17,952 in a trial route of placement 18 with the slices' M6 strap rows as blockages of the top's own (against 41,810 for the same route with the abstract's obstructions, `top_grt_5`; that view is now in the flow); placed route of placement 18: 41,648 (23 in the hub); 101,365 for placement 17, 153,757 for placement 14, and 282,181 on the repaired tree of placement 14 (every top figure here: on slice views without wire parasitics, optimistic) | `top_cts_9`, `top_place_18`, `top_cts_7`, `top_place_17`, `top_place_15` (baseline route of placement 14), `top_cts_5` |
 | slice cells | about 24,000 | 39,004 routed (run 28), 38,991 (run 23), 40,554 (run 20), 33,420 placed in run 13 | `slice_route_10`, `slice_route_8`, `slice_route_7`, `slice_route_4` |
-| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,094 after setup repair (placement 22), 95,477 after the tree and its repairs (tree 10); 97,615 after tree 7 | `top_place_9`, `top_place_18`, `top_cts_9`, `top_cts_7` |
+| top cells | 14,000 required, 22,000 planned | 53,073 synthesized, 70,094 after setup repair (placement 22), 95,477 after the tree and its repairs (tree 10); 97,615 after tree 7 (every top figure here: on slice views without wire parasitics, optimistic) | `top_place_9`, `top_place_18`, `top_cts_9`, `top_cts_7` |
 | slice utilization | 54% | 52.9% placed (346.7 x 117.2 um), 54.5% routed (runs 23 and 28) | floorplan check in the clean-clone CI run on `20c1063`; metrics script on run 23's and run 28's final databases |
-| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.67% func and 0.51% shift at 1.25 times load (the IR script on run 28's final database; 0.70% and 0.51% on run 23's); top, on top route 1's final database: 9.93% VDD and 11.51% VSS func (limit 2.0% at 1.25 times), worst at the register files at the die's west end, and 3.0 to 4.2% in each shift slot, 10.60% func for the levels added (limit 3.0%); the sign-off command's own check gives the top 5.59% VDD and 6.79% VSS at the same macros (limit 1.6%) | `own_final_1` (`make ir-slots`), `top_signoff_1` |
-| SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 19.5% (top, top route 1) | `make metrics-slice` script on run 28's final database, `make metrics-top` on top route 1's (`own_final_1`) |
-| hold buffers | 10% slice, 8% top cell area | slice 5.64% of cell area (4,410 buffers, routed, run 28); top 10.76% (22,984 buffers, 1,687.0 um2 of 15,678.1 um2, top route 1), over its limit. Both by the metrics script once it counted buffers at any depth of the hierarchy: before, it matched whole names and counted 1,299 (1.66%) in the slice and 3,737 at the top. The tree repair stage stops at the buffer cap, with hold unmet, after 9,915 cells (4.9%) on tree 10 and 9,920 on tree 11 | `own_final_1`, `top_cts_9`, `top_cts_10` |
-| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); across the hierarchy, flat timing of top route 1 with run 28's slice gives 490.4 ps at SS and 382.8 ps at FF for clk_cache, and the top's own clk_cache registers span 486.4 ps (`make metrics-top`); within each shift slot the same flat timing gives 1,033.5 ps on clk_slot0 at SS and 183 to 1,433 ps on clk_slot1 to clk_slot4, a range that `own_final_1` does not break down by slot | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10`, `own_final_1` |
-| hold in shift at each slot | met | every slot boundary of the array meets hold in shift at both corners, by 321.6 ps at the least (slot 1 to slot 2 at FF; flat timing of top route 1 with run 28's slice); inside slot 0 the top misses hold by 986.3 ps at SS on 171 endpoints, from the AHB side's registers into scan inputs of hub registers, whose trees differ by about 1 ns in test mode (the tree stage now balances them, tree 11, not yet routed) | `own_final_1`, `top_signoff_1` |
+| static IR drop | 3% at 1.25 times load, 0.8% slice and 1.6% top | slice, routed: 0.67% func and 0.51% shift at 1.25 times load (the IR script on run 28's final database; 0.70% and 0.51% on run 23's); top, on top route 1's final database: 9.93% VDD and 11.51% VSS func (limit 2.0% at 1.25 times), worst at the register files at the die's west end, and 3.0 to 4.2% in each shift slot, 10.60% func for the levels added (limit 3.0%); the sign-off command's own check gives the top 5.59% VDD and 6.79% VSS at the same macros (limit 1.6%) (every top figure here: on slice views without wire parasitics, optimistic) | `own_final_1` (`make ir-slots`), `top_signoff_1` |
+| SLVT share | 35% at most | 22.4% (slice, routed, run 28; 21.8% in run 23), 19.5% (top, top route 1) (every top figure here: on slice views without wire parasitics, optimistic) | `make metrics-slice` script on run 28's final database, `make metrics-top` on top route 1's (`own_final_1`) |
+| hold buffers | 10% slice, 8% top cell area | slice 5.64% of cell area (4,410 buffers, routed, run 28); top 10.76% (22,984 buffers, 1,687.0 um2 of 15,678.1 um2, top route 1), over its limit. Both by the metrics script once it counted buffers at any depth of the hierarchy: before, it matched whole names and counted 1,299 (1.66%) in the slice and 3,737 at the top. The tree repair stage stops at the buffer cap, with hold unmet, after 9,915 cells (4.9%) on tree 10 and 9,920 on tree 11 (every top figure here: on slice views without wire parasitics, optimistic) | `own_final_1`, `top_cts_9`, `top_cts_10` |
+| clock skew | 100 ps | slice 235.1 ps over every register and macro clock pin on the final SPEF (323.2 to 558.4 ps, the earliest early arrival against the latest late one; 194.1 ps in run 23), so the metrics script fails. By late arrivals at SS alone the registers span 390.0 to 558.4 ps and the SRAMs 366.2 to 447.6 ps; six registers of `u_data`'s stage 3 (`stage3_select[0]` to `[4]`, 505 to 516 ps, and `stage3_data_forward`, 558.4 ps) stand after the next latest at 481.4 ps, and without them the registers span 91 ps (a probe of our own on run 28's final database); port register skew 44.0 ps against 46.9 ps in the sign-off command, none of 1,138 over, and clock pin slew 52.3 ps at TT against 60 (routed, run 28; 50.5 ps with 33 over in run 23); across the hierarchy, flat timing of top route 1 with run 28's slice gives 490.4 ps at SS and 382.8 ps at FF for clk_cache, and the top's own clk_cache registers span 486.4 ps (`make metrics-top`); within each shift slot the same flat timing gives 1,033.5 ps on clk_slot0 at SS and 183 to 1,433 ps on clk_slot1 to clk_slot4, a range that `own_final_1` does not break down by slot (every top figure here: on slice views without wire parasitics, optimistic) | `make metrics-slice` script and `signoff run` on run 28's final database, `slice_route_10`, `own_final_1` |
+| hold in shift at each slot | met | every slot boundary of the array meets hold in shift at both corners, by 321.6 ps at the least (slot 1 to slot 2 at FF; flat timing of top route 1 with run 28's slice); inside slot 0 the top misses hold by 986.3 ps at SS on 171 endpoints, from the AHB side's registers into scan inputs of hub registers, whose trees differ by about 1 ns in test mode (the tree stage now balances them, tree 11, not yet routed) (every top figure here: on slice views without wire parasitics, optimistic) | `own_final_1`, `top_signoff_1` |
 
 ## Status
 
@@ -135,14 +104,12 @@ Closed:
 - Full RTL of both levels; own SRAM models; SEC-DED units with their own tests (`make unit`).
 - The self-checking top-level bench and its reference model, twelve runs, all passing on
   both levels (`signoff run --only lock,design,bench`), with full line and branch coverage.
-- Mutants: 28 of 30 at the top (with the case `store_ahead_of_readout`, commit `a627d8a`)
-  and 26 of 30 at the slice (commit `2372cbd`), 19 and 18 of 20 in control logic; the
-  survivors that no pin can show are argued in `doc/verification.rst`, except one at the
-  slice in the new logic (the clock gate enable of the buffer record's first entry), which
-  no case tells apart yet: a scratch case that moved four lines through the buffer in turns
-  of its own took 43 buffer slots under it against 24 on the design, inside the 64 that the
-  documents allow (`doc/verification.rst`). A clean-clone CI run on commit `f366d84` gave
-  the same counts on both levels (26 and 28 of 30, 18 and 19 of 20).
+- Mutants on the RTL with the pool of waiting entries: 26 of 30 at the slice and 17 of 20
+  in control logic (commit `b85ab10`), 28 of 30 at the top and 18 of 20 in control logic
+  (commit `34ddbb9`, before the case `pool_pressure`), each by `signoff run --only
+  lock,design,bench,coverage,mutants`. The survivors are listed in `doc/verification.rst`,
+  with the reason why no pin shows them where it has been worked out; three control
+  survivors of the slice (#90, #98 and #100) and one of the top (#101) are not argued.
 - SBY proof of the table handshake (`formal/`).
 - Constraints by mode, the flow through detailed placement of both levels, scan swap and
   stitch into eight chains, the floorplan check, the scan shift simulation, and `signoff run
@@ -199,57 +166,19 @@ Closed:
   models and pending list where they were false of the design or left a reader to guess.
 
 Open (also in `signoff/pending`):
-- The new layout of both levels on the RTL of commit `12a45b9` (runs 33 to 39 of the slice; run 38 routed clean and misses setup at SS by 85.5 ps after its timing ECO round, [runs/slice_route_14.rst](runs/slice_route_14.rst)), with the slice's routed views
-  carrying their SPEF (written one corner a session) and the top's hold repair under the
-  capture constraints, and a whole `signoff run` of both levels on it
-  ([runs/slice_route_11.rst](runs/slice_route_11.rst)).
-  - Run 30 (`120dcf3`) placed at -33.5 ps (TNS -1.8 ns, run 29 on `8d5e0c4`: -3.9 ps), ended
-    its tree stage at -114.3 ps setup at SS and stopped at its global route with 295 gcells
-    of overflow. Four SRAMs had stayed at their leaf, 130 to 180 ps late, because the clock
-    climb did not know the tree repair's buffers by their hierarchical names (mended in
-    `b2126ea`; the tree stage again: -95.1 ps). The output stage's decoders had settled over
-    the tags, up to 270 um from the east data macros.
-  - Run 31 fenced the decoders into the data strip (`d95988e`): -25.0 ps placed, -62.8 ps
-    and -42.5 ps hold at FF after the tree, with a scan enable tree about 100 ps slower; not
-    kept.
-  - Run 32 (`46df1ca`, `0f8d0d6`) gives the SRAM clock pins their 50 ps offset before the
-    tree, so that placement sees the write data as the tree will clock it: -5.8 ps (TNS
-    -25 ps) placed. Its first tree stage kept the offset after the tree (-349.1 ps, not kept);
-    with the offset removed the tree stage ends at +0.2 ps setup at SS and +15.0 ps hold at FF
-    with 39,538 cells (run 29: +0.1 ps, 38,059); its global route has no overflow and stands at
-    -147.4 ps before its repairs (run 29: -150.1 ps). Its run on to the final database goes on
-    as a trial of the flow on the older RTL (`120dcf3`): two of its stages stopped and were
-    mended, a legalization after the global route's repairs that left two wire buffers over an
-    SRAM (`f1fc398`), and the ECO round's rebuffering (RSZ-0074, `dc4b927`); its routed
-    database stands at -122.6 ps at SS before the ECO round.
-  - The top's new stages (`9_2_test_hold_slow`, `9_3_test_hold_fast`) have not run. A trial of
-    the top on run 29's routed views with SPEF ([runs/top_cts_11.rst](runs/top_cts_11.rst))
-    placed at -49.75 ps; its tree delayed the hub's registers by about 390 ps to meet the
-    slices' 520.9 ps insertion, and its setup repair stayed at -292.2 ps on the lane-to-slice
-    inputs for its 600 iterations and then stopped on an assertion in the resizer. Two
-    trials since: lane 3's forward registers beside slice 3 (`TOP_FORWARD_CHANNEL=own`,
-    [runs/top_place_19.rst](runs/top_place_19.rst)) place at -227.6 ps with every miss on
-    lane 3's 1,070 um hop from the hub, and a late tap for them (`TOP_FORWARD_SKEW_PS`,
-    [runs/top_cts_12.rst](runs/top_cts_12.rst)) takes slice 3's request inputs from -307 to
-    -62 ps but leaves `cfg_clear_broken` at -364 ps, the hop from the hub at -110 ps and the
-    return hop from channel 1 into the ports at -257 ps. The four hops of a lane form a loop
-    whose slacks skew can only move around: lane 3's sums to -648.4 ps at SS with the 5%
-    derates and to -119.3 ps without them (`top_cts_12`), so the derates cost it 529 ps,
-    because a slice's clock and the top's registers share nothing after the port. A tree
-    with `clk_cache` on a spine from the port to channel 3 and the muxes along it
-    ([runs/top_cts_13.rst](runs/top_cts_13.rst), not kept) made the hub's registers 400 ps
-    later and the loop 22 ps worse. The top's lane timing is open; what is left to try is a
-    shorter slice insertion (520.9 ps at SS), slice outputs and inputs registered at their
-    pins (`init_done` leaves the slice 995 ps after its clock pin, `cfg_clear_broken` needs
-    115.5 ps of setup there), and faster repeated wires on the lanes.
-  Whether both levels close at sign-off on this RTL is open.
-- Weaknesses of the livelock mends, found by reasoning: a request refused while both entries
-  of its port are held is not recorded, so it can be held back for as long as two other
-  requests of its own port are refused for a port ahead of it in every loop
-  (`doc/spec.rst`, Protocol properties). The bounds for a readout and an install rest on
-  the bench's own derivation from the stated passes (`doc/verification.rst`), and the
-  bounds of the waiting records on reasoning and the bench, since the Murphi models have
-  no liveness check.
+- The layout and whole sign-off of both levels on the current RTL: run 43 of the slice has not
+  reached a detailed route, and no top has been laid out on it. The top's lane
+  timing on routed slice views with SPEF is open: trials on run 29's views
+  ([runs/top_cts_11.rst](runs/top_cts_11.rst) to [runs/top_cts_13.rst](runs/top_cts_13.rst))
+  left lane 3's loop of four hops at -648.4 ps at SS with the 5% derates (-119.3 ps
+  without), since a slice's clock and the top's registers share nothing after the port.
+  What is left to try is a shorter slice insertion (520.9 ps at SS), slice outputs and
+  inputs registered at their pins, and faster repeated wires on the lanes. The top's hold
+  stages under the capture constraints have not run.
+- Weaknesses found by reasoning: the bounds of the waiting requests rest on reasoning and
+  the bench, since the Murphi models have no liveness check, and no case drives a request to
+  the pool's general bound (15,000 cycles); the bounds for a readout and an install rest on
+  the bench's own derivation from the stated passes (`doc/verification.rst`).
 - The top (`top_place_17`, `top_cts_7`, and since then `top_place_18` and `top_cts_9`). Cut lines through the placed route of top
   placement 14 showed the hub's cells packed against its east end at the placer's target
   density of 0.6, with 2,509 of the writeback buffer's nets crossing the register files'
