@@ -247,8 +247,8 @@ Runs
 Every run also prints ``FIGURE cycles``, one NOTE line for each case as it starts, and a
 count of requests and statuses for each port.
 
-``+test=waiting`` runs ``both_entries_held`` and ``resent_reads_ahead`` alone. It is not one
-of the runs in ``design.json``, and ``make bench-misses`` runs it.
+``+test=waiting`` runs ``both_entries_held`` and ``resent_reads_ahead`` alone, for work on the
+waiting requests. It is not one of the runs in ``design.json``, whose forward run has both.
 
 Reset outputs, injections and progress
 ======================================
