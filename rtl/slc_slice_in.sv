@@ -272,7 +272,9 @@ module slc_slice_in
     // of none.
     for (genvar i = 0; i < POOL; i++) begin : g_ahead
       if (i == e) begin : g_self
-        assign ahead_of[e][i] = 1'b0;
+        always_ff @(posedge clk) begin
+          ahead_of[e][i] <= 1'b0;
+        end
       end else begin : g_other
         always_ff @(posedge clk) begin
           if (spare[e]) begin
