@@ -360,9 +360,10 @@ cycle after its response. Port 1 reads a new beat of one of L3 to L7 at T + 14k 
 slots behind port 2, and sends it again 15 cycles after its RETRY, at T + 14(k + 2) + 5,
 where no writer is two slots ahead. Two of these READs then hold entries of port 1 in every
 loop. From loop 2 port 1 reads beat 1 of L0 at T + 14k + 10, two slots behind port 3, and
-sends it again in the cycle after each RETRY. The READ of L0 must be answered OK within
-``HELD_BOUND`` cycles of its first acceptance, and every offset-6 READ within
-``REREAD_BOUND`` passes. A case fails when its conflict is not set up:
+sends it again in the cycle after each RETRY. The READ of L0 must be answered OK at its
+third pass, after ``HELD_RETRIES`` RETRY and within ``HELD_BOUND`` cycles of its first
+acceptance, and every offset-6 READ within ``REREAD_BOUND`` passes. A case fails when its
+conflict is not set up:
 
 - a class 4 line of slice 2 other than L0 to L7 was sent earlier in the run,
 - L1 or L2 is not dirty, or is written back during the case,
@@ -411,6 +412,12 @@ figures are the same in both runs.
      - 215, each RETRY then OK
 
 On the older RTL the READ of L0 is answered only once port 1 stops its offset-6 READs.
+We also ran both cases on a copy of the RTL of commit 803721b in which every held entry
+counts as the record of its source (``head`` equal to ``held`` in ``slc_slice_in``). The
+READ of L0 is then answered OK after 1 RETRY, 26 cycles after its first acceptance, and
+both cases fail ``HELD_RETRIES`` while staying within ``HELD_BOUND``. With the bound alone
+``+test=waiting`` passes under that copy. The forward run also fails earlier under it, in
+``second_refusal`` and ``abandoned_refusal``.
 
 ``pool_pressure`` (forward run) fills the shared pool of slice 2, so that the source, line
 and beat of every entry are compared when a request comes back. It uses L0 to L7 under the
@@ -609,13 +616,16 @@ here takes 14 cycles where the specification counts 13. A bound of n passes is t
      - 41
      - Three passes of 14 cycles, with 13 cycles for the last answer. The first pass of L0
        (T + 38) is refused two slots behind port 3 and takes an entry behind the offset-6
-       READs of loops 1 and 2, because that of loop 0 was served at T + 33. Those two are
-       sent again at T + 47 and T + 61 and are served there (``REREAD_BOUND``). L0 is then the
-       record of port 1, and at its third pass it outranks the WRITE of port 3 two slots
-       ahead. That WRITE holds no record, because port 3 gives up its ports only to a record
-       two slots behind it, and before T + 61 no pass at offset 10 was a record. No other
-       record is older either. Port 2 is two slots ahead only of first passes, which are no
-       records, and port 0, the buffer and the maintenance operation have nothing to do.
+       READs of loops 1 and 2, because that of loop 0 was served at T + 33. Those two are sent
+       again at T + 47 and T + 61 and are served there (``REREAD_BOUND``). At the second pass
+       of L0 (T + 52) the READ of loop 2 still waits ahead of it. L0 then holds no record and
+       does not outrank the WRITE of port 3 two slots ahead, which keeps its ports, and L0 is
+       refused again. This gives ``HELD_RETRIES`` (2). From T + 61 L0 is the record of port 1,
+       and at its third pass it outranks the WRITE of port 3 two slots ahead. That WRITE holds
+       no record, because port 3 gives up its ports only to a record two slots behind it, and
+       before T + 61 no pass at offset 10 was a record. No other record is older either. Port
+       2 is two slots ahead only of first passes, which are no records, and port 0, the buffer
+       and the maintenance operation have nothing to do.
    * - ``POOL_BOUND``
      - 25
      - The victim takes its port's record at its first refusal. Sent again at once it is back

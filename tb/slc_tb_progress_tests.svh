@@ -698,6 +698,7 @@
   localparam int HELD_CLASS   = 4;
   localparam int HELD_SLICE   = 2;
   localparam int HELD_BOUND   = 2 * STARVE_LOOP + 13;   // three passes of the READ of L0
+  localparam int HELD_RETRIES = 2;                      // RETRY of the READ of L0 before its OK
   localparam int REREAD_GAP   = 15;                     // RETRY to the next acceptance of an offset-6 READ
   localparam int REREAD_BOUND = 2;                      // passes of an offset-6 READ
   localparam int REREAD_LIMIT = 10;                     // passes sent, so each READ ends before its beat comes round
@@ -981,12 +982,15 @@
       end
     end
 
-    // The READ of L0 within three passes
+    // The READ of L0 at its third pass
     took = txn[victim].response_cycle - victim_edge;
     if (txn[victim].status != ST_OK || took > HELD_BOUND) begin
       bench::fail($sformatf("%s: the READ of L0 answered %s at answer %0d (%0d RETRY), %0d cycles after its first acceptance in cycle %0d, bound %0d",
                             what, status_text(txn[victim].status), txn[victim].retries + 1, txn[victim].retries, took,
                             victim_edge, HELD_BOUND));
+    end else if (txn[victim].retries != HELD_RETRIES) begin
+      bench::fail($sformatf("%s: the READ of L0 answered OK after %0d RETRY, %0d cycles after its first acceptance, before its third pass",
+                            what, txn[victim].retries, took));
     end else begin
       bench::note($sformatf("%s: the READ of L0 answered OK %0d cycles after its first acceptance, after %0d RETRY", what,
                             took, txn[victim].retries));
