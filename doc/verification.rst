@@ -978,8 +978,10 @@ Survivors at the slice:
 The pool of waiting entries replaced the two entries of each source, so the check draws
 its slice mutants anew. The check on commit b85ab10 (``signoff run signoff/slc_slice.toml
 --only lock,design,bench,coverage,mutants``) caught 26 of 30 and 17 of 20 in control
-logic. Its survivors in all modules are #0, #1, #16 and #30, which are #1, #2, #16 and #30
-above with the same reasons. Its control survivors are:
+logic, and the check in the clean-clone CI dry run on commit 803721b, whose queue order
+writes its diagonal as a register, caught 26 of 30 and 16 of 20. Its survivors in all
+modules are #0, #1, #16 and #30, which are #1, #2, #16 and #30 above with the same
+reasons. Its control survivors are:
 
 - #90, ``s2_source == MAINT_RECORD`` inverted in ``maint_refused``. Under it a refused slot of
   a port or the buffer also arms the maintenance record, and a refused maintenance slot
@@ -989,6 +991,12 @@ above with the same reasons. Its control survivors are:
   then takes no entry and holds no record. The install cases bound the walk and its four
   beats together, and the bound of ``INSTALL_BOUND`` still holds under it. Not argued
   further.
+- #102 (803721b only), the queue order bit loaded as 0 when an entry is taken. Every held
+  entry is then the record of its source, so a request behind other entries of its port
+  outranks a writer two slots ahead. The cases then bounded such a request from above
+  only, so none saw it served early. ``both_entries_held`` and ``resent_reads_ahead`` now
+  also require the READ of L0 to be refused at its second pass (``HELD_RETRIES``), which a
+  scratch copy with every held entry as a record fails.
 
 The check of the top on commit 34ddbb9, before ``pool_pressure`` was added, caught 28 of 30
 and 18 of 20 in control logic. Its survivors are #14, #28 and #95 (#14, #28 and #96 above)

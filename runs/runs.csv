@@ -160,4 +160,6 @@ slice_route_15_run40_grt_repaired,slc_slice,global route after its repairs (comm
 slice_route_15_run40_final,slc_slice,timing ECO round and final database (commit 8336e7c),43259,-83.0,-25060,10.0,,0,6302
 slice_route_15_run41_grt_repaired,slc_slice,global route after its repairs (trial RTL: commit off the clock gates; not landed),43034,-81.5,-4040,14.7,0,,6278
 slice_route_15_run42_grt_repaired,slc_slice,global route after its repairs (trial RTL: and the compare precompute; not landed),43856,-148.5,-22591,13.0,0,,6343
-slice_route_16_run43_place,slc_slice,detailed placement of the pool RTL (RTL of commit b85ab10),,-26.3,-1800,,,,21980
+slice_route_16_run43_place,slc_slice,detailed placement of the pool RTL (RTL of commit b85ab10),,-26.3,-1800,,,,
+slice_route_16_run43_cts,slc_slice,tree stage after its repairs (RTL of commit b85ab10),46777,-65.9,-6915,15.0,,,6794
+slice_route_16_run43_grt,slc_slice,global route stopped with overflow (RTL of commit b85ab10),,,,,6017,,

@@ -36,10 +36,10 @@ Its figures name their runs, and each run's record names its commit.
 - Slice layout. Run 43 lays out the slice of this RTL
   ([runs/slice_route_16.rst](runs/slice_route_16.rst)). Its synthesis gives the waiting
   requests 5,598 cells (2,128 before) and the slice 37,918 cells, and its detailed placement
-  ends at -26.3 ps at SS (TNS -1.80 ns). Its tree stage stopped once in the route that
-  gives its repair parasitics (GRT-0116, 120 gcells of overflow, most of it on two clock
-  nets across a check macro); that route may now overflow, and the run goes on from the
-  tree stage. It has not reached a detailed route. The last finished layout of the slice is
+  ends at -26.3 ps at SS (TNS -1.80 ns). Its tree stage ends at -65.9 ps setup at SS and
+  +15.0 ps hold at FF, with 6,550 hold buffers. Its global route stopped with 6,017 gcells
+  of overflow (GRT-0116) over the macro row and the data strip, on nets of `u_data` and
+  `u_broken`, where run 40 had none; the cause is not found yet. It has no detailed route. The last finished layout of the slice is
   run 40 (RTL of `12a45b9`, flow of commit `8336e7c`,
   [runs/slice_route_15.rst](runs/slice_route_15.rst)): routed to its final database, its
   whole sign-off run `slice_signoff_8` ended `SIGNOFF FAIL` on slack (-83.0 ps at SS) and
@@ -77,9 +77,9 @@ them are recorded in `runs/slice_route_11.rst` to `runs/slice_route_15.rst`.
 | aligned read streams, four ports | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | streaming full-strobe writes | 1000 lines per 1,000 cycles | 1000 | bench `workload` |
 | random lines | no limit | 659 | bench `workload` |
-| bench line and branch coverage | 90% | passes on both levels, with one unreachable arm left out at the slice and two at the top | `signoff run --only coverage` on commits `b85ab10` (slice) and `34ddbb9` (top) |
-| mutants caught, all modules | 26 of 30 | 28 (top, commit `34ddbb9`), 26 (slice, commit `b85ab10`) | `signoff run --only lock,design,bench,coverage,mutants` |
-| mutants caught, control logic | 14 of 20 | 18 (top, commit `34ddbb9`), 17 (slice, commit `b85ab10`) | `signoff run --only lock,design,bench,coverage,mutants` |
+| bench line and branch coverage | 90% | passes on both levels, with one unreachable arm left out at the slice and two at the top | `make bench` in the clean-clone CI dry run on commit `803721b` |
+| mutants caught, all modules | 26 of 30 | 28 (top), 26 (slice) | `make bench` in the clean-clone CI dry run on commit `803721b` |
+| mutants caught, control logic | 14 of 20 | 18 (top), 16 (slice) | `make bench` in the clean-clone CI dry run on commit `803721b` |
 | control outputs known after every reset | no X | none unknown | `make signoff-own` |
 | slice setup slack after placement, slow corner | -47 ps at this stage, 0 at sign-off | -3.9 ps (ideal clocks) | `slice_route_5` (run 16) |
 | slice setup and hold, routed (sign-off, SS and FF) | 0 | +5.9 ps setup at SS and +4.8 ps hold at FF after the timing ECO round (run 28); -73.3 ps setup, 83 endpoints, before it (run 23) | `signoff run` on `slice_route_10` run 28 and `slice_route_8` run 23 |
@@ -104,12 +104,13 @@ Closed:
 - Full RTL of both levels; own SRAM models; SEC-DED units with their own tests (`make unit`).
 - The self-checking top-level bench and its reference model, twelve runs, all passing on
   both levels (`signoff run --only lock,design,bench`), with full line and branch coverage.
-- Mutants on the RTL with the pool of waiting entries: 26 of 30 at the slice and 17 of 20
-  in control logic (commit `b85ab10`), 28 of 30 at the top and 18 of 20 in control logic
-  (commit `34ddbb9`, before the case `pool_pressure`), each by `signoff run --only
-  lock,design,bench,coverage,mutants`. The survivors are listed in `doc/verification.rst`,
+- Mutants on the RTL with the pool of waiting entries, in the clean-clone CI dry run on
+  commit `803721b`: 26 of 30 at the slice and 16 of 20 in control logic, 28 of 30 at the
+  top and 18 of 20 in control logic. The survivors are listed in `doc/verification.rst`,
   with the reason why no pin shows them where it has been worked out; three control
-  survivors of the slice (#90, #98 and #100) and one of the top (#101) are not argued.
+  survivors of the slice (#90, #98 and #100) and one of the top (#101) are not argued, and
+  one of the slice (#102, the queue order lost) is seen at the pins, for which the held
+  cases now check the pass at which the READ of L0 is served (commit after `803721b`).
 - SBY proof of the table handshake (`formal/`).
 - Constraints by mode, the flow through detailed placement of both levels, scan swap and
   stitch into eight chains, the floorplan check, the scan shift simulation, and `signoff run
@@ -166,8 +167,8 @@ Closed:
   models and pending list where they were false of the design or left a reader to guess.
 
 Open (also in `signoff/pending`):
-- The layout and whole sign-off of both levels on the current RTL: run 43 of the slice has not
-  reached a detailed route, and no top has been laid out on it. The top's lane
+- The layout and whole sign-off of both levels on the current RTL: run 43 of the slice stopped at
+  its global route with 6,017 gcells of overflow, and no top has been laid out on it. The top's lane
   timing on routed slice views with SPEF is open: trials on run 29's views
   ([runs/top_cts_11.rst](runs/top_cts_11.rst) to [runs/top_cts_13.rst](runs/top_cts_13.rst))
   left lane 3's loop of four hops at -648.4 ps at SS with the 5% derates (-119.3 ps
