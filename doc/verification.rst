@@ -996,7 +996,10 @@ reasons. Its control survivors are:
   outranks a writer two slots ahead. The cases then bounded such a request from above
   only, so none saw it served early. ``both_entries_held`` and ``resent_reads_ahead`` now
   also require the READ of L0 to be refused at its second pass (``HELD_RETRIES``), which a
-  scratch copy with every held entry as a record fails.
+  scratch copy with every held entry as a record fails. The check's own #102 still
+  survives with that case (``make bench`` on commit 678f76e). Its report does not say which
+  pair of entries it changes, so it may lose the order of one pair alone, which these
+  cases do not reach. No case catches it yet.
 
 The check of the top on commit 34ddbb9, before ``pool_pressure`` was added, caught 28 of 30
 and 18 of 20 in control logic. Its survivors are #14, #28 and #95 (#14, #28 and #96 above)

@@ -109,8 +109,9 @@ Closed:
   top and 18 of 20 in control logic. The survivors are listed in `doc/verification.rst`,
   with the reason why no pin shows them where it has been worked out; three control
   survivors of the slice (#90, #98 and #100) and one of the top (#101) are not argued, and
-  one of the slice (#102, the queue order lost) is seen at the pins, for which the held
-  cases now check the pass at which the READ of L0 is served (commit after `803721b`).
+  one of the slice (#102, a queue order bit loaded as 0) can be seen at the pins but is
+  caught by no case yet, although the held cases now check the pass at which the READ of
+  L0 is served (`make bench` on commit `678f76e`: the same counts and survivors).
 - SBY proof of the table handshake (`formal/`).
 - Constraints by mode, the flow through detailed placement of both levels, scan swap and
   stitch into eight chains, the floorplan check, the scan shift simulation, and `signoff run
